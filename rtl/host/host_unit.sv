@@ -23,6 +23,8 @@ module host_unit #(
   input  logic         replay_active,
   input  logic [2:0]   plane_active,
   input  logic [2:0]   plane_bank,
+  input  logic [2:0]   plane_map_bank,
+  input  logic [2:0]   map_busy,
   input  logic [31:0]  newest_record,
   input  logic [31:0]  loaded_record,
   input  logic [5:0]   sdram_calibration,
@@ -34,10 +36,10 @@ module host_unit #(
 
   output logic         commit_valid,
   input  logic         commit_ready,
-  output logic [748:0] commit_data,
+  output logic [754:0] commit_data,
   output logic         table_valid,
   input  logic         table_ready,
-  output logic [42:0]  table_data,
+  output logic [43:0]  table_data,
   output logic         replay_valid,
   input  logic         replay_ready,
   output logic [32:0]  replay_data,
@@ -66,12 +68,15 @@ module host_unit #(
   logic       replay_active_seen;
   logic [2:0] plane_active_seen;
   logic [2:0] plane_bank_seen;
+  logic [2:0] plane_map_bank_seen;
+  logic [2:0] map_busy_seen;
 
-  cdc_sync #(.WIDTH(10)) status_sync (
+  cdc_sync #(.WIDTH(16)) status_sync (
     .clk(clk), .rst(rst),
-    .d({plane_bank, plane_active, replay_active, newest_valid, volume_complete, link_aligned}),
-    .q({plane_bank_seen, plane_active_seen, replay_active_seen, newest_valid_seen, volume_complete_seen,
-        link_aligned_seen})
+    .d({map_busy, plane_map_bank, plane_bank, plane_active, replay_active, newest_valid, volume_complete,
+        link_aligned}),
+    .q({map_busy_seen, plane_map_bank_seen, plane_bank_seen, plane_active_seen, replay_active_seen,
+        newest_valid_seen, volume_complete_seen, link_aligned_seen})
   );
 
   reg_file #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .PANE(PANE)) registers (
@@ -80,7 +85,8 @@ module host_unit #(
     .soft_reset(soft_reset), .in_reset(in_reset),
     .link_present(link_present), .link_aligned(link_aligned_seen), .volume_complete(volume_complete_seen),
     .newest_valid(newest_valid_seen), .replay_active(replay_active_seen),
-    .plane_active(plane_active_seen), .plane_bank(plane_bank_seen),
+    .plane_active(plane_active_seen), .plane_bank(plane_bank_seen), .plane_map_bank(plane_map_bank_seen),
+    .map_busy(map_busy_seen),
     .newest_record(newest_record), .loaded_record(loaded_record), .sdram_calibration(sdram_calibration),
     .counters(counters),
     .flag_events(flag_events), .irq(irq),

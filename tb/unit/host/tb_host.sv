@@ -55,6 +55,8 @@ module tb_host;
   logic         link_present = 0, link_aligned = 0, volume_complete = 0, newest_valid = 0, replay_active = 0;
   logic [2:0]   plane_active = '0;
   logic [2:0]   plane_bank = '0;
+  logic [2:0]   plane_map_bank = '0;
+  logic [2:0]   map_busy = '0;
   logic [31:0]  newest_record = '0;
   logic [31:0]  loaded_record = '0;
   logic [511:0] counters = '0;
@@ -62,8 +64,8 @@ module tb_host;
   logic         commit_refused_event, table_refused_event, replay_rejected_event;
   logic         commit_valid, commit_ready, table_valid, table_ready;
   logic         replay_valid, replay_ready, background_valid, background_ready;
-  logic [748:0] commit_data;
-  logic [42:0]  table_data;
+  logic [754:0] commit_data;
+  logic [43:0]  table_data;
   logic [32:0]  replay_data;
   logic [23:0]  background_data;
   logic         replay_response_valid, replay_response_accepted;
@@ -84,7 +86,7 @@ module tb_host;
     .soft_reset(soft_reset), .in_reset(in_reset),
     .link_present(link_present), .link_aligned(link_aligned), .volume_complete(volume_complete),
     .newest_valid(newest_valid), .replay_active(replay_active),
-    .plane_active(plane_active), .plane_bank(plane_bank),
+    .plane_active(plane_active), .plane_bank(plane_bank), .plane_map_bank(plane_map_bank), .map_busy(map_busy),
     .newest_record(newest_record), .loaded_record(loaded_record), .sdram_calibration(6'd0), .counters(counters),
     .flag_events(flag_events), .commit_refused_event(commit_refused_event),
     .table_refused_event(table_refused_event), .replay_rejected_event(replay_rejected_event),
@@ -97,9 +99,9 @@ module tb_host;
 
   // crossings to the other domains
   logic         render_commit_valid;
-  logic [748:0] render_commit;
+  logic [754:0] render_commit;
   logic         render_table_valid;
-  logic [42:0]  render_table;
+  logic [43:0]  render_table;
   logic         sdram_select_valid;
   logic [32:0]  sdram_select;
   logic         pixel_background_valid;
@@ -108,11 +110,11 @@ module tb_host;
   logic         sdram_response_accepted = 0;
   logic         sdram_response_ready;
 
-  cdc_handshake #(.WIDTH(749)) commit_crossing (
+  cdc_handshake #(.WIDTH(755)) commit_crossing (
     .src_clk(clk_ctrl), .src_rst(xrst_ctrl_render), .src_valid(commit_valid), .src_ready(commit_ready),
     .src_data(commit_data), .dst_clk(clk_render), .dst_rst(xrst_render_ctrl),
     .dst_valid(render_commit_valid), .dst_data(render_commit));
-  cdc_handshake #(.WIDTH(43)) table_crossing (
+  cdc_handshake #(.WIDTH(44)) table_crossing (
     .src_clk(clk_ctrl), .src_rst(xrst_ctrl_render), .src_valid(table_valid), .src_ready(table_ready),
     .src_data(table_data), .dst_clk(clk_render), .dst_rst(xrst_render_ctrl),
     .dst_valid(render_table_valid), .dst_data(render_table));
@@ -132,25 +134,35 @@ module tb_host;
 
   // receivers
   int commits_seen = 0, tables_seen = 0, selects_seen = 0, backgrounds_seen = 0;
-  logic [748:0] last_commit;
-  logic [42:0]  last_table;
+  logic [754:0] last_commit;
+  logic [43:0]  last_table;
   logic [32:0]  last_select;
   logic [23:0]  last_background;
   always @(posedge clk_render) if (render_commit_valid) begin commits_seen++; last_commit = render_commit; end
   always @(posedge clk_render) if (render_table_valid) begin tables_seen++; last_table = render_table; end
   always @(posedge clk_pixel) if (pixel_background_valid) begin backgrounds_seen++; last_background = pixel_background; end
 
-  // sdram side answers a selection a few cycles later, accepting records below 1000
+  // sdram side answers a selection a few cycles later, accepting live view and records below 1000. A reply
+  // held back by the bench is dropped when the sdram domain is reset meanwhile.
+  bit hold_response = 0;
+  bit response_dropped;
   always @(posedge clk_sdram) begin
     if (sdram_select_valid) begin
       selects_seen++;
       last_select = sdram_select;
+      response_dropped = 0;
       repeat (5) @(posedge clk_sdram);
-      sdram_response_accepted <= sdram_select[31:0] < 1000;
-      sdram_response_valid <= 1;
-      @(posedge clk_sdram);
-      while (!sdram_response_ready) @(posedge clk_sdram);
-      sdram_response_valid <= 0;
+      while (hold_response) begin
+        @(posedge clk_sdram);
+        if (rst_sdram) response_dropped = 1;
+      end
+      if (!response_dropped) begin
+        sdram_response_accepted <= !sdram_select[32] || sdram_select[31:0] < 1000;
+        sdram_response_valid <= 1;
+        @(posedge clk_sdram);
+        while (!sdram_response_ready) @(posedge clk_sdram);
+        sdram_response_valid <= 0;
+      end
     end
   end
 
@@ -228,21 +240,24 @@ module tb_host;
   logic [15:0] model_ray [3][3];
   logic [1:0]  model_mode [3];
   logic        model_bank [3];
+  logic        model_map_bank [3];
+  logic        model_map_enable [3];
   logic [4:0]  model_steps [3];
   logic [15:0] model_stop [3];
   logic [15:0]           model_k = 16'h0C00;
   logic [18:0]           model_r0 = '0;
   logic [20:0]           model_zmin = 21'h400;
 
-  function automatic logic [748:0] model_commit();
-    logic [748:0] packed_set;
+  function automatic logic [754:0] model_commit();
+    logic [754:0] packed_set;
     for (int p = 0; p < 3; p++)
-      packed_set[231*p +: 231] = {model_stop[p], model_steps[p], model_bank[p], model_mode[p],
+      packed_set[233*p +: 233] = {model_map_enable[p], model_map_bank[p], model_stop[p], model_steps[p],
+                                  model_bank[p], model_mode[p],
                                   model_ray[p][2], model_ray[p][1], model_ray[p][0],
                                   model_step_v[p][2], model_step_v[p][1], model_step_v[p][0],
                                   model_step_u[p][2], model_step_u[p][1], model_step_u[p][0],
                                   model_origin[p][2], model_origin[p][1], model_origin[p][0]};
-    packed_set[748:693] = {model_zmin, model_r0, model_k};
+    packed_set[754:699] = {model_zmin, model_r0, model_k};
     return packed_set;
   endfunction
 
@@ -268,21 +283,35 @@ module tb_host;
     spi_write(base + 16'h30, value);
     model_mode[p] = value[1:0];
     model_bank[p] = value[8];
+    model_map_bank[p] = value[9];
+    model_map_enable[p] = value[10];
     model_steps[p] = value[20:16];
     value = $urandom;
     spi_write(base + 16'h34, value);
     model_stop[p] = value[15:0];
   endtask
 
+  function automatic logic [31:0] mode_word(input int p);
+    return {11'b0, model_steps[p], 5'b0, model_map_enable[p], model_map_bank[p], model_bank[p], 6'b0, model_mode[p]};
+  endfunction
+
   task automatic set_bank(input int p, input logic bank_value);
-    logic [31:0] mode_value;
-    mode_value = {11'b0, model_steps[p], 7'b0, bank_value, 6'b0, model_mode[p]};
-    spi_write(16'h0130 + 16'(p * 'h40), mode_value);
     model_bank[p] = bank_value;
+    spi_write(16'h0130 + 16'(p * 'h40), mode_word(p));
+  endtask
+
+  task automatic set_map(input int p, input logic bank_value, input logic enable);
+    model_map_bank[p] = bank_value;
+    model_map_enable[p] = enable;
+    spi_write(16'h0130 + 16'(p * 'h40), mode_word(p));
   endtask
 
   function automatic logic [15:0] table_address(input int p, input logic bank_value, input int m);
     return 16'h1000 + 16'(p * 'h200) + (bank_value ? 16'h100 : 16'h0) + 16'(4 * m);
+  endfunction
+
+  function automatic logic [15:0] map_address(input int p, input logic bank_value, input int m);
+    return 16'h1800 + 16'(p * 'h200) + (bank_value ? 16'h100 : 16'h0) + 16'(4 * m);
   endfunction
 
   task automatic pulse_event(input int bit_index);
@@ -295,9 +324,24 @@ module tb_host;
     #1;
   endtask
 
+  // acknowledge and render fence in one clk_ctrl cycle
+  int same_cycle_seen = 0;
+  int same_cycle_before;
+  logic render_fenced_before = 1;
+  always @(posedge clk_ctrl) begin
+    if (in_reset[2] && !render_fenced_before && dut.registers.commit_outstanding && commit_ready)
+      same_cycle_seen++;
+    render_fenced_before <= in_reset[2];
+  end
+
   // tests
   logic [31:0] value;
   int count_before;
+  int commit_count;
+  int table_count;
+  realtime fence_delay, start;
+  int delivered, lost;
+  int only_delivered = 0, only_lost = 0, both = 0, same_cycle_cases = 0;
 
   initial begin
     for (int i = 0; i < 16; i++)
@@ -346,7 +390,9 @@ module tb_host;
         write_read(16'h0100 + 16'(p * 'h40 + 4 * o), 32'h1234_8001, 32'hFFFF_8001, "step sign extension");
         write_read(16'h0100 + 16'(p * 'h40 + 4 * o), 32'hFFFF_7FFE, 32'h0000_7FFE, "step positive");
       end
-      write_read(16'h0130 + 16'(p * 'h40), 32'hFFFF_FFFF, 32'h001F_0103, "MODE fields");
+      write_read(16'h0130 + 16'(p * 'h40), 32'hFFFF_FFFF, 32'h001F_0703, "MODE fields");
+      write_read(16'h0130 + 16'(p * 'h40), 32'h0000_0200, 32'h0000_0200, "MODE map bank alone");
+      write_read(16'h0130 + 16'(p * 'h40), 32'h0000_0400, 32'h0000_0400, "MODE map enable alone");
       write_read(16'h0134 + 16'(p * 'h40), 32'hFFFF_FFFF, 32'h0000_FFFF, "STOP width");
     end
 
@@ -360,7 +406,8 @@ module tb_host;
     expect_read(16'h0028, 32'hCAFE_0001, "NEWEST_RECORD");
     expect_read(16'h002C, 32'hBEEF_0002, "LOADED_RECORD");
     expect_read(16'h001C, 32'h0, "COMMIT reads zero");
-    expect_read(16'h0080, 32'h0, "unmapped 0x80");
+    expect_read(16'h0080, 32'h0, "commit loss counter reset value");
+    expect_read(16'h0084, 32'h0, "unmapped 0x84");
     expect_read(16'h0138, 32'h0, "unmapped plane offset 0x38");
     expect_read(16'h01C0, 32'h0, "no fourth plane");
     expect_read(16'h1000, 32'h0, "opacity table reads zero");
@@ -458,6 +505,7 @@ module tb_host;
     spi_write(16'h001C, 32'h1);
     expect_read(16'h0014, 32'h0000_0040, "commit refused flag while fenced");
     check(commit_refusals == 1, "commit refused event");
+    expect_read(16'h0080, 32'd1, "commit loss counter counts a refusal");
     spi_write(16'h0014, 32'h0000_0040);
 
     // reads and a commit right after the render release
@@ -476,6 +524,7 @@ module tb_host;
     spi_write(16'h001C, 32'h1);
     expect_read(16'h0014, 32'h0000_0040, "commit refused while busy");
     check(commit_refusals == 2, "second commit refused event");
+    expect_read(16'h0080, 32'd2, "commit loss counter counts a refusal while busy");
 
     // table writes refused while a commit is in flight
     spi_write(table_address(1, !model_bank[1], 0), 32'h1111_1111);
@@ -493,7 +542,7 @@ module tb_host;
       spi_write(table_address(p, !model_bank[p], 5), value);
       wait_ctrl(20);
       check(tables_seen == count_before + 1
-            && last_table === {2'(p), !model_bank[p], 8'd20, value}, $sformatf("table write plane %0d", p));
+            && last_table === {1'b0, 2'(p), !model_bank[p], 8'd20, value}, $sformatf("table write plane %0d", p));
       spi_write(table_address(p, model_bank[p], 7), value);
       wait_ctrl(20);
       check(tables_seen == count_before + 1, $sformatf("table write to committed bank refused, plane %0d", p));
@@ -527,7 +576,7 @@ module tb_host;
     count_before = tables_seen;
     spi_write(table_address(0, !model_bank[0], 63), 32'h3333_3333);
     wait_ctrl(20);
-    check(tables_seen == count_before + 1 && last_table === {2'd0, !model_bank[0], 8'd252, 32'h3333_3333},
+    check(tables_seen == count_before + 1 && last_table === {1'b0, 2'd0, !model_bank[0], 8'd252, 32'h3333_3333},
           "table write to the bank committed before");
 
     // table write refused while render is fenced
@@ -549,13 +598,188 @@ module tb_host;
     check(tables_seen == count_before + 1, "other bank free after render reset");
     spi_write(16'h0014, 32'h0000_01FF);
 
+    // gray map banks opposite to the opacity banks, so that a mix-up is refused
+    for (int p = 0; p < 3; p++) set_map(p, !model_bank[p], p == 1);
+    count_before = commits_seen;
+    spi_write(16'h001C, 32'h1);
+    wait_ctrl(20);
+    check(commits_seen == count_before + 1 && last_commit === model_commit(), "commit carries the map fields");
+    check(last_commit[233 + 232] == 1'b1 && last_commit[232] == 1'b0, "map enable at plane field bit 232");
+    for (int p = 0; p < 3; p++)
+      check(last_commit[233*p + 231] == !model_bank[p], $sformatf("map bank at plane field bit 231, plane %0d", p));
+
+    // map window decode and the committed map bank
+    table_count = table_refusals;
+    for (int p = 0; p < 3; p++) begin
+      count_before = tables_seen;
+      value = $urandom;
+      spi_write(map_address(p, model_bank[p], 9), value);
+      wait_ctrl(20);
+      check(tables_seen == count_before + 1 && last_table === {1'b1, 2'(p), model_bank[p], 8'd36, value},
+            $sformatf("map write plane %0d", p));
+      spi_write(map_address(p, !model_bank[p], 63), value);
+      wait_ctrl(20);
+      check(tables_seen == count_before + 1, $sformatf("map write to committed map bank refused, plane %0d", p));
+      expect_read(16'h0014, 32'h0000_0080, "map refused flag");
+      spi_write(16'h0014, 32'h0000_0080);
+      spi_write(table_address(p, !model_bank[p], 1), value);
+      wait_ctrl(20);
+      check(tables_seen == count_before + 2 && last_table === {1'b0, 2'(p), !model_bank[p], 8'd4, value},
+            $sformatf("opacity write to the committed map bank number, plane %0d", p));
+    end
+    check(table_refusals == table_count + 3, "map refusals counted with table refusals");
+    expect_read(16'h1800, 32'h0, "map window reads zero");
+
+    count_before = tables_seen;
+    table_count = table_refusals;
+    spi_write(16'h1E00, 32'h6666_6666);
+    spi_write(16'h1F00, 32'h6666_6666);
+    spi_write(16'h1FFC, 32'h6666_6666);
+    spi_write(16'h17FC, 32'h6666_6666);
+    wait_ctrl(20);
+    check(tables_seen == count_before && table_refusals == table_count, "1E00h to 1FFCh not decoded");
+    expect_read(16'h0014, 32'h0, "no flag from undecoded map addresses");
+
+    // running map bank, checked apart from the running opacity bank
+    plane_active[1] = 1;
+    plane_bank[1] = model_bank[1];
+    plane_map_bank[1] = model_bank[1];
+    wait_ctrl(4);
+    expect_read(16'h0010, 32'h0000_0000, "STATUS opacity not busy from the map bank");
+    spi_write(map_address(1, model_bank[1], 0), 32'h7777_7777);
+    wait_ctrl(20);
+    check(tables_seen == count_before && table_refusals == table_count + 1, "map write to running map bank refused");
+    expect_read(16'h0014, 32'h0000_0080, "running map bank flag");
+    spi_write(16'h0014, 32'h0000_0080);
+    plane_map_bank[1] = !model_bank[1];
+    wait_ctrl(4);
+    spi_write(map_address(1, model_bank[1], 0), 32'h7777_7777);
+    wait_ctrl(20);
+    check(tables_seen == count_before + 1, "map write to the other bank while plane runs");
+    plane_active[1] = 0;
+
+    // STATUS gray map busy from the render domain
+    map_busy = 3'b101;
+    wait_ctrl(4);
+    expect_read(16'h0010, 32'h0002_8000, "STATUS map busy planes 2 and 0");
+    map_busy = 3'b010;
+    wait_ctrl(4);
+    expect_read(16'h0010, 32'h0001_0000, "STATUS map busy plane 1");
+    map_busy = 3'b000;
+
+    // map writes refused while a map write or a commit is in flight, or render is fenced
+    count_before = tables_seen;
+    table_count = table_refusals;
+    run_render = 0;
+    spi_write(map_address(2, model_bank[2], 4), 32'h8888_8888);
+    spi_write(map_address(0, model_bank[0], 4), 32'h8888_8888);
+    check(table_refusals == table_count + 1, "map write refused while a map write is in flight");
+    run_render = 1;
+    wait_ctrl(20);
+    check(tables_seen == count_before + 1 && last_table === {1'b1, 2'd2, model_bank[2], 8'd16, 32'h8888_8888},
+          "in-flight map write delivered once");
+    run_render = 0;
+    spi_write(16'h001C, 32'h1);
+    spi_write(map_address(0, model_bank[0], 4), 32'h8888_8888);
+    check(table_refusals == table_count + 2, "map write refused while a commit is in flight");
+    run_render = 1;
+    wait_ctrl(20);
+    spi_write(16'h0008, 32'h0000_0004);
+    spi_write(map_address(0, model_bank[0], 4), 32'h8888_8888);
+    spi_write(16'h0008, 32'h0);
+    wait_ctrl(20);
+    check(table_refusals == table_count + 3 && tables_seen == count_before + 1, "map write refused while render fenced");
+    expect_read(16'h0014, 32'h0000_0080, "map refused flags");
+    spi_write(16'h0014, 32'h0000_01FF);
+
+    // a commit in flight when the render fence rises is lost and counted
+    count_before = commits_seen;
+    commit_count = commit_refusals;
+    run_render = 0;
+    spi_write(16'h001C, 32'h1);
+    expect_read(16'h0014, 32'h0, "commit in flight sets no flag");
+    spi_write(16'h0008, 32'h0000_0004);
+    wait_ctrl(20);
+    check(commit_refusals == commit_count + 1, "lost commit gives one pulse");
+    expect_read(16'h0014, 32'h0000_0040, "lost commit flag");
+    expect_read(16'h0080, 32'd3, "commit loss counter counts a lost commit");
+    run_render = 1;
+    spi_write(16'h0008, 32'h0);
+    wait_ctrl(40);
+    check(commits_seen == count_before, "lost commit is not delivered");
+    check(commit_refusals == commit_count + 1, "lost commit counted once");
+    spi_write(16'h0014, 32'h0000_01FF);
+    spi_write(16'h001C, 32'h1);
+    wait_ctrl(20);
+    check(commits_seen == count_before + 1 && last_commit === model_commit(), "commit written again after the loss");
+
+    // a table write in flight when the render fence rises is lost and counted
+    count_before = tables_seen;
+    table_count = table_refusals;
+    run_render = 0;
+    spi_write(map_address(2, model_bank[2], 5), 32'h9999_9999);
+    spi_write(16'h0008, 32'h0000_0004);
+    wait_ctrl(20);
+    check(table_refusals == table_count + 1, "lost table write gives one pulse");
+    expect_read(16'h0014, 32'h0000_0080, "lost table write flag");
+    run_render = 1;
+    spi_write(16'h0008, 32'h0);
+    wait_ctrl(40);
+    check(tables_seen == count_before && table_refusals == table_count + 1, "lost table write is not delivered");
+    expect_read(16'h0080, 32'd3, "commit loss counter ignores table writes");
+    spi_write(16'h0014, 32'h0000_01FF);
+
+    // render fence swept across the end of a commit handshake. The render clock restarts
+    // at a set time before the fence, and every commit must arrive or be counted.
+    begin
+      @(posedge clk_ctrl) #1 start = $realtime;
+      fork
+        spi_write(16'h0008, 32'h0000_0004);
+        begin @(posedge in_reset[2]); fence_delay = $realtime - start; end
+      join
+      spi_write(16'h0008, 32'h0);
+      for (int step = 0; step < 64; step++) begin
+        count_before = commits_seen;
+        commit_count = commit_refusals;
+        same_cycle_before = same_cycle_seen;
+        run_render = 0;
+        spi_write(16'h001C, 32'h1);
+        @(posedge clk_ctrl) #1;
+        fork
+          spi_write(16'h0008, 32'h0000_0004);
+          begin #(fence_delay - 280.0 + 5.0 * step) run_render = 1; end
+        join
+        wait_ctrl(20);
+        delivered = commits_seen - count_before;
+        lost = commit_refusals - commit_count;
+        spi_write(16'h0008, 32'h0);
+        wait_ctrl(20);
+        check(delivered + lost >= 1 && delivered <= 1 && lost <= 1, $sformatf("sweep step %0d: %0d delivered, %0d lost",
+              step, delivered, lost));
+        if (same_cycle_seen != same_cycle_before) begin
+          same_cycle_cases++;
+          check(delivered == 1 && lost == 0, $sformatf("sweep step %0d: acknowledge with the fence is not a loss", step));
+        end
+        if (delivered == 1 && lost == 0) only_delivered++;
+        else if (delivered == 0 && lost == 1) only_lost++;
+        else if (delivered == 1 && lost == 1) both++;
+      end
+      spi_write(16'h0014, 32'h0000_01FF);
+      $display("fence sweep: %0d delivered, %0d lost, %0d delivered and counted lost, %0d same-cycle",
+               only_delivered, only_lost, both, same_cycle_cases);
+      check(only_delivered > 0 && only_lost > 0 && same_cycle_cases > 0, "fence sweep reaches every outcome");
+      spi_write(16'h001C, 32'h1);
+      wait_ctrl(20);
+      check(last_commit === model_commit(), "commit after the sweep");
+    end
+
     // replay selection and its response
     spi_write(16'h0024, 32'd375);
     count_before = selects_seen;
     spi_write(16'h0020, 32'h1);
     wait_ctrl(30);
     check(selects_seen == count_before + 1 && last_select === {1'b1, 32'd375}, "replay selection sent");
-    expect_read(16'h0020, 32'h1, "REPLAY_CONTROL read back");
+    expect_read(16'h0020, 32'h1, "REPLAY_CONTROL reads the accepted replay");
     expect_read(16'h0014, 32'h0, "accepted selection sets no flag");
     spi_write(16'h0024, 32'd5000);
     spi_write(16'h0020, 32'h1);
@@ -563,21 +787,73 @@ module tb_host;
     check(selects_seen == count_before + 2 && last_select === {1'b1, 32'd5000}, "second selection sent");
     expect_read(16'h0014, 32'h0000_0020, "rejected selection flag");
     check(replay_rejections == 1, "replay rejected event");
+    expect_read(16'h0020, 32'h1, "REPLAY_CONTROL keeps the served mode after a reject");
+    expect_read(16'h0024, 32'd5000, "REPLAY_RECORD reads as written");
     spi_write(16'h0014, 32'h0000_0020);
     spi_write(16'h0020, 32'h0);
     wait_ctrl(30);
     check(selects_seen == count_before + 3 && last_select === {1'b0, 32'd5000}, "live selection sent");
+    expect_read(16'h0020, 32'h0, "REPLAY_CONTROL reads the accepted live view");
 
-    // a selection written while sdram is fenced is dropped
+    // an sdram reset returns the ring to live view, with no flag when nothing is in flight
+    spi_write(16'h0024, 32'd375);
+    spi_write(16'h0020, 32'h1);
+    wait_ctrl(30);
+    expect_read(16'h0020, 32'h1, "REPLAY_CONTROL replay before sdram reset");
     spi_write(16'h0008, 32'h0000_0002);
+    expect_read(16'h0020, 32'h0, "REPLAY_CONTROL cleared by the sdram fence");
+    expect_read(16'h0014, 32'h0, "sdram fence with no selection in flight sets no flag");
+    check(replay_rejections == 1, "no count without a selection in flight");
+
+    // a selection written while sdram is fenced is refused
     spi_write(16'h0020, 32'h1);
     spi_write(16'h0008, 32'h0);
     wait_ctrl(60);
-    check(selects_seen == count_before + 3, "selection dropped while sdram fenced");
+    check(selects_seen == count_before + 4, "selection refused while sdram fenced");
+    check(replay_rejections == 2, "refused selection counted");
+    expect_read(16'h0014, 32'h0000_0020, "refused selection flag");
+    expect_read(16'h0020, 32'h0, "refused selection not read back");
+    spi_write(16'h0014, 32'h0000_0020);
     expect_read(16'h000C, 32'h0, "RESET_STATUS right after sdram release");
     spi_write(16'h0020, 32'h0);
     wait_ctrl(30);
-    check(selects_seen == count_before + 4, "selection right after sdram release");
+    check(selects_seen == count_before + 5, "selection right after sdram release");
+
+    // a selection waiting for its reply, and one written behind it, are lost together
+    hold_response = 1;
+    spi_write(16'h0020, 32'h1);
+    wait_ctrl(30);
+    check(selects_seen == count_before + 6, "held selection sent");
+    expect_read(16'h0020, 32'h0, "selection awaiting its reply not read back");
+    spi_write(16'h0020, 32'h0);
+    spi_write(16'h0008, 32'h0000_0002);
+    check(replay_rejections == 3, "selections lost at the sdram fence give one pulse");
+    expect_read(16'h0014, 32'h0000_0020, "lost selection flag");
+    hold_response = 0;
+    spi_write(16'h0008, 32'h0);
+    wait_ctrl(60);
+    check(selects_seen == count_before + 6 && replay_rejections == 3, "lost selections not sent again");
+    expect_read(16'h0020, 32'h0, "REPLAY_CONTROL live after the lost selection");
+    spi_write(16'h0014, 32'h0000_0020);
+
+    // a selection in flight alone
+    hold_response = 1;
+    spi_write(16'h0020, 32'h1);
+    wait_ctrl(30);
+    spi_write(16'h0008, 32'h0000_0002);
+    check(replay_rejections == 4, "selection lost at the sdram fence");
+    hold_response = 0;
+    spi_write(16'h0008, 32'h0);
+    wait_ctrl(60);
+    spi_write(16'h0020, 32'h1);
+    wait_ctrl(30);
+    check(selects_seen == count_before + 8 && last_select === {1'b1, 32'd375}, "selection after the loss");
+    expect_read(16'h0020, 32'h1, "REPLAY_CONTROL replay after the loss");
+    expect_read(16'h0014, 32'h0000_0020, "flag from the lost selection only");
+    check(replay_rejections == 4, "accepted selection not counted");
+    spi_write(16'h0014, 32'h0000_0020);
+    spi_write(16'h0020, 32'h0);
+    wait_ctrl(30);
 
     // background, sent on write and again after a pixel reset
     count_before = backgrounds_seen;
@@ -629,6 +905,14 @@ module tb_host;
     host_drive = 0;
     #200;
     expect_read(16'h0024, 32'h8765_4321, "frame cut short writes nothing");
+
+    // a global reset clears the commit loss counter and the served mode
+    reset_n = 0;
+    #200 reset_n = 1;
+    #3000;
+    expect_read(16'h0080, 32'h0, "commit loss counter after global reset");
+    expect_read(16'h0020, 32'h0, "REPLAY_CONTROL after global reset");
+    expect_read(16'h0130, 32'h0, "MODE after global reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "host unit failed");
