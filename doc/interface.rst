@@ -184,8 +184,10 @@ Address        Name             Access Reset      Reaches
 0038h          VOLUME_R0        RW     0          render, on commit
 003Ch          VOLUME_ZMIN      RW     400h       render, on commit
 0040h to 007Ch counters         RO     0          from their domains, snapshot
+0080h          commit counter   RO     0          kept in clk_ctrl
 0100h + 40h p  plane p, 0 to 2  RW     0          render, on commit
 1000h to 15FCh opacity tables   WO                render, table handshake on write
+1800h to 1DFCh gray maps        WO                render, table handshake on write
 ============== ================ ====== ========== =====================================
 
 Control and status fields
@@ -212,18 +214,26 @@ STATUS         8:6     table busy for plane 2 to 0: both banks in use
 STATUS         9       SDRAM ready: initialised and read capture calibrated
 STATUS         10      SDRAM read calibration failed, capture cycle left at 6
 STATUS         14:11   SDRAM read capture cycle in use (5 to 8)
+STATUS         17:15   gray map busy for plane 2 to 0: both map banks in use
 COMMIT         0       write 1 to commit the staged plane and volume registers
-REPLAY_CONTROL 0       1 replay REPLAY_RECORD, 0 live view
+REPLAY_CONTROL 0       write 1 to replay REPLAY_RECORD, 0 for live view. Reads the
+                       mode the ring serves
 BACKGROUND     23:0    RGB, applied at the next frame start
 ============== ======= ===============================================================
 
 STATUS bit 0 is kept in clk_ctrl by the link watchdog and bit 4 is the commit
 handshake's own ready. Bits 1, 2, 3, 5 and 14:9 travel with the counter snapshots
 of their domain (link_status, render_status, sdram_status), and bits 1, 2, 3 and 5
-then pass two more flops. Bits 8:6 come from the render domain through two-flop
-synchronizers. A snapshot value is cleared two clk_ctrl cycles after its domain is
+then pass two more flops. Bits 8:6 and 17:15 come from the render domain through
+two-flop synchronizers. A snapshot value is cleared two clk_ctrl cycles after its domain is
 fenced and reads 0 until the first snapshot after the release. NEWEST_RECORD and
 LOADED_RECORD behave the same way.
+
+REPLAY_CONTROL reads the mode of the last selection the ring accepted. An accepted
+replay selection sets it, and an accepted live selection or an SDRAM fence clears
+it, because the ring restarts in live view after an SDRAM reset. A value written
+but not yet accepted is not read back, and a rejected selection leaves the mode as
+it was. REPLAY_RECORD reads as written.
 
 While the SDRAM part is initialised and the read capture is calibrated, snapshots
 carry the controller's reset values, so bit 9 and bit 10 read 0 and bits 14:11
@@ -249,10 +259,14 @@ Bit  Flag                    Set by
 2    volume discarded        link framer or ring writer
 3    link FIFO overflow      link framer
 4    video underrun          video output
-5    replay rejected         selection response with accepted = 0
-6    commit refused          COMMIT refused by the port
-7    table write refused     opacity write refused by the port or by the
-                             render domain
+5    selection refused       selection response with accepted = 0,
+                             REPLAY_CONTROL write refused, or selection
+                             lost at the SDRAM fence
+6    commit refused          COMMIT refused by the port, or lost at the
+                             render fence
+7    table write refused     opacity or map write refused by the port or
+                             by the render domain, or lost at the render
+                             fence
 8    load failed             loader
 ==== ======================= ============================================
 
@@ -290,14 +304,17 @@ Address Counter
 0068h   load failures
 006Ch   frames
 0070h   underruns
-0074h   replay rejects
-0078h   table writes refused
+0074h   selections refused, rejected or lost
+0078h   table writes refused or lost
 007Ch   panes ready
+0080h   commits refused or lost
 ======= ==========================================
 
-The port gives one clk_ctrl pulse for each refused commit, refused table write and
-rejected selection. Rejected selections are counted at 0074h. The counter at 0078h
-is the sum of the port's table refusals and those of the render domain.
+The port gives one clk_ctrl pulse for each refused or lost commit, each refused or
+lost table write and each refused, rejected or lost selection, and the counters at
+0074h, 0078h and 0080h count these pulses in clk_ctrl. The counter at 0078h adds
+the render domain's table refusals to the port's, for opacity and map writes
+together. The counter at 0080h is kept in the port and has no snapshot.
 
 Plane registers
 ~~~~~~~~~~~~~~~
@@ -321,8 +338,10 @@ Offset Name      Bits  Format
 24h    RAY x     15:0  signed Q5.10
 28h    RAY y     15:0  signed Q5.10
 2Ch    RAY z     15:0  signed Q5.10
-30h    MODE      1:0   mode: 0 max, 1 mean, 2 composite, 3 reserved
+30h    MODE      1:0   mode: 0 max, 1 mean, 2 composite, 3 minimum
 30h    MODE      8     opacity table bank
+30h    MODE      9     gray map bank
+30h    MODE      10    gray map enable
 30h    MODE      20:16 steps
 34h    STOP      15:0  unsigned Q0.16
 ====== ========= ===== ============================================
@@ -334,24 +353,35 @@ An opacity write at 1000h + 200h p + 100h bank + 4m carries entries 4m to 4m+3 o
 plane p and that bank in bytes 0 to 3. Plane 3 (1600h to 17FCh) is not decoded.
 The tables are not read back and are not cleared by any reset.
 
+Gray maps
+~~~~~~~~~
+
+A map write at 1800h + 200h p + 100h bank + 4m carries entries 4m to 4m+3 of the
+gray map of plane p in that bank, in bytes 0 to 3. Addresses 1E00h to 1FFCh are not
+decoded, so a write there changes nothing and raises no flag. The maps are not read
+back and are not cleared by any reset. A plane uses the map bank of MODE bit 9, and
+the map is applied to its pixels only while MODE bit 10 is set. The bank counts as
+in use whether or not the map is enabled.
+
 Transfers to other domains
 --------------------------
 
 =============== ============ ====== ===========================================
 Transfer        Destination  Width  Content
 =============== ============ ====== ===========================================
-commit          render       749    plane p at [231p +: 231], globals at [693 +: 56]
-table write     render       43     {plane[1:0], bank, index[7:0], entries[31:0]}
+commit          render       755    plane p at [233p +: 233], globals at [699 +: 56]
+table write     render       44     {map, plane[1:0], bank, index[7:0], entries[31:0]}
 selection       sdram        33     {REPLAY_CONTROL[0], REPLAY_RECORD}
 selection reply ctrl         1      accepted
 background      pixel        24     BACKGROUND[23:0]
 =============== ============ ====== ===========================================
 
-A plane field of the commit is, from the most significant end, {stop[15:0],
-steps[4:0], table_bank, mode[1:0], ray_z, ray_y, ray_x, sv_z, sv_y, sv_x, su_z,
-su_y, su_x, o_z, o_y, o_x}, with 16 bits for each step component and 21 bits for
-each origin component. The globals are {zmin[20:0], r0[18:0], k[15:0]}. The table
-write carries entry index+i in entries[8i +: 8].
+A plane field of the commit is, from the most significant end, {map_enable,
+map_bank, stop[15:0], steps[4:0], table_bank, mode[1:0], ray_z, ray_y, ray_x, sv_z,
+sv_y, sv_x, su_z, su_y, su_x, o_z, o_y, o_x}, with 16 bits for each step component
+and 21 bits for each origin component. The globals are {zmin[20:0], r0[18:0],
+k[15:0]}. The table write carries entry index+i in entries[8i +: 8], and map is 1
+for a gray map write and 0 for an opacity write.
 
 Every transfer uses a four-phase handshake, and the data is captured from the
 registers in the clk_ctrl cycle in which the transfer is accepted. A selection is
@@ -368,13 +398,28 @@ register as it stood in the clk_ctrl cycle before rise 8 is seen. A read therefo
 returns every write of an earlier frame.
 
 The port accepts a commit only when no commit or table write is in flight and the
-render domain is neither in reset nor fenced. It accepts an opacity write only when
-no commit or table write is in flight, at least three clk_ctrl cycles have passed
-since the last commit was acknowledged, the render domain is neither in reset nor
-fenced, and the bank is in use by neither the committed set nor the plane now
-running. The render domain checks the bank again when the write arrives. A SPI
-write takes 1.4 us at 10 MHz and a handshake about 0.2 us, so a well-behaved host
-only meets the in-flight refusals when the render clock is stopped.
+render domain is neither in reset nor fenced. It accepts an opacity or map write
+only when no commit or table write is in flight, at least three clk_ctrl cycles
+have passed since the last commit was acknowledged, the render domain is neither in
+reset nor fenced, and the bank is in use by neither the committed set nor the plane
+now running. A map write is checked against the map banks (MODE bit 9) and an
+opacity write against the opacity banks (MODE bit 8). The render domain checks the
+bank again when the write arrives. A SPI write takes 1.4 us at 10 MHz and a
+handshake about 0.2 us, so a well-behaved host only meets the in-flight refusals
+when the render clock is stopped.
+
+A transfer is in flight from the cycle it is accepted until the handshake's ready
+returns, which is the acknowledge seen by the port. A commit or table write still
+in flight when RESET_STATUS bit 2 rises is lost, because the fence resets the
+source side of its handshake. The port then sets FLAGS bit 6 or 7 and counts it at
+0080h or 0078h. When ready returns in the first fenced clk_ctrl cycle the transfer
+is complete and nothing is counted. Ready returns two clk_ctrl and two clk_render
+cycles after the render domain has taken the data, so a transfer taken in that
+last stretch before the fence is counted as lost as well. Writing it again repeats
+values already delivered and is harmless. A selection that has been written and
+not answered when RESET_STATUS bit 1 rises is lost in the same way, and a reply
+that arrives in the first fenced cycle still answers it. Every loss is reported in
+the first cycle with no register write, so it never shares a pulse with a refusal.
 
 ============================================ ====================================================
 Case                                         Outcome
@@ -384,49 +429,72 @@ commits
 host write to a staged register while a      the commit carries the values held in the cycle of
 commit is in flight                          the COMMIT write, and the new value waits for the
                                              next commit
-COMMIT while a commit or table write is in   refused, FLAGS bit 6, staged set kept. A second
-flight                                       COMMIT written before the first is acknowledged
-                                             (STATUS bit 4 still 1) is refused this way
-COMMIT while render is in reset or fenced    refused, FLAGS bit 6, staged set kept
-COMMIT written just after an opacity write   refused while the table write is in flight, so a
-                                             plane never starts on a bank that is still being
+COMMIT while a commit or table write is in   refused, FLAGS bit 6 and one count at 0080h,
+flight                                       staged set kept. A second COMMIT written before
+                                             the first is acknowledged (STATUS bit 4 still 1)
+                                             is refused this way
+COMMIT while render is in reset or fenced    refused, FLAGS bit 6 and one count at 0080h,
+                                             staged set kept
+COMMIT written just after an opacity or map  refused while the table write is in flight, so a
+write                                        plane never starts on a bank that is still being
                                              written
-opacity write to a bank of the committed set refused, FLAGS bit 7 and one count
-opacity write to the bank of the running     refused, FLAGS bit 7 and one count
-plane of that index
-opacity write while a commit or table write  refused, FLAGS bit 7 and one count
-is in flight, or render in reset or fenced
-opacity write just after a commit changes    refused until three clk_ctrl cycles after the
-the bank                                     acknowledge. The bank named by the new set is in
+opacity or map write to a bank of the        refused, FLAGS bit 7 and one count at 0078h
+committed set
+opacity or map write to the bank of the      refused, FLAGS bit 7 and one count at 0078h
+running plane of that index
+map write to the bank of a disabled map      refused as above, because a bank named by the
+                                             committed set or the running plane is in use
+                                             whether or not the map is enabled
+opacity or map write while a commit or table refused, FLAGS bit 7 and one count at 0078h
+write is in flight, or render in reset or
+fenced
+write to 1E00h to 1FFCh                      ignored, no flag and no count
+opacity or map write just after a commit     refused until three clk_ctrl cycles after the
+changes the bank                             acknowledge. The bank named by the new set is in
                                              use at once, and the old bank stays in use while a
                                              plane started with it runs
-opacity write after a render reset           the committed set survives a render reset, so the
+opacity or map write after a render reset    the committed set survives a render reset, so the
                                              committed banks stay in use
-opacity write that the port passes to a bank refused by the render domain, FLAGS bit 7 and one
-the render domain finds in use               count at 0078h. The two checks agree after every
+opacity or map write that the port passes to refused by the render domain, FLAGS bit 7 and one
+a bank the render domain finds in use        count at 0078h. The two checks agree after every
                                              reset, so this needs a bank that changed use
                                              while the write was in flight
-SOFT_RESET bit 2 written while a commit or   delivered before rst_render, because the SOFT_RESET
-table write is in flight                     write comes at least 1.4 us after the COMMIT or
-                                             opacity write. With clk_render stopped the transfer
-                                             is dropped without a flag, and the host must write
-                                             it again after the release
+opacity or map write while the frame-buffer  held in the render domain until a cycle without a
+writer reads a gray map                      map read, which comes within the render of one
+                                             plane (render chapter). A write that cannot be
+                                             taken is refused with FLAGS bit 7 and one count at
+                                             0078h
+SOFT_RESET bit 2 written while a commit or   delivered before rst_render when clk_render runs,
+table write is in flight                     because the SOFT_RESET write comes at least 1.4 us
+                                             after the COMMIT or table write. With clk_render
+                                             stopped the transfer is lost, with FLAGS bit 6 and
+                                             one count at 0080h for a commit, or FLAGS bit 7
+                                             and one count at 0078h for a table write. The host
+                                             writes it again after the release
+commit lost at the render fence              the port's copy of the committed banks already
+                                             names the lost set, so until the next accepted
+                                             commit the render domain's own check keeps table
+                                             writes off the banks it uses
 REPLAY_CONTROL write while a selection waits one selection with the latest {REPLAY_CONTROL,
 for its reply                                REPLAY_RECORD} is sent after the reply, and values
-                                             written in between are never sent
+                                             written in between are never sent. REPLAY_CONTROL
+                                             reads the mode served until a reply accepts a new
+                                             one
 REPLAY_RECORD write after a REPLAY_CONTROL   the selection carries the record held when it is
 write whose selection has not been accepted  accepted
 REPLAY_CONTROL write while a load is in      the ring controller serves the selection once the
 progress                                     volume reader has read the whole record, so the
                                              reply waits for it. The new record is loaded at the
                                              next pass start
-REPLAY_CONTROL write while sdram is in reset dropped with no reply and no FLAGS bit 5. The ring
-or fenced                                    restarts in live view while REPLAY_CONTROL keeps
-                                             the value written
-SOFT_RESET bit 1 written while a selection   the selection and its reply are dropped without a
-is in flight or waits for its reply          flag and the ring restarts in live view. To replay
-                                             after the release the host writes REPLAY_CONTROL
-                                             again
+REPLAY_CONTROL write while sdram is in reset refused, FLAGS bit 5 and one count at 0074h, and
+or fenced                                    nothing is sent. The ring restarts in live view,
+                                             and REPLAY_CONTROL reads 0
+SOFT_RESET bit 1 written while a selection   lost, FLAGS bit 5 and one count at 0074h. A
+is in flight or waits for its reply          selection written behind it and not yet sent is
+                                             lost with it under the same count. The ring
+                                             restarts in live view and REPLAY_CONTROL reads 0.
+                                             To replay after the release the host writes
+                                             REPLAY_CONTROL again
 BACKGROUND write while pixel is in reset, or sent once the pixel domain leaves reset, because
 a BACKGROUND transfer cut by a pixel reset   the copy there is cleared, and applied at the next
                                              frame start
@@ -534,18 +602,23 @@ newest_valid, replay_active  in   1     ring controller, async
 plane_active                 in   3     render, plane p is being rendered, async
 plane_bank                   in   3     render, table bank latched at plane p start,
                                         async
+plane_map_bank               in   3     render, map bank latched at plane p start,
+                                        async
+map_busy                     in   3     render, both map banks of plane p in use,
+                                        async
 newest_record, loaded_record in   32    snapshots in clk_ctrl
 counters                     in   512   counter i at [32i +: 32], snapshots in clk_ctrl
 flag_events                  in   9     clk_ctrl pulses, FLAGS bit order
-commit_refused_event         out  1     clk_ctrl pulse
-table_refused_event          out  1     clk_ctrl pulse
-replay_rejected_event        out  1     clk_ctrl pulse
+commit_refused_event         out  1     clk_ctrl pulse, commit refused or lost
+table_refused_event          out  1     clk_ctrl pulse, table write refused or lost
+replay_rejected_event        out  1     clk_ctrl pulse, selection refused, rejected or
+                                        lost
 commit_valid, commit_ready   out, 1     commit source
                              in
-commit_data                  out  749   commit source
+commit_data                  out  755   commit source
 table_valid, table_ready     out, 1     table write source
                              in
-table_data                   out  43    table write source
+table_data                   out  44    table write source
 replay_valid, replay_ready   out, 1     selection source
                              in
 replay_data                  out  33    selection source
@@ -557,10 +630,12 @@ replay_response_accepted     in   1     selection reply data
 ============================ ==== ===== ===============================================
 
 plane_active[p] must rise no later than the cycle in which the plane latches its
-geometry, and plane_bank[p] must be valid whenever plane_active[p] is high.
+geometry, and plane_bank[p] and plane_map_bank[p] must be valid whenever
+plane_active[p] is high.
 
 A render soft reset keeps the committed set and the opacity tables, so rendering
 resumes with the old geometry and no COMMIT is needed. The committed set is
 cleared to zero only by the global reset (reset_n low or either PLL unlocked,
 rst_render_config), which also resets clk_ctrl, so the port's copy of the
-committed banks reads 0 as well and the two always agree.
+committed banks reads 0 as well. The two agree at all times except after a lost
+commit, until the next one is accepted.

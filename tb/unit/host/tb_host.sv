@@ -855,6 +855,20 @@ module tb_host;
     spi_write(16'h0020, 32'h0);
     wait_ctrl(30);
 
+    // the reply sets the mode of the selection it answers, not the one written since
+    hold_response = 1;
+    spi_write(16'h0020, 32'h1);
+    wait_ctrl(30);
+    spi_write(16'h0020, 32'h0);
+    hold_response = 0;
+    @(posedge replay_response_valid) hold_response = 1;
+    wait_ctrl(30);
+    expect_read(16'h0020, 32'h1, "REPLAY_CONTROL reads the answered replay while live view waits");
+    hold_response = 0;
+    wait_ctrl(30);
+    expect_read(16'h0020, 32'h0, "REPLAY_CONTROL reads live view once answered");
+    check(selects_seen == count_before + 11 && replay_rejections == 4, "both selections answered");
+
     // background, sent on write and again after a pixel reset
     count_before = backgrounds_seen;
     spi_write(16'h0030, 32'h00AB_CDEF);
