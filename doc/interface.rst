@@ -225,9 +225,9 @@ STATUS bit 0 is kept in clk_ctrl by the link watchdog and bit 4 is the commit
 handshake's own ready. Bits 1, 2, 3, 5 and 14:9 travel with the counter snapshots
 of their domain (link_status, render_status, sdram_status), and bits 1, 2, 3 and 5
 then pass two more flops. Bits 8:6 and 17:15 come from the render domain through
-two-flop synchronizers. A snapshot value is cleared two clk_ctrl cycles after its domain is
-fenced and reads 0 until the first snapshot after the release. NEWEST_RECORD and
-LOADED_RECORD behave the same way.
+two-flop synchronizers. A snapshot value is cleared two clk_ctrl cycles after its
+domain is fenced and reads 0 until the first snapshot after the release.
+NEWEST_RECORD and LOADED_RECORD behave the same way.
 
 REPLAY_CONTROL reads the mode of the last selection the ring accepted. An accepted
 replay selection sets it, and an accepted live selection or an SDRAM fence clears
@@ -413,9 +413,9 @@ returns, which is the acknowledge seen by the port. A commit or table write stil
 in flight when RESET_STATUS bit 2 rises is lost, because the fence resets the
 source side of its handshake. The port then sets FLAGS bit 6 or 7 and counts it at
 0080h or 0078h. When ready returns in the first fenced clk_ctrl cycle the transfer
-is complete and nothing is counted. Ready returns two clk_ctrl and two clk_render
-cycles after the render domain has taken the data, so a transfer taken in that
-last stretch before the fence is counted as lost as well. Writing it again repeats
+is complete and nothing is counted. Ready returns about five clk_ctrl and three
+clk_render cycles after the render domain has taken the data, so a transfer taken
+in that last stretch before the fence is counted as lost as well. Writing it again repeats
 values already delivered and is harmless. A selection that has been written and
 not answered when RESET_STATUS bit 1 rises is lost in the same way, and a reply
 that arrives in the first fenced cycle still answers it. Every loss is reported in
