@@ -6,6 +6,8 @@
 
 namespace slab {
 
+const char* const kModeNames[4] = {"max", "mean", "composite", "min"};
+
 Config make_config(const std::string& name) {
     Config cfg;
     cfg.name = name;
@@ -217,7 +219,7 @@ RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, con
     int64_t r2 = start.r2, g = start.g;
     const int64_t dd = dot(plane.ray, plane.ray);
 
-    int64_t maximum = 0, sum = 0;
+    int64_t peak = 0, sum = 0;
     int count = 0;
     int64_t transmittance = 65536, colour = 0;
     bool done = false;
@@ -229,8 +231,10 @@ RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, con
         if (trace) trace->push_back({k, m.valid, m.u_fx, m.v_fx, m.w_fx, s});
 
         if (m.valid) {
+            // minimum intensity flips the comparison of the shared peak register
+            bool take = plane.mode == MODE_MIN ? s < peak : s > peak;
+            if (count == 0 || take) peak = s;
             result.valid_samples++;
-            maximum = std::max<int64_t>(maximum, s);
             sum += s >> 4;
             count++;
             if (!done) {
@@ -257,7 +261,8 @@ RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, con
     int64_t out = 0;
     switch (plane.mode) {
         case MODE_MAX:
-            out = (maximum + 128) >> 8;
+        case MODE_MIN:
+            out = (peak + 128) >> 8;
             break;
         case MODE_MEAN:
             out = count ? ((((sum * kRecip[count]) >> 16) + 8) >> 4) : 0;
@@ -265,19 +270,49 @@ RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, con
         case MODE_COMPOSITE:
             out = (colour + 128) >> 8;
             break;
-        default:
-            out = 0;
     }
     result.pixel = uint8_t(std::min<int64_t>(255, out));
+    result.nodata = count == 0;
     return result;
 }
 
-std::vector<uint8_t> render_plane(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
-                                  const OpacityTable& table) {
+PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
+                        const OpacityTable& table) {
     std::vector<RayStart> rays = walk_plane(cfg, plane);
-    std::vector<uint8_t> pixels(rays.size());
-    for (size_t n = 0; n < rays.size(); n++)
-        pixels[n] = render_ray(cfg, plane, plane_index, vol, table, rays[n], nullptr).pixel;
+    PlaneImage image;
+    image.value.resize(rays.size());
+    image.nodata.resize(rays.size());
+    for (size_t n = 0; n < rays.size(); n++) {
+        RayResult result = render_ray(cfg, plane, plane_index, vol, table, rays[n], nullptr);
+        image.value[n] = result.pixel;
+        image.nodata[n] = result.nodata;
+    }
+    return image;
+}
+
+std::vector<std::string> map_names() { return {"identity", "invert", "window", "gamma"}; }
+
+uint8_t map_entry(const std::string& name, int value) {
+    if (name == "identity") return uint8_t(value);
+    if (name == "invert") return uint8_t(255 - value);
+    if (name == "window") return uint8_t(std::min(255, std::max(0, 2 * (value - 64))));
+    if (name == "gamma") return uint8_t((value * value + 127) / 255);
+    throw std::runtime_error("unknown gray map '" + name + "'");
+}
+
+void load_map(GrayMaps& maps, int plane, int bank, const std::string& name) {
+    for (int value = 0; value < 256; value++) maps[map_address(plane, bank, value)] = map_entry(name, value);
+}
+
+uint8_t output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, uint8_t value, bool nodata) {
+    if (nodata) return 0;
+    return plane.map_enable ? maps[map_address(plane_index, plane.map_bank, value)] : value;
+}
+
+std::vector<uint8_t> apply_map(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& image) {
+    std::vector<uint8_t> pixels(image.value.size());
+    for (size_t n = 0; n < pixels.size(); n++)
+        pixels[n] = output_pixel(plane, plane_index, maps, image.value[n], image.nodata[n]);
     return pixels;
 }
 

@@ -92,8 +92,38 @@ LaneStreams packetise(const Config& cfg, const std::vector<LinkVolume>& volumes)
     return lanes;
 }
 
+namespace {
+
+void add_map_writes(std::vector<RegisterWrite>& writes, const GrayMaps& maps, const std::vector<MapLoad>& loads) {
+    for (const MapLoad& load : loads)
+        for (int m = 0; m < 64; m++) {
+            uint32_t word = 0;
+            for (int n = 0; n < 4; n++) word |= uint32_t(maps[map_address(load.plane, load.bank, 4 * m + n)]) << (8 * n);
+            writes.push_back({uint16_t(0x1800 + 0x200 * load.plane + 0x100 * load.bank + 4 * m), word});
+        }
+}
+
+void add_plane_writes(std::vector<RegisterWrite>& writes, const std::array<Plane, 3>& planes) {
+    for (int p = 0; p < 3; p++) {
+        const Plane& plane = planes[p];
+        uint16_t base = uint16_t(0x0100 + 0x40 * p);
+        const std::array<int32_t, 3>* vectors[4] = {&plane.origin, &plane.step_u, &plane.step_v, &plane.ray};
+        for (int n = 0; n < 4; n++)
+            for (int axis = 0; axis < 3; axis++)
+                writes.push_back({uint16_t(base + 12 * n + 4 * axis), uint32_t((*vectors[n])[axis])});
+        uint32_t mode_word = uint32_t(plane.mode & 3) | uint32_t(plane.table_bank & 1) << 8 |
+                             uint32_t(plane.map_bank & 1) << 9 | uint32_t(plane.map_enable) << 10 |
+                             uint32_t(plane.steps & 31) << 16;
+        writes.push_back({uint16_t(base + 0x30), mode_word});
+        writes.push_back({uint16_t(base + 0x34), plane.stop & 0xFFFF});
+    }
+}
+
+}  // namespace
+
 std::vector<RegisterWrite> register_writes(const Config& cfg, const std::array<Plane, 3>& planes,
-                                           const OpacityTable& table, const std::vector<int>& table_banks) {
+                                           const OpacityTable& table, const std::vector<int>& table_banks,
+                                           const GrayMaps& maps, const std::vector<MapLoad>& loads) {
     std::vector<RegisterWrite> writes;
     writes.push_back({0x0034, cfg.k_scale});
     writes.push_back({0x0038, cfg.r0});
@@ -107,19 +137,17 @@ std::vector<RegisterWrite> register_writes(const Config& cfg, const std::array<P
                 writes.push_back({uint16_t(0x1000 + 0x200 * plane + 0x100 * bank + 4 * m), word});
             }
 
-    for (int p = 0; p < 3; p++) {
-        const Plane& plane = planes[p];
-        uint16_t base = uint16_t(0x0100 + 0x40 * p);
-        const std::array<int32_t, 3>* vectors[4] = {&plane.origin, &plane.step_u, &plane.step_v, &plane.ray};
-        for (int n = 0; n < 4; n++)
-            for (int axis = 0; axis < 3; axis++)
-                writes.push_back({uint16_t(base + 12 * n + 4 * axis), uint32_t((*vectors[n])[axis])});
-        uint32_t mode_word = uint32_t(plane.mode & 3) | uint32_t(plane.table_bank & 1) << 8 |
-                             uint32_t(plane.steps & 31) << 16;
-        writes.push_back({uint16_t(base + 0x30), mode_word});
-        writes.push_back({uint16_t(base + 0x34), plane.stop & 0xFFFF});
-    }
+    add_map_writes(writes, maps, loads);
+    add_plane_writes(writes, planes);
+    writes.push_back({0x001C, 1});
+    return writes;
+}
 
+std::vector<RegisterWrite> update_writes(const std::array<Plane, 3>& planes, const GrayMaps& maps,
+                                         const std::vector<MapLoad>& loads) {
+    std::vector<RegisterWrite> writes;
+    add_map_writes(writes, maps, loads);
+    add_plane_writes(writes, planes);
     writes.push_back({0x001C, 1});
     return writes;
 }

@@ -1,3 +1,4 @@
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -17,13 +18,13 @@ void usage() {
     std::cerr << "usage: slabgen COMMAND [options]\n"
                  "  list    --config NAME                        list the cases\n"
                  "  cases   --config NAME --out DIR [--case NAME]  write cases into DIR/<case>/\n"
-                 "  engine  --config NAME --case NAME --plane P --out DIR [--table-bank B]\n"
+                 "  engine  --config NAME --case NAME --plane P --out DIR [--table-bank B] [--mode M]\n"
                  "                                                 engine vectors for one plane\n"
                  "  stream  --config NAME --phantoms A,B.. --out FILE [--defects D,..] [--defect-beams N,..]\n"
                  "                                                 a link stream of several volumes\n"
                  "          defects: none bad-crc missing-beam reordered-beam wrong-number truncated\n"
-                 "  gate    --config NAME [--config NAME ...] [--record FILE] [--min-share PERCENT]\n"
-                 "                                                 fixed against twin on every case and mode\n"
+                 "  gate    --config NAME [--config NAME ...] [--record FILE] [--min-share PERCENT] [--maps A,B..]\n"
+                 "                                                 fixed against twin on every case, mode and map\n"
                  "options for every command: --k Q8.8 --r0 Q11.8 --zmin Q10.10 --pitch STEPS --ray-step STEPS\n"
                  "                            --skew S0,S1,S2,S3 --lead-idle BYTES\n";
 }
@@ -34,12 +35,14 @@ struct Options {
     std::string out, case_name, record;
     int plane = -1;
     int table_bank = -1;
+    int mode = -1;
     double min_share = 99.0;
     long k = -1, r0 = -1, zmin = -1;
     double pitch = 0.0, ray_step = 0.0;
     std::vector<int> skew;
     int lead_idle = -1;
     std::vector<std::string> phantoms, defects;
+    std::vector<std::string> maps = map_names();
     std::vector<int> defect_beams;
     std::string echo;
 };
@@ -74,6 +77,7 @@ Options parse(int argc, char** argv) {
         else if (key == "--record") opt.record = value;
         else if (key == "--plane") opt.plane = std::stoi(value);
         else if (key == "--table-bank") opt.table_bank = std::stoi(value);
+        else if (key == "--mode") opt.mode = std::stoi(value);
         else if (key == "--min-share") opt.min_share = std::stod(value);
         else if (key == "--k") opt.k = std::stol(value, nullptr, 0);
         else if (key == "--r0") opt.r0 = std::stol(value, nullptr, 0);
@@ -83,11 +87,13 @@ Options parse(int argc, char** argv) {
         else if (key == "--skew") opt.skew = split_numbers(value);
         else if (key == "--lead-idle") opt.lead_idle = std::stoi(value);
         else if (key == "--phantoms") opt.phantoms = split(value);
+        else if (key == "--maps") opt.maps = split(value);
         else if (key == "--defects") opt.defects = split(value);
         else if (key == "--defect-beams") opt.defect_beams = split_numbers(value);
         else throw std::runtime_error("unknown option " + key);
     }
     if (opt.configs.empty()) throw std::runtime_error("--config is required");
+    for (const std::string& name : opt.maps) map_entry(name, 0);
     return opt;
 }
 
@@ -130,7 +136,8 @@ std::string tree_state() {
 
 struct GateRow {
     std::string config, case_name, mode;
-    long pixels = 0, close = 0;
+    long pixels = 0, close_before = 0;
+    std::vector<long> close;
     long validity = 0, lookup = 0, position = 0;
     int largest = 0;
     bool pass = false;
@@ -159,8 +166,10 @@ void classify(const Config& cfg, const Plane& plane, const Volume& vol, int i, i
     (lookup ? row.lookup : row.position)++;
 }
 
-std::vector<GateRow> run_gate(const Config& cfg, double min_share) {
-    static const char* mode_names[] = {"max", "mean", "composite", "reserved"};
+double percent(long part, long whole) { return 100.0 * part / whole; }
+
+// every map of the test set replaces the case's own maps on every plane
+std::vector<GateRow> run_gate(const Config& cfg, double min_share, const std::vector<std::string>& maps) {
     std::vector<GateRow> rows;
     for (const CaseSpec& spec : case_list(cfg)) {
         for (const Plane& plane : spec.planes) {
@@ -170,50 +179,73 @@ std::vector<GateRow> run_gate(const Config& cfg, double min_share) {
         Volume shown = make_phantom(cfg, spec.phantoms[spec.shown]);
         OpacityTable table;
         fill_tables(table, spec.tables);
-        Rendered rendered = render_case(cfg, spec, shown, table);
+        Rendered rendered = render_case(cfg, spec.planes, shown, table);
 
-        for (int mode = 0; mode < 3; mode++) {
+        for (int mode = 0; mode < 4; mode++) {
             GateRow row;
             row.config = cfg.name;
             row.case_name = spec.name;
-            row.mode = mode_names[mode];
+            row.mode = kModeNames[mode];
+            row.close.assign(maps.size(), 0);
             for (int p = 0; p < 3; p++) {
                 if (spec.planes[p].mode != mode) continue;
-                for (size_t n = 0; n < rendered.fixed[p].size(); n++) {
-                    int difference = std::abs(int(rendered.fixed[p][n]) - int(rendered.twin[p][n]));
+                const PlaneImage& fixed = rendered.fixed[p];
+                const PlaneImage& twin = rendered.twin[p];
+                for (size_t n = 0; n < fixed.value.size(); n++) {
+                    int difference = std::abs(int(fixed.value[n]) - int(twin.value[n]));
                     row.pixels++;
-                    row.close += difference <= 1;
+                    row.close_before += difference <= 1;
                     row.largest = std::max(row.largest, difference);
                     if (difference > 1) classify(cfg, spec.planes[p], shown, int(n % cfg.pane), int(n / cfg.pane), row);
                 }
+                for (size_t m = 0; m < maps.size(); m++) {
+                    GrayMaps table_set;
+                    load_map(table_set, p, 0, maps[m]);
+                    Plane mapped = spec.planes[p];
+                    mapped.map_bank = 0;
+                    mapped.map_enable = true;
+                    std::vector<uint8_t> a = apply_map(mapped, p, table_set, fixed);
+                    std::vector<uint8_t> b = apply_map(mapped, p, table_set, twin);
+                    for (size_t n = 0; n < a.size(); n++) row.close[m] += std::abs(int(a[n]) - int(b[n])) <= 1;
+                }
             }
             if (row.pixels == 0) continue;
-            row.pass = 100.0 * row.close >= min_share * row.pixels;
+            row.pass = true;
+            for (size_t m = 0; m < maps.size(); m++) row.pass &= 100.0 * row.close[m] >= min_share * row.pixels;
             rows.push_back(row);
         }
     }
     return rows;
 }
 
-std::string share(const GateRow& row) {
+std::string share(long part, long whole) {
     std::ostringstream text;
-    text << std::fixed << std::setprecision(2) << 100.0 * row.close / row.pixels << " %";
+    text << std::fixed << std::setprecision(2) << percent(part, whole) << " %";
     return text.str();
+}
+
+std::string missed_maps(const GateRow& row, double min_share, const std::vector<std::string>& maps) {
+    std::string text;
+    for (size_t m = 0; m < maps.size(); m++)
+        if (100.0 * row.close[m] < min_share * row.pixels)
+            text += (text.empty() ? "" : ", ") + maps[m] + " " + share(row.close[m], row.pixels);
+    return text;
 }
 
 int gate(const Options& opt) {
     std::vector<GateRow> rows;
     for (const std::string& name : opt.configs) {
-        std::vector<GateRow> more = run_gate(configure(opt, name), opt.min_share);
+        std::vector<GateRow> more = run_gate(configure(opt, name), opt.min_share, opt.maps);
         rows.insert(rows.end(), more.begin(), more.end());
     }
 
     int passed = 0, failed = 0;
     for (const GateRow& row : rows) {
         std::cout << std::left << std::setw(5) << row.config << " " << std::setw(20) << row.case_name << " "
-                  << std::setw(10) << row.mode << std::right << std::setw(9) << row.pixels << " px  " << std::setw(8)
-                  << share(row) << " within 1, largest " << std::setw(3) << row.largest << "  "
-                  << (row.pass ? "pass" : "MISS");
+                  << std::setw(10) << row.mode << std::right << std::setw(9) << row.pixels << " px  before "
+                  << std::setw(8) << share(row.close_before, row.pixels) << ", maps";
+        for (long close : row.close) std::cout << " " << std::setw(8) << share(close, row.pixels);
+        std::cout << "  largest " << std::setw(3) << row.largest << "  " << (row.pass ? "pass" : "MISS");
         if (row.validity + row.lookup + row.position)
             std::cout << "  (validity " << row.validity << ", lookup " << row.lookup << ", position " << row.position
                       << ")";
@@ -232,39 +264,45 @@ int gate(const Options& opt) {
             file << "# Model gate\n\n";
             file << "The gate renders every case of the listed configurations with the fixed-point model and with "
                     "its double-precision twin, from the same register values, and counts per case and mode the "
-                    "pixels where the two differ by at most one gray level. A case and mode passes at "
+                    "output pixels where the two differ by at most one gray level. Each case and mode is counted "
+                    "once before the gray map and once under each listed map, which then replaces the case's own "
+                    "maps on every plane. A case and mode passes when every map reaches "
                  << opt.min_share << " % or more.\n\n";
             file << "Run on " << state << " with `slabgen " << opt.echo << "`.\n\n";
             for (const std::string& name : opt.configs) {
                 file << "## Configuration " << name << "\n\n";
-                file << "| Case | Mode | Pixels | Within one level | Largest difference | Validity | Lookup | "
-                        "Position | Result |\n";
-                file << "|---|---|---|---|---|---|---|---|---|\n";
+                file << "| Case | Mode | Pixels | Before map";
+                for (const std::string& map : opt.maps) file << " | " << map;
+                file << " | Largest difference | Validity | Lookup | Position | Result |\n|---|---|---|---";
+                for (size_t m = 0; m < opt.maps.size(); m++) file << "|---";
+                file << "|---|---|---|---|---|\n";
                 for (const GateRow& row : rows)
-                    if (row.config == name)
+                    if (row.config == name) {
                         file << "| " << row.case_name << " | " << row.mode << " | " << row.pixels << " | "
-                             << share(row) << " | " << row.largest << " | " << row.validity << " | " << row.lookup
-                             << " | " << row.position << " | " << (row.pass ? "pass" : "miss") << " |\n";
+                             << share(row.close_before, row.pixels);
+                        for (long close : row.close) file << " | " << share(close, row.pixels);
+                        file << " | " << row.largest << " | " << row.validity << " | " << row.lookup << " | "
+                             << row.position << " | " << (row.pass ? "pass" : "miss") << " |\n";
+                    }
                 file << "\n";
             }
-            int misses = 0;
-            for (const GateRow& row : rows) misses += !row.pass;
             file << "Result: " << passed << " passed, " << failed << " missed.";
-            if (misses) {
-                file << " The misses are:\n\n";
+            if (failed) {
+                file << " The misses, with the maps below the bar, are:\n\n";
                 for (const GateRow& row : rows)
                     if (!row.pass)
-                        file << "- " << row.config << " " << row.case_name << " " << row.mode << ", " << share(row)
-                             << "\n";
+                        file << "- " << row.config << " " << row.case_name << " " << row.mode << ": "
+                             << missed_maps(row, opt.min_share, opt.maps) << "\n";
             } else {
                 file << "\n";
             }
-            file << "\nEvery pixel that differs by more than one level is counted under one cause, the first that "
-                    "applies along its ray. Validity means that a sample is valid in the model and not in the twin, "
-                    "or the reverse, which happens at the edge of the volume and at the z test. Lookup means that a "
-                    "composite sample reads the opacity entry next to the twin's, because the two sample values lie "
-                    "on either side of an integer. Position covers the rest, where the model's sample position, "
-                    "accurate to 1/256 of a beam, meets a steep intensity edge.\n";
+            file << "\nThe largest difference and the causes are those before the map. Every pixel that differs by "
+                    "more than one level is counted under one cause, the first that applies along its ray. Validity "
+                    "means that a sample is valid in the model and not in the twin, or the reverse, which happens "
+                    "at the edge of the volume and at the z test. Lookup means that a composite sample reads the "
+                    "opacity entry next to the twin's, because the two sample values lie on either side of an "
+                    "integer. Position covers the rest, where the model's sample position, accurate to 1/256 of a "
+                    "beam, meets a steep intensity edge.\n";
             file << "\nThe gate compares the model with its twin only. Agreement of the RTL with the model is "
                     "checked by the testbenches against expect.hex and is not part of this record.\n";
         }
@@ -308,7 +346,8 @@ int main(int argc, char** argv) {
             if (!spec) throw std::runtime_error("no case named '" + opt.case_name + "'");
             if (opt.plane < 0 || opt.plane > 2) throw std::runtime_error("--plane 0, 1 or 2 is required");
             if (opt.out.empty()) throw std::runtime_error("--out is required");
-            return write_engine_vectors(cfg, *spec, opt.plane, opt.table_bank, opt.out, opt.echo) ? 0 : 1;
+            if (opt.mode > 3) throw std::runtime_error("--mode 0 to 3");
+            return write_engine_vectors(cfg, *spec, opt.plane, opt.table_bank, opt.mode, opt.out, opt.echo) ? 0 : 1;
         }
 
         if (opt.command == "stream") {

@@ -52,7 +52,9 @@ struct Volume {
     uint8_t& at(int u, int v, int w) { return data[(static_cast<size_t>(v) * beams + u) * samples + w]; }
 };
 
-enum Mode { MODE_MAX = 0, MODE_MEAN = 1, MODE_COMPOSITE = 2, MODE_RESERVED = 3 };
+enum Mode { MODE_MAX = 0, MODE_MEAN = 1, MODE_COMPOSITE = 2, MODE_MIN = 3 };
+
+extern const char* const kModeNames[4];
 
 struct Plane {
     std::array<int32_t, 3> origin{};
@@ -63,6 +65,8 @@ struct Plane {
     int steps = 24;
     int table_bank = 0;
     uint32_t stop = 0;
+    int map_bank = 0;
+    bool map_enable = false;
     std::string label;
 };
 
@@ -70,6 +74,16 @@ struct Plane {
 using OpacityTable = std::array<uint8_t, 2048>;
 
 inline int table_address(int plane, int bank, int index) { return (plane << 9) | (bank << 8) | index; }
+
+// gray maps of planes 0 to 2, address {plane[1:0], bank, value[7:0]}
+using GrayMaps = std::array<uint8_t, 1536>;
+
+inline int map_address(int plane, int bank, int value) { return (plane << 9) | (bank << 8) | value; }
+
+std::vector<std::string> map_names();
+uint8_t map_entry(const std::string& name, int value);
+void load_map(GrayMaps& maps, int plane, int bank, const std::string& name);
+uint8_t output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, uint8_t value, bool nodata);
 
 // fixed-point arithmetic
 int64_t wrap44(int64_t value);
@@ -99,6 +113,7 @@ struct Mapping {
 
 struct RayResult {
     uint8_t pixel = 0;
+    bool nodata = true;
     int valid_samples = 0;
     int composited = 0;
     int stop_sample = -1;
@@ -119,12 +134,19 @@ bool plane_in_range(const Config& cfg, const Plane& plane, std::string* why);
 std::vector<RayStart> walk_plane(const Config& cfg, const Plane& plane);
 RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
                      const OpacityTable& table, const RayStart& start, std::vector<SampleTrace>* trace);
-std::vector<uint8_t> render_plane(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
-                                  const OpacityTable& table);
+
+// 8-bit results of one plane before the gray map
+struct PlaneImage {
+    std::vector<uint8_t> value;
+    std::vector<uint8_t> nodata;
+};
+PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
+                        const OpacityTable& table);
+std::vector<uint8_t> apply_map(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& image);
 
 // floating-point twin
-std::vector<uint8_t> render_plane_twin(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
-                                       const OpacityTable& table);
+PlaneImage render_plane_twin(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
+                             const OpacityTable& table);
 double twin_trilinear(const Volume& vol, double u, double v, double w);
 bool twin_sample_valid(const Config& cfg, double x, double y, double z, int k, int steps, double* u, double* v,
                        double* w);
@@ -165,8 +187,16 @@ struct RegisterWrite {
     uint16_t address = 0;
     uint32_t data = 0;
 };
+struct MapLoad {
+    int plane = 0;
+    int bank = 1;
+    std::string name;
+};
 std::vector<RegisterWrite> register_writes(const Config& cfg, const std::array<Plane, 3>& planes,
-                                           const OpacityTable& table, const std::vector<int>& table_banks);
+                                           const OpacityTable& table, const std::vector<int>& table_banks,
+                                           const GrayMaps& maps, const std::vector<MapLoad>& loads);
+std::vector<RegisterWrite> update_writes(const std::array<Plane, 3>& planes, const GrayMaps& maps,
+                                         const std::vector<MapLoad>& loads);
 
 // cases
 struct CaseSpec {
@@ -178,20 +208,28 @@ struct CaseSpec {
     int shown = 0;
     std::array<Plane, 3> planes;
     std::string tables = "soft";
+    std::vector<MapLoad> loads;
+
+    // a second committed set, written after the first is on screen
+    bool second = false;
+    std::array<Plane, 3> planes2;
+    std::vector<MapLoad> loads2;
 };
 
 std::vector<CaseSpec> case_list(const Config& cfg);
 const CaseSpec* find_case(const std::vector<CaseSpec>& cases, const std::string& name);
 
 struct Rendered {
-    std::array<std::vector<uint8_t>, 3> fixed;
-    std::array<std::vector<uint8_t>, 3> twin;
+    std::array<PlaneImage, 3> fixed;
+    std::array<PlaneImage, 3> twin;
 };
-Rendered render_case(const Config& cfg, const CaseSpec& spec, const Volume& shown, const OpacityTable& table);
+Rendered render_case(const Config& cfg, const std::array<Plane, 3>& planes, const Volume& shown,
+                     const OpacityTable& table);
+bool case_maps(const CaseSpec& spec, GrayMaps& first, GrayMaps& second, std::string* why);
 
 bool write_stream(const Config& cfg, const LaneStreams& lanes, const std::string& path, const std::string& command);
 bool write_case(const Config& cfg, const CaseSpec& spec, const std::string& folder, const std::string& command);
-bool write_engine_vectors(const Config& cfg, const CaseSpec& spec, int plane_index, int table_bank,
+bool write_engine_vectors(const Config& cfg, const CaseSpec& spec, int plane_index, int table_bank, int mode,
                           const std::string& folder, const std::string& command);
 
 }  // namespace slab

@@ -37,14 +37,16 @@ static uint8_t round_pixel(double value) {
     return uint8_t(std::min(255.0, std::max(0.0, rounded)));
 }
 
-std::vector<uint8_t> render_plane_twin(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
-                                       const OpacityTable& table) {
-    std::vector<uint8_t> pixels(size_t(cfg.pane) * cfg.pane);
+PlaneImage render_plane_twin(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
+                             const OpacityTable& table) {
+    PlaneImage image;
+    image.value.resize(size_t(cfg.pane) * cfg.pane);
+    image.nodata.resize(image.value.size());
     const double stop = plane.stop / 65536.0;
 
     for (int j = 0; j < cfg.pane; j++)
         for (int i = 0; i < cfg.pane; i++) {
-            double maximum = 0.0, sum = 0.0, transmittance = 1.0, colour = 0.0;
+            double maximum = 0.0, minimum = 0.0, sum = 0.0, transmittance = 1.0, colour = 0.0;
             int count = 0;
             bool done = false;
 
@@ -61,6 +63,7 @@ std::vector<uint8_t> render_plane_twin(const Config& cfg, const Plane& plane, in
 
                 double s = twin_trilinear(vol, u, v, w);
                 maximum = std::max(maximum, s);
+                minimum = count ? std::min(minimum, s) : s;
                 sum += s;
                 count++;
                 if (!done) {
@@ -76,9 +79,11 @@ std::vector<uint8_t> render_plane_twin(const Config& cfg, const Plane& plane, in
             if (plane.mode == MODE_MAX) out = maximum;
             if (plane.mode == MODE_MEAN) out = count ? sum / count : 0.0;
             if (plane.mode == MODE_COMPOSITE) out = colour;
-            pixels[size_t(j) * cfg.pane + i] = round_pixel(out);
+            if (plane.mode == MODE_MIN) out = minimum;
+            image.value[size_t(j) * cfg.pane + i] = round_pixel(out);
+            image.nodata[size_t(j) * cfg.pane + i] = count == 0;
         }
-    return pixels;
+    return image;
 }
 
 }  // namespace slab

@@ -283,8 +283,8 @@ void test_behind_probe() {
 
         for (int p = 0; p < 3; p++) {
             const Plane& plane = spec->planes[p];
-            std::vector<uint8_t> fixed = render_plane(cfg, plane, p, vol, table);
-            std::vector<uint8_t> twin = render_plane_twin(cfg, plane, p, vol, table);
+            std::vector<uint8_t> fixed = render_plane(cfg, plane, p, vol, table).value;
+            std::vector<uint8_t> twin = render_plane_twin(cfg, plane, p, vol, table).value;
             int behind = 0, lit = 0, mirrored = 0, invalid_wrong = 0;
             for (int j = 0; j < cfg.pane; j++)
                 for (int i = 0; i < cfg.pane; i++) {
