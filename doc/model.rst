@@ -47,16 +47,16 @@ when their text changes.
      - write every case, or one, into ``DIR/<case>/``
    * - ``engine``
      - ``--config``, ``--case``, ``--plane P``, ``--out DIR``, optionally
-       ``--table-bank B``
+       ``--table-bank B`` and ``--mode M``
      - write engine vectors for one plane of a case
    * - ``stream``
      - ``--config``, ``--phantoms A,B``, ``--out FILE``, optionally
        ``--defects`` and ``--defect-beams`` (one entry per volume)
      - write a link stream of the listed phantoms, one volume each
    * - ``gate``
-     - one or more ``--config``, optionally ``--record FILE`` and
-       ``--min-share PERCENT``
-     - compare the model with its twin on every case and mode
+     - one or more ``--config``, optionally ``--record FILE``,
+       ``--min-share PERCENT`` and ``--maps A,B``
+     - compare the model with its twin on every case, mode and map
 
 Every command also takes ``--k``, ``--r0`` and ``--zmin`` (raw register
 values), ``--pitch`` and ``--ray-step`` (range steps), ``--skew`` (four lane
@@ -210,6 +210,78 @@ a reset the committed registers select bank 0 and a write to that bank is
 refused. Bank 0 is still filled in the model and appears in the engine
 vectors' ``table.hex``.
 
+Output pixel
+------------
+
+Every ray gives an 8-bit result in the plane's mode and a no-data flag, which
+is set when none of its samples is valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - 8-bit result
+   * - 0
+     - max
+     - saturating (P + 128) >> 8, P the peak of the valid samples
+   * - 1
+     - mean
+     - the scaled sum times the reciprocal of the valid-sample count
+   * - 2
+     - composite
+     - saturating (C + 128) >> 8 after front-to-back compositing
+   * - 3
+     - min
+     - saturating (P + 128) >> 8, P the lowest valid sample
+
+Maximum and minimum share the peak register P. It takes the sample S when S
+is the ray's first valid sample, and after that when S > P in mode 0 or
+S < P in mode 3. Only valid samples are compared, and early termination
+stops compositing only, so a minimum-intensity ray always sees every valid
+sample up to STEPS. A ray with no valid sample gives 0 in every mode.
+
+The gray map set holds two banks of 256 entries for each of planes 0 to 2,
+1,536 bytes, addressed {plane[1:0], bank, value[7:0]}. The plane register
+MODE carries the map bank in bit 9 and the map enable in bit 10, both
+latched with the rest of the plane. The pixel written to the pane is
+
+- 0 when the ray has no data, whatever the map,
+- map[plane][bank][v] when the plane's map is enabled, v being the 8-bit
+  result,
+- v otherwise.
+
+The twin computes each mode in double precision (the minimum is the lowest
+trilinear value of its valid samples), rounds it to 8 bits as before, and then
+applies the same rule with its own no-data flag. The map therefore sees two
+8-bit values that may differ by a level, and a steep map widens that
+difference. This is deliberate, because the display shows the mapped value.
+
+The test set holds four maps, defined for v = 0 to 255 in integer arithmetic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - Entry
+   * - ``identity``
+     - v
+   * - ``invert``
+     - 255 - v
+   * - ``window``
+     - min(255, max(0, 2 (v - 64)))
+   * - ``gamma``
+     - (v\ :sup:`2` + 127) div 255, a gamma of 2
+
+Map entries are written as register writes to 1800h + 200h p + 100h bank +
+4m, entries 4m to 4m + 3 in bytes 0 to 3, like the opacity tables. A write to
+the bank that is committed for that plane is refused by the host port. After
+a reset the committed map bank of every plane is 0, so a case loads its maps
+into bank 1 and commits with bank 1. The generator refuses a case whose map
+loads break this rule or whose enabled plane selects a bank it never loaded.
+The map memory is not cleared by any reset, and the model does not depend on
+the contents of a bank that no enabled plane selects.
+
 Cases
 -----
 
@@ -224,10 +296,41 @@ Cases
      - as named
      - modes max, mean, composite, rotated across planes
      - every phantom in every mode at three angles each
+   * - ``wires-min-a`` to ``-c``, ``spheres-min-a`` to ``-c``,
+       ``shell-min-a`` to ``-c``
+     - as named
+     - the geometry of the case without ``-min``, every plane in mode min
+     - minimum intensity on every phantom, the shell's cavity as a dark
+       structure
    * - ``behind-probe``
      - wires
      - the behind-the-probe planes in max, mean, composite
      - samples behind the probe or below ZMIN are background
+   * - ``behind-probe-min``
+     - wires
+     - the behind-the-probe planes in min
+     - rays with no valid sample are 0 in minimum intensity
+   * - ``map-invert-apex``
+     - wires
+     - the behind-the-probe planes in max, composite and min, each with the
+       ``invert`` map on bank 1
+     - pixels without data stay 0 under a map that turns 0 into 255
+   * - ``map-a``
+     - spheres
+     - as ``spheres-a`` (max, mean, composite) with ``identity``,
+       ``invert`` and ``window`` on bank 1
+     - a different map on every plane
+   * - ``map-b``
+     - shell
+     - the geometry of ``shell-b`` in min, max and composite with ``gamma``,
+       ``window`` and ``invert`` on bank 1
+     - a different map on every plane, so that with ``map-a`` every mode
+       meets a map other than the identity
+   * - ``map-change``
+     - shell
+     - the geometry of ``shell-c`` in max, min and composite, then a second
+       register set
+     - a second commit changes the maps, described below
    * - ``early-stop``
      - spheres
      - orientations 0, 4 and 8, composite, dense tables, STOP 0x1000
@@ -242,11 +345,34 @@ Cases
      - rotated as for spheres
      - a good volume stays on screen when the next one is damaged
 
+Every case without a map in its name leaves the map disabled on every plane
+(MODE bits 10:9 zero), so its ``regs.hex`` and ``expect.hex`` are those of
+the first release.
+
 In case variant c (a, b, c for 0, 1, 2) of phantom f (wires 0, spheres 1,
 shell 2), plane p is rendered in mode (p + c) mod 3 at orientation
 (3 c + p + f) mod 9, with 24, 20 or 16 steps. Every phantom is thus seen in
 each mode at three orientations and at nine orientations overall. STOP is
 0x0200 except in ``early-stop``.
+
+The first register set of ``map-change`` loads ``invert``, ``window`` and
+``gamma`` into bank 1 of planes 0, 1 and 2, and commits with the maps of
+planes 0 and 1 enabled and that of plane 2 disabled. The second set, in
+``regs2.hex``, loads ``gamma`` into bank 0 of plane 0, rewrites the registers
+of all three planes and commits again. It switches plane 0 to bank 0, turns
+plane 1's map off and turns plane 2's map on without a new load. The
+geometry, modes, steps and opacity tables do not change, so ``expect2.hex``
+differs from ``expect.hex`` only through the maps. A testbench runs it in
+this order:
+
+1. Send the stream, write ``regs.hex`` in order, and wait until every pane
+   equals its part of ``expect.hex``.
+2. Write ``regs2.hex`` in order. Every write in it must be accepted. Its map
+   writes go to bank 0 of plane 0, which is neither committed nor in use,
+   because every plane has started with the first set by the end of step 1.
+3. Wait until every pane equals its part of ``expect2.hex``. In between, each
+   pane equals its part of either file, since a plane latches its map at its
+   start.
 
 The ci cases are committed in ``tests/cases/ci/<case>/``, with the engine
 vectors for plane 0 of ``early-stop`` in ``tests/cases/ci/engine/``. The full
@@ -297,11 +423,19 @@ text files). Readers of text files must skip lines that start with ``#``.
        idles included
    * - ``regs.hex``
      - one line per register write, 12 hex digits {address[15:0], data[31:0]}:
-       VOLUME_K, VOLUME_R0, VOLUME_ZMIN, the opacity tables, the registers of
+       VOLUME_K, VOLUME_R0, VOLUME_ZMIN, the opacity tables, the gray maps
+       that the case loads (64 writes per plane and bank), the registers of
        planes 0, 1 and 2, then COMMIT
    * - ``expect.hex``
-     - 3 PANE\ :sup:`2` lines of 2 hex digits, pane 0 rows 0 to PANE - 1, then
-       panes 1 and 2
+     - 3 PANE\ :sup:`2` lines of 2 hex digits, the output pixels of pane 0
+       rows 0 to PANE - 1, then panes 1 and 2
+   * - ``regs2.hex``
+     - ``map-change`` only: the second register set in the format of
+       ``regs.hex``, that is the map loads of the second set, the registers of
+       planes 0, 1 and 2, then COMMIT
+   * - ``expect2.hex``
+     - ``map-change`` only: the output pixels after the second commit, in the
+       format of ``expect.hex``
    * - ``volume.hex``
      - BEAMS\ :sup:`2` SAMPLES lines of 2 hex digits, the displayed volume in
        link order
@@ -329,7 +463,19 @@ text files). Readers of text files must skip lines that start with ``#``.
    * - ``lane_skew``
      - delay of lanes 0 to 3 in bytes
    * - ``modes``, ``steps``, ``table_bank``, ``planes``
-     - per plane, in plane order
+     - per plane, in plane order (modes ``max``, ``mean``, ``composite``,
+       ``min``)
+   * - ``maps``
+     - per plane, the map that its output goes through, or ``off``
+   * - ``map_bank``, ``map_enable``
+     - per plane, MODE bits 9 and 10 as written
+   * - ``map_loads``
+     - the map loads of ``regs.hex`` as ``plane:bank:map``, or ``none``
+   * - ``sets``
+     - 2 when the case has ``regs2.hex`` and ``expect2.hex``, else 1
+   * - ``register_writes2``, ``maps2``, ``map_bank2``, ``map_enable2``,
+       ``map_loads2``
+     - the same for the second set, present only when ``sets`` is 2
 
 Engine vectors
 --------------
@@ -350,7 +496,9 @@ of the stated width.
      - one line per ray in row-major pixel order, 40 hex digits: X, Y, Z as
        24-bit sign-extended values, R2 and G as 44 bits, X most significant
    * - ``expect.hex``
-     - one line per ray, 2 hex digits
+     - one line per ray, 2 hex digits, the 8-bit result before the gray map
+   * - ``nodata.hex``
+     - one line per ray, ``1`` when the ray has no valid sample, else ``0``
    * - ``banks.hex``
      - 8 x 8192 lines of 2 hex digits, bank 0 first, addresses 0 to 8191
        within a bank, unused addresses 00
@@ -363,20 +511,37 @@ of the stated width.
 ``steps`` is the raw register value. The trace lists all 24 sample slots of
 every ray. For an invalid sample it gives S as 0 and u_fx, v_fx and w_fx as
 computed, with q taken as 0 when K >= Z. ``--table-bank`` renders the plane
-with the other table bank, so that both banks can be exercised.
+with the other table bank, so that both banks can be exercised, and
+``--mode`` renders it in another mode, so that any case plane gives
+minimum-intensity vectors.
 
 Gate
 ----
 
-The gate renders every case with the model and the twin and counts, per case
-and mode, the pixels where the two differ by at most one gray level. A case
-and mode passes at 99 % or more, and the command fails if any misses. Each
-pixel that differs by more than one level is counted under its first cause
-along the ray: a sample valid in one and not the other (validity), an opacity
-entry next to the twin's (lookup), or neither (position). It prints one line
-per case and mode and a closing count, and with ``--record`` it writes a run
-record with the state of the working tree. ``test-model``
-runs it on the ci cases. The full-size gate takes about a minute.
+The gate renders every case with the model and the twin and compares their
+output pixels. For each case and mode it counts the pixels where the two
+differ by at most one gray level, first before the gray map and then under
+each map of ``--maps`` (by default the four of the test set). The listed map
+replaces the case's own maps on every plane and is applied to the model's and
+the twin's 8-bit values with each side's own no-data flag, as described
+under "Output pixel". A case and mode passes when every listed map reaches
+99 %, and the command fails if any misses. The share before the map equals
+the identity figure, because a no-data pixel is 0 both ways.
+
+Each pixel that differs by more than one level before the map is counted under
+its first cause along the ray: a sample valid in one and not the other
+(validity), an opacity entry next to the twin's (lookup), or neither
+(position). The command prints one line per case and mode and a closing count,
+and with ``--record`` it writes a run record with the state of the working
+tree, which lists every miss with the maps below the bar and their shares.
+``test-model`` runs it on the ci cases with every map, and the CTest entry
+``gate_ci`` runs it with ``--maps identity``. The full-size gate takes about
+two minutes.
+
+A map with a slope above one turns a difference of one level into more than
+one, so ``window`` (slope 2) and the upper part of ``gamma`` (slope up to 2)
+can miss where the identity passes. Such a miss is reported, and the bar is
+not lowered for it.
 
 Unit tests
 ----------
