@@ -27,6 +27,7 @@ cmodel: $(MODEL_SLABGEN)
 test-model: $(MODEL_SLABGEN)
 	@pass=0; fail=0; \
 	if (cd $(MODEL_BUILD) && ctest --output-on-failure -j 2); then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
+	echo "gate on output pixels under every map of the test set"; \
 	if $(MODEL_SLABGEN) gate --config ci; then pass=$$((pass + 1)); else fail=$$((fail + 1)); fi; \
 	rm -rf $(MODEL_BUILD)/regen; \
 	if $(MODEL_SLABGEN) cases --config ci --out $(MODEL_BUILD)/regen/ci \

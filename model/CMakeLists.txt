@@ -26,16 +26,16 @@ target_link_libraries(model_tests slabcore)
 
 enable_testing()
 foreach(name crc packet_round_trip forward_differences divider isqrt banking range_rule behind_probe
-             early_stop)
+             early_stop minimum gray_map nodata_bypass map_registers)
   add_test(NAME ${name} COMMAND model_tests ${name})
 endforeach()
-add_test(NAME gate_ci COMMAND slabgen gate --config ci)
+add_test(NAME gate_ci COMMAND slabgen gate --config ci --maps identity)
 
 # an independent python re-render of engine vectors, including the committed set
 set(vector_dir ${CMAKE_BINARY_DIR}/ctest-engine)
 set(vector_script "rm -rf ${vector_dir}")
 set(vector_folders ${CMAKE_SOURCE_DIR}/../tests/cases/ci/engine)
-foreach(case wires-a spheres-b shell-c early-stop behind-probe)
+foreach(case wires-a spheres-b shell-c early-stop behind-probe shell-min-a behind-probe-min)
   foreach(plane 0 1 2)
     string(APPEND vector_script " && $<TARGET_FILE:slabgen> engine --config ci --case ${case} --plane ${plane}"
            " --out ${vector_dir}/${case}-p${plane} > /dev/null")
@@ -45,6 +45,9 @@ endforeach()
 string(APPEND vector_script " && $<TARGET_FILE:slabgen> engine --config ci --case early-stop --plane 1 --table-bank 0"
        " --out ${vector_dir}/early-stop-p1-bank0 > /dev/null")
 list(APPEND vector_folders ${vector_dir}/early-stop-p1-bank0)
+string(APPEND vector_script " && $<TARGET_FILE:slabgen> engine --config ci --case early-stop --plane 2 --mode 3"
+       " --out ${vector_dir}/early-stop-p2-min > /dev/null")
+list(APPEND vector_folders ${vector_dir}/early-stop-p2-min)
 list(JOIN vector_folders " " vector_list)
 add_test(NAME engine_vectors
          COMMAND sh -c "${vector_script} && python3 ${CMAKE_CURRENT_SOURCE_DIR}/tests/check_vectors.py --beams 8 --samples 16 ${vector_list}")

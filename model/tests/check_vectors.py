@@ -42,13 +42,13 @@ def render(folder, beams, samples):
         address = ((v >> 1) * (beams // 2) + (u >> 1)) * (samples // 2) + (w >> 1)
         return banks[bank * 8192 + address]
 
-    pixels, start_errors = [], 0
+    pixels, nodata, start_errors = [], [], 0
     for line in rays:
         x, y, z = (signed(int(line[6 * n:6 * n + 6], 16), 24) for n in range(3))
         r2, g = signed(int(line[18:29], 16), 44), signed(int(line[29:40], 16), 44)
         start_errors += r2 != x * x + y * y + z * z or g != x * ray[0] + y * ray[1] + z * ray[2]
 
-        maximum = total = count = colour = 0
+        peak = total = count = colour = 0
         transmittance, done = 65536, False
         for k in range(24):
             q_valid = k_scale < z
@@ -66,7 +66,9 @@ def render(folder, beams, samples):
                 along_v = [along_w[a][0] + ((along_w[a][1] - along_w[a][0]) * (v & 255) >> 8) for a in (0, 1)]
                 s = along_v[0] + ((along_v[1] - along_v[0]) * (u & 255) >> 8)
 
-                maximum = max(maximum, s)
+                # minimum intensity flips the comparison of the shared peak register
+                if count == 0 or (s < peak if plane["mode"] == 3 else s > peak):
+                    peak = s
                 total += s >> 4
                 count += 1
                 if not done:
@@ -79,13 +81,14 @@ def render(folder, beams, samples):
             r2, g = r2 + 2 * g + dd, g + dd
 
         results = [
-            (maximum + 128) >> 8,
+            (peak + 128) >> 8,
             ((((total * recip[count]) >> 16) + 8) >> 4) if count else 0,
             (colour + 128) >> 8,
-            0,
+            (peak + 128) >> 8,
         ]
         pixels.append(min(255, results[plane["mode"]]))
-    return pixels, start_errors
+        nodata.append(int(count == 0))
+    return pixels, nodata, start_errors
 
 
 def main():
@@ -98,18 +101,22 @@ def main():
     passed = failed = 0
     for folder in args.folders:
         try:
-            pixels, start_errors = render(folder, args.beams, args.samples)
+            pixels, nodata, start_errors = render(folder, args.beams, args.samples)
             expect = [int(x, 16) for x in read_hex(folder + "/expect.hex")]
+            expect_nodata = [int(x) for x in read_hex(folder + "/nodata.hex")]
             wrong = sum(a != b for a, b in zip(pixels, expect)) + abs(len(pixels) - len(expect))
+            wrong_nodata = sum(a != b for a, b in zip(nodata, expect_nodata)) + abs(len(nodata) - len(expect_nodata))
         except (OSError, ValueError, KeyError, IndexError) as error:
             print(f"FAIL {folder}: {error}")
             failed += 1
             continue
-        if wrong == 0 and start_errors == 0 and pixels:
-            print(f"pass {folder}: {len(pixels)} rays")
+        if wrong == 0 and wrong_nodata == 0 and start_errors == 0 and pixels:
+            print(f"pass {folder}: {len(pixels)} rays, mode {read_keys(folder + '/plane.txt')['mode']}, "
+                  f"{sum(nodata)} without data")
             passed += 1
         else:
-            print(f"FAIL {folder}: {wrong} pixels differ, {start_errors} ray starts inconsistent")
+            print(f"FAIL {folder}: {wrong} pixels and {wrong_nodata} no-data flags differ, "
+                  f"{start_errors} ray starts inconsistent")
             failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0

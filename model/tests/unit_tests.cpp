@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cmath>
 #include <cstring>
 #include <functional>
@@ -351,6 +352,230 @@ void test_early_stop() {
     }
 }
 
+// the lowest valid sample of the trace, rounded as the maximum
+void test_minimum() {
+    for (const char* name : {"ci", "full"}) {
+        Config cfg = make_config(name);
+        std::vector<CaseSpec> cases = case_list(cfg);
+        int rays_checked = 0, wrong = 0, nodata_wrong = 0, darker = 0, stop_changes = 0, empty = 0;
+        for (const char* case_name : {"shell-min-a", "wires-min-b", "behind-probe-min"}) {
+            const CaseSpec* spec = find_case(cases, case_name);
+            check(spec != nullptr, std::string(name) + ": case " + case_name + " exists");
+            if (!spec) continue;
+            Volume vol = make_phantom(cfg, spec->phantoms[spec->shown]);
+            OpacityTable table;
+            fill_tables(table, spec->tables);
+            for (int p = 0; p < 3; p++) {
+                const Plane& plane = spec->planes[p];
+                check(plane.mode == MODE_MIN, std::string(name) + " " + case_name + " plane " + std::to_string(p) +
+                                                  " is in mode min");
+                Plane maximum = plane, stopped = plane;
+                maximum.mode = MODE_MAX;
+                stopped.stop = 0xFFFF;
+                std::vector<RayStart> rays = walk_plane(cfg, plane);
+                for (size_t n = 0; n < rays.size(); n += (cfg.pane > 100 ? 13 : 1)) {
+                    std::vector<SampleTrace> trace;
+                    RayResult result = render_ray(cfg, plane, p, vol, table, rays[n], &trace);
+                    int64_t lowest = -1;
+                    for (const SampleTrace& sample : trace)
+                        if (sample.valid && (lowest < 0 || sample.s < lowest)) lowest = sample.s;
+                    int expected = lowest < 0 ? 0 : int(std::min<int64_t>(255, (lowest + 128) >> 8));
+                    rays_checked++;
+                    wrong += result.pixel != expected;
+                    nodata_wrong += result.nodata != (lowest < 0);
+                    empty += lowest < 0;
+                    RayResult peak = render_ray(cfg, maximum, p, vol, table, rays[n], nullptr);
+                    darker += peak.pixel > result.pixel + 8;
+                    stop_changes += render_ray(cfg, stopped, p, vol, table, rays[n], nullptr).pixel != result.pixel;
+                }
+            }
+        }
+        std::string where = std::string(name) + ": ";
+        check(rays_checked > 0 && wrong == 0, where + std::to_string(wrong) + " of " + std::to_string(rays_checked) +
+                                                  " minimum rays differ from the lowest valid sample of their trace");
+        check(nodata_wrong == 0 && empty > 0, where + "no-data set exactly on the " + std::to_string(empty) +
+                                                  " rays without a valid sample");
+        check(darker > 0, where + std::to_string(darker) + " rays are more than 8 levels below their maximum");
+        check(stop_changes == 0, where + "STOP does not change a minimum-intensity ray");
+    }
+
+    // first valid sample taken even when it is above the register's reset value
+    Config cfg = make_config("ci");
+    Volume flat(cfg.beams, cfg.samples);
+    std::fill(flat.data.begin(), flat.data.end(), 200);
+    OpacityTable table{};
+    Plane plane = case_list(cfg)[0].planes[0];
+    plane.mode = MODE_MIN;
+    int flat_wrong = 0, flat_valid = 0;
+    for (const RayStart& ray : walk_plane(cfg, plane)) {
+        RayResult result = render_ray(cfg, plane, 0, flat, table, ray, nullptr);
+        flat_valid += !result.nodata;
+        flat_wrong += !result.nodata && result.pixel != 200;
+    }
+    check(flat_valid > 0 && flat_wrong == 0, "ci: a flat volume of 200 gives 200 on all " +
+                                                 std::to_string(flat_valid) + " rays with data");
+}
+
+void test_gray_map() {
+    struct Entry {
+        const char* map;
+        int value, entry;
+    };
+    const Entry entries[] = {{"identity", 0, 0},   {"identity", 255, 255}, {"invert", 0, 255},  {"invert", 200, 55},
+                             {"window", 64, 0},    {"window", 63, 0},      {"window", 65, 2},   {"window", 191, 254},
+                             {"window", 192, 255}, {"gamma", 0, 0},        {"gamma", 16, 1},    {"gamma", 128, 64},
+                             {"gamma", 254, 253},  {"gamma", 255, 255}};
+    int wrong = 0;
+    for (const Entry& e : entries) wrong += map_entry(e.map, e.value) != e.entry;
+    check(wrong == 0, "map entries at the ends and corners of the four test maps");
+    int monotonic = 0;
+    for (int v = 1; v < 256; v++)
+        monotonic += map_entry("gamma", v) >= map_entry("gamma", v - 1) && map_entry("window", v) >= map_entry("window", v - 1);
+    check(monotonic == 255, "gamma and window never fall");
+
+    // bank and plane select the table, enable bypasses it
+    GrayMaps maps;
+    maps.fill(0);
+    load_map(maps, 0, 0, "invert");
+    load_map(maps, 0, 1, "window");
+    load_map(maps, 1, 1, "gamma");
+    Plane plane;
+    int rule_wrong = 0;
+    for (int v = 0; v < 256; v++) {
+        plane.map_enable = true;
+        plane.map_bank = 0;
+        rule_wrong += output_pixel(plane, 0, maps, uint8_t(v), false) != 255 - v;
+        plane.map_bank = 1;
+        rule_wrong += output_pixel(plane, 0, maps, uint8_t(v), false) != map_entry("window", v);
+        rule_wrong += output_pixel(plane, 1, maps, uint8_t(v), false) != map_entry("gamma", v);
+        plane.map_enable = false;
+        rule_wrong += output_pixel(plane, 0, maps, uint8_t(v), false) != v;
+    }
+    check(rule_wrong == 0, "bank and plane select the map, a cleared enable passes the value");
+}
+
+void test_nodata_bypass() {
+    for (const char* name : {"ci", "full"}) {
+        Config cfg = make_config(name);
+        std::vector<CaseSpec> cases = case_list(cfg);
+        const CaseSpec* spec = find_case(cases, "map-invert-apex");
+        check(spec != nullptr, std::string(name) + ": map-invert-apex case exists");
+        if (!spec) continue;
+        GrayMaps maps, unused;
+        std::string why;
+        bool loaded = case_maps(*spec, maps, unused, &why);
+        check(loaded, std::string(name) + ": map-invert-apex maps load " + why);
+        Volume vol = make_phantom(cfg, spec->phantoms[spec->shown]);
+        OpacityTable table;
+        fill_tables(table, spec->tables);
+        int nodata = 0, nodata_lit = 0, with_data = 0, mapped_wrong = 0;
+        for (int p = 0; p < 3; p++) {
+            const Plane& plane = spec->planes[p];
+            PlaneImage image = render_plane(cfg, plane, p, vol, table);
+            PlaneImage twin = render_plane_twin(cfg, plane, p, vol, table);
+            std::vector<uint8_t> out = apply_map(plane, p, maps, image);
+            std::vector<uint8_t> twin_out = apply_map(plane, p, maps, twin);
+            for (size_t n = 0; n < out.size(); n++) {
+                if (image.nodata[n]) {
+                    nodata++;
+                    nodata_lit += out[n] != 0;
+                } else {
+                    with_data++;
+                    mapped_wrong += out[n] != 255 - image.value[n];
+                }
+                if (twin.nodata[n]) nodata_lit += twin_out[n] != 0;
+            }
+        }
+        std::string where = std::string(name) + ": ";
+        check(nodata > 0 && nodata_lit == 0, where + std::to_string(nodata) + " no-data pixels under the inverting "
+                                                 "map, " + std::to_string(nodata_lit) + " of them (model or twin) not 0");
+        check(with_data > 0 && mapped_wrong == 0, where + std::to_string(with_data) + " pixels with data are 255 - v");
+    }
+}
+
+void test_map_registers() {
+    Config cfg = make_config("ci");
+    std::vector<CaseSpec> cases = case_list(cfg);
+    const CaseSpec* spec = find_case(cases, "map-change");
+    check(spec != nullptr && spec->second, "map-change case exists with a second set");
+    if (!spec) return;
+    GrayMaps first, second;
+    std::string why;
+    bool loaded = case_maps(*spec, first, second, &why);
+    check(loaded, "map-change loads obey the bank rule " + why);
+    OpacityTable table;
+    fill_tables(table, spec->tables);
+
+    // map words, byte i = entry 4m + i, and MODE bits 9 and 10
+    std::vector<RegisterWrite> writes = register_writes(cfg, spec->planes, table, {1}, first, spec->loads);
+    int map_words = 0, map_wrong = 0, mode_wrong = 0;
+    for (const RegisterWrite& write : writes) {
+        if (write.address >= 0x1800 && write.address < 0x1E00) {
+            int plane = (write.address - 0x1800) >> 9, bank = (write.address >> 8) & 1, m = (write.address & 0xFF) >> 2;
+            map_words++;
+            for (int i = 0; i < 4; i++)
+                map_wrong += ((write.data >> (8 * i)) & 0xFF) != first[map_address(plane, bank, 4 * m + i)];
+            map_wrong += bank != 1;
+        }
+        for (int p = 0; p < 3; p++)
+            if (write.address == 0x0130 + 0x40 * p)
+                mode_wrong += int((write.data >> 9) & 1) != spec->planes[p].map_bank ||
+                              bool((write.data >> 10) & 1) != spec->planes[p].map_enable ||
+                              int(write.data & 3) != spec->planes[p].mode;
+    }
+    check(map_words == 3 * 64 && map_wrong == 0, "first set: " + std::to_string(map_words) +
+                                                     " map words to bank 1, every byte its entry");
+    check(mode_wrong == 0, "MODE words carry mode, map bank and map enable");
+    check(writes.back().address == 0x001C, "the first set ends with COMMIT");
+
+    std::vector<RegisterWrite> again = update_writes(spec->planes2, second, spec->loads2);
+    int second_words = 0, second_wrong = 0;
+    for (const RegisterWrite& write : again)
+        if (write.address >= 0x1800 && write.address < 0x1E00) {
+            second_words++;
+            int plane = (write.address - 0x1800) >> 9, bank = (write.address >> 8) & 1;
+            second_wrong += bank == spec->planes[plane].map_bank;
+        }
+    check(second_words == 64 && second_wrong == 0 && again.back().address == 0x001C,
+          "second set: 64 map words, none to a committed bank, then COMMIT");
+
+    // the second set changes the output only through the maps
+    Volume vol = make_phantom(cfg, spec->phantoms[spec->shown]);
+    int differ_wrong = 0;
+    for (int p = 0; p < 3; p++) {
+        PlaneImage image = render_plane(cfg, spec->planes[p], p, vol, table);
+        std::vector<uint8_t> before = apply_map(spec->planes[p], p, first, image);
+        std::vector<uint8_t> after = apply_map(spec->planes2[p], p, second, image);
+        const char* maps_before[] = {"invert", "window", nullptr};
+        const char* maps_after[] = {"gamma", nullptr, "gamma"};
+        for (size_t n = 0; n < image.value.size(); n++) {
+            int v = image.value[n];
+            int want_before = image.nodata[n] ? 0 : maps_before[p] ? map_entry(maps_before[p], v) : v;
+            int want_after = image.nodata[n] ? 0 : maps_after[p] ? map_entry(maps_after[p], v) : v;
+            differ_wrong += before[n] != want_before || after[n] != want_after;
+        }
+    }
+    check(differ_wrong == 0, "map-change: plane 0 invert then gamma, plane 1 window then none, plane 2 none then gamma");
+
+    // the generator refuses loads into the committed bank
+    auto refused = [&](const CaseSpec& broken, const std::string& reason, const std::string& what) {
+        std::string text;
+        bool accepted = case_maps(broken, first, second, &text);
+        check(!accepted && text.find(reason) != std::string::npos, what + " (" + text + ")");
+    };
+    CaseSpec bad = *spec;
+    bad.loads[0].bank = 0;
+    bad.planes[0].map_bank = 0;
+    refused(bad, "committed bank 0", "a first-set load into bank 0 is refused");
+    bad = *spec;
+    bad.loads2[0].bank = 1;
+    refused(bad, "to its committed bank", "a second-set load into the committed bank is refused");
+    bad = *spec;
+    bad.planes2[1].map_enable = true;
+    bad.planes2[1].map_bank = 0;
+    refused(bad, "never loaded", "an enabled bank that was never loaded is refused");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -364,6 +589,10 @@ int main(int argc, char** argv) {
         {"range_rule", test_range_rule},
         {"behind_probe", test_behind_probe},
         {"early_stop", test_early_stop},
+        {"minimum", test_minimum},
+        {"gray_map", test_gray_map},
+        {"nodata_bypass", test_nodata_bypass},
+        {"map_registers", test_map_registers},
     };
 
     for (int n = 1; n < argc; n++) {
