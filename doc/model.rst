@@ -23,9 +23,9 @@ when their text changes.
    * - ``cmodel``
      - build the program and the unit tests
    * - ``test-model``
-     - run the unit tests, the gate on the ci cases, and regenerate the ci
-       cases into ``build/model/regen/ci``, failing on any difference from
-       ``tests/cases/ci``
+     - run the unit tests, the gate on the ci cases under every map, and
+       regenerate the ci cases into ``build/model/regen/ci``, failing on any
+       difference from ``tests/cases/ci``
    * - ``cases-ci``
      - rewrite ``tests/cases/ci`` from the model
    * - ``cases-full``
@@ -533,7 +533,8 @@ its first cause along the ray: a sample valid in one and not the other
 (validity), an opacity entry next to the twin's (lookup), or neither
 (position). The command prints one line per case and mode and a closing count,
 and with ``--record`` it writes a run record with the state of the working
-tree, which lists every miss with the maps below the bar and their shares.
+tree, a summary with the lowest share of each map, and every miss with the
+maps below the bar and their shares.
 ``test-model`` runs it on the ci cases with every map, and the CTest entry
 ``gate_ci`` runs it with ``--maps identity``. The full-size gate takes about
 two minutes.
@@ -578,10 +579,26 @@ checks passed and failed.
    * - ``early_stop``
      - rays stop with valid samples left, and cutting STEPS at the stopping
        sample gives the same pixel
+   * - ``minimum``
+     - every mode-min ray of ``shell-min-a``, ``wires-min-b`` and
+       ``behind-probe-min`` equals the rounded lowest valid sample of its
+       trace, no-data is set exactly when no sample is valid, STOP changes
+       no such ray, and a flat volume of 200 gives 200
+   * - ``gray_map``
+     - entries of the four test maps at their ends and corners, and the
+       selection by plane, bank and enable
+   * - ``nodata_bypass``
+     - under the inverting map of ``map-invert-apex`` every pixel without
+       data is 0 in model and twin, and every other pixel is 255 - v
+   * - ``map_registers``
+     - the map words and MODE bits of ``map-change`` in both sets, its
+       expected panes against the maps applied by hand, and the refusal of
+       a load into a committed bank or of an enabled bank never loaded
    * - ``engine_vectors``
      - a Python re-render (``model/tests/check_vectors.py``), written from
        this chapter and the datapath chapter alone, reproduces ``expect.hex``
-       from the other files of the committed engine vectors and of 16 more ci
-       planes, one of them on table bank 0
+       and ``nodata.hex`` from the other files of the committed engine
+       vectors and of 23 more ci planes, one of them on table bank 0 and
+       seven in mode min
    * - ``gate_ci``
-     - the gate on the ci cases
+     - the gate on the ci cases with the identity map

@@ -286,6 +286,26 @@ int gate(const Options& opt) {
                     }
                 file << "\n";
             }
+            file << "## Summary by map\n\n";
+            file << "| Configuration | Map | Rows passed | Lowest share | Where |\n|---|---|---|---|---|\n";
+            for (const std::string& name : opt.configs)
+                for (size_t m = 0; m <= opt.maps.size(); m++) {
+                    long rows_in = 0, rows_ok = 0;
+                    const GateRow* lowest = nullptr;
+                    auto close = [&](const GateRow& row) { return m ? row.close[m - 1] : row.close_before; };
+                    for (const GateRow& row : rows) {
+                        if (row.config != name) continue;
+                        rows_in++;
+                        rows_ok += 100.0 * close(row) >= opt.min_share * row.pixels;
+                        if (!lowest || percent(close(row), row.pixels) < percent(close(*lowest), lowest->pixels))
+                            lowest = &row;
+                    }
+                    if (!lowest) continue;
+                    file << "| " << name << " | " << (m ? opt.maps[m - 1] : std::string("before map")) << " | "
+                         << rows_ok << " of " << rows_in << " | " << share(close(*lowest), lowest->pixels) << " | "
+                         << lowest->case_name << " " << lowest->mode << " |\n";
+                }
+            file << "\n";
             file << "Result: " << passed << " passed, " << failed << " missed.";
             if (failed) {
                 file << " The misses, with the maps below the bar, are:\n\n";
