@@ -323,6 +323,11 @@ int gate(const Options& opt) {
                     "opacity entry next to the twin's, because the two sample values lie on either side of an "
                     "integer. Position covers the rest, where the model's sample position, accurate to 1/256 of a "
                     "beam, meets a steep intensity edge.\n";
+            file << "\nA map is applied to the model's and the twin's 8-bit values, so a pixel one level apart before "
+                    "the map is up to the map's slope apart after it. The window map has a slope of 2 from 64 to "
+                    "191 and the gamma map a slope of up to 2 near the top, so they miss where one-level differences "
+                    "gather in those ranges, while the identity and the inverting map keep the figure before the "
+                    "map, apart from no-data pixels on which model and twin disagree.\n";
             file << "\nThe gate compares the model with its twin only. Agreement of the RTL with the model is "
                     "checked by the testbenches against expect.hex and is not part of this record.\n";
         }
