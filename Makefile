@@ -10,7 +10,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.sv rtl/host/*.sv rtl/link/*.sv rtl/sd
 
 include $(sort $(wildcard mk/*.mk))
 
-CI_TARGETS = lint test-model test-common test-host test-link test-video test-sdram test-ring \
+CI_TARGETS = lint test-model model-gate-maps test-common test-host test-link test-video test-sdram test-ring \
              test-render test-engine test-formal tb-models test-tb synth-check flow-selftest io-selftest \
              clocks-check mutants mutants-proof
 

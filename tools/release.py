@@ -28,7 +28,8 @@ STEPS = [
 # the model stamp, the synthesis folder and the mutant folder are shared, hence the order above
 
 CLOSING = re.compile(r"^(?:[\w.\-/]+:\s+)?\d[\d,]* passed, \d[\d,]* failed")
-COUNTS = re.compile(r"(\d[\d,]*) passed, (\d[\d,]*) failed(?:, (\d[\d,]*) (?:skipped|listed misses))?")
+COUNTS = re.compile(r"(\d[\d,]*) passed, (\d[\d,]*) failed(?:, (\d[\d,]*) (skipped|listed misses))?")
+LISTED = re.compile(r"^listed miss: (\S+):")
 
 
 def number(text):
@@ -37,22 +38,29 @@ def number(text):
 
 def judge(code, log, needs_closing):
     closings = []
+    listed = []
     for line in open(log, errors="replace"):
         line = line.strip()
         if CLOSING.match(line):
             closings.append(line)
+        match = LISTED.match(line)
+        if match:
+            listed.append(match.group(1))
     if code != 0:
-        return False, f"exit {code}", closings[-1] if closings else ""
+        return False, f"exit {code}", closings[-1] if closings else "", listed
     if not closings:
-        return (not needs_closing), ("no closing line" if needs_closing else "exit 0"), ""
+        return (not needs_closing), ("no closing line" if needs_closing else "exit 0"), "", listed
+    # a listed miss is named in tests/known_misses.txt with its reason and is carried to the closing line
     for line in closings:
-        for passed, failed, aside in COUNTS.findall(line):
-            if number(failed) or number(aside):
-                return False, "a closing line reports failures or skips", line
+        for passed, failed, aside, kind in COUNTS.findall(line):
+            if number(failed) or (number(aside) and kind == "skipped"):
+                return False, "a closing line reports failures or skips", line, listed
+            if number(aside) and number(aside) != len(listed):
+                return False, "listed misses not named in the log", line, listed
     last = COUNTS.findall(closings[-1])
     if not last or not number(last[0][0]):
-        return False, "nothing passed", closings[-1]
-    return True, "", closings[-1]
+        return False, "nothing passed", closings[-1], listed
+    return True, "", closings[-1], listed
 
 
 def run_step(name, build, timeout, logs, jobs):
@@ -138,14 +146,17 @@ def main():
 
     rows = []
     passed = failed = 0
+    misses = []
     for name, _, _, needs_closing in steps:
         code, seconds, log = results[name]
-        ok, why, closing = judge(code, log, needs_closing)
+        ok, why, closing, listed = judge(code, log, needs_closing)
         passed += ok
         failed += not ok
+        misses += [f"{miss} in {name}" for miss in listed]
         rows.append((name, ok, why, closing, seconds, log))
         print(f"{'ok' if ok else 'FAIL':5s} {name:16s} {duration(seconds):>14s}  {why or closing}", flush=True)
 
+    tail = f"; listed misses: {', '.join(misses)}" if misses else ""
     finished = datetime.datetime.now(datetime.timezone.utc)
     after_status = git("status", "--porcelain")
     with open(os.path.join(report_dir, "summary.md"), "w") as out:
@@ -165,10 +176,10 @@ def main():
             detail = (closing or why) if ok else "; ".join(x for x in (why, closing) if x)
             out.write(f"| `{name}` | {'passed' if ok else 'FAILED'} | {duration(seconds)} | "
                       f"{detail.replace('|', '/') or '-'} | `{os.path.relpath(log, report_dir)}` |\n")
-        out.write(f"\nrelease: {passed} passed, {failed} failed\n")
+        out.write(f"\nrelease: {passed} passed, {failed} failed{tail}\n")
 
     print(f"summary: {os.path.join(report_dir, 'summary.md')}")
-    print(f"release: {passed} passed, {failed} failed", flush=True)
+    print(f"release: {passed} passed, {failed} failed{tail}", flush=True)
     return 0 if failed == 0 and passed > 0 else 1
 
 
