@@ -98,13 +98,15 @@ module cine_ring_ctrl #(
   logic        pend_fb_done;
   logic        pend_frame;
 
-  // one ring request per cycle; a selection waits for the read in progress
-  // and then goes ahead of the next load request, so it cannot starve
+  // one ring request per cycle. A selection waits for the read in progress. A load request that
+  // waits while a selection is served goes ahead of the next selection (load_first), so neither
+  // can be held off by the other.
   logic serve_wr_end;
   logic serve_wr_begin;
   logic serve_ld_done;
   logic serve_ld_req;
   logic serve_sel;
+  logic load_first;
 
   // the table reads and the load and selection tests are registered from the ring state, so a
   // request that uses them is served only when nothing changed that state in the two cycles
@@ -118,7 +120,8 @@ module cine_ring_ctrl #(
     serve_wr_end = !init_busy && !wr_fence && pend_wr_end && ring_quiet;
     serve_wr_begin = !init_busy && !wr_fence && pend_wr_begin && !pend_wr_end && ring_quiet;
     serve_ld_done = !init_busy && !ld_fence && pend_ld_done && !serve_wr_end && !serve_wr_begin;
-    serve_sel = !init_busy && pend_sel && !reading && !serve_wr_end && !serve_wr_begin && ring_quiet;
+    serve_sel = !init_busy && pend_sel && !reading && !load_first && !serve_wr_end && !serve_wr_begin
+                && ring_quiet;
     serve_ld_req = !init_busy && !ld_fence && pend_ld_req && !pend_ld_done
                    && !serve_wr_end && !serve_wr_begin && !serve_sel && ring_quiet;
     ring_change = init_busy || serve_wr_end || serve_wr_begin || serve_ld_req || serve_sel
@@ -133,6 +136,14 @@ module cine_ring_ctrl #(
   end
 
   assign ring_quiet = ring_recent == 2'b00;
+
+  // set only while a load request is pending or arriving, so it never blocks a selection for good
+  always_ff @(posedge clk) begin
+    if (rst || ld_fence || serve_ld_req)
+      load_first <= 1'b0;
+    else if (serve_sel && (pend_ld_req || ld_req))
+      load_first <= 1'b1;
+  end
 
   // table reads
   logic [SLOT_BITS-1:0]     next_slot;

@@ -700,6 +700,103 @@ module ring_tb;
     finish_test("pane buffer exchange");
   endtask
 
+  // loads between back-to-back selections
+
+  // the answer bound of a load request, 11 cycles and 3 more for each writer request served
+  // meanwhile (doc/cine_ring.rst)
+  localparam int LOAD_ANSWER_CYCLES = 11;
+  localparam int WRITER_SERVE_CYCLES = 3;
+
+  bit timing_load;
+  int load_cycles, load_writer_serves, load_selections;
+
+  always @(posedge clk)
+    if (timing_load) begin
+      load_cycles++;
+      if (dut.serve_wr_end || dut.serve_wr_begin) load_writer_serves++;
+      if (dut.serve_sel) load_selections++;
+    end
+
+  // called on a falling edge, raises the request there and returns on the edge the reply is seen
+  task automatic host_select_now(input bit replay, input longint record, output int accepted);
+    sent_replay = replay;
+    sent_record = record;
+    sel_req = 1;
+    sel_replay = replay;
+    sel_record = record[31:0];
+    @(negedge clk);
+    sel_req = 0;
+    while (!sel_resp) @(negedge clk);
+    accepted = sel_accepted;
+  endtask
+
+  task automatic test_loads_between_selections();
+    int accepted, status, slot, timed, worst, limit;
+    longint record;
+    bit flooding, ok;
+    sdram_reset(3);
+    commit_volumes(3);
+    flooding = 1;
+    timed = 0;
+    worst = 0;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          if (i % 3 == 2)
+            host_select_now(0, 0, accepted);
+          else
+            host_select_now(1, next_record - 1 - $urandom_range(0, WINDOW - 1), accepted);
+          case ($urandom_range(0, 9))
+            0, 1, 2, 3: ;
+            4, 5, 6, 7: idle(1);
+            default: idle($urandom_range(2, 6));
+          endcase
+        end
+        flooding = 0;
+      end
+      while (flooding) begin
+        idle($urandom_range(0, 3));
+        sent_force = $urandom_range(0, 3) == 0 || !render_complete;
+        sent_have_valid = render_valid;
+        sent_have = render_record;
+        ld_req = 1;
+        ld_force = sent_force;
+        ld_have_valid = render_valid;
+        ld_have_record = render_record[31:0];
+        load_cycles = 0;
+        load_writer_serves = 0;
+        load_selections = 0;
+        timing_load = 1;
+        @(negedge clk);
+        ld_req = 0;
+        while (!ld_resp) @(negedge clk);
+        timing_load = 0;
+        status = ld_status;
+        limit = LOAD_ANSWER_CYCLES + WRITER_SERVE_CYCLES * load_writer_serves;
+        if (flooding) timed++;
+        if (load_cycles - WRITER_SERVE_CYCLES * load_writer_serves > worst)
+          worst = load_cycles - WRITER_SERVE_CYCLES * load_writer_serves;
+        expect_true(load_cycles <= limit,
+                    $sformatf("load answered after %0d cycles with %0d writer requests, bound %0d",
+                              load_cycles, load_writer_serves, limit));
+        expect_true(load_selections <= 1,
+                    $sformatf("load waited behind %0d selections", load_selections));
+        if (status == 2) begin
+          idle($urandom_range(0, 12));
+          loader_finish();
+        end
+      end
+      while (flooding) begin
+        idle($urandom_range(0, 20));
+        writer_volume(1, $urandom_range(0, 30), ok, slot);
+      end
+    join
+    $display("  %0d loads answered during the selections, longest wait %0d cycles besides writer requests",
+             timed, worst);
+    expect_true(timed >= 20, $sformatf("only %0d loads answered during the selections", timed));
+    finish_test("loads between back-to-back selections");
+  endtask
+
   // random traffic
 
   bit random_on;
@@ -837,6 +934,7 @@ module ring_tb;
     test_window_bounds();
     test_freeze_render_reset();
     test_panes();
+    test_loads_between_selections();
     spare_swaps = 0;
     replays_accepted = 0;
     replays_rejected = 0;
