@@ -111,7 +111,9 @@ module line_buffer #(
     end else begin
       fetched_seen <= from_gray(fetched_gray_seen);
       underrun     <= 1'b0;
-      if (line_open && (started || line_first)) begin
+      // after a reset the first line is taken only with row 0 written. The fetcher leaves reset
+      // only a few cycles ahead of this side, and a row it could not have fetched is no underrun.
+      if (line_open && (started || (line_first && in_time))) begin
         started       <= 1'b1;
         read_slot     <= consumed[1:0];
         line_ready    <= in_time;

@@ -442,6 +442,28 @@ module tb_video #(
     wait_line(PANE_Y + 2);
     check(underruns == 32'(expected_underruns) && expected_underruns == 6,
           $sformatf("underruns %0d after pixel reset, expected %0d", underruns, expected_underruns));
+
+    // sdram side released a few cycles before the first pane line opens, with row 0 not yet written
+    wait_frame_count(5);
+    wait_line(1);
+    sdram_fence = 1'b1;
+    blank = 1'b1;
+    underruns_before = underruns;
+    repeat (4) @(posedge clk_pixel);
+    sdram_reset = 1'b1;
+    wait_line(PANE_Y - 2);
+    repeat (H_TOTAL - 12) @(posedge clk_pixel);
+    sdram_reset = 1'b0;
+    sdram_fence = 1'b0;
+    wait_frame_count(6);
+    wait_line(PANE_Y + 1);
+    check(underruns == 32'(underruns_before),
+          $sformatf("%0d underruns counted for a first line opened before its row after a reset",
+                    underruns - underruns_before));
+    wait_frame_count(7);
+    wait_line(PANE_Y + 2);
+    check(underruns == 32'(expected_underruns), $sformatf("underruns %0d, expected %0d", underruns,
+                                                          expected_underruns));
     check(most_ahead <= 2, "fetcher at most two lines ahead");
     check(lines_checked > 10 * V_ACTIVE, $sformatf("%0d lines checked", lines_checked));
     finish_run();
