@@ -252,6 +252,68 @@ The reset controller and the primitives give the sequencing and the behaviour of
 the ports. The behaviour of each unit's own logic in these tables is required of
 that unit and is checked by its own testbench.
 
+Display across SDRAM and video resets
+-------------------------------------
+
+The tables give what the video pins show when the SDRAM domain alone (SOFT_RESET bit 1) or the video
+domain alone (SOFT_RESET bit 3) is reset while volumes arrive and planes are rendered. The fence is the
+write that sets RESET_STATUS bit D, and the release is RESET_STATUS bit D returning to 0. Frame k is the
+k-th frame whose first line of de starts after the release, so frame 0 is the frame in progress at the
+release. A pane that is complete shows every pixel of one finished plane, as the model gives it. In
+every frame of both tables each pane is either complete or wholly background, except for the frame cut
+by the fence. The mechanism and the derivation of the bounds are in :doc:`video` (Resets).
+
+SDRAM reset
+~~~~~~~~~~~
+
+============================ ===========================================================================
+Period                       Video pins
+============================ ===========================================================================
+fence to release             hs, vs, de and the raster run on unchanged, and every background pixel
+                             shows BACKGROUND. Pane pixels are as before up to the point where the
+                             fence reaches the video pins, at most 0.2 us after the fence, and show
+                             the background from there on
+frame 0                      every pane pixel shows the background
+frames 1 and later           each pane shows the background until it comes back, and is complete from
+                             then on
+panes back                   all three panes complete no later than frame 4 at full size, counted from
+                             event E below (derived in :doc:`video`)
+underruns                    none counted because of the reset
+============================ ===========================================================================
+
+Event E is the release when the render domain holds a complete volume at the fence. The panes then come
+back with that volume rendered again with the committed set, which may be a replayed record while the
+ring itself restarts in live view. When a load was in progress at the fence (counted at 0068h as a load
+failure), or when no volume has been loaded since the render domain's own last reset, the render domain
+has no volume to render, and E is the commit of the first volume after the release. A volume that
+starts on the link once SDRAM initialisation has ended (SDRAM_INIT_CYCLES after the release, 200 us at
+full size) is committed. One that starts earlier can overflow the link FIFO while no burst is accepted,
+and is then aborted.
+
+Video reset
+~~~~~~~~~~~
+
+============================ ===========================================================================
+Period                       Video pins
+============================ ===========================================================================
+fence to rst_pixel           unchanged, for the eight clk_ctrl cycles (160 ns) of the fence sequence
+rst_pixel to release         rgb is 0 and hs, vs and de are low. vid_clk keeps running. The cut frame
+                             ends wherever rst_pixel lands, in active video or in a sync pulse
+frame 1                      starts at the release from the raster origin with the full frame timing.
+                             The background is (0, 0, 0) and every pane is complete, showing the newest
+                             finished plane of that pane (the one on screen before the reset, or one
+                             completed since). A pane with no finished plane since the last SDRAM
+                             reset shows the background
+frames 2 and later           background BACKGROUND and panes complete, as in normal operation
+panes back                   frame 1 at full size. A pane is never late by more than one frame: if row 0
+                             is not yet fetched when line PANE_Y - 1 of frame 1 begins, frame 1 shows
+                             the background in every pane and the panes are complete from frame 2
+underruns                    the counter restarts at 0 and the reset itself adds none
+============================ ===========================================================================
+
+The SDRAM, render and link domains carry on through a video reset, so the ring keeps every pane buffer
+and the render domain keeps completing planes.
+
 Verification
 ------------
 
