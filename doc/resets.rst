@@ -276,8 +276,8 @@ fence to release             hs, vs, de and the raster run on unchanged, and eve
 frame 0                      every pane pixel shows the background
 frames 1 and later           each pane shows the background until it comes back, and is complete from
                              then on
-panes back                   all three panes complete no later than frame 4 at full size, counted from
-                             event E below (derived in :doc:`video`)
+panes back                   all three panes complete in the fourth frame that starts after event E
+                             below at the latest, at full size (derived in :doc:`video`)
 underruns                    none counted because of the reset
 ============================ ===========================================================================
 

@@ -130,19 +130,58 @@ Resets
 
 The sdram side of the line buffer is reset by xrst_sdram_pixel and the pixel side
 by xrst_pixel_sdram. Both counts then restart at 0. After a reset of either side
-the pixel side ignores every line_open until one with line_first, so it starts
-consuming at row 0 of the next frame and counts no underrun before that. The
-fetcher starts at row 0, and its frame rows stay in step with the pixel side
-because both count lines from the same point and PANE is a multiple of 4. Pane
-lines of the frame in which a reset happens show the background.
+the pixel side ignores every line_open until one with line_first at which row 0
+is already written (line_ready would be set), so it starts consuming at row 0 of
+a frame and counts no underrun before that. The fetcher starts at row 0, and its
+frame rows stay in step with the pixel side because both count lines from the
+same point and PANE is a multiple of 4. A first line opened before row 0 is
+written is not counted as an underrun, because after an SDRAM reset the fetcher
+leaves reset only about 0.1 us before the pixel side and needs about ten
+clk_sdram cycles for a row without panes. The pixel side then starts one frame
+later.
 
 During the fence sequence one side is reset a few cycles before the other, and the
 side still running can see the other's count jump to 0. The value is not acted on,
 because the running side is reset before its fence ends.
 
-A reset of the pixel domain restarts the raster at the first active line, clears
-frames, underruns and the background, and the frame that begins at the release is
-the first one shown. BACKGROUND must then be sent again from clk_ctrl.
+A reset of the pixel domain restarts the raster at the first active line and
+clears frames, underruns and the background. The frame that begins at the
+release is the first one shown. The host unit sends BACKGROUND again once the
+pixel domain leaves reset, but the first frame has already taken the cleared
+value at its start, so its background is (0, 0, 0).
+
+The fetcher asks the ring for the buffers of the next frame (frame_begin) as soon
+as it has fetched the last pane row of the current one. Because it keeps two lines
+ahead, that happens when the pixel side closes row PANE - 3, near line
+PANE_Y + PANE - 2 (line 550 at full size). The ring then gives each pane its newest
+complete buffer, so a plane completed at time T is on screen from the first frame
+that starts after T if T falls before that line, and from the second otherwise. A
+pane of any frame comes from one complete buffer or is wholly background.
+
+The tables of what the pins show across an SDRAM reset and a video reset are in
+:doc:`resets` (Display across SDRAM and video resets). Their bounds follow from
+the rules above.
+
+* SDRAM reset. The pixel side is fenced before the SDRAM domain is reset, so
+  line_ready drops and the pane pixels show the background from the fence on. After
+  the release every pane buffer is free, and the first frame the fetcher asks for
+  has no pane. The pixel side consumes that frame in frame 0 if it is released
+  before line PANE_Y - 1 of frame 0 begins, and in frame 1 otherwise, so frame 0
+  shows no pane. The panes come back with the first pass after event E of the
+  resets chapter. That pass starts after the SDRAM initialisation (0.2 ms) when E
+  is the release, or after at most one retry wait of the pass control (4096
+  clk_render cycles, 55 us) when E is a commit, and it completes its three planes
+  within the worst pass time (19.2 ms at full size, :doc:`overview`). The last
+  plane is therefore complete by E + 19.4 ms and on screen from the second frame
+  start after that, by E + 52.7 ms, which is no later than the fourth frame that
+  starts after E. In general the panes are complete from the second frame start
+  after E + t_wait + t_pass.
+* Video reset. The sdram side is released about 0.1 us after the pixel side, asks
+  for a frame at once and so gets the newest complete buffer of each pane. Row 0
+  takes three bursts, which complete within about 9 us even behind a link burst and
+  a refresh (:doc:`overview`, Link FIFO), while line PANE_Y - 1 of frame 1 begins
+  3.7 ms after the release at full size. Frame 1 therefore shows complete panes.
+  If row 0 were late, the pixel side would start at frame 2 instead.
 
 Background
 ----------
@@ -283,6 +322,9 @@ late lines               single, consecutive, row 0 and the last row, each shown
                          as background and counted once, the next line shown
 sdram side reset         background until the next frame, no underrun counted
                          meanwhile, rows from row 0 after it
+sdram side reset ending  released a few cycles before the first pane line opens,
+before the first line    with row 0 not yet written: no underrun counted, that
+                         frame background, rows from row 0 in the next frame
 pixel domain reset       outputs and counters cleared, the next frame shown from
                          row 0, late lines counted again
 fetcher distance         never more than two lines ahead
