@@ -74,6 +74,7 @@ var
   pend_sel: boolean;
   pend_sel_replay: boolean;
   pend_sel_record: record_t;
+  load_first: boolean;
 
   ring_recent: array [0..1] of boolean;
   next_slot_read: slot_t;
@@ -115,6 +116,7 @@ var
   host_expect: boolean;
   shown_replay: boolean;
   shown_record: record_t;
+  load_passed: boolean;
   faults: 0..FAULT_LIMIT;
 
 function pin_slot(): slot_t;
@@ -175,6 +177,7 @@ begin
   pend_sel := false;
   pend_sel_replay := false;
   pend_sel_record := 0;
+  load_first := false;
 
   ring_recent[0] := true;
   ring_recent[1] := true;
@@ -193,6 +196,7 @@ begin
   host_expect := false;
   shown_replay := false;
   shown_record := 0;
+  load_passed := false;
   for s: slot_t do content[s] := GARBAGE; end;
 end;
 
@@ -308,12 +312,17 @@ begin
   serve_wr_end := !init_busy & !wr_fence & pend_wr_end & ring_quiet;
   serve_wr_begin := !init_busy & !wr_fence & pend_wr_begin & !pend_wr_end & ring_quiet;
   serve_ld_done := !init_busy & !ld_fence & pend_ld_done & !serve_wr_end & !serve_wr_begin;
-  serve_sel := !init_busy & pend_sel & !reading & !serve_wr_end & !serve_wr_begin & ring_quiet;
+  serve_sel := !init_busy & pend_sel & !reading & !load_first & !serve_wr_end & !serve_wr_begin
+               & ring_quiet;
   serve_ld_req := !init_busy & !ld_fence & pend_ld_req & !pend_ld_done
                   & !serve_wr_end & !serve_wr_begin & !serve_sel & ring_quiet;
   if serve_sel then
     assert host = H_WAIT "selection served with no request outstanding";
     host_expect := !host_replay | selectable(host_record);
+    if ld_req | (loader = L_WAIT & !answered) then
+      assert !load_passed "load request waits behind two selections";
+      load_passed := true;
+    end;
   end;
   ring_change := init_busy | serve_wr_end | serve_wr_begin | serve_ld_req | serve_sel | ld_req | sel_req;
 
@@ -431,6 +440,12 @@ begin
 
     if ld_fence then
       reading := false;
+    end;
+
+    if ld_fence | serve_ld_req then
+      load_first := false;
+    elsif serve_sel & (pend_ld_req | ld_req) then
+      load_first := true;
     end;
 
     -- held outputs are read only with their pulse, so they are cleared to merge states
@@ -634,6 +649,8 @@ begin
     render_stale := false;
     render_record := 0;
   end;
+
+  if loader != L_WAIT then load_passed := false; end;
 end;
 end;
 

@@ -53,6 +53,10 @@ MUTANTS = [
      "| serve_sel | ld_req | sel_req;",
      "| serve_sel;",
      'invariant "pinned record intact" failed'),
+    ("cine_ring_cycle.m", "selection ahead of a waiting load",
+     "!reading & !load_first & !serve_wr_end",
+     "!reading & !serve_wr_end",
+     "load request waits behind two selections"),
     ("pane_buffers_cycle.m", "plane start arrival not counted as a change",
      "| fb_begin | fb_fence;",
      "| fb_fence;",
@@ -69,6 +73,7 @@ REACH = [
     ("cine_ring_cycle.m", "window position wrapped", "!(replay_active & pin_position = 2 & newest_position = 0)"),
     ("cine_ring_cycle.m", "selection held by a read",
      "!(pend_sel & reading & !ring_recent[0] & !ring_recent[1])"),
+    ("cine_ring_cycle.m", "selection held by a waiting load", "!(pend_sel & load_first & !reading)"),
     ("pane_buffers_cycle.m", "ready, shown and writing in one pane",
      "!(exists a: buffer_t do exists b: buffer_t do exists c: buffer_t do buffer_state[0][a] = READY"
      " & buffer_state[0][b] = SHOWN & buffer_state[0][c] = WRITING end end end)"),
