@@ -277,7 +277,9 @@ frame 0                      every pane pixel shows the background
 frames 1 and later           each pane shows the background until it comes back, and is complete from
                              then on
 panes back                   all three panes complete in the fourth frame that starts after event E
-                             below at the latest, at full size (derived in :doc:`video`)
+                             below at the latest, at full size. At any size they are complete from
+                             the second frame start after E + t_wait + t_pass (derived in
+                             :doc:`video`)
 underruns                    none counted because of the reset
 ============================ ===========================================================================
 

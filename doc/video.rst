@@ -168,14 +168,14 @@ the rules above.
   has no pane. The pixel side consumes that frame in frame 0 if it is released
   before line PANE_Y - 1 of frame 0 begins, and in frame 1 otherwise, so frame 0
   shows no pane. The panes come back with the first pass after event E of the
-  resets chapter. That pass starts after the SDRAM initialisation (0.2 ms) when E
-  is the release, or after at most one retry wait of the pass control (4096
-  clk_render cycles, 55 us) when E is a commit, and it completes its three planes
-  within the worst pass time (19.2 ms at full size, :doc:`overview`). The last
-  plane is therefore complete by E + 19.4 ms and on screen from the second frame
-  start after that, by E + 52.7 ms, which is no later than the fourth frame that
-  starts after E. In general the panes are complete from the second frame start
-  after E + t_wait + t_pass.
+  resets chapter. Its planes are written once t_wait has passed, which is the
+  SDRAM initialisation (SDRAM_INIT_CYCLES, 0.2 ms at full size) when E is the
+  release, and at most one retry wait of the pass control (4096 clk_render cycles,
+  55 us) when E is a commit. The pass completes its three planes within the worst
+  pass time t_pass (19.2 ms at full size, :doc:`overview`). The last plane is
+  therefore complete by E + t_wait + t_pass and on screen from the second frame
+  start after that. At full size that is E + 19.4 ms and E + 52.7 ms at most, no
+  later than the fourth frame that starts after E.
 * Video reset. The sdram side is released about 0.1 us after the pixel side, asks
   for a frame at once and so gets the newest complete buffer of each pane. Row 0
   takes three bursts, which complete within about 9 us even behind a link burst and
