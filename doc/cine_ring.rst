@@ -77,7 +77,8 @@ is. With ``sel_replay`` high, ``sel_record`` is accepted when it is the pinned r
 window, that is ``newest - sel_record < RING_SLOTS - 2`` with no borrow. An accepted record is pinned and
 replay becomes active. A rejected request changes nothing. The response ``sel_resp`` with
 ``sel_accepted`` is withheld while a load is reading a slot and is given after the ``ld_done`` of that
-load, at most one load time (about 1.5 ms) later.
+load. A selection waits for one volume read at most (about 1.5 ms, see :doc:`overview`): the read in
+progress when it arrives, or the read of a load request that is served ahead of it (see Serving order).
 
 Pane buffers
 ~~~~~~~~~~~~
@@ -205,9 +206,16 @@ Ports
      - 1
      - client held in reset (added)
 
+Serving order
+-------------
+
 Requests are captured in one pending register per kind and served one per cycle. The ring side serves
-in the order volume end, begin, load done, selection, load request. A selection waits while a slot is being read and then
-goes ahead of the next load request, so it cannot be starved. The pane side serves plane end, plane
+in the order volume end, begin, load done, selection, load request, with one exception. A load request
+that is pending, or arrives, in a cycle in which a selection is served goes ahead of the next selection.
+The register ``load_first`` holds this until the load request is served or ``ld_fence`` drops it. A
+selection still waits while a slot is being read. A load request therefore waits behind one selection
+at most, and a selection waits for one volume read at most, so a host that selects again on every reply
+cannot hold loads off and a loader cannot hold selections off. The pane side serves plane end, plane
 start and frame start in that order.
 
 A ring request other than ``ld_done`` is served only when no ring request was served, and no ``ld_req``
@@ -239,6 +247,44 @@ response follows the request pulse after these cycles:
 
 ``wr_commit``, ``wr_abort``, ``fb_done`` and ``fb_abort`` take effect two cycles after their pulse, and
 a ring request that follows another ring request waits two more cycles.
+
+Load answer bound
+~~~~~~~~~~~~~~~~~
+
+Once the table walk after an SDRAM reset is over, ``ld_resp`` follows ``ld_req`` within 11 + 3W cycles
+of clk_sdram, where W is the number of ring writer requests served in between. Counting the cycle of the
+``ld_req`` pulse as cycle 0, the longest chain of events that delay the serve is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Earliest serve after it
+   * - ``ld_req`` itself, a change in cycle 0
+     - cycle 3
+   * - the host's pending ``sel_req`` arriving in cycle 2
+     - cycle 5
+   * - that selection served in cycle 5, ahead of the load (``load_first`` is set)
+     - cycle 8
+   * - the host's next ``sel_req``, sent on the reply, arriving in cycle 7
+     - cycle 10
+   * - each writer request, served first in a quiet cycle
+     - 3 cycles later
+
+The load is served in cycle 10 + 3W at the latest and ``ld_resp`` follows in the next cycle. No further
+selection can be served before it, because ``load_first`` is set, and the host sends no third request
+while its second waits. No read delays the chain: the volume reader sends ``ld_req`` at least one cycle
+after the ``ld_done`` of its previous read, ``ld_done`` is served within two cycles of its pulse, and so
+``reading`` is clear by cycle 3. A ring writer that receives a volume carrying data spends far longer
+than this bound between the begin and the end of that volume, so W is at most two (the end of one
+volume and the begin of the next). The bound is therefore 17 cycles
+(170 ns at 100 MHz), against 4 with the ring idle. Outside the bound are the table walk
+(``RING_SLOTS - 1`` cycles after an SDRAM reset), during which requests are held, and a link stream of
+empty volumes (see Open items).
+
+A selection that waits for a read gets ``sel_resp`` within 5 + 3W cycles of the ``ld_done`` pulse that
+ends it. The loader's next request can arrive one cycle after ``ld_done``, but ``load_first`` is clear
+then, because it was cleared when the load that started the read was served.
 
 Implementation
 --------------
@@ -305,9 +351,9 @@ ring side of the RTL cycle by cycle.
      - 9 s
    * - ``formal/cine_ring_cycle.m``
      - 4 slots, 4 records, 1 fault cycle
-     - 794,967
-     - 4,324,159
-     - 129 s
+     - 1,063,368
+     - 5,415,392
+     - 149 s
    * - ``formal/pane_buffers_cycle.m``
      - 2 panes, 3 buffers, 2 fault cycles
      - 194,703
@@ -315,11 +361,13 @@ ring side of the RTL cycle by cycle.
      - 21 s
 
 Times are for two threads, with the C verifier built by ``cc -O2 -mcx16``. Compilation adds about 5 s
-per model. The figures of the two cycle-level models are from ``runs/ring-cycle-model.md``. ``make model``
-runs the four models, the ten broken copies listed below and four reachability checks, each verifier
-limited to five minutes. It took 5 min 35 s on a loaded machine in that run. ``make test-formal`` runs the four models alone, the
-cycle-level models in their short configurations, in 1 min 35 s, which is short enough for CI. Both
-fail when rumur or the compiler is missing, when a property fails or when a verifier runs out of time.
+per model. The figures of ``formal/cine_ring_cycle.m`` are from ``make model`` at commit a3be6a3 and
+those of ``formal/pane_buffers_cycle.m`` from ``runs/ring-cycle-model.md``. ``make model`` runs the four
+models, the eleven broken copies listed below and five reachability checks, each verifier limited to five
+minutes. At a3be6a3 its verifiers took 321 s in all (20 passed, 0 failed). ``make test-formal`` runs the
+four models alone, the cycle-level models in their short configurations, in 1 min 26 s at a3be6a3, which
+is short enough for CI. Both fail when rumur or the compiler is missing, when a property fails or when a
+verifier runs out of time.
 
 The ring model contains the controller, the SDRAM contents of every slot, the ring writer, the loader
 with the record held by the beam memories, the host, and three faults (SDRAM reset, render reset and
@@ -360,8 +408,8 @@ Cycle-level models
 
 ``formal/cine_ring_cycle.m`` holds the ring side of ``cine_ring_ctrl`` register for register, and one
 rule step is one cycle of clk_sdram. It contains the position table, the out slot, the pin, ``fresh``,
-``reading``, the replay and record registers, the pending request registers, ``ring_recent``, the two
-registers of each table read, and the registered swap, load and window tests. The serve conditions,
+``reading``, the replay and record registers, the pending request registers, ``load_first``,
+``ring_recent``, the two registers of each table read, and the registered swap, load and window tests. The serve conditions,
 their priority and the capture of requests are those of the RTL, and the selection arithmetic is done on
 fields as wide as the RTL's (two bits of position at four slots). Each rule is one combination of
 inputs for that cycle:
@@ -401,6 +449,7 @@ the short one. The model checks that:
 * a load answer names the selected record in replay and the newest record in live view, its slot holds
   that record, and "unchanged" is given only when the beam memories hold it from after the last reset;
 * a selection is accepted exactly when, at the cycle it is served, the record is in the window or pinned;
+* between a load request and the cycle it is served, at most one selection is served;
 * the writer, the loader and the host can always be answered.
 
 ``formal/pane_buffers_cycle.m`` does the same for the pane side: the buffer states, ``fb_writing``, the
@@ -420,18 +469,18 @@ captured first, and the registered tests are then computed again from the state 
 later, so the clearing does not change any response.
 
 To show that the environment is not over-constrained, ``make model`` also adds to the short
-configurations an invariant that must fail for each of four states: a commit after a spare slot swap, a
-pin at a window position that wrapped, a selection held by a read while the ring is still, and a pane
-with READY, SHOWN and WRITING buffers at once. An unreachable state given in the same way was seen to
-fail this check.
+configurations an invariant that must fail for each of five states: a commit after a spare slot swap, a
+pin at a window position that wrapped, a selection held by a read while the ring is still, a selection
+held by a waiting load request, and a pane with READY, SHOWN and WRITING buffers at once. An unreachable
+state given in the same way was seen to fail this check.
 
-No counterexample was found against the RTL. The broken copies below each lose one timing rule of the
-RTL, and each is caught:
+No counterexample was found against the RTL. The broken copies below each lose one timing or priority
+rule of the RTL, and each is caught:
 
 .. list-table::
    :header-rows: 1
 
-   * - Timing rule removed
+   * - Rule removed
      - Counterexample
    * - two still cycles on the ring side (one instead)
      - a begin served two cycles after a commit gets the slot read for the old position and writes over
@@ -445,6 +494,9 @@ RTL, and each is caught:
    * - a still cycle before a frame start
      - a frame start served right after a plane end shows the buffers from before the plane end
        (``frame does not show the newest complete buffer``)
+   * - ``load_first`` in the selection serve
+     - a host that selects again on the reply has a second selection served while the same load
+       request waits (``load request waits behind two selections``)
 
 The cycle-level models leave out:
 
@@ -455,9 +507,9 @@ The cycle-level models leave out:
   input on the controller and is not modelled, and the render and link crossings appear only as their
   fences at the controller ports;
 * a fence or reset longer than one cycle except as repeated fault cycles, and two faults in one cycle;
-* fairness. The liveness properties say that a waiting client can always still be answered, not that it
-  will be. A host that sends a new selection as soon as each answer arrives is served ahead of a waiting
-  ``ld_req``, and this was not checked further;
+* fairness beyond the order of selections and load requests. The liveness properties say that a waiting
+  client can always still be answered, not that it will be. The order of selections and load requests is
+  checked as a safety property above, and the load answer bound in cycles by the unit testbench;
 * the third pane, and a ``fb_begin`` for pane 3.
 
 Decisions
@@ -470,6 +522,8 @@ The following rules were not fixed by the architecture and were settled while wr
   to protect both a replay and a live load.
 * A selection is held until the current read ends. Moving the pin during a read would leave the record
   being read unprotected.
+* A load request that waits while a selection is served goes ahead of the next selection. Without this
+  a host that selects again on every reply holds loads off for as long as it keeps doing so.
 * The first load after an SDRAM reset is always performed. Record numbers restart at 0, so the number
   held by the render domain may name a different volume after the reset.
 * The window test requires ``sel_record`` not above the newest record. With unsigned subtraction alone, a
@@ -519,6 +573,10 @@ The same faults are planted in copies of the RTL, and the unit testbench must fa
      - the writer restarts after a fence and finds its old buffer still WRITING
        (``plane start while a plane is being written``)
      - pane buffer exchange
+   * - load ahead of the next selection
+     - a second selection is served while a load request waits
+       (``load request waits behind two selections``)
+     - loads between back-to-back selections
 
 The design-review case of a render reset during a long cine freeze is run as its own test. The oldest
 selectable record is selected and loaded, three ring lengths of volumes are then written, the render
@@ -528,7 +586,7 @@ same slot and that the slot was never written.
 Unit testbench
 --------------
 
-``tb/unit/ring/ring_tb.sv`` runs in Icarus Verilog. It drives every client with the six directed cases
+``tb/unit/ring/ring_tb.sv`` runs in Icarus Verilog. It drives every client with the seven directed cases
 above and then with random traffic from all clients at once, with SDRAM resets, render resets, writer
 fences and pixel fences injected. A reference model in the testbench keeps the record held in each slot
 and the buffer states, applies each request at the cycle where the controller serves it, and checks
@@ -536,9 +594,16 @@ every response, the status outputs on every cycle, and that no protected record 
 grant that meets a pixel fence still sets the model's shown buffers, because the buffers moved when the
 frame was served, and a plane start of panes 0 to 2 that is not granted within 1,000 cycles is an error.
 
+In the case of loads between back-to-back selections the host sends 400 selections, each in the cycle
+its reply is seen or up to six cycles later. The loader asks again up to three cycles after each answer,
+or after the read that the answer started, and a writer commits volumes meanwhile. Every load answer is checked against 11 + 3W cycles (Load answer
+bound) and against one selection served at most while it waited. The longest wait seen, less the
+writer term, is 11 cycles at every ring size, so the worst case of the bound is reached. The controller
+without ``load_first`` answers no load until the host stops.
+
 ``make test-ring`` lints the controller with Verilator at ``RING_SLOTS`` 4, 6 and 377,
 runs the testbench at the three sizes (100,000 random cycles at 4 and 6, 20,000 at 377), and runs the
-five planted faults. All 11 checks passed, in about 100 s.
+six planted faults. At commit 9b1f2d8 all 12 checks passed, in 6 min 20 s.
 
 Open items
 ----------
@@ -555,6 +620,6 @@ Open items
   clk_sdram and clears the pending selection at the same time (``reset_ctrl``), so the case cannot
   arise in the full design. A controller reused with a separately reset host side would need the
   fence.
-* The selection is served ahead of a waiting load request. A host that selects again as soon as each
-  answer arrives can hold off the load for as long as it keeps doing so. The host crossing limits the
-  rate in the full design, but no check bounds the wait.
+* Writer requests rank first. A link stream of empty volumes (a start marker followed at once by another
+  marker) makes the writer send a request every few cycles, each volume being aborted, and that can hold
+  load requests and selections off for as long as it lasts. Volumes that carry data cannot.
