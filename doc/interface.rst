@@ -560,10 +560,19 @@ volume commit and load request in one cycle  the commit is served first, so the 
                                              with the record just committed. A load request
                                              served before the commit arrives loads the previous
                                              record, and the next pass loads the new one
-replay selection and load request together   the selection is served first, the load then reads
-                                             the newly selected record
+replay selection and load request together   the selection is served first and the load then
+                                             reads the newly selected record. A load request
+                                             already waiting when a selection is served goes
+                                             ahead of the next selection, so a load waits behind
+                                             one selection at most and ld_resp follows its
+                                             request within 17 clk_sdram cycles (11, and 3 for
+                                             each of at most two ring writer requests, see
+                                             :doc:`cine_ring`, "Load answer bound")
 selection while a load is in progress        served once the volume reader has read the whole
-                                             record (ld_done), ahead of the next load request
+                                             record (ld_done), with its reply within 5 clk_sdram
+                                             cycles of ld_done plus 3 for each ring writer
+                                             request, and ahead of the next load request. A
+                                             selection waits for one volume read at most
 first load request after an SDRAM reset      never answered as unchanged, because record numbers
                                              restart at 0 and the beam memories may hold an old
                                              record of the same number
