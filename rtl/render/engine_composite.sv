@@ -10,13 +10,17 @@ module engine_composite #(
   input  logic        tab_we,
   input  logic [10:0] tab_addr,
   input  logic [7:0]  tab_data,
+  input  logic        map_read,
+  input  logic [8:0]  map_addr,
+  output logic [7:0]  map_data,
   input  logic [15:0] sample,
   input  logic        valid,
   input  logic        first,
   input  logic        last,
   input  logic        live,
   output logic        res_valid,
-  output logic [7:0]  res_pixel
+  output logic [7:0]  res_pixel,
+  output logic        res_nodata
 );
 
   localparam int COUNT_BITS = $clog2(STEPS_MAX + 1);
@@ -31,13 +35,27 @@ module engine_composite #(
 
   localparam logic [17*32-1:0] RECIP = recip_table();
 
-  // opacity table, one DP16KD written through its second port
-  logic [7:0] opacity_table [2048];
-  logic [7:0] opacity_read, opacity;
+  // opacity table and gray maps, one DP16KD
+  // Port B takes a table write or a map read in a cycle. The render pass never writes in a map
+  // read cycle, and a write still wins here so that a table entry can never be lost.
+  // No read ever meets a write to its own address, because the banks in use are never written,
+  // so collisions are left undefined and yosys adds no read-first bypass.
+  (* no_rw_check *)
+  logic [7:0]  opacity_table [2048];
+  logic [7:0]  opacity_read, opacity;
+  logic [10:0] port_addr;
+  logic [7:0]  port_read;
+
+  assign port_addr = (map_read && !tab_we) ? {2'b11, map_addr} : tab_addr;
+
+  always_ff @(posedge clk) begin
+    if (tab_we)
+      opacity_table[port_addr] <= tab_data;
+    port_read <= opacity_table[port_addr];
+  end
 
   always_ff @(posedge clk)
-    if (tab_we)
-      opacity_table[tab_addr] <= tab_data;
+    map_data <= port_read;
 
   // the EBR clock-to-output takes half the period, so its data is registered before use
   always_ff @(posedge clk) begin
@@ -71,6 +89,11 @@ module engine_composite #(
   logic [31:0]           prod_weight;
   logic                  done_sel;
 
+  logic                  minimum;
+  logic                  higher;
+
+  assign minimum     = mode == 2'd3;
+  assign higher      = sample_1 > peak_1;
   assign done_sel    = !first_0 && done_4;
   assign colour_next = colour_4 + 17'(prod_weight[31:16]);
 
@@ -92,7 +115,7 @@ module engine_composite #(
     colour_2   <= colour_1;
     done_2     <= done_1;
     sample_2   <= sample_1;
-    peak_2     <= (valid_1 && sample_1 > peak_1) ? sample_1 : peak_1;
+    peak_2     <= (valid_1 && (count_1 == '0 || higher != minimum)) ? sample_1 : peak_1;
     sum_2      <= sum_1 + (valid_1 ? 17'(sample_1[15:4]) : 17'd0);
     count_2    <= count_1 + COUNT_BITS'(valid_1);
   end
@@ -164,11 +187,11 @@ module engine_composite #(
 
   always_ff @(posedge clk) begin
     case (mode)
-      2'd0:    res_pixel <= max_g;
       2'd1:    res_pixel <= !any_g ? 8'd0 : (mean_round > 14'd255) ? 8'd255 : mean_round[7:0];
       2'd2:    res_pixel <= composite_g;
-      default: res_pixel <= 8'd0;
+      default: res_pixel <= max_g;
     endcase
+    res_nodata <= !any_g;
   end
 
   always_ff @(posedge clk) begin

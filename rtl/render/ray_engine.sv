@@ -34,9 +34,13 @@ module ray_engine #(
   input  logic               tab_we,
   input  logic [10:0]        tab_addr,
   input  logic [7:0]         tab_data,
+  input  logic               map_read,
+  input  logic [8:0]         map_addr,
+  output logic [7:0]         map_data,
 
   output logic               res_valid,
   output logic [7:0]         res_pixel,
+  output logic               res_nodata,
   output logic               busy
 );
 
@@ -202,13 +206,17 @@ module ray_engine #(
     .tab_we     (tab_we),
     .tab_addr   (tab_addr),
     .tab_data   (tab_data),
+    .map_read   (map_read),
+    .map_addr   (map_addr),
+    .map_data   (map_data),
     .sample     (sample),
     .valid      (valid_sample),
     .first      (first_sample),
     .last       (last_sample),
     .live       (live_sample),
     .res_valid  (res_valid),
-    .res_pixel  (res_pixel)
+    .res_pixel  (res_pixel),
+    .res_nodata (res_nodata)
   );
 
   // busy until the last result of the group has left

@@ -6,7 +6,7 @@ module ray_scheduler #(
   input  logic                     rst,
   input  logic                     plane_start,
   input  logic [1:0]               plane_index,
-  input  logic [230:0]             plane_fields,
+  input  logic [232:0]             plane_fields,
   input  logic [55:0]              globals,
   input  logic                     abort,
   output logic                     aborting,
@@ -26,6 +26,8 @@ module ray_scheduler #(
   output logic [15:0]              stop,
   output logic [1:0]               plane,
   output logic                     table_bank,
+  output logic                     map_bank,
+  output logic                     map_enable,
 
   output logic [ENGINES-1:0]       start_valid,
   output logic [1:0]               start_ray,
@@ -53,7 +55,7 @@ module ray_scheduler #(
   state_t state;
 
   // plane registers, latched at plane start
-  logic [230:0] fields;
+  logic [232:0] fields;
   logic [55:0]  volume;
 
   logic signed [20:0] o_x, o_y, o_z;
@@ -76,6 +78,8 @@ module ray_scheduler #(
   assign table_bank = fields[209];
   assign steps = fields[214:210];
   assign stop  = fields[230:215];
+  assign map_bank   = fields[231];
+  assign map_enable = fields[232];
 
   assign k_scale = volume[15:0];
   assign r0      = volume[34:16];

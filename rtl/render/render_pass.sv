@@ -8,17 +8,20 @@ module render_pass #(
   input  logic         fence_ctrl,
 
   input  logic         commit_valid,
-  input  logic [748:0] commit_data,
+  input  logic [754:0] commit_data,
 
   input  logic         table_valid,
-  input  logic [42:0]  table_data,
+  input  logic [43:0]  table_data,
   output logic         table_refused,
   output logic [2:0]   table_busy,
+  output logic [2:0]   map_busy,
   output logic [2:0]   plane_active,
   output logic [2:0]   plane_bank,
-  output logic         tab_we,
+  output logic [2:0]   plane_map_bank,
+  output logic [3:0]   tab_we,
   output logic [10:0]  tab_addr,
   output logic [7:0]   tab_data,
+  input  logic         map_claim,
 
   output logic         load_req_valid,
   input  logic         load_req_ready,
@@ -32,7 +35,7 @@ module render_pass #(
 
   output logic         plane_start,
   output logic [1:0]   plane_index,
-  output logic [230:0] plane_fields,
+  output logic [232:0] plane_fields,
   output logic [55:0]  globals,
   output logic         plane_abort,
   input  logic         plane_done,
@@ -40,6 +43,7 @@ module render_pass #(
   input  logic         running,
   input  logic [1:0]   running_plane,
   input  logic         running_bank,
+  input  logic         running_map_bank,
 
   output logic         volume_complete,
   output logic [31:0]  loaded_record,
@@ -61,7 +65,7 @@ module render_pass #(
   pass_state_t state;
 
   // committed set, kept through a render reset so that rendering resumes without a new commit
-  logic [748:0] committed;
+  logic [754:0] committed;
 
   always_ff @(posedge clk) begin
     if (rst_config)
@@ -70,13 +74,15 @@ module render_pass #(
       committed <= commit_data;
   end
 
-  // plane slices by case, because a variable part-select with a stride of 231 maps to a multiplier
-  logic [230:0] plane_set [3];
+  // plane slices by case, because a variable part-select with a stride of 233 maps to a multiplier
+  logic [232:0] plane_set [3];
   logic [2:0]   committed_banks;
+  logic [2:0]   committed_map_banks;
 
   for (genvar p = 0; p < 3; p++) begin : slice
-    assign plane_set[p]       = committed[231*p +: 231];
-    assign committed_banks[p] = committed[231*p + 209];
+    assign plane_set[p]           = committed[233*p +: 233];
+    assign committed_banks[p]     = committed[233*p + 209];
+    assign committed_map_banks[p] = committed[233*p + 231];
   end
 
   always_comb
@@ -86,7 +92,7 @@ module render_pass #(
       default: plane_fields = plane_set[0];
     endcase
 
-  assign globals = committed[693 +: 56];
+  assign globals = committed[699 +: 56];
 
   // pass sequence
   logic [WAIT_BITS-1:0] wait_count;
@@ -187,68 +193,101 @@ module render_pass #(
     end
   end
 
-  // opacity table writes, refused on a bank that the committed set or the running plane uses
+  // table writes, refused on a bank that the committed set or the running plane uses
+  // Plane 3 is refused too, since its region of every block holds the gray maps.
+  logic        table_map;
   logic [1:0]  table_plane;
   logic        table_bank;
-  logic        committed_bank;
+  logic        bank_committed;
+  logic        bank_running;
   logic        refuse;
+
+  assign table_map   = table_data[43];
+  assign table_plane = table_data[42:41];
+  assign table_bank  = table_data[40];
+
+  always_comb begin
+    bank_committed = 1'b1;
+    bank_running   = 1'b0;
+    if (table_plane != 2'd3) begin
+      bank_committed = (table_map ? committed_map_banks[table_plane] : committed_banks[table_plane])
+                    == table_bank;
+      bank_running   = running && running_plane == table_plane
+                    && (table_map ? running_map_bank : running_bank) == table_bank;
+    end
+  end
+
+  // a write waits for cycles in which the writer does not read a map through port B
   logic        writing;
   logic [1:0]  entry;
-  logic [8:0]  entry_base;
+  logic [1:0]  entry_plane;
+  logic        entry_map;
+  logic [6:0]  entry_base;
   logic [31:0] entries;
-
+  logic [3:0]  targets;
   logic        unused_index;
 
-  assign unused_index   = ^table_data[33:32];
-  assign table_plane    = table_data[42:41];
-  assign table_bank     = table_data[40];
-  assign committed_bank = table_plane == 2'd3 ? 1'b0 : committed_banks[table_plane];
-  assign refuse = committed_bank == table_bank
-               || (running && running_plane == table_plane && running_bank == table_bank);
+  assign unused_index = ^table_data[33:32];
+  assign refuse       = bank_committed || bank_running || writing;
+
+  // an opacity write goes to every block, a map write to its own plane's engine only
+  assign targets = entry_map ? {1'b0, entry_plane == 2'd2, entry_plane == 2'd1, entry_plane == 2'd0} : 4'b1111;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       table_refused       <= 1'b0;
       table_refused_count <= '0;
-      writing             <= 1'b0;
-      entry               <= '0;
-      entry_base          <= '0;
-      entries             <= '0;
-      tab_we              <= 1'b0;
-      tab_addr            <= '0;
-      tab_data            <= '0;
     end else begin
       table_refused <= 1'b0;
-      tab_we        <= 1'b0;
+      if (table_valid && !fence_ctrl && refuse) begin
+        table_refused       <= 1'b1;
+        table_refused_count <= table_refused_count + 1'b1;
+      end
+    end
+  end
 
-      if (writing) begin
-        tab_we   <= 1'b1;
-        tab_addr <= {entry_base, entry};
+  // A render reset does not stop a write that has been taken, because the host saw it delivered.
+  always_ff @(posedge clk) begin
+    if (rst_config) begin
+      writing     <= 1'b0;
+      entry       <= '0;
+      entry_plane <= '0;
+      entry_map   <= 1'b0;
+      entry_base  <= '0;
+      entries     <= '0;
+      tab_we      <= '0;
+      tab_addr    <= '0;
+      tab_data    <= '0;
+    end else begin
+      tab_we <= '0;
+
+      if (writing && !map_claim) begin
+        tab_we   <= targets;
+        tab_addr <= {entry_map ? 2'b11 : entry_plane, entry_base, entry};
         tab_data <= entries[8*entry +: 8];
         entry    <= entry + 1'b1;
         if (entry == 2'd3)
           writing <= 1'b0;
       end
 
-      if (table_valid && !fence_ctrl) begin
-        if (refuse) begin
-          table_refused       <= 1'b1;
-          table_refused_count <= table_refused_count + 1'b1;
-        end else begin
-          writing    <= 1'b1;
-          entry      <= '0;
-          entry_base <= table_data[42:34];
-          entries    <= table_data[31:0];
-        end
+      if (table_valid && !fence_ctrl && !refuse) begin
+        writing     <= 1'b1;
+        entry       <= '0;
+        entry_plane <= table_plane;
+        entry_map   <= table_map;
+        entry_base  <= table_data[40:34];
+        entries     <= table_data[31:0];
       end
     end
   end
 
   // a plane keeps its bank until it ends, so both banks of that plane index can be in use
   for (genvar p = 0; p < 3; p++) begin : busy
-    assign table_busy[p]   = running && running_plane == 2'(p) && running_bank != committed_banks[p];
-    assign plane_active[p] = running && running_plane == 2'(p);
-    assign plane_bank[p]   = running_bank;
+    assign table_busy[p]     = running && running_plane == 2'(p) && running_bank != committed_banks[p];
+    assign map_busy[p]       = running && running_plane == 2'(p) && running_map_bank != committed_map_banks[p];
+    assign plane_active[p]   = running && running_plane == 2'(p);
+    assign plane_bank[p]     = running_bank;
+    assign plane_map_bank[p] = running_map_bank;
   end
 
 endmodule

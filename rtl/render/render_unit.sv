@@ -13,14 +13,16 @@ module render_unit #(
   input  logic         fence_ctrl,
 
   input  logic         commit_valid,
-  input  logic [748:0] commit_data,
+  input  logic [754:0] commit_data,
 
   input  logic         table_valid,
-  input  logic [42:0]  table_data,
+  input  logic [43:0]  table_data,
   output logic         table_refused,
   output logic [2:0]   table_busy,
+  output logic [2:0]   map_busy,
   output logic [2:0]   plane_active,
   output logic [2:0]   plane_bank,
+  output logic [2:0]   plane_map_bank,
 
   output logic         load_req_valid,
   input  logic         load_req_ready,
@@ -64,19 +66,22 @@ module render_unit #(
   logic         load_done;
   logic         plane_start;
   logic [1:0]   plane_index;
-  logic [230:0] plane_fields;
+  logic [232:0] plane_fields;
   logic [55:0]  globals;
   logic         plane_abort;
   logic         plane_aborting;
   logic         plane_done;
   logic         scheduler_idle;
   logic         running;
-  logic         tab_we;
+  logic [3:0]   tab_we;
   logic [10:0]  tab_addr;
   logic [7:0]   tab_data;
+  logic         map_claim;
 
   logic [1:0]   plane;
   logic         table_bank;
+  logic         map_bank;
+  logic         map_enable;
 
   render_pass #(.RETRY_WAIT(RETRY_WAIT)) pass (
     .clk                 (clk),
@@ -90,11 +95,14 @@ module render_unit #(
     .table_data          (table_data),
     .table_refused       (table_refused),
     .table_busy          (table_busy),
+    .map_busy            (map_busy),
     .plane_active        (plane_active),
     .plane_bank          (plane_bank),
+    .plane_map_bank      (plane_map_bank),
     .tab_we              (tab_we),
     .tab_addr            (tab_addr),
     .tab_data            (tab_data),
+    .map_claim           (map_claim),
     .load_req_valid      (load_req_valid),
     .load_req_ready      (load_req_ready),
     .load_req_data       (load_req_data),
@@ -113,6 +121,7 @@ module render_unit #(
     .running             (running),
     .running_plane       (plane),
     .running_bank        (table_bank),
+    .running_map_bank    (map_bank),
     .volume_complete     (volume_complete),
     .loaded_record       (loaded_record),
     .loaded_valid        (loaded_valid),
@@ -193,6 +202,8 @@ module render_unit #(
     .stop         (stop),
     .plane        (plane),
     .table_bank   (table_bank),
+    .map_bank     (map_bank),
+    .map_enable   (map_enable),
     .start_valid  (start_valid),
     .start_ray    (start_ray),
     .start_x      (start_x),
@@ -212,6 +223,10 @@ module render_unit #(
   // frame-buffer writer
   logic [ENGINES-1:0]   res_valid;
   logic [8*ENGINES-1:0] res_pixel;
+  logic [ENGINES-1:0]   res_nodata;
+  logic                 map_read;
+  logic [8:0]           map_addr;
+  logic [3*8-1:0]       map_data;
 
   fb_writer #(.ENGINES(ENGINES), .ADDR_BITS(11)) writer (
     .clk         (clk),
@@ -219,10 +234,17 @@ module render_unit #(
     .discard     (fence_sdram || plane_aborting),
     .res_valid   (res_valid),
     .res_pixel   (res_pixel),
+    .res_nodata  (res_nodata),
     .group_issue (group_issue),
     .mark_start  (mark_start),
     .mark_end    (mark_end),
     .pane        (plane),
+    .map_bank    (map_bank),
+    .map_enable  (map_enable),
+    .map_claim   (map_claim),
+    .map_read    (map_read),
+    .map_addr    (map_addr),
+    .map_data    (map_data),
     .credit      (credit),
     .idle        (writer_idle),
     .fb_wr_en    (fb_wr_en),
@@ -271,6 +293,25 @@ module render_unit #(
 
     (* keep *) always_ff @(posedge clk) engine_rst <= rst;
 
+    // engines 0 to 2 hold the gray maps of planes 0 to 2, the others only opacity tables
+    logic       engine_tab_we;
+    logic       engine_map_read;
+    logic [8:0] engine_map_addr;
+    logic [7:0] engine_map_data;
+
+    if (e < 3) begin : map_port
+      assign engine_tab_we     = tab_we[e];
+      assign engine_map_read   = map_read;
+      assign engine_map_addr   = map_addr;
+      assign map_data[8*e +: 8] = engine_map_data;
+    end else begin : table_port
+      logic unused_map_data;
+      assign engine_tab_we   = tab_we[3];
+      assign engine_map_read = 1'b0;
+      assign engine_map_addr = '0;
+      assign unused_map_data = ^engine_map_data;
+    end
+
     // ray start copy, so that each shadow set and its write enable stay together beside the engine
     logic               engine_start_valid;
     logic [1:0]         engine_start_ray;
@@ -312,11 +353,15 @@ module render_unit #(
       .start_ready (start_ready[e]),
       .bank_addr   (bank_addr[104*e +: 104]),
       .bank_data   (bank_data[64*e +: 64]),
-      .tab_we      (tab_we),
+      .tab_we      (engine_tab_we),
       .tab_addr    (tab_addr),
       .tab_data    (tab_data),
+      .map_read    (engine_map_read),
+      .map_addr    (engine_map_addr),
+      .map_data    (engine_map_data),
       .res_valid   (res_valid[e]),
       .res_pixel   (res_pixel[8*e +: 8]),
+      .res_nodata  (res_nodata[e]),
       .busy        (engine_busy[e])
     );
   end

@@ -225,9 +225,9 @@ module slab_top #(
 
     // host to render, sdram and pixel
     logic         commit_src_valid, commit_src_ready, commit_dst_valid;
-    logic [748:0] commit_src_data, commit_dst_data;
+    logic [754:0] commit_src_data, commit_dst_data;
 
-    cdc_handshake #(.WIDTH(749)) commit_transfer (
+    cdc_handshake #(.WIDTH(755)) commit_transfer (
         .src_clk(clk_ctrl), .src_rst(xrst_ctrl_render),
         .src_valid(commit_src_valid), .src_ready(commit_src_ready), .src_data(commit_src_data),
         .dst_clk(clk_render), .dst_rst(xrst_render_ctrl),
@@ -235,9 +235,9 @@ module slab_top #(
     );
 
     logic        table_src_valid, table_src_ready, table_dst_valid;
-    logic [42:0] table_src_data, table_dst_data;
+    logic [43:0] table_src_data, table_dst_data;
 
-    cdc_handshake #(.WIDTH(43)) table_transfer (
+    cdc_handshake #(.WIDTH(44)) table_transfer (
         .src_clk(clk_ctrl), .src_rst(xrst_ctrl_render),
         .src_valid(table_src_valid), .src_ready(table_src_ready), .src_data(table_src_data),
         .dst_clk(clk_render), .dst_rst(xrst_render_ctrl),
@@ -323,7 +323,7 @@ module slab_top #(
 
     // render unit
     logic        volume_complete;
-    logic [2:0]  plane_active, plane_bank;
+    logic [2:0]  plane_active, plane_bank, plane_map_bank, map_busy;
     logic [31:0] loaded_record, pass_count, load_count, load_failure_count, table_refused_count;
 
     render_unit #(
@@ -333,7 +333,8 @@ module slab_top #(
         .fence_ctrl(xrst_render_ctrl),
         .commit_valid(commit_dst_valid), .commit_data(commit_dst_data),
         .table_valid(table_dst_valid), .table_data(table_dst_data),
-        .table_refused(), .table_busy(), .plane_active(plane_active), .plane_bank(plane_bank),
+        .table_refused(), .table_busy(), .map_busy(map_busy), .plane_active(plane_active),
+        .plane_bank(plane_bank), .plane_map_bank(plane_map_bank),
         .load_req_valid(load_req_src_valid), .load_req_ready(load_req_src_ready),
         .load_req_data(load_req_src_data),
         .load_resp_valid(load_resp_dst_valid), .load_resp_data(load_resp_dst_data),
@@ -512,6 +513,7 @@ module slab_top #(
         .link_present(link_present), .link_aligned(link_aligned_ctrl),
         .volume_complete(volume_complete_ctrl), .newest_valid(newest_valid_ctrl),
         .replay_active(replay_active_ctrl), .plane_active(plane_active), .plane_bank(plane_bank),
+        .plane_map_bank(plane_map_bank), .map_busy(map_busy),
         .newest_record(newest_record_ctrl), .loaded_record(loaded_record_ctrl),
         .sdram_calibration(sdram_calibration_ctrl), .counters(counters), .flag_events(flag_events),
         .commit_refused_event(), .table_refused_event(table_refused_event),
