@@ -7,10 +7,12 @@ ENGINE_CHECKS := python3 tb/unit/common/run_checks.py
 ENGINE_CI_PARAMS := -GBEAMS=8 -GSAMPLES=16 -GPANE=16
 ENGINE_FULL_PARAMS := -GBEAMS=24 -GSAMPLES=112 -GPANE=384
 
-# every mode on two phantom cases, the apex case and the early-stop case
+# every mode on two phantom cases, the apex case and the early-stop case, and the minimum on the
+# shell's cavity, the spheres and the apex
 ENGINE_CI_VECTORS := spheres-a-p0 spheres-a-p1 spheres-a-p2 wires-b-p0 wires-b-p1 wires-b-p2 \
-                     behind-probe-p0 behind-probe-p1 behind-probe-p2 early-stop-p0 early-stop-p1 early-stop-p2
-ENGINE_ICARUS_VECTORS := spheres-a-p0 spheres-a-p1 spheres-a-p2 behind-probe-p2
+                     behind-probe-p0 behind-probe-p1 behind-probe-p2 early-stop-p0 early-stop-p1 early-stop-p2 \
+                     shell-min-b-p1 spheres-min-a-p0 behind-probe-min-p2
+ENGINE_ICARUS_VECTORS := spheres-a-p0 spheres-a-p1 spheres-a-p2 behind-probe-p2 shell-min-b-p1
 ENGINE_FULL_VECTORS := spheres-a-p0 spheres-a-p1 spheres-a-p2 early-stop-p0
 
 ENGINE_OOC_SEEDS ?= 1 2

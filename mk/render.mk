@@ -5,8 +5,8 @@ RENDER_RTL := rtl/render/render_unit.sv rtl/render/render_pass.sv rtl/render/vol
               rtl/render/ray_scheduler.sv rtl/render/fb_writer.sv rtl/render/beam_memory.sv
 RENDER_ENGINE_RTL := rtl/render/ray_engine.sv $(sort $(wildcard rtl/render/engine_*.sv))
 RENDER_FIFO_RTL := rtl/common/async_fifo.sv rtl/common/cdc_sync.sv
-RENDER_CASES := spheres-a
-RENDER_MORE_CASES := spheres-a behind-probe early-stop shell-b wires-c
+RENDER_CASES := spheres-a map-invert-apex
+RENDER_MORE_CASES := spheres-a behind-probe early-stop shell-b wires-c map-a map-b shell-min-b behind-probe-min
 
 .PHONY: lint-render test-render test-render-cases synth-render ooc-render ooc-render-blocks
 

@@ -41,8 +41,12 @@ module tb_ray_engine #(
   logic               tab_we;
   logic [10:0]        tab_addr;
   logic [7:0]         tab_data;
+  logic               map_read;
+  logic [8:0]         map_addr;
+  logic [7:0]         map_data;
   logic               res_valid;
   logic [7:0]         res_pixel;
+  logic               res_nodata;
   logic               busy;
 
   ray_engine #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .STEPS_MAX(STEPS_MAX)) dut (.*);
@@ -50,6 +54,7 @@ module tb_ray_engine #(
   // vectors
   logic [159:0] rays   [RAYS];
   logic [7:0]   expected [RAYS];
+  logic         nodata [RAYS];
   logic [7:0]   banks  [8 * 8192];
   logic [7:0]   opacity [2048];
   logic         trace_valid [RAYS * STEPS_MAX];
@@ -259,6 +264,10 @@ module tb_ray_engine #(
           passed++;
         else
           fail($sformatf("ray %0d expected %02x got %02x", results, expected[results], res_pixel));
+        if (res_nodata === nodata[results])
+          passed++;
+        else
+          fail($sformatf("ray %0d expected no-data %0d got %0d", results, nodata[results], res_nodata));
         result_at[results] <= cycle;
         if (results % 4 != 0) begin
           if (cycle == result_at[results - 1] + 1)
@@ -339,6 +348,31 @@ module tb_ray_engine #(
     end
   end
 
+  // gray map reads through port B while the plane runs, checked two cycles later
+  logic [7:0] map_image [512];
+  logic       map_reading = 1'b0;
+  logic [1:0] read_pending = '0;
+  logic [8:0] read_addr [2];
+  int         map_reads = 0;
+
+  always @(posedge clk) begin
+    logic [31:0] pick;
+    pick = shuffle(noise ^ 32'(cycle) ^ 32'h5bd1e995);
+    map_read <= map_reading && pick[0];
+    map_addr <= 9'(pick[17:9]);
+    read_pending <= {read_pending[0], map_read && !tab_we};
+    read_addr[0] <= map_addr;
+    read_addr[1] <= read_addr[0];
+    if (read_pending[1]) begin
+      map_reads++;
+      if (map_data === map_image[read_addr[1]])
+        passed++;
+      else
+        fail($sformatf("map entry %0d expected %02x got %02x", read_addr[1], map_image[read_addr[1]],
+                       map_data));
+    end
+  end
+
   initial begin
     longint limit;
 
@@ -361,10 +395,11 @@ module tb_ray_engine #(
     read_trace();
     $readmemh({folder, "/rays.hex"}, rays);
     $readmemh({folder, "/expect.hex"}, expected);
+    $readmemh({folder, "/nodata.hex"}, nodata);
     $readmemh({folder, "/banks.hex"}, banks);
     $readmemh({folder, "/table.hex"}, opacity);
     if ($isunknown(rays[RAYS - 1]) || $isunknown(expected[RAYS - 1]) || $isunknown(banks[8 * 8192 - 1])
-        || $isunknown(opacity[2047]))
+        || $isunknown(opacity[2047]) || $isunknown(nodata[RAYS - 1]))
       fail("a vector file is missing or short");
     if (failed != 0) begin
       $display("%0d passed, %0d failed", passed, failed);
@@ -379,13 +414,17 @@ module tb_ray_engine #(
     else
       passed++;
 
+    // the plane-3 region holds a map pattern instead of the vector file's entries
+    for (int i = 0; i < 512; i++)
+      map_image[i] = 8'(i * 37 + 11);
     for (int i = 0; i < 2048; i++) begin
       tab_we   <= 1'b1;
       tab_addr <= 11'(i);
-      tab_data <= opacity[i];
+      tab_data <= i >= 1536 ? map_image[i - 1536] : opacity[i];
       @(posedge clk);
     end
     tab_we <= 1'b0;
+    map_reading <= 1'b1;
     repeat (3) @(posedge clk);
 
     pick_group_style();
@@ -416,10 +455,12 @@ module tb_ray_engine #(
     if (results != RAYS)
       fail($sformatf("%0d results for %0d rays", results, RAYS));
 
+    if (map_reads < RAYS)
+      fail($sformatf("only %0d map reads beside the plane", map_reads));
     if (GROUPS >= 16 && (back_to_back == 0 || after_gap == 0))
       fail($sformatf("traffic too narrow: %0d groups back to back, %0d after a gap", back_to_back, after_gap));
-    $display("%0d pixels, %0d samples checked, %0d groups back to back, %0d after a gap, result latency %0d",
-             RAYS, samples, back_to_back, after_gap, latency);
+    $display("%0d pixels, %0d samples, %0d map reads checked, %0d groups back to back, %0d after a gap, result latency %0d",
+             RAYS, samples, map_reads, back_to_back, after_gap, latency);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "engine bench failed");

@@ -35,6 +35,10 @@ def main():
             offset = address - 0x1000
             plane, bank, index = offset >> 9, (offset >> 8) & 1, offset & 0xFF
             tables.append((plane << 41) | (bank << 40) | (index << 32) | data)
+        elif 0x1800 <= address < 0x1E00:
+            offset = address - 0x1800
+            plane, bank, index = offset >> 9, (offset >> 8) & 1, offset & 0xFF
+            tables.append((1 << 43) | (plane << 41) | (bank << 40) | (index << 32) | data)
         else:
             registers[address] = data
 
@@ -55,10 +59,16 @@ def main():
         packed |= ((mode >> 8) & 1) << 209
         packed |= field(mode >> 16, 5) << 210
         packed |= field(reg(0x34), 16) << 215
-        commit |= packed << (231 * plane)
-    commit |= field(registers.get(0x34, 0x0C00), 16) << 693
-    commit |= field(registers.get(0x38, 0), 19) << 709
-    commit |= field(registers.get(0x3C, 0x400), 21) << 728
+        packed |= ((mode >> 9) & 1) << 231
+        packed |= ((mode >> 10) & 1) << 232
+        commit |= packed << (233 * plane)
+    commit |= field(registers.get(0x34, 0x0C00), 16) << 699
+    commit |= field(registers.get(0x38, 0), 19) << 715
+    commit |= field(registers.get(0x3C, 0x400), 21) << 734
+
+    if len(tables) > 1024:
+        print(f"case {args.case} has {len(tables)} table writes, more than the testbench holds")
+        return 1
 
     volume = read_hex(os.path.join(args.case, "volume.hex"))
     pixels = read_hex(os.path.join(args.case, "expect.hex"))
@@ -78,7 +88,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     header = HEADER.format(args.case)
     with open(os.path.join(args.out, "commit.hex"), "w") as out:
-        out.write(header + f"{commit:0188x}\n")
+        out.write(header + f"{commit:0189x}\n")
     with open(os.path.join(args.out, "tables.hex"), "w") as out:
         out.write(header + "".join(f"{t:011x}\n" for t in tables))
     with open(os.path.join(args.out, "words.hex"), "w") as out:

@@ -34,9 +34,13 @@ module ray_engine #(
   input  logic               tab_we,
   input  logic [10:0]        tab_addr,
   input  logic [7:0]         tab_data,
+  input  logic               map_read,
+  input  logic [8:0]         map_addr,
+  output logic [7:0]         map_data,
 
   output logic               res_valid,
   output logic [7:0]         res_pixel,
+  output logic               res_nodata,
   output logic               busy
 );
 
@@ -45,11 +49,26 @@ module ray_engine #(
   localparam int BANK_WORDS = (BEAMS / 2) * (BEAMS / 2) * (SAMPLES / 2);
   localparam int SLOTS      = 4 * STEPS_MAX;
 
+  // table block as in the compositor, port B shared by table writes and map reads
   logic [7:0] table_mem [2048];
+  logic [7:0] port_read;
+  int         port_clashes = 0;
+  int         map_reads = 0;
 
-  always @(posedge clk)
+  initial
+    for (int a = 0; a < 2048; a++)
+      table_mem[a] = '0;
+
+  always @(posedge clk) begin
     if (tab_we)
       table_mem[tab_addr] <= tab_data;
+    port_read <= table_mem[(map_read && !tab_we) ? {2'b11, map_addr} : tab_addr];
+    map_data  <= port_read;
+    if (map_read && tab_we)
+      port_clashes++;
+    if (map_read)
+      map_reads++;
+  end
 
   // next group and running group
   logic [3:0]  loaded;
@@ -145,6 +164,7 @@ module ray_engine #(
       end
 
       res_valid <= 1'b0;
+      res_nodata <= 1'b0;
       if (tag_valid[1] && tag_slot[1] == SLOTS - 1) begin
         for (int r = 0; r < 3; r++)
           out_pixel[r] <= stub_pixel(hash[r], done_x[r], done_y[r], done_z[r], done_r2[r],
@@ -155,8 +175,9 @@ module ray_engine #(
                                    {z_min, r0, k_scale}, {table_bank, plane, mode, steps, stop});
         out_count <= 4;
       end else if (out_count != 0) begin
-        res_valid <= 1'b1;
-        res_pixel <= out_pixel[4 - out_count];
+        res_valid  <= 1'b1;
+        res_pixel  <= out_pixel[4 - out_count];
+        res_nodata <= stub_nodata(out_pixel[4 - out_count]);
         out_count <= out_count - 1;
       end
     end

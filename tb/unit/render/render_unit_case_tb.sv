@@ -29,11 +29,13 @@ module render_unit_case_tb;
   logic sdram_rst = 1;
 
   logic         commit_valid = 0;
-  logic [748:0] commit_data = '0;
+  logic [754:0] commit_data = '0;
   logic         table_valid = 0;
-  logic [42:0]  table_data = '0;
+  logic [43:0]  table_data = '0;
   logic         table_refused;
   logic [2:0]   table_busy;
+  logic [2:0]   map_busy;
+  logic [2:0]   plane_map_bank;
   logic         load_req_valid;
   logic         load_req_ready;
   logic [33:0]  load_req_data;
@@ -87,8 +89,8 @@ module render_unit_case_tb;
   end
 
   // case inputs
-  logic [748:0] commit_file [1];
-  logic [42:0]  tables [512];
+  logic [754:0] commit_file [1];
+  logic [43:0]  tables [1024];
   logic [15:0]  words [VOLUME_WORDS];
   logic [17:0]  stream [STREAM_WORDS];
   int           table_count;
@@ -164,7 +166,7 @@ module render_unit_case_tb;
     @(posedge clk_sdram);
     #1 sdram_rst = 0;
 
-    // opacity tables, then the commit
+    // opacity tables and gray maps, then the commit
     for (int t = 0; t < table_count; t++) begin
       @(posedge clk);
       #1 table_valid = 1;

@@ -15,6 +15,7 @@ module render_unit_tb;
   localparam int VOLUME_BYTES = BEAMS * BEAMS * SAMPLES;
   localparam int VOLUME_WORDS = VOLUME_BYTES / 2;
   localparam int FB_DEPTH     = 2048;
+  localparam int WRITE_BOUND  = 21;
 
   localparam logic [1:0] NONE      = 2'd0;
   localparam logic [1:0] UNCHANGED = 2'd1;
@@ -48,11 +49,13 @@ module render_unit_tb;
 
   // unit under test
   logic         commit_valid = 0;
-  logic [748:0] commit_data = '0;
+  logic [754:0] commit_data = '0;
   logic         table_valid = 0;
-  logic [42:0]  table_data = '0;
+  logic [43:0]  table_data = '0;
   logic         table_refused;
   logic [2:0]   table_busy;
+  logic [2:0]   map_busy;
+  logic [2:0]   plane_map_bank;
   logic         load_req_valid;
   logic         load_req_ready;
   logic [33:0]  load_req_data;
@@ -73,11 +76,9 @@ module render_unit_tb;
   logic [31:0]  load_failure_count;
   logic [31:0]  table_refused_count;
 
-  // the unit's own reset stands for the global one here
-  logic       rst_config;
+  // rst_config stands for the global reset and rises with rst, except in the soft reset test
+  logic       rst_config = 1;
   logic [2:0] plane_active, plane_bank;
-
-  assign rst_config = rst;
 
   render_unit #(
     .BEAMS(BEAMS), .SAMPLES(SAMPLES), .PANE(PANE), .STEPS_MAX(STEPS_MAX),
@@ -209,15 +210,15 @@ module render_unit_tb;
   endtask
 
   // geometry
-  logic [748:0] committed_model = '0;
+  logic [754:0] committed_model = '0;
 
   always @(posedge clk)
-    if (rst)
+    if (rst_config)
       committed_model <= '0;
     else if (commit_valid && !fence_ctrl)
       committed_model <= commit_data;
 
-  function automatic longint field(input logic [230:0] plane, input int lsb, input int width);
+  function automatic longint field(input logic [232:0] plane, input int lsb, input int width);
     longint value;
     value = 0;
     for (int i = 0; i < width; i++)
@@ -227,7 +228,7 @@ module render_unit_tb;
     return value;
   endfunction
 
-  function automatic bit in_range(input logic [230:0] plane);
+  function automatic bit in_range(input logic [232:0] plane);
     longint lo, hi, o, su, sv, d, best, worst;
     in_range = 1;
     for (int a = 0; a < 3; a++) begin
@@ -250,8 +251,8 @@ module render_unit_tb;
     return 16'(int'($urandom % (1 << scale)) - (1 << (scale - 1)));
   endfunction
 
-  function automatic logic [230:0] random_plane(input bit bank);
-    logic [230:0] plane;
+  function automatic logic [232:0] random_plane(input bit bank);
+    logic [232:0] plane;
     do begin
       plane = '0;
       for (int a = 0; a < 3; a++) begin
@@ -264,19 +265,30 @@ module render_unit_tb;
       plane[209]     = bank;
       plane[214:210] = 5'($urandom);
       plane[230:215] = 16'($urandom);
+      plane[231]     = 1'($urandom);
+      plane[232]     = 1'($urandom);
     end while (!in_range(plane));
     return plane;
   endfunction
 
-  function automatic logic [748:0] random_set(input logic [2:0] banks);
-    logic [748:0] set;
+  function automatic logic [754:0] random_set(input logic [2:0] banks);
+    logic [754:0] set;
     for (int p = 0; p < 3; p++)
-      set[231 * p +: 231] = random_plane(banks[p]);
-    set[693 +: 56] = 56'({$urandom, $urandom});
+      set[233 * p +: 233] = random_plane(banks[p]);
+    set[699 +: 56] = 56'({$urandom, $urandom});
     return set;
   endfunction
 
-  task automatic commit(input logic [748:0] set);
+  function automatic logic [754:0] with_maps(input logic [754:0] set, input logic [2:0] banks,
+                                              input logic [2:0] enables);
+    for (int p = 0; p < 3; p++) begin
+      set[233 * p + 231] = banks[p];
+      set[233 * p + 232] = enables[p];
+    end
+    return set;
+  endfunction
+
+  task automatic commit(input logic [754:0] set);
     @(posedge clk);
     #1 commit_valid = 1;
     commit_data = set;
@@ -286,13 +298,30 @@ module render_unit_tb;
 
   // expected stream, built at each plane start
   logic [17:0] expected [$];
-  logic [230:0] plane_geometry;
+  logic [7:0]   map_model [3][2][256];
+  logic [232:0] plane_geometry;
   logic [55:0]  plane_volume;
   logic [1:0]   plane_pane;
   int           planes_started = 0;
   int           starts_seen = 0;
   int           start_errors = 0;
   int           constant_errors = 0;
+  int           mapped_planes = 0;
+  int           bypassed_planes = 0;
+  int           nodata_mapped = 0;
+  int           nodata_bypassed = 0;
+
+  // output pixel: 0 without data, else the plane's map entry if its map is enabled
+  function automatic logic [7:0] output_pixel(input logic [7:0] value);
+    if (stub_nodata(value)) begin
+      if (plane_geometry[232])
+        nodata_mapped++;
+      else
+        nodata_bypassed++;
+      return 8'd0;
+    end
+    return plane_geometry[232] ? map_model[plane_pane][plane_geometry[231]][value] : value;
+  endfunction
 
   function automatic logic [7:0] expected_pixel(input int i, input int j);
     longint x, y, z, r2, g, dd;
@@ -319,14 +348,18 @@ module render_unit_tb;
   always @(negedge clk) begin
     if (!rst && dut.plane_start) begin
       plane_pane     = dut.plane_index;
-      plane_geometry = committed_model[231 * plane_pane +: 231];
-      plane_volume   = committed_model[693 +: 56];
+      plane_geometry = committed_model[233 * plane_pane +: 233];
+      plane_volume   = committed_model[699 +: 56];
       planes_started++;
       starts_seen = 0;
+      if (plane_geometry[232])
+        mapped_planes++;
+      else
+        bypassed_planes++;
       expected.push_back({2'd1, 14'd0, plane_pane});
       for (int j = 0; j < PANE; j++)
         for (int i = 0; i < PANE; i += 2)
-          expected.push_back({2'd0, expected_pixel(i + 1, j), expected_pixel(i, j)});
+          expected.push_back({2'd0, output_pixel(expected_pixel(i + 1, j)), output_pixel(expected_pixel(i, j))});
       expected.push_back({2'd2, 14'd0, plane_pane});
     end
   end
@@ -357,6 +390,7 @@ module render_unit_tb;
           || dut.ray_z != plane_geometry[206:191] || dut.mode != plane_geometry[208:207]
           || dut.steps != plane_geometry[214:210] || dut.stop != plane_geometry[230:215]
           || dut.table_bank != plane_geometry[209] || dut.plane != plane_pane
+          || dut.map_bank != plane_geometry[231] || dut.map_enable != plane_geometry[232]
           || {dut.z_min, dut.r0, dut.k_scale} != plane_volume)
         constant_errors++;
       starts_seen++;
@@ -413,44 +447,109 @@ module render_unit_tb;
     end
   end
 
-  // opacity table writes
+  // table writes
   logic [7:0] table_expected [2048];
-  logic [7:0] table_seen [2048];
   int         tab_writes = 0;
   int         refused_pulses = 0;
+  longint     cycle = 0;
+  longint     tab_we_cycle [$];
+  int         write_wait = 0;
+  int         longest_wait = 0;
+  int         delayed_writes = 0;
+  int         timed_writes = 0;
 
   initial
-    for (int a = 0; a < 2048; a++) begin
+    for (int a = 0; a < 2048; a++)
       table_expected[a] = 0;
-      table_seen[a] = 0;
-    end
+
+  initial
+    for (int p = 0; p < 3; p++)
+      for (int b = 0; b < 2; b++)
+        for (int v = 0; v < 256; v++)
+          map_model[p][b][v] = 0;
 
   always @(posedge clk) begin
-    if (dut.tab_we) begin
-      table_seen[dut.tab_addr] = dut.tab_data;
+    cycle <= cycle + 1;
+    if (dut.tab_we != '0) begin
       tab_writes++;
+      tab_we_cycle.push_back(cycle);
     end
     if (table_refused)
       refused_pulses++;
   end
 
-  task automatic table_write(input logic [1:0] plane, input bit bank, input logic [7:0] index,
+  // write_wait is the cycle of the last entry counted from the cycle of table_valid
+  task automatic table_write(input bit map, input logic [1:0] plane, input bit bank, input logic [7:0] index,
                              input bit accept, input string what);
     logic [31:0] entries;
-    int earlier;
+    int          earlier;
+    longint      sent;
     entries = $urandom;
     earlier = refused_pulses;
     @(posedge clk);
     #1 table_valid = 1;
-    table_data = {plane, bank, index, entries};
+    table_data = {map, plane, bank, index, entries};
+    tab_we_cycle.delete();
+    sent = cycle;
     @(posedge clk);
     #1 table_valid = 0;
-    repeat (8) @(posedge clk);
+    repeat (WRITE_BOUND + 4) @(posedge clk);
     check((refused_pulses == earlier) == accept, what);
-    if (accept)
+    write_wait = -1;
+    if (accept) begin
+      check(tab_we_cycle.size() == 4, $sformatf("%s: four entries written", what));
+      if (tab_we_cycle.size() == 4)
+        write_wait = int'(tab_we_cycle[3] - sent);
       for (int e = 0; e < 4; e++)
-        table_expected[{plane, bank, index + 8'(e)}] = entries[8 * e +: 8];
+        if (map)
+          map_model[plane][bank][index + 8'(e)] = entries[8 * e +: 8];
+        else
+          table_expected[{plane, bank, index + 8'(e)}] = entries[8 * e +: 8];
+    end
   endtask
+
+  // every engine's block against the tables and the maps of its own plane
+  task automatic check_blocks(input string what);
+    int differ;
+    differ = 0;
+    for (int a = 0; a < 1536; a++) begin
+      if (dut.engine[0].core.table_mem[a] !== table_expected[a]) differ++;
+      if (dut.engine[1].core.table_mem[a] !== table_expected[a]) differ++;
+      if (dut.engine[2].core.table_mem[a] !== table_expected[a]) differ++;
+      if (dut.engine[3].core.table_mem[a] !== table_expected[a]) differ++;
+      if (dut.engine[4].core.table_mem[a] !== table_expected[a]) differ++;
+      if (dut.engine[5].core.table_mem[a] !== table_expected[a]) differ++;
+      if (dut.engine[6].core.table_mem[a] !== table_expected[a]) differ++;
+      if (dut.engine[7].core.table_mem[a] !== table_expected[a]) differ++;
+    end
+    for (int b = 0; b < 2; b++)
+      for (int v = 0; v < 256; v++) begin
+        if (dut.engine[0].core.table_mem[1536 + 256 * b + v] !== map_model[0][b][v]) differ++;
+        if (dut.engine[1].core.table_mem[1536 + 256 * b + v] !== map_model[1][b][v]) differ++;
+        if (dut.engine[2].core.table_mem[1536 + 256 * b + v] !== map_model[2][b][v]) differ++;
+        if (dut.engine[3].core.table_mem[1536 + 256 * b + v] !== 8'd0) differ++;
+        if (dut.engine[7].core.table_mem[1536 + 256 * b + v] !== 8'd0) differ++;
+      end
+    check(differ == 0, $sformatf("%s: %0d block entries differ", what, differ));
+  endtask
+
+  function automatic int port_clashes();
+    return dut.engine[0].core.port_clashes + dut.engine[1].core.port_clashes
+         + dut.engine[2].core.port_clashes + dut.engine[3].core.port_clashes
+         + dut.engine[4].core.port_clashes + dut.engine[5].core.port_clashes
+         + dut.engine[6].core.port_clashes + dut.engine[7].core.port_clashes;
+  endfunction
+
+  function automatic int map_reads(input int engine);
+    case (engine)
+      0:       return dut.engine[0].core.map_reads;
+      1:       return dut.engine[1].core.map_reads;
+      2:       return dut.engine[2].core.map_reads;
+      default: return dut.engine[3].core.map_reads + dut.engine[4].core.map_reads
+                    + dut.engine[5].core.map_reads + dut.engine[6].core.map_reads
+                    + dut.engine[7].core.map_reads;
+    endcase
+  endfunction
 
   // sequences
   task automatic full_load(input logic [31:0] record);
@@ -505,16 +604,35 @@ module render_unit_tb;
   int issues_before;
   int planes_before;
   int writes_before;
-  logic [748:0] set;
+  int refusals_before;
+  int tab_writes_before;
+  logic [754:0] set;
 
   initial begin
     repeat (10) @(posedge clk);
     #1 rst = 0;
+    rst_config = 0;
     @(posedge clk_sdram);
     #1 sdram_rst = 0;
 
     // request in the first cycle after reset
     #0.1 check(load_req_valid, "load request asserted in the first cycle after reset");
+
+    // gray maps of both banks, each loaded while the other bank is committed
+    begin
+      int refused_maps;
+      refused_maps = 0;
+      commit(with_maps(random_set(3'b000), 3'b111, 3'b000));
+      for (int b = 0; b < 2; b++) begin
+        for (int p = 0; p < 3; p++)
+          for (int m = 0; m < 64; m++) begin
+            table_write(1, 2'(p), 1'(b), 8'(4 * m), 1, "map load taken");
+          end
+        commit(with_maps(random_set(3'b000), 3'b000, 3'b000));
+      end
+      check(tab_writes == 1536 && table_refused_count == 0, "map loads written");
+      check_blocks("map loads");
+    end
 
     // no volume yet: nothing rendered, the load is retried
     commit(random_set(3'b000));
@@ -573,32 +691,108 @@ module render_unit_tb;
     wait_planes(2);
     repeat (2) @(posedge clk);
     #1 check(dut.plane == 2'd1 && dut.table_bank == 1'b1, "plane 1 running on bank 1");
-    table_write(2'd0, 1'b0, 8'd8, 0, "write to the committed bank refused");
-    table_write(2'd0, 1'b1, 8'd12, 1, "write to the free bank taken");
-    set[231 + 209] = 1'b0;
+    refusals_before = refused_pulses;
+    tab_writes_before = tab_writes;
+    table_write(0, 2'd0, 1'b0, 8'd8, 0, "write to the committed bank refused");
+    table_write(0, 2'd0, 1'b1, 8'd12, 1, "write to the free bank taken");
+    set[233 + 209] = 1'b0;
     commit(set);
     @(posedge clk);
     #1 check(table_busy == 3'b010, "plane 1 shows both banks in use");
-    table_write(2'd1, 1'b1, 8'd0, 0, "write to the running plane's bank refused");
-    table_write(2'd1, 1'b0, 8'd252, 0, "write to the newly committed bank refused");
-    table_write(2'd2, 1'b1, 8'd64, 1, "write to another plane's free bank taken");
+    table_write(0, 2'd1, 1'b1, 8'd0, 0, "write to the running plane's bank refused");
+    table_write(0, 2'd1, 1'b0, 8'd252, 0, "write to the newly committed bank refused");
+    table_write(0, 2'd2, 1'b1, 8'd64, 1, "write to another plane's free bank taken");
     wait_planes(1);
     #1 check(table_busy == 3'b000, "no plane busy after plane 1 ends");
-    table_write(2'd1, 1'b1, 8'd0, 1, "write to the released bank taken");
-    check(table_refused_count == 3 && refused_pulses == 3, "refusals counted");
-    check(tab_writes == 12, "four table writes per accepted write");
-    begin
-      int differ;
-      differ = 0;
-      for (int a = 0; a < 2048; a++)
-        if (table_seen[a] !== table_expected[a])
-          differ++;
-      check(differ == 0, "table contents");
-    end
+    table_write(0, 2'd1, 1'b1, 8'd0, 1, "write to the released bank taken");
+    check(table_refused_count == 3 && refused_pulses == refusals_before + 3, "refusals counted");
+    check(tab_writes == tab_writes_before + 12, "four table writes per accepted write");
+    check_blocks("opacity writes");
     wait_request();
     respond(UNCHANGED, 32'd7);
     wait_request();
     drain_all("table pass");
+
+    // gray maps: map banks 1, 0, 1, every map enabled
+    set = with_maps(random_set(3'b000), 3'b101, 3'b111);
+    commit(set);
+    respond(UNCHANGED, 32'd7);
+    wait_planes(2);
+    repeat (2) @(posedge clk);
+    #1 check(dut.plane == 2'd1 && plane_active == 3'b010 && plane_map_bank == 3'b000 && map_busy == 3'b000,
+             "plane 1 running on map bank 0");
+    refusals_before = table_refused_count;
+    table_write(1, 2'd0, 1'b1, 8'd16, 0, "map write to the committed map bank refused");
+    table_write(1, 2'd1, 1'b0, 8'd16, 0, "map write to the running map bank refused");
+    table_write(1, 2'd0, 1'b0, 8'd16, 1, "map write to the free map bank taken");
+    set[233 + 231] = 1'b1;
+    commit(set);
+    @(posedge clk);
+    #1 check(map_busy == 3'b010 && table_busy == 3'b000, "plane 1 shows both map banks in use");
+    table_write(1, 2'd1, 1'b0, 8'd20, 0, "map write to the running plane's map bank refused");
+    table_write(1, 2'd1, 1'b1, 8'd20, 0, "map write to the newly committed map bank refused");
+    table_write(1, 2'd3, 1'b0, 8'd0, 0, "map write to plane 3 refused");
+    table_write(0, 2'd3, 1'b1, 8'd0, 0, "table write to plane 3 refused");
+    check(table_refused_count == refusals_before + 6, "map refusals counted with the table refusals");
+
+    // a write that arrives while the previous one waits for the port is refused and counted
+    begin
+      logic [31:0] entries;
+      entries = $urandom;
+      refusals_before = table_refused_count;
+      tab_writes_before = tab_writes;
+      @(posedge clk);
+      #1 table_valid = 1;
+      table_data = {1'b1, 2'd2, 1'b0, 8'd200, entries};
+      @(posedge clk);
+      #1 table_data = {1'b1, 2'd2, 1'b0, 8'd204, ~entries};
+      @(posedge clk);
+      #1 table_valid = 0;
+      repeat (WRITE_BOUND + 4) @(posedge clk);
+      check(table_refused_count == refusals_before + 1 && tab_writes == tab_writes_before + 4,
+            "second write in flight refused and counted, first one written");
+      for (int e = 0; e < 4; e++)
+        map_model[2][0][200 + e] = entries[8 * e +: 8];
+    end
+
+    // writes while the writer reads the maps, each timed against the bound
+    auto_serve = 1;
+    begin
+      int reads_before;
+      reads_before = map_reads(0) + map_reads(1) + map_reads(2);
+      for (int w = 0; w < 150; w++) begin
+        logic [1:0] target;
+        target = 2'($urandom % 3);
+        repeat ($urandom % 13) @(posedge clk);
+        case (target)
+          2'd0: table_write(1, 2'd0, 1'b0, 8'(4 * ($urandom % 64)), 1, "map write beside map reads taken");
+          2'd1: table_write(1, 2'd2, 1'b0, 8'(4 * ($urandom % 64)), 1, "map write beside map reads taken");
+          default: table_write(0, 2'd0, 1'b1, 8'(4 * ($urandom % 64)), 1, "table write beside map reads taken");
+        endcase
+        timed_writes++;
+        if (write_wait > longest_wait)
+          longest_wait = write_wait;
+        if (write_wait > 5)
+          delayed_writes++;
+      end
+      $display("%0d writes beside map reads: %0d delayed, longest %0d cycles from table_valid to the last entry",
+               timed_writes, delayed_writes, longest_wait);
+      check(longest_wait <= WRITE_BOUND, $sformatf("every write in within %0d cycles (longest %0d)",
+                                                    WRITE_BOUND, longest_wait));
+      check(delayed_writes > 0, "some writes waited for map reads");
+      check(map_reads(0) + map_reads(1) + map_reads(2) > reads_before + 1000, "maps read during the writes");
+      check(map_reads(3) == 0, "no map read on engines 3 to 7");
+      check(port_clashes() == 0, "no table write in a map read cycle");
+    end
+    wait_planes(1);
+    auto_serve = 0;
+    wait_request();
+    drain_all("map pass");
+    check_blocks("map writes beside map reads");
+    check(mapped_planes > 0 && bypassed_planes > 0, $sformatf("planes with the map (%0d) and bypassed (%0d)",
+                                                            mapped_planes, bypassed_planes));
+    check(nodata_mapped > 0 && nodata_bypassed > 0, $sformatf("no-data pixels with the map (%0d) and without (%0d)",
+                                                              nodata_mapped, nodata_bypassed));
 
     // short sdram fence in mid-plane
     respond(UNCHANGED, 32'd7);
@@ -646,7 +840,18 @@ module render_unit_tb;
     ld_taken = 0;
     send_words(VOLUME_WORDS / 2);
     wait (ld_taken > VOLUME_WORDS / 3);
-    @(posedge clk);
+    begin
+      logic [31:0] entries;
+      entries = $urandom;
+      tab_writes_before = tab_writes;
+      @(posedge clk);
+      #1 table_valid = 1;
+      table_data = {1'b0, 2'd2, 1'b1, 8'd100, entries};
+      @(posedge clk);
+      #1 table_valid = 0;
+      for (int e = 0; e < 4; e++)
+        table_expected[{2'd2, 1'b1, 8'd100 + 8'(e)}] = entries[8 * e +: 8];
+    end
     #1 rst = 1;
     sdram_rst = 1;
     repeat (10) @(posedge clk);
@@ -658,6 +863,8 @@ module render_unit_tb;
     #1 sdram_rst = 0;
     #0.1 check(!volume_complete && !loaded_valid && pass_count == 0 && load_count == 0,
                "render reset clears the volume and the counters");
+    check(tab_writes == tab_writes_before + 4, "table write taken before a render reset completed");
+    check_blocks("table write over a render reset");
     wait_request();
     check(last_request[33:32] == 2'b10, "request after reset forced");
     respond(NONE, 0);

@@ -21,3 +21,8 @@ function automatic logic [7:0] stub_pixel(input logic [31:0] hash, input logic [
   return folded[7:0] ^ folded[15:8] ^ folded[23:16] ^ folded[31:24]
        ^ folded[39:32] ^ folded[47:40] ^ folded[55:48] ^ folded[63:56];
 endfunction
+
+// one result in sixteen stands for a ray without a valid sample, its pixel left as computed
+function automatic logic stub_nodata(input logic [7:0] pixel);
+  return pixel[2:0] == 3'd0 && pixel[6];
+endfunction
