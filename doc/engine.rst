@@ -6,13 +6,13 @@ one pixel per ray. It takes one sample per ``clk_render`` cycle. The four rays o
 interleaved sample by sample, so slot ``t = 4k + r`` carries ray ``r``, sample ``k``, and a group lasts
 exactly ``4 * STEPS_MAX`` cycles (96 at ``STEPS_MAX = 24``). Every sample is mapped to beam
 coordinates, gathered from the eight parity banks, interpolated trilinearly and folded into the
-ray's maximum, mean or composite. The arithmetic is bit-exact to the fixed-point datapath of the
-specification and to the C++ model.
+ray's maximum, minimum, mean or composite. The arithmetic is bit-exact to the fixed-point datapath
+of the specification and to the C++ model.
 
 The submodules are ``engine_coord`` (z tests, divider, square root, products, validity and bank
 addresses), ``engine_divider``, ``engine_sqrt``, ``engine_interp`` (bank register, crossbar and
-seven lerps), ``engine_composite`` (opacity table, ray loop and result rounding) and
-``engine_delay`` (alignment registers).
+seven lerps), ``engine_composite`` (opacity table and gray-map port, ray loop and result rounding)
+and ``engine_delay`` (alignment registers).
 
 Ports
 -----
@@ -27,7 +27,7 @@ z_min              in     21           ZMIN, unsigned Q10.10 (0 is used as 1)
 ray_x/y/z          in     16 signed    ray step D
 dd                 in     44 signed    D.D
 steps              in     5            samples per ray, 0 or above ``STEPS_MAX`` means ``STEPS_MAX``
-mode               in     2            0 maximum, 1 mean, 2 composite, 3 renders 0
+mode               in     2            0 maximum, 1 mean, 2 composite, 3 minimum
 stop               in     16           stop threshold on transmittance, Q0.16
 plane, table_bank  in     2, 1         opacity table read bank
 start_valid        in     1            ray start offered
@@ -37,11 +37,15 @@ start_r2, start_g  in     44 signed    r2 and P.D of sample 0
 start_ready        out    1            a ray start is taken in a cycle with ``start_valid`` high, low in reset
 bank_addr          out    8 x 13       bank ``b`` at ``[13b +: 13]``, driven from registers
 bank_data          in     8 x 8        bank ``b`` at ``[8b +: 8]``, exactly 2 cycles after the address
-tab_we             in     1            opacity table write
-tab_addr           in     11           ``{plane, bank, index}``
-tab_data           in     8            opacity entry
+tab_we             in     1            table write through port B
+tab_addr           in     11           ``{plane, bank, index}``, plane 3 is the gray-map region
+tab_data           in     8            opacity or map entry
+map_read           in     1            gray-map read through port B, ignored in a cycle with ``tab_we``
+map_addr           in     9            ``{bank, value}``, read at ``{3, bank, value}``
+map_data           out    8            map entry, exactly 2 cycles after ``map_addr``
 res_valid          out    1            one cycle per ray result
 res_pixel          out    8            gray level
+res_nodata         out    1            with ``res_valid``: the ray had no valid sample
 busy               out    1            a ray start is held, a group runs or a result is in flight
 =================  =====  ===========  ==========================================================
 
@@ -114,13 +118,35 @@ one cycle of logic and three cycles of pure shift before it is used again. The g
 all four registers from the shadow set in the cycle after the previous group's last slot. r2 and G
 are kept modulo 2^42, which is exact because every r2 on a ray is below 2^42.
 
-The compositor loop holds the transmittance T, the colour C, the done flag, the maximum, the sum
+The compositor loop holds the transmittance T, the colour C, the done flag, the peak, the sum
 and the valid-sample count in stages 39 to 42. Stage 39 selects the start values for a ray's first
 sample and the values fed back from stage 42 otherwise. ``a`` is forced to 0 for an invalid sample
 or a finished ray, which leaves T and C unchanged. The T recursion is a multiply in stage 40 and a
 subtraction in stage 41. The C recursion adds ``(wa * S) >> 16`` from the stage 42 product on its
 way back to stage 39. The opacity lookup depends on S only, so it is made before the loop. Every
 other block is feed-forward.
+
+The maximum and the minimum share the peak register. In stage 40 the peak takes a valid sample
+when the valid-sample count is still 0 (the ray's first valid sample) or when ``S > peak``, and
+mode 3 inverts that comparison. An equal sample leaves the same value either way. Only valid
+samples enter the peak, and the done flag of early termination acts on compositing alone. The
+minimum adds a few LUTs to the stage and no register.
+
+Results
+-------
+
+============  =================================================================
+Mode          ``res_pixel``
+============  =================================================================
+0 maximum     ``min(255, (peak + 128) >> 8)``
+1 mean        ``min(255, (((sum * RECIP[n]) >> 16) + 8) >> 4)``, 0 for ``n = 0``
+2 composite   ``min(255, (C + 128) >> 8)``
+3 minimum     ``min(255, (peak + 128) >> 8)``
+============  =================================================================
+
+``sum`` adds ``S >> 4`` over the valid samples and ``n`` counts them. ``res_nodata`` is set when
+``n`` is 0, in every mode. Such a ray gives ``res_pixel = 0`` in every mode, and the frame-buffer
+writer writes 0 for it without the gray map.
 
 Multipliers and memory
 ----------------------
@@ -141,38 +167,51 @@ Product                         Operands                   Stage  Count
 ==============================  =========================  =====  =====
 
 The opacity table is one DP16KD of 2048 x 9 (8 bits used). Port A reads
-``{plane, table_bank, S >> 8}`` and port B takes the table writes. A write to the entry being read
-in the same cycle returns either value, so the host must not write a bank that a running plane
-uses. The reciprocal table ``RECIP[n] = floor(65536 / n + 1/2)`` is a constant in LUTs.
+``{plane, table_bank, S >> 8}``. Port B takes the table writes and, in engines 0 to 2, the gray-map
+reads of the frame-buffer writer. The plane-3 region (``tab_addr[10:9] = 3``) holds the two map
+banks of plane ``p`` in engine ``p``. Port B reads ``{3, map_addr}`` in a cycle with ``map_read``
+high and ``tab_we`` low, and uses ``tab_addr`` otherwise, so a write always takes the port. The read
+goes through the EBR's address register and one fabric register beside the block. In engines 3 to 7
+``map_read`` is tied low, and synthesis removes the read and its select.
+
+A read on either port of the entry written in the same cycle returns either value. The memory is
+declared without read-during-write behaviour (``no_rw_check``), because the render pass never
+writes a bank that a running plane uses and never writes in a map-read cycle. Without it Yosys adds
+a read-first bypass of 21 LUT4 and 29 flip-flops around port A. The reciprocal table
+``RECIP[n] = floor(65536 / n + 1/2)`` is a constant in LUTs.
 
 Resources and timing
 --------------------
 
-The figures below come from ``make ooc-engine`` (yosys ``synth_ecp5`` on ``ray_engine`` alone,
-nextpnr-ecp5 ``--85k --package CABGA554 --speed 7 --out-of-context --freq 100``, seeds 1 and 2).
-LUT4 counts a CCU2C as two LUTs. The per-block split comes from a run with the hierarchy kept.
+The figures below come from ``make ooc-engine`` at commit 163df8e (yosys ``synth_ecp5`` on
+``ray_engine`` alone, nextpnr-ecp5 ``--85k --package CABGA554 --speed 7 --out-of-context
+--freq 100``, seeds 1 and 2). LUT4 counts a CCU2C as two LUTs. The per-block split comes from a
+synthesis of the same commit with the hierarchy kept (``read_slang --keep-hierarchy``,
+``synth_ecp5 -noflatten``).
 
 =====================================  =====  =====  ====  ===  ========
 Block                                  LUT4   FF     DSP   EBR  Estimate
 =====================================  =====  =====  ====  ===  ========
-ray ring, shadow, control, tag delays  876    1,351  0     0
-coordinates, divider, square root      1,453  2,733  2     0
-setup and coordinates                  2,329  4,084  2     0    2,800
-bank register, crossbar, lerps         414    1,263  7     0    1,500
-compositor                             289    664    3     1    1,100
-engine                                 3,032  6,011  12    1    5,400
+ray ring, shadow, control, tag delays  875    1,321  0     0
+coordinates, divider, square root      1,459  2,575  2     0
+setup and coordinates                  2,334  3,896  2     0    2,800
+bank register, crossbar, lerps         414    800    7     0    1,500
+compositor                             281    559    3     1    1,100
+engine                                 3,029  5,255  12    1    5,400
 =====================================  =====  =====  ====  ===  ========
 
-The flat synthesis gives 2,928 LUT4, and the placed engine takes 3,262 TRELLIS_COMB and 6,011
-TRELLIS_FF. Fmax out of context is 141.0 MHz on seed 1 and 141.2 MHz on seed 2 against the
-100 MHz target. The limiting path on both seeds is the read of the opacity table into its fabric
-register, whose 5.05 ns come mostly from the DP16KD clock-to-output. The run records are
-``runs/engine-ooc.md`` and ``runs/seed-margin.md``. No run of the engine in the placed full design
-has been made.
+The compositor row is that of an engine with the gray-map port (engines 0 to 2). The flat
+synthesis gives 2,922 LUT4 and 5,255 flip-flops, and the placed engine takes 3,256 TRELLIS_COMB.
+Fmax out of context is 152.0 MHz on seed 1 and 147.3 MHz on seed 2 against the 100 MHz target.
+Seed 1 ends on the ``T * a`` multiplier, from its operand register through the MULT18X18D to the
+product register, and seed 2 on the write enable of a ray start's shadow registers. The same flow on commit d65abcc, before the
+minimum and the map port, gave 2,925 LUT4, 5,275 flip-flops, 3,259 TRELLIS_COMB and 147.7 and
+139.6 MHz. The earlier run records are ``runs/engine-ooc.md`` and ``runs/seed-margin.md``. No run of
+the engine in the placed full design has been made with the map port.
 
-Eight engines hold about 48,000 flip-flops, 57% of the device. Most of them sit in the alignment
+Eight engines hold about 42,000 flip-flops, 50% of the device. Most of them sit in the alignment
 delay of ``x18`` and ``y18`` across the divider (612), the divider and square-root stages (1,514),
-the ray ring with its shadow set (1,176) and the registers of the interpolator (1,209).
+the ray ring with its shadow set (1,176) and the registers of the interpolator (746).
 
 Verification
 ------------
@@ -184,12 +223,15 @@ Verification
   against reference arithmetic on edge values and 20,000 random operands (4,000 in Icarus).
 - ``tb_ray_engine`` loads engine vectors written by ``slabgen engine`` and models the eight banks
   with their two-cycle read. It feeds groups back to back, with gaps between ray starts, with idle
-  periods and in two ray orders. It compares every pixel, S and the validity of every sample, u, v
-  and w of every valid sample, the spacing of the four results, the start of every group against
-  the handshake rule above, and ``busy``. A reset is applied in mid-group a quarter of the way
-  through the plane, and the plane is then run again from a ray start offered in the first cycle
-  after the reset. It runs in Verilator on the three planes of spheres-a,
-  wires-b, behind-probe and early-stop at the ci size, and in Icarus on four of them.
+  periods and in two ray orders. It compares every pixel and its ``res_nodata`` (``nodata.hex``),
+  S and the validity of every sample, u, v and w of every valid sample, the spacing of the four
+  results, the start of every group against the handshake rule above, and ``busy``. A reset is
+  applied in mid-group a quarter of the way through the plane, and the plane is then run again from
+  a ray start offered in the first cycle after the reset. While the plane runs, port B reads a map
+  pattern written into the plane-3 region at random addresses in about half the cycles, and every
+  ``map_data`` is checked. It runs in Verilator on the three planes of spheres-a, wires-b,
+  behind-probe and early-stop and on three minimum-intensity planes (shell-min-b plane 1,
+  spheres-min-a plane 0, behind-probe-min plane 2) at the ci size, and in Icarus on five of them.
 - The bench must fail on a copy of spheres-a plane 2 with one expected pixel changed.
 - Synthesis must give exactly 12 MULT18X18D and 1 DP16KD.
 

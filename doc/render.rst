@@ -7,8 +7,9 @@ copies (``beam_memory``), the ray scheduler (``ray_scheduler``), eight ray engin
 and the frame-buffer writer (``fb_writer``). A pass asks the SDRAM side for a volume, loads it into
 all four copies if one is sent, and then renders plane 0, 1 and 2. Each plane's geometry is latched
 from the committed set when that plane starts, walked pixel by pixel with exact forward differences,
-and handed to the engines four pixels at a time. The results leave as pixel pairs through the
-frame-buffer FIFO, framed by a plane-start and a plane-end entry.
+and handed to the engines four pixels at a time. The writer looks every result up in the running
+plane's gray map, and the pixels leave as pairs through the frame-buffer FIFO, framed by a
+plane-start and a plane-end entry.
 
 All sizes come from the parameters ``BEAMS``, ``SAMPLES``, ``PANE``, ``STEPS_MAX`` and ``ENGINES``.
 ``RETRY_WAIT`` (4,096 cycles by default) sets the pause before a failed pass asks again.
@@ -20,14 +21,22 @@ Ports
 Port                 Dir  Width  Use
 ===================  ===  =====  ================================================================
 clk, rst             in   1      ``clk_render`` and ``rst_render``
+rst_config           in   1      global reset in ``clk_render``: clears the committed set
 fence_sdram          in   1      ``xrst_render_sdram``: aborts a load or a plane, no FIFO access
 fence_ctrl           in   1      ``xrst_render_ctrl``: commit and table writes are ignored
 commit_valid         in   1      one-cycle pulse, replaces the committed set
-commit_data          in   749    committed set, packed as in the specification
-table_valid          in   1      one-cycle pulse, one opacity write of four entries
-table_data           in   43     ``{plane, bank, index, entries}``
-table_refused        out  1      one-cycle pulse for a refused table write
-table_busy           out  3      bit p: both banks of plane p are in use
+commit_data          in   755    committed set, plane p at ``[233p +: 233]``, globals at
+                                 ``[699 +: 56]``
+table_valid          in   1      one-cycle pulse, one opacity or map write of four entries
+table_data           in   44     ``{map, plane[1:0], bank, index[7:0], entries[31:0]}``
+table_refused        out  1      one-cycle pulse for a refused table or map write
+table_busy           out  3      bit p: both opacity banks of plane p are in use
+map_busy             out  3      bit p: both map banks of plane p are in use
+plane_active         out  3      bit p: plane p is running
+plane_bank           out  3      bit p: opacity bank of the running plane, valid with
+                                 ``plane_active[p]``
+plane_map_bank       out  3      bit p: map bank of the running plane, valid with
+                                 ``plane_active[p]``
 load_req_valid       out  1      load request offered, low while ``fence_sdram`` is high
 load_req_ready       in   1      request taken in a cycle with both high
 load_req_data        out  34     ``{force, have_valid, have_record[31:0]}``, force in bit 33
@@ -46,10 +55,11 @@ loaded_valid         out  1      ``loaded_record`` is valid
 pass_count           out  32     completed passes
 load_count           out  32     completed loads
 load_failure_count   out  32     loads aborted by ``fence_sdram``
-table_refused_count  out  32     refused table writes
+table_refused_count  out  32     refused table and map writes
 ===================  ===  =====  ================================================================
 
-Every output is cleared by ``rst``, and every counter wraps.
+Every output but the table write port of the engines is cleared by ``rst``, and every counter
+wraps.
 
 Pass sequence
 -------------
@@ -88,14 +98,17 @@ marker of the plane, so the FIFO sees no word of it. The pass ends without count
 has dropped and the engines are idle, a new pass starts with a request. ``volume_complete`` keeps
 its value outside a load, because only the loader writes the copies.
 
-``rst`` clears ``volume_complete``, ``loaded_valid``, the committed set and all counters, and the
-first request is offered in the first cycle after ``rst`` falls. The loader, the scheduler, the writer and each
-engine take ``rst`` through a register of their own, placed beside them, so they enter and leave
-reset one cycle after the pass control. The lag is not seen at the ports, because ``fence_sdram``
-asserts with ``rst`` and falls at least three cycles after it, and the pass control cannot start a
-load or a plane within two cycles of its first request. ``fence_ctrl`` only blocks
-``commit_valid`` and ``table_valid``. The committed set and a table write already in progress are
-kept.
+``rst`` clears ``volume_complete``, ``loaded_valid`` and all counters, and the first request is
+offered in the first cycle after ``rst`` falls. It keeps the committed set with its map enables, the
+tables and maps, and a table write already taken, which still writes its four entries.
+``rst_config`` (global reset and loss of PLL lock) clears the committed set, so every map is
+bypassed after it until the host commits an enable. No reset clears a table or a map. The loader,
+the scheduler, the writer and each engine take ``rst`` through a register of their own, placed
+beside them, so they enter and leave reset one cycle after the pass control. The lag is not seen at
+the ports, because ``fence_sdram`` asserts with ``rst`` and falls at least three cycles after it,
+and the pass control cannot start a load or a plane within two cycles of its first request.
+``fence_ctrl`` only blocks ``commit_valid`` and ``table_valid``. The committed set and a table write
+already in progress are kept.
 
 Volume loader
 -------------
@@ -139,6 +152,7 @@ own address register, then an output register in the fabric beside the EBR. The 
 ``REGMODE = NOREG``.
 
 The four copies take 128 EBRs. The 8-EBR compositor tables of the engines bring the unit to 136.
+The gray maps live in three of those eight blocks and add none.
 
 Ray scheduler
 -------------
@@ -146,12 +160,14 @@ Ray scheduler
 Plane start
 ^^^^^^^^^^^
 
-At a plane start the scheduler latches that plane's 231 bits of the committed set and the 56 bits
-of globals, and the writer queues the plane-start entry. A serial multiplier then forms the plane
-constants, one multiplier bit a cycle over 21 bits, with the top bit weighted negative. Each of the
-10 dot products below takes three products of 22 cycles. The operands of the next product are
-selected in three register stages while the current one runs, so the first product waits three
-cycles for them and the setup takes 663 cycles in all. All values are 44-bit signed.
+At a plane start the scheduler latches that plane's 233 bits of the committed set and the 56 bits of
+globals, and the writer queues the plane-start entry and latches the plane's map bank and map
+enable. Mode, opacity bank, map bank and map enable therefore never change inside a pane. A serial
+multiplier then forms the plane constants, one multiplier bit a cycle over 21 bits, with the top bit
+weighted negative. Each of the 10 dot products below takes three products of 22 cycles. The operands
+of the next product are selected in three register stages while the current one runs, so the first
+product waits three cycles for them and the setup takes 663 cycles in all. All values are 44-bit
+signed.
 
 =====  ================================  ============================
 Order  Value                             Use
@@ -224,6 +240,33 @@ Tag  Entry               Data
 The plane-start entry is written before the walk begins. The plane-end entry is written once every
 result of the plane is in the FIFO and every engine is idle, and only then can the next plane's
 constants change. A marker waits for a cycle with ``fb_wr_full`` low and no pair word pending.
+``in_flight`` counts a pair until its word is written, so the writer is not idle while a pixel is
+in the map lookup, and no plane-end entry overtakes one.
+
+Gray map lookup
+^^^^^^^^^^^^^^^
+
+The writer applies the running plane's map once per pixel, after the expected engine is selected:
+the pixel is 0 for a result with ``res_nodata``, else ``map[p][bank][value]`` if the plane's map is
+enabled, else the 8-bit result itself. The map of plane ``p`` is read through port B of engine
+``p``'s opacity block at ``{3, bank, value}``. Bank, enable and ``p`` are latched at the plane-start
+marker. Every result passes the same stages whether or not its map is enabled, so the order of
+the words and their spacing do not depend on the map.
+
+=====  ======================================================================================
+Stage  Operation (cycles after the engine's result register)
+=====  ======================================================================================
+1      ``res_valid``, ``res_pixel`` and ``res_nodata`` of all engines registered
+2      expected engine selected, ``map_claim`` to the pass control if the map is enabled
+3      ``map_read`` and ``map_addr = {bank, value}`` registered, sent to engines 0 to 2
+4      port B address register of the DP16KD
+5      ``map_data`` registered beside engine ``p``
+6      engine ``p``'s entry selected, pixel formed and registered
+7      pair word written to the FIFO
+=====  ======================================================================================
+
+Stages 3 to 6 form the lookup and lie outside every loop. They add 4 cycles at the end of a plane.
+The discard of an aborted plane acts on the FIFO write as before.
 
 Handshakes
 ^^^^^^^^^^
@@ -249,8 +292,12 @@ plane constants                scheduler, engines  latched at the plane start, c
                                                    each engine
 ``start_ready``                engines, scheduler  selected and registered in the scheduler
 ``busy``                       engines, scheduler  reduced and registered in the scheduler
-``res_valid``, ``res_pixel``   engines, writer     registered, then the expected engine is selected
+``res_valid/pixel/nodata``     engines, writer     registered, then the expected engine is selected
                                                    into a second register
+``map_read``, ``map_addr``     writer, engines     one in the writer, none at engines 0 to 2
+``map_data``                   engines, writer     one beside the engine, selected and registered
+                                                   in the writer
+``map_claim``                  writer, pass        from the writer's selection register, one LUT
 ``rst``                        input, blocks       one beside the loader, the scheduler, the writer
                                                    and each engine, none for the pass control
 ``aborting``                   scheduler, writer   one, ``fence_sdram`` itself also discards at
@@ -270,87 +317,153 @@ because it must act in its first cycle. Counters compared with a constant (the c
 the walk, the multiplier bit, the loader's word counts and bank walk, the retry wait) drive the
 control through flags that are set one step ahead.
 
-Opacity tables
---------------
+Table writes and gray maps
+--------------------------
 
-A table write carries four entries. It is refused when its bank is the bank of that plane index in
-the committed set, or the bank of the running plane of that index. A refused write pulses
-``table_refused`` and counts. An accepted write drives ``tab_we``, ``tab_addr`` and ``tab_data`` of
-all engines on four consecutive cycles, entries ``index`` to ``index + 3``. ``table_valid`` pulses
-must be at least five cycles apart, which the handshake from ``clk_ctrl`` guarantees.
+A table write carries four entries of one plane and bank. With ``map`` clear it writes opacity
+entries ``index`` to ``index + 3`` into every engine's block. With ``map`` set it writes gray-map
+entries into engine ``p``'s block only, at ``{3, bank, index}``. It is refused when:
+
+* its bank is that plane's bank in the committed set (opacity bank or map bank, as the write);
+* that plane is running on that bank;
+* its plane is 3, because that region of every block holds the maps;
+* an earlier write still has entries to write.
+
+A map bank counts as in use whether or not its map is enabled. A refused write pulses
+``table_refused`` and counts in ``table_refused_count``, which the host shows as FLAGS bit 7 and in
+the count at 0078h. No write is dropped without that count.
 
 A plane is running from its start until its plane-end entry is written (or, after a fence, until
-its engines are idle). ``table_busy[p]`` is set while plane ``p`` runs on one bank and the committed
-set names the other, so both banks of plane ``p`` are in use and no write to plane ``p`` can be
-taken. To write a table in use, the host first commits that plane onto the other bank.
+its engines are idle). ``table_busy[p]`` is set while plane ``p`` runs on one opacity bank and the
+committed set names the other, so both opacity banks of plane ``p`` are in use. ``map_busy[p]``
+is the same for the map banks. To write a table or a map in use, the host first commits that plane
+onto the other bank.
 
 A commit and a table write in the same cycle are checked against the committed set before the
-commit. The order is free, because the write ends four cycles later and no plane reads its table
-until at least 663 cycles after its start.
+commit. The order is free, because the write ends at most 21 cycles later and no plane reads its
+table until at least 663 cycles after its start.
+
+Port B sharing and write wait
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Port B of a block takes one table write or one map read a cycle. The writer raises ``map_claim`` in
+the cycle before each map read. The pass control writes an entry only in a cycle after one with
+``map_claim`` low, so a write never meets a read, and an opacity write, which reaches all eight
+blocks, waits on the reads of the running plane's block like a map write.
+
+The wait is bounded because the reads come in runs of at most four with a free cycle after each.
+The writer reads once per result. An engine returns the four results of a group on consecutive
+cycles, at a fixed latency after the group starts. Group ``k`` starts at
+``max(issue_k + c, start_(k - ENGINES) + 4 STEPS_MAX)``, because its ray starts are written in a
+fixed ``c`` cycles and an engine takes its next group at the end of its running one. Issues are at
+least five cycles apart, so by induction over ``k`` consecutive group starts are too, and at least
+one cycle in every five has no map read. Each entry therefore waits at most four cycles. With ``t``
+the cycle of ``table_valid`` the entries are written as below.
+
+=========================  ==============================  ================================
+Case                       Entries written in cycles       Last entry
+=========================  ==============================  ================================
+port B free                ``t + 2`` to ``t + 5``          ``t + 5``
+reads in every run         ``t + 6``, ``+ 11``, ``+ 16``,  ``t + 21``
+                           ``+ 21``
+=========================  ==============================  ================================
+
+A write therefore completes within 21 cycles (0.28 us at 75 MHz), far inside the render of one
+plane. Between planes and while the
+running plane's map is disabled no map is read. A register write over the host port takes at least
+1.4 us, so the refusal of a write that arrives during the wait is a guard that the host does not
+normally meet.
 
 Rates
 -----
 
 A full plane has ``PANE * PANE / 4 = 36,864`` groups. Each engine runs 4,608 of them back to back at
 96 cycles each, 442,368 cycles. The setup adds 663 cycles, the first issues about 40 and the last
-results and the plane-end entry about 70, so a plane takes about 443,140 cycles (5.91 ms at 75 MHz).
-A pass without a load takes about 1,329,430 cycles (17.73 ms), and a load at the FIFO's full rate
+results, the map lookup and the plane-end entry about 75, so a plane takes about 443,150 cycles
+(5.91 ms at 75 MHz).
+A pass without a load takes about 1,329,440 cycles (17.73 ms), and a load at the FIFO's full rate
 adds 32,256 cycles (0.43 ms), 18.16 ms in all. A load at the SDRAM side's rate beside video
 (about 136 MB/s) takes about 0.47 ms.
 
 In the ci configuration (``PANE = 16``) a plane is 64 groups, 768 cycles of engine time, and the
-setup dominates. The unit testbench shows 1,496 cycles from one plane start to the next and 4,496
-from one load request to the next when no load is made.
+setup dominates. The unit testbench shows 1,500 cycles from one plane start to the next, of which 4
+are the map lookup at the plane's end.
 
 Resources
 ---------
 
 Yosys ``synth_ecp5`` (``make synth-render``) gives the figures below for the full configuration
-with the eight real engines. The render logic is the
-difference between the unit and eight engines synthesized alone. It is approximate, because
-registers that the engines derive from the shared plane constants are merged across engines in
-the unit. Its flip-flops include the 2,624 of the copies beside the engines.
+with the eight real engines at commit 163df8e. The render logic is the difference between the unit
+and eight engines synthesized alone with the same options. It is approximate, because registers
+that the engines derive from the shared plane constants are merged across engines in the unit, and
+engines 3 to 7 lose their gray-map port there. Its flip-flops include the 2,624 of the copies
+beside the engines.
 
 ==========  ======  ===========================  ===============  ======
 Resource    Unit    Engines alone (8 x)          Render logic     Device
 ==========  ======  ===========================  ===============  ======
-LUT4        15,829  13,040 (8 x 1,630)           about 2,800      83,640
+LUT4        15,832  12,984 (8 x 1,623)           about 2,850      83,640
 CCU2C       5,701   5,312 (8 x 664)              about 390
-TRELLIS_FF  53,875  48,088 (8 x 6,011)           about 5,800      83,640
+TRELLIS_FF  48,053  42,040 (8 x 5,255)           about 6,000      83,640
 DP16KD      136     8 (8 x 1)                    128              208
 MULT18X18D  96      96 (8 x 12)                  0                156
 ==========  ======  ===========================  ===============  ======
 
+On commit d65abcc, before the minimum and the gray map, the unit gave 15,896 LUT4, 5,701 CCU2C,
+47,987 flip-flops, 136 DP16KD and 96 MULT18X18D. Declaring the compositor tables without
+read-during-write behaviour removed a read-first bypass of 21 LUT4 and 29 flip-flops per engine,
+which more than pays for the LUTs the two features add. The blocks synthesized alone give the
+split below (LUT4 with a CCU2C as two).
+
+==============================  =============  =============  ==============
+Block                           d65abcc        163df8e        Change
+==============================  =============  =============  ==============
+``fb_writer``                   124 / 174      155 / 232      +31 / +58
+``render_pass``                 709 / 1,032    756 / 1,042    +47 / +10
+``ray_scheduler``               2,154 / 1,443  2,154 / 1,445  0 / +2
+``engine_composite``, map port  290 / 579      281 / 559      -9 / -20
+``engine_composite``, no map    290 / 579      270 / 551      -20 / -28
+==============================  =============  =============  ==============
+
+Each entry is LUT4 / flip-flops. The compositor without the bypass but without the features gives
+269 / 550, so the features alone add 12 LUT4 and 9 flip-flops to a compositor with the map port and
+1 and 1 to one without. With the hierarchy kept inside the engine the compositor with the map port
+gives 281 / 519 against 222 / 510 without bypass and features, a spread that comes from the
+mapping of the same logic in another context.
+
 Out of context (``make ooc-render``, nextpnr-ecp5 with the static placer, 100 MHz target, no
-floorplan) the unit reaches 94.1 MHz on seed 1 and 82.6 MHz on seed 2 (``runs/seed-margin.md``).
-Both limits lie in the ray loop of an engine, whose two multipliers have no registers of their own.
-On seed 1 the product of ``wa * S`` is routed across the device to its register, and on seed 2 the
-masked opacity operand of ``T * a`` is routed across the device to the multiplier. Before the
-registers around the other engine multipliers the unit reached 93.7 and 104.8 MHz, limited on
-seed 2 by the next-state logic of the pass control. ``make ooc-render-blocks`` runs the
-scheduler, writer, pass control, loader and one copy alone, which reach at least 137 MHz. In the
-synthesized unit every path from one of these blocks into another has at most three LUT levels.
-The earlier run record is ``runs/render-ooc.md``. The unit has not been placed beside the engines in
-the floorplan of the full design with these figures.
+floorplan) the unit at commit 163df8e reaches 88.6 MHz on seed 1 and 104.6 MHz on seed 2. The same
+run on commit d65abcc gave 86.1 and 108.1 MHz. Every limit lies in an engine, a multiplier whose
+operand or product is routed across the device (on seed 1 the ``fu`` lerp of the interpolator, on
+seed 2 the ``T * a`` product, and before the change ``T * a`` on seed 1 and a ray start's shadow
+enable on seed 2), so no path through the map lookup, ``map_claim`` or the table write port is
+slower than the figures above. Seed 1 misses the 100 MHz target before and after. The earlier run
+records are ``runs/render-ooc.md`` and ``runs/seed-margin.md``. ``make ooc-render-blocks`` runs the
+scheduler, writer, pass control, loader and one copy alone. The unit has not been placed beside the
+engines in the floorplan of the full design with these figures.
 
 Verification
 ------------
 
 ``make test-render`` runs the following checks and closes with a pass and fail count.
 
-=========================  ========================================================================
-Check                      Content
-=========================  ========================================================================
-lint-render                Verilator ``-Wall`` on the unit with the real engines, full and ci sizes
-render-unit                unit testbench with a stand-in engine (Icarus, ci sizes, 60 checks)
-render-planted-layout      the same testbench with a wrong bank layout in its reference, must fail
-render-ebr-shape           Yosys maps one copy to exactly 32 DP16KD in 8192 x 2 on both ports
-render-case-spheres-a      one pass with the real engines against the model's ``expect.hex``
-=========================  ========================================================================
+=============================  ========================================================================
+Check                          Content
+=============================  ========================================================================
+lint-render                    Verilator ``-Wall`` on the unit with the real engines, full and ci sizes
+render-unit                    unit testbench with a stand-in engine (Icarus, ci sizes, 1,156 checks)
+render-planted-layout          the same testbench with a wrong bank layout in its reference, must fail
+render-ebr-shape               Yosys maps one copy to exactly 32 DP16KD in 8192 x 2 on both ports
+render-case-spheres-a          one pass with the real engines against the model's ``expect.hex``
+render-case-map-invert-apex    the same with an inverting map on a pane through the apex, so every
+                               no-data pixel must stay 0 and the rest be mapped
+=============================  ========================================================================
 
 The stand-in engine (``tb/unit/render/ray_engine_stub.sv``) has the engine's ports and timing. It
 reads all eight banks in every slot at addresses derived from the ray start and folds every eighth
-slot's data, the ray start and the plane constants into each result. The testbench checks:
+slot's data, the ray start and the plane constants into each result. It flags one result in sixteen
+as no data and leaves its pixel as computed, and it models the table block with port B shared as in
+the compositor, counting every cycle with both ``tab_we`` and ``map_read``. The testbench checks:
 
 * the copies read back byte for byte against the bank layout after every load;
 * every ray start against ``O + i Su + j Sv``, ``X^2 + Y^2 + Z^2`` and ``P.D`` computed directly,
@@ -365,9 +478,22 @@ slot's data, the ray start and the plane constants into each result. The testben
 * a fence and a reset in mid-load, after which ``volume_complete`` stays clear, no plane is rendered
   until a full load, and the next request is forced;
 * the table refusal rule for the committed bank, the running bank and a released bank, with
-  ``table_busy``, the counter and the table contents.
+  ``table_busy``, the counter and the table contents;
+* both map banks of every plane loaded, each while the other is committed, and every engine's block
+  against what it must hold: the opacity tables in all eight, plane ``p``'s maps in engine ``p``
+  only and nothing in the map region of engines 3 to 7;
+* the map refusal rule for the committed map bank, the running map bank, a newly committed map
+  bank, plane 3 and a write that arrives while one is waiting, with ``map_busy``,
+  ``plane_map_bank`` and the shared counter;
+* 150 opacity and map writes at random times while the writer reads the maps, each timed from
+  ``table_valid`` to its last entry against the 21-cycle bound. Some must have waited for a read,
+  and no block may see a write in a map-read cycle;
+* every FIFO word against the output pixel rule, with random maps on planes whose map is randomly
+  enabled. Planes with the map and without it, and no-data pixels under both, must all occur;
+* a table write taken in the cycle before a render reset still writes its four entries.
 
-``make test-render-cases`` runs further model cases through the real engines.
+``make test-render-cases`` runs further model cases through the real engines, among them map-a and
+map-b (identity, inverting and window maps on every mode) and two minimum-intensity cases.
 
 The EBRs come up as zero after configuration. The engine reads bank words that the loader has not
 written (for samples it then discards) and lets their X reach the results in four-state simulation,
