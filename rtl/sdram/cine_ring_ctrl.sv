@@ -137,12 +137,14 @@ module cine_ring_ctrl #(
 
   assign ring_quiet = ring_recent == 2'b00;
 
-  // set only while a load request is pending or arriving, so it never blocks a selection for good
+  // set only while a load request is pending or arriving, so it never blocks a selection for good.
+  // The clear terms stay in the data input, so that the flop shares the ring's reset net. On a
+  // reset net of its own it was placed far from its logic and missed clk_sdram.
   always_ff @(posedge clk) begin
-    if (rst || ld_fence || serve_ld_req)
+    if (rst)
       load_first <= 1'b0;
-    else if (serve_sel && (pend_ld_req || ld_req))
-      load_first <= 1'b1;
+    else
+      load_first <= !ld_fence && !serve_ld_req && (load_first || (serve_sel && (pend_ld_req || ld_req)));
   end
 
   // table reads
