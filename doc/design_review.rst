@@ -149,3 +149,120 @@ Second review
        the committed geometry nor the running plane uses, and a COMMIT selects
        it at the next plane start. A write to a bank in use is refused.
      - ``test-render`` (refusal rule), ``test-host``, scenario ``table``
+
+Second release
+--------------
+
+The plan for the minimum-intensity mode and the per-plane gray map was reviewed
+before design work in the same way, across ordinary operation, limits, mode
+changes and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - One shared block for the gray map adds a ninth DP16KD to the eight of
+       the compositors, 12.5% against a bar of a tenth.
+     - major
+     - The maps live in the plane-3 region of the opacity blocks, engine p
+       holding plane p's two banks, and the writer reads them through port B.
+       Table writes wait for a port-B cycle without a map read, at most 21
+       cycles (:doc:`render`).
+     - ``make size-bar`` (``runs/size-bar``), ``test-render`` (writes timed
+       beside continuous map reads), scenario ``map_table_wait``
+   * - 15
+     - Inverting the sample before the peak comparison and the peak before the
+       rounding costs 25 to 32 LUT4 per compositor, most of the allowance.
+     - major
+     - The peak register takes the ray's first valid sample or the sample
+       that the comparison picks, and mode 3 flips the comparison.
+     - ``make size-bar``, the ``-min-`` cases at ci size in ``test-tb`` and at
+       full size in ``make full-cases``, engine vectors in ``test-engine``
+   * - 16
+     - Plane 0 in mode 3 with an inverting map shows every pixel outside the
+       fan and behind the probe as white.
+     - major
+     - A no-data bit travels with every engine result and the writer writes 0
+       for it without the map.
+     - case ``map-invert-apex``, ``test-render`` (no-data pixels),
+       ``test-model`` (no-data bypass)
+   * - 17
+     - After reset_n the committed set returns to bank 0 while the map keeps an
+       inverting curve, so every pane is inverted before the host writes again.
+     - minor
+     - A map-enable bit per plane in the committed set, cleared with it, and
+       the map bypassed while it is clear.
+     - scenario ``map_resets`` (reset_n, PLL B loss and a render reset in
+       mid-traffic)
+   * - 18
+     - With a steep map a one-level difference before the map becomes two
+       after it, so a gate judged before the map passes where the output
+       fails.
+     - minor
+     - The gate stays on output pixels, run with the identity map and every
+       map of the test set, with the share before the map beside it.
+     - ``test-model`` (identity and inverting maps), ``model-gate-maps``
+       (every map, a listed miss on the window and gamma-like maps,
+       ``runs/model-gate.md``)
+
+Faults found in release 1.0
+---------------------------
+
+A read of release 1.0 as a user of the image would read it found these
+faults, which its known issues listed without a fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - A REPLAY_CONTROL write while the SDRAM domain is in reset is dropped,
+       and the register then reads 1 while the ring serves live view. A
+       selection cut by an SDRAM reset, and a COMMIT or table write lost while
+       clk_render is stopped, set no flag.
+     - major
+     - Every refused or lost transfer raises its FLAGS bit and its count
+       (commits at the new counter 0080h), and REPLAY_CONTROL reads the mode
+       that the ring serves.
+     - ``test-host``, scenario ``lost_transfers`` at ci and full size
+   * - 20
+     - A host that selects again on every reply keeps a pending selection
+       ahead of every load request, and the live view stops.
+     - major
+     - A load request that waits while a selection is served goes before the
+       next selection, so ld_resp follows ld_req within 17 clk_sdram cycles.
+     - ``test-ring`` (back-to-back selections), ``make model``, scenario
+       ``load_hold`` (selections on every reply, live volumes at 25 a second)
+   * - 21
+     - What the panes show across an SDRAM reset or a video reset alone was
+       not specified, and a first line opened between the two sides leaving
+       an SDRAM reset counted an underrun.
+     - minor
+     - The display across each reset is specified (:doc:`resets`), and the
+       line buffer starts only at a first line whose row is written.
+     - ``test-video``, scenario ``resets`` at ci and full size
+   * - 22
+     - No planted bug had been drawn in the render, SDRAM or top-level RTL.
+     - minor
+     - Rows drawn in the gather, loader, arbiter, SDRAM controller, top-level
+       fences and resets, the minimum path and the map path.
+     - ``make mutants`` (CI rows of each area), ``make mutants-all``
+       (:doc:`mutants`)
+   * - 23
+     - The live-view run reported its longest pass without checking it, and
+       ran at 57.5 volumes a second only.
+     - minor
+     - The longest pass is checked against 19.2 ms, and a second run at 25
+       volumes a second stands beside it.
+     - scenario ``live_rate``, full-size ``live_rate`` and ``live_rate_25``
