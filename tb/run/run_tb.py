@@ -13,6 +13,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 MODELS = ["tb/models/ecp5_prims.sv", "tb/models/sdram_model.sv", "tb/models/link_tx.sv",
           "tb/models/qspi_host.sv", "tb/models/video_capture.sv"]
 WAIVERS = "tb/models/models.vlt"
+# tb_top includes its scenario files from its own folder
+INCLUDE_DIRS = ["tb/top"]
 RTL_DIRS = ["common", "host", "link", "sdram", "render", "video", "top"]
 
 SELFTESTS = {
@@ -87,6 +89,7 @@ def build(sim, top, sources, directory, defines, log, strict=True, jobs=2):
     os.makedirs(directory, exist_ok=True)
     sources = [os.path.join(ROOT, s) if not os.path.isabs(s) else s for s in sources]
     flags = [f"-D{d}" for d in defines]
+    flags += ["-I" + os.path.join(ROOT, d) for d in INCLUDE_DIRS]
     if sim == "verilator":
         warnings = ["-Wall"] if strict else ["-Wno-fatal"]
         cmd = ["verilator", "--binary", "--timing", "-j", str(jobs)] + warnings + ["--timescale", "1ns/1ps",
