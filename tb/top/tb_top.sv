@@ -904,6 +904,8 @@ module tb_top;
         check(unknown_samples == 0, $sformatf("no unknown control output after reset (%0d samples)", unknown_samples));
     endtask
 
+`include "scenarios_map.svh"
+
     // run
     int  sdram_errors;
     int  sdram_capture;
@@ -922,6 +924,10 @@ module tb_top;
         else if (scenario == "render") scenario_render();
         else if (scenario == "link_early" || scenario == "link_late") scenario_render();
         else if (scenario == "link_loss") scenario_link_loss();
+        else if (scenario == "map_change") scenario_map_change();
+        else if (scenario == "map_refused") scenario_map_refused();
+        else if (scenario == "map_table_wait") scenario_map_table_wait();
+        else if (scenario == "map_resets") scenario_map_resets();
         else if (scenario == "resets") scenario_resets();
         else if (scenario == "frame_phase") scenario_frame_phase();
         else if (scenario == "latency") scenario_latency();
