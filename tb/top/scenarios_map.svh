@@ -234,6 +234,10 @@
         wait (dut.plane_active[plane] === 1'b1);
     endtask
 
+    task automatic map_wait_plane_end(input int plane);
+        wait (dut.plane_active[plane] !== 1'b1);
+    endtask
+
     // PLL B model held in reset, which stops clk_pixel and drops its lock as a lost lock would. Verilator
     // does not restore the tied input on release, so the input is forced back to its tied value instead.
     task automatic map_pll_b_loss(input real hold);
@@ -255,6 +259,9 @@
     task automatic map_wait_plane_start(input int plane);
     endtask
 
+    task automatic map_wait_plane_end(input int plane);
+    endtask
+
     task automatic map_pll_b_loss(input real hold);
     endtask
 
@@ -268,7 +275,7 @@
         real start;
         map_wait_plane_start(0);
         start = $realtime;
-        wait (!map_plane_running(0));
+        map_wait_plane_end(0);
         plane = $realtime - start;
         map_wait_plane_start(0);
         pass = $realtime - start;
