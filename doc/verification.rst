@@ -298,6 +298,120 @@ The cases are written by the C++ model (``model/``) into ``tests/cases/ci/`` and
 ``stream_lines`` from ``meta.txt``. The model self-tests write their own small input files into the
 build directory and need no case.
 
+Minimum intensity and gray map
+------------------------------
+
+The model's cases of the second release go through ``render`` like every other case:
+``wires-min-a`` to ``shell-min-c``, ``behind-probe-min``, ``map-invert-apex``, ``map-a``, ``map-b``
+and ``map-change``. ``tb/run/run_tb.py`` names them in ``MAP_CASES``, and ``make test-tb`` and
+``make full-cases`` count a listed case that is missing from the case folder as a failed job, so a
+case that the generator stops writing cannot drop out of either suite. Four scenarios in
+``tb/top/scenarios_map.svh`` check the map path from the host port to the panes. Each runs in CI at
+ci size and in ``make full-scenarios`` at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 68 18
+
+   * - Scenario
+     - What it shows
+     - Cases (ci)
+   * - ``map_change``
+     - the second register set of ``map-change`` committed inside plane 0, then the first set (whose
+       maps are still loaded) inside plane 1, then the second set again inside plane 2. Every write
+       of a set is accepted and the plane still runs after the COMMIT. Every pane of every frame
+       equals its part of ``expect.hex`` or of ``expect2.hex``, never a mix, and each pane that
+       changes shows the new set within the latency limit, timed from the start of the COMMIT write
+       to the pane's last pixel
+     - ``map-change``
+   * - ``map_refused``
+     - a map write to the committed bank of plane 0 and of plane 2 (whose map is off) refused, each
+       with FLAGS bit 7 and one count at 0078h, writes at 1E00h and 1FFCh neither flagged nor
+       counted, and the panes unchanged. The second set's maps written to the free bank are accepted,
+       change nothing for three frames and show after the COMMIT. A commit that moves plane 0 to
+       bank 1 while plane 0 runs on bank 0 sets STATUS bit 15, a write to bank 0 of plane 0 is then
+       refused while one to bank 0 of plane 1 is accepted, and STATUS 17:15 read 0 once plane 0 has
+       restarted. Both sets are shown exactly again at the end, so no refused write reached a map
+     - ``map-change``
+   * - ``map_table_wait``
+     - 192 map writes into bank 0 of the three planes and 192 opacity writes into bank 0, all free
+       banks, while every plane renders through its map. Every write is delivered, at least one
+       meets map reads, the longest delivery is within 21 ``clk_render`` cycles, and the mapped
+       panes do not change
+     - ``map-a``
+   * - ``map_resets``
+     - inverting maps loaded into bank 0 of every plane, which a cleared set would select. A render
+       reset in mid-burst with a map write to a committed bank as the first access after its
+       release: that write and a later one are refused, and the mapped panes come back without a
+       COMMIT, every frame mapped. Then ``reset_n`` and a loss of PLL B lock, each in mid-burst
+       with a register write started as it ends: two passes of a new volume before any COMMIT give
+       black panes, a map write to bank 1 is accepted and one to bank 0 refused, the case's set
+       without its maps gives the unmapped panes, and its MODE bits written again give the mapped
+       panes with no map loaded since
+     - ``map-a``, ``spheres-a``
+
+At full size the latency limit of ``map_change`` is four frames (66.7 ms). A ci pass lasts about two
+frames, so at ci size the limit is that of ``latency_phase``, two passes (as measured before the first
+commit) and two frames. Each COMMIT starts at 0.6 of the plane's active time, while the engines
+deliver the plane's pixels. A commit that lands in the 663-cycle setup changes the whole pane and
+cannot show a pane that mixes two maps. ``map_resets`` first checks that its second case is its
+first without the map writes and with MODE bits 10:9 clear, as ``spheres-a`` is for ``map-a``.
+
+The writer reads the map once for every result of a plane whose map is enabled, and each of the four
+entries of a table write waits for a cycle without a read. The engines of a round start five cycles
+apart and return the four results of a group on consecutive cycles, so the reads come back to back
+in runs of four, four cycles in every five, for the eight groups of a round (32 reads in 40 cycles).
+This is the densest pattern the writer can make. It occurs whenever the scheduler issues at its
+full rate, as it does at every plane start because every engine is then idle. ``map-a`` enables the
+map on all three planes, and the 384 writes, one every 1.6 us, are spread over several passes. The
+bench counts ``clk_render`` cycles from the cycle in which a write arrives (``table_dst_valid`` in
+``slab_top``) to the cycle of its fourth entry (``tab_we`` of ``render_unit``), 5 with port B free
+and 21 when every run of reads delays it, the bound of the render chapter. It prints the longest
+delivery, the reads met on the way and the longest run of reads seen. In ``make test-tb`` on commit
+b8f0c71 at ci size, 85 of the 384 writes met reads, the longest took 21 cycles with 17 reads on the
+way, and the longest run of reads was 4 cycles.
+
+In ``map_resets`` the write after ``reset_n`` starts as the pin rises, so its first SCLK edge comes
+about 100 ns later. After a loss of PLL B lock it starts when the bench sees ``pll_b_lock`` rise,
+which no host can see, so the access is as close to the release as the bench can place it. The
+specification does not say whether such a write is taken, so the scenario accepts the written value
+or the reset value of VOLUME_K and prints which. The raster errors of the frame cut by either reset
+are excused up to the first VSYNC after the release, and the raster is checked from then on.
+
+The bench reaches into the design where no pin or register shows what a check needs: ``plane_active``
+of ``slab_top``, to place a COMMIT or a write inside a plane and to check that the plane was still
+running, the PLL B model's ``RST`` input (``dut.clocks.pll_b``), held for 2 us to drop its lock and
+stop ``clk_pixel`` as a lost lock does, and the nets of the table write delivery above. Verilator
+does not restore a tied input on release, so the hold ends by forcing ``RST`` to its tied value. The
+netlist has none of these nets, so the gate-level bench is built with ``SLAB_NETLIST``, which leaves
+them out, and the four scenarios fail there.
+
+Each check was run once on a bad input and failed as listed below. The mutated RTL was a copy in
+the build folder, never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Failing checks
+   * - RTL whose scheduler and writer take the map bank and enable from the committed set in every
+       cycle instead of at the plane start
+     - ``map_change``: every pane from one map set, never a mix
+   * - ``expect2.hex`` of ``map-change`` with one pixel of pane 1 changed
+     - ``map_change``: pane 1 never showed the new map, every pane from one map set, the second set
+       stays on screen
+   * - RTL whose port and render domain take a map write to the committed bank
+     - ``map_refused``: map write to the committed bank of plane 0 refused, panes unchanged by the
+       refused writes, the first set shown again
+   * - RTL whose committed set is cleared by PLL A lock loss only
+     - ``map_resets``: panes black before any COMMIT and map write to bank 1 accepted, after
+       ``reset_n`` and after the PLL B loss
+   * - ``+map_wait_bound=10``
+     - ``map_table_wait``: longest table write delivery within the bound
+   * - RTL whose writer sends no-data pixels through the map
+     - ``render`` of ``map-invert-apex``: every pane equals the model's
+
 Running
 -------
 
