@@ -13,6 +13,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 MODELS = ["tb/models/ecp5_prims.sv", "tb/models/sdram_model.sv", "tb/models/link_tx.sv",
           "tb/models/qspi_host.sv", "tb/models/video_capture.sv"]
 WAIVERS = "tb/models/models.vlt"
+# tb_top includes its scenario files from its own folder
+INCLUDE_DIRS = ["tb/top"]
 RTL_DIRS = ["common", "host", "link", "sdram", "render", "video", "top"]
 
 SELFTESTS = {
@@ -31,6 +33,10 @@ CI_SCENARIOS = [
     ("latency", "spheres-a", "spheres-b"),
     ("replay", "spheres-a", "wires-a"),
     ("table", "early-stop", "spheres-c"),
+    ("map_change", "map-change", ""),
+    ("map_refused", "map-change", ""),
+    ("map_table_wait", "map-a", ""),
+    ("map_resets", "map-a", "spheres-a"),
     ("qspi", "", ""),
     ("rate", "spheres-a", ""),
     ("link_early", "spheres-a", ""),
@@ -38,6 +44,10 @@ CI_SCENARIOS = [
     ("live_rate", "spheres-a", ""),
     ("latency_phase", "spheres-a", "spheres-b"),
 ]
+
+# model cases of minimum intensity and the gray map, which a suite must find rather than drop
+MAP_CASES = [f"{phantom}-min-{variant}" for phantom in ("wires", "spheres", "shell") for variant in "abc"] + \
+            ["behind-probe-min", "map-invert-apex", "map-a", "map-b", "map-change"]
 
 # SDRAM board corners of doc/sdram.rst: scenario, case and model plusargs, then a late board and one beyond the range
 SDRAM_CORNERS = [
@@ -57,6 +67,10 @@ FULL_SCENARIOS = [
     ("rate", "rate", "spheres-a", "", []),
     ("link_loss", "link_loss", "spheres-a", "", []),
     ("latency", "latency", "spheres-a", "spheres-b", []),
+    ("map_change", "map_change", "map-change", "", ["+limit_us=800000"]),
+    ("map_refused", "map_refused", "map-change", "", ["+limit_us=800000"]),
+    ("map_table_wait", "map_table_wait", "map-a", "", []),
+    ("map_resets", "map_resets", "map-a", "spheres-a", ["+limit_us=1200000"]),
 ] + [
     (f"latency_phase/{n}", "latency_phase", "spheres-a", "spheres-b", [f"+phase={n}", f"+phases={LATENCY_PHASES}"])
     for n in range(LATENCY_PHASES)
@@ -87,6 +101,7 @@ def build(sim, top, sources, directory, defines, log, strict=True, jobs=2):
     os.makedirs(directory, exist_ok=True)
     sources = [os.path.join(ROOT, s) if not os.path.isabs(s) else s for s in sources]
     flags = [f"-D{d}" for d in defines]
+    flags += ["-I" + os.path.join(ROOT, d) for d in INCLUDE_DIRS]
     if sim == "verilator":
         warnings = ["-Wall"] if strict else ["-Wno-fatal"]
         cmd = ["verilator", "--binary", "--timing", "-j", str(jobs)] + warnings + ["--timescale", "1ns/1ps",
@@ -285,6 +300,13 @@ def main():
             cases = cases[:1]
         if args.suite == "full-scenarios":
             cases = []
+        if args.suite in ("ci", "full-cases") and not args.case:
+            found = {os.path.basename(c) for c in cases}
+            for name in MAP_CASES:
+                if name not in found:
+                    missing = broken(f"verilator/render/{name}", "no case", "")
+                    missing["failures"] = [f"FAIL case {name} not found in {case_root}"]
+                    results.append(missing)
         for directory in cases:
             jobs.append(("verilator", "render/" + os.path.basename(directory), ["+scenario=render", f"+case={directory}"]))
         if args.suite == "ci" and not args.case:
