@@ -7,7 +7,7 @@ tb-models:
 	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite models --jobs 2
 
 test-tb:
-	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite ci --jobs 2 --timeout 900
+	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite ci --jobs 4 --timeout 900
 
 # one full-size bench for every full run, rebuilt only when a source changes
 FULL_BENCH = $(TB_BUILD)/verilator_full/obj/Vtb_top

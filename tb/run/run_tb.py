@@ -321,8 +321,11 @@ def main():
                 case = [f"+case={os.path.join(case_root, first)}"] if first else []
                 jobs.append(("verilator", name, [f"+scenario={scenario}"] + case + plusargs))
             jobs.append(("icarus", "x_check", ["+scenario=x_check"]))
+            # the four-state run takes the shortest case, behind-probe, where it is present
             if cases:
-                jobs.append(("icarus", "render/" + os.path.basename(cases[0]), ["+scenario=render", f"+case={cases[0]}"]))
+                icarus_case = next((c for c in cases if os.path.basename(c) == "behind-probe"), cases[0])
+                jobs.append(("icarus", "render/" + os.path.basename(icarus_case),
+                             ["+scenario=render", f"+case={icarus_case}"]))
         if args.suite == "full-scenarios":
             for job, scenario, first, second, extra in FULL_SCENARIOS:
                 plusargs = [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
