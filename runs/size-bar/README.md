@@ -1,0 +1,67 @@
+# Size bar of the minimum-intensity mode and the gray map
+
+The logic that the minimum-intensity mode and the per-plane gray map add must stay under a tenth of
+the eight compositors of release 1.0 in LUT4 and in flip-flops, and must add no DP16KD and no
+MULT18X18D. The bar is judged on one synthesis of the full design with the hierarchy kept, of the
+release 1.0 RTL (commit bfbb4d2) and of the new RTL, unit by unit.
+
+`make size-bar BASE=<commit> [NEW=<commit>]` runs `tools/size_bar.py`. It unpacks each commit with
+`git archive` into the build folder (the working tree is used when NEW is not given), takes the RTL
+list from that tree's own Makefile and runs that tree's `flow/synth.tcl` with two changes:
+`read_slang --keep-hierarchy` and `synth_ecp5 -noflatten`. Everything else (the full-size
+parameters, `-nowidelut`, yosys 0.69) is the flow's. The figures are read from `stat -json` per
+module, multiplied out over the instance tree and checked against yosys's own design totals.
+
+A row of the table holds a module and every module below it that is not itself a row, so the
+compositor row contains its two delay lines and the `ray_engine` row contains the coordinate
+unit, interpolator and delays but not the compositor. Rows other than the listed units are the
+remaining modules under their own names. LUT4 counts a CCU2C as two LUTs, as in the engine
+chapter, and FF counts every TRELLIS_FF.
+
+## Base figures of bfbb4d2
+
+Command: `make size-bar BASE=bfbb4d2 NEW=bfbb4d2 BUILD=/var/cache/slab-wt/size`, which closed with
+`size-bar: 21 passed, 0 failed` and every delta zero. The working tree at d65abcc, whose RTL is
+that of bfbb4d2, gave the same figures with `make size-bar BASE=bfbb4d2`.
+
+| Compositor (`engine_composite`) | LUT4 | CCU2C | LUT4 with CCU2C | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| one instance | 136 | 64 | 264 | 579 | 1 | 3 |
+| eight instances | 1,088 | 512 | 2,112 | 4,632 | 8 | 24 |
+| bar (a tenth of eight) | | | 211.2 | 463.2 | 0 | 0 |
+
+Of the 579 flip-flops of one compositor, 539 are its own and 40 sit in its sample and tag delay
+lines. The engine chapter lists the compositor at 289 LUT4 and 664 FF. That figure is not
+reproduced on bfbb4d2: `ray_engine` synthesized alone with the hierarchy kept and the default
+mapping gives the same 579 FF and 117 LUT4, 64 CCU2C and 22 PFUMX. The bar is therefore set from
+the re-measured figures, which makes it tighter than one built on the chapter (231.2 LUT4 and
+531.2 FF).
+
+| Unit | LUT4 | FF |
+|---|---|---|
+| engine_composite (8) | 2,112 | 4,632 |
+| ray_engine without compositor (8) | 21,672 | 37,568 |
+| fb_writer | 124 | 174 |
+| render_pass | 707 | 1,032 |
+| ray_scheduler | 2,333 | 1,443 |
+| render_unit, remaining logic | 604 | 3,400 |
+| host_unit without reg_file | 68 | 158 |
+| reg_file | 1,443 | 869 |
+| whole design | 34,484 | 56,202 |
+
+The whole design holds 21,062 LUT4, 6,711 CCU2C, 56,202 TRELLIS_FF, 149 DP16KD, 96 MULT18X18D and
+22 TRELLIS_DPR16X4. With the hierarchy kept yosys cannot merge registers across module boundaries,
+so the design has 369 flip-flops more than the flat netlist of the release run (55,833).
+
+## Judgement
+
+The bar passes when the delta of the whole design and of each listed unit (`engine_composite`,
+`ray_engine`, `fb_writer`, `render_pass`, `ray_scheduler`, `render_unit`, `host_unit`,
+`reg_file`) is under 211.2 LUT4 and under 463.2 FF, and the whole design adds no DP16KD and no
+MULT18X18D. The delta of the whole design also carries whatever the fixes of release 1.1 add
+outside the two features (the host counters and refusals, the cine ring), so it is the stricter
+reading. A missing or unparsed report, a hierarchy that does not add up to the design totals or a
+base without eight compositors fails as well. `make size-bar-selftest`, part of the CI list,
+feeds the tool stand-in reports that must pass and spoiled ones that must fail (240 LUT4 added,
+600 FF moved into one unit, an added DP16KD or MULT18X18D, a truncated report, a wrong total, a
+missing flip-flop count, no compositors, no second report, an unknown commit).
