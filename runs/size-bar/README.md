@@ -68,8 +68,8 @@ missing flip-flop count, no compositors, no second report, an unknown commit).
 
 ## Release 1.1 RTL against bfbb4d2
 
-Command: `make size-bar BASE=bfbb4d2 NEW=427ab46 BUILD=/var/cache/slab-wt/size`, on the
-integration branch at 427ab46 (host port, render and SDRAM changes merged). It closed with
+Command: `make size-bar BASE=bfbb4d2 NEW=7da022a BUILD=/var/cache/slab-wt/size`, on the
+integration branch at 7da022a (host port, render and SDRAM changes merged). It closed with
 `size-bar: 21 passed, 0 failed`. The rows below are the listed units and every other row with a
 delta. All other rows are unchanged.
 
@@ -82,24 +82,24 @@ delta. All other rows are unchanged.
 | ray_scheduler | 1 | 2,333 | 2,334 | +1 | 1,443 | 1,445 | +2 | +0 | +0 | +0 |
 | render_unit | 1 | 604 | 604 | +0 | 3,400 | 3,400 | +0 | +0 | +0 | +0 |
 | host_unit | 1 | 68 | 68 | +0 | 158 | 170 | +12 | +0 | +0 | +0 |
-| reg_file | 1 | 1,443 | 1,496 | +53 | 869 | 914 | +45 | +16 | +0 | +0 |
+| reg_file | 1 | 1,443 | 1,502 | +59 | 869 | 914 | +45 | +16 | +0 | +0 |
 | cdc_handshake | 11 | 44 | 44 | +0 | 2,941 | 2,955 | +14 | +0 | +0 | +0 |
-| cine_ring_ctrl | 1 | 656 | 689 | +33 | 436 | 437 | +1 | +0 | +0 | +0 |
+| cine_ring_ctrl | 1 | 656 | 706 | +50 | 436 | 437 | +1 | +0 | +0 | +0 |
 | line_buffer | 1 | 90 | 92 | +2 | 94 | 94 | +0 | +0 | +0 | +0 |
-| sdram_ctrl | 1 | 301 | 303 | +2 | 182 | 182 | +0 | +0 | +0 | +0 |
-| total |  | 34,484 | 34,506 | +22 | 56,202 | 56,184 | -18 | +16 | +0 | +0 |
+| total |  | 34,484 | 34,527 | +43 | 56,202 | 56,184 | -18 | +16 | +0 | +0 |
 
-The bar passes with the whole design at +22 LUT4 and -18 FF against 211.2 and 463.2, and no
+The bar passes with the whole design at +43 LUT4 and -18 FF against 211.2 and 463.2, and no
 DP16KD or MULT18X18D added. The compositor row shrinks because the opacity table is now declared
 with `no_rw_check`. Yosys then no longer builds the soft logic (`emulate_transparency` in the
 base log) that gave a read on port A the old value when port B wrote the same address in that
-cycle. On bfbb4d2 that attribute alone takes
-184 LUT4 and 232 FF out of the eight compositors (the same command with NEW set to a commit that
-changes only that line of `engine_composite.sv`). Counted without that saving, the compositors
-grow by 64 LUT4 and 72 FF, 8 and 9 per instance.
+cycle. On bfbb4d2 that attribute alone takes 184 LUT4 and 232 FF out of the eight compositors
+(the same command with NEW set to a commit that changes only that line of
+`engine_composite.sv`). Counted without that saving, the compositors grow by 64 LUT4 and 72 FF,
+8 and 9 per instance.
 
-Without that saving, without the rows that only the fixes of release 1.1 touch (`cine_ring_ctrl`,
-`line_buffer`) and without the 2 LUT4 of `sdram_ctrl`, whose source is unchanged and whose
-difference comes from the ABC mapping, the additions come to 169 LUT4 and 213 FF, still under the
+Without that saving and without the rows that only the fixes of release 1.1 touch
+(`cine_ring_ctrl`, `line_buffer`), the additions come to 175 LUT4 and 213 FF, still under the
 bar. The host rows also carry the flags and counters of the fixes, so these figures are an upper
-bound for the two features. Deltas of a few LUT4 in any row carry the same mapping uncertainty.
+bound for the two features. The ABC mapping moves a few LUT4 between runs of an unchanged source:
+`reg_file` gave 1,496 LUT4 at 427ab46 and 1,502 at 7da022a with the same file, and `sdram_ctrl`
+2 LUT4 more at 427ab46 than on the base. The margin of about 36 LUT4 is larger than that.
