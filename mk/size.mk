@@ -10,9 +10,6 @@ size-bar:
 	python3 tools/size_bar.py --base $(BASE) $(if $(NEW),--new $(NEW)) --build $(SIZE_DIR) \
 	    --table $(SIZE_DIR)/table.md
 
-# the Makefile sets the CI list after reading mk/, so the self-test joins it for the test target only
-test: CI_TARGETS += size-bar-selftest
-
 size-bar-selftest:
 	python3 tests/cases/size/cases.py $(SIZE_TEST_DIR)
 	@cd $(SIZE_TEST_DIR) && passed=0; failed=0; \

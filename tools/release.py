@@ -23,6 +23,7 @@ STEPS = [
     ("xcheck", [], 1, True),
     ("gate-smoke", [], 2, True),
     ("model", [], 2, True),
+    ("size-bar", [], 1, True),
 ]
 
 # the model stamp, the synthesis folder and the mutant folder are shared, hence the order above
