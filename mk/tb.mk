@@ -13,7 +13,7 @@ test-tb:
 FULL_BENCH = $(TB_BUILD)/verilator_full/obj/Vtb_top
 FULL_CASES = $(abspath $(BUILD))/model/cases/full
 FULL_SUMMARY = $(TB_BUILD)/full
-TB_SOURCES = $(RTL_FILES) tb/top/tb_top.sv $(wildcard tb/models/*.sv) tb/models/models.vlt
+TB_SOURCES = $(RTL_FILES) tb/top/tb_top.sv $(wildcard tb/top/*.svh) $(wildcard tb/models/*.sv) tb/models/models.vlt
 
 $(FULL_BENCH): $(TB_SOURCES)
 	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite full --build-only --jobs $(JOBS)

@@ -28,6 +28,7 @@ def compile_verilator(sources, directory, log, extra, jobs=2):
     os.makedirs(directory, exist_ok=True)
     cmd = ["verilator", "--binary", "--timing", "-j", str(jobs), "-Wno-fatal", "--timescale", "1ns/1ps",
            "--top-module", "tb_top", "-Mdir", os.path.join(directory, "obj")] + extra + \
+          ["-I" + os.path.join(ROOT, d) for d in run_tb.INCLUDE_DIRS] + \
           [os.path.join(ROOT, run_tb.WAIVERS)] + absolute(sources)
     with open(log, "w") as out:
         out.write(" ".join(cmd) + "\n")
@@ -243,7 +244,8 @@ def gate(args, tally):
     if problem:
         return
     sources = run_tb.MODELS + ["tb/top/tb_top.sv"] + YOSYS_CELLS + GATE_MODELS + [wrapper, netlist]
-    flags = ["-Wno-lint", "-Wno-style", "-I" + os.path.join(YOSYS_SHARE, "ecp5")]
+    # the netlist has none of the nets that the bench's probes and clock holds reach
+    flags = ["-Wno-lint", "-Wno-style", "-I" + os.path.join(YOSYS_SHARE, "ecp5"), "-DSLAB_NETLIST"]
     if args.config == "full":
         flags.append("-DSLAB_FULL")
     if args.split:

@@ -13,6 +13,8 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 MODELS = ["tb/models/ecp5_prims.sv", "tb/models/sdram_model.sv", "tb/models/link_tx.sv",
           "tb/models/qspi_host.sv", "tb/models/video_capture.sv"]
 WAIVERS = "tb/models/models.vlt"
+# tb_top includes its scenario files from its own folder
+INCLUDE_DIRS = ["tb/top"]
 RTL_DIRS = ["common", "host", "link", "sdram", "render", "video", "top"]
 
 SELFTESTS = {
@@ -37,6 +39,13 @@ CI_SCENARIOS = [
     ("link_late", "spheres-a", ""),
     ("live_rate", "spheres-a", ""),
     ("latency_phase", "spheres-a", "spheres-b"),
+    ("lost_transfers", "spheres-a", ""),
+    ("load_hold", "spheres-a", ""),
+]
+
+# ci scenarios run again with further plusargs: job name, scenario, case, plusargs
+CI_VARIANTS = [
+    ("live_rate_25", "live_rate", "spheres-a", ["+volume_rate=25"]),
 ]
 
 # SDRAM board corners of doc/sdram.rst: scenario, case and model plusargs, then a late board and one beyond the range
@@ -53,6 +62,9 @@ SDRAM_CORNERS = [
 LATENCY_PHASES = 8
 FULL_SCENARIOS = [
     ("live_rate", "live_rate", "spheres-a", "", []),
+    ("live_rate_25", "live_rate", "spheres-a", "", ["+volume_rate=25"]),
+    ("lost_transfers", "lost_transfers", "spheres-a", "", []),
+    ("load_hold", "load_hold", "spheres-a", "", []),
     ("resets", "resets", "spheres-a", "", []),
     ("rate", "rate", "spheres-a", "", []),
     ("link_loss", "link_loss", "spheres-a", "", []),
@@ -87,6 +99,7 @@ def build(sim, top, sources, directory, defines, log, strict=True, jobs=2):
     os.makedirs(directory, exist_ok=True)
     sources = [os.path.join(ROOT, s) if not os.path.isabs(s) else s for s in sources]
     flags = [f"-D{d}" for d in defines]
+    flags += ["-I" + os.path.join(ROOT, d) for d in INCLUDE_DIRS]
     if sim == "verilator":
         warnings = ["-Wall"] if strict else ["-Wno-fatal"]
         cmd = ["verilator", "--binary", "--timing", "-j", str(jobs)] + warnings + ["--timescale", "1ns/1ps",
@@ -298,6 +311,9 @@ def main():
             for name, scenario, first, plusargs in SDRAM_CORNERS:
                 case = [f"+case={os.path.join(case_root, first)}"] if first else []
                 jobs.append(("verilator", name, [f"+scenario={scenario}"] + case + plusargs))
+            for name, scenario, first, plusargs in CI_VARIANTS:
+                jobs.append(("verilator", name, [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
+                             + plusargs))
             jobs.append(("icarus", "x_check", ["+scenario=x_check"]))
             if cases:
                 jobs.append(("icarus", "render/" + os.path.basename(cases[0]), ["+scenario=render", f"+case={cases[0]}"]))

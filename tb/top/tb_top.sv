@@ -423,6 +423,8 @@ module tb_top;
 
     always @(posedge vid_vs) last_vsync = $realtime;
 
+`include "scenarios_faults.svh"
+
     task automatic scenario_resets();
         bit ok;
         bit [31:0] value;
@@ -492,6 +494,7 @@ module tb_top;
             end
             check(capture.timing_errors == timing_before, $sformatf("video timing intact after the %s reset", names[domain]));
         end
+        resets_display();
     endtask
 
     task automatic scenario_frame_phase();
@@ -629,6 +632,10 @@ module tb_top;
         bit [31:0] passes, passes_start, loads, loads_before, ready_start, ready_after, newest_start, newest_after;
         real boundary, next_boundary, length, longest, start, span, rate;
         int volumes, counted, without_load;
+        if ($value$plusargs("volume_rate=%f", rate)) begin
+            live_rate_timed(rate);
+            return;
+        end
         render_case(case_dir, ok);
         if (!ok) return;
 
@@ -681,6 +688,8 @@ module tb_top;
                                                                 newest_after - newest_start, volumes));
         check(rate >= 30.0, $sformatf("plane rate %0.1f per second per pane over %0.1f ms, at least 30", rate,
                                       span / 1.0e6));
+        check(longest <= WORST_PASS, $sformatf("longest of %0d passes %0.1f us, at most %0.1f us", counted,
+                                               longest / 1000.0, WORST_PASS / 1000.0));
     endtask
 
     bit bursts_queued;
@@ -930,6 +939,8 @@ module tb_top;
         else if (scenario == "latency_phase") scenario_latency_phase();
         else if (scenario == "replay") scenario_replay();
         else if (scenario == "table") scenario_table();
+        else if (scenario == "lost_transfers") scenario_lost_transfers();
+        else if (scenario == "load_hold") scenario_load_hold();
         else check(1'b0, {"unknown scenario ", scenario});
 
         // checks that hold for every scenario
