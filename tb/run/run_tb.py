@@ -62,10 +62,10 @@ SDRAM_CORNERS = [
 LATENCY_PHASES = 8
 FULL_SCENARIOS = [
     ("live_rate", "live_rate", "spheres-a", "", []),
-    ("live_rate_25", "live_rate", "spheres-a", "", ["+volume_rate=25"]),
-    ("lost_transfers", "lost_transfers", "spheres-a", "", []),
-    ("load_hold", "load_hold", "spheres-a", "", []),
-    ("resets", "resets", "spheres-a", "", []),
+    ("live_rate_25", "live_rate", "spheres-a", "", ["+volume_rate=25", "+limit_us=600000"]),
+    ("lost_transfers", "lost_transfers", "spheres-a", "", ["+limit_us=800000"]),
+    ("load_hold", "load_hold", "spheres-a", "", ["+limit_us=600000"]),
+    ("resets", "resets", "spheres-a", "", ["+limit_us=1200000"]),
     ("rate", "rate", "spheres-a", "", []),
     ("link_loss", "link_loss", "spheres-a", "", []),
     ("latency", "latency", "spheres-a", "spheres-b", []),

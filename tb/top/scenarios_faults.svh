@@ -188,7 +188,7 @@
         end
     end
 
-    // fence rise of each domain, the pixel reset and the first commit of the ring after a released_at
+    // fence rise of each domain, the pixel reset and the first commit of the ring after a release
     real fence_rise_time [0:3];
     bit [3:0] fence_level = 4'b0000;
     real newest_valid_time = 0.0;
@@ -201,6 +201,13 @@
     end
 
     always @(posedge dut.newest_valid) newest_valid_time = $realtime;
+
+    // the pixel side's first pane line of each frame, and the release of the sdram side of the line buffer
+    real first_line_time = 0.0;
+    real line_buffer_release_time = 0.0;
+
+    always @(posedge dut.clk_pixel) if (dut.line_open && dut.line_first) first_line_time = $realtime;
+    always @(negedge dut.xrst_sdram_pixel) line_buffer_release_time = $realtime;
 
     // while rst_pixel is held the pins must be quiet and vid_clk must run
     bit pixel_reset_watch = 1'b0;
@@ -254,6 +261,7 @@
     real    newest_valid_time = 0.0, restart_time = 0.0, selection_time = 0.0, background_time = 0.0;
     bit     pixel_reset_watch = 1'b0, restart_hook = 1'b0;
     int     pixel_reset_clocks = 0, pixel_reset_noisy = 0, restart_clocks = -1;
+    real    first_line_time = 0.0, line_buffer_release_time = 0.0;
 `endif
 
     int frame_seen;
@@ -262,6 +270,15 @@
         ok = PROBES;
         check(ok, $sformatf("scenario %s reaches into the RTL and cannot run on a netlist", scenario));
     endtask
+
+    function automatic string domain_name(input int domain);
+        case (domain)
+            0: return "link";
+            1: return "sdram";
+            2: return "render";
+            default: return "video";
+        endcase
+    endfunction
 
     task automatic wait_released(input int domain, input string name);
         bit [31:0] value;
@@ -664,7 +681,7 @@
                 starts++;
                 if (starts == 2 && deadline_frame < 0) deadline_frame = n;
             end
-        $display("tb_top: %s: frames %s, fence %0.1f us, released_at %0.1f us, event E %0.1f us, frame 0 is frame %0d",
+        $display("tb_top: %s: frames %s, fence %0.1f us, release %0.1f us, event E %0.1f us, frame 0 is frame %0d",
                  name, display_text(), fence / 1000.0, released_at / 1000.0, event_time / 1000.0, frame_zero);
         check(frame_zero >= 0 && bad_blank == 0,
               $sformatf("%s: every pane blank from the fence through frame 0 (%0d frames not)", name, bad_blank));
@@ -728,8 +745,11 @@
             event_time = released_at;
             wait_time = SDRAM_INIT_CYCLES * 10.0;
         end
-        $display("tb_top: sdram reset alone, %0d load failures, so E is the %s", failures_after - failures_before,
-                 failures_after != failures_before ? "first commit after the released_at" : "released_at");
+        if (failures_after != failures_before)
+            $display("tb_top: sdram reset alone, %0d load failures, so E is the first commit after the release",
+                     failures_after - failures_before);
+        else
+            $display("tb_top: sdram reset alone, no load failure, so E is the release");
         check_sdram_display(fence, released_at, event_time, wait_time, "sdram reset alone");
         read_value(16'h0070, value);
         check(value == underruns_before, $sformatf("sdram reset alone: no underrun counted (%0d)", value - underruns_before));
@@ -761,14 +781,14 @@
         bit ok;
         first = -1;
         foreach (display_start[n]) if (first < 0 && display_start[n] >= restart_time) first = n;
-        $display("tb_top: %s: frames %s, raster restart at %0.1f us, frame 1 is frame %0d, first line %0d clocks after the released_at",
+        $display("tb_top: %s: frames %s, raster restart at %0.1f us, frame 1 is frame %0d, first line %0d clocks after the release",
                  name, display_text(), restart_time / 1000.0, first, restart_clocks);
         if (!clock_held)
             check(pixel_reset_clocks > 0 && pixel_reset_noisy == 0,
                   $sformatf("%s: rgb 0 and syncs low on all %0d clocks in reset (%0d not)", name, pixel_reset_clocks,
                             pixel_reset_noisy));
         check(first >= 0 && restart_clocks >= 0 && restart_clocks <= H_TOTAL_CLOCKS,
-              $sformatf("%s: frame 1 begins within a line of the released_at (%0d clocks)", name, restart_clocks));
+              $sformatf("%s: frame 1 begins within a line of the release (%0d clocks)", name, restart_clocks));
         check(frame_one_clocks == FRAME_ONE_CLOCKS,
               $sformatf("%s: frame 1 runs %0d clocks from its first DE to VSYNC, %0d expected", name, frame_one_clocks,
                         FRAME_ONE_CLOCKS));
@@ -878,16 +898,20 @@
                     let_go = $realtime;
                 end
             join
-            wait_released(domain, domain == 1 ? "sdram" : "video");
+            wait_released(domain, domain_name(domain));
             if ((domain == 1 ? selection_time : background_time) < start) distance = -1;
             else distance = int'((domain == 1 ? selection_cycle : background_cycle) - fence_drop_cycle[domain]);
-            $display("tb_top: access %0d clk_ctrl cycles after the %s fence dropped, %0.1f ns after the clock returned (attempt %0d)",
-                     distance, domain == 1 ? "sdram" : "video", fence_drop_time[domain] - let_go, attempt);
+            $display("tb_top: access %0d clk_ctrl cycles after the fence of domain %0d dropped, %0.1f ns after the clock returned (attempt %0d)",
+                     distance, domain, fence_drop_time[domain] - let_go, attempt);
             latency = latency - 20.0 * (distance - 1);
             if (domain == 3 && distance != 1) video_restart_frames(timing_before, 0);
         end
-        check(distance == 1, $sformatf("%s access landed in the first clk_ctrl cycle after the reset ended (%0d)",
-                                      domain == 1 ? "REPLAY_CONTROL" : "BACKGROUND", distance));
+        if (domain == 1)
+            check(distance == 1, $sformatf("REPLAY_CONTROL write landed in the first clk_ctrl cycle after the reset ended (%0d)",
+                                          distance));
+        else
+            check(distance == 1, $sformatf("BACKGROUND write landed in the first clk_ctrl cycle after the reset ended (%0d)",
+                                          distance));
     endtask
 
     // SDRAM reset with a live selection in the first cycle after it: accepted, display as without it
@@ -921,6 +945,56 @@
         check_video_display(1'b1, gray, "video reset with BACKGROUND written at its end");
     endtask
 
+    // SDRAM reset released a few clk_sdram cycles before the first pane line of a frame opens, while
+    // row 0 cannot be written yet: that frame shows no pane and no underrun is counted
+    task automatic display_sdram_edge();
+        real latency, target, let_go, lead, line_time;
+        int frame;
+        bit back, placed;
+        bit [31:0] underruns_before, value;
+        read_value(16'h0070, underruns_before);
+        write_reg(FLAGS, 32'h0000_01FF);
+        start_display_log();
+        latency = 40.0;
+        placed = 1'b0;
+        for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+            write_reg(SOFT_RESET, 32'h2);
+            #2000;
+            hold_clock(1, 1'b1);
+            write_reg(SOFT_RESET, 32'h0);
+            #1000;
+            line_time = first_line_time;
+            wait (first_line_time != line_time);
+            target = first_line_time + FRAME_TIME - 50.0;
+            #(target - latency - $realtime);
+            hold_clock(1, 1'b0);
+            let_go = $realtime;
+            wait_released(1, "sdram");
+            lead = first_line_time - line_buffer_release_time;
+            $display("tb_top: sdram side of the line buffer released %0.1f ns before the first pane line opened, %0.1f ns after the clock returned (attempt %0d)",
+                     lead, line_buffer_release_time - let_go, attempt);
+            placed = first_line_time > line_buffer_release_time && lead >= 10.0 && lead <= 80.0;
+            latency = line_buffer_release_time - let_go;
+        end
+        check(placed, $sformatf("sdram side released within 10 to 80 ns before a first pane line (%0.1f ns)", lead));
+        wait_sdram_ready();
+        play_stream(1);
+        wait_panes(0, 24, back, frame);
+        capture.wait_frames(1);
+        display_watch = 1'b0;
+        $display("tb_top: sdram reset ending before the first pane line: frames %s", display_text());
+        check(back, $sformatf("sdram reset ending before the first pane line: panes back (frame %0d)", frame));
+        back = 1'b1;
+        foreach (display_code[n])
+            if (display_start[n] > line_buffer_release_time && display_code[n] != "BBB" && display_code[n] != "CCC") back = 1'b0;
+        check(back, "sdram reset ending before the first pane line: every pane blank or complete in every frame after it");
+        read_value(16'h0070, value);
+        check(value == underruns_before, $sformatf("sdram reset ending before the first pane line: no underrun counted (%0d)",
+                                                   value - underruns_before));
+        read_value(FLAGS, value);
+        check(value[4] == 1'b0, "sdram reset ending before the first pane line: FLAGS bit 4 clear");
+    endtask
+
     task automatic resets_display();
         bit ok;
         need_probes(ok);
@@ -933,4 +1007,5 @@
         display_video_reset();
         display_sdram_access();
         display_video_access();
+        display_sdram_edge();
     endtask
