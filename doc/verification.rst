@@ -225,7 +225,7 @@ size) and running into it is a failure.
      - live view with a volume started at every pass boundary, so every pass loads the previous
        volume while the next burst runs over the load, plane rate from the panes made ready over
        ``LIVE_WINDOW`` (2 ms in ci, 200 ms at full size) against 30 a second, the longest pass
-       reported, and a check that no pass went without a load
+       against 19.2 ms (192 us in ci), and a check that no pass went without a load
      - 8
      - ``spheres-a``
    * - ``latency_phase``
@@ -289,6 +289,106 @@ A register access in the first cycle after a reset ends cannot be placed exactly
 the link carries a byte on every lane in every byte time, so both arrive within a few cycles of the
 release. The crossings' own testbenches place the access on the exact cycle.
 
+Transfers, loads and displays across resets
+--------------------------------------------
+
+The scenarios below are in ``tb/top/scenarios_faults.svh``, which ``tb_top`` includes. The bench
+runners pass ``tb/top`` as an include folder. Besides the pins they use two things the other
+scenarios do not. A domain's clock is stopped by forcing its PLL output (``CLKOP`` or ``CLKOS`` of
+the ``EHXPLLL`` model) low, set and released at a falling edge of the model's own register so that
+neither end makes a runt pulse. Probes read nets of ``slab_top`` (``in_reset``, the selection and
+background handshakes, ``rst_pixel``, ``newest_valid``) and the ports of the cine ring
+controller. A netlist has none of them, so the gate-level build defines ``SLAB_NETLIST``, which
+leaves them out, and a scenario that needs them then fails.
+
+The full-size runs of ``lost_transfers``, ``load_hold``, ``live_rate_25`` and ``resets`` raise
+``+limit_us`` above 400 ms, because each waits for many frames after its resets.
+
+At ci size the live figures run 100 times faster, as ``LIVE_WINDOW`` does (2 ms against 200 ms).
+A volume every 400 us stands for 25 a second, 3,000 planes a second per pane for 30, and 192 us for
+the worst pass of 19.2 ms derived in :doc:`overview`. A ci pass with a load lasts about 100 us, so the
+pass bound has a wide margin at ci size and is close only at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Scenario (job)
+     - What it checks
+   * - ``lost_transfers``
+     - COMMIT written while render is fenced: FLAGS bit 6 and one count at 0080h. COMMIT with
+       clk_render held: STATUS bit 4 set and no flag while it is in flight, then SOFT_RESET bit 2:
+       FLAGS bit 6 and one count at 0080h. An opacity write into the idle bank with clk_render held,
+       lost at the render fence: FLAGS bit 7, one count at 0078h and none at 0080h. REPLAY_CONTROL
+       written while sdram is fenced: FLAGS bit 5, one count at 0074h, and REPLAY_CONTROL reads 0,
+       also after the release. A replay of a record above the newest is rejected, counted and reads
+       0, an accepted replay reads 1 and an accepted live selection 0, neither counted. A replay
+       selection with clk_sdram held reads 0 while in flight and is lost at the sdram fence (flag,
+       count, reads 0). A replay selection written 1.4 us into a load, whose reply the ring withholds
+       until the read ends, is lost at the sdram fence (the probe confirms that it was waiting),
+       after which REPLAY_CONTROL reads 0, STATUS bit 5 is clear and the next volume is loaded
+   * - ``load_hold``
+     - live view for ``LIVE_WINDOW`` with volumes at 25 a second and REPLAY_CONTROL written with 0
+       back to back, so that the port sends a new live selection as each reply arrives. Every load
+       request at the ring controller is timed from the edge that takes it to the edge of its
+       answer, as the ring testbench counts. Each must be answered within 11 clk_sdram cycles plus 3
+       for each writer request served meanwhile (:doc:`cine_ring`), none may wait behind more than
+       one selection, and each request made while a newer record is waiting must be answered
+       "loading" with that record or a newer one. Every volume is recorded and loaded once, the
+       plane rate is at least 30 a second per pane, and the host kept at least one selection every
+       3 us
+   * - ``live_rate``
+     - as before, and the longest pass at most 19.2 ms (192 us at ci size)
+   * - ``live_rate`` with ``+volume_rate=25`` (``live_rate_25``)
+     - volumes at a fixed 25 a second instead of one at every pass boundary. Every volume recorded
+       and loaded exactly once, the plane rate at least 30 a second per pane and the longest pass at
+       most 19.2 ms
+   * - ``resets``
+     - as before, and then the display across an SDRAM reset and a video reset, each alone in the
+       middle of a burst and each with a register access in the first cycle after it ends, against
+       the tables of :doc:`resets` (Display across SDRAM and video resets)
+
+The host selects live view only in ``load_hold``. A replay selection makes the replayed record the
+load target, so a pass in replay has no newer volume to load, and whether a pass should load would
+depend on when each reply arrived. Live selections leave the target at the newest record and still
+go through the selection path of the ring controller on every reply. The port sends one selection
+every 1.4 us at most, a SPI write, which is 140 clk_sdram cycles. A load therefore never met more
+than one selection in the runs of release 1.0 either, and the hold-off that the ring testbench
+shows at the controller's ports cannot be produced from the pins.
+
+For the display checks BACKGROUND is set to gray 30h, and two more expected frames, all 30h and all
+0, let every pane of every whole frame be read as complete (the case's plane), background, black or
+neither. Each frame is logged with the time of its first DE. For an SDRAM reset, every pane must be
+background in the frames that start from 0.2 us after the fence up to frame 0, complete in the
+frames before the fence, and afterwards background until it comes back and complete from then on.
+The panes must be back by the second frame start after E + t_wait + t_pass and, at full size, by
+the fourth frame that starts after E. E is the release, or the first commit after it when the load
+failure count rose. t_wait is SDRAM_INIT_CYCLES cycles of clk_sdram after a release and 4,096 cycles
+of clk_render after a commit, and t_pass is 19.2 ms (192 us at ci size). Every background pixel
+must show BACKGROUND, and no underrun and no raster error may be counted. For a video reset the
+pins must show rgb 0 with HS, VS and DE low on every vid_clk edge while rst_pixel is held, frame 1
+must begin within one line of the release and run (V_ACTIVE + V_FRONT) lines less H_SYNC + H_BACK
+clocks from its first DE to VSYNC, frame 1 must show complete panes on a black background (at ci
+size it may instead show every pane black) and later frames complete panes on BACKGROUND. No
+underrun may be counted and rendering must carry on. The raster restarts at the first active line
+without a VSYNC, so the bench tells the capture that a frame starts there, and the raster count
+errors up to the first VSYNC after the restart are excused.
+
+A third SDRAM reset is released a few clk_sdram cycles before the pixel side opens the first pane
+line of a frame, while row 0 cannot have been written yet (the case of the line buffer's own table in
+:doc:`video`). clk_sdram is held through the write that ends the reset and let go so that the sdram
+side of the line buffer leaves reset 10 to 80 ns before that line opens, measured and retried as
+below. No underrun may be counted, FLAGS bit 4 must stay clear, and every frame after the release
+must show each pane complete or blank.
+
+An access in the first cycle after a reset ends is placed by holding the domain's clock from before
+the write that releases the reset and letting it go so that the fence drops one clk_ctrl cycle
+before the access lands. The write time and the delay from the clock's return to the fence drop
+are measured, and the reset is run again with the corrected delay until the probes see exactly one
+cycle between the two. The access is a live selection for the SDRAM reset, which must be accepted
+(no FLAGS bit 5, REPLAY_CONTROL reads 0) with the panes back afterwards, and a new BACKGROUND value
+for the video reset, which frame 1 must not show and frames 2 and later must.
+
 Cases
 -----
 
@@ -319,8 +419,9 @@ Running
    * - ``make full-cases``
      - every case of ``make cases-full`` through ``render``, outside CI
    * - ``make full-scenarios``
-     - ``live_rate``, ``resets``, ``rate``, ``link_loss``, ``latency`` and ``latency_phase`` at
-       phases 0 to 7 of 8, at full size, outside CI
+     - ``live_rate`` (one volume a pass and 25 a second), ``resets``, ``rate``, ``link_loss``,
+       ``latency``, ``latency_phase`` at phases 0 to 7 of 8, ``lost_transfers`` and ``load_hold``,
+       at full size, outside CI
 
 ``tb/run/run_tb.py`` builds each bench once, runs the jobs two at a time with a wall-clock time-out,
 and counts the ``PASS`` and ``FAIL`` lines. A job fails when it does not build, exits non-zero,
