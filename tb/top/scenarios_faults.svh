@@ -951,6 +951,8 @@
         real latency, target, let_go, lead, line_time;
         int frame;
         bit back, placed;
+        bit [2:0] shown;
+        string code;
         bit [31:0] underruns_before, value;
         read_value(16'h0070, underruns_before);
         write_reg(FLAGS, 32'h0000_01FF);
@@ -985,9 +987,16 @@
         $display("tb_top: sdram reset ending before the first pane line: frames %s", display_text());
         check(back, $sformatf("sdram reset ending before the first pane line: panes back (frame %0d)", frame));
         back = 1'b1;
+        shown = 3'b000;
         foreach (display_code[n])
-            if (display_start[n] > line_buffer_release_time && display_code[n] != "BBB" && display_code[n] != "CCC") back = 1'b0;
-        check(back, "sdram reset ending before the first pane line: every pane blank or complete in every frame after it");
+            if (display_start[n] > line_buffer_release_time) begin
+                code = display_code[n];
+                for (int p = 0; p < 3; p++) begin
+                    if (code[p] == "C") shown[p] = 1'b1;
+                    else if (code[p] != "B" || shown[p]) back = 1'b0;
+                end
+            end
+        check(back, "sdram reset ending before the first pane line: each pane blank until it is back and complete from then on");
         read_value(16'h0070, value);
         check(value == underruns_before, $sformatf("sdram reset ending before the first pane line: no underrun counted (%0d)",
                                                    value - underruns_before));
