@@ -374,10 +374,10 @@ underrun may be counted and rendering must carry on. The raster restarts at the 
 without a VSYNC, so the bench tells the capture that a frame starts there, and the raster count
 errors up to the first VSYNC after the restart are excused.
 
-A third SDRAM reset is released a few clk_sdram cycles before the pixel side opens the first pane
-line of a frame, while row 0 cannot have been written yet (the case of the line buffer's own table in
-:doc:`video`). clk_sdram is held through the write that ends the reset and let go so that the sdram
-side of the line buffer leaves reset 10 to 80 ns before that line opens, measured and retried as
+A third SDRAM reset ends a few pixel clocks before the pixel side opens the first pane line of a
+frame, while the fetcher cannot have written row 0 yet (the case of the line buffer's own table in
+:doc:`video`). clk_sdram is held through the write that ends the reset and let go so that the pixel
+side of the line buffer leaves its fence 5 to 60 ns before that line opens, measured and retried as
 below. No underrun may be counted, FLAGS bit 4 must stay clear, and every frame after the release
 must show each pane complete or blank.
 
@@ -388,6 +388,33 @@ are measured, and the reset is run again with the corrected delay until the prob
 cycle between the two. The access is a live selection for the SDRAM reset, which must be accepted
 (no FLAGS bit 5, REPLAY_CONTROL reads 0) with the panes back afterwards, and a new BACKGROUND value
 for the video reset, which frame 1 must not show and frames 2 and later must.
+
+Each check of these scenarios was seen to fail on one of the bad inputs below. The copies of the
+RTL are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Checks that fail
+   * - release 1.0 RTL (bfbb4d2), ``lost_transfers``
+     - every flag and count of a refused or lost commit, table write or selection, and every
+       REPLAY_CONTROL read that expects a value not yet accepted
+   * - release 1.0 RTL, ``resets``
+     - the SDRAM reset that ends just before the first pane line
+   * - copy of the ring controller that holds every load request off for 400 cycles after each
+       selection, ``load_hold``
+     - the answer bound, at most one selection during a wait, a load for every newer volume, the
+       load count and the plane rate
+   * - copy of the design with two engines and clk_render at 60 MHz, ``live_rate`` and
+       ``live_rate_25``
+     - the longest pass
+   * - ``live_rate`` with ``+volume_rate=200`` at ci size, more volumes than passes
+     - a load for every volume
+   * - copy of the video unit whose reset keeps the next background and of the line buffer that
+       starts at any line after a reset, ``resets``
+     - the display checks listed in the run record
 
 Cases
 -----

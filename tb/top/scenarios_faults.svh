@@ -202,12 +202,13 @@
 
     always @(posedge dut.newest_valid) newest_valid_time = $realtime;
 
-    // the pixel side's first pane line of each frame, and the release of the sdram side of the line buffer
+    // the pixel side's first pane line of each frame, and the release of the line buffer's pixel side
+    // from the sdram fence
     real first_line_time = 0.0;
     real line_buffer_release_time = 0.0;
 
     always @(posedge dut.clk_pixel) if (dut.line_open && dut.line_first) first_line_time = $realtime;
-    always @(negedge dut.xrst_sdram_pixel) line_buffer_release_time = $realtime;
+    always @(negedge dut.xrst_pixel_sdram) line_buffer_release_time = $realtime;
 
     // while rst_pixel is held the pins must be quiet and vid_clk must run
     bit pixel_reset_watch = 1'b0;
@@ -945,8 +946,9 @@
         check_video_display(1'b1, gray, "video reset with BACKGROUND written at its end");
     endtask
 
-    // SDRAM reset released a few clk_sdram cycles before the first pane line of a frame opens, while
-    // row 0 cannot be written yet: that frame shows no pane and no underrun is counted
+    // SDRAM reset whose fence leaves the pixel side of the line buffer a few pixel clocks before the
+    // first pane line of a frame opens, while the fetcher cannot have written row 0 yet: that frame
+    // shows no pane and no underrun is counted
     task automatic display_sdram_edge();
         real latency, target, let_go, lead, line_time;
         int frame;
@@ -957,7 +959,7 @@
         read_value(16'h0070, underruns_before);
         write_reg(FLAGS, 32'h0000_01FF);
         start_display_log();
-        latency = 40.0;
+        latency = 140.0;
         placed = 1'b0;
         for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
             write_reg(SOFT_RESET, 32'h2);
@@ -967,18 +969,18 @@
             #1000;
             line_time = first_line_time;
             wait (first_line_time != line_time);
-            target = first_line_time + FRAME_TIME - 50.0;
+            target = first_line_time + FRAME_TIME - 30.0;
             #(target - latency - $realtime);
             hold_clock(1, 1'b0);
             let_go = $realtime;
             wait_released(1, "sdram");
             lead = first_line_time - line_buffer_release_time;
-            $display("tb_top: sdram side of the line buffer released %0.1f ns before the first pane line opened, %0.1f ns after the clock returned (attempt %0d)",
+            $display("tb_top: pixel side of the line buffer released %0.1f ns before the first pane line opened, %0.1f ns after the clock returned (attempt %0d)",
                      lead, line_buffer_release_time - let_go, attempt);
-            placed = first_line_time > line_buffer_release_time && lead >= 10.0 && lead <= 80.0;
+            placed = first_line_time > line_buffer_release_time && lead >= 5.0 && lead <= 60.0;
             latency = line_buffer_release_time - let_go;
         end
-        check(placed, $sformatf("sdram side released within 10 to 80 ns before a first pane line (%0.1f ns)", lead));
+        check(placed, $sformatf("pixel side of the line buffer released 5 to 60 ns before a first pane line (%0.1f ns)", lead));
         wait_sdram_ready();
         play_stream(1);
         wait_panes(0, 24, back, frame);
