@@ -412,9 +412,14 @@ RTL are not kept in the repository.
      - the longest pass
    * - ``live_rate`` with ``+volume_rate=200`` at ci size, more volumes than passes
      - a load for every volume
-   * - copy of the video unit whose reset keeps the next background and of the line buffer that
+   * - copy of the video unit whose reset keeps the next background, and of the line buffer that
        starts at any line after a reset, ``resets``
-     - the display checks listed in the run record
+     - frame 1 on a black background after a video reset, each pane blank until it is back and
+       complete from then on, and the panes back in time, after every SDRAM reset
+   * - copy of the video unit that restarts the raster at line 1, shows pane pixels whether or not
+       the line is ready and resets rgb to 010101h, and of the line buffer that flags an underrun on
+       every line, ``resets``
+     - to be filled from the run
 
 Cases
 -----
