@@ -402,7 +402,8 @@ RTL are not kept in the repository.
      - every flag and count of a refused or lost commit, table write or selection, and every
        REPLAY_CONTROL read that expects a value not yet accepted
    * - release 1.0 RTL, ``resets``
-     - the SDRAM reset that ends just before the first pane line
+     - no underrun and FLAGS bit 4 clear after the SDRAM reset that ends just before the first pane
+       line
    * - copy of the ring controller that holds every load request off for 400 cycles after each
        selection, ``load_hold``
      - the answer bound, at most one selection during a wait, a load for every newer volume, the
@@ -416,10 +417,6 @@ RTL are not kept in the repository.
        starts at any line after a reset, ``resets``
      - frame 1 on a black background after a video reset, each pane blank until it is back and
        complete from then on, and the panes back in time, after every SDRAM reset
-   * - copy of the video unit that restarts the raster at line 1, shows pane pixels whether or not
-       the line is ready and resets rgb to 010101h, and of the line buffer that flags an underrun on
-       every line, ``resets``
-     - to be filled from the run
 
 Cases
 -----
