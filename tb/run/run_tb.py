@@ -43,6 +43,13 @@ CI_SCENARIOS = [
     ("link_late", "spheres-a", ""),
     ("live_rate", "spheres-a", ""),
     ("latency_phase", "spheres-a", "spheres-b"),
+    ("lost_transfers", "spheres-a", ""),
+    ("load_hold", "spheres-a", ""),
+]
+
+# ci scenarios run again with further plusargs: job name, scenario, case, plusargs
+CI_VARIANTS = [
+    ("live_rate_25", "live_rate", "spheres-a", ["+volume_rate=25"]),
 ]
 
 # model cases of minimum intensity and the gray map, which a suite must find rather than drop
@@ -63,7 +70,10 @@ SDRAM_CORNERS = [
 LATENCY_PHASES = 8
 FULL_SCENARIOS = [
     ("live_rate", "live_rate", "spheres-a", "", []),
-    ("resets", "resets", "spheres-a", "", []),
+    ("live_rate_25", "live_rate", "spheres-a", "", ["+volume_rate=25", "+limit_us=600000"]),
+    ("lost_transfers", "lost_transfers", "spheres-a", "", ["+limit_us=800000"]),
+    ("load_hold", "load_hold", "spheres-a", "", ["+limit_us=600000"]),
+    ("resets", "resets", "spheres-a", "", ["+limit_us=1200000"]),
     ("rate", "rate", "spheres-a", "", []),
     ("link_loss", "link_loss", "spheres-a", "", []),
     ("latency", "latency", "spheres-a", "spheres-b", []),
@@ -320,6 +330,9 @@ def main():
             for name, scenario, first, plusargs in SDRAM_CORNERS:
                 case = [f"+case={os.path.join(case_root, first)}"] if first else []
                 jobs.append(("verilator", name, [f"+scenario={scenario}"] + case + plusargs))
+            for name, scenario, first, plusargs in CI_VARIANTS:
+                jobs.append(("verilator", name, [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
+                             + plusargs))
             jobs.append(("icarus", "x_check", ["+scenario=x_check"]))
             # the four-state run takes the shortest case, behind-probe, where it is present
             if cases:
