@@ -336,7 +336,8 @@ the count at 0078h. No write is dropped without that count.
 A plane is running from its start until its plane-end entry is written (or, after a fence, until
 its engines are idle). ``table_busy[p]`` is set while plane ``p`` runs on one opacity bank and the
 committed set names the other, so both opacity banks of plane ``p`` are in use. ``map_busy[p]``
-is the same for the map banks. To write a table or a map in use, the host first commits that plane
+is the same for the map banks, taken from a register one cycle later, because it crosses to
+``clk_ctrl`` for STATUS. To write a table or a map in use, the host first commits that plane
 onto the other bank.
 
 A commit and a table write in the same cycle are checked against the committed set before the

@@ -282,9 +282,16 @@ module render_pass #(
   end
 
   // a plane keeps its bank until it ends, so both banks of that plane index can be in use
+  // map_busy crosses to clk_ctrl, so it leaves a register rather than its compare logic
   for (genvar p = 0; p < 3; p++) begin : busy
     assign table_busy[p]     = running && running_plane == 2'(p) && running_bank != committed_banks[p];
-    assign map_busy[p]       = running && running_plane == 2'(p) && running_map_bank != committed_map_banks[p];
+
+    always_ff @(posedge clk)
+      if (rst)
+        map_busy[p] <= 1'b0;
+      else
+        map_busy[p] <= running && running_plane == 2'(p) && running_map_bank != committed_map_banks[p];
+
     assign plane_active[p]   = running && running_plane == 2'(p);
     assign plane_bank[p]     = running_bank;
     assign plane_map_bank[p] = running_map_bank;
