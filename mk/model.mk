@@ -12,15 +12,15 @@ MODEL_CASES ?= tests/cases/ci
 
 # the stamp is rewritten only when the source text changes, so checkout dates never force a rebuild
 model-hash: ;
+# several CI jobs build the model in parallel make runs, so the stamp and the build hold a lock
 $(MODEL_STAMP): model-hash
 	@mkdir -p $(MODEL_BUILD)
-	@sha256sum $(MODEL_SOURCES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@flock $(MODEL_BUILD)/.lock sh -c 'sha256sum $(MODEL_SOURCES) > $@.new.$$$$; \
+	    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi'
 
 $(MODEL_SLABGEN): $(MODEL_STAMP)
-	cmake -S model -B $(MODEL_BUILD) -DCMAKE_BUILD_TYPE=Release > /dev/null
-	cmake --build $(MODEL_BUILD) -j 2
-	touch $@
+	flock $(MODEL_BUILD)/.lock sh -c 'cmake -S model -B $(MODEL_BUILD) -DCMAKE_BUILD_TYPE=Release > /dev/null \
+	    && cmake --build $(MODEL_BUILD) -j 2 && touch $@'
 
 cmodel: $(MODEL_SLABGEN)
 
