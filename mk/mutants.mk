@@ -18,6 +18,30 @@ mutants:
 mutants-all:
 	$(MUTANTS_RUN)
 
+# unit benches of single files, named as the check of their rows by tools/mutants.py
+.PHONY: mutants-interp mutants-arbiter mutants-sdram-ctrl
+
+mutants-interp:
+	mkdir -p $(ENGINE_BUILD)
+	$(MAKE) --no-print-directory BUILD=$(BUILD) $(ENGINE_BUILD)/vl_arith/Vtb_engine_arith $(ENGINE_BUILD)/tb_engine_arith.vvp
+	python3 tb/unit/common/run_checks.py --timeout 900 \
+	  arith-verilator "$(ENGINE_BUILD)/vl_arith/Vtb_engine_arith" \
+	  arith-icarus "vvp -n $(ENGINE_BUILD)/tb_engine_arith.vvp"
+
+mutants-arbiter:
+	mkdir -p $(SDRAM_BUILD)
+	python3 $(SDRAM_TB)/run_checks.py --timeout 900 --log $(SDRAM_BUILD) \
+	  arbiter "$(SDRAM_IVERILOG) -o $(SDRAM_BUILD)/tb_sdram_arbiter.vvp $(SDRAM_TB)/tb_sdram_arbiter.sv rtl/sdram/sdram_arbiter.sv && vvp -n $(SDRAM_BUILD)/tb_sdram_arbiter.vvp"
+
+mutants-sdram-ctrl:
+	mkdir -p $(SDRAM_BUILD)
+	python3 $(SDRAM_TB)/run_checks.py --timeout 1200 --log $(SDRAM_BUILD) \
+	  controller "$(SDRAM_IVERILOG) -o $(SDRAM_BUILD)/tb_sdram_ctrl.vvp $(SDRAM_CTRL_FILES) && vvp -n $(SDRAM_BUILD)/tb_sdram_ctrl.vvp" \
+	  controller-fast-board $(call sdram_ctrl_corner,fast,$(SDRAM_FAST)) \
+	  controller-slow-board $(call sdram_ctrl_corner,slow,$(SDRAM_SLOW)) \
+	  controller-late-board $(call sdram_ctrl_corner,late,$(SDRAM_LATE)) \
+	  controller-beyond-board $(call sdram_ctrl_corner,beyond,$(SDRAM_BEYOND))
+
 MUTANTS_PROOF_DIR = $(BUILD)/mutants-proof
 
 # m004 must prove equivalent to the unmodified port, and m012 must not, which shows the miter can fail

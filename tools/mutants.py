@@ -37,11 +37,22 @@ LPF_OPERATORS = ["pin-bank", "io-type", "frequency"]
 FLOW_OPERATORS = ["drop-flag", "alter-flag"]
 
 
+# single files with a unit bench of their own, cheaper than the check of the whole area
+FILE_CHECKS = {
+    "rtl/render/engine_interp.sv": "mutants-interp",
+    "rtl/sdram/sdram_arbiter.sv": "mutants-arbiter",
+    "rtl/sdram/sdram_ctrl.sv": "mutants-sdram-ctrl",
+    "rtl/sdram/sdram_phy.sv": "mutants-sdram-ctrl",
+}
+
+
 def check_for(path, operator):
     if operator == "frequency":
         return CLOCK_CHECK
     if path in FLOW_FILES:
         return FLOW_CHECK
+    if path in FILE_CHECKS:
+        return FILE_CHECKS[path]
     area, name = os.path.dirname(path), os.path.basename(path)
     if area == "rtl/render" and (name == "ray_engine.sv" or name.startswith("engine_")):
         return "test-engine"
@@ -542,12 +553,55 @@ def area_files(area):
                      f"or one of {', '.join(RTL_AREAS)}")
 
 
+def line_range(text):
+    m = re.fullmatch(r"(\d+)-(\d+)", text)
+    if not m or int(m.group(1)) > int(m.group(2)):
+        raise argparse.ArgumentTypeError(f"line range {text!r} is not FIRST-LAST")
+    return int(m.group(1)), int(m.group(2))
+
+
+def pattern(text):
+    try:
+        return re.compile(text)
+    except re.error as error:
+        raise argparse.ArgumentTypeError(f"regular expression {text!r}: {error}")
+
+
+def restrict(args, path, found, source):
+    lines = source.split("\n")
+    kept = []
+    for number, sites in found:
+        if args.lines and not any(first <= number <= last for first, last in args.lines):
+            continue
+        if args.match and not any(p.search(lines[number - 1]) for p in args.match):
+            continue
+        kept.append((number, sites))
+    return kept
+
+
+def draw_command(args):
+    words = [f"draw --count {args.count} --seed {args.seed} --area {args.area}"]
+    words += [f"--file {f}" for f in args.file or []]
+    words += [f"--lines {a}-{b}" for a, b in args.lines or []]
+    words += [f"--match '{p.pattern}'" for p in args.match or []]
+    if args.operator:
+        words.append(f"--operator {args.operator}")
+    return " ".join(words)
+
+
 def draw(args):
     rows, lines = read_table(args.table)
     taken = {(r["file"], r["line"]) for r in rows}
     files = area_files(args.area)
     if not files:
         raise SystemExit(f"mutants: area {args.area} has no tracked files")
+    if args.file:
+        outside = [f for f in args.file if f not in files]
+        if outside:
+            raise SystemExit(f"mutants: {', '.join(outside)} not a tracked file of area {args.area}")
+        files = [f for f in files if f in args.file]
+    if args.lines and len(files) != 1:
+        raise SystemExit("mutants: --lines needs exactly one file, named with --file")
     rng = random.Random(f"{args.seed}:{args.area}")
     pool = []
     for path in files:
@@ -561,6 +615,7 @@ def draw(args):
         if args.operator:
             found = [(number, {args.operator: sites[args.operator]}) for number, sites in found
                      if args.operator in sites]
+        found = restrict(args, path, found, source)
         pool += [(path, number, sites) for number, sites in found if (path, number) not in taken]
     if len(pool) < args.count:
         raise SystemExit(f"mutants: area {args.area} has only {len(pool)} free lines for {args.count} rows")
@@ -579,8 +634,7 @@ def draw(args):
     with open(args.table, "a") as f:
         if not lines:
             f.write(TABLE_HEAD + "\n" + "\t".join(COLUMNS) + "\n")
-        only = f" --operator {args.operator}" if args.operator else ""
-        f.write(f"# draw --count {args.count} --seed {args.seed} --area {args.area}{only}\n")
+        f.write(f"# {draw_command(args)}\n")
         for row in added:
             f.write(format_row(row) + "\n")
             print(f"{row['id']} {row['file']}:{row['line']} {row['operator']} -> {row['check']}")
@@ -831,6 +885,11 @@ def main():
     p.add_argument("--area", required=True)
     p.add_argument("--operator", choices=RTL_OPERATORS + LPF_OPERATORS + FLOW_OPERATORS,
                    help="draw only lines to which this operator applies, and apply it")
+    p.add_argument("--file", action="append", help="draw only from this file of the area (repeatable)")
+    p.add_argument("--lines", action="append", type=line_range, metavar="FIRST-LAST",
+                   help="draw only from these lines of the one file named (repeatable)")
+    p.add_argument("--match", action="append", type=pattern, metavar="REGEX",
+                   help="draw only lines whose text matches (repeatable, any may match)")
 
     p = sub.add_parser("equivalent")
     p.add_argument("--id", required=True)
