@@ -4,8 +4,9 @@ MUTANTS_TABLE ?= tests/mutants.tsv
 MUTANTS_JOBS ?= 3
 MUTANTS_FLAGS ?=
 
-# first live row of the flow, host, link and common areas, and the one row judged by the clock check
-MUTANTS_CI := m001 m003 m005 m013 m014
+# first live row of the flow, host, link and common areas, the one row judged by the clock check, and
+# one killed row each of the render and SDRAM areas with a short check
+MUTANTS_CI := m001 m003 m005 m013 m014 m017 m022
 
 MUTANTS_RUN = python3 tools/mutants.py --table $(MUTANTS_TABLE) run --build $(MUTANTS_BUILD) \
               --jobs $(MUTANTS_JOBS) $(MUTANTS_FLAGS)
@@ -44,6 +45,16 @@ mutants-sdram-ctrl:
 
 MUTANTS_PROOF_DIR = $(BUILD)/mutants-proof
 
+# rows without a reset path, compared by yosys's equivalence passes on the synthesis view; the
+# control is the gather with its last shift one bit short, which must not prove
+MUTANTS_EQUIV_RTL := rtl/render/engine_interp.sv rtl/render/engine_coord.sv rtl/render/engine_divider.sv \
+                     rtl/render/engine_sqrt.sv rtl/render/engine_delay.sv
+MUTANTS_EQUIV := m015:engine_coord:0 m023:engine_interp:0 control:engine_interp:1
+mutants_equiv = read_slang $(MUTANTS_EQUIV_RTL) $(1) --top $(2) --top $(2)_mutant; proc; setattr -mod -unset top; \
+                flatten; opt_clean; rename $(2) gold; rename $(2)_mutant gate; opt -full; \
+                equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 5; equiv_induct -seq 5; \
+                equiv_status -assert
+
 # m004 must prove equivalent to the unmodified port, and m012 must not, which shows the miter can fail
 .PHONY: mutants-proof
 mutants-proof:
@@ -61,5 +72,24 @@ mutants-proof:
 	    timeout 900 sby -f -d $$dir/proof $$dir/miter.sby > $$dir/sby.log 2>&1; code=$$?; \
 	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, sby exit $$code"; \
 	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
+	done; \
+	for triple in $(MUTANTS_EQUIV); do \
+	    id=$${triple%%:*}; rest=$${triple#*:}; top=$${rest%:*}; expected=$${rest#*:}; \
+	    dir=$(MUTANTS_PROOF_DIR)/$$id; mkdir -p $$dir; \
+	    if [ $$id = control ]; then \
+	        sed -e "s/^module $$top /module $${top}_mutant /" -e 's/(prod_u) >>> 8)/(prod_u) >>> 7)/' \
+	            rtl/render/$$top.sv > $$dir/mutant.sv; \
+	        sed "s/^module $${top}_mutant /module $$top /" $$dir/mutant.sv > $$dir/unrenamed.sv; \
+	        if cmp -s $$dir/unrenamed.sv rtl/render/$$top.sv; then \
+	            echo "FAIL: control copy equals rtl/render/$$top.sv"; exit 1; fi; \
+	    else \
+	        python3 tools/mutants.py --table $(MUTANTS_TABLE) apply --id $$id --rename $${top}_mutant \
+	            --out $$dir/mutant.sv || exit 1; \
+	    fi; \
+	    timeout 900 yosys -q -l $$dir/equiv.log -p "$(call mutants_equiv,$$dir/mutant.sv,$${top})" \
+	        > /dev/null 2>&1; code=$$?; \
+	    if [ $$code != 0 ]; then grep -q 'unproven [$$]equiv cells in' $$dir/equiv.log && code=1 || code=error; fi; \
+	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, yosys equivalence exit $$code"; \
+	    else failed=$$((failed + 1)); echo "FAIL: $$id, yosys equivalence exit $$code, expected $$expected"; fi; \
 	done; \
 	echo "mutants-proof: $$passed passed, $$failed failed"; test $$failed -eq 0
