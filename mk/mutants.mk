@@ -93,3 +93,25 @@ mutants-proof:
 	    else failed=$$((failed + 1)); echo "FAIL: $$id, yosys equivalence exit $$code, expected $$expected"; fi; \
 	done; \
 	echo "mutants-proof: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# m019 must prove equivalent to the unmodified controller, and m020 must not; the power-up wait is
+# cut to 3 cycles, because abc pdr does not decide the miter at the 20,000 of the design
+MUTANTS_CTRL_PROOF_DIR = $(BUILD)/mutants-proof-ctrl
+
+.PHONY: mutants-proof-ctrl
+mutants-proof-ctrl:
+	rm -rf $(MUTANTS_CTRL_PROOF_DIR)
+	@passed=0; failed=0; \
+	for pair in m019:0 m020:2; do \
+	    id=$${pair%:*}; expected=$${pair#*:}; dir=$(MUTANTS_CTRL_PROOF_DIR)/$$id; mkdir -p $$dir; \
+	    python3 tools/mutants.py --table $(MUTANTS_TABLE) apply --id $$id --rename sdram_ctrl_mutant \
+	        --out $$dir/sdram_ctrl_mutant.sv || exit 1; \
+	    printf '%s\n' "[options]" "mode prove" "" "[engines]" "abc pdr" "" "[script]" \
+	        "read_slang -G INIT_CYCLES=3 sdram_ctrl.sv sdram_ctrl_mutant.sv sdram_ctrl_miter.sv --top sdram_ctrl_miter" \
+	        "prep -top sdram_ctrl_miter" "async2sync" "" "[files]" "$(CURDIR)/rtl/sdram/sdram_ctrl.sv" \
+	        "$$dir/sdram_ctrl_mutant.sv" "$(CURDIR)/tests/cases/mutants/sdram_ctrl_miter.sv" > $$dir/miter.sby; \
+	    timeout 1800 sby -f -d $$dir/proof $$dir/miter.sby > $$dir/sby.log 2>&1; code=$$?; \
+	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, sby exit $$code"; \
+	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
+	done; \
+	echo "mutants-proof-ctrl: $$passed passed, $$failed failed"; test $$failed -eq 0
