@@ -40,6 +40,10 @@ The pick among the lines that remain stays random and the operator list stays th
 
    python3 tools/mutants.py draw --count 1 --seed 1 --area rtl/sdram --file rtl/sdram/sdram_arbiter.sv
 
+The check of a row is normally chosen by file, as the next section lists. ``--check TARGETS``
+records the given make targets instead, for lines that a smaller part of a suite exercises than
+the file's check runs. The option is recorded in the comment line of the draw like the others.
+
 A file outside the area, a range without exactly one file, an expression that does not compile
 and a pool smaller than the count each stop the draw with an error, and the table is left alone.
 

@@ -586,6 +586,8 @@ def draw_command(args):
     words += [f"--match '{p.pattern}'" for p in args.match or []]
     if args.operator:
         words.append(f"--operator {args.operator}")
+    if args.check:
+        words.append(f"--check '{args.check}'")
     return " ".join(words)
 
 
@@ -628,7 +630,7 @@ def draw(args):
         original = open(os.path.join(ROOT, path)).read().split("\n")[number - 1]
         mutated = original[:start] + new + original[end:]
         added.append(dict(id=f"m{next_id:03d}", file=path, line=number, original=original, operator=operator,
-                          mutated=mutated, check=check_for(path, operator), status="drawn"))
+                          mutated=mutated, check=args.check or check_for(path, operator), status="drawn"))
         next_id += 1
 
     with open(args.table, "a") as f:
@@ -890,6 +892,7 @@ def main():
                    help="draw only from these lines of the one file named (repeatable)")
     p.add_argument("--match", action="append", type=pattern, metavar="REGEX",
                    help="draw only lines whose text matches (repeatable, any may match)")
+    p.add_argument("--check", help="make targets to record as the check of the drawn rows, in place of the default")
 
     p = sub.add_parser("equivalent")
     p.add_argument("--id", required=True)
