@@ -43,6 +43,27 @@ mutants-sdram-ctrl:
 	  controller-late-board $(call sdram_ctrl_corner,late,$(SDRAM_LATE)) \
 	  controller-beyond-board $(call sdram_ctrl_corner,beyond,$(SDRAM_BEYOND))
 
+# jobs of the ci bench suite that exercise one path, for rows that the whole suite would judge slowly
+MUTANTS_TB = python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 --only
+MUTANTS_MIN_CASES := wires-min-a wires-min-b wires-min-c spheres-min-a spheres-min-b spheres-min-c \
+                     shell-min-a shell-min-b shell-min-c behind-probe-min map-b map-invert-apex
+MUTANTS_MAP_JOBS := render/map-a render/map-b render/map-invert-apex render/map-change \
+                    map_change map_refused map_table_wait map_resets
+MUTANTS_TOP_JOBS := resets map_resets link_loss render/spheres-a
+comma := ,
+mutants_jobs = $(subst $(eval) ,$(comma),$(strip $(1)))
+
+.PHONY: mutants-tb-min mutants-tb-map mutants-tb-top
+
+mutants-tb-min:
+	$(MUTANTS_TB) $(call mutants_jobs,$(addprefix render/,$(MUTANTS_MIN_CASES)))
+
+mutants-tb-map:
+	$(MUTANTS_TB) $(call mutants_jobs,$(MUTANTS_MAP_JOBS))
+
+mutants-tb-top:
+	$(MUTANTS_TB) $(call mutants_jobs,$(MUTANTS_TOP_JOBS))
+
 MUTANTS_PROOF_DIR = $(BUILD)/mutants-proof
 
 # rows without a reset path, compared by yosys's equivalence passes on the synthesis view; the
