@@ -156,6 +156,28 @@ controller bench at its nominal board and at the fast, slow, late and beyond cor
 ``doc/sdram.rst``, all in Icarus. The three targets are defined in ``mk/mutants.mk`` and use the
 rules and variables of ``mk/engine.mk`` and ``mk/sdram.mk``, so they follow those benches.
 
+Three more targets run a part of the ci bench suite of ``tb/run/run_tb.py`` (``--only``), and
+rows get them through ``--check``. Each builds the Verilator bench of the whole design once, which
+takes most of its time (about six minutes on a shared machine), and then runs its jobs two at a
+time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Jobs
+   * - ``mutants-tb-min``
+     - the render of every ci case with a minimum-intensity plane (``MUTANTS_MIN_CASES``)
+   * - ``mutants-tb-map``
+     - the render of the map cases and the scenarios ``map_change``, ``map_refused``,
+       ``map_table_wait`` and ``map_resets``
+   * - ``mutants-tb-top``
+     - the scenarios ``resets``, ``map_resets`` and ``link_loss`` and the render of ``spheres-a``
+
+The suite drops a job name it does not know, so each target counts the jobs that the suite
+reports and fails when fewer ran than it named.
+
 The pin checker reads ball, bank and I/O standard, and the pack run reads the device options and
 nextpnr's own view of the LPF, so the flow area gets both. They share one synthesis run. Neither
 reads a ``FREQUENCY`` line, so a fault made by the ``frequency`` operator is given the clock check

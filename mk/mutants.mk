@@ -44,25 +44,31 @@ mutants-sdram-ctrl:
 	  controller-beyond-board $(call sdram_ctrl_corner,beyond,$(SDRAM_BEYOND))
 
 # jobs of the ci bench suite that exercise one path, for rows that the whole suite would judge slowly
-MUTANTS_TB = python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 --only
 MUTANTS_MIN_CASES := wires-min-a wires-min-b wires-min-c spheres-min-a spheres-min-b spheres-min-c \
                      shell-min-a shell-min-b shell-min-c behind-probe-min map-b map-invert-apex
 MUTANTS_MAP_JOBS := render/map-a render/map-b render/map-invert-apex render/map-change \
                     map_change map_refused map_table_wait map_resets
 MUTANTS_TOP_JOBS := resets map_resets link_loss render/spheres-a
 comma := ,
-mutants_jobs = $(subst $(eval) ,$(comma),$(strip $(1)))
+
+# the suite drops a job name it does not know, so the count of reported jobs is checked as well
+mutants_tb = mkdir -p $(BUILD)/tb; \
+             python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 \
+                 --only $(subst $(eval) ,$(comma),$(strip $(1))) > $(BUILD)/tb/$(2).log 2>&1; code=$$?; \
+             cat $(BUILD)/tb/$(2).log; ran=$$(grep -cE '^(ok|FAIL) +verilator/' $(BUILD)/tb/$(2).log); \
+             if [ $$ran -ne $(words $(1)) ]; then echo "FAIL $(2): $$ran jobs ran, $(words $(1)) named"; exit 1; fi; \
+             exit $$code
 
 .PHONY: mutants-tb-min mutants-tb-map mutants-tb-top
 
 mutants-tb-min:
-	$(MUTANTS_TB) $(call mutants_jobs,$(addprefix render/,$(MUTANTS_MIN_CASES)))
+	@$(call mutants_tb,$(addprefix render/,$(MUTANTS_MIN_CASES)),mutants-tb-min)
 
 mutants-tb-map:
-	$(MUTANTS_TB) $(call mutants_jobs,$(MUTANTS_MAP_JOBS))
+	@$(call mutants_tb,$(MUTANTS_MAP_JOBS),mutants-tb-map)
 
 mutants-tb-top:
-	$(MUTANTS_TB) $(call mutants_jobs,$(MUTANTS_TOP_JOBS))
+	@$(call mutants_tb,$(MUTANTS_TOP_JOBS),mutants-tb-top)
 
 MUTANTS_PROOF_DIR = $(BUILD)/mutants-proof
 
