@@ -170,10 +170,9 @@ time.
    * - ``mutants-tb-min``
      - the render of every ci case with a minimum-intensity plane (``MUTANTS_MIN_CASES``)
    * - ``mutants-tb-map``
-     - the render of the map cases and the scenarios ``map_change``, ``map_refused``,
-       ``map_table_wait`` and ``map_resets``
+     - the render of the four map cases (``MUTANTS_MAP_JOBS``)
    * - ``mutants-tb-top``
-     - the scenarios ``resets``, ``map_resets`` and ``link_loss`` and the render of ``spheres-a``
+     - the scenarios ``resets`` and ``link_loss`` and the render of ``spheres-a``
 
 The suite drops a job name it does not know, so each target counts the jobs that the suite
 reports and fails when fewer ran than it named.

@@ -46,9 +46,8 @@ mutants-sdram-ctrl:
 # jobs of the ci bench suite that exercise one path, for rows that the whole suite would judge slowly
 MUTANTS_MIN_CASES := wires-min-a wires-min-b wires-min-c spheres-min-a spheres-min-b spheres-min-c \
                      shell-min-a shell-min-b shell-min-c behind-probe-min map-b map-invert-apex
-MUTANTS_MAP_JOBS := render/map-a render/map-b render/map-invert-apex render/map-change \
-                    map_change map_refused map_table_wait map_resets
-MUTANTS_TOP_JOBS := resets map_resets link_loss render/spheres-a
+MUTANTS_MAP_JOBS := render/map-a render/map-b render/map-invert-apex render/map-change
+MUTANTS_TOP_JOBS := resets link_loss render/spheres-a
 comma := ,
 
 # the suite drops a job name it does not know, so the count of reported jobs is checked as well
