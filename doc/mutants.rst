@@ -282,14 +282,26 @@ Make targets
 ``mutants`` and ``mutants-all`` run at most three copies at a time (``MUTANTS_JOBS``). The first
 four CI rows were fixed before any row had been run: the first row of the first draw in each of
 the flow, host, link and common areas. ``m014`` was added to them after its first run, because it
-is the only row judged by the clock check. ``m017`` and ``m022`` were added after their first runs
-as the render and SDRAM rows. ``m022`` is judged by the arbiter bench alone, which takes a few
-seconds. ``m017`` is judged by ``test-engine``, whose fault-free copy takes about 90 s, because the
-ray-engine bench runs at the ci size (8 beams, 16 samples, 16 x 16 pane). Both run beside the
-synthesis of the full design for the flow row and its fault-free copy, which still sets the time
-of the target. One run of ``make mutants BUILD=<dir> MUTANTS_JOBS=3`` on commit cc73895 took
-359 s and closed with ``7 passed, 0 failed``, with the flow row at 255 s and its fault-free copy
-at 280 s.
+is the only row judged by the clock check, and ``m012`` replaced ``m003`` when that line was
+gone. The other rows were added after their first runs, one for each area that had none:
+
+- ``m017`` (render), judged by ``test-engine``, whose ray-engine bench runs at the ci size
+  (8 beams, 16 samples, 16 x 16 pane) and takes about 90 s,
+- ``m022`` (SDRAM), judged by the arbiter bench alone, which takes a few seconds,
+- ``m026`` (top level), judged by the clock check, which reads the sources and needs no
+  synthesis or simulation,
+- ``m028`` (minimum intensity), judged by ``mutants-tb-min``, the slowest check of the set, because
+  of the bench build and its one Icarus render,
+- ``m030`` (gray map), judged by ``test-render`` first, which fails on it within about three
+  minutes, so ``mutants-tb-map`` is built only for its fault-free copy.
+
+One run of ``make mutants BUILD=<dir> MUTANTS_JOBS=3`` on commit 22351e3 took 1,645 s and
+closed with ``10 passed, 0 failed``. The minimum-intensity row sets that time. Its fault-free copy
+took 725 s, and its faulty copy reached the tool's time-out of 900 s, which counts as killed,
+because the Icarus render alone ran for more than ten minutes on the loaded machine (a load of
+about 10). In its first run every Verilator and Icarus job failed within 831 s. The check of that
+row is therefore close to the time-out, and the set is slower than the earlier 359 s by about
+twenty minutes.
 
 ``mutants-proof`` writes the faulty copy of a row's file with ``tools/mutants.py apply``, puts it
 beside the unmodified port in ``tests/cases/mutants/qspi_port_miter.sv``, and proves with
@@ -304,7 +316,8 @@ engine files and the faulty copy of one module, flattens both, matches their sig
 ``m023`` prove. The control is the gather with its last shift one bit short (``>>> 7`` in place of
 ``>>> 8``), and it must leave unproven cells, 16 of them on ``sample``. A Yosys run that stops for
 any other reason is a failure. The whole target took 33 s in one run on the tree of commit
-cc73895 and closed with ``mutants-proof: 5 passed, 0 failed``.
+cc73895 and 44 s on that of commit 6062350, and closed with ``mutants-proof: 5 passed, 0 failed``
+both times.
 
 ``mutants-proof-ctrl`` puts the faulty SDRAM controller beside the unmodified one in
 ``tests/cases/mutants/sdram_ctrl_miter.sv``. Its outputs are registered, so they are compared from
@@ -318,11 +331,13 @@ part of CI because of that time.
 Current table and results
 -------------------------
 
-The table holds 25 rows from 18 draws. The draw commands, with their seeds and options, are the
-comment lines of the table. Seven rows are not judged: ``m004``, ``m015``, ``m019``, ``m021``
-and ``m023`` are equivalent, and the lines of ``m008`` and ``m011`` are gone. The results below
-come from one run of ``make mutants-all BUILD=<dir> MUTANTS_JOBS=3`` on the tree of commit
-cc73895, with tracked files only. Every check passed on its fault-free copy first
+The table holds 33 rows from 24 draws. The draw commands, with their seeds and options, are the
+comment lines of the table. Nine rows are not judged: ``m004``, ``m015``, ``m019``, ``m021``,
+``m023``, ``m027`` and ``m031`` are equivalent, and the lines of ``m008`` and ``m011`` are gone.
+Two judged rows survived and are listed misses, ``m020`` and ``m033``.
+
+The results of ``m001`` to ``m025`` below come from one run of ``make mutants-all BUILD=<dir>
+MUTANTS_JOBS=3`` on the tree of commit cc73895, with tracked files only. Every check passed on its fault-free copy first
 (``clocks-check`` in 0 s, ``mutants-arbiter`` in 0 s, ``mutants-sdram-ctrl`` in 92 s,
 ``pins-check pack-check`` in 266 s, ``test-common`` in 21 s, ``test-engine`` in 84 s,
 ``test-host`` in 53 s, ``test-link`` in 58 s, ``test-render`` in 135 s, ``test-video`` in 34 s).
@@ -358,8 +373,8 @@ a machine shared with other jobs (a load of about 8 on 15 cores).
    * - m003
      - ``rtl/host/reg_file.sv:217``
      - reset-value
-     - yes
-     - killed
+     -
+     - killed, then gone
      - 61 s
      - port bench, Icarus only
    * - m004
@@ -421,7 +436,7 @@ a machine shared with other jobs (a load of about 8 on 15 cores).
    * - m012
      - ``rtl/host/qspi_port.sv:78``
      - constant
-     -
+     - yes
      - killed
      - 84 s
      - port bench, both simulators
@@ -518,7 +533,9 @@ a machine shared with other jobs (a load of about 8 on 15 cores).
      - controller bench, three corners and nominal
 
 Note that ``m003`` (the reset of ``replay_record`` removed) is caught by the Icarus run alone.
-Verilator starts every register at zero, which is the value the reset would have given.
+Verilator starts every register at zero, which is the value the reset would have given. The
+rework of the host port for the gray map moved its line from 217 to 252, so the next run set it
+``gone``, and ``m012``, the other live host row, took its place in CI.
 
 ``m004`` removes the reset of ``shift_in`` in the quad-SPI port. Every bit of ``shift_in`` that
 reaches ``word_in`` at counts 1, 5 and 13 is written by an earlier rising edge of the same frame,
@@ -599,6 +616,127 @@ is set only by ``start``, and ``start`` loads ``half`` with zero. Both survived 
 ``mutants-proof-ctrl`` also proves the miter with the power-up wait cut to 3 cycles. The fault
 touches no register that depends on the length of the wait, so the argument covers the design's
 own wait.
+
+Top-level, minimum-intensity and gray-map rows
+----------------------------------------------
+
+These rows were drawn on the tree that carries minimum intensity and the gray map (commit
+bcc6d67 and later), each draw aimed with ``--file``, ``--lines`` or ``--match`` and given its
+check with ``--check``:
+
+- the PLL dividers and phases of ``slab_clocks.sv`` (``--match '_DIV\(|_CPHASE\('``), judged by
+  the clock check,
+- the fence block of the link FIFO's write side in ``slab_top.sv`` (lines 154 to 163), judged by
+  ``mutants-tb-top``,
+- the lines of ``engine_composite.sv`` that name ``minimum`` or ``higher``, judged by
+  ``mutants-tb-min``,
+- the lines of ``fb_writer.sv`` and ``render_pass.sv`` that name a map, the lookup or the
+  no-data bit, judged by ``test-render`` and then ``mutants-tb-map``.
+
+Each row was run once with ``tools/mutants.py run``, ``m026`` to ``m031`` together (commit
+89b32c9, three copies at once, 1,299 s, ``4 passed, 2 failed``), then ``m032`` (commit cf339ad)
+and ``m033`` (commit b49cc49) alone. Every check passed on its fault-free copy first
+(``clocks-check`` in 0 s, ``mutants-tb-top`` in 177 s, ``mutants-tb-min`` in 640 s,
+``test-render mutants-tb-map`` in 399 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 14 6 12 8 22
+
+   * - Row
+     - Line
+     - Operator
+     - CI
+     - Result
+     - Time
+     - Failing step
+   * - m026
+     - ``rtl/top/slab_clocks.sv:43``
+     - constant
+     - yes
+     - killed
+     - 3 s
+     - clock check, CLKOS2 phase of PLL A
+   * - m027
+     - ``rtl/top/slab_top.sv:158``
+     - constant
+     -
+     - equivalent, argued
+     -
+     -
+   * - m028
+     - ``rtl/render/engine_composite.sv:95``
+     - constant
+     - yes
+     - killed
+     - 831 s
+     - all 12 minimum cases, Verilator and Icarus
+   * - m029
+     - ``rtl/render/engine_composite.sv:118``
+     - constant
+     -
+     - killed
+     - 898 s
+     - all 12 minimum cases, Verilator and Icarus
+   * - m030
+     - ``rtl/render/fb_writer.sv:84``
+     - constant
+     - yes
+     - killed
+     - 187 s
+     - render-unit bench
+   * - m031
+     - ``rtl/render/fb_writer.sv:135``
+     - constant
+     -
+     - equivalent, argued
+     -
+     -
+   * - m032
+     - ``rtl/render/fb_writer.sv:198``
+     - constant
+     -
+     - killed
+     - 219 s
+     - render-unit bench and both render cases
+   * - m033
+     - ``rtl/top/slab_top.sv:156``
+     - reset-value
+     -
+     - survived, listed miss
+     - 198 s
+     -
+
+``m026`` sets the CLKOS2 phase of PLL A to 12 where the clock chapter has 11. ``m028`` flips the
+comparison in mode 2 instead of mode 3, so a minimum-intensity plane is rendered as a maximum,
+and ``m029`` no longer takes the first valid sample of a ray unconditionally. Both fail every minimum-intensity case. The
+Icarus run in ``mutants-tb-min`` comes from the suite, which names its one Icarus render after
+the first case it finds, here ``behind-probe-min``. It takes about ten minutes alone and sets
+the time of the check. ``m030`` gives plane 1 the map of plane 0. The render-unit bench loads
+different maps per plane and fails, while the two render cases of ``test-render`` pass, because
+``map-invert-apex`` uses the same map on every plane. ``m032`` sets a marker bit in every pixel
+word of the frame-buffer stream.
+
+``m027`` resets the full flag of the link FIFO's write side to 0 instead of 1. The flag feeds only
+``fifo_wr_full`` of ``link_rx``, which ignores it while ``fence_sdram`` is high, and that is the
+same net that holds the flag in reset. In the first cycle after the fence, ``in_volume``,
+``beam_in_volume``, ``abort_pending`` and ``start_due`` are still clear, so no write and no branch
+reads the flag, and the next edge loads the same value into both copies. ``m031`` resets the
+writer's ``nodata`` to 1. ``nodata`` is loaded from the engine result in every cycle out of
+reset, and its reset value travels down the lookup pipeline beside ``take``, which resets to 0,
+so it reaches ``mapped_pixel`` only in a cycle whose pixel is neither kept nor written. Both
+survived their run and are equivalent by these arguments, and ``m032`` and ``m033`` were drawn
+after them.
+
+``m033`` removes the reset of ``link_fifo_wr_en``, so a fence that rises in a write cycle leaves
+the enable high until the first edge after the fence, and the FIFO then takes one word of zero
+(a data entry). It survived, and it is a listed miss. The word reaches the ring writer after
+the SDRAM-side reset, where an idle writer discards any entry other than a start, so the fault
+may well leave the video output unchanged. That argument depends on the order in which the
+reset controller releases the two sides, and it has not been completed. The check passed on the
+fault, so either ``resets`` and ``link_loss`` never raised the fence in a write cycle of the link
+or the stray word did no harm there. The check runs in Verilator only, which starts the enable at
+0 rather than unknown.
 
 The tool's own failure paths were run once each on scratch tables. A row whose recorded text no
 longer matched its line was set to ``gone`` and the run closed with ``0 passed, 2 failed`` (no
