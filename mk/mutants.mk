@@ -4,8 +4,10 @@ MUTANTS_TABLE ?= tests/mutants.tsv
 MUTANTS_JOBS ?= 3
 MUTANTS_FLAGS ?=
 
-# first live row of the flow, host, link and common areas, and the one row judged by the clock check
-MUTANTS_CI := m001 m003 m005 m013 m014
+# first live row of the flow, host, link and common areas, the one row judged by the clock check, one
+# killed row each of the render and SDRAM areas with a short check, a PLL row of the top level, and a
+# minimum-intensity and a gray-map row
+MUTANTS_CI := m001 m005 m012 m013 m014 m017 m022 m026 m028 m030
 
 MUTANTS_RUN = python3 tools/mutants.py --table $(MUTANTS_TABLE) run --build $(MUTANTS_BUILD) \
               --jobs $(MUTANTS_JOBS) $(MUTANTS_FLAGS)
@@ -18,7 +20,67 @@ mutants:
 mutants-all:
 	$(MUTANTS_RUN)
 
+# unit benches of single files, named as the check of their rows by tools/mutants.py
+.PHONY: mutants-interp mutants-arbiter mutants-sdram-ctrl
+
+mutants-interp:
+	mkdir -p $(ENGINE_BUILD)
+	$(MAKE) --no-print-directory BUILD=$(BUILD) $(ENGINE_BUILD)/vl_arith/Vtb_engine_arith $(ENGINE_BUILD)/tb_engine_arith.vvp
+	python3 tb/unit/common/run_checks.py --timeout 900 \
+	  arith-verilator "$(ENGINE_BUILD)/vl_arith/Vtb_engine_arith" \
+	  arith-icarus "vvp -n $(ENGINE_BUILD)/tb_engine_arith.vvp"
+
+mutants-arbiter:
+	mkdir -p $(SDRAM_BUILD)
+	python3 $(SDRAM_TB)/run_checks.py --timeout 900 --log $(SDRAM_BUILD) \
+	  arbiter "$(SDRAM_IVERILOG) -o $(SDRAM_BUILD)/tb_sdram_arbiter.vvp $(SDRAM_TB)/tb_sdram_arbiter.sv rtl/sdram/sdram_arbiter.sv && vvp -n $(SDRAM_BUILD)/tb_sdram_arbiter.vvp"
+
+mutants-sdram-ctrl:
+	mkdir -p $(SDRAM_BUILD)
+	python3 $(SDRAM_TB)/run_checks.py --timeout 1200 --log $(SDRAM_BUILD) \
+	  controller "$(SDRAM_IVERILOG) -o $(SDRAM_BUILD)/tb_sdram_ctrl.vvp $(SDRAM_CTRL_FILES) && vvp -n $(SDRAM_BUILD)/tb_sdram_ctrl.vvp" \
+	  controller-fast-board $(call sdram_ctrl_corner,fast,$(SDRAM_FAST)) \
+	  controller-slow-board $(call sdram_ctrl_corner,slow,$(SDRAM_SLOW)) \
+	  controller-late-board $(call sdram_ctrl_corner,late,$(SDRAM_LATE)) \
+	  controller-beyond-board $(call sdram_ctrl_corner,beyond,$(SDRAM_BEYOND))
+
+# jobs of the ci bench suite that exercise one path, for rows that the whole suite would judge slowly
+MUTANTS_MIN_CASES := wires-min-a wires-min-b wires-min-c spheres-min-a spheres-min-b spheres-min-c \
+                     shell-min-a shell-min-b shell-min-c behind-probe-min map-b map-invert-apex
+MUTANTS_MAP_JOBS := render/map-a render/map-b render/map-invert-apex render/map-change
+MUTANTS_TOP_JOBS := resets link_loss render/spheres-a
+comma := ,
+
+# the suite drops a job name it does not know, so the count of reported jobs is checked as well
+mutants_tb = mkdir -p $(BUILD)/tb; \
+             python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 \
+                 --only $(subst $(eval) ,$(comma),$(strip $(1))) > $(BUILD)/tb/$(2).log 2>&1; code=$$?; \
+             cat $(BUILD)/tb/$(2).log; ran=$$(grep -cE '^(ok|FAIL) +verilator/' $(BUILD)/tb/$(2).log); \
+             if [ $$ran -ne $(words $(1)) ]; then echo "FAIL $(2): $$ran jobs ran, $(words $(1)) named"; exit 1; fi; \
+             exit $$code
+
+.PHONY: mutants-tb-min mutants-tb-map mutants-tb-top
+
+mutants-tb-min:
+	@$(call mutants_tb,$(addprefix render/,$(MUTANTS_MIN_CASES)),mutants-tb-min)
+
+mutants-tb-map:
+	@$(call mutants_tb,$(MUTANTS_MAP_JOBS),mutants-tb-map)
+
+mutants-tb-top:
+	@$(call mutants_tb,$(MUTANTS_TOP_JOBS),mutants-tb-top)
+
 MUTANTS_PROOF_DIR = $(BUILD)/mutants-proof
+
+# rows without a reset path, compared by yosys's equivalence passes on the synthesis view; the
+# control is the gather with its last shift one bit short, which must not prove
+MUTANTS_EQUIV_RTL := rtl/render/engine_interp.sv rtl/render/engine_coord.sv rtl/render/engine_divider.sv \
+                     rtl/render/engine_sqrt.sv rtl/render/engine_delay.sv
+MUTANTS_EQUIV := m015:engine_coord:0 m023:engine_interp:0 control:engine_interp:1
+mutants_equiv = read_slang $(MUTANTS_EQUIV_RTL) $(1) --top $(2) --top $(2)_mutant; proc; setattr -mod -unset top; \
+                flatten; opt_clean; rename $(2) gold; rename $(2)_mutant gate; opt -full; \
+                equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 5; equiv_induct -seq 5; \
+                equiv_status -assert
 
 # m004 must prove equivalent to the unmodified port, and m012 must not, which shows the miter can fail
 .PHONY: mutants-proof
@@ -38,4 +100,45 @@ mutants-proof:
 	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, sby exit $$code"; \
 	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
 	done; \
+	for triple in $(MUTANTS_EQUIV); do \
+	    id=$${triple%%:*}; rest=$${triple#*:}; top=$${rest%:*}; expected=$${rest#*:}; \
+	    dir=$(MUTANTS_PROOF_DIR)/$$id; mkdir -p $$dir; \
+	    if [ $$id = control ]; then \
+	        sed -e "s/^module $$top /module $${top}_mutant /" -e 's/(prod_u) >>> 8)/(prod_u) >>> 7)/' \
+	            rtl/render/$$top.sv > $$dir/mutant.sv; \
+	        sed "s/^module $${top}_mutant /module $$top /" $$dir/mutant.sv > $$dir/unrenamed.sv; \
+	        if cmp -s $$dir/unrenamed.sv rtl/render/$$top.sv; then \
+	            echo "FAIL: control copy equals rtl/render/$$top.sv"; exit 1; fi; \
+	    else \
+	        python3 tools/mutants.py --table $(MUTANTS_TABLE) apply --id $$id --rename $${top}_mutant \
+	            --out $$dir/mutant.sv || exit 1; \
+	    fi; \
+	    timeout 900 yosys -q -l $$dir/equiv.log -p "$(call mutants_equiv,$$dir/mutant.sv,$${top})" \
+	        > /dev/null 2>&1; code=$$?; \
+	    if [ $$code != 0 ]; then grep -q 'unproven [$$]equiv cells in' $$dir/equiv.log && code=1 || code=error; fi; \
+	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, yosys equivalence exit $$code"; \
+	    else failed=$$((failed + 1)); echo "FAIL: $$id, yosys equivalence exit $$code, expected $$expected"; fi; \
+	done; \
 	echo "mutants-proof: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# m019 must prove equivalent to the unmodified controller, and m020 must not; the power-up wait is
+# cut to 3 cycles, because abc pdr does not decide the miter at the 20,000 of the design
+MUTANTS_CTRL_PROOF_DIR = $(BUILD)/mutants-proof-ctrl
+
+.PHONY: mutants-proof-ctrl
+mutants-proof-ctrl:
+	rm -rf $(MUTANTS_CTRL_PROOF_DIR)
+	@passed=0; failed=0; \
+	for pair in m019:0 m020:2; do \
+	    id=$${pair%:*}; expected=$${pair#*:}; dir=$(MUTANTS_CTRL_PROOF_DIR)/$$id; mkdir -p $$dir; \
+	    python3 tools/mutants.py --table $(MUTANTS_TABLE) apply --id $$id --rename sdram_ctrl_mutant \
+	        --out $$dir/sdram_ctrl_mutant.sv || exit 1; \
+	    printf '%s\n' "[options]" "mode prove" "" "[engines]" "abc pdr" "" "[script]" \
+	        "read_slang -G INIT_CYCLES=3 sdram_ctrl.sv sdram_ctrl_mutant.sv sdram_ctrl_miter.sv --top sdram_ctrl_miter" \
+	        "prep -top sdram_ctrl_miter" "async2sync" "" "[files]" "$(CURDIR)/rtl/sdram/sdram_ctrl.sv" \
+	        "$$dir/sdram_ctrl_mutant.sv" "$(CURDIR)/tests/cases/mutants/sdram_ctrl_miter.sv" > $$dir/miter.sby; \
+	    timeout 1800 sby -f -d $$dir/proof $$dir/miter.sby > $$dir/sby.log 2>&1; code=$$?; \
+	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, sby exit $$code"; \
+	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
+	done; \
+	echo "mutants-proof-ctrl: $$passed passed, $$failed failed"; test $$failed -eq 0
