@@ -208,7 +208,7 @@ tab or backslash inside a source line is written as ``\t`` or ``\\``.
    * - ``check``
      - the make targets expected to fail on the fault
    * - ``status``
-     - ``drawn``, ``equivalent: <reason>``, ``gone`` or ``does-not-build``
+     - ``drawn``, ``miss: <reason>``, ``equivalent: <reason>``, ``gone`` or ``does-not-build``
 
 The table is committed before any run of its rows. A later draw only appends rows. A row is never
 deleted and never rewritten, except that its status changes in three cases:
@@ -220,8 +220,10 @@ deleted and never rewritten, except that its status changes in three cases:
 - ``equivalent: <reason>`` is set by hand, with ``tools/mutants.py equivalent --id ID --reason
   TEXT``, once the fault has been shown to leave every output unchanged. A new row is then drawn
   in the same area.
+- ``miss: <reason>`` is set by hand on a row that survived its check and is not shown equivalent.
+  It names what the tests lack. The row stays live and is judged by every run.
 
-Rows in any of these states stay in the table and are listed by every run, but they are not
+Rows in the last three states stay in the table and are listed by every run, but they are not
 judged.
 
 Running
@@ -249,11 +251,14 @@ the copy with ``BUILD`` set to ``build/`` inside the copy.
 
 Every check that a run needs, and every build step, is also run once on a copy without any fault.
 A check that fails there cannot judge a fault, so its rows count as failures and the table is
-left alone. A check that is stopped by the time-out (900 s by default) on a faulty copy counts as
-failed, so the fault is killed.
+left alone. A check that the tool stops at its time-out (900 s by default) leaves the fault undecided,
+which is a failure of the run. A bench that stops at its own time limit inside the check fails
+that check, and the fault is killed.
 
-The run prints one line per row and closes with ``N passed, N failed``. A killed fault is a
-pass. A surviving fault, a fault that could not be judged, fewer than three judged faults, and no
+The run prints one line per row and closes with ``N passed, N failed``, followed by ``, N listed
+misses`` and a ``listed miss: <id>: <reason>`` line for each row in the ``miss`` state that
+survived again. Such a row counts neither as a pass nor as a failure, and one that is killed
+says so and must go back to ``drawn``. A killed fault is a pass. A surviving fault, a fault that could not be judged, fewer than three judged faults, and no
 judged fault in the constraint and flow area are each one failure. The exit status is non-zero on
 any failure. Results go to ``build/mutants/results.tsv`` and the output of each copy's check to
 ``build/mutants/<id>/check.log``.
@@ -291,17 +296,16 @@ gone. The other rows were added after their first runs, one for each area that h
 - ``m026`` (top level), judged by the clock check, which reads the sources and needs no
   synthesis or simulation,
 - ``m028`` (minimum intensity), judged by ``mutants-tb-min``, the slowest check of the set, because
-  of the bench build and its one Icarus render,
+  of the bench build,
 - ``m030`` (gray map), judged by ``test-render`` first, which fails on it within about three
   minutes, so ``mutants-tb-map`` is built only for its fault-free copy.
 
 One run of ``make mutants BUILD=<dir> MUTANTS_JOBS=3`` on commit 22351e3 took 1,645 s and
-closed with ``10 passed, 0 failed``. The minimum-intensity row sets that time. Its fault-free copy
-took 725 s, and its faulty copy reached the tool's time-out of 900 s, which counts as killed,
-because the Icarus render alone ran for more than ten minutes on the loaded machine (a load of
-about 10). In its first run every Verilator and Icarus job failed within 831 s. The check of that
-row is therefore close to the time-out, and the set is slower than the earlier 359 s by about
-twenty minutes.
+closed with ``10 passed, 0 failed``. The minimum-intensity row set that time. Its fault-free copy
+took 725 s and its faulty copy reached the tool's time-out of 900 s, which that version of the
+tool counted as a kill, because the check then also ran an Icarus render of ``behind-probe-min``.
+The ci suite now gives its Icarus run to ``behind-probe``, which ``--only`` leaves out of this
+check, and a tool time-out is no longer a kill.
 
 ``mutants-proof`` writes the faulty copy of a row's file with ``tools/mutants.py apply``, puts it
 beside the unmodified port in ``tests/cases/mutants/qspi_port_miter.sv``, and proves with

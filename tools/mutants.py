@@ -779,8 +779,9 @@ def run_mutant(row, directory, files, timeout):
     code, _ = shell(f"make --no-print-directory {row['check']} BUILD=\"$PWD/build\"", directory, log, timeout)
     shutil.rmtree(os.path.join(directory, "build"), ignore_errors=True)
     seconds = time.time() - start
+    # the check's own benches time out and fail inside it; this time-out leaves the mutant undecided
     if code == "time-out":
-        return row, "killed", seconds, "time-out"
+        return row, "undecided", seconds, "time-out"
     return row, "killed" if code != 0 else "survived", seconds, f"check exit {code}"
 
 
@@ -794,13 +795,14 @@ def run(args):
             print("0 passed, 1 failed")
             return 1
         rows = [r for r in rows if r["id"] in wanted]
-    live = [r for r in rows if r["status"] == "drawn"]
+    # a row that survived its check is listed as a miss with its reason, and still runs
+    live = [r for r in rows if r["status"] == "drawn" or r["status"].startswith("miss:")]
     work = os.path.abspath(args.build)
     os.makedirs(work, exist_ok=True)
     files = tracked_files(args.untracked)
 
     for row in rows:
-        if row["status"] != "drawn":
+        if row not in live:
             print(f"{'listed':9s} {row['id']} {row['file']}:{row['line']} {row['operator']}: {row['status']}")
 
     verdicts, baselines, updates = [], {}, {}
@@ -829,6 +831,7 @@ def run(args):
             verdicts.append(job.result())
 
     passed = failed = 0
+    misses = []
     ran, flow_ran = 0, 0
     results = []
     for row, result, seconds, note in sorted(verdicts, key=lambda v: v[0]["id"]):
@@ -855,6 +858,16 @@ def run(args):
         elif result == "killed":
             passed += 1
             print(f"{'killed':9s} {row['id']} {where} {row['operator']} {row['check']} {seconds:.0f} s ({note})")
+            if row["status"].startswith("miss:"):
+                print(f"listed miss now killed: {row['id']} (set its status back to drawn)")
+        elif result == "survived" and row["status"].startswith("miss:"):
+            misses.append(row)
+            print(f"{'survived':9s} {row['id']} {where} {row['operator']} {row['check']} {seconds:.0f} s, "
+                  f"a listed miss")
+        elif result == "undecided":
+            failed += 1
+            print(f"{'FAIL':9s} {row['id']} {where} {row['operator']} {row['check']}: undecided, the check "
+                  f"ran past {args.timeout} s")
         else:
             failed += 1
             print(f"{'SURVIVED':9s} {row['id']} {where} {row['operator']} {row['check']} {seconds:.0f} s")
@@ -872,7 +885,9 @@ def run(args):
         for row, result, seconds in results:
             f.write(f"{row['id']}\t{row['file']}\t{row['line']}\t{row['operator']}\t{row['check']}\t{result}\t"
                     f"{seconds:.0f}\n")
-    print(f"{passed} passed, {failed} failed")
+    for row in misses:
+        print(f"listed miss: {row['id']}: {row['status'][len('miss:'):].strip()}")
+    print(f"{passed} passed, {failed} failed" + (f", {len(misses)} listed misses" if misses else ""))
     return 1 if failed else 0
 
 
