@@ -17,7 +17,7 @@ STEPS = [
     ("io-timing", ["release-runs"], 1, True),
     ("pnr-floorplan-seeds", ["release-runs"], 4, True),
     ("full-cases", ["test"], 6, True),
-    ("full-scenarios", ["full-cases"], 7, True),
+    ("full-scenarios", ["full-cases"], 9, True),
     ("mutants-all", ["test"], 3, True),
     ("coverage", [], 2, True),
     ("xcheck", [], 1, True),
