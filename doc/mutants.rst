@@ -251,7 +251,8 @@ the copy with ``BUILD`` set to ``build/`` inside the copy.
 
 Every check that a run needs, and every build step, is also run once on a copy without any fault.
 A check that fails there cannot judge a fault, so its rows count as failures and the table is
-left alone. A check that the tool stops at its time-out (900 s by default) leaves the fault undecided,
+left alone. A check that the tool stops at its time-out (900 s by default, 1,800 s from the make targets)
+leaves the fault undecided,
 which is a failure of the run. A bench that stops at its own time limit inside the check fails
 that check, and the fault is killed.
 
@@ -305,7 +306,12 @@ closed with ``10 passed, 0 failed``. The minimum-intensity row set that time. It
 took 725 s and its faulty copy reached the tool's time-out of 900 s, which that version of the
 tool counted as a kill, because the check then also ran an Icarus render of ``behind-probe-min``.
 The ci suite now gives its Icarus run to ``behind-probe``, which ``--only`` leaves out of this
-check, and a tool time-out is no longer a kill.
+check, and a tool time-out is no longer a kill. The bench checks of the planted bugs
+(``mutants-tb-min``, ``mutants-tb-map``, ``mutants-tb-top``) compile the Verilator bench at -O0
+(``--quick-build``), because the scenario code of the testbench compiles to one C++ function
+that takes over ten minutes at the default optimisation on a loaded machine. The bench then builds
+in about 1.5 minutes and runs about seven times slower. On the tree of b8573f4 with that change,
+``mutants-tb-min`` passed its fault-free copy in 5 min 21 s and ``mutants-tb-top`` in 4 min 17 s.
 
 ``mutants-proof`` writes the faulty copy of a row's file with ``tools/mutants.py apply``, puts it
 beside the unmodified port in ``tests/cases/mutants/qspi_port_miter.sv``, and proves with

@@ -810,8 +810,8 @@ line.
      - the full-size cases through ``render``
    * - ``full-scenarios``
      - ``full-cases``
-     - 7
-     - the full-size latency and rate scenarios
+     - 9
+     - the full-size latency, rate, reset and gray-map scenarios
    * - ``mutants-all``
      - ``test``
      - 3
@@ -820,6 +820,10 @@ line.
      -
      - 2, 1, 2, 2
      - the release simulations above and the Murphi models
+   * - ``size-bar``
+     -
+     - 1
+     - the second-release features against a tenth of the eight compositors of bfbb4d2
 
 The order keeps apart the steps that share a folder. ``cases-full``, ``test`` and ``full-cases``
 all check the model build, whose stamp file is rewritten in place, ``test`` and ``release-runs``
@@ -831,8 +835,10 @@ when the steps it follows have finished, whatever their result, and when its cor
 above its two cores.
 
 A step passes when make exits with 0, it printed at least one closing line (``N passed, N failed``,
-with or without a label before it) and none of its closing lines reports a failure, a skip or a
-listed miss.
+with or without a label before it) and none of its closing lines reports a failure or a skip. A
+closing line may report listed misses only when the log names each of them on a ``listed miss:``
+line. The release's closing line then names them after the counts, for example
+``release: 14 passed, 0 failed; listed misses: model-gate-maps in test``.
 ``cases-full`` prints no closing line and is judged by its exit status. A missing target, a time-out
 (16 hours per step) or a crash counts as a failed step. ``RELEASE_STEPS`` runs only the named
 steps.

@@ -9,8 +9,9 @@ MUTANTS_FLAGS ?=
 # minimum-intensity and a gray-map row
 MUTANTS_CI := m001 m005 m012 m013 m014 m017 m022 m026 m028 m030
 
+MUTANTS_TIMEOUT ?= 1800
 MUTANTS_RUN = python3 tools/mutants.py --table $(MUTANTS_TABLE) run --build $(MUTANTS_BUILD) \
-              --jobs $(MUTANTS_JOBS) $(MUTANTS_FLAGS)
+              --jobs $(MUTANTS_JOBS) --timeout $(MUTANTS_TIMEOUT) $(MUTANTS_FLAGS)
 
 .PHONY: mutants mutants-all
 
@@ -53,7 +54,7 @@ comma := ,
 
 # the suite drops a job name it does not know, so the count of reported jobs is checked as well
 mutants_tb = mkdir -p $(BUILD)/tb; \
-             python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 \
+             python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 --quick-build \
                  --only $(subst $(eval) ,$(comma),$(strip $(1))) > $(BUILD)/tb/$(2).log 2>&1; code=$$?; \
              cat $(BUILD)/tb/$(2).log; ran=$$(grep -cE '^(ok|FAIL) +verilator/' $(BUILD)/tb/$(2).log); \
              if [ $$ran -ne $(words $(1)) ]; then echo "FAIL $(2): $$ran jobs ran, $(words $(1)) named"; exit 1; fi; \

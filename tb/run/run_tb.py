@@ -107,7 +107,7 @@ def rtl_files():
     return files
 
 
-def build(sim, top, sources, directory, defines, log, strict=True, jobs=2):
+def build(sim, top, sources, directory, defines, log, strict=True, jobs=2, quick=False):
     os.makedirs(directory, exist_ok=True)
     sources = [os.path.join(ROOT, s) if not os.path.isabs(s) else s for s in sources]
     flags = [f"-D{d}" for d in defines]
@@ -116,6 +116,8 @@ def build(sim, top, sources, directory, defines, log, strict=True, jobs=2):
         warnings = ["-Wall"] if strict else ["-Wno-fatal"]
         cmd = ["verilator", "--binary", "--timing", "-j", str(jobs)] + warnings + ["--timescale", "1ns/1ps",
                "--top-module", top, "-Mdir", os.path.join(directory, "obj")] + flags + \
+              (["-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
+               if quick else []) + \
               [os.path.join(ROOT, WAIVERS)] + sources
         binary = [os.path.join(directory, "obj", "V" + top)]
     else:
@@ -281,6 +283,9 @@ def main():
     parser.add_argument("--cases", default="", help="case root, tests/cases/<config> unless given")
     parser.add_argument("--bench", default="", help="run this bench binary instead of building one")
     parser.add_argument("--build-only", action="store_true")
+    # the scenario code compiles to one C++ function that takes over ten minutes at -Os, against
+    # about 1.5 minutes at -O0, where a ci run is about seven times slower
+    parser.add_argument("--quick-build", action="store_true", help="compile the Verilator bench at -O0")
     parser.add_argument("--summary", default="", help="markdown summary, with the run logs listed beside it")
     args = parser.parse_args()
     build_root = os.path.abspath(args.build)
@@ -369,7 +374,8 @@ def main():
                 binaries[sim] = None
             else:
                 # the design's own lint is a separate target, so its style warnings do not stop the bench
-                binaries[sim] = build(sim, "tb_top", sources, directory, defines, log, strict=False, jobs=args.jobs)
+                binaries[sim] = build(sim, "tb_top", sources, directory, defines, log, strict=False, jobs=args.jobs,
+                                      quick=args.quick_build)
         if args.build_only:
             if binaries["verilator"] is None:
                 print(f"FAIL bench build, log: {os.path.join(build_root, f'verilator_{config}', 'build.log')}")
