@@ -232,7 +232,8 @@ Compositing
 -----------
 
 Samples are taken in k order. Only valid samples update the state, and a ray
-with no valid sample gives 0 in every mode. MODE 3 renders 0.
+with no valid sample gives 0 in every mode and carries a no-data bit to the
+frame-buffer writer.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +250,13 @@ with no valid sample gives 0 in every mode. MODE 3 renders 0.
    * - 2 composite
      - see below
      - min(255, (C + 128) >> 8)
+   * - 3 minimum
+     - m = S for the first valid sample, then m = min(m, S)
+     - min(255, (m + 128) >> 8)
+
+The 8-bit result then passes the plane's gray map. The pixel written is 0 for
+a ray with no data, MAP[plane][MAP_BANK][v] when the plane's map enable is set,
+and v otherwise, with MAP_BANK and the enable latched at the plane's start.
 
 RECIP[n] = floor(65536 / n + 1 / 2) for n = 1 to 24, so RECIP[1] is 65,536
 and needs 17 bits. The sum of up to 24 terms in Q8.4 stays below 97,920, under

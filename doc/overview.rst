@@ -195,7 +195,8 @@ Memories
      - four copies of eight parity banks, each bank four DP16KD in 8192 x 2
    * - Compositor opacity tables
      - 8
-     - one 2048 x 9 per engine, three planes x two banks x 256 entries
+     - one 2048 x 9 per engine, three planes x two banks x 256 entries, and in
+       engines 0 to 2 the two gray-map banks of that plane in the fourth quarter
    * - Link FIFO
      - 4
      - 4096 x 18 dual-clock, two banks of 2048

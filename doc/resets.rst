@@ -45,6 +45,30 @@ the committed geometry and rendering resumes without a new COMMIT. Every global
 reset, a loss of PLL B lock included, clears the committed set together with the
 port's copy of the committed banks.
 
+The gray maps follow the committed set. Each plane's map bank and map-enable bit
+are fields of the committed set, so every global reset clears them and the panes
+show the unmapped image until the host commits a set that enables a map again. A
+render soft reset keeps them, and the mapped image continues without a COMMIT.
+The map contents, like the opacity tables, are kept through every reset, because
+they live in block RAM that no reset writes. After a global reset the committed
+map bank of every plane is bank 0, so a host that wants the map it had before
+writes it into bank 1 and commits that bank with its enable set, or commits bank 0
+with its enable set to use the contents that bank still holds.
+
+============== ============== ============== ==============
+Reset          Map bank and   Map contents   Panes after it
+               enable bits
+============== ============== ============== ==============
+reset_n        cleared        kept           unmapped
+PLL A or B     cleared        kept           unmapped
+unlocked
+render soft    kept           kept           mapped as
+reset                                        before
+sdram, link    kept           kept           mapped as
+or pixel soft                                before
+reset
+============== ============== ============== ==============
+
 Sequence
 --------
 
@@ -216,8 +240,9 @@ Render
 Item           Behaviour
 ============== =======================================================================
 itself         pass control, engines, scheduler, loader and writer are reset and the
-               volume-complete flag is cleared. The committed set, the opacity
-               tables and the beam memories keep their contents, because the
+               volume-complete flag is cleared. The committed set with its map
+               bank and enable bits, the opacity tables, the gray maps and the
+               beam memories keep their contents, because the
                committed set is reset by rst_render_config only. The engines,
                scheduler, loader and writer take rst_render through a register of
                their own and follow it one clk_render cycle late, the pass control
@@ -225,9 +250,9 @@ itself         pass control, engines, scheduler, loader and writer are reset and
 sdram view     frame-buffer FIFO and load sides held, a load in progress ends and a
                pane buffer being written goes back to free. The ring sees the fence
                one clk_sdram cycle after the FIFOs
-ctrl view      RESET_STATUS bit 2, COMMIT and opacity writes are refused, the banks
-               of the committed set stay in use, LOADED_RECORD and STATUS bit 2
-               read 0
+ctrl view      RESET_STATUS bit 2, COMMIT, opacity and map writes are refused, the
+               banks of the committed set stay in use, LOADED_RECORD and STATUS
+               bit 2 read 0
 ports          commit, table write, load FIFO and load reply refuse transfers
 first cycle    the pass control asks for a forced load and then renders with the
                committed set kept through the reset, so no COMMIT is needed
