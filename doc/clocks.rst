@@ -304,7 +304,9 @@ with ``--no-promote-globals``. In that run nextpnr reports a clock skew of up to
 The logs of the four seeds of ``runs/pnr-release`` (commit 5c6b822) and of the
 eight runs of the release RTL in ``runs/release-1.0`` (commit bfbb4d2, four
 seeds with and four without the floorplan) contain no ``Hold/min`` line, and
-the report states for each that the check ran, with no violation. On every
+the report states for each that the check ran, with no violation. The same holds
+for the four seeds without the floorplan of release 1.1 (``runs/release-1.1``,
+commit 3c24fef). On every
 seed the second figure is smallest on clk_render (0.108 ns, at an EBR address
 input of a beam memory).
 
@@ -317,7 +319,8 @@ the longest routed delay of each group of bits and its bound. Every row
 passed. The run that met timing (``runs/pnr-release``, commit 5c6b822) was
 checked the same way and found 119 groups, all within their bounds, and so was
 the committed seed of the release RTL (``runs/release-1.0``, commit bfbb4d2),
-again 119 groups within their bounds. The five
+again 119 groups within their bounds, and the committed seed of release 1.1
+(``runs/release-1.1``, commit 3c24fef), 120 groups within their bounds. The five
 added groups are resets and one synchroniser of the reworked FIFO and ring
 controller, and its longest held-data path is the commit at 6.96 ns against
 26.67 ns. The register names are those of the routed netlist. Where synthesis

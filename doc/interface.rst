@@ -80,17 +80,17 @@ resolves late, the rise is seen one clk_ctrl period later and both the IO sample
 and the launch move by 20 ns.
 
 The routed figures below come from the committed seed of the release run
-(runs/release-1.0/io-timing.md) and include the pad cell delays of the Trellis
+(runs/release-1.1/io-timing.md) and include the pad cell delays of the Trellis
 speed-7 database. The host and board figures are assumed and must be confirmed
 against the host that is fitted.
 
 ==================  ===============  ==============================================================
 Figure              Value            Source
 ==================  ===============  ==============================================================
-tSCLK_IN            2.49 to 2.58 ns  SCLK pad to its synchronizer (routed)
-tIO_IN              3.36 to 5.43 ns  IO pads to their synchronizers (routed)
-tIO_OUT             6.27 to 7.79 ns  clk_ctrl edge to read data at the IO pads (routed)
-tIO_EN              6.87 to 8.34 ns  clk_ctrl edge to IO driven, from io_oe (routed)
+tSCLK_IN            3.12 to 3.22 ns  SCLK pad to its synchronizer (routed)
+tIO_IN              2.81 to 3.94 ns  IO pads to their synchronizers (routed)
+tIO_OUT             7.41 to 8.37 ns  clk_ctrl edge to read data at the IO pads (routed)
+tIO_EN              6.90 to 8.19 ns  clk_ctrl edge to IO driven, from io_oe (routed)
 tH_FF               0.27 ns          synchronizer hold, with no setup time (Trellis database)
 tV_HOST             0 to 10 ns       host IO change or release after its SCLK falling edge (assumed)
 tSU_HOST, tH_HOST   5.0, 2.0 ns      host input setup and hold at its SCLK rising edge (assumed)
@@ -100,28 +100,29 @@ tPCB_SKEW           0.5 ns           trace mismatch between SCLK and any IO line
 
 Times are taken from the SCLK rise at the port's pin, at 10 MHz with the 45 ns
 minimum high and low times. The IO sample falls between tSCLK_IN - 20 ns and
-tSCLK_IN + 20 ns (-17.5 to 22.6 ns). The read nibble reaches the pin between
-tSCLK_IN + 40 ns + tIO_OUT (48.8 ns) and tSCLK_IN + 80 ns + tIO_EN (90.9 ns), and
-the host samples it 100 ns after the rise, less tPCB on the SCLK trace.
+tSCLK_IN + 20 ns (-16.9 to 23.2 ns). The read nibble reaches the pin between
+tSCLK_IN + 40 ns + tIO_OUT (50.5 ns) and tSCLK_IN + 80 ns + the later of tIO_OUT
+and tIO_EN (91.6 ns), and the host samples it 100 ns after the rise, less tPCB on
+the SCLK trace.
 
 =====================  ===========================================================  ========
 Check                  Arithmetic                                                   Margin
 =====================  ===========================================================  ========
-IO setup               -17.52 - (-45.0 + 10.0 + 0.5 + 5.43)                         11.6 ns
-IO hold                (45.0 - 0.5 + 3.36) - (22.58 + 0.27)                         25.0 ns
-Read setup             100.0 - 70.92 - 2 x 1.0 (tPCB) - 5.0 (tSU_HOST)              22.1 ns
-Read setup, late flop  100.0 - 90.92 - 2 x 1.0 (tPCB) - 5.0 (tSU_HOST)              2.1 ns
-Read hold              48.75 + 2 x 1.0 (tPCB) - 2.0 (tH_HOST)                       48.8 ns
-Turnaround             48.75 - (-45.0 + 10.0), port drives after the host releases  83.8 ns
+IO setup               -16.88 - (-45.0 + 10.0 + 0.5 + 3.94)                         13.7 ns
+IO hold                (45.0 - 0.5 + 2.81) - (23.22 + 0.27)                         23.8 ns
+Read setup             100.0 - 71.59 - 2 x 1.0 (tPCB) - 5.0 (tSU_HOST)              21.4 ns
+Read setup, late flop  100.0 - 91.59 - 2 x 1.0 (tPCB) - 5.0 (tSU_HOST)              1.4 ns
+Read hold              50.54 + 2 x 1.0 (tPCB) - 2.0 (tH_HOST)                       50.5 ns
+Turnaround             50.54 - (-45.0 + 10.0), port drives after the host releases  85.5 ns
 =====================  ===========================================================  ========
 
-The read setup margin is small only when the SCLK synchronizer resolves late and
-the first nibble of a read is launched together with the output enable. Later
-nibbles leave through tIO_OUT alone and keep 0.6 ns more. At the end of a read the
-port releases IO at most 60 ns + tIO_EN after CS# reaches its synchronizer
-(2.99 ns), 71.3 ns after CS# rises and 91.3 ns with a late flop, within the
-100 ns for which CS# stays high. The checks are arithmetic on these figures. The
-late-resolving synchronizer case is not simulated.
+The read setup margin is small only when the SCLK synchronizer resolves late. In
+this placement tIO_OUT is the later of the two paths, so every nibble of a read
+keeps the same margin. At the end of a read the port releases IO at most 60 ns +
+tIO_EN after CS# reaches its synchronizer (2.99 ns), 71.2 ns after CS# rises and
+91.2 ns with a late flop, within the 100 ns for which CS# stays high. The checks
+are arithmetic on these figures. The late-resolving synchronizer case is not
+simulated.
 
 Top-level ports
 ---------------

@@ -329,8 +329,8 @@ the figures above and D = t_clk - t_pad - t_dly, the setup margin is 1.397 ns + 
 and the hold margin is 1.535 ns - D. Both are positive for -1.397 ns < D < 1.535 ns,
 which with t_dly = 0.975 ns means -0.422 ns < t_clk - t_pad < 2.510 ns.
 
-The routed committed seed of the release (``runs/release-1.0/io-timing.md``) gives
-t_clk = 0.715 to 0.717 ns (link_clk pad, its PIO and the route to the primary clock buffer)
+The routed committed seed of release 1.1 (``runs/release-1.1/io-timing.md``)
+gives, as in release 1.0, t_clk = 0.715 to 0.717 ns (link_clk pad, its PIO and the route to the primary clock buffer)
 and t_pad = 0.615 to 0.617 ns on every lane (pad, PIO and route to the IOLOGIC, DELAYG
 excluded), so t_clk - t_pad = 0.098 to 0.102 ns, D = -0.877 to -0.873 ns, and the margins are
 0.520 ns for setup and 2.408 ns for hold. nextpnr gives every sink of the primary

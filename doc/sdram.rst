@@ -263,7 +263,7 @@ IDDRX1F (Q0) and retimed in the fabric.
 The figures marked assumed are datasheet-class figures that must be confirmed
 against the fitted part and the board. The figures marked routed come from the
 committed seed of the release run, as extracted by tools/io_timing.py into
-runs/release-1.0/io-timing.md. Cell delays in that record are the minimum and
+runs/release-1.1/io-timing.md. Cell delays in that record are the minimum and
 maximum of the Trellis speed-7 database.
 
 ================  ===============  ==========================================================
@@ -286,8 +286,8 @@ tGSKEW            0.3 ns           skew of the clk_sdram global network across t
                                    IOLOGIC cells (assumed)
 tSKEW_IO          0.3 ns           largest clock arrival difference between the SDRAM
                                    IOLOGIC cells, 0.000 ns (routed) plus tGSKEW
-tOE_ROUTE         3.92 ns          dq_enable clock to the 16 DQ tristate controls (routed,
-                                   2.26 to 3.92 ns over the pins)
+tOE_ROUTE         3.69 ns          dq_enable clock to the 16 DQ tristate controls (routed,
+                                   1.83 to 3.69 ns over the pins)
 ================  ===============  ==========================================================
 
 All 39 SDRAM IOLOGIC cells are clocked from PLL A CLKOP through the one global
@@ -296,8 +296,8 @@ a global network a delay of 0 ns, so the routed clock arrival difference is
 0.000 ns by construction and the skew of the network itself is carried as the
 assumed tGSKEW. tOE_ROUTE includes the clock-to-output of dq_enable and the
 inverter LUT in front of each tristate control. The latest fabric path into an
-SDRAM output register arrives 6.39 ns after the clock edge (sdram_dqm, through
-the reset multiplexer). The database has no setup time for the ODDRX1F inputs,
+SDRAM output register (a command, address or DQM pin) arrives 4.94 ns after the
+clock edge. The database has no setup time for the ODDRX1F inputs,
 so nextpnr checks that path against the 10 ns period alone.
 
 Command and write data at the SDRAM have half a period each side of the sdram_clk
@@ -310,7 +310,7 @@ Check      Arithmetic                                            Margin
 =========  ====================================================  ===========
 Setup      5.0 - 0.4 - 0.3 - 0.1 - 0.3 (tSKEW_IO) - 1.5 (tIS)    2.4 ns
 Hold       5.0 - 0.4 - 0.3 - 0.1 - 0.3 (tSKEW_IO) - 0.8 (tIH)    3.1 ns
-DQ enable  15.0 - 3.92 (tOE_ROUTE) - 4.0 (tEN) - 0.3 (tPCB)      5.0 ns
+DQ enable  15.0 - 3.69 (tOE_ROUTE) - 4.0 (tEN) - 0.3 (tPCB)      5.2 ns
            - 0.3 (tSKEW_IO) - 1.5 (tIS)
 =========  ====================================================  ===========
 

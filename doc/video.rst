@@ -204,7 +204,7 @@ each pixel.
 The receiver figures are assumed for the parallel RGB input of a display
 processor and must be confirmed against the part that is fitted, as must the
 board figures. The routed figures come from the committed seed of the release
-run (runs/release-1.0/io-timing.md), with cell delays from the Trellis speed-7
+run (runs/release-1.1/io-timing.md), with cell delays from the Trellis speed-7
 database.
 
 ==============  ================  ===========================================================
@@ -238,7 +238,7 @@ Setup      6.73 - 0.4 - 0.3 (tSKEW_IO) - 0.3 - 0.2 - 2.0 (tSU_RX)  3.5 ns
 Hold       6.73 - 0.4 - 0.3 (tSKEW_IO) - 0.3 - 0.2 - 1.0 (tH_RX)   4.5 ns
 =========  ======================================================  ===========
 
-The latest fabric path into a video output register arrives 2.76 ns
+The latest fabric path into a video output register arrives 3.65 ns (a sync or DE pin)
 after the clock edge. The database has no setup time for the ODDRX1F inputs, so
 nextpnr checks that path against the pixel period alone. The checks above are
 arithmetic on these figures, and no simulation covers them.

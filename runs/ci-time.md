@@ -8,6 +8,25 @@ apart. It was run twice on the release:
 | `test` step of `make release`, clean clone | a47bc70 (RTL 129a48a) | 6 | shared with the other release steps, load about 12 | 15 min 54 s | `jobs: 19 passed, 0 failed; checks: 436,450 passed, 0 failed` |
 | clean clone, empty HOME and build folder | bfbb4d2 | 4 | shared with eight place-and-route runs and the release, load about 20 | 24 min 56 s | `jobs: 19 passed, 0 failed; checks: 436,454 passed, 0 failed` |
 
+The `test` step of the release run of 3c24fef (clean clone, six jobs, beside
+the other release steps) took 28 min 11 s and closed with `jobs: 20 passed, 0
+failed, 1 listed misses; checks: 557,586 passed, 0 failed`. Its longest jobs
+were test-tb (1,562 s), the planted bugs (1,000 s, ten rows), test-sdram
+(419 s), test-ring (385 s) and synth-check (322 s). The listed miss is
+model-gate-maps (`tests/known_misses.txt`).
+
+Release 1.1 adds 14 ci cases, six ci scenarios, the gate under every gray map
+and five planted bugs. One run of `make test JOBS=8` on the integration tree of
+ef02a8d's parent (the tree before the model build took its lock), from an empty
+build folder and beside a full-size simulation of four jobs and a planted-bug
+run of three, took 28 min 13 s of wall time and 82 min of CPU. It closed with
+`jobs: 19 passed, 1 failed, 1 listed misses; checks: 557,503 passed, 0 failed`:
+test-model lost a race with model-gate-maps on the model's stamp file, which
+ef02a8d fixes with a lock, and passed when run again (`test-model: 3 passed, 0
+failed`). The longest jobs were test-tb (53 Verilator and two Icarus runs, four
+at a time, 1,613 s), test-sdram (413 s), test-ring (384 s), synth-check
+(330 s) and the planted bugs (320 s, before the CI set grew to ten rows).
+
 `.ci/run` uses eight jobs. The longest jobs of the second run were test-tb
 (33 Verilator and 2 Icarus runs, two at a time, 1,119 s), test-sdram (737 s),
 the full-size synthesis with its checks (578 s), the planted bugs (577 s) and

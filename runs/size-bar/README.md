@@ -103,3 +103,11 @@ bar. The host rows also carry the flags and counters of the fixes, so these figu
 bound for the two features. The ABC mapping moves a few LUT4 between runs of an unchanged source:
 `reg_file` gave 1,496 LUT4 at 427ab46 and 1,502 at 7da022a with the same file, and `sdram_ctrl`
 2 LUT4 more at 427ab46 than on the base. The margin of about 36 LUT4 is larger than that.
+
+## Release run
+
+The `size-bar` step of `make release` on the release commit 3c24fef (clean clone, empty build
+folder) closed with `size-bar: 21 passed, 0 failed` in 3 min 49 s. The table is that of 7da022a
+except for `render_pass`, which gains the register of `map_busy` before its crossing (+13 FF
+against +10), so the whole design stands at +43 LUT4 and -15 FF, and the additions without the
+`no_rw_check` saving and the fix-only rows at 175 LUT4 and 216 FF, against 211.2 and 463.2.
