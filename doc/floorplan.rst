@@ -44,16 +44,16 @@ Release placement
 The release is placed without a floorplan of the soft logic. The pins, banks
 and PLL sites are fixed by the LPF (``constraints/slab.lpf``, see :doc:`pins`),
 and nextpnr-ecp5 0.11.1 places the rest with its static placer on the seed
-that the flow commits (``SEED`` 1 in ``mk/flow.mk``). The committed run of the
-release RTL is ``runs/release-1.0`` (commit bfbb4d2). Its placement picture
-(``runs/release-1.0/placement.png``) gives one colour per unit, with the two
+that the flow commits (``SEED`` 1 in ``mk/flow.mk``). The committed run of
+release 1.1 is ``runs/release-1.1`` (commit 3c24fef). Its placement picture
+(``runs/release-1.1/placement.png``) gives one colour per unit, with the two
 engines of a pair in two shades of one hue.
 
 =========================  =================  =================
 Resource                   Used               Available
 =========================  =================  =================
-LUT4 and carry             36,997             83,640 (44%)
-flip-flops                 55,833             83,640 (67%)
+LUT4 and carry             36,981             83,640 (44%)
+flip-flops                 55,970             83,640 (67%)
 DP16KD                     149                208
 MULT18X18D                 96                 156
 I/O                        82                 365
@@ -63,10 +63,10 @@ EHXPLLL                    2                  4
 Copy c of the beam memory holds 32 EBRs and serves engines 2c and 2c + 1. The
 placer spreads each copy over two adjacent EBR rows and places each engine
 near the DSP rows that hold its twelve multipliers, so an engine's memory
-reads and multiplier paths span up to half the die. All four seeds of the
-release RTL meet every clock without a floorplan, with clk_render at 84.68 to
-90.28 MHz against 75 MHz and clk_sdram at 104.70 to 119.43 MHz against
-100 MHz (``runs/release-1.0``).
+reads and multiplier paths span up to half the die. All four seeds of release
+1.1 meet every clock without a floorplan, with clk_render at 80.29 to 91.90 MHz
+against 75 MHz and clk_sdram at 105.10 to 115.69 MHz against 100 MHz
+(``runs/release-1.1``).
 
 Flip-flop fill is the limit of this placer. With 62,473 flip-flops (75%) on the
 RTL of commit 129a48a, every seed stayed in the static placer's final strict
@@ -99,7 +99,11 @@ On the release RTL the floorplan raises clk_render on three seeds (98.53 to
 107.23 MHz) but lowers clk_sdram to 98.68 to 103.11 MHz, and seed 4 misses
 clk_sdram, while every seed meets every clock without it. The release flow
 therefore runs without the floorplan, which has the better worst seed
-(``runs/release-1.0``). The pins stay as they are for either placement.
+(``runs/release-1.0``). On release 1.1 the floorplan misses clk_sdram on seeds 1
+and 2 (93.76 and 90.93 MHz), on a path from the SDRAM side's copy of the link
+fence through the ring controller to its pin register with about 9 ns of routing,
+while seeds 3 and 4 meet every clock (``runs/release-1.1``). The pins stay as
+they are for either placement.
 
 Placement constraints
 ---------------------
