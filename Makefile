@@ -12,7 +12,8 @@ include $(sort $(wildcard mk/*.mk))
 
 CI_TARGETS = lint test-model model-gate-maps test-common test-host test-link test-video test-sdram test-ring \
              test-render test-engine test-formal tb-models test-tb synth-check flow-selftest io-selftest \
-             clocks-check mutants mutants-proof size-bar-selftest
+             clocks-check mutants mutants-proof size-bar-selftest \
+             release-selftest
 
 # the pin and packing checks share one netlist, so they run one after the other
 synth-check: pins-check delays-check pack-check

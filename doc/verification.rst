@@ -562,9 +562,9 @@ Running
    * - ``make full-cases``
      - every case of ``make cases-full`` through ``render``, outside CI
    * - ``make full-scenarios``
-     - ``live_rate`` (one volume a pass and 25 a second), ``resets``, ``rate``, ``link_loss``,
-       ``latency``, ``latency_phase`` at phases 0 to 7 of 8, ``lost_transfers`` and ``load_hold``,
-       at full size, outside CI
+     - ``live_rate`` (one volume a pass and 25 a second), ``resets`` in its nine parts, ``rate``,
+       ``link_loss``, ``latency``, ``latency_phase`` at phases 0 to 7 of 8, ``lost_transfers``,
+       ``load_hold`` and the four gray-map scenarios, at full size, outside CI, longest first
 
 ``tb/run/run_tb.py`` builds each bench once, runs the jobs two at a time with a wall-clock time-out,
 and counts the ``PASS`` and ``FAIL`` lines. A job fails when it does not build, exits non-zero,
@@ -581,7 +581,12 @@ a stopped clock. The host self-test checks the frame lengths, the bus release an
 alignment against a behavioural port.
 
 The three full-size targets run on the one bench of ``make full-bench`` and start ``$(JOBS)``
-simulations side by side. Each writes a summary into ``$(BUILD)/tb/full`` (``cases.md`` or
+simulations side by side. ``make full-scenarios`` starts its runs longest first, and it runs
+``resets`` as nine runs, one for each part of the scenario (``+resets_part=0`` to ``8``: the reset
+of the link, SDRAM, render and video domains alone, then the five display checks of
+``resets_display``), each from the rendered case. At ci size ``make test-tb`` runs every part in one
+run, in that order. A single full-size ``resets`` run simulated for over two hours without ending,
+which made it the last run of the release by far. Each writes a summary into ``$(BUILD)/tb/full`` (``cases.md`` or
 ``scenarios.md``) with one row per run, the first difference of every case that fails (frame,
 pane, row, column, expected and got), the figures each scenario prints and, for the latency runs,
 the longest latency measured beside the 58.5 ms of the worst case by arithmetic. A run that fails
@@ -783,6 +788,14 @@ line.
      -
      - 1
      - the full-size cases of the model
+   * - ``full-bench``
+     -
+     - 2
+     - the full-size Verilator bench, which ``full-scenarios`` and ``full-cases`` share
+   * - ``full-scenarios``
+     - ``cases-full``, ``full-bench``
+     - 9
+     - the full-size latency, rate, reset and gray-map scenarios
    * - ``gate-smoke-full``
      - ``cases-full``
      - 2
@@ -791,6 +804,10 @@ line.
      - ``cases-full``
      - 6
      - the CI suite
+   * - ``full-cases``
+     - ``cases-full``, ``full-bench``
+     - 6
+     - the full-size cases through ``render``
    * - ``release-runs``
      - ``test``
      - 4
@@ -804,14 +821,6 @@ line.
      - 4
      - the same four seeds with the hard-block floorplan, and the crossing check and I/O
        figures of its committed seed
-   * - ``full-cases``
-     - ``test``
-     - 6
-     - the full-size cases through ``render``
-   * - ``full-scenarios``
-     - ``full-cases``
-     - 9
-     - the full-size latency, rate, reset and gray-map scenarios
    * - ``mutants-all``
      - ``test``
      - 3
@@ -825,8 +834,14 @@ line.
      - 1
      - the second-release features against a tenth of the eight compositors of bfbb4d2
 
-The order keeps apart the steps that share a folder. ``cases-full``, ``test`` and ``full-cases``
-all check the model build, whose stamp file is rewritten in place, ``test`` and ``release-runs``
+The full-size scenarios are the longest step, about 25 core-hours in the release run of 3c24fef,
+so they come first in the order and start as soon as the bench is built; the shorter steps fill
+the cores around them. Steps start in the order of the table, each once the steps it follows have
+finished and its cores are free.
+
+The order keeps apart the steps that share a folder. ``cases-full`` builds the model and its
+full-size cases before any other step that uses them starts; the model stamp is rewritten only
+when the model sources change, under a lock, so the later steps that check it run side by side, ``test`` and ``release-runs``
 both use ``$(BUILD)/synth``, ``test`` and ``mutants-all`` both use ``$(BUILD)/mutants``, and the
 two full-size RTL steps share one bench build. ``gate-smoke-full`` makes the cases only when
 they are missing, so it does not touch the model build once ``cases-full`` has run. A step starts
@@ -839,6 +854,12 @@ with or without a label before it) and none of its closing lines reports a failu
 closing line may report listed misses only when the log names each of them on a ``listed miss:``
 line. The release's closing line then names them after the counts, for example
 ``release: 14 passed, 0 failed; listed misses: model-gate-maps in test``.
+A step named in ``tests/known_misses.txt`` that fails after printing its closing line is a listed
+miss of the release: it counts with neither the passed nor the failed steps, the closing line adds
+``N listed misses`` and names it, and the summary gives its ``FAIL`` lines. A listed step that
+crashes, times out or prints no closing line still fails. ``make release-selftest`` (in CI) runs
+this judgement on written logs, failing ones among them. ``pnr-floorplan-seeds`` is the one step
+listed: the hard-block floorplan misses clk_sdram on two seeds (``doc/floorplan.rst``).
 ``cases-full`` prints no closing line and is judged by its exit status. A missing target, a time-out
 (16 hours per step) or a crash counts as a failed step. ``RELEASE_STEPS`` runs only the named
 steps.

@@ -54,7 +54,7 @@ comma := ,
 
 # the suite drops a job name it does not know, so the count of reported jobs is checked as well
 mutants_tb = mkdir -p $(BUILD)/tb; \
-             python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 --quick-build \
+             python3 tb/run/run_tb.py --build $(BUILD)/tb --suite ci --jobs 2 --timeout 900 \
                  --only $(subst $(eval) ,$(comma),$(strip $(1))) > $(BUILD)/tb/$(2).log 2>&1; code=$$?; \
              cat $(BUILD)/tb/$(2).log; ran=$$(grep -cE '^(ok|FAIL) +verilator/' $(BUILD)/tb/$(2).log); \
              if [ $$ran -ne $(words $(1)) ]; then echo "FAIL $(2): $$ran jobs ran, $(words $(1)) named"; exit 1; fi; \

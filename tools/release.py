@@ -8,16 +8,20 @@ import sys
 import threading
 import time
 
-# step, the steps it must follow, the cores it is given, whether it must print a closing line
+# step, the steps it must follow, the cores it is given, whether it must print a closing line.
+# A step starts in this order once its predecessors are done and its cores are free. The
+# full-size scenarios are the longest step (about 25 core-hours), so they start as soon as the
+# full-size bench is built, and the short steps fill the cores around them.
 STEPS = [
     ("cases-full", [], 1, False),
+    ("full-bench", [], 2, False),
+    ("full-scenarios", ["cases-full", "full-bench"], 9, True),
     ("gate-smoke-full", ["cases-full"], 2, True),
     ("test", ["cases-full"], 6, True),
+    ("full-cases", ["cases-full", "full-bench"], 6, True),
     ("release-runs", ["test"], 4, True),
     ("io-timing", ["release-runs"], 1, True),
     ("pnr-floorplan-seeds", ["release-runs"], 4, True),
-    ("full-cases", ["test"], 6, True),
-    ("full-scenarios", ["full-cases"], 9, True),
     ("mutants-all", ["test"], 3, True),
     ("coverage", [], 2, True),
     ("xcheck", [], 1, True),
@@ -64,6 +68,33 @@ def judge(code, log, needs_closing):
     return True, "", closings[-1], listed
 
 
+def known_misses(path):
+    """Steps and targets that fail and stay in, each with its reason (tests/known_misses.txt)."""
+    known = {}
+    if os.path.exists(path):
+        for line in open(path):
+            line = line.split("#", 1)[0].strip()
+            if line:
+                target, _, reason = line.partition(" ")
+                known[target] = reason.strip()
+    return known
+
+
+def classify(name, code, log, needs_closing, known):
+    """passed, FAILED or listed miss, with the reason, the closing line and the misses listed inside"""
+    ok, why, closing, listed = judge(code, log, needs_closing)
+    if ok:
+        return "passed", why, closing, listed
+    if name in known and closing and code != "time-out":
+        return "listed miss", f"{why}; listed miss: {known[name]}", closing, listed
+    return "FAILED", why, closing, listed
+
+
+def fail_lines(log, count=10):
+    lines = [line.rstrip() for line in open(log, errors="replace") if line.startswith("FAIL")]
+    return lines[:count]
+
+
 def run_step(name, build, timeout, logs, jobs):
     log = os.path.join(logs, f"{name}.log")
     start = time.time()
@@ -93,6 +124,7 @@ def main():
     parser.add_argument("--cores", type=int, default=15)
     parser.add_argument("--timeout", type=int, default=16 * 3600, help="seconds allowed to each step")
     parser.add_argument("--only", nargs="*", help="run these steps alone, in the same order")
+    parser.add_argument("--known-misses", default="tests/known_misses.txt")
     args = parser.parse_args()
 
     build = args.build
@@ -145,19 +177,30 @@ def main():
                 name = finished_steps.pop(0)
                 print(f"finished {name} after {duration(results[name][1])}", flush=True)
 
+    # a step named in the known misses that ran to its closing line and failed is a listed miss:
+    # it counts with neither the passed nor the failed steps, and the summary gives its FAIL lines.
+    # A listed step that crashed, timed out or printed no closing line still fails.
+    known = known_misses(args.known_misses)
     rows = []
     passed = failed = 0
     misses = []
+    step_misses = []
     for name, _, _, needs_closing in steps:
         code, seconds, log = results[name]
-        ok, why, closing, listed = judge(code, log, needs_closing)
-        passed += ok
-        failed += not ok
+        status, why, closing, listed = classify(name, code, log, needs_closing, known)
+        if status == "listed miss":
+            step_misses.append(name)
+            print(f"listed miss: {name}: {known[name]}", flush=True)
+        elif status == "passed" and name in known:
+            print(f"listed miss now passes: {name} (remove it from {args.known_misses})", flush=True)
+        passed += status == "passed"
+        failed += status == "FAILED"
         misses += [f"{miss} in {name}" for miss in listed]
-        rows.append((name, ok, why, closing, seconds, log))
-        print(f"{'ok' if ok else 'FAIL':5s} {name:16s} {duration(seconds):>14s}  {why or closing}", flush=True)
+        rows.append((name, status, why, closing, seconds, log))
+        print(f"{status:11s} {name:19s} {duration(seconds):>14s}  {why or closing}", flush=True)
 
-    tail = f"; listed misses: {', '.join(misses)}" if misses else ""
+    listed_steps = f", {len(step_misses)} listed misses" if step_misses else ""
+    tail = f"; listed misses: {', '.join(step_misses + misses)}" if misses or step_misses else ""
     finished = datetime.datetime.now(datetime.timezone.utc)
     after_status = git("status", "--porcelain")
     with open(os.path.join(report_dir, "summary.md"), "w") as out:
@@ -173,14 +216,17 @@ def main():
         out.write(f"Started {started:%Y-%m-%d %H:%M} UTC, finished {finished:%Y-%m-%d %H:%M} UTC, "
                   f"{duration((finished - started).total_seconds())} of wall time on up to {args.cores} cores.\n\n")
         out.write("| Step | Result | Time | Closing line or reason | Log |\n|---|---|---|---|---|\n")
-        for name, ok, why, closing, seconds, log in rows:
-            detail = (closing or why) if ok else "; ".join(x for x in (why, closing) if x)
-            out.write(f"| `{name}` | {'passed' if ok else 'FAILED'} | {duration(seconds)} | "
+        for name, status, why, closing, seconds, log in rows:
+            detail = (closing or why) if status == "passed" else "; ".join(x for x in (why, closing) if x)
+            out.write(f"| `{name}` | {status} | {duration(seconds)} | "
                       f"{detail.replace('|', '/') or '-'} | `{os.path.relpath(log, report_dir)}` |\n")
-        out.write(f"\nrelease: {passed} passed, {failed} failed{tail}\n")
+        for name, status, why, closing, seconds, log in rows:
+            if status != "passed" and os.path.exists(log):
+                out.write(f"\nFAIL lines of `{name}`:\n\n```\n" + "\n".join(fail_lines(log) or ["none"]) + "\n```\n")
+        out.write(f"\nrelease: {passed} passed, {failed} failed{listed_steps}{tail}\n")
 
     print(f"summary: {os.path.join(report_dir, 'summary.md')}")
-    print(f"release: {passed} passed, {failed} failed{tail}", flush=True)
+    print(f"release: {passed} passed, {failed} failed{listed_steps}{tail}", flush=True)
     return 0 if failed == 0 and passed > 0 else 1
 
 

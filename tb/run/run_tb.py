@@ -68,22 +68,30 @@ SDRAM_CORNERS = [
 
 # full-size scenarios: job name, scenario, first case, second case, further plusargs
 LATENCY_PHASES = 8
+# the resets scenario runs as its nine parts side by side (tb_top.sv, +resets_part)
+RESETS_PARTS = ["link", "sdram", "render", "video", "display_sdram", "display_video", "access_sdram", "access_video",
+                "edge_sdram"]
+# in order of simulated time, longest first, because the runs start in this order
 FULL_SCENARIOS = [
-    ("live_rate", "live_rate", "spheres-a", "", []),
-    ("live_rate_25", "live_rate", "spheres-a", "", ["+volume_rate=25", "+limit_us=600000"]),
-    ("lost_transfers", "lost_transfers", "spheres-a", "", ["+limit_us=800000"]),
+    ("map_resets", "map_resets", "map-a", "spheres-a", ["+limit_us=1200000"]),
+    ("map_refused", "map_refused", "map-change", "", ["+limit_us=800000"]),
     ("load_hold", "load_hold", "spheres-a", "", ["+limit_us=600000"]),
-    ("resets", "resets", "spheres-a", "", ["+limit_us=1200000"]),
+    ("live_rate_25", "live_rate", "spheres-a", "", ["+volume_rate=25", "+limit_us=600000"]),
+    ("live_rate", "live_rate", "spheres-a", "", []),
+    ("map_change", "map_change", "map-change", "", ["+limit_us=800000"]),
+] + [
+    (f"resets/{name}", "resets", "spheres-a", "", [f"+resets_part={n}", "+limit_us=1200000"])
+    for n, name in enumerate(RESETS_PARTS)
+] + [
+    ("lost_transfers", "lost_transfers", "spheres-a", "", ["+limit_us=800000"]),
     ("rate", "rate", "spheres-a", "", []),
     ("link_loss", "link_loss", "spheres-a", "", []),
-    ("latency", "latency", "spheres-a", "spheres-b", []),
-    ("map_change", "map_change", "map-change", "", ["+limit_us=800000"]),
-    ("map_refused", "map_refused", "map-change", "", ["+limit_us=800000"]),
-    ("map_table_wait", "map_table_wait", "map-a", "", []),
-    ("map_resets", "map_resets", "map-a", "spheres-a", ["+limit_us=1200000"]),
 ] + [
     (f"latency_phase/{n}", "latency_phase", "spheres-a", "spheres-b", [f"+phase={n}", f"+phases={LATENCY_PHASES}"])
     for n in range(LATENCY_PHASES)
+] + [
+    ("latency", "latency", "spheres-a", "spheres-b", []),
+    ("map_table_wait", "map_table_wait", "map-a", "", []),
 ]
 
 # derived in doc/overview.rst
@@ -283,8 +291,7 @@ def main():
     parser.add_argument("--cases", default="", help="case root, tests/cases/<config> unless given")
     parser.add_argument("--bench", default="", help="run this bench binary instead of building one")
     parser.add_argument("--build-only", action="store_true")
-    # the scenario code compiles to one C++ function that takes over ten minutes at -Os, against
-    # about 1.5 minutes at -O0, where a ci run is about seven times slower
+    # a ci run of a bench built at -O0 is about seven times slower than at the default -Os
     parser.add_argument("--quick-build", action="store_true", help="compile the Verilator bench at -O0")
     parser.add_argument("--summary", default="", help="markdown summary, with the run logs listed beside it")
     args = parser.parse_args()

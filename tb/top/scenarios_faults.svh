@@ -1006,7 +1006,8 @@
         check(value[4] == 1'b0, "sdram reset ending before the first pane line: FLAGS bit 4 clear");
     endtask
 
-    task automatic resets_display();
+    // part 4 to 8 runs one of the five checks alone, any other part runs them all
+    task automatic resets_display(input int part);
         bit ok;
         need_probes(ok);
         if (!ok) return;
@@ -1014,9 +1015,9 @@
         for (int n = 0; n < 3 * PANE * PANE; n++) capture.set_expected(BLACK_SLOT, n, 8'h00);
         capture.slot_loaded[BLACK_SLOT] = 1'b1;
         capture.wait_frames(2);
-        display_sdram_reset();
-        display_video_reset();
-        display_sdram_access();
-        display_video_access();
-        display_sdram_edge();
+        if (part < 4 || part == 4) display_sdram_reset();
+        if (part < 4 || part == 5) display_video_reset();
+        if (part < 4 || part == 6) display_sdram_access();
+        if (part < 4 || part == 7) display_video_access();
+        if (part < 4 || part == 8) display_sdram_edge();
     endtask

@@ -432,14 +432,21 @@ module tb_top;
         int frame;
         int timing_before;
         int start_position;
+        int part;
         string names [0:3];
         names[0] = "link";
         names[1] = "sdram";
         names[2] = "render";
         names[3] = "video";
+        // +resets_part=<n> runs one part alone: 0 to 3 the reset of that domain, 4 to 8 one display
+        // check of resets_display; every part starts from the rendered case, so the parts of a
+        // full-size run can run side by side. Without it every part runs, in this order.
+        if (!$value$plusargs("resets_part=%d", part)) part = -1;
+        check(part >= -1 && part <= 8, $sformatf("resets part %0d exists", part));
         render_case(case_dir, ok);
         if (!ok) return;
         for (int domain = 0; domain < 4; domain++) begin
+            if (part >= 0 && part != domain) continue;
             read_value(NEWEST_RECORD, newest);
             start_monitor(4'b0001);
             timing_before = capture.timing_errors;
@@ -494,7 +501,7 @@ module tb_top;
             end
             check(capture.timing_errors == timing_before, $sformatf("video timing intact after the %s reset", names[domain]));
         end
-        resets_display();
+        if (part < 0 || part >= 4) resets_display(part);
     endtask
 
     task automatic scenario_frame_phase();
@@ -915,6 +922,148 @@ module tb_top;
 
 `include "scenarios_map.svh"
 
+    // Each scenario runs from an initial block of its own, started once the bench is up. Verilator
+    // compiles every initial block, with the tasks it calls inlined, to one C++ function, and one
+    // block for all the scenarios made a function that gcc took over ten minutes to compile.
+    bit scenario_go = 1'b0;
+    bit scenario_done = 1'b0;
+
+    function automatic bit scenario_known(input string name);
+        case (name)
+            "x_check", "qspi", "render", "link_early", "link_late", "link_loss", "map_change", "map_refused",
+            "map_table_wait", "map_resets", "resets", "frame_phase", "latency", "rate", "live_rate",
+            "latency_phase", "replay", "table", "lost_transfers", "load_hold": return 1'b1;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    initial begin
+        wait (scenario_go);
+        if (scenario == "x_check") begin
+            scenario_x_check();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "qspi") begin
+            scenario_qspi();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "render" || scenario == "link_early" || scenario == "link_late") begin
+            scenario_render();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "link_loss") begin
+            scenario_link_loss();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "map_change") begin
+            scenario_map_change();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "map_refused") begin
+            scenario_map_refused();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "map_table_wait") begin
+            scenario_map_table_wait();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "map_resets") begin
+            scenario_map_resets();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "resets") begin
+            scenario_resets();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "frame_phase") begin
+            scenario_frame_phase();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "latency") begin
+            scenario_latency();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "rate") begin
+            scenario_rate();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "live_rate") begin
+            scenario_live_rate();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "latency_phase") begin
+            scenario_latency_phase();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "replay") begin
+            scenario_replay();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "table") begin
+            scenario_table();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "lost_transfers") begin
+            scenario_lost_transfers();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "load_hold") begin
+            scenario_load_hold();
+            scenario_done = 1'b1;
+        end
+    end
+
     // run
     int  sdram_errors;
     int  sdram_capture;
@@ -927,27 +1076,14 @@ module tb_top;
         $display("tb_top: %s configuration, scenario %s, case %s", CONFIG, scenario, case_dir);
 
         bring_up();
-        if (scenario == "x_check") scenario_x_check();
-        else if (scenario == "qspi") scenario_qspi();
-        else if (case_dir == "") check(1'b0, "scenario needs +case=<directory>");
-        else if (scenario == "render") scenario_render();
-        else if (scenario == "link_early" || scenario == "link_late") scenario_render();
-        else if (scenario == "link_loss") scenario_link_loss();
-        else if (scenario == "map_change") scenario_map_change();
-        else if (scenario == "map_refused") scenario_map_refused();
-        else if (scenario == "map_table_wait") scenario_map_table_wait();
-        else if (scenario == "map_resets") scenario_map_resets();
-        else if (scenario == "resets") scenario_resets();
-        else if (scenario == "frame_phase") scenario_frame_phase();
-        else if (scenario == "latency") scenario_latency();
-        else if (scenario == "rate") scenario_rate();
-        else if (scenario == "live_rate") scenario_live_rate();
-        else if (scenario == "latency_phase") scenario_latency_phase();
-        else if (scenario == "replay") scenario_replay();
-        else if (scenario == "table") scenario_table();
-        else if (scenario == "lost_transfers") scenario_lost_transfers();
-        else if (scenario == "load_hold") scenario_load_hold();
-        else check(1'b0, {"unknown scenario ", scenario});
+        if (scenario != "x_check" && scenario != "qspi" && case_dir == "") begin
+            check(1'b0, "scenario needs +case=<directory>");
+        end else if (scenario_known(scenario)) begin
+            scenario_go = 1'b1;
+            wait (scenario_done);
+        end else begin
+            check(1'b0, {"unknown scenario ", scenario});
+        end
 
         // checks that hold for every scenario
         if (!$value$plusargs("sdram_capture=%d", sdram_capture)) sdram_capture = 6;
