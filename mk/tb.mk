@@ -33,7 +33,11 @@ full-cases: cases-full $(FULL_BENCH)
 	    --bench $(FULL_BENCH) --cases $(FULL_CASES) --summary $(FULL_SUMMARY)/cases.md; \
 	python3 tb/run/closing.py --list $(FULL_SUMMARY)/cases.logs
 
+# FULL_ONLY keeps the named runs (for example resets/edge_sdram, or resets for all its parts)
+FULL_ONLY ?=
+
 full-scenarios: cases-full $(FULL_BENCH)
 	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite full-scenarios --jobs $(JOBS) --timeout 14400 \
-	    --bench $(FULL_BENCH) --cases $(FULL_CASES) --summary $(FULL_SUMMARY)/scenarios.md; \
+	    --bench $(FULL_BENCH) --cases $(FULL_CASES) --summary $(FULL_SUMMARY)/scenarios.md \
+	    $(if $(FULL_ONLY),--only $(FULL_ONLY)); \
 	python3 tb/run/closing.py --list $(FULL_SUMMARY)/scenarios.logs

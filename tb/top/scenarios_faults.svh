@@ -967,9 +967,13 @@
             hold_clock(1, 1'b1);
             write_reg(SOFT_RESET, 32'h0);
             #1000;
+            // the frame period is measured, because the bench's 27 MHz clock has its half period
+            // rounded to 1 ps, which makes a full-size frame about 430 ns longer than FRAME_TIME
             line_time = first_line_time;
             wait (first_line_time != line_time);
-            target = first_line_time + FRAME_TIME - 30.0;
+            line_time = first_line_time;
+            wait (first_line_time != line_time);
+            target = first_line_time + (first_line_time - line_time) - 30.0;
             #(target - latency - $realtime);
             hold_clock(1, 1'b0);
             let_go = $realtime;
