@@ -251,7 +251,10 @@ faults, which its known issues listed without a fix.
      - minor
      - The display across each reset is specified (:doc:`resets`), and the
        line buffer starts only at a first line whose row is written.
-     - ``test-video``, scenario ``resets`` at ci and full size
+     - ``test-video``, scenario ``resets`` at ci size and in its nine parts
+       at full size (``make full-scenarios``; the part that ends an SDRAM
+       reset at a first pane line passed at full size on 7a8228e,
+       ``runs/release-1.1``)
    * - 22
      - No planted bug had been drawn in the render, SDRAM or top-level RTL.
      - minor

@@ -307,11 +307,13 @@ took 725 s and its faulty copy reached the tool's time-out of 900 s, which that 
 tool counted as a kill, because the check then also ran an Icarus render of ``behind-probe-min``.
 The ci suite now gives its Icarus run to ``behind-probe``, which ``--only`` leaves out of this
 check, and a tool time-out is no longer a kill. The bench checks of the planted bugs
-(``mutants-tb-min``, ``mutants-tb-map``, ``mutants-tb-top``) compile the Verilator bench at -O0
-(``--quick-build``), because the scenario code of the testbench compiles to one C++ function
-that takes over ten minutes at the default optimisation on a loaded machine. The bench then builds
-in about 1.5 minutes and runs about seven times slower. On the tree of b8573f4 with that change,
+(``mutants-tb-min``, ``mutants-tb-map``, ``mutants-tb-top``) compiled the Verilator bench at -O0
+for a while, because the scenario code of the testbench then compiled to one C++ function that
+took over ten minutes at the default optimisation on a loaded machine; at -O0 the bench built in
+about 1.5 minutes and ran about seven times slower. On the tree of b8573f4 with that change,
 ``mutants-tb-min`` passed its fault-free copy in 5 min 21 s and ``mutants-tb-top`` in 4 min 17 s.
+Each scenario now runs from an initial block of its own, the ci bench builds in about 71 s at the
+default -Os, and the bench checks use that build again.
 
 ``mutants-proof`` writes the faulty copy of a row's file with ``tools/mutants.py apply``, puts it
 beside the unmodified port in ``tests/cases/mutants/qspi_port_miter.sv``, and proves with

@@ -378,7 +378,10 @@ A third SDRAM reset ends a few pixel clocks before the pixel side opens the firs
 frame, while the fetcher cannot have written row 0 yet (the case of the line buffer's own table in
 :doc:`video`). clk_sdram is held through the write that ends the reset and let go so that the pixel
 side of the line buffer leaves its fence 5 to 60 ns before that line opens, measured and retried as
-below. No underrun may be counted, FLAGS bit 4 must stay clear, and every frame after the release
+below. The time of that line is predicted from the period between the two first pane lines before
+it, not from the nominal frame time: the bench's 27 MHz clock has its half period rounded to 1 ps,
+which makes a full-size frame about 430 ns longer than 1,237,500 periods of 74.25 MHz, and with the
+nominal time the full-size run of c94b853 missed the window on all eight attempts. No underrun may be counted, FLAGS bit 4 must stay clear, and every frame after the release
 must show each pane complete or blank.
 
 An access in the first cycle after a reset ends is placed by holding the domain's clock from before

@@ -26,11 +26,11 @@ every unit testbench, the Murphi models (short configurations), the model
 self-tests of the testbench, the top-level testbench at the reduced ci size
 (every ci case, eighteen scenarios and four SDRAM board corners in Verilator, a
 four-state case and check in Icarus), a full-size synthesis with the pin,
-delay-cell and packing checks, the flow, I/O and size-bar tool self-tests, the
+delay-cell and packing checks, the flow, I/O, size-bar and release tool self-tests, the
 clock constraint check, the equivalence proofs and ten planted bugs. It closes
 with one line that counts jobs and checks apart, and names any listed miss
 (`tests/known_misses.txt`), for example
-`jobs: 20 passed, 0 failed, 1 listed misses; checks: 557,503 passed, 0 failed`. `.ci/run`
+`jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed`. `.ci/run`
 installs what it needs and runs it.
 
 Tools: yosys 0.69 with read_slang, SymbiYosys, nextpnr-ecp5 0.11.1 with ecppack,
@@ -41,8 +41,10 @@ A release is one target, run from a clean checkout:
     make release
 
 It runs every full-size run below side by side on up to 15 cores and closes with
-`release: N passed, N failed`, followed by any listed miss that a step reported
-(`doc/verification.rst`, "CI and release runs").
+`release: N passed, N failed`, then the count of steps that are listed misses
+(`tests/known_misses.txt`) and the name of every listed miss, inside a step or a
+step itself (`doc/verification.rst`, "CI and release runs"). `make
+full-scenarios FULL_ONLY=<runs>` runs only the named full-size scenario runs.
 
 | Target | What it does |
 |---|---|
@@ -80,10 +82,11 @@ content, not on dates.
 
 Release 1.1 is the RTL of commit 3c24fef. It adds the minimum-intensity mode and
 the per-plane gray map to release 1.0 (bfbb4d2) and fixes the faults of release
-1.0 listed as rows 19 to 23 of `doc/design_review.rst`. Later commits change only
-records and documents. Figures name the run record they come from, and each
-record names its commit. Unless a row says otherwise, the figure comes from the
-one `make release` of 3c24fef (`runs/release-1.1`).
+1.0 listed as rows 19 to 23 of `doc/design_review.rst`. Later commits change
+the testbench, the tools and the records, not the RTL, constraints, flow or
+model. Figures name the run record they come from, and each record names its
+commit. Unless a row says otherwise, the figure comes from the `make release` of
+c94b853, which has the RTL of 3c24fef (`runs/release-1.1`).
 
 | Requirement | Status | Figure and run |
 |---|---|---|
@@ -98,7 +101,7 @@ one `make release` of 3c24fef (`runs/release-1.1`).
 | Every port has its ball and I/O standard | met | `make pins-check` against the Trellis database, seen to fail on a wrong bank |
 | Every external interface has a timing budget with its assumed figures marked | met | link, SDRAM, video and quad-SPI budgets from the routed committed seed (`runs/release-1.1/io-timing.md`), see known issues 4 to 7 |
 | Line coverage 90% | met | 97.1% of `rtl/` (2568 of 2645 lines, `make coverage`) |
-| Smoke test on the synthesised netlist | met | spheres-a on the full-size synthesised netlist, every pane of the first complete frame equal to the model (`make gate-smoke-full`, 2 h 15 min, 10.61 us simulated a second); on the ci-size netlist as well (`make gate-smoke`) |
+| Smoke test on the synthesised netlist | met | spheres-a on the full-size synthesised netlist, every pane of the first complete frame equal to the model (`make gate-smoke-full`, 2 h 24 min, 9.77 us simulated a second); on the ci-size netlist as well (`make gate-smoke`) |
 | No unknown control output after reset (Icarus) | met | `make xcheck`, 17 checks |
 | Bitstream packs | met | ecppack on the four seeds of the release run |
 | Protocols model-checked (cine ring, pane buffers, cycle-level controller) | met | `make model`, 20 passed (`doc/cine_ring.rst`) |
@@ -106,8 +109,8 @@ one `make release` of 3c24fef (`runs/release-1.1`).
 | Minimum-intensity projection and per-plane gray map | met | mode 3 and the map in every compositor and the writer, equal to the model in 14 new ci and full-size cases and four map scenarios (`doc/engine.rst`, `doc/render.rst`) |
 | Second release under a tenth of the compositors, no added EBR or multiplier | met | +43 LUT4 and -15 flip-flops against 211.2 and 463.2, no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`) |
 | Faults of release 1.0 fixed (lost transfers, loads held off, display after resets, planted bugs in render, SDRAM and top, the live-view pass) | met | `doc/design_review.rst` rows 19 to 23 with their tests |
-| CI within twenty minutes | not met | 28 min 11 s with six jobs inside the release run, `jobs: 20 passed, 0 failed, 1 listed misses; checks: 557,586 passed, 0 failed` (`runs/ci-time.md`, known issue 21) |
-| `make release` from a clean clone | run once, not closed with 0 failed | one run of 3c24fef from a clean clone: twelve of fourteen steps passed, `pnr-floorplan-seeds` failed (the floorplan comparison, known issue 10), and `full-scenarios` had passed 19 of 20 runs with `resets` still simulating when this was written (`runs/release-1.1`, known issue 22) |
+| CI within twenty minutes | met | 12 min 29 s with eight jobs from a clean clone of 7a8228e, 15 min 44 s with six jobs inside the release run, each closing `jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed`, after the testbench's scenario code was split so that the ci bench builds in about a minute (`runs/ci-time.md`) |
+| `make release` from a clean clone | run, not closed with 0 failed | `release: 13 passed, 1 failed, 1 listed misses` on c94b853 (RTL of 3c24fef): the floorplan comparison is a listed miss (known issue 10), and one of the 28 full-size scenario runs (`resets/edge_sdram`) failed on a bench fault in placing its stimulus; all nine parts of `resets` passed at full size on 7a8228e (`runs/release-1.1`, known issue 21) |
 
 Resources of the committed seed: 36,981 of 83,640 logic cells (44%), 55,970
 flip-flops (67%), 149 of 208 DP16KD and 96 of 156 MULT18X18D. The customer's
@@ -168,8 +171,11 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     logic. The hard-block floorplan of `doc/floorplan.rst`, which the release
     run places beside it, misses clk_sdram on seeds 1 and 2 of release 1.1
     (93.76 and 90.93 MHz, a path from the SDRAM side's copy of the link fence
-    through the ring controller), so the `pnr-floorplan-seeds` step of the
-    release run failed. Seeds 3 and 4 with the floorplan meet every clock.
+    through the ring controller), so the `pnr-floorplan-seeds` step fails and
+    is a listed miss of the release run (`tests/known_misses.txt`). Seeds 3 and
+    4 with the floorplan meet every clock. Registering that fence copy again
+    beside the ring controller, as the render fence is, would shorten the
+    route; it is not in release 1.1.
     Regions on soft logic stall the static placer.
 11. **Size against the estimate.** host_unit takes about 2,400 LUT4 against its
     1,200 estimate, because of the read-back multiplexers of the plane
@@ -238,15 +244,14 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     map for no-data pixels too. The first-release record's compositor size
     (289 LUT4, 664 flip-flops) is not reproduced on bfbb4d2, which gives 264
     and 579, so the bar uses the smaller figures.
-21. **CI time.** `make test` took 28 min 11 s with six jobs inside the release
-    run and 28 min 13 s with eight jobs beside other runs (`runs/ci-time.md`),
-    over the twenty minutes aimed at. The top-level benches take most of it:
-    the scenario code of the testbench compiles to one C++ function that takes
-    over ten minutes at -Os on a loaded machine, before 53 Verilator runs and
-    two Icarus runs.
-22. **The release run.** The one `make release` of 3c24fef cannot close with 0
-    failed, because its floorplan comparison step failed (known issue 10). Its
-    full-size `resets` run was still simulating after 1 h 58 min when the
-    records were written, so the run's closing line is not recorded; that
-    scenario passes at ci size. The full-size scenarios took far longer than in
-    release 1.0 (20 runs against 13), and the whole run about four hours.
+21. **The release run.** The `make release` of c94b853 closed with `release:
+    13 passed, 1 failed, 1 listed misses`. The failed step is
+    `full-scenarios`: its `resets/edge_sdram` run could not place its SDRAM
+    reset just before a first pane line at full size, because the bench
+    predicted that line from the nominal frame time, about 430 ns off after one
+    full-size frame. 7a8228e, which changes only the bench, predicts it from the
+    measured period, and the nine parts of `resets` then passed at full size,
+    but no single release run of one commit has yet closed with 0 failed. A
+    release run takes about 3 h 40 min on this machine. The run's summary says
+    that the tree changed during the run; it was clean when read afterwards and
+    the change was not identified.

@@ -15,6 +15,24 @@ were test-tb (1,562 s), the planted bugs (1,000 s, ten rows), test-sdram
 (419 s), test-ring (385 s) and synth-check (322 s). The listed miss is
 model-gate-maps (`tests/known_misses.txt`).
 
+From commit c94b853 each top-level scenario runs from an initial block of its
+own. Before it, Verilator compiled all the scenario code with the tasks it
+calls into one C++ coroutine of about 125,000 lines, and building the ci bench
+took 14 min 27 s of wall time (`run_tb.py --suite ci --build-only --jobs 8`,
+beside one other compile); with the split the same command took 1 min 11 s.
+The `test` step of the release run of c94b853 (clean clone, six jobs, beside
+the other release steps, load about 11) took 15 min 44 s and closed with
+`jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0
+failed`. Its longest jobs were the planted bugs (760 s, ten rows, their bench
+checks now built at -Os), test-tb (649 s), test-sdram (361 s), test-ring
+(344 s) and synth-check (272 s). The new job is the release self-test.
+`make test BUILD=build JOBS=8`, as `.ci/run` runs it, from a clean clone of
+7a8228e with an empty HOME and build folder, beside the last two full-size
+`resets` runs of that commit, took 12 min 29 s of wall time and 87 min of CPU
+and closed with the same line. Its longest jobs were the planted bugs (637 s),
+test-tb (540 s), test-sdram (319 s), test-ring (307 s) and synth-check
+(265 s).
+
 Release 1.1 adds 14 ci cases, six ci scenarios, the gate under every gray map
 and five planted bugs. One run of `make test JOBS=8` on the integration tree of
 ef02a8d's parent (the tree before the model build took its lock), from an empty
