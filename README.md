@@ -110,7 +110,7 @@ c94b853, which has the RTL of 3c24fef (`runs/release-1.1`).
 | Second release under a tenth of the compositors, no added EBR or multiplier | met | +43 LUT4 and -15 flip-flops against 211.2 and 463.2, no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`) |
 | Faults of release 1.0 fixed (lost transfers, loads held off, display after resets, planted bugs in render, SDRAM and top, the live-view pass) | met | `doc/design_review.rst` rows 19 to 23 with their tests |
 | CI within twenty minutes | met | 12 min 29 s with eight jobs from a clean clone of 7a8228e, 15 min 44 s with six jobs inside the release run, each closing `jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed`, after the testbench's scenario code was split so that the ci bench builds in about a minute (`runs/ci-time.md`) |
-| `make release` from a clean clone | run, not closed with 0 failed | `release: 13 passed, 1 failed, 1 listed misses` on c94b853 (RTL of 3c24fef): the floorplan comparison is a listed miss (known issue 10), and one of the 28 full-size scenario runs (`resets/edge_sdram`) failed on a bench fault in placing its stimulus; all nine parts of `resets` passed at full size on 7a8228e (`runs/release-1.1`, known issue 21) |
+| `make release` from a clean clone | run, not closed with 0 failed | `release: 13 passed, 1 failed, 1 listed misses` on c94b853 (RTL of 3c24fef): the floorplan comparison is a listed miss (known issue 10), and one of the 28 full-size scenario runs (`resets/edge_sdram`) failed on a bench fault in placing its stimulus; with the bench fixed, all 28 full-size scenario runs passed on aa19464, `607 passed, 0 failed` (`runs/release-1.1`, known issue 21) |
 
 Resources of the committed seed: 36,981 of 83,640 logic cells (44%), 55,970
 flip-flops (67%), 149 of 208 DP16KD and 96 of 156 MULT18X18D. The customer's
@@ -250,8 +250,10 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     reset just before a first pane line at full size, because the bench
     predicted that line from the nominal frame time, about 430 ns off after one
     full-size frame. 7a8228e, which changes only the bench, predicts it from the
-    measured period, and the nine parts of `resets` then passed at full size,
-    but no single release run of one commit has yet closed with 0 failed. A
+    measured period; the nine parts of `resets` then passed at full size, and
+    all 28 full-size scenario runs passed on aa19464 (`make full-scenarios`,
+    `607 passed, 0 failed`), but no single release run of one commit has yet
+    closed with 0 failed. A
     release run takes about 3 h 40 min on this machine. The run's summary says
     that the tree changed during the run; it was clean when read afterwards and
     the change was not identified.

@@ -77,6 +77,12 @@ the first clk_ctrl cycle after the reset, as on c94b853. The release run itself 
 close with 0 failed; every step of it passed or is a listed miss except the
 full-size scenarios, whose one failed run passed on 7a8228e.
 
+**Every full-size scenario on aa19464.** `make full-scenarios JOBS=14` from a
+clean clone of aa19464 (the bench of 7a8228e; aa19464 changes only records)
+ran all 28 full-size scenario runs, fourteen at a time, in 1 h 16 min, and
+closed with `607 passed, 0 failed`. Every figure in the table below came out
+the same as in the run of c94b853, and the resets parts as on 7a8228e.
+
 **The earlier run.** A first `make release` of 3c24fef (from 08:02 UTC, before
 these changes) passed twelve of its fourteen steps and failed the floorplan
 comparison; its single full-size `resets` run was still simulating after
