@@ -11,8 +11,8 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.sv rtl/host/*.sv rtl/link/*.sv rtl/sd
 include $(sort $(wildcard mk/*.mk))
 
 CI_TARGETS = lint test-model model-gate-maps test-common test-host test-link test-video test-sdram test-ring \
-             test-render test-engine test-formal tb-models test-tb synth-check flow-selftest io-selftest \
-             clocks-check mutants mutants-proof size-bar-selftest \
+             test-render test-engine test-formal tb-models test-tb test-link-fifo synth-check flow-selftest \
+             io-selftest clocks-check mutants mutants-proof mutants-proof-fifo size-bar-selftest \
              release-selftest
 
 # the pin and packing checks share one netlist, so they run one after the other

@@ -167,6 +167,21 @@ The partner's alive level reaches the flag registers through three flops and its
 pointer through four, so a partner reset stops a side no later than the pointer
 jump reaches it.
 
+The FIFO's EBRs can lie far from the receiver, so slab_top registers the write
+(enable and data) once between link_rx and the FIFO, and gives link_rx a full flag
+of its own, registered from the FIFO's full flag or wr_used of 4092 or more. The
+receiver therefore sees the FIFO full four entries early, which covers the word in
+the write register and the cycle of the registered flag, and no word that it
+writes is ever refused by the FIFO. The write register resets with the FIFO's
+write side. An enable held in that register through a fence would still never be
+taken, because the write side reports full from its reset until its partner's
+alive level has crossed, at least two clk_link edges later.
+
+``make test-link-fifo`` cuts this region out of slab_top.sv unchanged and runs it
+under a framer that writes on every cycle it may and a reader that stalls until
+the FIFO fills: no word refused, every word once and in order, the early-full
+level reached, and a clean restart after a fence of both sides in a write cycle.
+
 Watchdog
 --------
 

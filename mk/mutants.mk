@@ -68,7 +68,9 @@ mutants-tb-min:
 mutants-tb-map:
 	@$(call mutants_tb,$(MUTANTS_MAP_JOBS),mutants-tb-map)
 
+# the link FIFO's write side bench first, a few seconds, then the top-level jobs
 mutants-tb-top:
+	$(MAKE) --no-print-directory BUILD=$(BUILD) test-link-fifo
 	@$(call mutants_tb,$(MUTANTS_TOP_JOBS),mutants-tb-top)
 
 MUTANTS_PROOF_DIR = $(BUILD)/mutants-proof
@@ -143,3 +145,37 @@ mutants-proof-ctrl:
 	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
 	done; \
 	echo "mutants-proof-ctrl: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# m033 (the reset of the link FIFO's write enable removed) must prove equivalent on the write side of
+# the link FIFO, cut out of slab_top.sv unchanged, on two free clocks; the control, a write enable
+# that once set stays set, must fail, which shows that the miter sees an extra write
+MUTANTS_FIFO_PROOF_DIR = $(BUILD)/mutants-proof-fifo
+MUTANTS_FIFO_WRAP = python3 tools/link_fifo_write_wrap.py
+
+.PHONY: mutants-proof-fifo
+mutants-proof-fifo:
+	rm -rf $(MUTANTS_FIFO_PROOF_DIR)
+	@passed=0; failed=0; \
+	for pair in m033:0 control:2; do \
+	    id=$${pair%:*}; expected=$${pair#*:}; dir=$(MUTANTS_FIFO_PROOF_DIR)/$$id; mkdir -p $$dir; \
+	    if [ $$id = control ]; then \
+	        sed 's/link_fifo_wr_en <= link_wr_en;/link_fifo_wr_en <= link_wr_en || link_fifo_wr_en;/' \
+	            rtl/top/slab_top.sv > $$dir/slab_top_mutant.sv; \
+	        if cmp -s $$dir/slab_top_mutant.sv rtl/top/slab_top.sv; then \
+	            echo "FAIL: control copy equals rtl/top/slab_top.sv"; exit 1; fi; \
+	    else \
+	        python3 tools/mutants.py --table $(MUTANTS_TABLE) apply --id $$id --out $$dir/slab_top_mutant.sv || exit 1; \
+	    fi; \
+	    $(MUTANTS_FIFO_WRAP) rtl/top/slab_top.sv --name link_fifo_write --out $$dir/link_fifo_write.sv || exit 1; \
+	    $(MUTANTS_FIFO_WRAP) $$dir/slab_top_mutant.sv --name link_fifo_write_mutant \
+	        --out $$dir/link_fifo_write_mutant.sv || exit 1; \
+	    printf '%s\n' "[options]" "mode prove" "multiclock on" "" "[engines]" "abc pdr" "" "[script]" \
+	        "read_slang cdc_sync.sv async_fifo.sv link_fifo_write.sv link_fifo_write_mutant.sv link_fifo_write_miter.sv --top link_fifo_write_miter" \
+	        "prep -top link_fifo_write_miter" "" "[files]" "$(CURDIR)/rtl/common/cdc_sync.sv" \
+	        "$(CURDIR)/rtl/common/async_fifo.sv" "$$dir/link_fifo_write.sv" "$$dir/link_fifo_write_mutant.sv" \
+	        "$(CURDIR)/tests/cases/mutants/link_fifo_write_miter.sv" > $$dir/miter.sby; \
+	    timeout 900 sby -f -d $$dir/proof $$dir/miter.sby > $$dir/sby.log 2>&1; code=$$?; \
+	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, sby exit $$code"; \
+	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
+	done; \
+	echo "mutants-proof-fifo: $$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,7 +1,7 @@
 BUILD ?= build
 TB_BUILD := $(BUILD)/tb
 
-.PHONY: tb-models test-tb full-bench test-tb-full full-cases full-scenarios
+.PHONY: tb-models test-tb test-link-fifo full-bench test-tb-full full-cases full-scenarios
 
 tb-models:
 	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite models --jobs 2
@@ -41,3 +41,15 @@ full-scenarios: cases-full $(FULL_BENCH)
 	    --bench $(FULL_BENCH) --cases $(FULL_CASES) --summary $(FULL_SUMMARY)/scenarios.md \
 	    $(if $(FULL_ONLY),--only $(FULL_ONLY)); \
 	python3 tb/run/closing.py --list $(FULL_SUMMARY)/scenarios.logs
+
+# the write side of the link FIFO, cut out of slab_top.sv unchanged, under a framer and a reader
+# that stalls until the FIFO fills (doc/link.rst, Link FIFO)
+TOP_UNIT_BUILD = $(BUILD)/top-unit
+
+test-link-fifo:
+	mkdir -p $(TOP_UNIT_BUILD)
+	python3 tools/link_fifo_write_wrap.py rtl/top/slab_top.sv --name link_fifo_write \
+	    --out $(TOP_UNIT_BUILD)/link_fifo_write.sv
+	iverilog -g2012 -o $(TOP_UNIT_BUILD)/tb_link_fifo_write.vvp tb/unit/top/tb_link_fifo_write.sv \
+	    $(TOP_UNIT_BUILD)/link_fifo_write.sv rtl/common/cdc_sync.sv rtl/common/async_fifo.sv
+	vvp -n $(TOP_UNIT_BUILD)/tb_link_fifo_write.vvp

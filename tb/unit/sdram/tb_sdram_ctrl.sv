@@ -240,6 +240,23 @@ module tb_sdram_ctrl #(
     else
       check(calibration_failed && capture_cycle == 4'd6, "read calibration fails and keeps cycle 6");
 
+    // the calibration write leaves the pattern of doc/sdram.rst in column 0 to 7 of the row at
+    // CHECK_ADDR; the compare takes its words from the same function as the write, so a wrong word
+    // would still calibrate and only this check sees it
+    begin
+      logic [15:0] expected [0:7];
+      int          wrong;
+      expected = '{16'hA569, 16'h5A96, 16'h3CC3, 16'hC33C, 16'h0FF0, 16'hF00F, 16'h6699, 16'h9966};
+      wrong = 0;
+      for (int i = 0; i < 8; i++)
+        if (memory.peek(controller.CHECK_ADDR + 24'(i)) !== expected[i]) begin
+          wrong++;
+          $display("calibration word %0d: %h in memory, %h in the pattern", i,
+                   memory.peek(controller.CHECK_ADDR + 24'(i)), expected[i]);
+        end
+      check(wrong == 0, $sformatf("calibration pattern written at CHECK_ADDR (%0d of 8 words wrong)", wrong));
+    end
+
     // fill and check a region first so that reads see known data
     for (int row = 0; row < 8; row++)
       for (int half = 0; half < 2; half++)
