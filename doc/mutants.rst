@@ -172,7 +172,8 @@ time.
    * - ``mutants-tb-map``
      - the render of the four map cases (``MUTANTS_MAP_JOBS``)
    * - ``mutants-tb-top``
-     - the scenarios ``resets`` and ``link_loss`` and the render of ``spheres-a``
+     - the bench of the link FIFO's write side first (``make test-link-fifo``, a few seconds),
+       then the scenarios ``resets`` and ``link_loss`` and the render of ``spheres-a``
 
 The suite drops a job name it does not know, so each target counts the jobs that the suite
 reports and fails when fewer ran than it named.
@@ -284,6 +285,8 @@ Make targets
      - the equivalence of ``m004``, ``m015`` and ``m023``, with a row and a control that must fail
    * - ``mutants-proof-ctrl``
      - the equivalence of ``m019`` at a short power-up wait, with ``m020`` as the row that must fail
+   * - ``mutants-proof-fifo``
+     - the equivalence of ``m033`` on the write side of the link FIFO, with a control that must fail
 
 ``mutants`` and ``mutants-all`` run at most three copies at a time (``MUTANTS_JOBS``). The first
 four CI rows were fixed before any row had been run: the first row of the first draw in each of
@@ -340,13 +343,32 @@ the miter can fail. One run on the tree of commit cc73895 with this target
 added took 354 s and closed with ``mutants-proof-ctrl: 2 passed, 0 failed``. The target is not
 part of CI because of that time.
 
+``mutants-proof-fifo`` cuts the write side of the link FIFO out of ``slab_top.sv`` with
+``tools/link_fifo_write_wrap.py``: the lines from the declaration of ``link_fifo_wr_en`` to the end
+of the ``link_fifo`` instance, copied unchanged into a module of their own, once from the design and
+once from the faulty copy that ``tools/mutants.py apply`` writes. The script fails when it does not
+find that region exactly once. ``tests/cases/mutants/link_fifo_write_miter.sv`` puts the two beside
+each other on two free clocks (``multiclock on``), with both resets asserted at the start and free
+afterwards, and asserts that the full flag given to the receiver, the FIFO's full flag, both used
+counts, the empty flag and the write that the FIFO takes (enable without full) stay equal, and the
+data of every write taken. The memory is read by nothing in the miter, so Yosys removes it. ``m033``
+proves. The control is a write enable that stays set once set (``link_fifo_wr_en <= link_wr_en ||
+link_fifo_wr_en``), which fails with a counterexample of 7 steps, so the miter sees an extra write.
+One run on the tree of commit 4cceef9 took 161 s, most of it the proof of ``m033``, and closed with
+``mutants-proof-fifo: 2 passed, 0 failed``. A first control, the early-full level moved from 4092
+to 4091, was not decided by ``abc pdr`` in 20 minutes, because its counterexample must first fill
+the 4096 entries; it was replaced by the control above before the target was committed. The target
+is part of CI.
+
 Current table and results
 -------------------------
 
-The table holds 33 rows from 24 draws. The draw commands, with their seeds and options, are the
-comment lines of the table. Nine rows are not judged: ``m004``, ``m015``, ``m019``, ``m021``,
-``m023``, ``m027`` and ``m031`` are equivalent, and the lines of ``m008`` and ``m011`` are gone.
-Two judged rows survived and are listed misses, ``m020`` and ``m033``.
+The table holds 34 rows from 25 draws. The draw commands, with their seeds and options, are the
+comment lines of the table. Ten rows are not judged: ``m004``, ``m015``, ``m019``, ``m021``,
+``m023``, ``m027``, ``m031`` and ``m033`` are equivalent, and the lines of ``m008`` and ``m011``
+are gone. No judged row is a listed miss. ``m020`` and ``m033`` were listed misses until commit
+4cceef9, which added the check that kills ``m020`` and the proof that ``m033`` is equivalent, and
+drew ``m034`` in the place of ``m033`` (below).
 
 The results of ``m001`` to ``m025`` below come from one run of ``make mutants-all BUILD=<dir>
 MUTANTS_JOBS=3`` on the tree of commit cc73895, with tracked files only. Every check passed on its fault-free copy first
@@ -505,9 +527,9 @@ a machine shared with other jobs (a load of about 8 on 15 cores).
      - ``rtl/sdram/sdram_ctrl.sv:80``
      - constant
      -
-     - survived, listed miss
-     - 103 s
-     -
+     - killed (survived on cc73895)
+     - 175 s
+     - controller bench, calibration pattern at CHECK_ADDR (commit 4cceef9)
    * - m021
      - ``rtl/render/volume_loader.sv:56``
      - constant
@@ -598,12 +620,16 @@ sets a second grant bit beside the granted port, which the arbiter bench reports
 case. ``m024`` inverts the end test of the loader, so it stops after the first word, and the
 render-unit bench and the render case both fail.
 
-``m020`` changes the fourth calibration word from ``C33C`` to ``C33D``. It survived, and it is a
-listed miss. The fault is not equivalent, because the word is driven on DQ during the
-calibration write. It does not change what calibration finds, because the write and the compare
-take the word from the same function and the eight words stay distinct, so every corner picks
-the same capture cycle. The controller bench does not compare the words that the controller
-writes during calibration with the intended pattern, and that is the check that would catch it.
+``m020`` changes the fourth calibration word from ``C33C`` to ``C33D``. It survived the run on
+cc73895 and was a listed miss. The fault is not equivalent, because the word is driven on DQ
+during the calibration write. It does not change what calibration finds, because the write and
+the compare take the word from the same function and the eight words stay distinct, so every
+corner picks the same capture cycle. Since commit 4cceef9 the controller bench reads the eight
+words at CHECK_ADDR from the SDRAM model after calibration and compares them with the pattern of
+``doc/sdram.rst``, written out in the bench. One run of ``tools/mutants.py run --ids m020 m034`` on
+that commit (two copies at once) killed it in 175 s: word 3 read ``C33D`` where the pattern has
+``C33C``. The fault-free copy passed first, and ``make test-sdram`` passed the new check at the
+nominal, fast, slow, late and beyond boards.
 
 ``m015`` widens the dividend port of the divider to 17 bits. The 16-bit ``k_scale`` is
 zero-extended into it, and the divider widens the dividend to its 20-bit remainder at the first
@@ -715,9 +741,16 @@ and ``m033`` (commit b49cc49) alone. Every check passed on its fault-free copy f
      - ``rtl/top/slab_top.sv:156``
      - reset-value
      -
-     - survived, listed miss
+     - equivalent, proved (survived on b49cc49)
      - 198 s
      -
+   * - m034
+     - ``rtl/top/slab_top.sv:162``
+     - logical
+     -
+     - killed (commit 4cceef9; survived the scenarios alone)
+     - 14 s
+     - link FIFO write-side bench, words refused by a full FIFO
 
 ``m026`` sets the CLKOS2 phase of PLL A to 12 where the clock chapter has 11. ``m028`` flips the
 comparison in mode 2 instead of mode 3, so a minimum-intensity plane is rendered as a maximum,
@@ -741,14 +774,25 @@ survived their run and are equivalent by these arguments, and ``m032`` and ``m03
 after them.
 
 ``m033`` removes the reset of ``link_fifo_wr_en``, so a fence that rises in a write cycle leaves
-the enable high until the first edge after the fence, and the FIFO then takes one word of zero
-(a data entry). It survived, and it is a listed miss. The word reaches the ring writer after
-the SDRAM-side reset, where an idle writer discards any entry other than a start, so the fault
-may well leave the video output unchanged. That argument depends on the order in which the
-reset controller releases the two sides, and it has not been completed. The check passed on the
-fault, so either ``resets`` and ``link_loss`` never raised the fence in a write cycle of the link
-or the stray word did no harm there. The check runs in Verilator only, which starts the enable at
-0 rather than unknown.
+the enable high until the first clk_link edge after the fence. It survived its run on b49cc49 and
+was a listed miss, because the argument for its harmlessness had not been completed. The FIFO
+never takes that enable: its write side resets ``wr_full`` to 1 and keeps it there until the
+partner's alive level has crossed its two-flop synchroniser, which is reset with the write side,
+so the full flag can fall at the third edge after the reset at the earliest, while the held
+enable lasts only until the first. ``make mutants-proof-fifo`` proves this for every input
+sequence on two free clocks (above), so the row was set to equivalent on commit 4cceef9, and a
+new row was drawn from the same lines with the next seed.
+
+``m034`` is that row. It turns the early full flag given to the receiver from ``link_fifo_full ||
+link_fifo_used >= 4092`` into ``&&``, so the receiver sees the FIFO full only when it already is,
+and the word in the write register, and the next, meet a full FIFO and are lost. Its first run, on the working tree before commit
+4cceef9, when ``mutants-tb-top`` still ran the scenarios alone, survived (214 s), because at the design's rates
+the link FIFO never fills in them: its depth is about six times the longest wait of the ring
+writer (``doc/link.rst``). The write-side bench of ``make test-link-fifo`` stalls its reader until
+the FIFO fills, and fails on the fault with 1,797 words refused and 1,298 out of order. In
+``mutants-tb-top``, which now runs that bench first, the run on 4cceef9 killed the fault in 14 s.
+The bench passes on ``m033``, whose held enable meets a full FIFO but is never a word of the
+receiver.
 
 The tool's own failure paths were run once each on scratch tables. A row whose recorded text no
 longer matched its line was set to ``gone`` and the run closed with ``0 passed, 2 failed`` (no
