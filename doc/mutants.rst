@@ -370,6 +370,10 @@ are gone. No judged row is a listed miss. ``m020`` and ``m033`` were listed miss
 4cceef9, which added the check that kills ``m020`` and the proof that ``m033`` is equivalent, and
 drew ``m034`` in the place of ``m033`` (below).
 
+One run of ``make mutants-all BUILD=<dir> MUTANTS_JOBS=2`` on the tree of commit 935ed32, beside a
+release run on the same machine (a load of about 16 on 15 cores), judged every live row and closed
+with ``23 passed, 0 failed`` in 58 min 55 s. Every check passed on its fault-free copy first.
+
 The results of ``m001`` to ``m025`` below come from one run of ``make mutants-all BUILD=<dir>
 MUTANTS_JOBS=3`` on the tree of commit cc73895, with tracked files only. Every check passed on its fault-free copy first
 (``clocks-check`` in 0 s, ``mutants-arbiter`` in 0 s, ``mutants-sdram-ctrl`` in 92 s,

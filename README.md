@@ -22,12 +22,14 @@ The test command is
 
 It runs, six at a time, the lint, the model's unit tests, accuracy gate and case
 regeneration, the gate under every gray map (a listed miss, see known issue 19),
-every unit testbench, the Murphi models (short configurations), the model
+every unit testbench (the write side of the link FIFO, cut out of the top
+level, included), the Murphi models (short configurations), the model
 self-tests of the testbench, the top-level testbench at the reduced ci size
 (every ci case, eighteen scenarios and four SDRAM board corners in Verilator, a
 four-state case and check in Icarus), a full-size synthesis with the pin,
 delay-cell and packing checks, the flow, I/O, size-bar and release tool self-tests, the
-clock constraint check, the equivalence proofs and ten planted bugs. It closes
+clock constraint check, the equivalence proofs (the link FIFO's write side with
+and without m033 among them) and ten planted bugs. It closes
 with one line that counts jobs and checks apart, and names any listed miss
 (`tests/known_misses.txt`), for example
 `jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed`. `.ci/run`
@@ -56,7 +58,7 @@ full-scenarios FULL_ONLY=<runs>` runs only the named full-size scenario runs.
 | `make io-timing` | the routed figures of every external interface |
 | `make coverage`, `make xcheck`, `make gate-smoke`, `make gate-smoke-full` | line coverage, the four-state run, the smoke test on the ci-size and on the full-size netlist |
 | `make ooc-engine`, `ooc-render`, `ooc-sdram`, `ooc-link` | out-of-context timing of each unit |
-| `make mutants-all`, `make mutants-proof` | every live planted bug, the equivalence proofs |
+| `make mutants-all`, `make mutants-proof`, `make mutants-proof-ctrl`, `make mutants-proof-fifo` | every live planted bug, the equivalence proofs |
 | `make size-bar` | the size of the second-release features against a tenth of the eight compositors of bfbb4d2, from one synthesis of each with the hierarchy kept |
 
 `build/` may be a link to a cache folder. Every stage depends on its inputs'
@@ -180,15 +182,16 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
 11. **Size against the estimate.** host_unit takes about 2,400 LUT4 against its
     1,200 estimate, because of the read-back multiplexers of the plane
     registers. Flip-flops are at 67% of the device.
-12. **Planted bugs that survive.** m020 (a calibration word changed on DQ) and
-    m033 (the reset of the link FIFO write enable removed) survive their checks
-    and are listed misses in `tests/mutants.tsv`: the controller bench does not
-    compare the calibration words written with the pattern, and no scenario
-    raises the SDRAM fence in a link FIFO write cycle. The equivalence of m019
-    is proved only with a 3-cycle power-up wait. The `constant` operator can
-    change a width parameter (m015). `tools/check_clocks.py` reads the PLL
-    parameters with regular expressions and knows only CLKOP, CLKOS, CLKOS2 and
-    CLKOS3 feedback.
+12. **Planted bugs.** No judged row survives: `make mutants-all` on 935ed32
+    killed 23 of 23 (`doc/mutants.rst`). m034, drawn in place of m033, is
+    killed only by the bench of the link FIFO's write side
+    (`make test-link-fifo`), not by any top-level scenario, because at the
+    design's rates no scenario fills the link FIFO. The equivalence of m019
+    is proved only with a 3-cycle power-up wait, and that of m033 on the write
+    side of the link FIFO cut out of `slab_top.sv`, not on the whole design.
+    The `constant` operator can change a width parameter (m015).
+    `tools/check_clocks.py` reads the PLL parameters with regular expressions
+    and knows only CLKOP, CLKOS, CLKOS2 and CLKOS3 feedback.
 13. **Transfers near a fence.** A COMMIT or table write that the render domain
     takes in its last few cycles before the fence is still counted as lost
     (about 150 ns of window, and only when clk_render stops or restarts near the
