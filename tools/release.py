@@ -133,8 +133,8 @@ def main():
     os.makedirs(logs, exist_ok=True)
 
     commit = git("rev-parse", "HEAD")
-    status = git("status", "--porcelain")
-    clean = "unknown" if status is None else ("clean" if not status else "modified")
+    tree_before = git("status", "--porcelain")
+    clean = "unknown" if tree_before is None else ("clean" if not tree_before else "modified")
     leftovers = sorted(e for e in os.listdir(build) if e != "release")
     started = datetime.datetime.now(datetime.timezone.utc)
     print(f"commit {commit or 'unknown'}, tree {clean}, "
@@ -202,11 +202,13 @@ def main():
     listed_steps = f", {len(step_misses)} listed misses" if step_misses else ""
     tail = f"; listed misses: {', '.join(step_misses + misses)}" if misses or step_misses else ""
     finished = datetime.datetime.now(datetime.timezone.utc)
-    after_status = git("status", "--porcelain")
+    tree_after = git("status", "--porcelain")
     with open(os.path.join(report_dir, "summary.md"), "w") as out:
         out.write("# Release run\n\n")
         out.write(f"Commit {commit or 'unknown'}, tree {clean} at the start")
-        if after_status is not None and after_status != status:
+        if tree_after is None:
+            out.write(" (the tree could not be read at the end)")
+        elif tree_before is not None and tree_after != tree_before:
             out.write(" (the run itself changed the tree)")
         out.write(".\n")
         if leftovers:

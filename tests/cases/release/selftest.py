@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Self-test of the step judgement of tools/release.py on written logs: a listed step that fails
-with its closing line is a listed miss, and every other failure of a listed step still fails."""
+with its closing line is a listed miss, and every other failure of a listed step still fails. Then
+the whole run, with one step that only writes its log, in a scratch git repository: the summary
+says that the run changed the tree only when the step wrote a file into it."""
 import os
+import subprocess
 import sys
 import tempfile
 
@@ -28,6 +31,42 @@ CASES = [
 ]
 
 
+def run_release(repo, change):
+    """release.main() in a fresh clean repository with one step; True if its summary says that the
+    run changed the tree"""
+    os.makedirs(repo)
+    git = ["git", "-C", repo, "-c", "user.name=selftest", "-c", "user.email=selftest@localhost"]
+    subprocess.run(git[:3] + ["init", "-q"], check=True)
+    with open(os.path.join(repo, ".gitignore"), "w") as out:
+        out.write("build\n")
+    subprocess.run(git + ["add", ".gitignore"], check=True)
+    subprocess.run(git + ["commit", "-q", "-m", "scratch"], check=True)
+
+    def one_step(name, build, timeout, logs, jobs):
+        log = os.path.join(logs, f"{name}.log")
+        with open(log, "w") as out:
+            out.write("2 passed, 0 failed\n")
+        if change:
+            with open("stray.txt", "w") as out:
+                out.write("written by the step\n")
+        return 0, 0.0, log
+
+    saved = release.STEPS, release.run_step, sys.argv, os.getcwd()
+    release.STEPS = [("only", [], 1, True)]
+    release.run_step = one_step
+    sys.argv = ["release.py", "--build", "build", "--known-misses", "none.txt"]
+    try:
+        os.chdir(repo)
+        code = release.main()
+    finally:
+        release.STEPS, release.run_step, sys.argv = saved[:3]
+        os.chdir(saved[3])
+    if code != 0:
+        return None
+    with open(os.path.join(repo, "build", "release", "summary.md")) as summary:
+        return "changed the tree" in summary.read()
+
+
 def main():
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
@@ -50,6 +89,16 @@ def main():
         else:
             failed += 1
             print("FAIL: the FAIL lines of a step are kept for its summary")
+        for title, change, expected in [
+                ("a run that leaves the tree alone does not say it changed the tree", False, False),
+                ("a run that writes into the tree says so", True, True)]:
+            said = run_release(os.path.join(folder, "change" if change else "alone"), change)
+            if said == expected:
+                passed += 1
+                print(f"ok: {title}")
+            else:
+                failed += 1
+                print(f"FAIL: {title} (summary {'says' if said else 'does not say'} so)")
     print(f"release-selftest: {passed} passed, {failed} failed")
     return 1 if failed else 0
 
