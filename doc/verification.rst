@@ -860,8 +860,11 @@ line. The release's closing line then names them after the counts, for example
 A step named in ``tests/known_misses.txt`` that fails after printing its closing line is a listed
 miss of the release: it counts with neither the passed nor the failed steps, the closing line adds
 ``N listed misses`` and names it, and the summary gives its ``FAIL`` lines. A listed step that
-crashes, times out or prints no closing line still fails. ``make release-selftest`` (in CI) runs
-this judgement on written logs, failing ones among them. ``pnr-floorplan-seeds`` is the one step
+crashes, times out or prints no closing line still fails. The summary says whether the tree was
+clean at the start and whether ``git status`` read differently at the end. ``make
+release-selftest`` (in CI) runs this judgement on written logs, failing ones among them, and runs
+the tool with one stand-in step in a scratch repository, once leaving it clean and once writing a
+file into it. ``pnr-floorplan-seeds`` is the one step
 listed: the hard-block floorplan misses clk_sdram on two seeds (``doc/floorplan.rst``).
 ``cases-full`` prints no closing line and is judged by its exit status. A missing target, a time-out
 (16 hours per step) or a crash counts as a failed step. ``RELEASE_STEPS`` runs only the named

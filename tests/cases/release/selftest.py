@@ -3,6 +3,8 @@
 with its closing line is a listed miss, and every other failure of a listed step still fails. Then
 the whole run, with one step that only writes its log, in a scratch git repository: the summary
 says that the run changed the tree only when the step wrote a file into it."""
+import contextlib
+import io
 import os
 import subprocess
 import sys
@@ -57,7 +59,9 @@ def run_release(repo, change):
     sys.argv = ["release.py", "--build", "build", "--known-misses", "none.txt"]
     try:
         os.chdir(repo)
-        code = release.main()
+        # the tool's own closing line would count as checks of this test
+        with contextlib.redirect_stdout(io.StringIO()):
+            code = release.main()
     finally:
         release.STEPS, release.run_step, sys.argv = saved[:3]
         os.chdir(saved[3])

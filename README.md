@@ -32,7 +32,7 @@ clock constraint check, the equivalence proofs (the link FIFO's write side with
 and without m033 among them) and ten planted bugs. It closes
 with one line that counts jobs and checks apart, and names any listed miss
 (`tests/known_misses.txt`), for example
-`jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed`. `.ci/run`
+`jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,612 passed, 0 failed` (2aec64f, `runs/ci-time.md`). `.ci/run`
 installs what it needs and runs it.
 
 Tools: yosys 0.69 with read_slang, SymbiYosys, nextpnr-ecp5 0.11.1 with ecppack,
@@ -88,7 +88,8 @@ the per-plane gray map to release 1.0 (bfbb4d2) and fixes the faults of release
 the testbench, the tools and the records, not the RTL, constraints, flow or
 model. Figures name the run record they come from, and each record names its
 commit. Unless a row says otherwise, the figure comes from the `make release` of
-c94b853, which has the RTL of 3c24fef (`runs/release-1.1`).
+125b44d, which has the RTL of 3c24fef and closed with 0 failed
+(`runs/release-1.1`).
 
 | Requirement | Status | Figure and run |
 |---|---|---|
@@ -107,12 +108,12 @@ c94b853, which has the RTL of 3c24fef (`runs/release-1.1`).
 | No unknown control output after reset (Icarus) | met | `make xcheck`, 17 checks |
 | Bitstream packs | met | ecppack on the four seeds of the release run |
 | Protocols model-checked (cine ring, pane buffers, cycle-level controller) | met | `make model`, 20 passed (`doc/cine_ring.rst`) |
-| Planted bugs caught | met, with two listed misses | 10 of 10 CI rows killed (`make mutants` inside the release run); `make mutants-all` 21 of 23 live rows killed, m020 and m033 survive as listed misses, seven rows equivalent (`doc/mutants.rst`, known issue 12) |
+| Planted bugs caught | met | `make mutants-all` on 935ed32 killed 23 of 23 live rows, no listed miss, eight rows equivalent (m033 proved on the link FIFO's write side); 10 of 10 CI rows killed (`make mutants` inside the release run); the release run's own `mutants-all` on 125b44d, before the checks of 4cceef9, killed 21 and listed m020 and m033 (`doc/mutants.rst`, known issue 12) |
 | Minimum-intensity projection and per-plane gray map | met | mode 3 and the map in every compositor and the writer, equal to the model in 14 new ci and full-size cases and four map scenarios (`doc/engine.rst`, `doc/render.rst`) |
 | Second release under a tenth of the compositors, no added EBR or multiplier | met | +43 LUT4 and -15 flip-flops against 211.2 and 463.2, no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`) |
 | Faults of release 1.0 fixed (lost transfers, loads held off, display after resets, planted bugs in render, SDRAM and top, the live-view pass) | met | `doc/design_review.rst` rows 19 to 23 with their tests |
-| CI within twenty minutes | met | 12 min 29 s with eight jobs from a clean clone of 7a8228e, 15 min 44 s with six jobs inside the release run, each closing `jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed`, after the testbench's scenario code was split so that the ci bench builds in about a minute (`runs/ci-time.md`) |
-| `make release` from a clean clone | run, not closed with 0 failed | `release: 13 passed, 1 failed, 1 listed misses` on c94b853 (RTL of 3c24fef): the floorplan comparison is a listed miss (known issue 10), and one of the 28 full-size scenario runs (`resets/edge_sdram`) failed on a bench fault in placing its stimulus; with the bench fixed, all 28 full-size scenario runs passed on aa19464, `607 passed, 0 failed` (`runs/release-1.1`, known issue 21) |
+| CI within twenty minutes | met | 12 min 57 s with eight jobs, `bash .ci/run` from a clean clone of 2aec64f, closing `jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,612 passed, 0 failed`; 13 min 30 s with six jobs inside the release run of 125b44d (21 jobs then) (`runs/ci-time.md`) |
+| `make release` from a clean clone | met | `release: 14 passed, 0 failed, 1 listed misses` on 125b44d (RTL of 3c24fef) in 3 h 35 min on 15 cores; the listed miss is the floorplan comparison (known issue 10); every figure equal to the earlier runs of c94b853 and 3c24fef (`runs/release-1.1`) |
 
 Resources of the committed seed: 36,981 of 83,640 logic cells (44%), 55,970
 flip-flops (67%), 149 of 208 DP16KD and 96 of 156 MULT18X18D. The customer's
@@ -247,16 +248,3 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     map for no-data pixels too. The first-release record's compositor size
     (289 LUT4, 664 flip-flops) is not reproduced on bfbb4d2, which gives 264
     and 579, so the bar uses the smaller figures.
-21. **The release run.** The `make release` of c94b853 closed with `release:
-    13 passed, 1 failed, 1 listed misses`. The failed step is
-    `full-scenarios`: its `resets/edge_sdram` run could not place its SDRAM
-    reset just before a first pane line at full size, because the bench
-    predicted that line from the nominal frame time, about 430 ns off after one
-    full-size frame. 7a8228e, which changes only the bench, predicts it from the
-    measured period; the nine parts of `resets` then passed at full size, and
-    all 28 full-size scenario runs passed on aa19464 (`make full-scenarios`,
-    `607 passed, 0 failed`), but no single release run of one commit has yet
-    closed with 0 failed. A
-    release run takes about 3 h 40 min on this machine. The run's summary says
-    that the tree changed during the run; it was clean when read afterwards and
-    the change was not identified.

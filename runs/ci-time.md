@@ -33,6 +33,18 @@ and closed with the same line. Its longest jobs were the planted bugs (637 s),
 test-tb (540 s), test-sdram (319 s), test-ring (307 s) and synth-check
 (265 s).
 
+Commit 4cceef9 adds two jobs, the bench of the link FIFO's write side
+(`test-link-fifo`, 4 s) and the proof of m033 on it (`mutants-proof-fifo`,
+128 s). `bash .ci/run` from a clean clone of 2aec64f with an empty HOME and
+build folder, eight jobs, on an otherwise idle machine, took 12 min 57 s of
+wall time and 95 min of CPU and closed with `jobs: 23 passed, 0 failed, 1
+listed misses; checks: 557,612 passed, 0 failed`. Its longest jobs were the
+planted bugs (658 s), test-tb (566 s), test-sdram (358 s), test-ring (341 s)
+and synth-check (287 s). Two of those checks were the release tool's own
+closing lines inside `release-selftest`, which the next commit keeps out of the
+count: `release-selftest` alone then closes with `14 passed, 0 failed` instead
+of 16.
+
 Release 1.1 adds 14 ci cases, six ci scenarios, the gate under every gray map
 and five planted bugs. One run of `make test JOBS=8` on the integration tree of
 ef02a8d's parent (the tree before the model build took its lock), from an empty

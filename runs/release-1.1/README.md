@@ -8,103 +8,97 @@ or `model/`.
 
 ## The release run
 
-`make release` ran from a clean clone of c94b853 (tree clean, empty build
-folder, empty HOME) on up to 15 cores, from 12:20 to 16:00 UTC (3 h 40 min).
-c94b853 has the RTL, constraints, flow and model of 3c24fef. Against it, each
-top-level scenario runs from an initial block of its own (the ci bench then
-builds in about a minute instead of over ten), the full-size `resets` scenario
-runs as nine parts side by side, the release starts the full-size scenarios as
-soon as their bench is built, and a release step named in
-`tests/known_misses.txt` that fails with its closing line is a listed miss.
-
-It closed with `release: 13 passed, 1 failed, 1 listed misses; listed misses:
-pnr-floorplan-seeds, model-gate-maps in test, m020 in mutants-all, m033 in
-mutants-all`.
+`make release` ran from a clean clone of 125b44d (tree clean, empty build
+folder, empty HOME) on up to 15 cores, from 17:50 to 21:25 UTC (3 h 35 min).
+125b44d has the RTL, constraints, flow and model of 3c24fef; against c94b853,
+whose release run is below, it changes only the `resets` bench (7a8228e) and
+records. It closed with `release: 14 passed, 0 failed, 1 listed misses; listed
+misses: pnr-floorplan-seeds, model-gate-maps in test, m020 in mutants-all, m033
+in mutants-all`.
 
 | Step | Result | Wall time | Closing line or note |
 |---|---|---|---|
-| cases-full | pass | 2 min 17 s | the 31 full-size cases of the model |
-| full-bench | pass | 2 min 29 s | the full-size Verilator bench |
-| full-scenarios | FAIL | 2 h 07 min | `612 passed, 1 failed`: 27 of 28 runs passed, `resets/edge_sdram` failed, see below |
-| gate-smoke-full | pass | 2 h 24 min | `6 passed, 0 failed` |
-| test | pass, one listed miss | 15 min 44 s | `jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed` |
-| full-cases | pass | 1 h 13 min | `341 passed, 0 failed` |
-| release-runs | pass | 49 min 20 s | four seeds meet every clock, `120 passed, 0 failed` crossings |
-| io-timing | pass | 0 min 08 s | `14 passed, 0 failed` |
-| pnr-floorplan-seeds | listed miss | 40 min 34 s | the floorplanned committed seed misses clk_sdram (93.76 MHz), see below |
-| mutants-all | pass, two listed misses | 33 min 48 s | `21 passed, 0 failed, 2 listed misses` |
-| coverage | pass | 9 min 20 s | 97.1% of `rtl/`, `58 passed, 0 failed` |
-| xcheck | pass | 12 min 28 s | `2 passed, 0 failed`, 17 four-state checks |
-| gate-smoke | pass | 1 h 02 min | `6 passed, 0 failed` |
-| model | pass | 5 min 24 s | `20 passed, 0 failed` |
-| size-bar | pass | 3 min 32 s | `size-bar: 21 passed, 0 failed` |
+| cases-full | pass | 2 min 22 s | the 31 full-size cases of the model |
+| full-bench | pass | 2 min 44 s | the full-size Verilator bench |
+| full-scenarios | pass | 2 h 21 min | `607 passed, 0 failed`, all 28 runs |
+| gate-smoke-full | pass | 2 h 23 min | `6 passed, 0 failed` |
+| test | pass, one listed miss | 13 min 30 s | `jobs: 21 passed, 0 failed, 1 listed misses; checks: 557,599 passed, 0 failed` |
+| full-cases | pass | 1 h 02 min | `341 passed, 0 failed` |
+| release-runs | pass | 55 min 32 s | four seeds meet every clock, `120 passed, 0 failed` crossings |
+| io-timing | pass | 0 min 07 s | `14 passed, 0 failed` |
+| pnr-floorplan-seeds | listed miss | 28 min 53 s | the floorplanned committed seed misses clk_sdram (93.76 MHz), see below |
+| mutants-all | pass, two listed misses | 30 min 21 s | `21 passed, 0 failed, 2 listed misses` (m020, m033) |
+| coverage | pass | 9 min 05 s | 97.1% of `rtl/`, `58 passed, 0 failed` |
+| xcheck | pass | 10 min 50 s | `2 passed, 0 failed`, 17 four-state checks |
+| gate-smoke | pass | 1 h 06 min | `6 passed, 0 failed` |
+| model | pass | 4 min 59 s | `20 passed, 0 failed` |
+| size-bar | pass | 3 min 41 s | `size-bar: 21 passed, 0 failed` |
 
-The run's summary also says that the tree changed during the run; `git status`
-showed the clone clean when it was read after the run, and the change was not
-identified.
+Every place-and-route, crossing, I/O, size and scenario figure of this run
+equals that of the run of c94b853 (and of 3c24fef) to the last digit; only run
+times differ. The placement picture drawn from the committed seed of this run
+is byte for byte `placement.png`.
 
-**The failed run.** `resets/edge_sdram` places an SDRAM reset so that the
-pixel side of the line buffer leaves its fence 5 to 60 ns before the first pane
-line of a frame. At full size it missed that window on all eight attempts
-(444.5 to 511.8 ns early) and failed that one check; the checks after it (no
-underrun, FLAGS bit 4 clear, each pane blank until it is back) passed, but on a
-release that was not at the edge. The bench predicted the line from the nominal
-frame time, while its 27 MHz clock, with the half period rounded to 1 ps, makes
-a full-size frame about 430 ns longer. At ci size the raster is small enough
-for the error to stay inside the window. Commit 7a8228e predicts the line from
-the measured period between the two lines before it. The RTL did not change.
+The summary of this run, like those before it, says that the run changed the
+tree. That note was wrong: `tools/release.py` compared the tree status read at
+the end with the result of the last step, because the loop over the steps had
+taken the name of the status read at the start. `git status` polled every 20 s
+through the run found the clone clean every time. 2aec64f fixes the tool, and
+`release-selftest` now runs it on a clean scratch repository, where the old tool
+fails.
 
-**The resets scenario again, on 7a8228e.** `make full-scenarios
-FULL_ONLY=resets JOBS=5` from a clean clone of 7a8228e, beside the end of the
-release run and a CI run, ran the nine parts of `resets` at full size:
+Later commits change tests, tools and records, not `rtl/`, `constraints/`,
+`flow/` or `model/`:
 
-| Part | Simulated | Checks |
-|---|---|---|
-| link | 116.0 ms | 18 passed, 0 failed |
-| sdram | 116.0 ms | 17 passed, 0 failed |
-| render | 116.0 ms | 18 passed, 0 failed |
-| video | 115.6 ms | 17 passed, 0 failed |
-| display_sdram | 182.7 ms | 23 passed, 0 failed |
-| display_video | 182.3 ms | 21 passed, 0 failed |
-| access_sdram | 182.7 ms | 20 passed, 0 failed |
-| access_video | 246.5 ms | 23 passed, 0 failed |
-| edge_sdram | 249.3 ms | 21 passed, 0 failed |
+- 4cceef9 compares the calibration pattern in memory with `doc/sdram.rst` in
+  the controller bench, which kills m020, and proves m033 equivalent on the
+  write side of the link FIFO (`make mutants-proof-fifo`), with a bench of that
+  write side (`make test-link-fifo`) that kills m034, drawn in its place.
+  `make mutants-all` on 935ed32 closed with `23 passed, 0 failed` and no
+  listed miss, in 58 min 55 s beside this run (`doc/mutants.rst`).
+- 2aec64f fixes the tree note of the release summary.
 
-The target closed with `178 passed, 0 failed`. The edge part placed the release
-26.9 ns before the first pane line on its second attempt (67.3 ns on the first),
-and the video access part needed five attempts to land its BACKGROUND write in
-the first clk_ctrl cycle after the reset, as on c94b853. The release run itself therefore did not
-close with 0 failed; every step of it passed or is a listed miss except the
-full-size scenarios, whose one failed run passed on 7a8228e.
+## Earlier release runs
+
+**c94b853, 12:20 to 16:00 UTC (3 h 40 min).** Against 3c24fef, each top-level
+scenario runs from an initial block of its own, the full-size `resets` scenario
+runs as nine parts side by side, the release starts the full-size scenarios as
+soon as their bench is built, and a release step named in
+`tests/known_misses.txt` that fails with its closing line is a listed miss. It
+closed with `release: 13 passed, 1 failed, 1 listed misses`. The failed step
+was `full-scenarios` (`612 passed, 1 failed`), in which `resets/edge_sdram`
+places an SDRAM reset so that the pixel side of the line buffer leaves its
+fence 5 to 60 ns before the first pane line of a frame. At full size it missed
+that window on all eight attempts (444.5 to 511.8 ns early): the bench predicted
+the line from the nominal frame time, while its 27 MHz clock, with the half
+period rounded to 1 ps, makes a full-size frame about 430 ns longer. 7a8228e
+predicts the line from the measured period between the two lines before it; in
+the run of 125b44d the part placed the release 26.9 ns before the line on its
+second attempt (67.3 ns on the first). Every other step passed or was the same
+listed miss, with the figures of the run of 125b44d.
+
+**3c24fef, from 08:02 UTC.** Twelve of fourteen steps passed; the floorplan
+comparison failed, and the single full-size `resets` run was still simulating
+after 1 h 58 min when the run was stopped, which the edge placement explains.
 
 **Every full-size scenario on aa19464.** `make full-scenarios JOBS=14` from a
-clean clone of aa19464 (the bench of 7a8228e; aa19464 changes only records)
-ran all 28 full-size scenario runs, fourteen at a time, in 1 h 16 min, and
-closed with `607 passed, 0 failed`. Every figure in the table below came out
-the same as in the run of c94b853, and the resets parts as on 7a8228e.
-
-**The earlier run.** A first `make release` of 3c24fef (from 08:02 UTC, before
-these changes) passed twelve of its fourteen steps and failed the floorplan
-comparison; its single full-size `resets` run was still simulating after
-1 h 58 min when the run was stopped, which the edge placement
-explains: eight attempts of one frame each and more. The place-and-route,
-floorplan, crossing and I/O figures of the two runs are the same to the last
-digit, because the netlist, constraints, flow and seeds are the same.
+clean clone of aa19464 ran all 28 full-size scenario runs, fourteen at a time,
+in 1 h 16 min, and closed with `607 passed, 0 failed`, with the figures below.
 
 ## Place and route
 
 Synthesis with `synth_ecp5 -nowidelut` and nextpnr-ecp5 0.11.1 with the static
 placer, four seeds side by side, no floorplan. Every seed meets every clock, and
 nextpnr's own hold/min analysis after routing reported 0 violations on each. Run
-times are those of the run of c94b853; the run of 3c24fef gave the same figures
-in 1,897 to 2,484 s.
+times are those of the run of 125b44d; the runs of c94b853 and 3c24fef gave the
+same figures in 2,131 to 2,648 s and 1,897 to 2,484 s.
 
 | Seed | clk_ctrl (MHz) | clk_pixel (MHz) | clk_render (MHz) | clk_sdram (MHz) | link_clk (MHz) | Run time (s) | Hold violations |
 |---|---|---|---|---|---|---|---|
-| 1 (committed) | 80.93 | 135.74 | 91.90 | 115.69 | 122.32 | 2433 | 0 |
-| 2 | 78.00 | 124.80 | 91.16 | 108.53 | 136.76 | 2648 | 0 |
-| 3 | 86.98 | 138.26 | 86.33 | 113.21 | 124.33 | 2590 | 0 |
-| 4 | 86.75 | 133.00 | 80.29 | 105.10 | 118.72 | 2131 | 0 |
+| 1 (committed) | 80.93 | 135.74 | 91.90 | 115.69 | 122.32 | 2731 | 0 |
+| 2 | 78.00 | 124.80 | 91.16 | 108.53 | 136.76 | 2902 | 0 |
+| 3 | 86.98 | 138.26 | 86.33 | 113.21 | 124.33 | 2887 | 0 |
+| 4 | 86.75 | 133.00 | 80.29 | 105.10 | 118.72 | 2368 | 0 |
 
 Targets are 50, 74.25, 75, 100 and 100 MHz. The worst seed keeps 0.88 ns on
 clk_render and 0.49 ns on clk_sdram (seed 4). Against release 1.0 (worst seed
@@ -167,16 +161,17 @@ MULT18X18D added, against a bar of 211.2 LUT4 and 463.2 flip-flops
 
 The `pnr-floorplan-seeds` step placed the same netlist with `flow/pnr/floorplan.py`
 on the same four seeds. It failed, because the committed seed misses clk_sdram,
-and is a listed miss of the run of c94b853 (`tests/known_misses.txt`); the
+and is a listed miss of the runs of c94b853 and 125b44d (`tests/known_misses.txt`),
+with the same figures in both; the
 crossing check (`120 passed, 0 failed`) and the I/O figures (`14 passed, 0
 failed`) of its committed seed passed:
 
 | Seed | clk_ctrl (MHz) | clk_pixel (MHz) | clk_render (MHz) | clk_sdram (MHz) | link_clk (MHz) | Run time (s) | Result |
 |---|---|---|---|---|---|---|---|
-| 1 | 99.41 | 129.18 | 90.72 | **93.76** | 130.21 | 2161 | FAIL |
-| 2 | 83.82 | 132.36 | 100.72 | **90.93** | 123.81 | 1919 | FAIL |
-| 3 | 99.75 | 126.97 | 107.70 | 106.34 | 127.98 | 2335 | pass |
-| 4 | 89.96 | 116.36 | 91.95 | 103.39 | 114.81 | 2402 | pass |
+| 1 | 99.41 | 129.18 | 90.72 | **93.76** | 130.21 | 1559 | FAIL |
+| 2 | 83.82 | 132.36 | 100.72 | **90.93** | 123.81 | 1398 | FAIL |
+| 3 | 99.75 | 126.97 | 107.70 | 106.34 | 127.98 | 1678 | pass |
+| 4 | 89.96 | 116.36 | 91.95 | 103.39 | 114.81 | 1708 | pass |
 
 On both failing seeds the clk_sdram path runs from the SDRAM side's copy of the
 link fence (`resets.sdram_sees_link.xrst`) through the ring controller to its
@@ -189,11 +184,12 @@ the floorplan stays an option (`doc/floorplan.rst`).
 
 `full-cases` compared all 31 full-size cases with the model on one full-size
 Verilator bench, six runs at a time, and closed with `341 passed, 0 failed` in
-1 h 13 min (1 h 23 min in the run of 3c24fef). The 14 cases new in this release are the minimum mode on wires,
+1 h 02 min (1 h 13 min in the run of c94b853, 1 h 23 min in that of 3c24fef). The 14 cases new in this release are the minimum mode on wires,
 spheres and the shell at angle sets a, b and c, behind-probe-min, map-a, map-b,
 map-invert-apex and map-change. Each run simulates 66.0 ms.
 
-`full-scenarios` ran its 28 full-size runs, nine at a time, longest first; `resets` is nine of them (above):
+`full-scenarios` ran its 28 full-size runs, nine at a time, longest first, and
+closed with `607 passed, 0 failed` in 2 h 21 min; `resets` is nine of them:
 
 | Run | Simulated | Checks | Figures |
 |---|---|---|---|
@@ -209,23 +205,25 @@ map-invert-apex and map-change. Each run simulates 66.0 ms.
 | map_refused | 349.3 ms | 33 passed, 0 failed | writes to a bank in use refused with flag and count |
 | map_table_wait | 99.3 ms | 17 passed, 0 failed | 384 table writes, 192 beside map reads, longest 20 clk_render cycles against 21 |
 | map_resets | 481.9 ms | 45 passed, 0 failed | maps enabled, then a render reset, reset_n and a PLL B loss, each in mid-traffic: every pane equal to the model, mapped after the render reset and unmapped after the two global resets until the host enables a map again |
-| resets, nine parts | 115.6 to 249.3 ms | 178 passed, 0 failed on 7a8228e | every domain reset alone in mid-traffic, the display across SDRAM and video resets, an access in the first cycle after each, an SDRAM reset that ends just before a first pane line; on c94b853 all but the edge part passed |
+| resets, nine parts | 115.6 to 249.3 ms | 178 passed, 0 failed | every domain reset alone in mid-traffic (link 18, sdram 17, render 18, video 17 checks), the display across SDRAM and video resets (23, 21), an access in the first cycle after an SDRAM and a video reset (20, 23), an SDRAM reset that ends 26.9 ns before a first pane line (21); on c94b853 all but the edge part passed |
 
 ## Other steps
 
-- `test`: the CI suite, `jobs: 21 passed, 0 failed, 1 listed misses; checks:
-  557,599 passed, 0 failed` in 15 min 44 s (28 min 11 s in the run of 3c24fef,
-  before the bench split its scenario code); the listed miss is model-gate-maps.
+- `test`: the CI suite of 125b44d, `jobs: 21 passed, 0 failed, 1 listed misses;
+  checks: 557,599 passed, 0 failed` in 13 min 30 s (15 min 44 s in the run of
+  c94b853, 28 min 11 s in that of 3c24fef, before the bench split its scenario
+  code); the listed miss is model-gate-maps.
 - `coverage`: 97.1% of `rtl/` (2568 of 2645 lines), `58 passed, 0 failed`.
   `cdc_sync.sv` (88.9%) and `link_rx.sv` (89.0%) stay under 90%.
 - `xcheck`: the four-state run in Icarus, 17 checks passed.
 - `gate-smoke`: spheres-a on the ci-size synthesised netlist, 11 checks passed.
 - `gate-smoke-full`: spheres-a on the full-size synthesised netlist, 11 checks
   passed, every pane of the first complete frame equal to the model; 66.0 ms
-  simulated in 6,755 s (9.77 us a second), 2 h 24 min in all.
+  simulated in 6,773 s (9.75 us a second), 2 h 23 min in all.
 - `model`: every Murphi model and its broken copies, `20 passed, 0 failed`.
 - `mutants-all`: `21 passed, 0 failed, 2 listed misses` (m020 and m033) in
-  33 min 48 s, its bench checks built at -Os again.
+  30 min 21 s, its bench checks built at -Os. On 935ed32, with the checks of
+  4cceef9, `23 passed, 0 failed` and no listed miss (above).
 - `size-bar`: `size-bar: 21 passed, 0 failed`.
 - `io-timing`: `14 passed, 0 failed`.
 
