@@ -104,7 +104,7 @@ commit. Unless a row says otherwise, the figure comes from the `make release` of
 | Every port has its ball and I/O standard | met | `make pins-check` against the Trellis database, seen to fail on a wrong bank |
 | Every external interface has a timing budget with its assumed figures marked | met | link, SDRAM, video and quad-SPI budgets from the routed committed seed (`runs/release-1.1/io-timing.md`), see known issues 4 to 7 |
 | Line coverage 90% | met | 97.1% of `rtl/` (2568 of 2645 lines, `make coverage`) |
-| Smoke test on the synthesised netlist | met | spheres-a on the full-size synthesised netlist, every pane of the first complete frame equal to the model (`make gate-smoke-full`, 2 h 24 min, 9.77 us simulated a second); on the ci-size netlist as well (`make gate-smoke`) |
+| Smoke test on the synthesised netlist | met | spheres-a on the full-size synthesised netlist, every pane of the first complete frame equal to the model (`make gate-smoke-full`, 2 h 23 min, 9.75 us simulated a second); on the ci-size netlist as well (`make gate-smoke`) |
 | No unknown control output after reset (Icarus) | met | `make xcheck`, 17 checks |
 | Bitstream packs | met | ecppack on the four seeds of the release run |
 | Protocols model-checked (cine ring, pane buffers, cycle-level controller) | met | `make model`, 20 passed (`doc/cine_ring.rst`) |
