@@ -32,7 +32,7 @@ clock constraint check, the equivalence proofs (the link FIFO's write side with
 and without m033 among them) and ten planted bugs. It closes
 with one line that counts jobs and checks apart, and names any listed miss
 (`tests/known_misses.txt`), for example
-`jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,612 passed, 0 failed` (2aec64f, `runs/ci-time.md`). `.ci/run`
+`jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,610 passed, 0 failed` (c9fc4cf, `runs/ci-time.md`). `.ci/run`
 installs what it needs and runs it.
 
 Tools: yosys 0.69 with read_slang, SymbiYosys, nextpnr-ecp5 0.11.1 with ecppack,
@@ -112,7 +112,7 @@ commit. Unless a row says otherwise, the figure comes from the `make release` of
 | Minimum-intensity projection and per-plane gray map | met | mode 3 and the map in every compositor and the writer, equal to the model in 14 new ci and full-size cases and four map scenarios (`doc/engine.rst`, `doc/render.rst`) |
 | Second release under a tenth of the compositors, no added EBR or multiplier | met | +43 LUT4 and -15 flip-flops against 211.2 and 463.2, no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`) |
 | Faults of release 1.0 fixed (lost transfers, loads held off, display after resets, planted bugs in render, SDRAM and top, the live-view pass) | met | `doc/design_review.rst` rows 19 to 23 with their tests |
-| CI within twenty minutes | met | 12 min 57 s with eight jobs, `bash .ci/run` from a clean clone of 2aec64f, closing `jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,612 passed, 0 failed`; 13 min 30 s with six jobs inside the release run of 125b44d (21 jobs then) (`runs/ci-time.md`) |
+| CI within twenty minutes | met | 13 min 50 s with eight jobs, `bash .ci/run` from a clean clone of c9fc4cf, closing `jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,610 passed, 0 failed` (12 min 57 s on 2aec64f); 13 min 30 s with six jobs inside the release run of 125b44d (21 jobs then) (`runs/ci-time.md`) |
 | `make release` from a clean clone | met | `release: 14 passed, 0 failed, 1 listed misses` on 125b44d (RTL of 3c24fef) in 3 h 35 min on 15 cores; the listed miss is the floorplan comparison (known issue 10); every figure equal to the earlier runs of c94b853 and 3c24fef (`runs/release-1.1`) |
 
 Resources of the committed seed: 36,981 of 83,640 logic cells (44%), 55,970

@@ -43,7 +43,9 @@ planted bugs (658 s), test-tb (566 s), test-sdram (358 s), test-ring (341 s)
 and synth-check (287 s). Two of those checks were the release tool's own
 closing lines inside `release-selftest`, which the next commit keeps out of the
 count: `release-selftest` alone then closes with `14 passed, 0 failed` instead
-of 16.
+of 16. `bash .ci/run` from a clean clone of c9fc4cf, the same way, took 13 min
+50 s and closed with `jobs: 23 passed, 0 failed, 1 listed misses; checks:
+557,610 passed, 0 failed`.
 
 Release 1.1 adds 14 ci cases, six ci scenarios, the gate under every gray map
 and five planted bugs. One run of `make test JOBS=8` on the integration tree of
