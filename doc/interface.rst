@@ -639,9 +639,12 @@ replay_response_valid        in   1     selection reply pulse, clk_ctrl
 replay_response_accepted     in   1     selection reply data
 ============================ ==== ===== ===============================================
 
-plane_active[p] must rise no later than the cycle in which the plane latches its
-geometry, and plane_bank[p] and plane_map_bank[p] must be valid whenever
-plane_active[p] is high.
+plane_active[p], plane_bank[p] and plane_map_bank[p] leave registers of the render
+domain, set in the clk_render cycle after the plane latches its geometry and
+cleared in the cycle after it ends, so plane_bank[p] and plane_map_bank[p] are
+valid whenever plane_active[p] is high. The port's bank check therefore refuses
+most writes to a running bank, and the render domain's own check refuses the
+rest, including a write that reaches it before plane_active[p] has crossed.
 
 A render soft reset keeps the committed set and the opacity tables, so rendering
 resumes with the old geometry and no COMMIT is needed. The committed set is

@@ -281,20 +281,24 @@ module render_pass #(
     end
   end
 
-  // a plane keeps its bank until it ends, so both banks of that plane index can be in use
-  // map_busy crosses to clk_ctrl, so it leaves a register rather than its compare logic
+  // a plane keeps its bank until it ends, so both banks of that plane index can be in use.
+  // These outputs cross to clk_ctrl, so they leave registers rather than their decode, which
+  // synthesis may otherwise share with other logic and put two levels ahead of the synchroniser.
   for (genvar p = 0; p < 3; p++) begin : busy
-    assign table_busy[p]     = running && running_plane == 2'(p) && running_bank != committed_banks[p];
+    assign table_busy[p] = running && running_plane == 2'(p) && running_bank != committed_banks[p];
 
     always_ff @(posedge clk)
-      if (rst)
-        map_busy[p] <= 1'b0;
-      else
-        map_busy[p] <= running && running_plane == 2'(p) && running_map_bank != committed_map_banks[p];
-
-    assign plane_active[p]   = running && running_plane == 2'(p);
-    assign plane_bank[p]     = running_bank;
-    assign plane_map_bank[p] = running_map_bank;
+      if (rst) begin
+        map_busy[p]       <= 1'b0;
+        plane_active[p]   <= 1'b0;
+        plane_bank[p]     <= 1'b0;
+        plane_map_bank[p] <= 1'b0;
+      end else begin
+        map_busy[p]       <= running && running_plane == 2'(p) && running_map_bank != committed_map_banks[p];
+        plane_active[p]   <= running && running_plane == 2'(p);
+        plane_bank[p]     <= running_bank;
+        plane_map_bank[p] <= running_map_bank;
+      end
   end
 
 endmodule

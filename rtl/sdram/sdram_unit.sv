@@ -113,10 +113,22 @@ module sdram_unit #(
       ring_fence_render <= xrst_sdram_render;
   end
 
+  // the link fence too, because its synchroniser sits with the link FIFO's read side. The link
+  // FIFO and the ring writer leave the fence a cycle ahead of the ring, and the writer's first
+  // request after the release needs a FIFO entry, which takes at least three cycles.
+  logic ring_fence_link;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      ring_fence_link <= 1'b1;
+    else
+      ring_fence_link <= xrst_sdram_link;
+  end
+
   cine_ring_ctrl #(.RING_SLOTS(RING_SLOTS)) ring (
     .clk(clk), .rst(rst),
     .wr_begin(wr_begin), .wr_grant(wr_grant), .wr_slot(wr_slot), .wr_commit(wr_commit), .wr_abort(wr_abort),
-    .wr_fence(xrst_sdram_link),
+    .wr_fence(ring_fence_link),
     .ld_req(ld_req), .ld_force(ld_force), .ld_have_valid(ld_have_valid), .ld_have_record(ld_have_record),
     .ld_resp(ld_resp), .ld_status(ld_status), .ld_record(ld_record), .ld_slot(ld_slot), .ld_done(ld_done),
     .ld_fence(ring_fence_render),
