@@ -102,12 +102,11 @@ therefore runs without the floorplan, which has the better worst seed
 (``runs/release-1.0``). On release 1.1 the floorplan misses clk_sdram on seeds 1
 and 2 (93.76 and 90.93 MHz), on a path from the SDRAM side's copy of the link
 fence through the ring controller to its pin register with about 9 ns of routing,
-while seeds 3 and 4 meet every clock (``runs/release-1.1``). The release run keeps
-the floorplanned seeds beside the plain ones, and ``pnr-floorplan-seeds`` is a listed miss of the
-release (``tests/known_misses.txt``), so its failure is reported with its ``FAIL`` lines rather
-than dropped. Registering that fence copy once more beside the ring controller, as the render
-fence is, would shorten the route; it is not in release 1.1. The pins stay as they are for either
-placement.
+while seeds 3 and 4 meet every clock (``runs/release-1.1``). The ring controller now
+takes that fence through a register of its own (``ring_fence_link``), as it does the
+render fence, and with it the floorplanned seeds 1 and 2 meet clk_sdram at 103.63 and
+103.40 MHz (``runs/floorplan-fence``). The release run keeps the floorplanned seeds
+beside the plain ones. The pins stay as they are for either placement.
 
 Placement constraints
 ---------------------

@@ -98,6 +98,14 @@ the load and frame-buffer ports. The eight cycles of step 2 still cover the extr
 edge. After the release those ports need several cycles to form a request, so
 none reaches the ring while it is still fenced.
 
+The ring takes xrst_sdram_link through a register of its own in the same way
+(ring_fence_link), because that fence's synchroniser sits with the link FIFO's
+read side. The ring writer and the FIFO leave the fence one clk_sdram edge ahead
+of the ring, and the writer's first request needs a FIFO entry, which the FIFO
+gives no earlier than three cycles after its release. When the fence rises, the
+ring still serves a request of the writer in the cycle before it sees the fence,
+as it would for a fence one cycle later, and then drops the open volume.
+
 Because the fence is released from the echo of rst_D, a domain whose clock is
 stopped stays in reset after its request is gone, and its neighbours stay fenced.
 When the clock returns, the domain releases and the fences drop.
