@@ -65,6 +65,35 @@ lane holds 5 bytes when the latest one delivers its first, so skew of up to 4 by
 times plus the difference in bit offset is tolerated. More skew loses the packet,
 and the volume then fails its order check.
 
+Lane status
+~~~~~~~~~~~
+
+Each lane reports its alignment state, its byte offset and two counts, so that a
+lane that never aligns or keeps losing its alignment can be named at bring-up.
+
+The byte offset is the value of the receiver's 2-bit cycle phase in which the
+lane's bytes are complete in its shift register (0 to 3). While the lane is
+aligned it is the offset in use. While it is not, it is the candidate being tried,
+which is the offset of the last B8h seen, and it stays 0 until the lane has seen a
+B8h after the link reset. A lane that shows no idle at any offset therefore reads
+as unaligned with offset 0.
+
+================  ===============================================================
+Count             Incremented for
+================  ===============================================================
+alignment losses  every drop of an aligned lane's alignment after LOSE_BYTES bytes
+                  in a row outside a packet that are neither B8h nor 47h
+stray bytes       every byte that an aligned lane reads outside a packet and that
+                  is neither B8h nor 47h, the byte that drops the alignment
+                  included
+================  ===============================================================
+
+Bytes inside a packet are never counted, and neither are bytes read while the
+lane is unaligned. A burst of LOSE_BYTES or more such bytes between packets
+therefore counts LOSE_BYTES stray bytes and one loss, and the first alignment
+after a link reset is not a loss. Both counts are 16 bits wide and stop at FFFFh.
+A link reset clears them, the alignment and the offsets, and nothing else does.
+
 Framer and volume rules
 -----------------------
 
@@ -85,9 +114,15 @@ commits a volume only on its end entry.
 ================================  ====================  ===========================
 Event                             FIFO entries          Counters
 ================================  ====================  ===========================
-beam 0 header, no volume open     start                 none
-beam 0 header, volume open        abort, start          order_errors,
-                                                        volumes_discarded
+beam 0 header, no volume open,    start                 none
+spacing passed
+beam 0 header, volume open,       abort, start          order_errors,
+spacing passed                                          volumes_discarded
+beam 0 header, no volume open,    none, beams dropped   spacing_refusals
+inside the spacing
+beam 0 header, volume open,       abort, beams dropped  order_errors,
+inside the spacing                                      volumes_discarded,
+                                                        spacing_refusals
 next beam in order, same volume   samples follow        none
 other header, volume open         abort                 order_errors,
                                                         volumes_discarded
@@ -116,6 +151,56 @@ writes nothing, closes any open volume and clears a pending abort. Framing and t
 beams_good and crc_errors counters carry on, and volumes resume at the first beam 0
 after the fence drops. A link reset clears every counter, the alignment and the
 deskew buffers.
+
+Volume spacing
+~~~~~~~~~~~~~~
+
+The receiver starts at most one volume in every MIN_SPACING clk_link cycles. This
+bounds the share of time in which the ring writer holds link_active high, and with
+it the wait of the frame-buffer writer and the loader, whatever rate the
+beamformer sends at.
+
+A volume start is a beam-0 header event while fence_sdram is low. It is accepted
+if at least MIN_SPACING cycles have passed since the header event of the last
+accepted start, and the first start after a link reset is always accepted. A
+refused start writes no entry, opens no volume and adds one to spacing_refusals,
+and the beams after it are dropped until the next beam 0. A volume that is open
+when a beam 0 arrives is aborted as before, whether or not the new start is
+accepted. A start that is accepted and then lost to a full FIFO still counts as
+the last accepted start. beams_good and crc_errors count the packets of a refused
+volume as usual.
+
+The spacing timer is a down counter loaded at an accepted start. Only its sign
+bit reaches the volume rules, so the wide counter adds no logic to their paths.
+slab_top passes its parameter LINK_MIN_SPACING to MIN_SPACING.
+
+==============================  ==========================  =========================
+Quantity                        Full size                   ci configuration
+==============================  ==========================  =========================
+MIN_SPACING                     1,600,000 cycles (16.0 ms)  1,600 cycles (16.0 us)
+packet on the link              136 cycles or more          40 cycles or more
+volume on the link              78,336 cycles or more       2,560 cycles or more
+                                (0.78 ms)                   (2,808 in the ci cases)
+closest starts in the tests     17.4 ms (live view)         1,872 cycles
+                                                            (link-truncated)
+==============================  ==========================  =========================
+
+A packet takes its start byte, L / 4 lane bytes and at least one idle on each lane,
+four clk_link cycles a lane byte. At full size a volume of 576 packets therefore
+takes at least 78,336 cycles. MIN_SPACING is 20 times that and lies 1.4 ms below
+the 17.4 ms between volumes in the fastest live-view test, which sends a volume at
+every pass boundary, so ordinary traffic is never refused. An accepted volume
+holds link_active high for its own link time and the ring writer's last burst.
+While the beamformer sends each volume without pauses, link_active is therefore
+high for at most about 0.8 ms in every 16.0 ms, a duty of 5%.
+
+The ci configuration cannot keep these ratios. Its link cases send a damaged
+volume and a good one back to back, with starts 2,796 to 2,836 cycles apart and
+1,872 cycles apart in link-truncated, and several top-level scenarios play a case
+twice in a row (2,920 cycles between starts). MIN_SPACING is 1,600 there, so that
+none of them loses a volume. This is below a ci volume's link time. At ci size a
+start is refused only after a short volume (an empty or truncated one), and the
+duty bound holds at full size only.
 
 Link FIFO
 ---------
@@ -213,8 +298,8 @@ clock has run for 100 us. A top-level testbench can shorten RELEASE_CYCLES.
 Ports
 -----
 
-link_rx, clk_link domain. Parameters BEAMS, SAMPLES, ALIGN_IDLES (8) and
-LOSE_BYTES (4).
+link_rx, clk_link domain. Parameters BEAMS, SAMPLES, ALIGN_IDLES (8),
+LOSE_BYTES (4) and MIN_SPACING (1,600,000).
 
 ==============================  ====  =====  =======================================
 Port                            Dir   Width  Meaning
@@ -232,9 +317,16 @@ order_errors                    out   32     volumes broken by order or number
 volumes_good                    out   32     end entries written
 volumes_discarded               out   32     volumes opened and not ended good
 fifo_overflows                  out   32     volumes lost to a full FIFO
+spacing_refusals                out   32     volume starts refused by the spacing
+lane_aligned                    out   4      lane l aligned in bit l
+lane_offset                     out   8      byte offset of lane l in [2l +: 2]
+lane_counts                     out   128    lane l in [32l +: 32], stray bytes in
+                                             the upper 16 bits, alignment losses
+                                             in the lower 16
 ==============================  ====  =====  =======================================
 
-The counters change in clk_link and are snapshotted into clk_ctrl by handshake.
+The counters and the lane status change in clk_link and are snapshotted into
+clk_ctrl by handshake.
 
 link_clock_divider has clk (clk_link), rst (rst_link_divider) and toggle.
 
