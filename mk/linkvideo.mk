@@ -18,7 +18,7 @@ VERILATOR_BENCH := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-st
 
 lint-link:
 	verilator --lint-only -Wall --top-module link_rx $(LINK_RTL)
-	verilator --lint-only -Wall -GBEAMS=8 -GSAMPLES=16 --top-module link_rx $(LINK_RTL)
+	verilator --lint-only -Wall -GBEAMS=8 -GSAMPLES=16 -GMIN_SPACING=1600 --top-module link_rx $(LINK_RTL)
 	verilator --lint-only -Wall --top-module link_watchdog $(LINK_RTL) $(LINKVIDEO_COMMON)
 	verilator --lint-only -Wall --top-module link_clock_divider $(LINK_RTL)
 

@@ -3,17 +3,20 @@ module link_lane #(
   parameter int ALIGN_IDLES = 8,
   parameter int LOSE_BYTES  = 4
 ) (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic [1:0] phase,
-  input  logic       q0,
-  input  logic       q1,
-  output logic       aligned,
-  input  logic       pop,
-  output logic       head_valid,
-  output logic       head_first,
-  output logic [7:0] head_byte,
-  output logic [3:0] level
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [1:0]  phase,
+  input  logic        q0,
+  input  logic        q1,
+  output logic        aligned,
+  output logic [1:0]  offset,
+  output logic [15:0] losses,
+  output logic [15:0] strays,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic        head_first,
+  output logic [7:0]  head_byte,
+  output logic [3:0]  level
 );
 
   localparam logic [7:0] IDLE  = 8'hB8;
@@ -85,6 +88,30 @@ module link_lane #(
   end
 
   assign push = aligned && strobe && in_packet;
+  assign offset = byte_phase;
+
+  // status counts, events registered ahead of the adders
+  logic stray_byte;
+  logic stray_seen;
+  logic loss_seen;
+
+  assign stray_byte = aligned && strobe && !in_packet && shift != IDLE && shift != START;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      stray_seen <= 1'b0;
+      loss_seen  <= 1'b0;
+      strays     <= '0;
+      losses     <= '0;
+    end else begin
+      stray_seen <= stray_byte;
+      loss_seen  <= stray_byte && bad_run == 3'(LOSE_BYTES - 1);
+      if (stray_seen && strays != '1)
+        strays <= strays + 16'd1;
+      if (loss_seen && losses != '1)
+        losses <= losses + 16'd1;
+    end
+  end
 
   // deskew buffer
   logic [8:0] entry [8];

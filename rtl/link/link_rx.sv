@@ -2,23 +2,28 @@ module link_rx #(
   parameter int BEAMS       = 24,
   parameter int SAMPLES     = 112,
   parameter int ALIGN_IDLES = 8,
-  parameter int LOSE_BYTES  = 4
+  parameter int LOSE_BYTES  = 4,
+  parameter int MIN_SPACING = 1_600_000
 ) (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        fence_sdram,
-  input  logic [3:0]  lane_q0,
-  input  logic [3:0]  lane_q1,
-  output logic        fifo_wr_en,
-  output logic [17:0] fifo_wr_data,
-  input  logic        fifo_wr_full,
-  output logic        aligned,
-  output logic [31:0] beams_good,
-  output logic [31:0] crc_errors,
-  output logic [31:0] order_errors,
-  output logic [31:0] volumes_good,
-  output logic [31:0] volumes_discarded,
-  output logic [31:0] fifo_overflows
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         fence_sdram,
+  input  logic [3:0]   lane_q0,
+  input  logic [3:0]   lane_q1,
+  output logic         fifo_wr_en,
+  output logic [17:0]  fifo_wr_data,
+  input  logic         fifo_wr_full,
+  output logic         aligned,
+  output logic [31:0]  beams_good,
+  output logic [31:0]  crc_errors,
+  output logic [31:0]  order_errors,
+  output logic [31:0]  volumes_good,
+  output logic [31:0]  volumes_discarded,
+  output logic [31:0]  fifo_overflows,
+  output logic [31:0]  spacing_refusals,
+  output logic [3:0]   lane_aligned,
+  output logic [7:0]   lane_offset,
+  output logic [127:0] lane_counts
 );
 
   localparam int PACKET_BYTES = 16 * ((8 + SAMPLES + 15) / 16);
@@ -29,6 +34,8 @@ module link_rx #(
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(PACKET_BYTES - 1);
   localparam logic [INDEX_BITS-1:0] SAMPLE_END = INDEX_BITS'(4 + SAMPLES);
   localparam logic [INDEX_BITS-1:0] CRC_END    = INDEX_BITS'(7 + SAMPLES);
+  localparam int SPACING_BITS = $clog2(MIN_SPACING + 2) + 1;
+  localparam logic [SPACING_BITS-1:0] SPACING_LOAD = SPACING_BITS'(MIN_SPACING - 2);
 
   localparam logic [1:0] TAG_PAIR  = 2'd0;
   localparam logic [1:0] TAG_START = 2'd1;
@@ -45,7 +52,6 @@ module link_rx #(
 
   // lanes
   logic [1:0] phase;
-  logic [3:0] lane_aligned;
   logic [3:0] lane_pop;
   logic [3:0] lane_valid;
   logic [3:0] lane_first;
@@ -64,7 +70,9 @@ module link_rx #(
       .LANE_BYTES(LANE_BYTES), .ALIGN_IDLES(ALIGN_IDLES), .LOSE_BYTES(LOSE_BYTES)
     ) lane_rx (
       .clk(clk), .rst(rst), .phase(phase), .q0(lane_q0[l]), .q1(lane_q1[l]),
-      .aligned(lane_aligned[l]), .pop(lane_pop[l]), .head_valid(lane_valid[l]),
+      .aligned(lane_aligned[l]), .offset(lane_offset[2*l +: 2]),
+      .losses(lane_counts[32*l +: 16]), .strays(lane_counts[32*l+16 +: 16]),
+      .pop(lane_pop[l]), .head_valid(lane_valid[l]),
       .head_first(lane_first[l]), .head_byte(lane_byte[l]), .level(lane_level[l])
     );
   end
@@ -205,6 +213,22 @@ module link_rx #(
   logic [15:0] abort_volume;
   logic        write_event;
   logic [17:0] write_entry;
+  logic [SPACING_BITS-1:0] spacing_left;
+  logic        spacing_open;
+  logic        start_accepted;
+
+  // spacing timer, counting down to -1 so that its sign bit alone opens the next start
+  assign spacing_open   = spacing_left[SPACING_BITS-1];
+  assign start_accepted = header_zero && spacing_open;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      spacing_left <= '1;
+    else if (header_done && start_accepted && !fence_sdram)
+      spacing_left <= SPACING_LOAD;
+    else if (!spacing_open)
+      spacing_left <= spacing_left - 1'b1;
+  end
 
   always_comb begin
     write_event = 1'b0;
@@ -250,6 +274,7 @@ module link_rx #(
       volumes_good      <= '0;
       volumes_discarded <= '0;
       fifo_overflows    <= '0;
+      spacing_refusals  <= '0;
     end else begin
       start_due <= 1'b0;
 
@@ -282,12 +307,14 @@ module link_rx #(
           end else if (abort_pending && !fifo_wr_full) begin
             abort_pending <= 1'b0;
           end
-          in_volume      <= header_zero;
-          beam_in_volume <= header_zero;
-          start_due      <= header_zero;
+          in_volume      <= start_accepted;
+          beam_in_volume <= start_accepted;
+          start_due      <= start_accepted;
           expect_beam    <= 16'd1;
-          if (header_zero)
+          if (start_accepted)
             volume_number <= packet_volume;
+          if (header_zero && !spacing_open)
+            spacing_refusals <= spacing_refusals + 1;
         end
       end else if (start_due) begin
         if (abort_pending || fifo_wr_full) begin

@@ -18,7 +18,8 @@ module slab_top #(
     parameter int PANE_Y            = 168,
     parameter int RING_SLOTS        = 377,
     parameter int SDRAM_INIT_CYCLES = 20000,
-    parameter int SDRAM_BURST       = 256
+    parameter int SDRAM_BURST       = 256,
+    parameter int LINK_MIN_SPACING  = 1_600_000
 ) (
     input  logic        clk25,
     input  logic        clk27,
@@ -135,14 +136,15 @@ module slab_top #(
     logic [31:0] link_beams_good, link_crc_errors, link_order_errors;
     logic [31:0] link_volumes_good, link_volumes_discarded, link_fifo_overflows;
 
-    link_rx #(.BEAMS(BEAMS), .SAMPLES(SAMPLES)) link (
+    link_rx #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .MIN_SPACING(LINK_MIN_SPACING)) link (
         .clk(clk_link), .rst(rst_link), .fence_sdram(xrst_link_sdram),
         .lane_q0(lane_q0), .lane_q1(lane_q1),
         .fifo_wr_en(link_wr_en), .fifo_wr_data(link_wr_data), .fifo_wr_full(link_wr_full),
         .aligned(link_aligned),
         .beams_good(link_beams_good), .crc_errors(link_crc_errors), .order_errors(link_order_errors),
         .volumes_good(link_volumes_good), .volumes_discarded(link_volumes_discarded),
-        .fifo_overflows(link_fifo_overflows)
+        .fifo_overflows(link_fifo_overflows),
+        .spacing_refusals(), .lane_aligned(), .lane_offset(), .lane_counts()
     );
 
     // the framer sits by the link pins and the fifo's EBRs can be far away, so the write is

@@ -9,7 +9,8 @@ module link_ooc #(
   input  logic [3:0]  lane_q1,
   output logic        aligned,
   output logic [31:0] counter,
-  input  logic [2:0]  counter_select,
+  input  logic [3:0]  counter_select,
+  output logic [11:0] lane_status,
   input  logic        clk_sdram,
   input  logic        xrst_sdram_link,
   input  logic        read_request,
@@ -32,7 +33,10 @@ module link_ooc #(
   logic        link_wr_en, link_wr_full;
   logic [17:0] link_wr_data;
   logic [31:0] beams_good, crc_errors, order_errors;
-  logic [31:0] volumes_good, volumes_discarded, fifo_overflows;
+  logic [31:0] volumes_good, volumes_discarded, fifo_overflows, spacing_refusals;
+  logic [3:0]   lane_aligned;
+  logic [7:0]   lane_offset;
+  logic [127:0] lane_counts;
 
   link_rx #(.BEAMS(BEAMS), .SAMPLES(SAMPLES)) link (
     .clk(clk_link), .rst(rst_link), .fence_sdram(fence_reg),
@@ -41,17 +45,25 @@ module link_ooc #(
     .aligned(aligned),
     .beams_good(beams_good), .crc_errors(crc_errors), .order_errors(order_errors),
     .volumes_good(volumes_good), .volumes_discarded(volumes_discarded),
-    .fifo_overflows(fifo_overflows)
+    .fifo_overflows(fifo_overflows), .spacing_refusals(spacing_refusals),
+    .lane_aligned(lane_aligned), .lane_offset(lane_offset), .lane_counts(lane_counts)
   );
 
   always_ff @(posedge clk_link) begin
+    lane_status <= {lane_aligned, lane_offset};
     case (counter_select)
-      3'd0: counter <= beams_good;
-      3'd1: counter <= crc_errors;
-      3'd2: counter <= order_errors;
-      3'd3: counter <= volumes_good;
-      3'd4: counter <= volumes_discarded;
-      default: counter <= fifo_overflows;
+      4'd0: counter <= beams_good;
+      4'd1: counter <= crc_errors;
+      4'd2: counter <= order_errors;
+      4'd3: counter <= volumes_good;
+      4'd4: counter <= volumes_discarded;
+      4'd5: counter <= fifo_overflows;
+      4'd6: counter <= spacing_refusals;
+      4'd8: counter <= lane_counts[31:0];
+      4'd9: counter <= lane_counts[63:32];
+      4'd10: counter <= lane_counts[95:64];
+      4'd11: counter <= lane_counts[127:96];
+      default: counter <= '0;
     endcase
   end
 
