@@ -481,7 +481,19 @@ lane by a random 0 to 16 bit pairs, which gives every lane a random bit offset a
 up to 4 byte times of skew. A sink drives fifo_wr_full and fence_sdram in windows
 and checks every FIFO entry against the expected list. Entries of a volume that may
 be cut short (overflow, fence, reset) form an optional run that must be a prefix of
-the volume's entries. Every counter is compared after every scenario.
+the volume's entries. Every counter is compared after every scenario, and so are
+spacing_refusals, lane_aligned, the offset of each lane and both counts of each
+lane. The expected offset of a lane follows from its delay and from the phase of
+the receiver against the transmitter's symbol count.
+
+The bench runs link_rx with MIN_SPACING 4,000, above the link time of its own
+volumes (about 2,800 cycles), so that volumes sent back to back are refused as
+they would be at full size. Ordinary volumes are sent at least MIN_SPACING apart.
+The spacing scenarios push a whole sequence at once, so that lane bytes measure
+time, and decide each start with the bench's own copy of the rule. The loss count
+is not taken to its limit, because 65,535 losses need about 3.1 million cycles
+(about six minutes in Icarus Verilog). It has the same saturating form as the
+stray count, which is.
 
 The make target test-link runs Verilator lint of the link RTL at both sizes, the
 bench in Icarus Verilog in the ci configuration with two seeds and at full size in
@@ -505,12 +517,51 @@ truncated volume             abort written ahead of the next volume's start
 FIFO full in mid-volume      no write while full, abort once there is room, overflow count
 FIFO full at the end entry   abort instead of end, overflow count
 fence in mid-volume          no write while fenced, next volume good
-garbage on one lane          alignment lost and regained, next volume good
-link reset in mid-volume     counters cleared, lanes realigned, next volume good
+start inside the spacing     an empty volume and a full one at once, the first aborted, the
+                             second refused and its beams dropped, the next spaced volume good
+spacing boundary             a start exactly MIN_SPACING after the last accepted one taken,
+                             one 4 cycles short refused
+volumes back to back         nine volumes at the full lane rate (good, empty, bad CRC), at
+                             least four refused
+stray bytes                  30 stray bytes on lane 1 in runs of three, no loss, next volume
+                             good
+garbage on one lane          4 stray bytes and one loss on lane 2, alignment lost and
+                             regained, next volume good
+stray count at its limit     65,532 stray bytes on lane 0 counted exactly, 65,538 read as
+                             FFFFh
+link reset in mid-volume     counters, lane status and spacing_refusals cleared, lanes
+                             realigned, the next start taken less than MIN_SPACING after
+                             the last, next volume good
+lane never aligned           lane 3 sends only 00h from a link reset, lane_aligned 0111b,
+                             offset and counts of lane 3 at 0, the other offsets as
+                             expected, nothing framed, a good volume once lane 3 aligns
 lane clock stopped           loss after about 64 clk_ctrl cycles, one loss counted, divider
                              running while the link is in reset, release after 100 us, new
                              lane skew, next volume good
 ===========================  ==============================================================
+
+Each check of the spacing and the lane status was seen to fail on a copy of the
+RTL with one fault planted, in the ci run on seed 1. The bench's own checks of its
+sequences failed when it ran with MIN_SPACING 8, shorter than a packet.
+
+==========================================  ==============================================
+Fault                                       First check that failed
+==========================================  ==============================================
+spacing timer one cycle longer              truncated volume then good, whose start falls
+                                            exactly MIN_SPACING after the last
+refused start not counted                   start inside the spacing, spacing_refusals
+start accepted whatever the spacing         start inside the spacing, FIFO entries
+refused start also restarts the timer       volumes back to back, spacing_refusals 10
+                                            against 8
+bytes inside a packet counted as stray      first good volume, stray bytes on every lane
+loss not counted                            garbage on one lane, losses of lane 2
+stray count not saturated                   stray count at its limit, 2 against 65,535
+offsets of lanes 0 and 3, 1 and 2 swapped   first good volume, offsets
+counts kept through a link reset            link reset, cleared lane status
+spacing_refusals kept through a link reset  link reset, cleared lane status
+offset of a lane reset to 1                 link reset, cleared lane status
+lane_aligned bits in reverse order          lane never aligned, lane_aligned 1110b
+==========================================  ==============================================
 
 The top-level testbench checks the input timing in two CI scenarios, link_early
 and link_late (``make test-tb``), with the transmitter of the budget described

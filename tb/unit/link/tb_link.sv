@@ -4,7 +4,8 @@ module tb_link #(
   parameter int BEAMS   = 8,
   parameter int SAMPLES = 16,
   parameter int SHORT   = 0,
-  parameter int SEED    = 1
+  parameter int SEED    = 1,
+  parameter int MIN_SPACING = 4000
 );
 
   localparam int PACKET_BYTES = 16 * ((8 + SAMPLES + 15) / 16);
@@ -21,6 +22,7 @@ module tb_link #(
   localparam int WRONG    = 4;
   localparam int TRUNCATE = 5;
   localparam int CUT      = 6;
+  localparam int EMPTY    = 7;
 
   localparam logic [7:0] IDLE  = 8'hB8;
   localparam logic [7:0] START = 8'h47;
@@ -57,6 +59,10 @@ module tb_link #(
   logic        fifo_wr_full = 1'b0;
   logic        aligned;
   logic [31:0] beams_good, crc_errors, order_errors, volumes_good, volumes_discarded, fifo_overflows;
+  logic [31:0] spacing_refusals;
+  logic [3:0]  lane_aligned;
+  logic [7:0]  lane_offset;
+  logic [127:0] lane_counts;
   logic        link_toggle;
   logic        clock_present;
   logic        link_reset_request;
@@ -69,13 +75,15 @@ module tb_link #(
     .clk(clk_link), .arst(global_reset || bench_link_reset || link_reset_request), .rst(rst_link)
   );
 
-  link_rx #(.BEAMS(BEAMS), .SAMPLES(SAMPLES)) dut (
+  link_rx #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .MIN_SPACING(MIN_SPACING)) dut (
     .clk(clk_link), .rst(rst_link), .fence_sdram(fence_sdram),
     .lane_q0(lane_q0), .lane_q1(lane_q1),
     .fifo_wr_en(fifo_wr_en), .fifo_wr_data(fifo_wr_data), .fifo_wr_full(fifo_wr_full),
     .aligned(aligned), .beams_good(beams_good), .crc_errors(crc_errors),
     .order_errors(order_errors), .volumes_good(volumes_good),
-    .volumes_discarded(volumes_discarded), .fifo_overflows(fifo_overflows)
+    .volumes_discarded(volumes_discarded), .fifo_overflows(fifo_overflows),
+    .spacing_refusals(spacing_refusals), .lane_aligned(lane_aligned), .lane_offset(lane_offset),
+    .lane_counts(lane_counts)
   );
 
   link_clock_divider divider (.clk(clk_link), .rst(rst_divider), .toggle(link_toggle));
@@ -134,6 +142,7 @@ module tb_link #(
   integer     symbol = 0;
   integer     line_point = 0;
   integer     out_point;
+  integer     dead_lane = -1;
 
   task automatic push_lanes(input logic [7:0] b0, input logic [7:0] b1,
                             input logic [7:0] b2, input logic [7:0] b3);
@@ -169,6 +178,8 @@ module tb_link #(
         end else begin
           current[l] = IDLE;
         end
+        if (l == dead_lane)
+          current[l] = 8'h00;
       end
       if (tx_read != tx_write)
         tx_read = tx_read + 1;
@@ -183,10 +194,29 @@ module tb_link #(
     symbol = (symbol + 1) % 4;
   end
 
+  // start positions count lane bytes. The guard keeps ordinary volumes clear of the spacing rule,
+  // and the spacing tests turn it off and decide each start themselves.
+  integer last_start = -1_000_000;
+  integer model_accepted = -1_000_000;
+  logic   spacing_guard = 1'b1;
+
+  task automatic forget_starts;
+    last_start = -1_000_000;
+    model_accepted = -1_000_000;
+  endtask
+
   // packets
   task automatic send_beam(input int volume, input int beam, input logic bad_crc);
     logic [7:0]  packet [PACKET_BYTES];
     logic [31:0] crc;
+    if (beam == 0) begin
+      if (spacing_guard) begin
+        while ((tx_write - last_start) * 4 < MIN_SPACING)
+          push_idles(1);
+        model_accepted = tx_write;
+      end
+      last_start = tx_write;
+    end
     packet[0] = 8'(volume >> 8);
     packet[1] = 8'(volume);
     packet[2] = 8'(beam >> 8);
@@ -229,6 +259,9 @@ module tb_link #(
   // expected counters
   integer e_beams_good = 0, e_crc_errors = 0, e_order_errors = 0;
   integer e_volumes_good = 0, e_volumes_discarded = 0, e_fifo_overflows = 0;
+  integer e_refusals = 0;
+  integer e_strays [4] = '{0, 0, 0, 0};
+  integer e_losses [4] = '{0, 0, 0, 0};
 
   task automatic clear_expected_counters;
     e_beams_good = 0;
@@ -237,6 +270,36 @@ module tb_link #(
     e_volumes_good = 0;
     e_volumes_discarded = 0;
     e_fifo_overflows = 0;
+    e_refusals = 0;
+    for (int l = 0; l < 4; l++) begin
+      e_strays[l] = 0;
+      e_losses[l] = 0;
+    end
+  endtask
+
+  function automatic logic [15:0] saturated(input int count);
+    return count > 65535 ? 16'hFFFF : 16'(count);
+  endfunction
+
+  // a byte is complete in the lane's shift register 4 + delay cycles after its symbol 0 is sent
+  function automatic logic [1:0] expected_offset(input int l);
+    return 2'(1 + int'(dut.phase) - symbol + delay[l]);
+  endfunction
+
+  task automatic check_lanes(input string where);
+    @(negedge clk_link);
+    check(lane_aligned == 4'hF, $sformatf("%s: lane_aligned %b", where, lane_aligned));
+    for (int l = 0; l < 4; l++) begin
+      check(lane_offset[2 * l +: 2] == expected_offset(l),
+            $sformatf("%s: lane %0d offset %0d, expected %0d", where, l, lane_offset[2 * l +: 2],
+                      expected_offset(l)));
+      check(lane_counts[32 * l +: 16] == saturated(e_losses[l]),
+            $sformatf("%s: lane %0d losses %0d, expected %0d", where, l, lane_counts[32 * l +: 16],
+                      saturated(e_losses[l])));
+      check(lane_counts[32 * l + 16 +: 16] == saturated(e_strays[l]),
+            $sformatf("%s: lane %0d stray bytes %0d, expected %0d", where, l,
+                      lane_counts[32 * l + 16 +: 16], saturated(e_strays[l])));
+    end
   endtask
 
   task automatic check_counters(input string where);
@@ -253,8 +316,11 @@ module tb_link #(
                     e_volumes_discarded));
     check(fifo_overflows == 32'(e_fifo_overflows),
           $sformatf("%s: fifo_overflows %0d, expected %0d", where, fifo_overflows, e_fifo_overflows));
+    check(spacing_refusals == 32'(e_refusals),
+          $sformatf("%s: spacing_refusals %0d, expected %0d", where, spacing_refusals, e_refusals));
     check(expect_read == expect_write || expected[expect_read % EXPECT_SIZE][18],
           $sformatf("%s: %0d expected fifo entries never written", where, expect_write - expect_read));
+    check_lanes(where);
   endtask
 
   // volumes, with the fault placed at beam k
@@ -315,6 +381,80 @@ module tb_link #(
     repeat (60) @(posedge clk_link);
   endtask
 
+  task automatic pad_to(input int position);
+    while (tx_write < position)
+      push_idles(1);
+  endtask
+
+  // the caller pushes a whole run of these at once, so that lane bytes measure time
+  logic   model_open = 1'b0;
+  integer model_volume = 0;
+  integer model_refused = 0;
+  logic   last_accepted;
+
+  task automatic send_spaced(input int volume, input int mode, input int k);
+    last_accepted = (tx_write - model_accepted) * 4 >= MIN_SPACING;
+    if (model_open) begin
+      expect_entry(1'b0, 2'd3, 16'(model_volume));
+      e_order_errors = e_order_errors + 1;
+      e_volumes_discarded = e_volumes_discarded + 1;
+      model_open = 1'b0;
+    end
+    if (last_accepted) begin
+      model_accepted = tx_write;
+      expect_entry(1'b0, 2'd1, 16'(volume));
+    end else begin
+      e_refusals = e_refusals + 1;
+      model_refused = model_refused + 1;
+    end
+
+    spacing_guard = 1'b0;
+    for (int b = 0; b < (mode == EMPTY ? 1 : BEAM_COUNT); b++)
+      send_beam(volume, b, mode == BAD_CRC && b == k);
+    spacing_guard = 1'b1;
+
+    e_beams_good = e_beams_good + (mode == EMPTY ? 1 : mode == BAD_CRC ? BEAM_COUNT - 1 : BEAM_COUNT);
+    if (mode == BAD_CRC)
+      e_crc_errors = e_crc_errors + 1;
+    if (last_accepted) begin
+      case (mode)
+        GOOD: begin
+          for (int b = 0; b < BEAM_COUNT; b++)
+            expect_beam(1'b0, volume, b);
+          expect_entry(1'b0, 2'd2, 16'(volume));
+          e_volumes_good = e_volumes_good + 1;
+        end
+        BAD_CRC: begin
+          for (int b = 0; b <= k; b++)
+            expect_beam(1'b0, volume, b);
+          expect_entry(1'b0, 2'd3, 16'(volume));
+          e_volumes_discarded = e_volumes_discarded + 1;
+        end
+        default: begin
+          expect_beam(1'b0, volume, 0);
+          model_open = 1'b1;
+          model_volume = volume;
+        end
+      endcase
+    end
+  endtask
+
+  // stray bytes in runs of three, one short of an alignment loss
+  task automatic send_strays(input int lane, input int runs);
+    logic [7:0] bytes [4];
+    for (int r = 0; r < runs; r++) begin
+      if (tx_write - tx_read > BUFFER - 16)
+        wait (tx_write - tx_read < BUFFER / 2);
+      for (int i = 0; i < 3; i++) begin
+        for (int l = 0; l < 4; l++)
+          bytes[l] = l == lane ? 8'h11 * 8'(i + 1) : IDLE;
+        push_lanes(bytes[0], bytes[1], bytes[2], bytes[3]);
+      end
+      push_idles(1);
+    end
+    e_strays[lane] = e_strays[lane] + 3 * runs;
+  endtask
+
   // fifo sink with forced full and fence windows, armed by entry count
   integer full_after = -1;
   integer full_cycles = 0;
@@ -364,7 +504,8 @@ module tb_link #(
 
   // unknown control outputs after reset
   always @(posedge clk_link) begin
-    if (!rst_link && (^{fifo_wr_en, aligned, fifo_wr_en ? fifo_wr_data : 18'd0}) === 1'bx)
+    if (!rst_link && (^{fifo_wr_en, aligned, fifo_wr_en ? fifo_wr_data : 18'd0, spacing_refusals,
+                        lane_aligned, lane_offset, lane_counts}) === 1'bx)
       unknown_outputs = unknown_outputs + 1;
   end
 
@@ -390,7 +531,7 @@ module tb_link #(
   end
 
   initial begin
-    #(SHORT ? 4_000_000 : 2_000_000);
+    #(SHORT ? 4_000_000 : 10_000_000);
     check(1'b0, "time-out");
     finish_run();
   end
@@ -509,6 +650,60 @@ module tb_link #(
       drain();
       check_counters("good after overflow");
       volume = volume + 1;
+
+      // start inside the spacing
+      model_refused = 0;
+      pad_to(last_start + MIN_SPACING / 4);
+      send_spaced(volume, EMPTY, 0);
+      send_spaced(volume + 1, GOOD, 0);
+      check(model_refused == 1 && !last_accepted, "bench: second start inside the spacing");
+      pad_to(last_start + MIN_SPACING / 4);
+      send_spaced(volume + 2, GOOD, 0);
+      push_idles(12);
+      volume = volume + 3;
+      drain();
+      check_counters("start inside the spacing refused");
+
+      // starts at MIN_SPACING and 4 cycles short of it
+      pad_to(last_start + MIN_SPACING / 4);
+      send_spaced(volume, EMPTY, 0);
+      pad_to(last_start + MIN_SPACING / 4);
+      send_spaced(volume + 1, EMPTY, 0);
+      check(last_accepted, "bench: start at exactly the spacing");
+      pad_to(last_start + MIN_SPACING / 4 - 1);
+      send_spaced(volume + 2, EMPTY, 0);
+      check(!last_accepted, "bench: start one lane byte short of the spacing");
+      pad_to(last_start + MIN_SPACING / 4);
+      send_spaced(volume + 3, GOOD, 0);
+      push_idles(12);
+      volume = volume + 4;
+      drain();
+      check_counters("start at the spacing boundary");
+
+      // volumes back to back
+      model_refused = 0;
+      pad_to(last_start + MIN_SPACING / 4);
+      send_spaced(volume, GOOD, 0);
+      send_spaced(volume + 1, EMPTY, 0);
+      send_spaced(volume + 2, GOOD, 0);
+      send_spaced(volume + 3, BAD_CRC, 5);
+      send_spaced(volume + 4, EMPTY, 0);
+      send_spaced(volume + 5, EMPTY, 0);
+      send_spaced(volume + 6, BAD_CRC, 9);
+      send_spaced(volume + 7, GOOD, 0);
+      send_spaced(volume + 8, GOOD, 0);
+      push_idles(12);
+      check(model_refused >= 4 && !model_open, $sformatf("bench: %0d of 9 starts refused", model_refused));
+      volume = volume + 9;
+      drain();
+      check_counters("volumes back to back");
+
+      // stray bytes on lane 1
+      send_strays(1, 10);
+      send_volume(volume, GOOD, 0);
+      drain();
+      check_counters("stray bytes on lane 1");
+      volume = volume + 1;
     end
 
     if (SHORT != 0)
@@ -535,12 +730,22 @@ module tb_link #(
         seen_unaligned = 1'b1;
     end
     check(seen_unaligned, "alignment lost on garbage");
+    e_losses[2] = e_losses[2] + 1;
+    e_strays[2] = e_strays[2] + 4;
     push_idles(20);
     wait (aligned);
     send_volume(volume, GOOD, 0);
     drain();
     check_counters("realigned after garbage");
     volume = volume + 1;
+
+    // stray count saturation
+    send_strays(0, 21844);
+    drain();
+    check_lanes("stray count of lane 0 at 65,532");
+    send_strays(0, 2);
+    drain();
+    check_lanes("stray count of lane 0 saturated");
 
     // link reset in mid-volume
     send_volume(volume, CUT, 0);
@@ -550,11 +755,44 @@ module tb_link #(
     tx_read = tx_write;
     bench_link_reset = 1'b0;
     clear_expected_counters();
+    forget_starts();
+    wait (!rst_link);
+    @(negedge clk_link);
+    check(spacing_refusals == 0 && lane_counts == '0 && lane_aligned == 4'd0 && lane_offset == 8'd0,
+          "link reset clears the lane status and spacing_refusals");
     push_idles(20);
     volume = volume + 1;
     send_volume(volume, GOOD, 0);
     drain();
     check_counters("good after link reset");
+    volume = volume + 1;
+
+    // lane 3 never aligns
+    dead_lane = 3;
+    repeat (40) @(posedge clk_link);
+    bench_link_reset = 1'b1;
+    repeat (8) @(posedge clk_link);
+    bench_link_reset = 1'b0;
+    clear_expected_counters();
+    forget_starts();
+    push_idles(20);
+    for (int b = 0; b < BEAM_COUNT; b++)
+      send_beam(volume, b, 1'b0);
+    push_idles(12);
+    drain();
+    @(negedge clk_link);
+    check(lane_aligned == 4'b0111 && !aligned, $sformatf("only lane 3 unaligned, lane_aligned %b", lane_aligned));
+    check(lane_offset[7:6] == 2'd0 && lane_counts[127:96] == 32'd0, "lane 3 offset and counts stay 0");
+    for (int l = 0; l < 3; l++)
+      check(lane_offset[2 * l +: 2] == expected_offset(l), $sformatf("lane %0d offset beside lane 3", l));
+    check(beams_good == 0 && volumes_good == 0 && spacing_refusals == 0, "nothing framed without lane 3");
+    dead_lane = -1;
+    push_idles(20);
+    wait (aligned);
+    volume = volume + 1;
+    send_volume(volume, GOOD, 0);
+    drain();
+    check_counters("good after lane 3 aligns");
     volume = volume + 1;
 
     // lane clock stopped in mid-volume and restarted with new skew
@@ -580,6 +818,7 @@ module tb_link #(
           $sformatf("release after %0d ns", $time - release_time));
     check(toggles_in_reset > 100, "divider runs while the link is held in reset");
     clear_expected_counters();
+    forget_starts();
     wait (!rst_link);
     push_idles(20);
     wait (aligned);
