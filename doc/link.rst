@@ -185,14 +185,15 @@ closest starts in the tests     17.4 ms (live view)         1,872 cycles
                                                             (link-truncated)
 ==============================  ==========================  =========================
 
-A packet takes its start byte, L / 4 lane bytes and at least one idle on each lane,
-four clk_link cycles a lane byte. At full size a volume of 576 packets therefore
-takes at least 78,336 cycles. MIN_SPACING is 20 times that and lies 1.4 ms below
-the 17.4 ms between volumes in the fastest live-view test, which sends a volume at
-every pass boundary, so ordinary traffic is never refused. An accepted volume
-holds link_active high for its own link time and the ring writer's last burst.
-While the beamformer sends each volume without pauses, link_active is therefore
-high for at most about 0.8 ms in every 16.0 ms, a duty of 5%.
+A packet takes its start byte, L / 4 lane bytes and at least one idle on each
+lane, four clk_link cycles a lane byte. At full size a volume of 576 packets
+therefore takes at least 78,336 cycles. MIN_SPACING is 20 times that. It is well
+below the beamformer's volume period of 40 ms and lies 1.4 ms below the 17.4 ms
+between volumes in the fastest live-view test, which sends a volume at every pass
+boundary. An accepted volume holds link_active high for its own link time and the
+ring writer's last burst. While the beamformer sends each volume without pauses,
+link_active is therefore high for at most about 0.8 ms in every 16.0 ms, a duty of
+5%.
 
 The ci configuration cannot keep these ratios. Its link cases send a damaged
 volume and a good one back to back, with starts 2,796 to 2,836 cycles apart and
@@ -490,10 +491,10 @@ The bench runs link_rx with MIN_SPACING 4,000, above the link time of its own
 volumes (about 2,800 cycles), so that volumes sent back to back are refused as
 they would be at full size. Ordinary volumes are sent at least MIN_SPACING apart.
 The spacing scenarios push a whole sequence at once, so that lane bytes measure
-time, and decide each start with the bench's own copy of the rule. The loss count
-is not taken to its limit, because 65,535 losses need about 3.1 million cycles
-(about six minutes in Icarus Verilog). It has the same saturating form as the
-stray count, which is.
+time, and decide each start with the bench's own copy of the rule. The stray count
+is taken to its limit. The loss count is not, because 65,535 losses need about 3.1
+million cycles (about six minutes in Icarus Verilog), and it relies on the same
+saturating form.
 
 The make target test-link runs Verilator lint of the link RTL at both sizes, the
 bench in Icarus Verilog in the ci configuration with two seeds and at full size in
