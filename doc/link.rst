@@ -65,6 +65,35 @@ lane holds 5 bytes when the latest one delivers its first, so skew of up to 4 by
 times plus the difference in bit offset is tolerated. More skew loses the packet,
 and the volume then fails its order check.
 
+Lane status
+~~~~~~~~~~~
+
+Each lane reports its alignment state, its byte offset and two counts, so that a
+lane that never aligns or keeps losing its alignment can be named at bring-up.
+
+The byte offset is the value of the receiver's 2-bit cycle phase in which the
+lane's bytes are complete in its shift register (0 to 3). While the lane is
+aligned it is the offset in use. While it is not, it is the candidate being tried,
+which is the offset of the last B8h seen, and it stays 0 until the lane has seen a
+B8h after the link reset. A lane that shows no idle at any offset therefore reads
+as unaligned with offset 0.
+
+================  ===============================================================
+Count             Incremented for
+================  ===============================================================
+alignment losses  every drop of an aligned lane's alignment after LOSE_BYTES bytes
+                  in a row outside a packet that are neither B8h nor 47h
+stray bytes       every byte that an aligned lane reads outside a packet and that
+                  is neither B8h nor 47h, the byte that drops the alignment
+                  included
+================  ===============================================================
+
+Bytes inside a packet are never counted, and neither are bytes read while the
+lane is unaligned. A burst of LOSE_BYTES or more such bytes between packets
+therefore counts LOSE_BYTES stray bytes and one loss, and the first alignment
+after a link reset is not a loss. Both counts are 16 bits wide and stop at FFFFh.
+A link reset clears them, the alignment and the offsets, and nothing else does.
+
 Framer and volume rules
 -----------------------
 
@@ -85,9 +114,15 @@ commits a volume only on its end entry.
 ================================  ====================  ===========================
 Event                             FIFO entries          Counters
 ================================  ====================  ===========================
-beam 0 header, no volume open     start                 none
-beam 0 header, volume open        abort, start          order_errors,
-                                                        volumes_discarded
+beam 0 header, no volume open,    start                 none
+spacing passed
+beam 0 header, volume open,       abort, start          order_errors,
+spacing passed                                          volumes_discarded
+beam 0 header, no volume open,    none, beams dropped   spacing_refusals
+inside the spacing
+beam 0 header, volume open,       abort, beams dropped  order_errors,
+inside the spacing                                      volumes_discarded,
+                                                        spacing_refusals
 next beam in order, same volume   samples follow        none
 other header, volume open         abort                 order_errors,
                                                         volumes_discarded
@@ -116,6 +151,57 @@ writes nothing, closes any open volume and clears a pending abort. Framing and t
 beams_good and crc_errors counters carry on, and volumes resume at the first beam 0
 after the fence drops. A link reset clears every counter, the alignment and the
 deskew buffers.
+
+Volume spacing
+~~~~~~~~~~~~~~
+
+The receiver starts at most one volume in every MIN_SPACING clk_link cycles. This
+bounds the share of time in which the ring writer holds link_active high, and with
+it the wait of the frame-buffer writer and the loader, whatever rate the
+beamformer sends at.
+
+A volume start is a beam-0 header event while fence_sdram is low. It is accepted
+if at least MIN_SPACING cycles have passed since the header event of the last
+accepted start, and the first start after a link reset is always accepted. A
+refused start writes no entry, opens no volume and adds one to spacing_refusals,
+and the beams after it are dropped until the next beam 0. A volume that is open
+when a beam 0 arrives is aborted as before, whether or not the new start is
+accepted. A start that is accepted and then lost to a full FIFO still counts as
+the last accepted start. beams_good and crc_errors count the packets of a refused
+volume as usual.
+
+The spacing timer is a down counter loaded at an accepted start. Only its sign
+bit reaches the volume rules, so the wide counter adds no logic to their paths.
+slab_top passes its parameter LINK_MIN_SPACING to MIN_SPACING.
+
+==============================  ==========================  =========================
+Quantity                        Full size                   ci configuration
+==============================  ==========================  =========================
+MIN_SPACING                     1,600,000 cycles (16.0 ms)  1,600 cycles (16.0 us)
+packet on the link              136 cycles or more          40 cycles or more
+volume on the link              78,336 cycles or more       2,560 cycles or more
+                                (0.78 ms)                   (2,808 in the ci cases)
+closest starts in the tests     17.4 ms (live view)         1,872 cycles
+                                                            (link-truncated)
+==============================  ==========================  =========================
+
+A packet takes its start byte, L / 4 lane bytes and at least one idle on each
+lane, four clk_link cycles a lane byte. At full size a volume of 576 packets
+therefore takes at least 78,336 cycles. MIN_SPACING is 20 times that. It is well
+below the beamformer's volume period of 40 ms and lies 1.4 ms below the 17.4 ms
+between volumes in the fastest live-view test, which sends a volume at every pass
+boundary. An accepted volume holds link_active high for its own link time and the
+ring writer's last burst. While the beamformer sends each volume without pauses,
+link_active is therefore high for at most about 0.8 ms in every 16.0 ms, a duty of
+5%.
+
+The ci configuration cannot keep these ratios. Its link cases send a damaged
+volume and a good one back to back, with starts 2,796 to 2,836 cycles apart and
+1,872 cycles apart in link-truncated, and several top-level scenarios play a case
+twice in a row (2,920 cycles between starts). MIN_SPACING is 1,600 there, so that
+none of them loses a volume. This is below a ci volume's link time. At ci size a
+start is refused only after a short volume (an empty or truncated one), and the
+duty bound holds at full size only.
 
 Link FIFO
 ---------
@@ -213,8 +299,8 @@ clock has run for 100 us. A top-level testbench can shorten RELEASE_CYCLES.
 Ports
 -----
 
-link_rx, clk_link domain. Parameters BEAMS, SAMPLES, ALIGN_IDLES (8) and
-LOSE_BYTES (4).
+link_rx, clk_link domain. Parameters BEAMS, SAMPLES, ALIGN_IDLES (8),
+LOSE_BYTES (4) and MIN_SPACING (1,600,000).
 
 ==============================  ====  =====  =======================================
 Port                            Dir   Width  Meaning
@@ -232,9 +318,16 @@ order_errors                    out   32     volumes broken by order or number
 volumes_good                    out   32     end entries written
 volumes_discarded               out   32     volumes opened and not ended good
 fifo_overflows                  out   32     volumes lost to a full FIFO
+spacing_refusals                out   32     volume starts refused by the spacing
+lane_aligned                    out   4      lane l aligned in bit l
+lane_offset                     out   8      byte offset of lane l in [2l +: 2]
+lane_counts                     out   128    lane l in [32l +: 32], stray bytes in
+                                             the upper 16 bits, alignment losses
+                                             in the lower 16
 ==============================  ====  =====  =======================================
 
-The counters change in clk_link and are snapshotted into clk_ctrl by handshake.
+The counters and the lane status change in clk_link and are snapshotted into
+clk_ctrl by handshake.
 
 link_clock_divider has clk (clk_link), rst (rst_link_divider) and toggle.
 
@@ -389,7 +482,19 @@ lane by a random 0 to 16 bit pairs, which gives every lane a random bit offset a
 up to 4 byte times of skew. A sink drives fifo_wr_full and fence_sdram in windows
 and checks every FIFO entry against the expected list. Entries of a volume that may
 be cut short (overflow, fence, reset) form an optional run that must be a prefix of
-the volume's entries. Every counter is compared after every scenario.
+the volume's entries. Every counter is compared after every scenario, and so are
+spacing_refusals, lane_aligned, the offset of each lane and both counts of each
+lane. The expected offset of a lane follows from its delay and from the phase of
+the receiver against the transmitter's symbol count.
+
+The bench runs link_rx with MIN_SPACING 4,000, above the link time of its own
+volumes (about 2,800 cycles), so that volumes sent back to back are refused as
+they would be at full size. Ordinary volumes are sent at least MIN_SPACING apart.
+The spacing scenarios push a whole sequence at once, so that lane bytes measure
+time, and decide each start with the bench's own copy of the rule. The stray count
+is taken to its limit. The loss count is not, because 65,535 losses need about 3.1
+million cycles (about six minutes in Icarus Verilog), and it relies on the same
+saturating form.
 
 The make target test-link runs Verilator lint of the link RTL at both sizes, the
 bench in Icarus Verilog in the ci configuration with two seeds and at full size in
@@ -413,12 +518,51 @@ truncated volume             abort written ahead of the next volume's start
 FIFO full in mid-volume      no write while full, abort once there is room, overflow count
 FIFO full at the end entry   abort instead of end, overflow count
 fence in mid-volume          no write while fenced, next volume good
-garbage on one lane          alignment lost and regained, next volume good
-link reset in mid-volume     counters cleared, lanes realigned, next volume good
+start inside the spacing     an empty volume and a full one at once, the first aborted, the
+                             second refused and its beams dropped, the next spaced volume good
+spacing boundary             a start exactly MIN_SPACING after the last accepted one taken,
+                             one 4 cycles short refused
+volumes back to back         nine volumes at the full lane rate (good, empty, bad CRC), at
+                             least four refused
+stray bytes                  30 stray bytes on lane 1 in runs of three, no loss, next volume
+                             good
+garbage on one lane          4 stray bytes and one loss on lane 2, alignment lost and
+                             regained, next volume good
+stray count at its limit     65,532 stray bytes on lane 0 counted exactly, 65,538 read as
+                             FFFFh
+link reset in mid-volume     counters, lane status and spacing_refusals cleared, lanes
+                             realigned, the next start taken less than MIN_SPACING after
+                             the last, next volume good
+lane never aligned           lane 3 sends only 00h from a link reset, lane_aligned 0111b,
+                             offset and counts of lane 3 at 0, the other offsets as
+                             expected, nothing framed, a good volume once lane 3 aligns
 lane clock stopped           loss after about 64 clk_ctrl cycles, one loss counted, divider
                              running while the link is in reset, release after 100 us, new
                              lane skew, next volume good
 ===========================  ==============================================================
+
+Each check of the spacing and the lane status was seen to fail on a copy of the
+RTL with one fault planted, in the ci run on seed 1. The bench's own checks of its
+sequences failed when it ran with MIN_SPACING 8, shorter than a packet.
+
+==========================================  ==============================================
+Fault                                       First check that failed
+==========================================  ==============================================
+spacing timer one cycle longer              truncated volume then good, whose start falls
+                                            exactly MIN_SPACING after the last
+refused start not counted                   start inside the spacing, spacing_refusals
+start accepted whatever the spacing         start inside the spacing, FIFO entries
+refused start also restarts the timer       volumes back to back, spacing_refusals 10
+                                            against 8
+bytes inside a packet counted as stray      first good volume, stray bytes on every lane
+loss not counted                            garbage on one lane, losses of lane 2
+stray count not saturated                   stray count at its limit, 2 against 65,535
+offsets of lanes 0 and 3, 1 and 2 swapped   first good volume, offsets
+counts kept through a link reset            link reset, cleared lane status
+spacing_refusals kept through a link reset  link reset, cleared lane status
+offset of a lane reset to 1                 link reset, cleared lane status
+lane_aligned bits in reverse order          lane never aligned, lane_aligned 1110b
+==========================================  ==============================================
 
 The top-level testbench checks the input timing in two CI scenarios, link_early
 and link_late (``make test-tb``), with the transmitter of the budget described
