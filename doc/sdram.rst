@@ -37,9 +37,10 @@ tWR and tMRD are not among the given part figures and take typical values.
 
 While in reset the pins carry a NOP with CKE low. The controller then issues NOPs with
 CKE high for SDRAM_INIT_CYCLES (20,000, or 200 us, at full size), precharges all
-banks, gives two auto refreshes, loads the mode register and calibrates the read
-capture (see Read capture calibration). The refresh timer starts when calibration
-ends, about 1 us after the mode register is loaded. Each 780-cycle period adds one
+banks, gives two auto refreshes, loads the mode register, calibrates the read
+capture (see Read capture calibration) and tests the SDRAM lines (see Bus test)
+before it raises sdram_ready. The refresh timer starts when calibration ends,
+about 1 us after the mode register is loaded. Each 780-cycle period adds one
 refresh owed, and the controller issues owed refreshes ahead of any new burst when it is idle, so a
 refresh waits at most for the burst in progress and the average rate never falls
 below one per 7.8 us.
@@ -233,9 +234,10 @@ lb_wr_word, lb_wr_data               out         W, 16                  word = p
 lb_row_done, lb_row_present          out         1, 3                   end of a row, panes written in it
 lb_rows_fetched                      in          ROW_COUNT_BITS         count of lb_row_done pulses
 lb_rows_consumed                     in          ROW_COUNT_BITS         rows finished by the pixel side
-sdram_ready                          out         1                      initialisation and calibration done
+sdram_ready                          out         1                      initialisation, calibration and bus test done
 read_capture                         out         4                      read capture cycle in use
 calibration_failed                   out         1                      no capture cycle passed, default in use
+bus_test_result                      out         32                     result of the bus test, 0 until it ends
 newest_valid, newest_record          out         1, 32                  from the ring
 replay_active, records_committed     out         1, 32                  from the ring
 ring_aborts                          out         32                     volumes dropped by the ring writer
@@ -360,7 +362,7 @@ runs these steps through its normal burst states:
 #. For each candidate c from CAPTURE_FIRST to CAPTURE_LAST, select c in the phy,
    read the eight words back and wait until the last of them has been compared.
 #. Take the middle of the passing candidates, (first + last) / 2 rounded down,
-   publish it on read_capture and raise sdram_ready.
+   publish it on read_capture and start the bus test.
 
 Calibration reads carry their own tag through the phy (check_valid), so no port
 engine sees them. Each returned word is compared with the expected word in a
@@ -383,13 +385,14 @@ finds the bus free. A read burst then takes L + 4 cycles plus that difference,
 and nothing changes at cycle 6 or below.
 
 If no candidate passes, the controller keeps CAPTURE_DEFAULT (6), raises
-calibration_failed and still raises sdram_ready, so the rest of the design runs
-and the host can read the failure (STATUS bit 10). Read data is then probably
-wrong.
+calibration_failed and still runs the bus test and raises sdram_ready, so the rest
+of the design runs and the host can read the failure (STATUS bit 10). Read data is
+then probably wrong.
 
-Calibration runs after every rst of the unit, that is after power-up and after
-every domain reset of clk_sdram (SOFT_RESET bit 1). The part is initialised again
-first. The fences do not touch the controller and do not recalibrate.
+Calibration and the bus test run after every rst of the unit, that is after
+power-up and after every domain reset of clk_sdram (SOFT_RESET bit 1). The part is
+initialised again first. The fences do not touch the controller and do not
+recalibrate.
 
 Choice of cycle
 ~~~~~~~~~~~~~~~
@@ -436,6 +439,174 @@ confirms the default. Two further cases check the range. A read delay of 21.6 ns
 (window 56.6 to 63.1 ns) must give cycle 8, and a read delay of 31.6 ns (window
 66.6 to 73.1 ns, cycle 9) is beyond the range and must raise calibration_failed.
 
+Bus test
+--------
+
+The board's pinout is frozen, so the image tests the SDRAM lines itself. When
+calibration has chosen the read capture cycle, or kept CAPTURE_DEFAULT after a
+failure, the controller writes and reads a fixed set of test words through its
+normal burst states while the ring is still empty. sdram_ready rises only after
+the test, and bus_test_result keeps the result until the next rst of the unit. A
+failed test stops nothing, and the ring then runs as it would after a pass. A host
+that wants a new test resets the SDRAM domain.
+
+Sequence
+~~~~~~~~
+
+#. Write the 25 address words of the table below, in its order.
+#. For each of the 32 data patterns, write the pattern at PATTERN_ADDR, write its
+   complement at COMPLEMENT_ADDR and read PATTERN_ADDR back.
+#. Read the 25 address words back, in the same order.
+#. Find whose value the first wrong address word holds (25 cycles) and publish
+   the result.
+
+Every burst is a single word (ACT, WRITE or READ, PRE), 146 bursts in all. Test
+reads carry the calibration tag through the phy (check_valid), so no port engine
+sees them. Each address word has one address line high, and its value is
+{code, ~code, code, 0} in fields of 5, 5, 5 and 1 bits, where the code is the line
+code of the result. Any two values therefore differ in at least three bits.
+
+=====  ====  =========  ============  ====  =====  ======  =====
+Order  Code  Line       Word address  Bank  Row    Column  Value
+=====  ====  =========  ============  ====  =====  ======  =====
+0      0     none       000000h       0     0000h  000h    07C0h
+1      1     BA0        400000h       1     0000h  000h    0F82h
+2      2     BA1        800000h       2     0000h  000h    1744h
+3      16    column A0  000001h       0     0000h  001h    83E0h
+4      17    column A1  000002h       0     0000h  002h    8BA2h
+5      18    column A2  000004h       0     0000h  004h    9364h
+6      19    column A3  000008h       0     0000h  008h    9B26h
+7      20    column A4  000010h       0     0000h  010h    A2E8h
+8      21    column A5  000020h       0     0000h  020h    AAAAh
+9      22    column A6  000040h       0     0000h  040h    B26Ch
+10     23    column A7  000080h       0     0000h  080h    BA2Eh
+11     24    column A8  000100h       0     0000h  100h    C1F0h
+12     3     row A0     000200h       0     0001h  000h    1F06h
+13     4     row A1     000400h       0     0002h  000h    26C8h
+14     5     row A2     000800h       0     0004h  000h    2E8Ah
+15     6     row A3     001000h       0     0008h  000h    364Ch
+16     7     row A4     002000h       0     0010h  000h    3E0Eh
+17     8     row A5     004000h       0     0020h  000h    45D0h
+18     9     row A6     008000h       0     0040h  000h    4D92h
+19     10    row A7     010000h       0     0080h  000h    5554h
+20     11    row A8     020000h       0     0100h  000h    5D16h
+21     12    row A9     040000h       0     0200h  000h    64D8h
+22     13    row A10    080000h       0     0400h  000h    6C9Ah
+23     14    row A11    100000h       0     0800h  000h    745Ch
+24     15    row A12    200000h       0     1000h  000h    7C1Eh
+=====  ====  =========  ============  ====  =====  ======  =====
+
+The data patterns are the walking one 0001h, 0002h to 8000h and then the walking
+zero FFFEh, FFFDh to 7FFFh. PATTERN_ADDR is EAAB55h (bank 3, row 1555h, column
+155h) and COMPLEMENT_ADDR is D554AAh (bank 3, row 0AAAh, column 0AAh). The two
+differ in every row and column line and each has at least six row lines high, so
+no single stuck or shorted address line makes them meet each other or an address
+word. The address words fall in the ring, the frame buffers or unused rows, which
+hold nothing after a reset of the domain, and the two pattern addresses lie above
+CHECK_ADDR at full size, so the test overwrites no data.
+
+Result
+~~~~~~
+
+=======  =====================================================================
+Bits     bus_test_result
+=======  =====================================================================
+31       done, the test has run since the last rst
+30       failed, set with bit 29 or bit 28
+29       DQ fault, a data pattern read back wrong
+28       address fault, an address word read back another word's value or a
+         value that is no test word
+27:21    0
+20:16    address line named, valid with bit 28: 0 none, 1 BA0, 2 BA1, 3 to 15
+         row line A0 to A12, 16 to 24 column line A0 to A8
+15:0     DQ lines named, bit k set when DQ k read back wrong in a data pattern
+=======  =====================================================================
+
+Each data pattern read back sets its wrong bits in 15:0. Each address word is then
+compared with its own value on the DQ lines that 15:0 does not name, and any
+difference there sets bit 28. The first address word in read order that differs
+names the line. If it holds the value of another test word on those DQ lines, the
+line of that word is named, otherwise its own line (0 for address 0). The compares
+take registered words only and fold into registered flags, so none of them lies on
+the command path, and bus_test_result reads 0 until the test ends.
+
+The single faults give these results:
+
+====================================  ======================================
+Fault                                 bus_test_result
+====================================  ======================================
+none                                  8000_0000h
+DQ k stuck low, stuck high or open    E000_0000h + 2^k
+DQ j and DQ k shorted                 E000_0000h + 2^j + 2^k
+BA0 stuck low or high                 D001_0000h
+BA1 stuck low or high                 D002_0000h
+Ak stuck low or high (k = 0 to 12)    D000_0000h + (3 + k) x 1_0000h
+two address lines shorted             D000_0000h + (higher code) x 1_0000h
+====================================  ======================================
+
+Address faults
+~~~~~~~~~~~~~~
+
+All 25 words are written before any is read, so a fault that puts two words on
+one location leaves the value of the later one there. A line stuck high moves
+address 0 onto the location of that line's word, and a line stuck low moves that
+line's word onto address 0. Either way address 0, which is read first, returns
+the value of the line's word, and the line is named. The two cases cannot be told
+apart. A row line stuck low therefore cannot pass by aliasing row 0, as it would
+if each word were read straight after its write. Two lines shorted (wired AND) both
+lose their words to address 0, and the line whose word is written later, the one
+with the higher code, is named.
+
+Pins A0 to A8 carry a row line in ACT and a column line in READ and WRITE, so a
+fault on one of them moves both its words. The column words are written first,
+address 0 then holds the row word, and every address pin Ak is named by its row
+code 3 + k. Codes 16 to 24 are given only when the first wrong word is a column
+word holding no other word's value, which no single stuck or shorted pin causes.
+
+A fault can also change the commands that carry the line. A4 stuck high loads
+CAS latency 3, and calibration then moves one cycle later (7 on the typical
+board), where the test reads correctly and names A4 rather than all 16 DQ lines.
+This is why the test runs after calibration, and why a board that needs cycle 7
+or 8 passes it. A10 stuck high adds auto precharge to every column command. The
+single-word test bursts do not notice it, but the eight-word calibration bursts
+fail and the test runs at the default cycle. A stuck A0, A1 or A2 puts
+calibration words on one column and also fails calibration.
+
+DQ faults
+~~~~~~~~~
+
+A stuck line fails every pattern whose bit on it differs from the stuck level, and
+two shorted lines fail the walking one and the walking zero on both lines, so
+exactly the faulty lines are named. An open line keeps the level last driven on it,
+so a read soon after the pattern's own write would return the right bit. The
+complement written at COMPLEMENT_ADDR just before each read leaves the opposite
+level on the line, and an open line fails all 32 patterns.
+
+A DQ fault changes every address word on its line as well. Because the address
+words are compared only on the other lines, and any two of them differ in at least
+three bits, a word with one or two lines left out is never taken for another. A
+DQ fault therefore names no address line, and an address fault on the same board
+is still named. The address words are read back after the data patterns for this
+reason. When all 16 lines are named the address words are not judged. Most DQ
+faults also fail calibration, and the test then runs at the default cycle, which is
+correct on a board within the corners above. On a board that needs cycle 7 or 8,
+such a fault makes every DQ line read wrong.
+
+Length and refresh
+~~~~~~~~~~~~~~~~~~
+
+A single-word burst takes 7 cycles, set by tRAS and tRP, and each read burst waits
+c - 6 cycles longer at a capture cycle c above 6. At capture cycle c the test
+takes 1,053 + 57 (c - 6) cycles from the end of calibration to sdram_ready, plus 7
+for each refresh given during it. The refresh timer starts at the end of
+calibration, so exactly one refresh falls due 780 cycles into the test and is
+given between two bursts. The test then takes 1,060 cycles (10.60 us) at cycle 6
+and 1,174 cycles (11.74 us) at cycle 8. It is counted in the initialisation time,
+which at full size and cycle 6 becomes 21,180 cycles (211.8 us) from the release of
+rst to sdram_ready, against 20,120 cycles without the test. The longest refresh
+gap, from the second initialisation refresh to the first refresh of the test, is
+8.9 us.
+
 Verification
 ------------
 
@@ -452,18 +623,31 @@ lint-verilator             RTL clean under verilator -Wall
 synth-ecp5                 sdram_unit synthesizes for ECP5 with 39 ODDRX1F and 16 IDDRX1F
 arbiter                    all 64 combinations of requests, urgency and link_active one cycle after the pick,
                            a pick withdrawn with its request or when a link volume opens, and the data routing
-controller                 power-up sequence and wait, calibration to cycle 6, 8 filled rows and 400 random
-                           bursts of 1 to 256 words with random byte masks, data checked, refresh rate and
-                           longest gap, 256-word burst period, no timing error in the model, then a domain
-                           reset that clears the result, initialises the part and calibrates again
+controller                 power-up sequence and wait, calibration to cycle 6, the bus test passing
+                           (8000_0000h) in 146 bursts and the stated length, the address words and the last
+                           pattern pair in memory as tabled, 8 filled rows and 400 random bursts of 1 to 256
+                           words with random byte masks, data checked, refresh rate and longest gap, 256-word
+                           burst period, no timing error in the model, then a domain reset in the middle of a
+                           write burst that clears both results, initialises the part, calibrates and runs the
+                           bus test again
 controller-fast-board      the controller bench with 100 random bursts at the fast corner, cycle 6
 controller-slow-board      the same at the slow corner, cycle 6
 controller-late-board      the same with a read delay of 21.6 ns, cycle 8
-controller-beyond-board    the same with a read delay of 31.6 ns: calibration_failed raised, cycle 6 kept,
-                           every burst still served and the read data check seen to fail
+controller-beyond-board    the same with a read delay of 31.6 ns: calibration_failed raised, cycle 6 kept, the
+                           bus test failed, every burst still served and the read data check seen to fail
+controller-faults          the bus test with each fault of the SDRAM model alone, set before a reset of the
+                           controller (power-up wait 200 cycles): every DQ line stuck low, stuck high and open,
+                           every address and bank line stuck low and stuck high, DQ 2 with DQ 9 and DQ 14 with
+                           DQ 15 shorted, A3 with A11 and BA0 with A7 shorted, 82 faults each giving the result
+                           of the table in Bus test, then the fault removed and the test passing again
+controller-faults-no-      must fail: the open DQ lines against a copy of the controller that skips the
+complement                 complement write, which runs 114 bursts and names address 0 for every open line
+controller-faulty-board    must fail: the controller bench with +sdram_fault=2,5 (DQ 5 stuck high), whose bus
+                           test gives E000_0020h where a good board is expected
 controller-unskewed-board  the bench with zero board delays must fail, because no rising edge then falls inside
                            the returned word (31.0 to 37.5 ns), so calibration fails and read data is wrong
-unit-function              ci sizes: calibration to cycle 6, commit, abort entry, short volume, link fence and
+unit-function              ci sizes: calibration to cycle 6 and the bus test passing, commit, abort entry,
+                           short volume, link fence and
                            a volume straight after it, loads new, unchanged, cut by the render fence and
                            repeated in the first cycle after it, replay of record 0, plane done only with every
                            row in SDRAM, plane freed by the fence, short plane, line-buffer rows over two
@@ -476,6 +660,23 @@ unit-traffic               PANE 384 and an 8,064-word volume at 87.5 MB/s with f
                            the video restarted at four phases across the volume, link FIFO high water per
                            phase, every volume committed, no underrun, no render burst inside a link volume
 =========================  ====================================================================================
+
+Besides the two checks above that must fail in every run, each new check of the bus
+test was seen to fail once on a copy of sdram_ctrl.sv changed as below, with the
+power-up wait at 200 cycles:
+
+===================================  =============================================================
+Change in the copy                   Result
+===================================  =============================================================
+address words compared on all 16     controller-faults (DQ stuck low only): 15 of 16 faults failed,
+DQ lines                             DQ k also naming the line of the first word with bit k set
+words written in code order          controller-faults (address stuck low only): the 9 faults on A0
+                                     to A8 failed, named by their column codes
+refresh timer held until ready       controller: the model's refresh gap check failed
+bus_test_result reset to 8000_0000h  controller: "reset clears the bus test result" failed
+last value bit 1 instead of 0        controller: "bus test words written as tabled" failed on 25
+                                     of 27 words
+===================================  =============================================================
 
 The top-level testbench reads STATUS at the end of every run and checks bits 9
 to 14 (ready, not failed, cycle 6 unless the run says otherwise). The SDRAM model
