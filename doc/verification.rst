@@ -27,7 +27,7 @@ Every model was written for this project. None is taken from a vendor library.
    * - ``tb/models/ecp5_prims.sv``
      - ``EHXPLLL``, ``IDDRX1F`` and ``ODDRX1F`` with the port and parameter names of the Yosys ECP5 cell library
    * - ``tb/models/sdram_model.sv``
-     - 256-Mbit x16 SDR SDRAM with protocol, timing, setup and hold checks
+     - 256-Mbit x16 SDR SDRAM with protocol, timing, setup and hold checks, and board faults
    * - ``tb/models/link_tx.sv``
      - four-lane DDR link transmitter playing ``stream.hex`` on a drifting clock
    * - ``tb/models/qspi_host.sv``
@@ -106,7 +106,8 @@ Read data is driven from tAC after the edge that follows ``READ + CL - 1`` until
 edge. Between tOH and tAC the bus carries unknown values in Icarus and random values in Verilator,
 so a capture in the wrong place gives wrong pixels. DQM masks write bytes at once and read bytes
 two cycles later. The array keeps every bank and column but, when ``MEM_ADDR_BITS`` is below 24,
-only the low rows (ci uses 16 bits, 32 rows a bank).
+only the low rows (ci uses 16 bits, 32 rows a bank). Words written above them go to a table of
+256 entries, so the SDRAM bus test reaches every row line at any size.
 
 Each of the following counts one error, and the first 40 are printed:
 
@@ -119,9 +120,50 @@ Each of the following counts one error, and the first 40 are printed:
 * an unknown ``cke`` or ``cs_n``, or an unknown command, address or unmasked write data with
   ``cs_n`` low;
 * a ``WRITE`` while read data is on the bus, ``cke`` low after initialisation, a burst length
-  other than 1, a CAS latency other than 2 or 3, ``BST``, and an address beyond the modelled rows.
+  other than 1, a CAS latency other than 2 or 3, ``BST``, and a write above the modelled rows once
+  the table is full.
 
 ``report`` prints the command counts, the longest refresh gap and the error count.
+
+The model can also stand for a faulty board. A bench may set its variables ``fault_kind``,
+``fault_line`` and ``fault_line2`` (``int``) hierarchically at any time, and a new value applies
+from the next command. ``+sdram_fault=<kind>,<line>[,<line2>]`` sets them at time 0, and a value
+that is malformed or out of range stops the simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Kind
+     - Fault
+     - Lines
+   * - 0
+     - none
+     -
+   * - 1, 2
+     - DQ line stuck low, stuck high (writes and reads)
+     - DQ 0 to 15
+   * - 3
+     - DQ line open: nothing is stored from it, and a read returns on it the level that the last
+       ``WRITE`` drove (bus hold)
+     - DQ 0 to 15
+   * - 4, 5
+     - address line stuck low, stuck high
+     - 0 to 12 for A0 to A12, 13 for BA0, 14 for BA1
+   * - 6
+     - two DQ lines shorted, wired AND in both directions
+     - ``fault_line`` and ``fault_line2``
+   * - 7
+     - two address lines shorted, wired AND
+     - as kind 4
+
+An address fault acts on every command that carries the line: the row of ``ACT``, the column and
+A10 of ``READ`` and ``WRITE``, A10 of ``PRE``, the bank of every command and the mode register, so
+a stuck A4 changes the CAS latency that the model takes. A mode register with a reserved CAS
+latency leaves the latency unchanged, and any burst length is taken as 1, each with its error as
+above. DQ faults act on what the model stores and drives, not on the FPGA side of the pin. The
+errors that a fault provokes are counted like any other, so a bench that injects one judges the
+design by its own checks rather than by the error count.
 
 Link transmitter
 ~~~~~~~~~~~~~~~~

@@ -57,6 +57,24 @@ module sdram_model #(
                      clock_delay, command_delay, read_delay, t_ac);
     end
 
+    // board faults: a bench may change these at any time, and a new value applies from the next command
+    int fault_kind = 0;
+    int fault_line = 0;
+    int fault_line2 = 0;
+
+    initial begin
+        string text;
+        int fields;
+        if ($value$plusargs("sdram_fault=%s", text)) begin
+            fields = $sscanf(text, "%d,%d,%d", fault_kind, fault_line, fault_line2);
+            if (fields < 2 || fault_kind < 0 || fault_kind > 7 || fault_line < 0 || fault_line2 < 0
+                || fault_line > (fault_kind >= 4 && fault_kind != 6 ? 14 : 15)
+                || fault_line2 > (fault_kind == 7 ? 14 : 15) || (fault_kind >= 6 && fields < 3))
+                $fatal(1, "sdram_model: +sdram_fault=%s is not <kind>,<line>[,<line2>] with the ranges of the model", text);
+            $display("sdram_model: fault kind %0d on line %0d (second line %0d)", fault_kind, fault_line, fault_line2);
+        end
+    end
+
     logic        clock_late = 1'b0;
     logic [21:0] command_late;
     logic [15:0] data_late;
@@ -180,8 +198,30 @@ module sdram_model #(
         assign {dq_out_pin, dq_enable_pin} = {dq_out, dq_enable};
     end
 
-    assign dq_pin[7:0] = dq_enable_pin[0] ? dq_out_pin[7:0] : 8'hzz;
-    assign dq_pin[15:8] = dq_enable_pin[1] ? dq_out_pin[15:8] : 8'hzz;
+    // an open line returns the level that the last write left on it (bus hold)
+    bit          open_level = 1'b0;
+    logic [15:0] dq_out_faulted;
+
+    function automatic logic [15:0] read_fault(input logic [15:0] value, input bit held, input int kind,
+                                               input int line, input int line2);
+        logic [15:0] result;
+        result = value;
+        case (kind)
+            1: result[line] = 1'b0;
+            2: result[line] = 1'b1;
+            3: result[line] = held;
+            6: begin
+                result[line] = value[line] & value[line2];
+                result[line2] = value[line] & value[line2];
+            end
+            default: ;
+        endcase
+        return result;
+    endfunction
+
+    assign dq_out_faulted = read_fault(dq_out_pin, open_level, fault_kind, fault_line, fault_line2);
+    assign dq_pin[7:0] = dq_enable_pin[0] ? dq_out_faulted[7:0] : 8'hzz;
+    assign dq_pin[15:8] = dq_enable_pin[1] ? dq_out_faulted[15:8] : 8'hzz;
 
     initial begin
         dq_out = '0;
@@ -225,18 +265,77 @@ module sdram_model #(
         return int'({address[23:22], address[9 +: ROW_KEEP], address[8:0]});
     endfunction
 
+    // words beyond the kept rows go to a small table, so that a reduced array still holds the bus test
+    localparam int BEYOND_WORDS = 256;
+    bit [23:0] beyond_address [0:BEYOND_WORDS-1];
+    bit [15:0] beyond_value [0:BEYOND_WORDS-1];
+    int        beyond_used = 0;
+
+    function automatic int beyond_index(input bit [23:0] address);
+        for (int i = 0; i < beyond_used; i++)
+            if (beyond_address[i] == address) return i;
+        return -1;
+    endfunction
+
     function automatic bit [15:0] peek(input bit [23:0] address);
         int index;
         index = array_index(address);
-        if (index < 0) return 16'h0000;
-        return mem[index];
+        if (index >= 0) return mem[index];
+        index = beyond_index(address);
+        return index < 0 ? 16'h0000 : beyond_value[index];
     endfunction
 
     task automatic poke(input bit [23:0] address, input bit [15:0] value);
         int index;
         index = array_index(address);
-        if (index >= 0) mem[index] = value;
+        if (index >= 0) begin
+            mem[index] = value;
+        end else begin
+            index = beyond_index(address);
+            if (index < 0 && beyond_used == BEYOND_WORDS) begin
+                error($sformatf("address %06h beyond the modelled rows and the table is full", address));
+            end else begin
+                if (index < 0) begin
+                    index = beyond_used;
+                    beyond_used++;
+                    beyond_address[index] = address;
+                end
+                beyond_value[index] = value;
+            end
+        end
     endtask
+
+    // {BA1, BA0, A12..A0}, as the fault lines are numbered
+    function automatic bit [14:0] address_fault(input bit [14:0] lines);
+        bit [14:0] result;
+        result = lines;
+        case (fault_kind)
+            4: result[fault_line] = 1'b0;
+            5: result[fault_line] = 1'b1;
+            7: begin
+                result[fault_line] = lines[fault_line] & lines[fault_line2];
+                result[fault_line2] = lines[fault_line] & lines[fault_line2];
+            end
+            default: ;
+        endcase
+        return result;
+    endfunction
+
+    function automatic bit [15:0] write_fault(input bit [15:0] value, input bit [15:0] stored);
+        bit [15:0] result;
+        result = value;
+        case (fault_kind)
+            1: result[fault_line] = 1'b0;
+            2: result[fault_line] = 1'b1;
+            3: result[fault_line] = stored[fault_line];
+            6: begin
+                result[fault_line] = value[fault_line] & value[fault_line2];
+                result[fault_line2] = value[fault_line] & value[fault_line2];
+            end
+            default: ;
+        endcase
+        return result;
+    endfunction
 
     // setup and hold of command and data inputs
     real command_change = -1.0e9;
@@ -298,6 +397,9 @@ module sdram_model #(
         bit [3:0] command;
         bit [23:0] address;
         bit [15:0] data;
+        bit [15:0] received;
+        bit [1:0] bank;
+        bit [12:0] row_column;
         int b;
 
         now = $realtime;
@@ -328,7 +430,8 @@ module sdram_model #(
         command = {cs_n, ras_n, cas_n, we_n};
         command_edge = !cs_n;
         write_edge = 1'b0;
-        b = int'(ba);
+        {bank, row_column} = address_fault({ba, a});
+        b = int'(bank);
 
         if (!cs_n && unknown(64'({ras_n, cas_n, we_n, ba, a})))
             error("command or address unknown with cs_n low");
@@ -367,7 +470,7 @@ module sdram_model #(
                     if (now - last_ref_time < T_RFC - 0.001)
                         error($sformatf("tRFC violated by ACT (%0.3f ns)", now - last_ref_time));
                     bank_open[b] = 1'b1;
-                    bank_row[b] = a;
+                    bank_row[b] = row_column;
                     bank_act_time[b] = now;
                     last_act_time = now;
                 end
@@ -378,9 +481,7 @@ module sdram_model #(
                     end else begin
                         if (now - bank_act_time[b] < T_RCD - 0.001)
                             error($sformatf("tRCD violated on bank %0d (%0.3f ns)", b, now - bank_act_time[b]));
-                        address = word_address(ba, bank_row[b], a[8:0]);
-                        if (array_index(address) < 0)
-                            error($sformatf("address %06h outside the modelled array", address));
+                        address = word_address(bank, bank_row[b], row_column[8:0]);
                         if (command[0]) begin
                             reads++;
                             pipe_valid[cas_latency - 2] = 1'b1;
@@ -394,12 +495,14 @@ module sdram_model #(
                             if (unknown(64'(dq & {{8{!dqm[1]}}, {8{!dqm[0]}}})))
                                 error("write data unknown");
                             data = peek(address);
-                            if (!dqm[0]) data[7:0] = dq[7:0];
-                            if (!dqm[1]) data[15:8] = dq[15:8];
+                            received = write_fault(dq, data);
+                            open_level = dq[fault_line];
+                            if (!dqm[0]) data[7:0] = received[7:0];
+                            if (!dqm[1]) data[15:8] = received[15:8];
                             poke(address, data);
                             bank_write_time[b] = now;
                         end
-                        if (a[10]) begin
+                        if (row_column[10]) begin
                             if (command[0]) begin
                                 bank_open[b] = 1'b0;
                                 bank_pre_time[b] = now;
@@ -411,7 +514,7 @@ module sdram_model #(
                     end
                 end
                 3'b010: begin
-                    if (a[10]) begin
+                    if (row_column[10]) begin
                         for (int i = 0; i < 4; i++) precharge_bank(i, now);
                         if (!init_done) init_precharged = 1'b1;
                     end else begin
@@ -440,11 +543,11 @@ module sdram_model #(
                     check_bank_idle_all("MRS");
                     if (now - last_ref_time < T_RFC - 0.001)
                         error("tRFC violated by MRS");
-                    if (a[2:0] != 3'b000)
-                        error($sformatf("burst length code %0d (the model supports 1 only)", a[2:0]));
-                    if (a[6:4] == 3'd2 || a[6:4] == 3'd3) cas_latency = int'(a[6:4]);
-                    else error($sformatf("CAS latency code %0d", a[6:4]));
-                    if (a[8:7] != 2'b00) error("MRS operating mode not standard");
+                    if (row_column[2:0] != 3'b000)
+                        error($sformatf("burst length code %0d (the model supports 1 only)", row_column[2:0]));
+                    if (row_column[6:4] == 3'd2 || row_column[6:4] == 3'd3) cas_latency = int'(row_column[6:4]);
+                    else error($sformatf("CAS latency code %0d", row_column[6:4]));
+                    if (row_column[8:7] != 2'b00) error("MRS operating mode not standard");
                     if (!init_done && !init_precharged) error("MRS before the initial PALL");
                     mode_set = 1'b1;
                     mrs_edge = edge_count;
