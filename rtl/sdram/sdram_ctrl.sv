@@ -42,11 +42,11 @@ module sdram_ctrl #(
   output logic [1:0]  phy_rd_id,
   output logic        phy_rd_check,
   output logic [SELECT_BITS-1:0] phy_capture,
-
   input  logic        check_valid,
   input  logic [15:0] check_data,
   output logic [3:0]  capture_cycle,
-  output logic        calibration_failed
+  output logic        calibration_failed,
+  output logic [31:0] bus_test_result
 );
 
   // {cs_n, ras_n, cas_n, we_n}
@@ -86,16 +86,8 @@ module sdram_ctrl #(
   endfunction
 
   typedef enum logic [3:0] {
-    S_POWER_UP,
-    S_INIT_PRE,
-    S_INIT_REF1,
-    S_INIT_REF2,
-    S_INIT_MRS,
-    S_IDLE,
-    S_ACTIVATE,
-    S_COLUMN,
-    S_PRECHARGE,
-    S_WAIT
+    S_POWER_UP, S_INIT_PRE, S_INIT_REF1, S_INIT_REF2, S_INIT_MRS,
+    S_IDLE, S_ACTIVATE, S_COLUMN, S_PRECHARGE, S_WAIT
   } state_t;
 
   state_t                state;
@@ -128,6 +120,14 @@ module sdram_ctrl #(
   logic [15:0]            mismatch;
   logic [WAIT_BITS-1:0]   read_wait;
 
+  // bus test
+  logic                   testing;
+  logic                   test_launch;
+  logic                   test_write;
+  logic [23:0]            test_address;
+  logic [15:0]            test_data;
+  logic                   test_finished;
+
   assign check_launch = calibrating && !check_pending && check_step <= STEP_BITS'(CANDIDATES);
   assign check_done   = check_pending && settle == SETTLE_BITS'(1);
   assign pass_middle  = SELECT_BITS'(({1'b0, pass_first} + {1'b0, pass_last}) >> 1);
@@ -152,7 +152,7 @@ module sdram_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !ready) begin
+    if (rst || !(ready || testing)) begin
       refresh_timer <= '0;
       refresh_owed  <= 3'd0;
     end else begin
@@ -184,7 +184,7 @@ module sdram_ctrl #(
       state         <= S_POWER_UP;
       init_count    <= INIT_BITS'(INIT_CYCLES);
       wait_count    <= '0;
-      ready         <= 1'b0;
+      testing       <= 1'b0;
       burst_write   <= 1'b0;
       burst_bank    <= 2'd0;
       burst_column  <= 9'd0;
@@ -224,7 +224,7 @@ module sdram_ctrl #(
       oe_hold       <= 1'b0;
 
       // the column picks the pattern word, so CHECK_ADDR must be a multiple of eight
-      pattern_word  <= pattern(burst_column[2:0] + 3'(state == S_COLUMN));
+      pattern_word  <= testing ? test_data : pattern(burst_column[2:0] + 3'(state == S_COLUMN));
       if (init_count != '0)
         init_count <= init_count - 1'b1;
       if (wait_count != '0)
@@ -247,7 +247,7 @@ module sdram_ctrl #(
       end
       if (calibrating && check_step == STEP_BITS'(CANDIDATES + 1)) begin
         calibrating        <= 1'b0;
-        ready              <= 1'b1;
+        testing            <= 1'b1;
         calibration_failed <= !pass_seen;
         phy_capture        <= pass_seen ? pass_middle : DEFAULT_SELECT;
         capture_cycle      <= pass_seen ? 4'(CAPTURE_FIRST) + 4'(pass_middle) : 4'(CAPTURE_DEFAULT);
@@ -321,6 +321,19 @@ module sdram_ctrl #(
               check_pending <= 1'b1;
               if (check_step != '0)
                 phy_capture <= SELECT_BITS'(check_step - 1'b1);
+            end else if (test_launch) begin
+              phy_cmd       <= CMD_ACT;
+              phy_ba        <= test_address[23:22];
+              phy_addr      <= test_address[21:9];
+              burst_write   <= test_write;
+              port_write    <= 1'b0;
+              burst_bank    <= test_address[23:22];
+              burst_column  <= test_address[8:0];
+              burst_left    <= 9'd1;
+              burst_id      <= 2'd0;
+              ras_age       <= 4'd1;
+              wait_count    <= WAIT_BITS'(T_RCD - 2);
+              state         <= S_ACTIVATE;
             end else if (accept) begin
               phy_cmd      <= CMD_ACT;
               phy_ba       <= req_addr[23:22];
@@ -345,10 +358,10 @@ module sdram_ctrl #(
           phy_cmd      <= burst_write ? CMD_WRITE : CMD_READ;
           phy_ba       <= burst_bank;
           phy_addr     <= {4'b0000, burst_column};
-          phy_dq       <= calibrating ? pattern_word : wr_data;
+          phy_dq       <= calibrating || testing ? pattern_word : wr_data;
           phy_dqm      <= {2{port_write && wr_mask}};
-          phy_rd_tag   <= !burst_write && !calibrating;
-          phy_rd_check <= !burst_write && calibrating;
+          phy_rd_tag   <= !burst_write && !calibrating && !testing;
+          phy_rd_check <= !burst_write && (calibrating || testing);
           phy_rd_id    <= burst_id;
           burst_column <= burst_column + 9'd1;
           burst_left   <= burst_left - 9'd1;
@@ -374,6 +387,9 @@ module sdram_ctrl #(
         default:
           state <= S_IDLE;
       endcase
+
+      if (test_finished)
+        testing <= 1'b0;
     end
   end
 
@@ -394,5 +410,200 @@ module sdram_ctrl #(
       check_bad <= check_done ? 1'b0 : check_bad | (mismatch != 16'd0);
     end
   end
+
+  // bus test
+  localparam int WORDS    = 25;
+  localparam int PATTERNS = 32;
+  localparam int RETURNS  = PATTERNS + WORDS;
+  localparam logic [23:0] PATTERN_ADDR    = {2'b11, 13'h1555, 9'h155};
+  localparam logic [23:0] COMPLEMENT_ADDR = {2'b11, 13'h0AAA, 9'h0AA};
+
+  // words go out as address 0, the bank lines, the column lines and then the row lines, so that a pin that
+  // carries both a row and a column line is found holding its row word
+  function automatic logic [4:0] word_code(input logic [4:0] order);
+    if (order < 5'd3)
+      return order;
+    if (order < 5'd12)
+      return order + 5'd13;
+    return order - 5'd9;
+  endfunction
+
+  function automatic logic [23:0] word_address(input logic [4:0] order);
+    logic [23:0] address;
+    address = 24'd0;
+    for (int k = 0; k < 9; k++)
+      address[k] = order == 5'(3 + k);
+    for (int k = 0; k < 13; k++)
+      address[9 + k] = order == 5'(12 + k);
+    address[22] = order == 5'd1;
+    address[23] = order == 5'd2;
+    return address;
+  endfunction
+
+  // three copies of the code keep any two words apart in at least three bits
+  function automatic logic [15:0] word_value(input logic [4:0] code);
+    return {code, ~code, code, 1'b0};
+  endfunction
+
+  function automatic logic [15:0] data_pattern(input logic [4:0] index);
+    return index[4] ? ~(16'd1 << index[3:0]) : 16'd1 << index[3:0];
+  endfunction
+
+  typedef enum logic [1:0] {
+    WORD_WRITE, PATTERN_CHECK, WORD_READ, SEQUENCE_END
+  } test_phase_t;
+
+  test_phase_t test_phase;
+  logic [4:0]  test_item;
+  logic [1:0]  test_part;
+  logic        test_prepare;
+  logic        test_start;
+  logic        test_taken;
+
+  assign test_start = calibrating && check_step == STEP_BITS'(CANDIDATES + 1);
+  assign test_taken = test_launch && state == S_IDLE && wait_count == '0 && !refresh_due && !check_launch;
+
+  // pattern_word takes this until the column command, so the step moves on only after it
+  assign test_data = test_phase == WORD_WRITE ? word_value(word_code(test_item)) :
+                     test_part == 2'd1 ? ~data_pattern(test_item) : data_pattern(test_item);
+
+  // sequence, one single-word burst at a time
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_phase   <= WORD_WRITE;
+      test_item    <= 5'd0;
+      test_part    <= 2'd0;
+      test_prepare <= 1'b0;
+      test_launch  <= 1'b0;
+      test_write   <= 1'b0;
+      test_address <= 24'd0;
+    end else begin
+      test_prepare <= test_start;
+      if (test_taken)
+        test_launch <= 1'b0;
+
+      if (testing && state == S_COLUMN) begin
+        test_prepare <= 1'b1;
+        case (test_phase)
+          WORD_WRITE: begin
+            test_item <= test_item + 5'd1;
+            if (test_item == 5'(WORDS - 1)) begin
+              test_item  <= 5'd0;
+              test_phase <= PATTERN_CHECK;
+            end
+          end
+
+          PATTERN_CHECK: begin
+            test_part <= test_part + 2'd1;
+            if (test_part == 2'd2) begin
+              test_part <= 2'd0;
+              test_item <= test_item + 5'd1;
+              if (test_item == 5'(PATTERNS - 1)) begin
+                test_item  <= 5'd0;
+                test_phase <= WORD_READ;
+              end
+            end
+          end
+
+          default: begin
+            test_item <= test_item + 5'd1;
+            if (test_item == 5'(WORDS - 1))
+              test_phase <= SEQUENCE_END;
+          end
+        endcase
+      end
+
+      if (test_prepare) begin
+        test_launch  <= test_phase != SEQUENCE_END;
+        test_write   <= test_phase == WORD_WRITE || (test_phase == PATTERN_CHECK && test_part != 2'd2);
+        test_address <= word_address(test_item);
+        if (test_phase == PATTERN_CHECK)
+          test_address <= test_part == 2'd1 ? COMPLEMENT_ADDR : PATTERN_ADDR;
+      end
+    end
+  end
+
+  // read-back checks
+  typedef enum logic [1:0] {
+    CHECK_RETURNS, CHECK_NAMING, CHECK_DONE
+  } check_phase_t;
+
+  check_phase_t check_phase;
+  logic [5:0]   returned;
+  logic [4:0]   returned_code;
+  logic [15:0]  expected;
+  logic [15:0]  dq_lines;
+  logic         address_fault;
+  logic [4:0]   wrong_code;
+  logic [15:0]  wrong_value;
+  logic [4:0]   scan_code;
+  logic         named;
+  logic [4:0]   named_code;
+  logic         pattern_return;
+  logic         word_return;
+
+  assign returned_code  = word_code(returned[4:0]);
+  assign expected       = returned[5] ? word_value(returned_code) : data_pattern(returned[4:0]);
+  assign pattern_return = testing && check_valid && check_phase == CHECK_RETURNS && !returned[5];
+  assign word_return    = testing && check_valid && check_phase == CHECK_RETURNS && returned[5];
+
+  // an address word is judged only on the lines that no data pattern has named, so a DQ fault alone never
+  // names an address line. the flags are folded rather than set in a branch, so that an unknown word in
+  // simulation reaches the result
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_phase   <= CHECK_RETURNS;
+      returned      <= 6'd0;
+      dq_lines      <= 16'd0;
+      address_fault <= 1'b0;
+      wrong_code    <= 5'd0;
+      wrong_value   <= 16'd0;
+      scan_code     <= 5'd0;
+      named         <= 1'b0;
+      named_code    <= 5'd0;
+      test_finished <= 1'b0;
+      ready         <= 1'b0;
+    end else begin
+      test_finished <= 1'b0;
+
+      if (pattern_return || word_return)
+        returned <= returned + 6'd1;
+      dq_lines      <= dq_lines | (pattern_return ? check_data ^ expected : 16'd0);
+      address_fault <= address_fault | (word_return && ((check_data ^ expected) & ~dq_lines) != 16'd0);
+      if (word_return && !address_fault) begin
+        wrong_code  <= returned_code;
+        wrong_value <= check_data;
+      end
+
+      // find whose value the first wrong word holds, one candidate a cycle
+      case (check_phase)
+        CHECK_RETURNS:
+          if (returned == 6'(RETURNS)) begin
+            check_phase <= CHECK_NAMING;
+            named_code  <= wrong_code;
+          end
+
+        CHECK_NAMING: begin
+          if (!named && ((wrong_value ^ word_value(scan_code)) & ~dq_lines) == 16'd0) begin
+            named      <= 1'b1;
+            named_code <= scan_code;
+          end
+          scan_code <= scan_code + 5'd1;
+          if (scan_code == 5'(WORDS - 1)) begin
+            check_phase   <= CHECK_DONE;
+            test_finished <= 1'b1;
+          end
+        end
+
+        default: ;
+      endcase
+
+      if (test_finished)
+        ready <= 1'b1;
+    end
+  end
+
+  assign bus_test_result = ready ? {1'b1, address_fault || dq_lines != 16'd0, dq_lines != 16'd0, address_fault,
+                                    7'd0, address_fault ? named_code : 5'd0, dq_lines} : 32'd0;
 
 endmodule

@@ -76,6 +76,7 @@ module sdram_unit #(
   output logic                        sdram_ready,
   output logic [3:0]                  read_capture,
   output logic                        calibration_failed,
+  output logic [31:0]                 bus_test_result,
   output logic                        newest_valid,
   output logic [31:0]                 newest_record,
   output logic                        replay_active,
@@ -255,7 +256,7 @@ module sdram_unit #(
     .phy_dq(phy_dq), .phy_dq_oe(phy_dq_oe), .phy_rd_tag(phy_rd_tag), .phy_rd_id(phy_rd_id),
     .phy_rd_check(phy_rd_check), .phy_capture(phy_capture),
     .check_valid(check_valid), .check_data(rd_data),
-    .capture_cycle(read_capture), .calibration_failed(calibration_failed)
+    .capture_cycle(read_capture), .calibration_failed(calibration_failed), .bus_test_result(bus_test_result)
   );
 
   sdram_phy #(.CAPTURE_FIRST(CAPTURE_FIRST), .CAPTURE_LAST(CAPTURE_LAST)) phy (

@@ -318,7 +318,7 @@ module slab_top #(
         .sdram_ready(sdram_ready), .read_capture(sdram_read_capture),
         .calibration_failed(sdram_calibration_failed), .newest_valid(newest_valid), .newest_record(newest_record),
         .replay_active(replay_active), .records_committed(), .ring_aborts(ring_aborts),
-        .link_high_water(link_high_water), .load_count(), .planes_written(planes_written)
+        .link_high_water(link_high_water), .load_count(), .planes_written(planes_written), .bus_test_result()
     );
 
     // render unit
