@@ -10,8 +10,9 @@ SDRAM_TRAFFIC := -Ptb_sdram_unit.BEAMS=12 -Ptb_sdram_unit.SAMPLES=112 -Ptb_sdram
                  -Ptb_sdram_unit.RING_SLOTS=4 -Ptb_sdram_unit.TRAFFIC=1 -Ptb_sdram_unit.PHASES=4
 SDRAM_UNIT_FILES := -s tb_sdram_unit $(SDRAM_TB)/tb_sdram_unit.sv $(SDRAM_TB)/sdram_board.sv $(SDRAM_MODELS) \
                     $(SDRAM_COMMON) $(SDRAM_RTL)
-SDRAM_CTRL_FILES := -s tb_sdram_ctrl $(SDRAM_TB)/tb_sdram_ctrl.sv $(SDRAM_TB)/sdram_board.sv $(SDRAM_MODELS) \
-                    rtl/sdram/sdram_ctrl.sv rtl/sdram/sdram_phy.sv
+SDRAM_CTRL_BENCH := -s tb_sdram_ctrl $(SDRAM_TB)/tb_sdram_ctrl.sv $(SDRAM_TB)/sdram_board.sv $(SDRAM_MODELS) \
+                    rtl/sdram/sdram_phy.sv
+SDRAM_CTRL_FILES := $(SDRAM_CTRL_BENCH) rtl/sdram/sdram_ctrl.sv
 
 # board corners of doc/sdram.rst: clock, command and read delay, tAC, expected capture cycle (0 for a failed calibration)
 SDRAM_FAST := 2.8 2.8 1.1 2.5 6
@@ -23,6 +24,17 @@ corner = $(foreach p,$(join $(addprefix -P$(1).,CLOCK_DELAY= COMMAND_DELAY= READ
 
 sdram_ctrl_corner = "$(SDRAM_IVERILOG) $(call corner,tb_sdram_ctrl,$(2)) -Ptb_sdram_ctrl.BURSTS=100 \
   -o $(SDRAM_BUILD)/tb_sdram_ctrl_$(1).vvp $(SDRAM_CTRL_FILES) && vvp -n $(SDRAM_BUILD)/tb_sdram_ctrl_$(1).vvp"
+# bus test against one board fault at a time (fault groups of tb_sdram_ctrl.sv), with a short power-up wait
+sdram_ctrl_faults = "$(SDRAM_IVERILOG) -Ptb_sdram_ctrl.INIT_CYCLES=200 -Ptb_sdram_ctrl.FAULT_GROUPS=$(2) \
+  -o $(SDRAM_BUILD)/tb_sdram_ctrl_$(1).vvp $(SDRAM_CTRL_BENCH) $(3) && vvp -n $(SDRAM_BUILD)/tb_sdram_ctrl_$(1).vvp"
+
+# the controller without the complement write, which must miss every open DQ line
+SDRAM_NO_COMPLEMENT := $(SDRAM_BUILD)/no-complement/sdram_ctrl.sv
+
+$(SDRAM_NO_COMPLEMENT): rtl/sdram/sdram_ctrl.sv
+	mkdir -p $(@D)
+	sed -e "s/test_part <= test_part + 2'd1;/test_part <= test_part + 2'd2;/" $< > $@
+
 sdram_unit_corner = "$(SDRAM_IVERILOG) $(call corner,tb_sdram_unit,$(2)) \
   -o $(SDRAM_BUILD)/tb_sdram_unit_$(1).vvp $(SDRAM_UNIT_FILES) && vvp -n $(SDRAM_BUILD)/tb_sdram_unit_$(1).vvp"
 
@@ -40,7 +52,7 @@ synth-sdram:
 	mkdir -p $(SDRAM_BUILD)
 	yosys -q -l $(SDRAM_BUILD)/synth.log -p '$(SDRAM_SYNTH)'
 
-test-sdram:
+test-sdram: $(SDRAM_NO_COMPLEMENT)
 	mkdir -p $(SDRAM_BUILD)
 	python3 $(SDRAM_TB)/run_checks.py --timeout 1200 --log $(SDRAM_BUILD) \
 	  lint-verilator "$(MAKE) -s -f mk/sdram.mk lint-sdram && echo 'lint: 1 passed, 0 failed'" \
@@ -51,6 +63,9 @@ test-sdram:
 	  controller-slow-board $(call sdram_ctrl_corner,slow,$(SDRAM_SLOW)) \
 	  controller-late-board $(call sdram_ctrl_corner,late,$(SDRAM_LATE)) \
 	  controller-beyond-board $(call sdram_ctrl_corner,beyond,$(SDRAM_BEYOND)) \
+	  controller-faults $(call sdram_ctrl_faults,faults,63,rtl/sdram/sdram_ctrl.sv) \
+	  "!controller-faults-no-complement" $(call sdram_ctrl_faults,no_complement,4,$(SDRAM_NO_COMPLEMENT)) \
+	  "!controller-faulty-board" "$(SDRAM_IVERILOG) -Ptb_sdram_ctrl.INIT_CYCLES=200 -Ptb_sdram_ctrl.BURSTS=0 -o $(SDRAM_BUILD)/tb_sdram_ctrl_faulty.vvp $(SDRAM_CTRL_FILES) && vvp -n $(SDRAM_BUILD)/tb_sdram_ctrl_faulty.vvp +sdram_fault=2,5" \
 	  "!controller-unskewed-board" "$(SDRAM_IVERILOG) -Ptb_sdram_ctrl.CLOCK_DELAY=0.0 -Ptb_sdram_ctrl.COMMAND_DELAY=0.0 -Ptb_sdram_ctrl.READ_DELAY=0.0 -o $(SDRAM_BUILD)/tb_sdram_ctrl_unskewed.vvp $(SDRAM_CTRL_FILES) && vvp -n $(SDRAM_BUILD)/tb_sdram_ctrl_unskewed.vvp" \
 	  unit-function "$(SDRAM_IVERILOG) -o $(SDRAM_BUILD)/tb_sdram_unit.vvp $(SDRAM_UNIT_FILES) && vvp -n $(SDRAM_BUILD)/tb_sdram_unit.vvp" \
 	  unit-fast-board $(call sdram_unit_corner,fast,$(SDRAM_FAST)) \

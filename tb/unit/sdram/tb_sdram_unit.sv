@@ -123,6 +123,7 @@ module tb_sdram_unit #(
   logic [3:0]  read_capture;
   logic [31:0] newest_record, records_committed, ring_aborts, load_count, planes_written;
   logic [12:0] link_high_water;
+  logic [31:0] bus_test_result;
 
   wire         pin_clk, pin_cke, pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n;
   wire  [1:0]  pin_ba, pin_dqm;
@@ -156,7 +157,8 @@ module tb_sdram_unit #(
     .sdram_ready(sdram_ready), .read_capture(read_capture), .calibration_failed(calibration_failed),
     .newest_valid(newest_valid), .newest_record(newest_record),
     .replay_active(replay_active), .records_committed(records_committed), .ring_aborts(ring_aborts),
-    .link_high_water(link_high_water), .load_count(load_count), .planes_written(planes_written)
+    .link_high_water(link_high_water), .load_count(load_count), .planes_written(planes_written),
+    .bus_test_result(bus_test_result)
   );
 
   wire         mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n;
@@ -422,9 +424,11 @@ module tb_sdram_unit #(
     repeat (5) @(posedge clk);
     rst = 1'b0;
     wait (sdram_ready);
+    @(negedge clk);
     check(!calibration_failed && read_capture == 4'(EXPECT_CAPTURE),
           $sformatf("read calibration picks cycle %0d (%0d, failed %0d)", EXPECT_CAPTURE, read_capture,
                     calibration_failed));
+    check(bus_test_result === 32'h8000_0000, $sformatf("bus test done and passed (BUS_TEST %h)", bus_test_result));
 
     if (TRAFFIC != 0) run_traffic();
     else run_function();
