@@ -462,7 +462,7 @@ Sequence
 
 Every burst is a single word (ACT, WRITE or READ, PRE), 146 bursts in all. Test
 reads carry the calibration tag through the phy (check_valid), so no port engine
-sees them. Each address word has one address line high, and its value is
+sees them. Every address word but address 0 has one address line high, and its value is
 {code, ~code, code, 0} in fields of 5, 5, 5 and 1 bits, where the code is the line
 code of the result. Any two values therefore differ in at least three bits.
 
@@ -526,9 +526,10 @@ Each data pattern read back sets its wrong bits in 15:0. Each address word is th
 compared with its own value on the DQ lines that 15:0 does not name, and any
 difference there sets bit 28. The first address word in read order that differs
 names the line. If it holds the value of another test word on those DQ lines, the
-line of that word is named, otherwise its own line (0 for address 0). The compares
-take registered words only and fold into registered flags, so none of them lies on
-the command path, and bus_test_result reads 0 until the test ends.
+line of that word is named, otherwise its own line (0 for address 0). Every compare
+is registered per bit and folded in the next cycle, like those of calibration, so
+none of them lies on the command path. bus_test_result reads 0 until the test
+ends.
 
 The single faults give these results:
 
@@ -597,12 +598,12 @@ Length and refresh
 
 A single-word burst takes 7 cycles, set by tRAS and tRP, and each read burst waits
 c - 6 cycles longer at a capture cycle c above 6. At capture cycle c the test
-takes 1,053 + 57 (c - 6) cycles from the end of calibration to sdram_ready, plus 7
+takes 1,055 + 57 (c - 6) cycles from the end of calibration to sdram_ready, plus 7
 for each refresh given during it. The refresh timer starts at the end of
 calibration, so exactly one refresh falls due 780 cycles into the test and is
-given between two bursts. The test then takes 1,060 cycles (10.60 us) at cycle 6
-and 1,174 cycles (11.74 us) at cycle 8. It is counted in the initialisation time,
-which at full size and cycle 6 becomes 21,180 cycles (211.8 us) from the release of
+given between two bursts. The test then takes 1,062 cycles (10.62 us) at cycle 6
+and 1,176 cycles (11.76 us) at cycle 8. It is counted in the initialisation time,
+which at full size and cycle 6 becomes 21,182 cycles (211.8 us) from the release of
 rst to sdram_ready, against 20,120 cycles without the test. The longest refresh
 gap, from the second initialisation refresh to the first refresh of the test, is
 8.9 us.

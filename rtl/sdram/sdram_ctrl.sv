@@ -463,10 +463,6 @@ module sdram_ctrl #(
   assign test_start = calibrating && check_step == STEP_BITS'(CANDIDATES + 1);
   assign test_taken = test_launch && state == S_IDLE && wait_count == '0 && !refresh_due && !check_launch;
 
-  // pattern_word takes this until the column command, so the step moves on only after it
-  assign test_data = test_phase == WORD_WRITE ? word_value(word_code(test_item)) :
-                     test_part == 2'd1 ? ~data_pattern(test_item) : data_pattern(test_item);
-
   // sequence, one single-word burst at a time
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -477,11 +473,13 @@ module sdram_ctrl #(
       test_launch  <= 1'b0;
       test_write   <= 1'b0;
       test_address <= 24'd0;
+      test_data    <= 16'd0;
     end else begin
       test_prepare <= test_start;
       if (test_taken)
         test_launch <= 1'b0;
 
+      // pattern_word takes test_data until the column command, so the step moves on only after it
       if (testing && state == S_COLUMN) begin
         test_prepare <= 1'b1;
         case (test_phase)
@@ -517,8 +515,11 @@ module sdram_ctrl #(
         test_launch  <= test_phase != SEQUENCE_END;
         test_write   <= test_phase == WORD_WRITE || (test_phase == PATTERN_CHECK && test_part != 2'd2);
         test_address <= word_address(test_item);
-        if (test_phase == PATTERN_CHECK)
+        test_data    <= word_value(word_code(test_item));
+        if (test_phase == PATTERN_CHECK) begin
           test_address <= test_part == 2'd1 ? COMPLEMENT_ADDR : PATTERN_ADDR;
+          test_data    <= test_part == 2'd1 ? ~data_pattern(test_item) : data_pattern(test_item);
+        end
       end
     end
   end
@@ -530,73 +531,90 @@ module sdram_ctrl #(
 
   check_phase_t check_phase;
   logic [5:0]   returned;
-  logic [4:0]   returned_code;
   logic [15:0]  expected;
-  logic [15:0]  dq_lines;
-  logic         address_fault;
-  logic [4:0]   wrong_code;
-  logic [15:0]  wrong_value;
-  logic [4:0]   scan_code;
-  logic         named;
-  logic [4:0]   named_code;
   logic         pattern_return;
   logic         word_return;
+  logic [15:0]  miss;
+  logic         pattern_miss;
+  logic         word_miss;
+  logic [15:0]  dq_lines;
+  logic         address_fault;
+  logic [4:0]   wrong_order;
+  logic [15:0]  wrong_value;
+  logic [4:0]   scan_code;
+  logic         scan_miss;
+  logic         named;
+  logic [4:0]   named_code;
 
-  assign returned_code  = word_code(returned[4:0]);
-  assign expected       = returned[5] ? word_value(returned_code) : data_pattern(returned[4:0]);
   assign pattern_return = testing && check_valid && check_phase == CHECK_RETURNS && !returned[5];
   assign word_return    = testing && check_valid && check_phase == CHECK_RETURNS && returned[5];
 
-  // an address word is judged only on the lines that no data pattern has named, so a DQ fault alone never
-  // names an address line. the flags are folded rather than set in a branch, so that an unknown word in
-  // simulation reaches the result
+  // every compare is registered per bit and folded a cycle later, like the calibration's. an address word
+  // is judged only on the lines that no data pattern has named, so a DQ fault alone never names an address
+  // line, and the flags are folded rather than set in a branch, so that an unknown word in simulation
+  // reaches the result
   always_ff @(posedge clk) begin
     if (rst) begin
       check_phase   <= CHECK_RETURNS;
       returned      <= 6'd0;
+      expected      <= 16'd0;
+      miss          <= 16'd0;
+      pattern_miss  <= 1'b0;
+      word_miss     <= 1'b0;
       dq_lines      <= 16'd0;
       address_fault <= 1'b0;
-      wrong_code    <= 5'd0;
+      wrong_order   <= 5'd0;
       wrong_value   <= 16'd0;
       scan_code     <= 5'd0;
+      scan_miss     <= 1'b0;
       named         <= 1'b0;
       named_code    <= 5'd0;
       test_finished <= 1'b0;
       ready         <= 1'b0;
     end else begin
+      pattern_miss  <= pattern_return;
+      word_miss     <= word_return;
+      scan_miss     <= 1'b0;
       test_finished <= 1'b0;
 
-      if (pattern_return || word_return)
+      // returns are at least a burst apart, so the expected word follows the count a cycle late
+      expected      <= returned[5] ? word_value(word_code(returned[4:0])) : data_pattern(returned[4:0]);
+
+      if (pattern_return || word_return) begin
         returned <= returned + 6'd1;
-      dq_lines      <= dq_lines | (pattern_return ? check_data ^ expected : 16'd0);
-      address_fault <= address_fault | (word_return && ((check_data ^ expected) & ~dq_lines) != 16'd0);
+        miss     <= check_data ^ expected;
+      end
       if (word_return && !address_fault) begin
-        wrong_code  <= returned_code;
+        wrong_order <= returned[4:0];
         wrong_value <= check_data;
       end
+      dq_lines      <= dq_lines | (pattern_miss ? miss : 16'd0);
+      address_fault <= address_fault | (word_miss && (miss & ~dq_lines) != 16'd0);
 
       // find whose value the first wrong word holds, one candidate a cycle
       case (check_phase)
         CHECK_RETURNS:
-          if (returned == 6'(RETURNS)) begin
+          if (returned == 6'(RETURNS) && !word_miss) begin
             check_phase <= CHECK_NAMING;
-            named_code  <= wrong_code;
+            named_code  <= word_code(wrong_order);
           end
 
         CHECK_NAMING: begin
-          if (!named && ((wrong_value ^ word_value(scan_code)) & ~dq_lines) == 16'd0) begin
-            named      <= 1'b1;
-            named_code <= scan_code;
-          end
+          miss      <= (wrong_value ^ word_value(scan_code)) & ~dq_lines;
+          scan_miss <= 1'b1;
           scan_code <= scan_code + 5'd1;
-          if (scan_code == 5'(WORDS - 1)) begin
-            check_phase   <= CHECK_DONE;
-            test_finished <= 1'b1;
-          end
+          if (scan_code == 5'(WORDS - 1))
+            check_phase <= CHECK_DONE;
         end
 
         default: ;
       endcase
+      if (scan_miss && miss == 16'd0 && !named) begin
+        named      <= 1'b1;
+        named_code <= scan_code - 5'd1;
+      end
+      if (scan_miss && scan_code == 5'(WORDS))
+        test_finished <= 1'b1;
 
       if (test_finished)
         ready <= 1'b1;

@@ -347,7 +347,7 @@ module tb_sdram_ctrl #(
       check(bus_test_result[31] === 1'b1 && bus_test_result[30:29] !== 2'b00,
             $sformatf("bus test does not pass (BUS_TEST %h)", bus_test_result));
     check(test_activates == 146, $sformatf("bus test of 146 bursts (%0d)", test_activates));
-    check(test_cycles == 1053 + 57 * (capture_cycle - 6) + 7 * test_refreshes && test_refreshes == 1,
+    check(test_cycles == 1055 + 57 * (capture_cycle - 6) + 7 * test_refreshes && test_refreshes == 1,
           "bus test length within the stated bound");
 
     // the calibration write leaves the pattern of doc/sdram.rst in column 0 to 7 of the row at
