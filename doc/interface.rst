@@ -149,7 +149,8 @@ sdram_a          out   13    row and column address
 sdram_dqm        out   2     byte masks
 sdram_dq         inout 16    data, driven for writes only
 vid_clk          out   1     clk_pixel inverted, so data is centred on its rising edge
-vid_rgb          out   24    {R, G, B}, gray g of a pane shows (g, g, g), 0 while DE is low
+vid_rgb          out   24    {R, G, B}, gray g of a pane shows (g, g, g), 0 while DE is low,
+                             or the test pattern of TEST_PATTERN
 vid_hs, vid_vs   out   1     active high, VS edges coincide with HS leading edges
 vid_de           out   1     active video
 qspi_sclk        in    1     host port clock, 0 to 10 MHz
@@ -186,6 +187,13 @@ Address        Name             Access Reset      Reaches
 003Ch          VOLUME_ZMIN      RW     400h       render, on commit
 0040h to 007Ch counters         RO     0          from their domains, snapshot
 0080h          commit counter   RO     0          kept in clk_ctrl
+0084h          VERSION          RO     00000102h  
+0088h          TEST_PATTERN     RW     0          pixel, with BACKGROUND
+0090h          BUS_TEST         RO     0          from sdram, snapshot
+00C0h          LANE_STATUS      RO     0          from link, snapshot
+00C4h + 4l     LANE_COUNTS l,   RO     0          from link, snapshot
+               l = 0 to 3
+00D4h          refused starts   RO     0          from link, snapshot
 0100h + 40h p  plane p, 0 to 2  RW     0          render, on commit
 1000h to 15FCh opacity tables   WO                render, table handshake on write
 1800h to 1DFCh gray maps        WO                render, table handshake on write
@@ -216,16 +224,26 @@ STATUS         9       SDRAM ready: initialised and read capture calibrated
 STATUS         10      SDRAM read calibration failed, capture cycle left at 6
 STATUS         14:11   SDRAM read capture cycle in use (5 to 8)
 STATUS         17:15   gray map busy for plane 2 to 0: both map banks in use
+STATUS         18      SDRAM bus test done (BUS_TEST bit 31)
+STATUS         19      SDRAM bus test failed (BUS_TEST bit 30)
 COMMIT         0       write 1 to commit the staged plane and volume registers
 REPLAY_CONTROL 0       write 1 to replay REPLAY_RECORD, 0 for live view. Reads the
                        mode the ring serves
 BACKGROUND     23:0    RGB, applied at the next frame start
+VERSION        15:8    major release number, 1
+VERSION        7:0     minor release number, 2
+TEST_PATTERN   1:0     0 off (panes and background), 1 colour bars, 2 gray ramp,
+                       3 walking one, applied at the next frame start
 ============== ======= ===============================================================
 
+VERSION names the release of the image and is the same for every build of the
+same RTL. Its value is set in one place, the release package of the RTL
+(rtl/common/release_pkg.sv). The test patterns are defined in :doc:`video`.
+
 STATUS bit 0 is kept in clk_ctrl by the link watchdog and bit 4 is the commit
-handshake's own ready. Bits 1, 2, 3, 5 and 14:9 travel with the counter snapshots
-of their domain (link_status, render_status, sdram_status), and bits 1, 2, 3 and 5
-then pass two more flops. Bits 8:6 and 17:15 come from the render domain through
+handshake's own ready. Bits 1, 2, 3, 5, 14:9 and 19:18 travel with the counter
+snapshots of their domain (link_status, render_status, sdram_status), and bits 1,
+2, 3 and 5 then pass two more flops. Bits 8:6 and 17:15 come from the render domain through
 two-flop synchronizers. A snapshot value is cleared two clk_ctrl cycles after its
 domain is fenced and reads 0 until the first snapshot after the release.
 NEWEST_RECORD and LOADED_RECORD behave the same way.
@@ -236,21 +254,49 @@ it, because the ring restarts in live view after an SDRAM reset. A value written
 but not yet accepted is not read back, and a rejected selection leaves the mode as
 it was. REPLAY_RECORD reads as written.
 
-While the SDRAM part is initialised and the read capture is calibrated, snapshots
-carry the controller's reset values, so bit 9 and bit 10 read 0 and bits 14:11
-read 6. The result appears with the first snapshot after sdram_ready rises. The
-calibration is described in the SDRAM chapter.
+While the SDRAM part is initialised, the read capture is calibrated and the bus
+test runs, snapshots carry the controller's reset values, so bits 9, 10, 18 and 19
+read 0 and bits 14:11 read 6. The result appears with the first snapshot after
+sdram_ready rises. The calibration and the bus test are described in the SDRAM
+chapter.
+
+SDRAM bus test
+~~~~~~~~~~~~~~
+
+BUS_TEST holds the result of the bus test that the SDRAM controller runs at every
+initialisation, after the read calibration. It is a value of the SDRAM snapshot
+like NEWEST_RECORD, so it reads 0 while the SDRAM domain is fenced and until the
+first snapshot after its release. A failed test sets FLAGS bit 10, and the ring
+then runs as after a good test. The naming rule for address faults is given in the
+SDRAM chapter.
+
+======= ====================================================================
+Bits    Field
+======= ====================================================================
+31      done, the test has run since the last SDRAM reset
+30      failed, a DQ fault or an address fault
+29      DQ fault, a data pattern read back wrong
+28      address fault, an address word read back another word's value or a
+        value that is no test word
+27:21   0
+20:16   address line named, valid with bit 28: 0 none, 1 BA0, 2 BA1, 3 to 15
+        row line A0 to A12, 16 to 24 column line A0 to A8
+15:0    DQ lines named, bit k set when DQ k read back wrong in a data
+        pattern
+======= ====================================================================
 
 Flags
 ~~~~~
 
 A flag is set by its event and cleared by writing 1 to its bit. An event in the
 same clk_ctrl cycle as the clearing write wins, so no event is lost. IRQ is
-registered and follows FLAGS and IRQ_ENABLE one cycle later. Bits 1 to 4 and 8,
-and the render domain's part of bit 7, are set when a snapshot shows that the
-counter behind them has changed, so several events between two snapshots set the
-flag once. Bit 2 also follows the ring writer's count of abandoned volumes, which
-has no register of its own.
+registered and follows FLAGS and IRQ_ENABLE (bits 10:0) one cycle later. Bits 1 to
+4, 8 and 9, and the render domain's part of bit 7, are set when a snapshot shows
+that the counter behind them has changed, so several events between two snapshots
+set the flag once. Bit 2 also follows the ring writer's count of abandoned volumes,
+which has no register of its own. Bit 10 is set when a snapshot shows BUS_TEST bit
+30 rising from 0 to 1. The fence clears the value, so a test that fails again
+after an SDRAM reset sets the flag again.
 
 ==== ======================= ============================================
 Bit  Flag                    Set by
@@ -269,6 +315,9 @@ Bit  Flag                    Set by
                              by the render domain, or lost at the render
                              fence
 8    load failed             loader
+9    volume start refused    link framer, a volume start inside the
+                             minimum spacing (counter at 00D4h)
+10   SDRAM bus test failed   SDRAM controller, at the end of the bus test
 ==== ======================= ============================================
 
 Counters
@@ -311,11 +360,42 @@ Address Counter
 0080h   commits refused or lost
 ======= ==========================================
 
+The link domain also counts volume starts that it refused because they came
+within the minimum spacing of the last accepted start (:doc:`link`). That counter
+is read at 00D4h, in the lane window below, and keeps its total through a link
+reset like the counters above.
+
 The port gives one clk_ctrl pulse for each refused or lost commit, each refused or
 lost table write and each refused, rejected or lost selection, and the counters at
 0074h, 0078h and 0080h count these pulses in clk_ctrl. The counter at 0078h adds
 the render domain's table refusals to the port's, for opacity and map writes
 together. The counter at 0080h is kept in the port and has no snapshot.
+
+Lane window
+~~~~~~~~~~~
+
+The window at 00C0h to 00DCh holds the state of each link lane, taken with the
+link snapshot. LANE_STATUS and LANE_COUNTS are values of the link domain, so they
+read 0 from two clk_ctrl cycles after the link is fenced until the first snapshot
+after its release, and the link domain reset clears them at the source. No base is
+kept for them in clk_ctrl. The count of refused starts at 00D4h is a counter of
+the same snapshot with a base in clk_ctrl. 00D8h and 00DCh read 0.
+
+=========== ======= ==================================================================
+Address     Bits    Field
+=========== ======= ==================================================================
+00C0h       8l      lane l aligned (l = 0 to 3)
+00C0h       8l+2:   byte offset of lane l (rotation, 0 to 3) in use, or being tried
+            8l+1    while the lane is not aligned
+00C0h       8l+7:   0
+            8l+3
+00C4h + 4l  15:0    alignment losses of lane l
+00C4h + 4l  31:16   stray bytes of lane l: bytes outside a packet that are neither
+                    idle (B8h) nor start (47h), counted only while the lane is aligned
+00D4h       31:0    volume starts refused
+=========== ======= ==================================================================
+
+Both lane counts are 16 bits wide and stay at FFFFh once they reach it.
 
 Plane registers
 ~~~~~~~~~~~~~~~
@@ -374,7 +454,7 @@ commit          render       755    plane p at [233p +: 233], globals at [699 +:
 table write     render       44     {map, plane[1:0], bank, index[7:0], entries[31:0]}
 selection       sdram        33     {REPLAY_CONTROL[0], REPLAY_RECORD}
 selection reply ctrl         1      accepted
-background      pixel        24     BACKGROUND[23:0]
+background      pixel        26     {TEST_PATTERN[1:0], BACKGROUND[23:0]}
 =============== ============ ====== ===========================================
 
 A plane field of the commit is, from the most significant end, {map_enable,
@@ -386,9 +466,10 @@ for a gray map write and 0 for an opacity write.
 
 Every transfer uses a four-phase handshake, and the data is captured from the
 registers in the clk_ctrl cycle in which the transfer is accepted. A selection is
-sent only when no earlier one is waiting for its reply. A background value is
-sent on every BACKGROUND write and again whenever the pixel domain leaves reset,
-because its copy there is cleared.
+sent only when no earlier one is waiting for its reply. The background transfer
+is sent on every BACKGROUND or TEST_PATTERN write and again whenever the pixel
+domain leaves reset, because the copy there is cleared. A write while it is in
+flight is sent once it completes, with the values held then.
 
 Where requests meet
 -------------------
@@ -498,7 +579,28 @@ is in flight or waits for its reply          selection written behind it and not
                                              REPLAY_CONTROL again
 BACKGROUND write while pixel is in reset, or sent once the pixel domain leaves reset, because
 a BACKGROUND transfer cut by a pixel reset   the copy there is cleared, and applied at the next
-                                             frame start
+                                             frame start. TEST_PATTERN behaves the same way
+TEST_PATTERN or BACKGROUND write while a     the transfer in flight completes with the values
+background transfer is in flight             held when it was accepted, and one more transfer
+                                             then carries both registers as they stand. Each
+                                             frame start applies the last pair that has arrived,
+                                             so a frame shows either the old or the new pair,
+                                             never a mix of the two
+TEST_PATTERN and BACKGROUND written in one   both take effect at the same frame start when the
+frame                                        second write's transfer arrives before it, and
+                                             otherwise the pattern or colour of the first write
+                                             shows for one frame
+TEST_PATTERN write in mid-frame              the frame in progress keeps its picture, the next
+                                             frame start applies the new selection. Rows of the
+                                             line buffer are consumed as usual, so after
+                                             pattern 0 the next frame shows the current panes
+BUS_TEST read during SDRAM initialisation    0 until the first snapshot after sdram_ready rises,
+or while sdram is fenced                     then the result of the test just run
+LANE_STATUS or LANE_COUNTS read while the    0. The first snapshot after the release shows the
+link is fenced                               counts from 0 and the lanes as they align again
+read of 00D4h across a link reset            the total before the reset plus the starts refused
+                                             since, less the refusals counted after the last
+                                             snapshot before the fence
 STATUS read during SDRAM initialisation or   bits 9 and 10 read 0 and bits 14:11 read 6 until
 calibration                                  the first snapshot after sdram_ready rises
 counter read in the cycle it increments      the read returns the snapshot held before rise 8,
@@ -618,7 +720,12 @@ map_busy                     in   3     render, both map banks of plane p in use
                                         async
 newest_record, loaded_record in   32    snapshots in clk_ctrl
 counters                     in   512   counter i at [32i +: 32], snapshots in clk_ctrl
-flag_events                  in   9     clk_ctrl pulses, FLAGS bit order
+bus_test_result              in   32    BUS_TEST, snapshot in clk_ctrl
+lane_status                  in   32    LANE_STATUS, snapshot in clk_ctrl
+lane_counts                  in   128   LANE_COUNTS l at [32l +: 32], snapshots in
+                                        clk_ctrl
+spacing_refusals             in   32    count at 00D4h, snapshot in clk_ctrl
+flag_events                  in   11    clk_ctrl pulses, FLAGS bit order
 commit_refused_event         out  1     clk_ctrl pulse, commit refused or lost
 table_refused_event          out  1     clk_ctrl pulse, table write refused or lost
 replay_rejected_event        out  1     clk_ctrl pulse, selection refused, rejected or
@@ -634,7 +741,7 @@ replay_valid, replay_ready   out, 1     selection source
 replay_data                  out  33    selection source
 background_valid,            out, 1     background source
 background_ready             in
-background_data              out  24    background source
+background_data              out  26    background source
 replay_response_valid        in   1     selection reply pulse, clk_ctrl
 replay_response_accepted     in   1     selection reply data
 ============================ ==== ===== ===============================================

@@ -186,6 +186,43 @@ the events counted between the last snapshot and the domain reset. The counters
 kept in clk_ctrl (link lost, replay rejects and the port's table refusals) are
 cleared by rst_ctrl only.
 
+Bring-up diagnostics
+--------------------
+
+The four diagnostic functions follow the same rules. VERSION is a constant of the
+image. The lane status and lane counts are values of the link snapshot and the
+bus test result is a value of the SDRAM snapshot, so they read 0 from two clk_ctrl
+cycles after their domain is fenced until the first snapshot after the release.
+The count of refused volume starts is a counter of the link snapshot and keeps its
+total. The test pattern selection is held in clk_ctrl and copied into the pixel
+domain like BACKGROUND.
+
+=================== =========== ============== ================= ============= ===============
+Register            Global      Link reset     SDRAM reset       Render reset  Pixel reset
+                    reset
+=================== =========== ============== ================= ============= ===============
+VERSION             unchanged   unchanged      unchanged         unchanged     unchanged
+TEST_PATTERN        0           kept           kept              kept          kept, the pixel
+                                                                               copy is cleared
+                                                                               and sent again
+BUS_TEST, STATUS    0, test run kept           0 while fenced,   kept          kept
+bits 18 and 19      at the                     test run again
+                    release                    at the release
+LANE_STATUS,        0           0 while        kept              kept          kept
+LANE_COUNTS                     fenced, counts
+                                from 0 after
+volume starts       0           total kept     kept              kept          kept
+refused (00D4h)
+FLAGS bits 9, 10    0           kept           kept, bit 10 set  kept          kept
+                                               again if the new
+                                               test fails
+=================== =========== ============== ================= ============= ===============
+
+A global reset releases the SDRAM domain through the same sequence, so the bus
+test runs after every global reset as well. The result of a test is in BUS_TEST
+from the first SDRAM snapshot after sdram_ready rises, and a host that wants the
+test again resets the SDRAM domain.
+
 Domains
 -------
 
@@ -198,11 +235,13 @@ Link
 ============== =======================================================================
 Item           Behaviour
 ============== =======================================================================
-itself         framer, CRC and the write side of the link FIFO are reset, the toggle
-               divider keeps running
+itself         framer, CRC, lane status and lane counts and the write side of the
+               link FIFO are reset, the toggle divider keeps running
 sdram view     its side of the link FIFO is held (xrst_sdram_link), so the ring
                writer sees no data and abandons the volume in progress
-ctrl view      RESET_STATUS bit 0, flag pulses from link stop, STATUS bit 1 reads 0
+ctrl view      RESET_STATUS bit 0, flag pulses from link stop, STATUS bit 1,
+               LANE_STATUS and LANE_COUNTS read 0, the count of refused volume
+               starts keeps its total
 ports          the link FIFO write side is full, lane data is ignored
 first cycle    the framer looks for the idle pattern, the FIFO takes data once the
                sdram side is seen alive
@@ -215,22 +254,22 @@ SDRAM
 Item           Behaviour
 ============== =======================================================================
 itself         controller, ring state and record numbers are reset, the SDRAM is
-               initialized again, the read capture is calibrated again and no
-               earlier record can be selected
+               initialized again, the read capture is calibrated again, the bus
+               test runs again and no earlier record can be selected
 link view      its FIFO side is held and reads as full, volumes in progress are lost
 render view    load FIFO and frame-buffer FIFO sides held, a load in progress is
                aborted and counted as a load failure (FLAGS bit 8), and the
                volume-complete flag stays clear
 pixel view     line buffer side held, the pixel domain shows the background
 ctrl view      RESET_STATUS bit 1, a selection in flight or waiting for its reply is
-               dropped without a flag, NEWEST_RECORD and STATUS bits 3, 5 and 14:9
-               read 0
+               dropped without a flag, NEWEST_RECORD, BUS_TEST and STATUS bits 3,
+               5, 14:9, 18 and 19 read 0
 ports          every FIFO and handshake into sdram refuses transfers
 first cycle    the ring starts empty in live view with every pane buffer free, so
                panes show background until a buffer is ready. No burst is accepted
-               until initialisation and calibration end, about 200 us after the
-               release (SDRAM_INIT_CYCLES). The first load is never answered as
-               unchanged
+               until initialisation, calibration and the bus test end, t_init
+               after the release (the initialisation time of the SDRAM chapter).
+               The first load is never answered as unchanged
 ============== =======================================================================
 
 Render
@@ -264,13 +303,15 @@ Pixel
 ============== =======================================================================
 Item           Behaviour
 ============== =======================================================================
-itself         video timing and the line buffer read side are reset, the background
-               copy is cleared
+itself         video timing and the line buffer read side are reset, the copies of
+               the background and the test pattern selection are cleared
 sdram view     line buffer side held, the video fetcher stops
-ctrl view      RESET_STATUS bit 3, the background value is held for sending
+ctrl view      RESET_STATUS bit 3, BACKGROUND and TEST_PATTERN are held for
+               sending
 ports          line buffer and background handshake refuse transfers
-first cycle    BACKGROUND is sent again, the first frame starts from the raster
-               origin
+first cycle    BACKGROUND and TEST_PATTERN are sent again as one transfer, the
+               first frame starts from the raster origin with background (0, 0, 0)
+               and no pattern, and the values sent are applied from the next frame
 ============== =======================================================================
 
 The reset controller and the primitives give the sequencing and the behaviour of
@@ -313,9 +354,9 @@ back with that volume rendered again with the committed set, which may be a repl
 ring itself restarts in live view. When a load was in progress at the fence (counted at 0068h as a load
 failure), or when no volume has been loaded since the render domain's own last reset, the render domain
 has no volume to render, and E is the commit of the first volume after the release. A volume that
-starts on the link once SDRAM initialisation has ended (SDRAM_INIT_CYCLES after the release, 200 us at
-full size) is committed. One that starts earlier can overflow the link FIFO while no burst is accepted,
-and is then aborted.
+starts on the link once SDRAM initialisation has ended (t_init after the release, bus test included) is
+committed. One that starts earlier can overflow the link FIFO while no burst is accepted, and is then
+aborted.
 
 Video reset
 ~~~~~~~~~~~
@@ -327,11 +368,12 @@ fence to rst_pixel           unchanged, for the eight clk_ctrl cycles (160 ns) o
 rst_pixel to release         rgb is 0 and hs, vs and de are low. vid_clk keeps running. The cut frame
                              ends wherever rst_pixel lands, in active video or in a sync pulse
 frame 1                      starts at the release from the raster origin with the full frame timing.
-                             The background is (0, 0, 0) and every pane is complete, showing the newest
-                             finished plane of that pane (the one on screen before the reset, or one
-                             completed since). A pane with no finished plane since the last SDRAM
-                             reset shows the background
-frames 2 and later           background BACKGROUND and panes complete, as in normal operation
+                             The background is (0, 0, 0), no test pattern shows, and every pane is
+                             complete, showing the newest finished plane of that pane (the one on
+                             screen before the reset, or one completed since). A pane with no
+                             finished plane since the last SDRAM reset shows the background
+frames 2 and later           background BACKGROUND and panes complete, as in normal operation, or the
+                             test pattern that TEST_PATTERN selects
 panes back                   frame 1 at full size. A pane is never late by more than one frame: if row 0
                              is not yet fetched when line PANE_Y - 1 of frame 1 begins, frame 1 shows
                              the background in every pane and the panes are complete from frame 2

@@ -7,7 +7,8 @@ side on a background colour. The video fetcher in clk_sdram reads one output lin
 video_unit in clk_pixel generates the raster, reads the line buffer while the
 raster is inside a pane, and drives the registered outputs rgb, hs, vs and de,
 which the top level passes through IOLOGIC output registers. A pane pixel of gray
-level g shows as (g, g, g), and everything else shows the background.
+level g shows as (g, g, g), and everything else shows the background. For bring-up
+the host can replace the whole active raster with one of three test patterns.
 
 Raster timing
 -------------
@@ -145,10 +146,12 @@ side still running can see the other's count jump to 0. The value is not acted o
 because the running side is reset before its fence ends.
 
 A reset of the pixel domain restarts the raster at the first active line and
-clears frames, underruns and the background. The frame that begins at the
-release is the first one shown. The host unit sends BACKGROUND again once the
-pixel domain leaves reset, but the first frame has already taken the cleared
-value at its start, so its background is (0, 0, 0).
+clears frames, underruns, the background and the test pattern selection. The
+frame that begins at the release is the first one shown. The host unit sends
+BACKGROUND and TEST_PATTERN again once the pixel domain leaves reset, but the
+first frame has already taken the cleared values at its start, so its background
+is (0, 0, 0) and it shows the panes. A selected pattern returns at the second
+frame.
 
 The fetcher asks the ring for the buffers of the next frame (frame_begin) as soon
 as it has fetched the last pane row of the current one. Because it keeps two lines
@@ -169,13 +172,15 @@ the rules above.
   before line PANE_Y - 1 of frame 0 begins, and in frame 1 otherwise, so frame 0
   shows no pane. The panes come back with the first pass after event E of the
   resets chapter. Its planes are written once t_wait has passed, which is the
-  SDRAM initialisation (SDRAM_INIT_CYCLES, 0.2 ms at full size) when E is the
-  release, and at most one retry wait of the pass control (4096 clk_render cycles,
-  55 us) when E is a commit. The pass completes its three planes within the worst
-  pass time t_pass (19.2 ms at full size, :doc:`overview`). The last plane is
-  therefore complete by E + t_wait + t_pass and on screen from the second frame
-  start after that. At full size that is E + 19.4 ms and E + 52.7 ms at most, no
-  later than the fourth frame that starts after E.
+  SDRAM initialisation time t_init of the SDRAM chapter (power-up wait, read
+  calibration and bus test) when E is the release, and at most one retry wait of
+  the pass control (4096 clk_render cycles, 55 us) when E is a commit. The pass
+  completes its three planes within the worst pass time t_pass (19.2 ms at full
+  size, :doc:`overview`). The last plane is therefore complete by E + t_wait +
+  t_pass and on screen from the second frame start after that, at most E + t_wait
+  + 52.5 ms at full size. That is no later than the fourth frame that starts after
+  E as long as t_wait + t_pass stays within two frame periods, which holds for any
+  t_init below 14 ms.
 * Video reset. The sdram side is released about 0.1 us after the pixel side, asks
   for a frame at once and so gets the newest complete buffer of each pane. Row 0
   takes three bursts, which complete within about 9 us even behind a link burst and
@@ -190,6 +195,43 @@ BACKGROUND arrives from clk_ctrl through a cdc_handshake as bg_valid and bg_data
 video_unit keeps the latest value and applies it at the next frame start (the
 first pixel of the first active line at the counters), so a frame never changes
 colour part way down.
+
+Test patterns
+-------------
+
+TEST_PATTERN selects a pattern that replaces the panes and the background over
+the whole active raster, so that an open or a short on the video pins can be seen
+at the display processor. The selection travels with BACKGROUND in one 26-bit
+transfer (bg_data[25:24]) and, like the background, is applied at the next frame
+start and never inside a frame. With x the pixel and y the line of the active
+raster, both counted from 0, the patterns are:
+
+=======  ============  ======================================================================
+Value    Pattern       rgb
+=======  ============  ======================================================================
+0        off           panes and background as described above
+1        colour bars   bar i = floor(8 x / H_ACTIVE). R is 255 when bit 1 of i is 0, G when
+                       bit 2 is 0 and B when bit 0 is 0, otherwise 0 (white, yellow, cyan,
+                       green, magenta, red, blue, black)
+2        gray ramp     g = floor(256 x / H_ACTIVE), shown as (g, g, g)
+3        walking one   k = floor(24 y / V_ACTIVE), rgb = 1 << (23 - k). Band 0 drives R bit 7
+                       alone and band 23 drives B bit 0 alone
+=======  ============  ======================================================================
+
+At full size a bar is 160 pixels wide, the ramp rises one level every 5 pixels and
+a band of the walking one is 30 lines high, so each of the 24 RGB pins is the only
+one high for 30 lines. At ci size the ramp rises 4 levels a pixel and a band is one
+line. rgb stays 0 outside the active raster.
+
+The ramp and band values are kept as a quotient and a remainder that step once per
+active pixel and once per active line at the output register, so no divider or
+multiplier is used, and the bars are the top three bits of the ramp.
+
+While a pattern shows, the pixel side opens and closes every pane line exactly as
+in an ordinary frame. The fetcher, the line buffer counts and the ring therefore
+run as usual, and a late line is still counted as an underrun and flagged, although
+it shows the pattern. When the host writes 0, the next frame starts with the
+current panes.
 
 Output timing
 -------------
@@ -280,7 +322,7 @@ Port             Dir   Width      Meaning
 ===============  ====  =========  =================================================
 clk, rst         in    1          clk_pixel, rst_pixel
 bg_valid         in    1          handshake destination pulse
-bg_data          in    24         {R, G, B}
+bg_data          in    26         {pattern[1:0], R, G, B}
 line_open        out   1          to line_buffer
 line_first       out   1          to line_buffer
 line_close       out   1          to line_buffer
@@ -303,14 +345,19 @@ Verification
 tb/unit/video/tb_video.sv drives line_buffer and video_unit with a behavioural
 fetcher that keeps two lines ahead, writes with random gaps, and holds back chosen
 lines until the pixel side has flagged them. It checks every active pixel at the
-outputs against the expected pane pixel or background, and measures the HS period
-and width, the DE width and lines per frame, the HS position after DE, the VS width,
-its position and its alignment with HS, and the frame length.
+outputs against the expected pane pixel, background or test pattern, and measures
+the HS period and width, the DE width and lines per frame, the HS position after
+DE, the VS width, its position and its alignment with HS, and the frame length.
+The expected patterns are whole frames written by the model (``slabgen pattern``,
+:doc:`model`) and given to the bench with ``+patterns=DIR``. A bench without them
+fails.
 
-The make target test-video runs Verilator lint at both sizes, the bench in the ci
-configuration in Icarus Verilog and in Verilator, the bench at full size for one
-frame in Verilator, and a yosys synthesis that must map the full-size line buffer
-to exactly four DP16KD.
+The make target test-video runs Verilator lint at both sizes, writes the pattern
+frames of both sizes with the model, runs the bench in the ci configuration in
+Icarus Verilog and in Verilator and at full size in Verilator, and runs a yosys
+synthesis that must map the full-size line buffer to exactly four DP16KD. The ci
+bench is also run on the model's frames with patterns 2 and 3 swapped, and that
+run must fail on pattern 2.
 
 =======================  ==========================================================
 Scenario                 Checked
@@ -326,10 +373,17 @@ sdram side reset ending  released a few cycles before the first pane line opens,
 before the first line    with row 0 not yet written: no underrun counted, that
                          frame background, rows from row 0 in the next frame
 pixel domain reset       outputs and counters cleared, the next frame shown from
-                         row 0, late lines counted again
+                         row 0, late lines counted again. Reset while pattern 2
+                         shows, the first frame after it shows the panes
+test patterns            each pattern selected in mid-frame, the old picture up
+                         to the frame end, then one whole frame equal to the
+                         model's, PANE line requests in every pattern frame and
+                         the expected underruns. Pattern 0 written in mid-frame,
+                         the next frame shows the current panes
 fetcher distance         never more than two lines ahead
 =======================  ==========================================================
 
-The full-size run covers one frame with one late line. A pixel domain reset
+The full-size run covers two frames with one late line, then the three patterns
+and the return to the panes, about ten frames in all. A pixel domain reset
 without a matching sdram side reset is not tested, because the fences always reset
 both sides.
