@@ -530,3 +530,32 @@ synchronisers after the plus sign. A row that groups several parts gives the
 longest routed delay of its parts and the shortest of their bounds. The link lanes (IDDRX1F on clk_link) and the SDRAM
 read data (IDDRX1F on clk_sdram) take pins straight into I/O registers. They
 are interface inputs, timed by the interface budgets, and not crossings.
+
+Release 1.2 adds no crossing primitive. The new registers widen three crossings
+of the table, and their held data stays behind the same request and acknowledge
+synchronisers, so the check is expected to find the same 120 groups and to bound
+the new bits with the groups they join. The widths below are those of the RTL.
+Synthesis drops held bits that are constant, as it does for the commit (749 of
+755), so bits 27:21 of the bus test result are not expected in the routed
+netlist. No routed figure exists for these rows yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Added
+     - Bits
+     - Bound (ns)
+   * - background_transfer
+     - TEST_PATTERN (2)
+     - 26 + 2
+     - 13.47
+   * - link_status
+     - refused volume starts (32, counter), lane aligned (4), lane offsets (8),
+       lane counts (128)
+     - 365 + 2
+     - 10.00
+   * - sdram_status
+     - bus test result (32, of which 25 vary)
+     - 149 + 2
+     - 10.00

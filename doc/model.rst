@@ -57,6 +57,9 @@ when their text changes.
      - one or more ``--config``, optionally ``--record FILE``,
        ``--min-share PERCENT`` and ``--maps A,B``
      - compare the model with its twin on every case, mode and map
+   * - ``pattern``
+     - ``--config``, ``--pattern N`` (1 to 3), ``--out FILE``
+     - write one frame of a video test pattern
 
 Every command also takes ``--k``, ``--r0`` and ``--zmin`` (raw register
 values), ``--pitch`` and ``--ray-step`` (range steps), ``--skew`` (four lane
@@ -476,6 +479,12 @@ text files). Readers of text files must skip lines that start with ``#``.
    * - ``register_writes2``, ``maps2``, ``map_bank2``, ``map_enable2``,
        ``map_loads2``
      - the same for the second set, present only when ``sets`` is 2
+
+``slabgen pattern`` writes one frame of test pattern N, as :doc:`video` defines
+it, over the active raster of the configuration (1280 x 720 at full size, 64 x 24
+at ci size). After the generator line the file has H_ACTIVE x V_ACTIVE lines of
+6 hex digits {R, G, B}, line 0 first and pixel 0 first within each line. The
+video testbench reads it with ``$readmemh``.
 
 Engine vectors
 --------------
