@@ -27,18 +27,17 @@ test-common:
 fifo_ebr_check = fifo-ebr-$(word 1,$(1))x$(word 2,$(1)) \
   "yosys -q -l $(HOST_BUILD)/fifo_$(word 1,$(1))_$(word 2,$(1)).log -p 'read_slang rtl/common/cdc_sync.sv rtl/common/async_fifo.sv -G WIDTH=$(word 1,$(1)) -G ADDR_BITS=$(word 2,$(1)) --top async_fifo; synth_ecp5 -top async_fifo; select -assert-count $(word 3,$(1)) t:DP16KD; select -assert-none t:TRELLIS_DPR16X4'"
 
-HOST_RTL := $(COMMON_RTL) rtl/host/fence_sync.sv rtl/host/reset_ctrl.sv rtl/host/qspi_port.sv \
+HOST_RTL := $(COMMON_RTL) rtl/common/release_pkg.sv rtl/host/fence_sync.sv rtl/host/reset_ctrl.sv rtl/host/qspi_port.sv \
             rtl/host/reg_file.sv rtl/host/host_unit.sv
-HOST_TOPS := reset_ctrl host_unit
 HOST_RESET_TB := tb/unit/host/tb_reset.sv tb/unit/host/crossing_check.sv
 HOST_PORT_TB := tb/unit/host/tb_host.sv
 
 .PHONY: lint-host synth-host
 
+# reset_ctrl does not read the release package, which -Wall would report as unused
 lint-host:
-	for top in $(HOST_TOPS); do \
-	  verilator --lint-only -Wall --top-module $$top $(HOST_RTL) || exit 1; \
-	done
+	verilator --lint-only -Wall --top-module reset_ctrl $(filter-out rtl/common/release_pkg.sv,$(HOST_RTL))
+	verilator --lint-only -Wall --top-module host_unit $(HOST_RTL)
 
 test-host:
 	mkdir -p $(HOST_BUILD)

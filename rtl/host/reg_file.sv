@@ -25,7 +25,11 @@ module reg_file #(
   input  logic [31:0]  newest_record,
   input  logic [31:0]  loaded_record,
   input  logic [511:0] counters,
-  input  logic [8:0]   flag_events,
+  input  logic [31:0]  bus_test_result,
+  input  logic [31:0]  lane_status,
+  input  logic [127:0] lane_counts,
+  input  logic [31:0]  spacing_refusals,
+  input  logic [10:0]  flag_events,
   output logic         irq,
   output logic         commit_refused_event,
   output logic         table_refused_event,
@@ -42,7 +46,7 @@ module reg_file #(
   output logic [32:0]  replay_data,
   output logic         background_valid,
   input  logic         background_ready,
-  output logic [23:0]  background_data,
+  output logic [25:0]  background_data,
   input  logic         replay_response_valid,
   input  logic         replay_response_accepted
 );
@@ -72,12 +76,16 @@ module reg_file #(
   localparam logic [13:0] ADDR_VOLUME_R0      = 14'h00E;
   localparam logic [13:0] ADDR_VOLUME_ZMIN    = 14'h00F;
   localparam logic [13:0] ADDR_COMMIT_LOSSES  = 14'h020;
+  localparam logic [13:0] ADDR_VERSION        = 14'h021;
+  localparam logic [13:0] ADDR_TEST_PATTERN   = 14'h022;
+  localparam logic [13:0] ADDR_BUS_TEST       = 14'h024;
 
   localparam int MODE_OFFSET = 12;
   localparam int STOP_OFFSET = 13;
 
   logic [13:0] word;
   logic        counter_space;
+  logic        lane_space;
   logic        plane_space;
   logic [1:0]  plane_index;
   logic [3:0]  plane_offset;
@@ -88,6 +96,7 @@ module reg_file #(
 
   assign word          = reg_addr[15:2];
   assign counter_space = word[13:4] == 10'h001;
+  assign lane_space    = word[13:3] == 11'h006;
   assign plane_space   = word[13:6] == 8'h01 && word[5:4] != 2'd3 && word[3:0] <= 4'(STOP_OFFSET);
   assign plane_index   = word[5:4];
   assign plane_offset  = word[3:0];
@@ -105,13 +114,14 @@ module reg_file #(
   logic [20:0] volume_zmin;
 
   // control registers
-  logic [8:0]  flags;
-  logic [8:0]  irq_enable;
+  logic [10:0] flags;
+  logic [10:0] irq_enable;
   logic        replay_mode;
   logic        replay_sent_mode;
   logic        replay_served;
   logic [31:0] replay_record;
   logic [23:0] background;
+  logic [1:0]  test_pattern;
   logic [2:0]  committed_bank;
   logic [2:0]  committed_map_bank;
   logic [1:0]  commit_quiet;
@@ -166,7 +176,7 @@ module reg_file #(
                               || (replay_request && in_reset[SDRAM]) || replay_lost;
 
   assign background_valid = background_pending;
-  assign background_data  = background;
+  assign background_data  = {test_pattern, background};
 
   assign commit_data[754:699] = {volume_zmin, volume_r0, volume_k};
 
@@ -251,13 +261,15 @@ module reg_file #(
       replay_mode   <= 1'b0;
       replay_record <= '0;
       background    <= '0;
+      test_pattern  <= '0;
     end else if (reg_write) begin
       case (word)
         ADDR_SOFT_RESET:     soft_reset    <= reg_wdata[3:0];
-        ADDR_IRQ_ENABLE:     irq_enable    <= reg_wdata[8:0];
+        ADDR_IRQ_ENABLE:     irq_enable    <= reg_wdata[10:0];
         ADDR_REPLAY_CONTROL: replay_mode   <= reg_wdata[0];
         ADDR_REPLAY_RECORD:  replay_record <= reg_wdata;
         ADDR_BACKGROUND:     background    <= reg_wdata[23:0];
+        ADDR_TEST_PATTERN:   test_pattern  <= reg_wdata[1:0];
         ADDR_VOLUME_K:       volume_k      <= reg_wdata[15:0];
         ADDR_VOLUME_R0:      volume_r0     <= reg_wdata[18:0];
         ADDR_VOLUME_ZMIN:    volume_zmin   <= reg_wdata[20:0];
@@ -267,11 +279,11 @@ module reg_file #(
   end
 
   // flags and interrupt, a new event wins over a clear in the same cycle
-  logic [8:0] flag_set;
-  logic [8:0] flag_clear;
+  logic [10:0] flag_set;
+  logic [10:0] flag_clear;
 
-  assign flag_set = flag_events | {1'b0, table_refused_event, commit_refused_event, replay_rejected_event, 5'b0};
-  assign flag_clear = (reg_write && word == ADDR_FLAGS) ? reg_wdata[8:0] : 9'b0;
+  assign flag_set = flag_events | {3'b0, table_refused_event, commit_refused_event, replay_rejected_event, 5'b0};
+  assign flag_clear = (reg_write && word == ADDR_FLAGS) ? reg_wdata[10:0] : 11'b0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -339,7 +351,7 @@ module reg_file #(
         replay_served <= replay_sent_mode;
 
       // the value is sent again after a pixel reset, which clears the copy there
-      if (in_reset[PIXEL] || (reg_write && word == ADDR_BACKGROUND))
+      if (in_reset[PIXEL] || (reg_write && (word == ADDR_BACKGROUND || word == ADDR_TEST_PATTERN)))
         background_pending <= 1'b1;
       else if (background_ready)
         background_pending <= 1'b0;
@@ -353,11 +365,17 @@ module reg_file #(
     assign table_busy[p] = plane_active[p] && plane_bank[p] != committed_bank[p];
   end
 
+  logic [7:0][31:0] lane_words;
+
+  assign lane_words = {64'b0, spacing_refusals, lane_counts, lane_status};
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       reg_rdata <= '0;
     else if (counter_space)
       reg_rdata <= counters[32*word[3:0] +: 32];
+    else if (lane_space)
+      reg_rdata <= lane_words[word[2:0]];
     else if (plane_space)
       reg_rdata <= plane_words[word[5:0]];
     else begin
@@ -366,10 +384,11 @@ module reg_file #(
         ADDR_CONFIG:         reg_rdata <= CONFIG_VALUE;
         ADDR_SOFT_RESET:     reg_rdata <= {28'b0, soft_reset};
         ADDR_RESET_STATUS:   reg_rdata <= {28'b0, in_reset};
-        ADDR_STATUS:         reg_rdata <= {14'b0, map_busy, sdram_calibration, table_busy, replay_active, !commit_ready, newest_valid,
-                                           volume_complete, link_aligned, link_present};
-        ADDR_FLAGS:          reg_rdata <= {23'b0, flags};
-        ADDR_IRQ_ENABLE:     reg_rdata <= {23'b0, irq_enable};
+        ADDR_STATUS:         reg_rdata <= {12'b0, bus_test_result[30], bus_test_result[31], map_busy, sdram_calibration,
+                                           table_busy, replay_active, !commit_ready, newest_valid, volume_complete,
+                                           link_aligned, link_present};
+        ADDR_FLAGS:          reg_rdata <= {21'b0, flags};
+        ADDR_IRQ_ENABLE:     reg_rdata <= {21'b0, irq_enable};
         ADDR_REPLAY_CONTROL: reg_rdata <= {31'b0, replay_served};
         ADDR_REPLAY_RECORD:  reg_rdata <= replay_record;
         ADDR_NEWEST_RECORD:  reg_rdata <= newest_record;
@@ -379,6 +398,9 @@ module reg_file #(
         ADDR_VOLUME_R0:      reg_rdata <= {13'b0, volume_r0};
         ADDR_VOLUME_ZMIN:    reg_rdata <= {11'b0, volume_zmin};
         ADDR_COMMIT_LOSSES:  reg_rdata <= commit_losses;
+        ADDR_VERSION:        reg_rdata <= {16'b0, release_pkg::RELEASE};
+        ADDR_TEST_PATTERN:   reg_rdata <= {30'b0, test_pattern};
+        ADDR_BUS_TEST:       reg_rdata <= bus_test_result;
         default:             reg_rdata <= '0;
       endcase
     end

@@ -18,8 +18,14 @@ module link_rx #(
   output logic [31:0] order_errors,
   output logic [31:0] volumes_good,
   output logic [31:0] volumes_discarded,
-  output logic [31:0] fifo_overflows
+  output logic [31:0] fifo_overflows,
+  output logic [3:0]   lane_aligned,
+  output logic [7:0]   lane_offset,
+  output logic [127:0] lane_counts,
+  output logic [31:0]  spacing_refusals
 );
+
+  assign {spacing_refusals, lane_counts, lane_offset} = '0;
 
   localparam int PACKET_BYTES = 16 * ((8 + SAMPLES + 15) / 16);
   localparam int LANE_BYTES   = PACKET_BYTES / 4;
@@ -45,7 +51,6 @@ module link_rx #(
 
   // lanes
   logic [1:0] phase;
-  logic [3:0] lane_aligned;
   logic [3:0] lane_pop;
   logic [3:0] lane_valid;
   logic [3:0] lane_first;

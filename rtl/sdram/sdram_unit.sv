@@ -83,8 +83,11 @@ module sdram_unit #(
   output logic [31:0]                 ring_aborts,
   output logic [LINK_ADDR_BITS:0]     link_high_water,
   output logic [31:0]                 load_count,
-  output logic [31:0]                 planes_written
+  output logic [31:0]                 planes_written,
+  output logic [31:0]                 bus_test_result
 );
+
+  assign bus_test_result = '0;
 
   // ring ownership
   logic        wr_begin, wr_grant, wr_commit, wr_abort;

@@ -18,7 +18,8 @@ module slab_top #(
     parameter int PANE_Y            = 168,
     parameter int RING_SLOTS        = 377,
     parameter int SDRAM_INIT_CYCLES = 20000,
-    parameter int SDRAM_BURST       = 256
+    parameter int SDRAM_BURST       = 256,
+    parameter int LINK_FIFO_ADDR_BITS = 12
 ) (
     input  logic        clk25,
     input  logic        clk27,
@@ -93,12 +94,6 @@ module slab_top #(
         .in_reset(in_reset)
     );
 
-    // the committed geometry is configuration and only the global reset clears it
-    logic rst_render_config;
-
-    reset_sync render_config_reset (.clk(clk_render), .arst(!reset_n || !pll_a_lock || !pll_b_lock),
-                                   .rst(rst_render_config));
-
     // link lanes through the input delays and ddr registers
     logic [3:0] lane_delayed;
     logic [3:0] lane_q0, lane_q1;
@@ -129,27 +124,32 @@ module slab_top #(
     );
 
     // link receiver
-    logic        link_wr_en, link_wr_full;
-    logic [17:0] link_wr_data;
-    logic        link_aligned;
-    logic [31:0] link_beams_good, link_crc_errors, link_order_errors;
-    logic [31:0] link_volumes_good, link_volumes_discarded, link_fifo_overflows;
+    logic         link_wr_en, link_wr_full;
+    logic [17:0]  link_wr_data;
+    logic         link_aligned;
+    logic [3:0]   link_lane_aligned;
+    logic [7:0]   link_lane_offset;
+    logic [127:0] link_lane_counts;
+    logic [31:0]  link_beams_good, link_crc_errors, link_order_errors;
+    logic [31:0]  link_volumes_good, link_volumes_discarded, link_fifo_overflows;
+    logic [31:0]  link_spacing_refusals;
 
     link_rx #(.BEAMS(BEAMS), .SAMPLES(SAMPLES)) link (
         .clk(clk_link), .rst(rst_link), .fence_sdram(xrst_link_sdram),
         .lane_q0(lane_q0), .lane_q1(lane_q1),
         .fifo_wr_en(link_wr_en), .fifo_wr_data(link_wr_data), .fifo_wr_full(link_wr_full),
-        .aligned(link_aligned),
+        .aligned(link_aligned), .lane_aligned(link_lane_aligned), .lane_offset(link_lane_offset),
         .beams_good(link_beams_good), .crc_errors(link_crc_errors), .order_errors(link_order_errors),
         .volumes_good(link_volumes_good), .volumes_discarded(link_volumes_discarded),
-        .fifo_overflows(link_fifo_overflows)
+        .fifo_overflows(link_fifo_overflows),
+        .lane_counts(link_lane_counts), .spacing_refusals(link_spacing_refusals)
     );
 
     // the framer sits by the link pins and the fifo's EBRs can be far away, so the write is
     // registered and the framer sees the fifo full four entries early to cover it
     logic        link_fifo_wr_en, link_fifo_full;
     logic [17:0] link_fifo_wr_data;
-    logic [12:0] link_fifo_used;
+    logic [LINK_FIFO_ADDR_BITS:0] link_fifo_used;
 
     always_ff @(posedge clk_link or posedge xrst_link_sdram) begin
         if (xrst_link_sdram) begin
@@ -159,15 +159,15 @@ module slab_top #(
         end else begin
             link_fifo_wr_en <= link_wr_en;
             link_fifo_wr_data <= link_wr_data;
-            link_wr_full <= link_fifo_full || link_fifo_used >= 13'd4092;
+            link_wr_full <= link_fifo_full || link_fifo_used >= {1'b0, {(LINK_FIFO_ADDR_BITS - 2){1'b1}}, 2'b00};
         end
     end
 
     logic        link_rd_en, link_rd_empty;
     logic [17:0] link_rd_data;
-    logic [12:0] link_rd_used;
+    logic [LINK_FIFO_ADDR_BITS:0] link_rd_used;
 
-    async_fifo #(.WIDTH(18), .ADDR_BITS(12)) link_fifo (
+    async_fifo #(.WIDTH(18), .ADDR_BITS(LINK_FIFO_ADDR_BITS)) link_fifo (
         .wr_clk(clk_link), .wr_rst(xrst_link_sdram),
         .wr_en(link_fifo_wr_en), .wr_data(link_fifo_wr_data), .wr_full(link_fifo_full),
         .wr_used(link_fifo_used),
@@ -266,9 +266,9 @@ module slab_top #(
     );
 
     logic        background_src_valid, background_src_ready, background_dst_valid;
-    logic [23:0] background_src_data, background_dst_data;
+    logic [25:0] background_src_data, background_dst_data;
 
-    cdc_handshake #(.WIDTH(24)) background_transfer (
+    cdc_handshake #(.WIDTH(26)) background_transfer (
         .src_clk(clk_ctrl), .src_rst(xrst_ctrl_pixel),
         .src_valid(background_src_valid), .src_ready(background_src_ready),
         .src_data(background_src_data),
@@ -285,13 +285,15 @@ module slab_top #(
     logic [ROW_COUNT_BITS-1:0] lb_rows_fetched, lb_rows_consumed;
     logic                      newest_valid, replay_active;
     logic [31:0]               newest_record, ring_aborts, planes_written;
-    logic [12:0]               link_high_water;
+    logic [LINK_FIFO_ADDR_BITS:0] link_high_water;
     logic                      sdram_ready, sdram_calibration_failed;
+    logic [31:0]               bus_test_result;
     logic [3:0]                sdram_read_capture;
 
     sdram_unit #(
         .BEAMS(BEAMS), .SAMPLES(SAMPLES), .PANE(PANE), .RING_SLOTS(RING_SLOTS),
-        .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES), .MAX_BURST(SDRAM_BURST), .LINK_ADDR_BITS(12), .FRAME_ADDR_BITS(11),
+        .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES), .MAX_BURST(SDRAM_BURST), .LINK_ADDR_BITS(LINK_FIFO_ADDR_BITS),
+        .FRAME_ADDR_BITS(11),
         .LOAD_ADDR_BITS(9), .ROW_COUNT_BITS(ROW_COUNT_BITS)
     ) sdram (
         .clk(clk_sdram), .rst(rst_sdram),
@@ -318,8 +320,15 @@ module slab_top #(
         .sdram_ready(sdram_ready), .read_capture(sdram_read_capture),
         .calibration_failed(sdram_calibration_failed), .newest_valid(newest_valid), .newest_record(newest_record),
         .replay_active(replay_active), .records_committed(), .ring_aborts(ring_aborts),
-        .link_high_water(link_high_water), .load_count(), .planes_written(planes_written)
+        .link_high_water(link_high_water), .load_count(), .planes_written(planes_written),
+        .bus_test_result(bus_test_result)
     );
+
+    // the committed geometry is configuration and only the global reset clears it
+    logic rst_render_config;
+
+    reset_sync render_config_reset (.clk(clk_render), .arst(!reset_n || !pll_a_lock || !pll_b_lock),
+                                   .rst(rst_render_config));
 
     // render unit
     logic        volume_complete;
@@ -396,37 +405,58 @@ module slab_top #(
 
     // status into clk_ctrl
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [32*6-1:0] link_counters;
+    logic [32*7-1:0] link_counters;
     logic            link_aligned_ctrl;
-    logic [5:0]      link_changed;
+    logic [3:0]      lane_aligned_ctrl;
+    logic [7:0]      lane_offset_ctrl;
+    logic [127:0]    lane_counts_ctrl;
+    logic [6:0]      link_changed;
 
-    counter_crossing #(.COUNT(6), .VALUES(1)) link_status (
+    counter_crossing #(.COUNT(7), .VALUES(141)) link_status (
         .src_clk(clk_link), .src_rst(xrst_link_ctrl),
-        .src_counters({link_fifo_overflows, link_volumes_discarded, link_volumes_good, link_order_errors,
-                       link_crc_errors, link_beams_good}),
-        .src_values(link_aligned),
+        .src_counters({link_spacing_refusals, link_fifo_overflows, link_volumes_discarded, link_volumes_good,
+                       link_order_errors, link_crc_errors, link_beams_good}),
+        .src_values({link_lane_counts, link_lane_offset, link_lane_aligned, link_aligned}),
         .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_fence(xrst_ctrl_link),
-        .dst_counters(link_counters), .dst_values(link_aligned_ctrl), .dst_changed(link_changed)
+        .dst_counters(link_counters),
+        .dst_values({lane_counts_ctrl, lane_offset_ctrl, lane_aligned_ctrl, link_aligned_ctrl}),
+        .dst_changed(link_changed)
     );
+
+    logic [31:0] lane_status_ctrl;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : lane_status
+        assign lane_status_ctrl[8*lane +: 8] = {5'b0, lane_offset_ctrl[2*lane +: 2], lane_aligned_ctrl[lane]};
+    end
 
     logic [32*2-1:0] sdram_counters;
     logic [1:0]      sdram_changed;
     logic [31:0]     newest_record_ctrl;
-    logic [12:0]     link_high_water_ctrl;
+    logic [LINK_FIFO_ADDR_BITS:0] link_high_water_ctrl;
     logic            newest_valid_ctrl, replay_active_ctrl;
     logic [5:0]      sdram_calibration_ctrl;
+    logic [31:0]     bus_test_result_ctrl;
 
-    counter_crossing #(.COUNT(2), .VALUES(53)) sdram_status (
+    counter_crossing #(.COUNT(2), .VALUES(73 + LINK_FIFO_ADDR_BITS)) sdram_status (
         .src_clk(clk_sdram), .src_rst(xrst_sdram_ctrl),
         .src_counters({planes_written, ring_aborts}),
-        .src_values({sdram_read_capture, sdram_calibration_failed, sdram_ready, link_high_water, replay_active,
-                     newest_valid, newest_record}),
+        .src_values({bus_test_result, sdram_read_capture, sdram_calibration_failed,
+                     sdram_ready, link_high_water, replay_active, newest_valid, newest_record}),
         .dst_clk(clk_ctrl), .dst_rst(rst_ctrl), .dst_fence(xrst_ctrl_sdram),
         .dst_counters(sdram_counters),
-        .dst_values({sdram_calibration_ctrl, link_high_water_ctrl, replay_active_ctrl, newest_valid_ctrl,
-                     newest_record_ctrl}),
+        .dst_values({bus_test_result_ctrl, sdram_calibration_ctrl, link_high_water_ctrl, replay_active_ctrl,
+                     newest_valid_ctrl, newest_record_ctrl}),
         .dst_changed(sdram_changed)
     );
+
+    logic bus_test_failed_seen;
+
+    always_ff @(posedge clk_ctrl) begin
+        if (rst_ctrl)
+            bus_test_failed_seen <= 1'b0;
+        else
+            bus_test_failed_seen <= bus_test_result_ctrl[30];
+    end
 
     logic [32*4-1:0] render_counters;
     logic [3:0]      render_changed;
@@ -470,7 +500,7 @@ module slab_top #(
 
     // register port
     logic [511:0] counters;
-    logic [8:0]   flag_events;
+    logic [10:0]  flag_events;
     logic [3:0]   qspi_io_out;
     logic         qspi_io_oe;
 
@@ -483,7 +513,7 @@ module slab_top #(
         render_counters[64 +: 32],
         render_counters[32 +: 32],
         render_counters[0 +: 32],
-        19'd0, link_high_water_ctrl,
+        32'(link_high_water_ctrl),
         link_counters[160 +: 32],
         link_losses,
         link_counters[128 +: 32],
@@ -494,6 +524,8 @@ module slab_top #(
     };
 
     assign flag_events = {
+        bus_test_result_ctrl[30] && !bus_test_failed_seen,
+        link_changed[6],
         render_changed[2],
         render_changed[3],
         1'b0,
@@ -515,7 +547,9 @@ module slab_top #(
         .replay_active(replay_active_ctrl), .plane_active(plane_active), .plane_bank(plane_bank),
         .plane_map_bank(plane_map_bank), .map_busy(map_busy),
         .newest_record(newest_record_ctrl), .loaded_record(loaded_record_ctrl),
-        .sdram_calibration(sdram_calibration_ctrl), .counters(counters), .flag_events(flag_events),
+        .sdram_calibration(sdram_calibration_ctrl), .counters(counters),
+        .bus_test_result(bus_test_result_ctrl), .lane_status(lane_status_ctrl), .lane_counts(lane_counts_ctrl),
+        .spacing_refusals(link_counters[192 +: 32]), .flag_events(flag_events),
         .commit_refused_event(), .table_refused_event(table_refused_event),
         .replay_rejected_event(replay_rejected_event),
         .commit_valid(commit_src_valid), .commit_ready(commit_src_ready), .commit_data(commit_src_data),

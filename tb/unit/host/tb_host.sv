@@ -28,7 +28,8 @@ module tb_host;
   always #4.95  clk_link = ~clk_link;
   always #5.0   clk_sdram = ~clk_sdram;
   always #6.667 if (run_render) clk_render = ~clk_render;
-  always #6.734 clk_pixel = ~clk_pixel;
+  bit run_pixel = 1;
+  always #6.734 if (run_pixel) clk_pixel = ~clk_pixel;
 
   // resets
   logic reset_n = 0;
@@ -60,14 +61,18 @@ module tb_host;
   logic [31:0]  newest_record = '0;
   logic [31:0]  loaded_record = '0;
   logic [511:0] counters = '0;
-  logic [8:0]   flag_events = '0;
+  logic [31:0]  bus_test_result = '0;
+  logic [31:0]  lane_status = '0;
+  logic [127:0] lane_counts = '0;
+  logic [31:0]  spacing_refusals = '0;
+  logic [10:0]  flag_events = '0;
   logic         commit_refused_event, table_refused_event, replay_rejected_event;
   logic         commit_valid, commit_ready, table_valid, table_ready;
   logic         replay_valid, replay_ready, background_valid, background_ready;
   logic [754:0] commit_data;
   logic [43:0]  table_data;
   logic [32:0]  replay_data;
-  logic [23:0]  background_data;
+  logic [25:0]  background_data;
   logic         replay_response_valid, replay_response_accepted;
 
   logic         pin_sclk, pin_cs_n;
@@ -88,6 +93,8 @@ module tb_host;
     .newest_valid(newest_valid), .replay_active(replay_active),
     .plane_active(plane_active), .plane_bank(plane_bank), .plane_map_bank(plane_map_bank), .map_busy(map_busy),
     .newest_record(newest_record), .loaded_record(loaded_record), .sdram_calibration(6'd0), .counters(counters),
+    .bus_test_result(bus_test_result), .lane_status(lane_status), .lane_counts(lane_counts),
+    .spacing_refusals(spacing_refusals),
     .flag_events(flag_events), .commit_refused_event(commit_refused_event),
     .table_refused_event(table_refused_event), .replay_rejected_event(replay_rejected_event),
     .commit_valid(commit_valid), .commit_ready(commit_ready), .commit_data(commit_data),
@@ -105,7 +112,7 @@ module tb_host;
   logic         sdram_select_valid;
   logic [32:0]  sdram_select;
   logic         pixel_background_valid;
-  logic [23:0]  pixel_background;
+  logic [25:0]  pixel_background;
   logic         sdram_response_valid = 0;
   logic         sdram_response_accepted = 0;
   logic         sdram_response_ready;
@@ -127,7 +134,7 @@ module tb_host;
     .src_ready(sdram_response_ready), .src_data(sdram_response_accepted),
     .dst_clk(clk_ctrl), .dst_rst(xrst_ctrl_sdram), .dst_valid(replay_response_valid),
     .dst_data(replay_response_accepted));
-  cdc_handshake #(.WIDTH(24)) background_crossing (
+  cdc_handshake #(.WIDTH(26)) background_crossing (
     .src_clk(clk_ctrl), .src_rst(xrst_ctrl_pixel), .src_valid(background_valid), .src_ready(background_ready),
     .src_data(background_data), .dst_clk(clk_pixel), .dst_rst(xrst_pixel_ctrl),
     .dst_valid(pixel_background_valid), .dst_data(pixel_background));
@@ -137,7 +144,7 @@ module tb_host;
   logic [754:0] last_commit;
   logic [43:0]  last_table;
   logic [32:0]  last_select;
-  logic [23:0]  last_background;
+  logic [25:0]  last_background;
   always @(posedge clk_render) if (render_commit_valid) begin commits_seen++; last_commit = render_commit; end
   always @(posedge clk_render) if (render_table_valid) begin tables_seen++; last_table = render_table; end
   always @(posedge clk_pixel) if (pixel_background_valid) begin backgrounds_seen++; last_background = pixel_background; end
@@ -371,10 +378,14 @@ module tb_host;
     check(irq == 0, "irq low after reset");
 
     // read-write registers and their widths
-    write_read(16'h0018, 32'hFFFF_FFFF, 32'h0000_01FF, "IRQ_ENABLE width");
+    write_read(16'h0018, 32'hFFFF_FFFF, 32'h0000_07FF, "IRQ_ENABLE width");
     write_read(16'h0018, 32'h0, 32'h0, "IRQ_ENABLE clear");
     write_read(16'h0024, 32'hA5C3_0F96, 32'hA5C3_0F96, "REPLAY_RECORD");
     write_read(16'h0030, 32'hFF12_3456, 32'h0012_3456, "BACKGROUND width");
+    write_read(16'h0088, 32'hFFFF_FFFE, 32'h0000_0002, "TEST_PATTERN width");
+    write_read(16'h0088, 32'h0000_0001, 32'h0000_0001, "TEST_PATTERN colour bars");
+    write_read(16'h0088, 32'h0000_0003, 32'h0000_0003, "TEST_PATTERN walking one");
+    write_read(16'h0088, 32'h0, 32'h0, "TEST_PATTERN off");
     write_read(16'h0034, 32'hFFFF_ABCD, 32'h0000_ABCD, "VOLUME_K width");
     write_read(16'h0038, 32'hFFFF_FFFF, 32'h0007_FFFF, "VOLUME_R0 width");
     write_read(16'h003C, 32'hFFFF_FFFF, 32'h001F_FFFF, "VOLUME_ZMIN width");
@@ -407,12 +418,49 @@ module tb_host;
     expect_read(16'h002C, 32'hBEEF_0002, "LOADED_RECORD");
     expect_read(16'h001C, 32'h0, "COMMIT reads zero");
     expect_read(16'h0080, 32'h0, "commit loss counter reset value");
-    expect_read(16'h0084, 32'h0, "unmapped 0x84");
+    spi_write(16'h0084, 32'hFFFF_FFFF);
+    spi_write(16'h0090, 32'hFFFF_FFFF);
+    spi_write(16'h00C0, 32'hFFFF_FFFF);
+    spi_write(16'h00D4, 32'hFFFF_FFFF);
+    expect_read(16'h0084, 32'h0000_0102, "VERSION is release 1.2 and ignores writes");
+    expect_read(16'h008C, 32'h0, "unmapped 0x8C");
+    expect_read(16'h0090, 32'h0, "BUS_TEST reset value");
+    expect_read(16'h0094, 32'h0, "unmapped 0x94");
+    for (int i = 0; i < 8; i++)
+      expect_read(16'h00C0 + 16'(4 * i), 32'h0, $sformatf("lane window word %0d reset value", i));
+    expect_read(16'h00E0, 32'h0, "unmapped 0xE0");
+    expect_read(16'h00BC, 32'h0, "unmapped 0xBC");
     expect_read(16'h0138, 32'h0, "unmapped plane offset 0x38");
     expect_read(16'h01C0, 32'h0, "no fourth plane");
     expect_read(16'h1000, 32'h0, "opacity table reads zero");
     for (int i = 0; i < 16; i++)
       expect_read(16'h0040 + 16'(4 * i), counters[32*i +: 32], $sformatf("counter %0d", i));
+
+    // bus test and lane window, each word distinct
+    bus_test_result = 32'hD00A_8001;
+    lane_status = 32'h0305_0107;
+    for (int l = 0; l < 4; l++)
+      lane_counts[32*l +: 32] = {16'h5A00 + 16'(l), 16'hA500 + 16'(l)};
+    spacing_refusals = 32'h0001_2345;
+    wait_ctrl(2);
+    expect_read(16'h0090, 32'hD00A_8001, "BUS_TEST");
+    expect_read(16'h00C0, 32'h0305_0107, "LANE_STATUS");
+    for (int l = 0; l < 4; l++)
+      expect_read(16'h00C4 + 16'(4 * l), {16'h5A00 + 16'(l), 16'hA500 + 16'(l)}, $sformatf("LANE_COUNTS %0d", l));
+    expect_read(16'h00D4, 32'h0001_2345, "volume starts refused");
+    expect_read(16'h00D8, 32'h0, "lane window word 6");
+    expect_read(16'h00DC, 32'h0, "lane window word 7");
+    expect_read(16'h0010, 32'h000C_0000, "STATUS bus test done and failed");
+    bus_test_result = 32'h8000_0000;
+    wait_ctrl(2);
+    expect_read(16'h0010, 32'h0004_0000, "STATUS bus test done alone");
+    bus_test_result = 32'h4000_0000;
+    wait_ctrl(2);
+    expect_read(16'h0010, 32'h0008_0000, "STATUS bus test failed alone");
+    bus_test_result = '0;
+    lane_status = '0;
+    lane_counts = '0;
+    spacing_refusals = '0;
 
     // status bits
     link_present = 1;
@@ -431,12 +479,14 @@ module tb_host;
     replay_active = 0;
 
     // flags are set by events and cleared by writing ones
-    for (int b = 0; b < 9; b++) pulse_event(b);
-    expect_read(16'h0014, 32'h0000_01FF, "FLAGS set by every event");
-    spi_write(16'h0014, 32'h0000_0055);
-    expect_read(16'h0014, 32'h0000_01AA, "FLAGS cleared by ones only");
+    for (int b = 0; b < 11; b++) pulse_event(b);
+    expect_read(16'h0014, 32'h0000_07FF, "FLAGS set by every event");
+    spi_write(16'h0014, 32'h0000_0255);
+    expect_read(16'h0014, 32'h0000_05AA, "FLAGS cleared by ones only");
     spi_write(16'h0014, 32'h0);
-    expect_read(16'h0014, 32'h0000_01AA, "FLAGS unchanged by zeros");
+    expect_read(16'h0014, 32'h0000_05AA, "FLAGS unchanged by zeros");
+    spi_write(16'h0014, 32'h0000_0400);
+    expect_read(16'h0014, 32'h0000_01AA, "FLAGS bit 10 cleared alone");
     spi_write(16'h0014, 32'hFFFF_FFFF);
     expect_read(16'h0014, 32'h0, "FLAGS all cleared");
 
@@ -468,6 +518,20 @@ module tb_host;
     spi_write(16'h0014, 32'h0000_0100);
     wait_ctrl(3);
     check(irq == 0, "irq drops when flag cleared");
+    spi_write(16'h0014, 32'h0000_07FF);
+    for (int b = 9; b < 11; b++) begin
+      spi_write(16'h0018, 32'h0000_07FF ^ (32'h1 << b));
+      pulse_event(b);
+      wait_ctrl(3);
+      check(irq == 0, $sformatf("irq masked for flag %0d", b));
+      spi_write(16'h0018, 32'h1 << b);
+      wait_ctrl(3);
+      check(irq == 1, $sformatf("irq on flag %0d", b));
+      spi_write(16'h0014, 32'h1 << b);
+      wait_ctrl(3);
+      check(irq == 0, $sformatf("irq drops when flag %0d cleared", b));
+    end
+    spi_write(16'h0018, 32'h0);
     spi_write(16'h0014, 32'h0000_01FF);
     spi_write(16'h0018, 32'h0);
 
@@ -873,12 +937,32 @@ module tb_host;
     count_before = backgrounds_seen;
     spi_write(16'h0030, 32'h00AB_CDEF);
     wait_ctrl(20);
-    check(backgrounds_seen == count_before + 1 && last_background == 24'hAB_CDEF, "background sent");
+    check(backgrounds_seen == count_before + 1 && last_background == 26'h0AB_CDEF, "background sent");
+    spi_write(16'h0088, 32'h2);
+    wait_ctrl(20);
+    check(backgrounds_seen == count_before + 2 && last_background == 26'h2AB_CDEF, "test pattern sent with the background");
     spi_write(16'h0008, 32'h0000_0008);
     spi_write(16'h0008, 32'h0);
     expect_read(16'h0030, 32'h00AB_CDEF, "BACKGROUND right after pixel release");
+    expect_read(16'h0088, 32'h2, "TEST_PATTERN right after pixel release");
     wait_ctrl(20);
-    check(backgrounds_seen == count_before + 2 && last_background == 24'hAB_CDEF, "background sent again after pixel reset");
+    check(backgrounds_seen == count_before + 3 && last_background == 26'h2AB_CDEF,
+          "background and pattern sent again after pixel reset");
+
+    // a pattern written while the background transfer is in flight follows it
+    count_before = backgrounds_seen;
+    run_pixel = 0;
+    spi_write(16'h0030, 32'h0012_3456);
+    spi_write(16'h0088, 32'h3);
+    check(background_valid && !background_ready, "second value waits behind the transfer in flight");
+    run_pixel = 1;
+    wait_ctrl(30);
+    check(backgrounds_seen == count_before + 2 && last_background == 26'h312_3456,
+          "transfer in flight, then the latest pattern and background");
+    spi_write(16'h0030, 32'h00AB_CDEF);
+    spi_write(16'h0088, 32'h0);
+    wait_ctrl(30);
+    check(last_background == 26'h0AB_CDEF, "pattern cleared");
 
     // link and other soft resets leave the registers alone
     spi_write(16'h0008, 32'h0000_0001);
