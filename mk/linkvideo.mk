@@ -37,13 +37,28 @@ test-link:
 	  sim-icarus-full "iverilog -g2012 $(LINK_FULL) -o $(LINKVIDEO_BUILD)/tb_link_full.vvp tb/unit/link/tb_link.sv $(LINK_RTL) $(LINKVIDEO_COMMON) && vvp -n $(LINKVIDEO_BUILD)/tb_link_full.vvp" \
 	  synth-ecp5 "yosys -q -l $(LINKVIDEO_BUILD)/synth_link_rx.log -p 'read_slang $(LINK_RTL) $(LINKVIDEO_COMMON) --top link_rx; synth_ecp5 -top link_rx; select -assert-none t:DP16KD; select -assert-max 1800 t:LUT4'"
 
-test-video:
+# the test patterns come from the model, one frame per pattern and size; the negative run reads
+# the ci frames with pattern 2 and 3 swapped and must fail on them
+PATTERNS := $(LINKVIDEO_BUILD)/patterns
+PATTERN_FRAMES = for size in ci full; do mkdir -p $(PATTERNS)/\$$size && for n in 1 2 3; do \
+                   $(BUILD)/model/slabgen pattern --config \$$size --pattern \$$n --out $(PATTERNS)/\$$size/pattern\$$n.hex \
+                   || exit 1; done; done
+PATTERN_SWAP = mkdir -p $(PATTERNS)/swapped && cp $(PATTERNS)/ci/pattern1.hex $(PATTERNS)/swapped/pattern1.hex \
+               && cp $(PATTERNS)/ci/pattern3.hex $(PATTERNS)/swapped/pattern2.hex \
+               && cp $(PATTERNS)/ci/pattern2.hex $(PATTERNS)/swapped/pattern3.hex
+PATTERN_NEGATIVE = ! $(LINKVIDEO_BUILD)/vl_video_ci/Vtb_video +patterns=$(PATTERNS)/swapped \
+                   > $(LINKVIDEO_BUILD)/pattern_swapped.log 2>&1 \
+                   && grep -q 'FAIL.*pattern 2 over one whole frame' $(LINKVIDEO_BUILD)/pattern_swapped.log
+
+test-video: $(BUILD)/model/slabgen
 	mkdir -p $(LINKVIDEO_BUILD)
 	$(LINKVIDEO_CHECKS) \
 	  lint-verilator "$(MAKE) -s -f mk/linkvideo.mk lint-video" \
-	  sim-icarus-ci "iverilog -g2012 -o $(LINKVIDEO_BUILD)/tb_video_ci.vvp tb/unit/video/tb_video.sv $(VIDEO_RTL) $(LINKVIDEO_COMMON) && vvp -n $(LINKVIDEO_BUILD)/tb_video_ci.vvp" \
-	  sim-verilator-ci "$(VERILATOR_BENCH) --top-module tb_video -Mdir $(LINKVIDEO_BUILD)/vl_video_ci tb/unit/video/tb_video.sv $(VIDEO_RTL) $(LINKVIDEO_COMMON) > $(LINKVIDEO_BUILD)/vl_video_ci.log && $(LINKVIDEO_BUILD)/vl_video_ci/Vtb_video" \
-	  sim-verilator-full "$(VERILATOR_BENCH) $(VIDEO_FULL) -GSHORT=1 --top-module tb_video -Mdir $(LINKVIDEO_BUILD)/vl_video_full tb/unit/video/tb_video.sv $(VIDEO_RTL) $(LINKVIDEO_COMMON) > $(LINKVIDEO_BUILD)/vl_video_full.log && $(LINKVIDEO_BUILD)/vl_video_full/Vtb_video" \
+	  pattern-frames "$(PATTERN_FRAMES)" \
+	  sim-icarus-ci "iverilog -g2012 -o $(LINKVIDEO_BUILD)/tb_video_ci.vvp tb/unit/video/tb_video.sv $(VIDEO_RTL) $(LINKVIDEO_COMMON) && vvp -n $(LINKVIDEO_BUILD)/tb_video_ci.vvp +patterns=$(PATTERNS)/ci" \
+	  sim-verilator-ci "$(VERILATOR_BENCH) --top-module tb_video -Mdir $(LINKVIDEO_BUILD)/vl_video_ci tb/unit/video/tb_video.sv $(VIDEO_RTL) $(LINKVIDEO_COMMON) > $(LINKVIDEO_BUILD)/vl_video_ci.log && $(LINKVIDEO_BUILD)/vl_video_ci/Vtb_video +patterns=$(PATTERNS)/ci" \
+	  pattern-negative "$(PATTERN_SWAP) && $(PATTERN_NEGATIVE)" \
+	  sim-verilator-full "$(VERILATOR_BENCH) $(VIDEO_FULL) -GSHORT=1 --top-module tb_video -Mdir $(LINKVIDEO_BUILD)/vl_video_full tb/unit/video/tb_video.sv $(VIDEO_RTL) $(LINKVIDEO_COMMON) > $(LINKVIDEO_BUILD)/vl_video_full.log && $(LINKVIDEO_BUILD)/vl_video_full/Vtb_video +patterns=$(PATTERNS)/full" \
 	  line-buffer-ebr "yosys -q -l $(LINKVIDEO_BUILD)/synth_line_buffer.log -p 'read_slang $(VIDEO_RTL) $(LINKVIDEO_COMMON) --top line_buffer; synth_ecp5 -top line_buffer; select -assert-count 4 t:DP16KD'"
 
 LINK_OOC_FILES := rtl/common/cdc_sync.sv rtl/common/async_fifo.sv rtl/link/link_lane.sv rtl/link/link_rx.sv \

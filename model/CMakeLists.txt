@@ -15,7 +15,8 @@ add_library(slabcore STATIC
   src/twin.cpp
   src/scene.cpp
   src/link.cpp
-  src/cases.cpp)
+  src/cases.cpp
+  src/pattern.cpp)
 target_include_directories(slabcore PUBLIC src)
 
 add_executable(slabgen src/main.cpp)

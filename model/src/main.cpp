@@ -12,6 +12,10 @@
 
 using namespace slab;
 
+namespace slab {
+bool write_pattern(const Config& cfg, int pattern, const std::string& path, const std::string& command);
+}
+
 namespace {
 
 void usage() {
@@ -25,6 +29,7 @@ void usage() {
                  "          defects: none bad-crc missing-beam reordered-beam wrong-number truncated\n"
                  "  gate    --config NAME [--config NAME ...] [--record FILE] [--min-share PERCENT] [--maps A,B..]\n"
                  "                                                 fixed against twin on every case, mode and map\n"
+                 "  pattern --config NAME --pattern N --out FILE     one frame of video test pattern N (1 to 3)\n"
                  "options for every command: --k Q8.8 --r0 Q11.8 --zmin Q10.10 --pitch STEPS --ray-step STEPS\n"
                  "                            --skew S0,S1,S2,S3 --lead-idle BYTES\n";
 }
@@ -36,6 +41,7 @@ struct Options {
     int plane = -1;
     int table_bank = -1;
     int mode = -1;
+    int pattern = -1;
     double min_share = 99.0;
     long k = -1, r0 = -1, zmin = -1;
     double pitch = 0.0, ray_step = 0.0;
@@ -78,6 +84,7 @@ Options parse(int argc, char** argv) {
         else if (key == "--plane") opt.plane = std::stoi(value);
         else if (key == "--table-bank") opt.table_bank = std::stoi(value);
         else if (key == "--mode") opt.mode = std::stoi(value);
+        else if (key == "--pattern") opt.pattern = std::stoi(value);
         else if (key == "--min-share") opt.min_share = std::stod(value);
         else if (key == "--k") opt.k = std::stol(value, nullptr, 0);
         else if (key == "--r0") opt.r0 = std::stol(value, nullptr, 0);
@@ -373,6 +380,12 @@ int main(int argc, char** argv) {
             if (opt.out.empty()) throw std::runtime_error("--out is required");
             if (opt.mode > 3) throw std::runtime_error("--mode 0 to 3");
             return write_engine_vectors(cfg, *spec, opt.plane, opt.table_bank, opt.mode, opt.out, opt.echo) ? 0 : 1;
+        }
+
+        if (opt.command == "pattern") {
+            if (opt.pattern < 1 || opt.pattern > 3) throw std::runtime_error("--pattern 1, 2 or 3 is required");
+            if (opt.out.empty()) throw std::runtime_error("--out is required");
+            return write_pattern(cfg, opt.pattern, opt.out, opt.echo) ? 0 : 1;
         }
 
         if (opt.command == "stream") {

@@ -17,7 +17,7 @@ module video_unit #(
   input  logic                 clk,
   input  logic                 rst,
   input  logic                 bg_valid,
-  input  logic [23:0]          bg_data,
+  input  logic [25:0]          bg_data,
   output logic                 line_open,
   output logic                 line_first,
   output logic                 line_close,
@@ -42,6 +42,14 @@ module video_unit #(
   localparam int V_BITS   = $clog2(V_TOTAL);
   localparam int HS_START = H_ACTIVE + H_FRONT;
   localparam int VS_START = V_ACTIVE + V_FRONT - 1;
+
+  localparam int RAMP_WHOLE = 256 / H_ACTIVE;
+  localparam int RAMP_PART  = 256 % H_ACTIVE;
+  localparam int BAND_WHOLE = 24 / V_ACTIVE;
+  localparam int BAND_PART  = 24 % V_ACTIVE;
+
+  localparam logic [1:0] PATTERN_BARS = 2'd1;
+  localparam logic [1:0] PATTERN_RAMP = 2'd2;
 
   // raster counters
   logic [H_BITS-1:0] h;
@@ -159,9 +167,12 @@ module video_unit #(
     end
   end
 
-  // background, applied at frame start
-  logic [23:0] background;
-  logic [23:0] background_next;
+  // background and test pattern, applied at frame start
+  logic [25:0] background;
+  logic [25:0] background_next;
+  logic [1:0]  pattern;
+
+  assign pattern = background[25:24];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -174,6 +185,60 @@ module video_unit #(
         background <= bg_valid ? bg_data : background_next;
     end
   end
+
+  // pattern coordinates, stepped at the output stage
+  logic [7:0]             ramp;
+  logic [H_BITS-1:0]      ramp_error;
+  logic [4:0]             band;
+  logic [V_BITS-1:0]      band_error;
+  logic [H_BITS:0]        ramp_sum;
+  logic [V_BITS:0]        band_sum;
+
+  // ramp = floor(256 x / H_ACTIVE) and band = floor(24 y / V_ACTIVE), kept as quotient and remainder
+  assign ramp_sum = {1'b0, ramp_error} + (H_BITS + 1)'(RAMP_PART);
+  assign band_sum = {1'b0, band_error} + (V_BITS + 1)'(BAND_PART);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ramp       <= '0;
+      ramp_error <= '0;
+      band       <= '0;
+      band_error <= '0;
+    end else begin
+      if (!de_d[1]) begin
+        ramp       <= '0;
+        ramp_error <= '0;
+      end else if (ramp_sum >= (H_BITS + 1)'(H_ACTIVE)) begin
+        ramp       <= ramp + 8'(RAMP_WHOLE + 1);
+        ramp_error <= H_BITS'(ramp_sum - (H_BITS + 1)'(H_ACTIVE));
+      end else begin
+        ramp       <= ramp + 8'(RAMP_WHOLE);
+        ramp_error <= H_BITS'(ramp_sum);
+      end
+
+      if (h == 0 && v == 0) begin
+        band       <= '0;
+        band_error <= '0;
+      end else if (de && !de_d[1]) begin
+        if (band_sum >= (V_BITS + 1)'(V_ACTIVE)) begin
+          band       <= band + 5'(BAND_WHOLE + 1);
+          band_error <= V_BITS'(band_sum - (V_BITS + 1)'(V_ACTIVE));
+        end else begin
+          band       <= band + 5'(BAND_WHOLE);
+          band_error <= V_BITS'(band_sum);
+        end
+      end
+    end
+  end
+
+  logic [23:0] pattern_rgb;
+  logic [2:0]  bar;
+
+  assign bar = ramp[7:5];
+
+  assign pattern_rgb = pattern == PATTERN_BARS ? {{8{!bar[1]}}, {8{!bar[2]}}, {8{!bar[0]}}}
+                     : pattern == PATTERN_RAMP ? {ramp, ramp, ramp}
+                     : 24'h80_0000 >> band;
 
   // output registers
   logic [7:0] gray;
@@ -192,10 +257,12 @@ module video_unit #(
       de <= de_d[1];
       if (!de_d[1])
         rgb <= '0;
+      else if (pattern != 2'd0)
+        rgb <= pattern_rgb;
       else if (show_d[1])
         rgb <= {gray, gray, gray};
       else
-        rgb <= background;
+        rgb <= background[23:0];
     end
   end
 

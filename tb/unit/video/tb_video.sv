@@ -63,7 +63,7 @@ module tb_video #(
   logic [2:0]           line_present;
   logic                 line_underrun;
   logic                 bg_valid = 1'b0;
-  logic [23:0]          bg_data = '0;
+  logic [25:0]          bg_data = '0;
   logic [23:0]          rgb;
   logic                 hs, vs, de;
   logic                 frame_start;
@@ -109,6 +109,39 @@ module tb_video #(
       $fatal(1, "video unit test failed");
     $finish;
   endtask
+
+  // test patterns, one frame each from the model (slabgen pattern), bit 24 set where the file gave nothing
+  localparam int FRAME_PIXELS = H_ACTIVE * V_ACTIVE;
+
+  logic [24:0] bars_frame [FRAME_PIXELS];
+  logic [24:0] ramp_frame [FRAME_PIXELS];
+  logic [24:0] walk_frame [FRAME_PIXELS];
+  string       pattern_folder = "";
+  integer      pattern_words_missing = 0;
+
+  function automatic logic [23:0] pattern_word(input logic [1:0] selection, input int n);
+    case (selection)
+      2'd1:    return bars_frame[n][23:0];
+      2'd2:    return ramp_frame[n][23:0];
+      default: return walk_frame[n][23:0];
+    endcase
+  endfunction
+
+  initial begin
+    for (int n = 0; n < FRAME_PIXELS; n++) begin
+      bars_frame[n] = 25'h100_0000;
+      ramp_frame[n] = 25'h100_0000;
+      walk_frame[n] = 25'h100_0000;
+    end
+    if ($value$plusargs("patterns=%s", pattern_folder)) begin
+      $readmemh({pattern_folder, "/pattern1.hex"}, bars_frame);
+      $readmemh({pattern_folder, "/pattern2.hex"}, ramp_frame);
+      $readmemh({pattern_folder, "/pattern3.hex"}, walk_frame);
+    end
+    for (int n = 0; n < FRAME_PIXELS; n++)
+      pattern_words_missing = pattern_words_missing + int'(bars_frame[n][24]) + int'(ramp_frame[n][24])
+                              + int'(walk_frame[n][24]);
+  end
 
   // frame content, as fetched frame fr
   function automatic logic [7:0] pixel(input int fr, input int pane, input int row, input int column);
@@ -214,6 +247,9 @@ module tb_video #(
   integer expected_underruns = 0;
   logic [23:0] expected_background = '0;
   logic [23:0] pending_background = '0;
+  logic [1:0]  expected_pattern = '0;
+  logic [1:0]  pending_pattern = '0;
+  integer      pattern_lines [4] = '{0, 0, 0, 0};
   logic [23:0] expected_rgb;
   logic   line_late;
 
@@ -284,6 +320,7 @@ module tb_video #(
           shown_frame = shown_frame + 1;
         blank = 1'b0;
         expected_background = pending_background;
+        expected_pattern = pending_pattern;
       end else begin
         out_line = out_line + 1;
       end
@@ -299,7 +336,9 @@ module tb_video #(
 
     if (de) begin
       expected_rgb = expected_background;
-      if (!blank && !line_late && out_line >= PANE_Y && out_line < PANE_Y + PANE) begin
+      if (expected_pattern != 2'd0) begin
+        expected_rgb = pattern_word(expected_pattern, out_line * H_ACTIVE + out_x);
+      end else if (!blank && !line_late && out_line >= PANE_Y && out_line < PANE_Y + PANE) begin
         for (int p = 0; p < 3; p++) begin
           int x0;
           x0 = p == 0 ? PANE_X0 : p == 1 ? PANE_X1 : PANE_X2;
@@ -317,6 +356,8 @@ module tb_video #(
       if (out_x == H_ACTIVE) begin
         check(line_errors == 0, $sformatf("pixels of line %0d, shown frame %0d", out_line, shown_frame));
         lines_checked = lines_checked + 1;
+        if (line_errors == 0)
+          pattern_lines[expected_pattern] = pattern_lines[expected_pattern] + 1;
       end
     end else if (rgb != 0) begin
       check(1'b0, "rgb not zero in blanking");
@@ -362,16 +403,64 @@ module tb_video #(
   task automatic send_background(input logic [23:0] colour);
     @(posedge clk_pixel);
     bg_valid <= 1'b1;
-    bg_data <= colour;
+    bg_data <= {pending_pattern, colour};
     @(posedge clk_pixel);
     bg_valid <= 1'b0;
     pending_background = colour;
   endtask
 
+  task automatic send_pattern(input logic [1:0] selection);
+    @(posedge clk_pixel);
+    bg_valid <= 1'b1;
+    bg_data <= {selection, pending_background};
+    @(posedge clk_pixel);
+    bg_valid <= 1'b0;
+    pending_pattern = selection;
+  endtask
+
+  // line requests of the pixel side in each frame
+  integer opens = 0;
+  integer frame_opens = -1;
+
+  always @(posedge clk_pixel) begin
+    if (frame_start) begin
+      frame_opens = opens;
+      opens = 0;
+    end
+    if (line_open)
+      opens = opens + 1;
+  end
+
+  // each pattern selected in mid-frame, shown from the next frame start for a whole frame, then
+  // cleared in mid-frame so that the panes of the current fetch return at the next frame
+  task automatic pattern_steps;
+    integer lines_before;
+    check(pattern_words_missing == 0, $sformatf("%0d pattern words missing (+patterns=%s)",
+                                                pattern_words_missing, pattern_folder));
+    for (int k = 1; k <= 3; k++) begin
+      wait_line(PANE_Y + PANE / 2);
+      lines_before = pattern_lines[k];
+      send_pattern(2'(k));
+      wait_frame_count(int'(frames) + 2);
+      repeat (2) @(posedge clk_pixel);
+      check(pattern_lines[k] - lines_before == V_ACTIVE,
+            $sformatf("pattern %0d over one whole frame, %0d lines", k, pattern_lines[k] - lines_before));
+      check(frame_opens == PANE, $sformatf("%0d rows opened in a frame of pattern %0d", frame_opens, k));
+    end
+    wait_line(V_ACTIVE / 2);
+    send_pattern(2'd0);
+    send_background(24'h102030);
+    lines_before = pattern_lines[0];
+    wait_frame_count(int'(frames) + 2);
+    check(pattern_lines[0] - lines_before == V_ACTIVE, "panes shown the frame after the pattern is cleared");
+    check(underruns == 32'(expected_underruns), $sformatf("underruns %0d while patterns show, expected %0d",
+                                                          underruns, expected_underruns));
+  endtask
+
   integer underruns_before;
 
   initial begin
-    #(SHORT ? 40_000_000 : 2_000_000);
+    #(SHORT ? 250_000_000 : 2_000_000);
     check(1'b0, "time-out");
     finish_run();
   end
@@ -389,6 +478,7 @@ module tb_video #(
       check(underruns == 1 && expected_underruns == 1, $sformatf("underruns %0d", underruns));
       check(lines_checked == V_ACTIVE + 2, $sformatf("%0d lines checked", lines_checked));
       check(most_ahead <= 2, "fetcher at most two lines ahead");
+      pattern_steps();
       finish_run();
     end
 
@@ -424,7 +514,11 @@ module tb_video #(
     check(underruns == 32'(expected_underruns) && expected_underruns == 12,
           $sformatf("underruns %0d after sdram reset, expected %0d", underruns, expected_underruns));
 
-    // pixel domain reset in mid-frame
+    // test patterns, and a pixel domain reset in mid-frame while one shows
+    pattern_steps();
+    wait_line(PANE_Y + 3);
+    send_pattern(2'd2);
+    wait_frame_count(int'(frames) + 1);
     wait_line(PANE_Y + PANE / 2);
     pixel_fence = 1'b1;
     repeat (4) @(posedge clk_sdram);
@@ -433,6 +527,7 @@ module tb_video #(
     vs_seen = 1'b1;
     expected_underruns = 0;
     pending_background = '0;
+    pending_pattern = '0;
     repeat (10) @(posedge clk_pixel);
     check(frames == 0 && underruns == 0 && !de && !hs && !vs, "video outputs and counters in reset");
     pixel_reset = 1'b0;
