@@ -293,8 +293,7 @@ module slab_top #(
     sdram_unit #(
         .BEAMS(BEAMS), .SAMPLES(SAMPLES), .PANE(PANE), .RING_SLOTS(RING_SLOTS),
         .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES), .MAX_BURST(SDRAM_BURST), .LINK_ADDR_BITS(LINK_FIFO_ADDR_BITS),
-        .FRAME_ADDR_BITS(11),
-        .LOAD_ADDR_BITS(9), .ROW_COUNT_BITS(ROW_COUNT_BITS)
+        .FRAME_ADDR_BITS(11), .LOAD_ADDR_BITS(9), .ROW_COUNT_BITS(ROW_COUNT_BITS)
     ) sdram (
         .clk(clk_sdram), .rst(rst_sdram),
         .xrst_sdram_link(xrst_sdram_link), .xrst_sdram_render(xrst_sdram_render),
