@@ -226,6 +226,7 @@ STATUS         14:11   SDRAM read capture cycle in use (5 to 8)
 STATUS         17:15   gray map busy for plane 2 to 0: both map banks in use
 STATUS         18      SDRAM bus test done (BUS_TEST bit 31)
 STATUS         19      SDRAM bus test failed (BUS_TEST bit 30)
+IRQ_ENABLE     10:0    bit n lets FLAGS bit n drive IRQ
 COMMIT         0       write 1 to commit the staged plane and volume registers
 REPLAY_CONTROL 0       write 1 to replay REPLAY_RECORD, 0 for live view. Reads the
                        mode the ring serves
