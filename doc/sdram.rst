@@ -602,9 +602,10 @@ takes 1,055 + 57 (c - 6) cycles from the end of calibration to sdram_ready, plus
 for each refresh given during it. The refresh timer starts at the end of
 calibration, so exactly one refresh falls due 780 cycles into the test and is
 given between two bursts. The test then takes 1,062 cycles (10.62 us) at cycle 6
-and 1,176 cycles (11.76 us) at cycle 8. It is counted in the initialisation time,
-which at full size and cycle 6 becomes 21,182 cycles (211.8 us) from the release of
-rst to sdram_ready, against 20,120 cycles without the test. The longest refresh
+and 1,176 cycles (11.76 us) at cycle 8. It is counted in the initialisation time
+t_init, from the release of rst to sdram_ready, which at full size becomes 21,182
+cycles (211.8 us) at cycle 6 and 21,296 cycles (213.0 us) at cycle 8, against 20,120
+cycles without the test. The longest refresh
 gap, from the second initialisation refresh to the first refresh of the test, is
 8.9 us.
 
