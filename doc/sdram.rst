@@ -670,11 +670,14 @@ power-up wait at 200 cycles:
 Change in the copy                   Result
 ===================================  =============================================================
 address words compared on all 16     controller-faults (DQ stuck low only): 15 of 16 faults failed,
-DQ lines                             DQ k also naming the line of the first word with bit k set
-words written in code order          controller-faults (address stuck low only): the 9 faults on A0
-                                     to A8 failed, named by their column codes
-refresh timer held until ready       controller: the model's refresh gap check failed
-bus_test_result reset to 8000_0000h  controller: "reset clears the bus test result" failed
+DQ lines                             each also naming an address line (DQ 0 passed, because bit 0
+                                     of every address word is low)
+row words written before the         controller-faults (address stuck low only): the 9 faults on A0
+column words                         to A8 failed, named by their column codes
+refresh timer held until ready       controller: the length check and the model's refresh gap
+                                     check failed
+bus_test_result 8000_0000h before    controller: "reset clears the bus test result" failed
+the test ends
 last value bit 1 instead of 0        controller: "bus test words written as tabled" failed on 25
                                      of 27 words
 ===================================  =============================================================
@@ -693,29 +696,37 @@ sdram_late    the same with a read delay of 21.6 ns, cycle 8
 sdram_beyond  the qspi scenario with a read delay of 31.6 ns, STATUS bit 10 set and bit 9 set
 ============  =========================================================================================
 
-The last run gave these results (runs/sdram-calibration.md).
+The last run gave these results (runs/sdram-bus-test.md).
 
 =========================  ============================================================================================
 Check                      Result
 =========================  ============================================================================================
-controller                 13 checks passed, cycle 6, calibration 102 cycles from the mode register to ready,
-                           256-word burst 261 cycles (write) and 260 (read), 76 refreshes in 596 us, longest
-                           refresh gap 9.99 us, the same cycle again after the reset
-controller-fast-board      13 checks passed, cycle 6
-controller-slow-board      13 checks passed, cycle 6
-controller-late-board      13 checks passed, cycle 8, 256-word read burst 262 cycles
-controller-beyond-board    12 checks passed, calibration_failed raised, cycle 6, read data wrong
-controller-unskewed-board  calibration failed and the read data check failed on all 25,100 words, as intended
+controller                 20 checks passed, cycle 6, 1,164 cycles from the mode register to ready of which the bus
+                           test took 1,062 with one refresh, BUS_TEST 8000_0000h, 256-word burst 261 cycles (write)
+                           and 260 (read), 77 refreshes in 596 us, longest refresh gap 9.75 us, the same cycle and
+                           result again after the reset
+controller-fast-board      20 checks passed, cycle 6
+controller-slow-board      20 checks passed, cycle 6
+controller-late-board      20 checks passed, cycle 8, bus test 1,176 cycles, 256-word read burst 262 cycles
+controller-beyond-board    19 checks passed, calibration_failed raised, cycle 6, bus test failed, read data wrong
+controller-faults          92 checks passed, every one of the 82 faults named as the table in Bus test gives
+controller-faults-no-      19 checks failed, as intended: 114 bursts, and BUS_TEST D000_0000h for each open line
+complement
+controller-faulty-board    5 checks failed, as intended: BUS_TEST E000_0020h, calibration and read data wrong
+controller-unskewed-board  calibration failed, the bus test failed and the read data check failed on all 25,100
+                           words, as intended
 arbiter                    77 checks passed
-unit-function              35 checks passed, and 35 at each of the fast, slow and late boards
-unit-traffic               13 checks passed, link FIFO high water 252, 252, 252 and 255 entries with the video
+unit-function              36 checks passed, and 36 at each of the fast, slow and late boards
+unit-traffic               14 checks passed, link FIFO high water 254, 252, 252 and 252 entries with the video
                            restarted 0, 4608, 9216 and 13824 cycles into the volume
-synth-ecp5                 sdram_unit with the ring: 1,651 LUT4, 1,279 FF, 374 CCU2C, 10 TRELLIS_DPR16X4 and
+synth-ecp5                 sdram_unit with the ring: 1,924 LUT4, 1,455 FF, 407 CCU2C, 10 TRELLIS_DPR16X4 and
                            2 DP16KD (the ring's position table), no MULT18X18D
-sdram_fast, sdram_slow     11 checks passed each, every pane equal to the model's from frame 16, cycle 6
 sdram_late                 11 checks passed, every pane equal to the model's from frame 16, cycle 8
 sdram_beyond               12 checks passed, STATUS shows ready, calibration failed and cycle 6
 =========================  ============================================================================================
+
+sdram_fast and sdram_slow were not run again with the bus test. They passed with 11
+checks each in the calibration run (runs/sdram-calibration.md).
 
 The traffic bench did not meet the worst alignment of a burst in flight, a refresh
 and an urgent line, so its high water stays near the 256-word threshold and the
@@ -734,22 +745,28 @@ and 2 with the static placer and the -nowidelut synthesis of the full flow. Out
 of context the DDR I/O cells are replaced by fabric flops and the DQ tristate
 becomes logic, because nextpnr has no I/O site for them there, so the paths into
 and out of the I/O cells are not timed by this run. The figures below come from
-runs/sdram-calibration.md. The modules without calibration logic were run on the
-RTL before calibration and are unchanged by it.
+runs/sdram-bus-test.md, before and after the bus test.
 
-=================  ======================  ======================
-Module             Fmax seed 1 (MHz)       Fmax seed 2 (MHz)
-=================  ======================  ======================
-sdram_ctrl         174.1                   183.3
-sdram_phy          465.5                   436.3
-ring_writer        134.7                   137.6
-video_fetch        152.3                   149.7
-fb_port            162.3                   165.4
-volume_reader      163.8                   165.8
-cine_ring_ctrl     142.2                   145.0
-sdram_unit         141.5                   136.6
-=================  ======================  ======================
+=================  =============  =============  =============  =============
+Module             Before seed 1  Before seed 2  After seed 1   After seed 2
+=================  =============  =============  =============  =============
+sdram_ctrl         174.1          183.3          177.7          190.9
+sdram_phy          465.5          436.3          465.5          436.3
+ring_writer        134.7          137.6          134.7          137.6
+video_fetch        152.3          149.7          152.3          149.7
+fb_port            162.3          165.4          162.3          165.4
+volume_reader      163.8          165.8          163.8          165.8
+cine_ring_ctrl     147.1          143.2          147.1          143.2
+sdram_unit         139.5          131.4          142.6          133.9
+=================  =============  =============  =============  =============
 
-The calibration adds a term to the controller's idle decision and a four-way tap
-select in the phy. The compare is registered per bit and folded a cycle later, so
-it is not on the controller's worst path.
+Figures are Fmax in MHz. The calibration adds a term to the controller's idle
+decision and a four-way tap select in the phy, and the bus test adds one branch of
+registered address and data to that decision. Its compares are registered per bit
+and folded a cycle later. The controller's worst path now lies inside the test,
+from its step counter to test_data (177.7 MHz) and from the return count to the
+expected word (190.9 MHz), and every other path of the controller is at least as
+fast as its worst path before. The unit's worst paths stay in the ring and the load
+port. Seed 2 of the unit missed 133 MHz before the bus test (131.4 MHz, from the
+frame port's look-ahead count to its request) and met it after, which is placement
+noise rather than a gain.

@@ -255,6 +255,8 @@ module tb_sdram_ctrl #(
       @(negedge clk);
       cycles++;
     end
+    $display("fault kind %0d on line %0d and %0d: BUS_TEST %h, cycle %0d, calibration %s", kind, line, line2,
+             bus_test_result, capture_cycle, calibration_failed ? "failed" : "passed");
     check(ready && bus_test_result === expected,
           $sformatf("fault kind %0d on line %0d and %0d: BUS_TEST %h, expected %h (cycle %0d%s)", kind, line, line2,
                     bus_test_result, expected, capture_cycle, calibration_failed ? ", calibration failed" : ""));
