@@ -549,10 +549,9 @@ module sdram_ctrl #(
   assign pattern_return = testing && check_valid && check_phase == CHECK_RETURNS && !returned[5];
   assign word_return    = testing && check_valid && check_phase == CHECK_RETURNS && returned[5];
 
-  // every compare is registered per bit and folded a cycle later, like the calibration's. an address word
-  // is judged only on the lines that no data pattern has named, so a DQ fault alone never names an address
-  // line, and the flags are folded rather than set in a branch, so that an unknown word in simulation
-  // reaches the result
+  // an address word is judged only on the lines that no data pattern has named, so a DQ fault alone never
+  // names an address line. the flags are folded rather than set in a branch, so that an unknown word in
+  // simulation reaches the result
   always_ff @(posedge clk) begin
     if (rst) begin
       check_phase   <= CHECK_RETURNS;

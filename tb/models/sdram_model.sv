@@ -57,7 +57,7 @@ module sdram_model #(
                      clock_delay, command_delay, read_delay, t_ac);
     end
 
-    // board faults: a bench may change these at any time, and a new value applies from the next command
+    // board faults, which a bench may change at any time, taking effect from the next command
     int fault_kind = 0;
     int fault_line = 0;
     int fault_line2 = 0;

@@ -317,8 +317,8 @@ module tb_sdram_ctrl #(
     else
       check(calibration_failed && capture_cycle == 4'd6, "read calibration fails and keeps cycle 6");
 
-    // the address words and the last data pattern of doc/sdram.rst are left in memory; as with the
-    // calibration, write and compare share the controller's functions, so only this check sees a wrong table
+    // the address words and the last pattern pair stay in memory. write and compare share the controller's
+    // functions, so only this check sees a wrong table
     begin
       logic [23:0] address [0:26];
       logic [15:0] value [0:26];
@@ -350,7 +350,7 @@ module tb_sdram_ctrl #(
             $sformatf("bus test does not pass (BUS_TEST %h)", bus_test_result));
     check(test_activates == 146, $sformatf("bus test of 146 bursts (%0d)", test_activates));
     check(test_cycles == 1055 + 57 * (capture_cycle - 6) + 7 * test_refreshes && test_refreshes == 1,
-          "bus test length within the stated bound");
+          $sformatf("bus test length (%0d cycles)", test_cycles));
 
     // the calibration write leaves the pattern of doc/sdram.rst in column 0 to 7 of the row at
     // CHECK_ADDR; the compare takes its words from the same function as the write, so a wrong word
