@@ -263,12 +263,15 @@ RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, con
         case MODE_MAX:
         case MODE_MIN:
             out = (peak + 128) >> 8;
+            result.precise = peak / 256.0;
             break;
         case MODE_MEAN:
             out = count ? ((((sum * kRecip[count]) >> 16) + 8) >> 4) : 0;
+            result.precise = count ? ((sum * kRecip[count]) >> 16) / 16.0 : 0.0;
             break;
         case MODE_COMPOSITE:
             out = (colour + 128) >> 8;
+            result.precise = colour / 256.0;
             break;
     }
     result.pixel = uint8_t(std::min<int64_t>(255, out));
@@ -282,10 +285,12 @@ PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, 
     PlaneImage image;
     image.value.resize(rays.size());
     image.nodata.resize(rays.size());
+    image.exact.resize(rays.size());
     for (size_t n = 0; n < rays.size(); n++) {
         RayResult result = render_ray(cfg, plane, plane_index, vol, table, rays[n], nullptr);
         image.value[n] = result.pixel;
         image.nodata[n] = result.nodata;
+        image.exact[n] = result.precise;
     }
     return image;
 }

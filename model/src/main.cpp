@@ -134,17 +134,26 @@ std::string tree_state() {
     return head;
 }
 
+enum Cause { CAUSE_VALIDITY, CAUSE_LOOKUP, CAUSE_INDEX, CAUSE_POSITION, CAUSE_COUNT };
+
+const char* const kCauseNames[CAUSE_COUNT] = {"validity", "lookup", "index", "position"};
+
+struct MapCount {
+    long close = 0, close_first = 0;
+    std::array<long, CAUSE_COUNT> causes{};
+};
+
 struct GateRow {
     std::string config, case_name, mode;
     long pixels = 0, close_before = 0;
-    std::vector<long> close;
-    long validity = 0, lookup = 0, position = 0;
+    std::array<long, CAUSE_COUNT> causes_before{};
+    std::vector<MapCount> maps;
     int largest = 0;
     bool pass = false;
 };
 
-// sort a pixel that differs by more than one level by the first cause found along its ray
-void classify(const Config& cfg, const Plane& plane, const Volume& vol, int i, int j, GateRow& row) {
+// the first cause found along the ray, or CAUSE_POSITION when the samples agree in validity and lookup
+Cause classify_ray(const Config& cfg, const Plane& plane, const Volume& vol, int i, int j) {
     bool lookup = false;
     for (int k = 0; k < cfg.steps_max; k++) {
         std::array<int32_t, 3> p;
@@ -154,16 +163,13 @@ void classify(const Config& cfg, const Plane& plane, const Volume& vol, int i, i
         double u, v, w;
         bool twin_valid = twin_sample_valid(cfg, p[0] / 1024.0, p[1] / 1024.0, p[2] / 1024.0, k, plane.steps, &u,
                                             &v, &w);
-        if (twin_valid != m.valid) {
-            row.validity++;
-            return;
-        }
+        if (twin_valid != m.valid) return CAUSE_VALIDITY;
         if (m.valid && plane.mode == MODE_COMPOSITE) {
             int index = std::min(255, int(std::floor(twin_trilinear(vol, u, v, w))));
             lookup |= (trilinear(vol, m) >> 8) != index;
         }
     }
-    (lookup ? row.lookup : row.position)++;
+    return lookup ? CAUSE_LOOKUP : CAUSE_POSITION;
 }
 
 double percent(long part, long whole) { return 100.0 * part / whole; }
@@ -186,32 +192,55 @@ std::vector<GateRow> run_gate(const Config& cfg, double min_share, const std::ve
             row.config = cfg.name;
             row.case_name = spec.name;
             row.mode = kModeNames[mode];
-            row.close.assign(maps.size(), 0);
+            row.maps.assign(maps.size(), MapCount());
             for (int p = 0; p < 3; p++) {
                 if (spec.planes[p].mode != mode) continue;
+                const Plane& plane = spec.planes[p];
                 const PlaneImage& fixed = rendered.fixed[p];
                 const PlaneImage& twin = rendered.twin[p];
+                const int pane = cfg.pane;
+                std::vector<int> ray_cause(fixed.value.size(), -1);
+                auto cause_of = [&](size_t n) {
+                    if (ray_cause[n] < 0) ray_cause[n] = classify_ray(cfg, plane, shown, int(n % pane), int(n / pane));
+                    return Cause(ray_cause[n]);
+                };
+
                 for (size_t n = 0; n < fixed.value.size(); n++) {
                     int difference = std::abs(int(fixed.value[n]) - int(twin.value[n]));
                     row.pixels++;
                     row.close_before += difference <= 1;
                     row.largest = std::max(row.largest, difference);
-                    if (difference > 1) classify(cfg, spec.planes[p], shown, int(n % cfg.pane), int(n / cfg.pane), row);
+                    if (difference > 1) row.causes_before[cause_of(n)]++;
                 }
+
                 for (size_t m = 0; m < maps.size(); m++) {
                     GrayMaps table_set;
                     load_map(table_set, p, 0, maps[m]);
-                    Plane mapped = spec.planes[p];
+                    Plane mapped = plane;
                     mapped.map_bank = 0;
                     mapped.map_enable = true;
-                    std::vector<uint8_t> a = apply_map(mapped, p, table_set, fixed);
-                    std::vector<uint8_t> b = apply_map(mapped, p, table_set, twin);
-                    for (size_t n = 0; n < a.size(); n++) row.close[m] += std::abs(int(a[n]) - int(b[n])) <= 1;
+                    std::vector<uint8_t> model = apply_map(mapped, p, table_set, fixed);
+                    std::vector<uint8_t> reference = apply_map_twin(mapped, p, table_set, twin);
+                    std::vector<uint8_t> first = apply_map(mapped, p, table_set, twin);
+                    MapCount& count = row.maps[m];
+                    for (size_t n = 0; n < model.size(); n++) {
+                        count.close_first += std::abs(int(model[n]) - int(first[n])) <= 1;
+                        if (std::abs(int(model[n]) - int(reference[n])) <= 1) {
+                            count.close++;
+                            continue;
+                        }
+                        Cause cause = cause_of(n);
+                        if (cause == CAUSE_POSITION) {
+                            uint8_t unrounded = twin_output_pixel(mapped, p, table_set, fixed.exact[n], fixed.nodata[n]);
+                            if (std::abs(int(unrounded) - int(reference[n])) <= 1) cause = CAUSE_INDEX;
+                        }
+                        count.causes[cause]++;
+                    }
                 }
             }
             if (row.pixels == 0) continue;
             row.pass = true;
-            for (size_t m = 0; m < maps.size(); m++) row.pass &= 100.0 * row.close[m] >= min_share * row.pixels;
+            for (const MapCount& count : row.maps) row.pass &= 100.0 * count.close >= min_share * row.pixels;
             rows.push_back(row);
         }
     }
@@ -227,12 +256,129 @@ std::string share(long part, long whole) {
 std::string missed_maps(const GateRow& row, double min_share, const std::vector<std::string>& maps) {
     std::string text;
     for (size_t m = 0; m < maps.size(); m++)
-        if (100.0 * row.close[m] < min_share * row.pixels)
-            text += (text.empty() ? "" : ", ") + maps[m] + " " + share(row.close[m], row.pixels);
+        if (100.0 * row.maps[m].close < min_share * row.pixels)
+            text += (text.empty() ? "" : ", ") + maps[m] + " " + share(row.maps[m].close, row.pixels);
     return text;
 }
 
+std::string cause_list(const std::array<long, CAUSE_COUNT>& causes) {
+    std::string text;
+    for (int c = 0; c < CAUSE_COUNT; c++)
+        if (causes[c]) text += (text.empty() ? "" : ", ") + std::string(kCauseNames[c]) + " " + std::to_string(causes[c]);
+    return text;
+}
+
+void write_record(const Options& opt, const std::string& state, const std::vector<GateRow>& rows, int passed, int failed,
+                  std::ostream& file) {
+    file << "# Model gate\n\n";
+    file << "The gate renders every case of the listed configurations with the fixed-point model and with its "
+            "double-precision twin, from the same register values, and counts per case and mode the output pixels "
+            "where the two differ by at most one gray level. Each case and mode is counted once before the gray "
+            "map and once under each listed map, which then replaces the case's own maps on every plane. The "
+            "twin carries its unrounded result to the map, reads the 256 entries as a function linear between "
+            "entries v and v + 1 and rounds once, at the pixel. A case and mode passes when every map reaches "
+         << opt.min_share << " % or more against that twin.\n\n";
+    file << "Run on " << state << " with `slabgen " << opt.echo << "`.\n\n";
+    file << "Each map cell gives the share against the twin that rounds once and, in parentheses, the share "
+            "against the twin of release 1.1, which rounds its result to 8 bits and then looks the map up.\n\n";
+
+    for (const std::string& name : opt.configs) {
+        file << "## Configuration " << name << "\n\n";
+        file << "| Case | Mode | Pixels | Before map";
+        for (const std::string& map : opt.maps) file << " | " << map;
+        file << " | Largest difference | Result |\n|---|---|---|---";
+        for (size_t m = 0; m < opt.maps.size(); m++) file << "|---";
+        file << "|---|---|\n";
+        for (const GateRow& row : rows) {
+            if (row.config != name) continue;
+            file << "| " << row.case_name << " | " << row.mode << " | " << row.pixels << " | "
+                 << share(row.close_before, row.pixels);
+            for (const MapCount& count : row.maps)
+                file << " | " << share(count.close, row.pixels) << " (" << share(count.close_first, row.pixels) << ")";
+            file << " | " << row.largest << " | " << (row.pass ? "pass" : "miss") << " |\n";
+        }
+        file << "\n";
+    }
+
+    file << "## Causes\n\n";
+    file << "Pixels more than one level from the twin, by cause, for every case, mode and map with any.\n\n";
+    file << "| Configuration | Case | Mode | Map | Pixels off | Validity | Lookup | Index | Position |\n"
+            "|---|---|---|---|---|---|---|---|---|\n";
+    long total[CAUSE_COUNT] = {};
+    for (const GateRow& row : rows) {
+        auto line = [&](const std::string& map, const std::array<long, CAUSE_COUNT>& causes) {
+            long off = 0;
+            for (long c : causes) off += c;
+            if (!off) return;
+            file << "| " << row.config << " | " << row.case_name << " | " << row.mode << " | " << map << " | " << off;
+            for (int c = 0; c < CAUSE_COUNT; c++) file << " | " << causes[c];
+            file << " |\n";
+        };
+        line("before map", row.causes_before);
+        for (size_t m = 0; m < opt.maps.size(); m++) {
+            line(opt.maps[m], row.maps[m].causes);
+            for (int c = 0; c < CAUSE_COUNT; c++) total[c] += row.maps[m].causes[c];
+        }
+    }
+    file << "\nUnder the maps the causes add up to validity " << total[CAUSE_VALIDITY] << ", lookup "
+         << total[CAUSE_LOOKUP] << ", index " << total[CAUSE_INDEX] << " and position " << total[CAUSE_POSITION]
+         << " pixels.\n\n";
+
+    file << "## Summary by map\n\n";
+    file << "| Configuration | Map | Rows passed | Lowest share | Where | Rows passed, round-first twin | Lowest share, "
+            "round-first twin |\n|---|---|---|---|---|---|---|\n";
+    for (const std::string& name : opt.configs)
+        for (size_t m = 0; m <= opt.maps.size(); m++) {
+            long rows_in = 0, rows_ok = 0, rows_ok_first = 0;
+            const GateRow* lowest = nullptr;
+            const GateRow* lowest_first = nullptr;
+            auto close = [&](const GateRow& row) { return m ? row.maps[m - 1].close : row.close_before; };
+            auto close_first = [&](const GateRow& row) { return m ? row.maps[m - 1].close_first : row.close_before; };
+            for (const GateRow& row : rows) {
+                if (row.config != name) continue;
+                rows_in++;
+                rows_ok += 100.0 * close(row) >= opt.min_share * row.pixels;
+                rows_ok_first += 100.0 * close_first(row) >= opt.min_share * row.pixels;
+                if (!lowest || percent(close(row), row.pixels) < percent(close(*lowest), lowest->pixels)) lowest = &row;
+                if (!lowest_first ||
+                    percent(close_first(row), row.pixels) < percent(close_first(*lowest_first), lowest_first->pixels))
+                    lowest_first = &row;
+            }
+            if (!lowest) continue;
+            file << "| " << name << " | " << (m ? opt.maps[m - 1] : std::string("before map")) << " | " << rows_ok
+                 << " of " << rows_in << " | " << share(close(*lowest), lowest->pixels) << " | " << lowest->case_name
+                 << " " << lowest->mode << " | " << rows_ok_first << " of " << rows_in << " | "
+                 << share(close_first(*lowest_first), lowest_first->pixels) << " |\n";
+        }
+    file << "\n";
+
+    file << "Result: " << passed << " passed, " << failed << " missed.";
+    if (failed) {
+        file << " The misses, with the maps below the bar, are:\n\n";
+        for (const GateRow& row : rows)
+            if (!row.pass)
+                file << "- " << row.config << " " << row.case_name << " " << row.mode << ": "
+                     << missed_maps(row, opt.min_share, opt.maps) << "\n";
+    } else {
+        file << "\n";
+    }
+
+    file << "\nThe largest difference is the one before the map. Every pixel more than one level from the twin is "
+            "counted under one cause. Validity means that a sample along the ray is valid in the model and not in "
+            "the twin, or the reverse, which happens at the edge of the volume and at the z test. Lookup means "
+            "that a composite sample reads the opacity entry next to the twin's, because the two sample values "
+            "lie on either side of an integer. Index means that the pixel comes within one level once the "
+            "model's own result, before it is rounded to the map index, is read through the map as the twin "
+            "reads it, so the miss lies in the index that the model hands to the map. Position covers the rest, "
+            "where the model's samples themselves differ from the twin's, mostly where a sample position "
+            "accurate to 1/256 of a beam meets a steep intensity edge.\n";
+    file << "\nThe gate compares the model with its twin only. Agreement of the RTL with the model is checked by "
+            "the testbenches against expect.hex and is not part of this record.\n";
+}
+
 int gate(const Options& opt) {
+    // the tree is read before the run, because the record itself changes it
+    const std::string state = opt.record.empty() ? std::string() : tree_state();
     std::vector<GateRow> rows;
     for (const std::string& name : opt.configs) {
         std::vector<GateRow> more = run_gate(configure(opt, name), opt.min_share, opt.maps);
@@ -244,92 +390,25 @@ int gate(const Options& opt) {
         std::cout << std::left << std::setw(5) << row.config << " " << std::setw(20) << row.case_name << " "
                   << std::setw(10) << row.mode << std::right << std::setw(9) << row.pixels << " px  before "
                   << std::setw(8) << share(row.close_before, row.pixels) << ", maps";
-        for (long close : row.close) std::cout << " " << std::setw(8) << share(close, row.pixels);
+        for (const MapCount& count : row.maps) std::cout << " " << std::setw(8) << share(count.close, row.pixels);
         std::cout << "  largest " << std::setw(3) << row.largest << "  " << (row.pass ? "pass" : "MISS");
-        if (row.validity + row.lookup + row.position)
-            std::cout << "  (validity " << row.validity << ", lookup " << row.lookup << ", position " << row.position
-                      << ")";
+        std::array<long, CAUSE_COUNT> causes = row.causes_before;
+        for (const MapCount& count : row.maps)
+            for (int c = 0; c < CAUSE_COUNT; c++) causes[c] += count.causes[c];
+        std::string text = cause_list(causes);
+        if (!text.empty()) std::cout << "  (" << text << ")";
         std::cout << "\n";
         (row.pass ? passed : failed)++;
     }
 
     if (!opt.record.empty()) {
-        // the state is read before the record is opened, since opening it already changes the tree
-        const std::string state = tree_state();
+        std::ostringstream text;
+        write_record(opt, state, rows, passed, failed, text);
         std::ofstream file(opt.record);
+        file << text.str();
         if (!file) {
             std::cerr << "slabgen: cannot write " << opt.record << "\n";
             failed++;
-        } else {
-            file << "# Model gate\n\n";
-            file << "The gate renders every case of the listed configurations with the fixed-point model and with "
-                    "its double-precision twin, from the same register values, and counts per case and mode the "
-                    "output pixels where the two differ by at most one gray level. Each case and mode is counted "
-                    "once before the gray map and once under each listed map, which then replaces the case's own "
-                    "maps on every plane. A case and mode passes when every map reaches "
-                 << opt.min_share << " % or more.\n\n";
-            file << "Run on " << state << " with `slabgen " << opt.echo << "`.\n\n";
-            for (const std::string& name : opt.configs) {
-                file << "## Configuration " << name << "\n\n";
-                file << "| Case | Mode | Pixels | Before map";
-                for (const std::string& map : opt.maps) file << " | " << map;
-                file << " | Largest difference | Validity | Lookup | Position | Result |\n|---|---|---|---";
-                for (size_t m = 0; m < opt.maps.size(); m++) file << "|---";
-                file << "|---|---|---|---|---|\n";
-                for (const GateRow& row : rows)
-                    if (row.config == name) {
-                        file << "| " << row.case_name << " | " << row.mode << " | " << row.pixels << " | "
-                             << share(row.close_before, row.pixels);
-                        for (long close : row.close) file << " | " << share(close, row.pixels);
-                        file << " | " << row.largest << " | " << row.validity << " | " << row.lookup << " | "
-                             << row.position << " | " << (row.pass ? "pass" : "miss") << " |\n";
-                    }
-                file << "\n";
-            }
-            file << "## Summary by map\n\n";
-            file << "| Configuration | Map | Rows passed | Lowest share | Where |\n|---|---|---|---|---|\n";
-            for (const std::string& name : opt.configs)
-                for (size_t m = 0; m <= opt.maps.size(); m++) {
-                    long rows_in = 0, rows_ok = 0;
-                    const GateRow* lowest = nullptr;
-                    auto close = [&](const GateRow& row) { return m ? row.close[m - 1] : row.close_before; };
-                    for (const GateRow& row : rows) {
-                        if (row.config != name) continue;
-                        rows_in++;
-                        rows_ok += 100.0 * close(row) >= opt.min_share * row.pixels;
-                        if (!lowest || percent(close(row), row.pixels) < percent(close(*lowest), lowest->pixels))
-                            lowest = &row;
-                    }
-                    if (!lowest) continue;
-                    file << "| " << name << " | " << (m ? opt.maps[m - 1] : std::string("before map")) << " | "
-                         << rows_ok << " of " << rows_in << " | " << share(close(*lowest), lowest->pixels) << " | "
-                         << lowest->case_name << " " << lowest->mode << " |\n";
-                }
-            file << "\n";
-            file << "Result: " << passed << " passed, " << failed << " missed.";
-            if (failed) {
-                file << " The misses, with the maps below the bar, are:\n\n";
-                for (const GateRow& row : rows)
-                    if (!row.pass)
-                        file << "- " << row.config << " " << row.case_name << " " << row.mode << ": "
-                             << missed_maps(row, opt.min_share, opt.maps) << "\n";
-            } else {
-                file << "\n";
-            }
-            file << "\nThe largest difference and the causes are those before the map. Every pixel that differs by "
-                    "more than one level is counted under one cause, the first that applies along its ray. Validity "
-                    "means that a sample is valid in the model and not in the twin, or the reverse, which happens "
-                    "at the edge of the volume and at the z test. Lookup means that a composite sample reads the "
-                    "opacity entry next to the twin's, because the two sample values lie on either side of an "
-                    "integer. Position covers the rest, where the model's sample position, accurate to 1/256 of a "
-                    "beam, meets a steep intensity edge.\n";
-            file << "\nA map is applied to the model's and the twin's 8-bit values, so a pixel one level apart before "
-                    "the map is up to the map's slope apart after it. The window map has a slope of 2 from 64 to "
-                    "191 and the gamma map a slope of up to 2 near the top, so they miss where one-level differences "
-                    "gather in those ranges, while the identity and the inverting map keep the figure before the "
-                    "map, apart from no-data pixels on which model and twin disagree.\n";
-            file << "\nThe gate compares the model with its twin only. Agreement of the RTL with the model is "
-                    "checked by the testbenches against expect.hex and is not part of this record.\n";
         }
     }
 

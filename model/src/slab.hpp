@@ -84,6 +84,9 @@ std::vector<std::string> map_names();
 uint8_t map_entry(const std::string& name, int value);
 void load_map(GrayMaps& maps, int plane, int bank, const std::string& name);
 uint8_t output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, uint8_t value, bool nodata);
+double map_linear(const GrayMaps& maps, int plane_index, int bank, double value);
+uint8_t round_pixel(double value);
+uint8_t twin_output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, double value, bool nodata);
 
 // fixed-point arithmetic
 int64_t wrap44(int64_t value);
@@ -113,6 +116,7 @@ struct Mapping {
 
 struct RayResult {
     uint8_t pixel = 0;
+    double precise = 0.0;
     bool nodata = true;
     int valid_samples = 0;
     int composited = 0;
@@ -135,14 +139,17 @@ std::vector<RayStart> walk_plane(const Config& cfg, const Plane& plane);
 RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
                      const OpacityTable& table, const RayStart& start, std::vector<SampleTrace>* trace);
 
-// 8-bit results of one plane before the gray map
+// results of one plane before the gray map; exact is the twin's unrounded value, or the model's
+// result before its last rounding
 struct PlaneImage {
     std::vector<uint8_t> value;
     std::vector<uint8_t> nodata;
+    std::vector<double> exact;
 };
 PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
                         const OpacityTable& table);
 std::vector<uint8_t> apply_map(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& image);
+std::vector<uint8_t> apply_map_twin(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& twin);
 
 // floating-point twin
 PlaneImage render_plane_twin(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,

@@ -32,9 +32,31 @@ double twin_trilinear(const Volume& vol, double u, double v, double w) {
     return total;
 }
 
-static uint8_t round_pixel(double value) {
+uint8_t round_pixel(double value) {
     double rounded = std::floor(value + 0.5);
     return uint8_t(std::min(255.0, std::max(0.0, rounded)));
+}
+
+// the 256 entries read as a function linear between v and v + 1
+double map_linear(const GrayMaps& maps, int plane_index, int bank, double value) {
+    double x = std::min(255.0, std::max(0.0, value));
+    int low = std::min(254, int(std::floor(x)));
+    double below = maps[map_address(plane_index, bank, low)];
+    double above = maps[map_address(plane_index, bank, low + 1)];
+    return below + (x - low) * (above - below);
+}
+
+uint8_t twin_output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, double value, bool nodata) {
+    if (nodata) return 0;
+    if (!plane.map_enable) return round_pixel(value);
+    return round_pixel(map_linear(maps, plane_index, plane.map_bank, value));
+}
+
+std::vector<uint8_t> apply_map_twin(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& twin) {
+    std::vector<uint8_t> pixels(twin.value.size());
+    for (size_t n = 0; n < pixels.size(); n++)
+        pixels[n] = twin_output_pixel(plane, plane_index, maps, twin.exact[n], twin.nodata[n]);
+    return pixels;
 }
 
 PlaneImage render_plane_twin(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
@@ -42,6 +64,7 @@ PlaneImage render_plane_twin(const Config& cfg, const Plane& plane, int plane_in
     PlaneImage image;
     image.value.resize(size_t(cfg.pane) * cfg.pane);
     image.nodata.resize(image.value.size());
+    image.exact.resize(image.value.size());
     const double stop = plane.stop / 65536.0;
 
     for (int j = 0; j < cfg.pane; j++)
@@ -81,6 +104,7 @@ PlaneImage render_plane_twin(const Config& cfg, const Plane& plane, int plane_in
             if (plane.mode == MODE_COMPOSITE) out = colour;
             if (plane.mode == MODE_MIN) out = minimum;
             image.value[size_t(j) * cfg.pane + i] = round_pixel(out);
+            image.exact[size_t(j) * cfg.pane + i] = out;
             image.nodata[size_t(j) * cfg.pane + i] = count == 0;
         }
     return image;
