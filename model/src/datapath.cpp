@@ -107,8 +107,12 @@ Mapping map_sample(const Config& cfg, int32_t x, int32_t y, int32_t z, int64_t r
     int64_t x18 = floor_shift(x, 3);
     int64_t y18 = floor_shift(y, 3);
     int64_t centre = int64_t(cfg.beams - 1) * 128;
-    m.u_fx = floor_shift(x18 * q, 14) + centre;
-    m.v_fx = floor_shift(y18 * q, 14) + centre;
+    // the rounding bit is the carry-in of the centre adder
+    int64_t u_product = x18 * q, v_product = y18 * q;
+    int round_u = cfg.round_coordinates ? int((u_product >> 13) & 1) : 0;
+    int round_v = cfg.round_coordinates ? int((v_product >> 13) & 1) : 0;
+    m.u_fx = floor_shift(u_product, 14) + centre + round_u;
+    m.v_fx = floor_shift(v_product, 14) + centre + round_v;
     int64_t r_fx = r2 >= 0 ? isqrt_digit(uint64_t(r2) >> 4) : 0;
     m.w_fx = r_fx - int64_t(cfg.r0);
 

@@ -19,6 +19,9 @@ struct Config {
     uint32_t r0 = 0;
     uint32_t z_min = 0;
 
+    // beam coordinates rounded to 1/256 beam; floored in release 1.1, kept for the gate's comparison
+    bool round_coordinates = true;
+
     // plane set geometry, in range steps
     double pitch = 0.0;
     double ray_step = 0.0;

@@ -53,8 +53,8 @@ def render(folder, beams, samples):
         for k in range(24):
             q_valid = k_scale < z
             q = (k_scale << 17) // max(z, 1) if q_valid else 0
-            u = ((x >> 3) * q >> 14) + (beams - 1) * 128
-            v = ((y >> 3) * q >> 14) + (beams - 1) * 128
+            u = ((x >> 3) * q + 8192 >> 14) + (beams - 1) * 128
+            v = ((y >> 3) * q + 8192 >> 14) + (beams - 1) * 128
             w = math.isqrt(r2 >> 4) - r0
             valid = (z >= max(z_min, 1) and q_valid and 0 <= u < (beams - 1) * 256 and 0 <= v < (beams - 1) * 256
                      and 0 <= w < (samples - 1) * 256 and k < steps)
