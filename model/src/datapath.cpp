@@ -280,6 +280,23 @@ RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, con
     }
     result.pixel = uint8_t(std::min<int64_t>(255, out));
     result.nodata = count == 0;
+
+    // with fraction bits the engine truncates and the writer rounds once, after the map
+    const int fraction = cfg.result_fraction;
+    int64_t scaled = 0;
+    switch (plane.mode) {
+        case MODE_MAX:
+        case MODE_MIN:
+            scaled = peak >> (8 - fraction);
+            break;
+        case MODE_MEAN:
+            scaled = count ? ((sum * kRecip[count]) >> 16) >> (4 - fraction) : 0;
+            break;
+        case MODE_COMPOSITE:
+            scaled = colour >> (8 - fraction);
+            break;
+    }
+    result.result = fraction ? int(std::min<int64_t>(255 << fraction, scaled)) : result.pixel;
     return result;
 }
 
@@ -290,11 +307,14 @@ PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, 
     image.value.resize(rays.size());
     image.nodata.resize(rays.size());
     image.exact.resize(rays.size());
+    image.result.resize(rays.size());
+    image.fraction = cfg.result_fraction;
     for (size_t n = 0; n < rays.size(); n++) {
         RayResult result = render_ray(cfg, plane, plane_index, vol, table, rays[n], nullptr);
         image.value[n] = result.pixel;
         image.nodata[n] = result.nodata;
         image.exact[n] = result.precise;
+        image.result[n] = uint16_t(result.result);
     }
     return image;
 }
@@ -318,10 +338,26 @@ uint8_t output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, 
     return plane.map_enable ? maps[map_address(plane_index, plane.map_bank, value)] : value;
 }
 
+// map[v] + f (map[v + 1] - map[v]) with one rounding, v + 1 clamped at 255
+uint8_t output_pixel_fraction(const Plane& plane, int plane_index, const GrayMaps& maps, int result, int fraction,
+                              bool nodata) {
+    if (nodata) return 0;
+    const int half = fraction ? 1 << (fraction - 1) : 0;
+    if (!plane.map_enable) return uint8_t((result + half) >> fraction);
+    int index = result >> fraction;
+    int weight = result & ((1 << fraction) - 1);
+    int below = maps[map_address(plane_index, plane.map_bank, index)];
+    int above = maps[map_address(plane_index, plane.map_bank, std::min(255, index + 1))];
+    return uint8_t(((below << fraction) + weight * (above - below) + half) >> fraction);
+}
+
 std::vector<uint8_t> apply_map(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& image) {
     std::vector<uint8_t> pixels(image.value.size());
     for (size_t n = 0; n < pixels.size(); n++)
-        pixels[n] = output_pixel(plane, plane_index, maps, image.value[n], image.nodata[n]);
+        pixels[n] = image.result.empty()
+                        ? output_pixel(plane, plane_index, maps, image.value[n], image.nodata[n])
+                        : output_pixel_fraction(plane, plane_index, maps, image.result[n], image.fraction,
+                                                image.nodata[n]);
     return pixels;
 }
 

@@ -24,7 +24,8 @@ void usage() {
                  "                                                 a link stream of several volumes\n"
                  "          defects: none bad-crc missing-beam reordered-beam wrong-number truncated\n"
                  "  gate    --config NAME [--config NAME ...] [--record FILE] [--min-share PERCENT] [--maps A,B..]\n"
-                 "          [--coordinates floor|round]            fixed against twin on every case, mode and map\n"
+                 "          [--coordinates floor|round] [--fraction F]\n"
+                 "                                                 fixed against twin on every case, mode and map\n"
                  "options for every command: --k Q8.8 --r0 Q11.8 --zmin Q10.10 --pitch STEPS --ray-step STEPS\n"
                  "                            --skew S0,S1,S2,S3 --lead-idle BYTES\n";
 }
@@ -45,6 +46,7 @@ struct Options {
     std::vector<std::string> maps = map_names();
     std::vector<int> defect_beams;
     std::string coordinates;
+    int fraction = -1;
     std::string echo;
 };
 
@@ -90,6 +92,7 @@ Options parse(int argc, char** argv) {
         else if (key == "--phantoms") opt.phantoms = split(value);
         else if (key == "--maps") opt.maps = split(value);
         else if (key == "--coordinates") opt.coordinates = value;
+        else if (key == "--fraction") opt.fraction = std::stoi(value);
         else if (key == "--defects") opt.defects = split(value);
         else if (key == "--defect-beams") opt.defect_beams = split_numbers(value);
         else throw std::runtime_error("unknown option " + key);
@@ -99,6 +102,8 @@ Options parse(int argc, char** argv) {
         throw std::runtime_error("--coordinates is an option of the gate only");
     if (!opt.coordinates.empty() && opt.coordinates != "floor" && opt.coordinates != "round")
         throw std::runtime_error("--coordinates floor or round");
+    if (opt.fraction >= 0 && opt.command != "gate") throw std::runtime_error("--fraction is an option of the gate only");
+    if (opt.fraction > 4) throw std::runtime_error("--fraction 0 to 4");
     for (const std::string& name : opt.maps) map_entry(name, 0);
     return opt;
 }
@@ -119,6 +124,7 @@ Config configure(const Options& opt, const std::string& name) {
     }
     if (opt.lead_idle >= 0) cfg.lead_idle = opt.lead_idle;
     if (!opt.coordinates.empty()) cfg.round_coordinates = opt.coordinates == "round";
+    if (opt.fraction >= 0) cfg.result_fraction = opt.fraction;
     return cfg;
 }
 

@@ -22,6 +22,9 @@ struct Config {
     // beam coordinates rounded to 1/256 beam; floored in release 1.1, kept for the gate's comparison
     bool round_coordinates = true;
 
+    // fraction bits of the result carried to the gray map; 0 rounds in the engine
+    int result_fraction = 0;
+
     // plane set geometry, in range steps
     double pitch = 0.0;
     double ray_step = 0.0;
@@ -87,6 +90,8 @@ std::vector<std::string> map_names();
 uint8_t map_entry(const std::string& name, int value);
 void load_map(GrayMaps& maps, int plane, int bank, const std::string& name);
 uint8_t output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, uint8_t value, bool nodata);
+uint8_t output_pixel_fraction(const Plane& plane, int plane_index, const GrayMaps& maps, int result, int fraction,
+                              bool nodata);
 double map_linear(const GrayMaps& maps, int plane_index, int bank, double value);
 uint8_t round_pixel(double value);
 uint8_t twin_output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, double value, bool nodata);
@@ -119,6 +124,7 @@ struct Mapping {
 
 struct RayResult {
     uint8_t pixel = 0;
+    int result = 0;
     double precise = 0.0;
     bool nodata = true;
     int valid_samples = 0;
@@ -148,6 +154,8 @@ struct PlaneImage {
     std::vector<uint8_t> value;
     std::vector<uint8_t> nodata;
     std::vector<double> exact;
+    std::vector<uint16_t> result;
+    int fraction = 0;
 };
 PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
                         const OpacityTable& table);
