@@ -107,12 +107,15 @@ Mapping map_sample(const Config& cfg, int32_t x, int32_t y, int32_t z, int64_t r
     int64_t x18 = floor_shift(x, 3);
     int64_t y18 = floor_shift(y, 3);
     int64_t centre = int64_t(cfg.beams - 1) * 128;
-    // the rounding bit is the carry-in of the centre adder
+    // product bit 13 is the 1/512 bit of u and v
     int64_t u_product = x18 * q, v_product = y18 * q;
-    int round_u = cfg.round_coordinates ? int((u_product >> 13) & 1) : 0;
-    int round_v = cfg.round_coordinates ? int((v_product >> 13) & 1) : 0;
-    m.u_fx = floor_shift(u_product, 14) + centre + round_u;
-    m.v_fx = floor_shift(v_product, 14) + centre + round_v;
+    int u_bit = int((u_product >> 13) & 1), v_bit = int((v_product >> 13) & 1);
+    bool round = cfg.coordinates == Config::Coordinates::round;
+    m.fine = cfg.coordinates == Config::Coordinates::fine;
+    m.u_fx = floor_shift(u_product, 14) + centre + (round ? u_bit : 0);
+    m.v_fx = floor_shift(v_product, 14) + centre + (round ? v_bit : 0);
+    m.u_half = m.fine ? u_bit : 0;
+    m.v_half = m.fine ? v_bit : 0;
     int64_t r_fx = r2 >= 0 ? isqrt_digit(uint64_t(r2) >> 4) : 0;
     m.w_fx = r_fx - int64_t(cfg.r0);
 
@@ -125,7 +128,13 @@ Mapping map_sample(const Config& cfg, int32_t x, int32_t y, int32_t z, int64_t r
 
 int32_t trilinear(const Volume& vol, const Mapping& m) {
     int u0 = int(m.u_fx >> 8), v0 = int(m.v_fx >> 8), w0 = int(m.w_fx >> 8);
+    // the v and u weights take the 1/512 bit as their ninth bit
+    const int shift = m.fine ? 9 : 8;
     int64_t fu = m.u_fx & 255, fv = m.v_fx & 255, fw = m.w_fx & 255;
+    if (m.fine) {
+        fu = 2 * fu + m.u_half;
+        fv = 2 * fv + m.v_half;
+    }
 
     int64_t along_w[2][2];
     for (int a = 0; a < 2; a++)
@@ -137,9 +146,9 @@ int32_t trilinear(const Volume& vol, const Mapping& m) {
 
     int64_t along_v[2];
     for (int a = 0; a < 2; a++)
-        along_v[a] = along_w[a][0] + floor_shift((along_w[a][1] - along_w[a][0]) * fv, 8);
+        along_v[a] = along_w[a][0] + floor_shift((along_w[a][1] - along_w[a][0]) * fv, shift);
 
-    return int32_t(along_v[0] + floor_shift((along_v[1] - along_v[0]) * fu, 8));
+    return int32_t(along_v[0] + floor_shift((along_v[1] - along_v[0]) * fu, shift));
 }
 
 BankSlot bank_slot(const Config& cfg, int u, int v, int w) {

@@ -24,7 +24,7 @@ void usage() {
                  "                                                 a link stream of several volumes\n"
                  "          defects: none bad-crc missing-beam reordered-beam wrong-number truncated\n"
                  "  gate    --config NAME [--config NAME ...] [--record FILE] [--min-share PERCENT] [--maps A,B..]\n"
-                 "          [--coordinates floor|round] [--fraction F]\n"
+                 "          [--coordinates floor|round|fine] [--fraction F]\n"
                  "                                                 fixed against twin on every case, mode and map\n"
                  "options for every command: --k Q8.8 --r0 Q11.8 --zmin Q10.10 --pitch STEPS --ray-step STEPS\n"
                  "                            --skew S0,S1,S2,S3 --lead-idle BYTES\n";
@@ -100,8 +100,9 @@ Options parse(int argc, char** argv) {
     if (opt.configs.empty()) throw std::runtime_error("--config is required");
     if (!opt.coordinates.empty() && opt.command != "gate")
         throw std::runtime_error("--coordinates is an option of the gate only");
-    if (!opt.coordinates.empty() && opt.coordinates != "floor" && opt.coordinates != "round")
-        throw std::runtime_error("--coordinates floor or round");
+    if (!opt.coordinates.empty() && opt.coordinates != "floor" && opt.coordinates != "round" &&
+        opt.coordinates != "fine")
+        throw std::runtime_error("--coordinates floor, round or fine");
     if (opt.fraction >= 0 && opt.command != "gate") throw std::runtime_error("--fraction is an option of the gate only");
     if (opt.fraction > 4) throw std::runtime_error("--fraction 0 to 4");
     for (const std::string& name : opt.maps) map_entry(name, 0);
@@ -123,7 +124,8 @@ Config configure(const Options& opt, const std::string& name) {
         }
     }
     if (opt.lead_idle >= 0) cfg.lead_idle = opt.lead_idle;
-    if (!opt.coordinates.empty()) cfg.round_coordinates = opt.coordinates == "round";
+    if (opt.coordinates == "floor") cfg.coordinates = Config::Coordinates::floor;
+    if (opt.coordinates == "round") cfg.coordinates = Config::Coordinates::round;
     if (opt.fraction >= 0) cfg.result_fraction = opt.fraction;
     return cfg;
 }

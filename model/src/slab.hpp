@@ -19,8 +19,10 @@ struct Config {
     uint32_t r0 = 0;
     uint32_t z_min = 0;
 
-    // beam coordinates rounded to 1/256 beam; floored in release 1.1, kept for the gate's comparison
-    bool round_coordinates = true;
+    // beam coordinates u and v: floored to 1/512 beam with the last bit used only as the ninth bit of
+    // the v and u lerp weights (fine); the gate also runs release 1.1's 1/256 floor and a 1/256 rounding
+    enum class Coordinates { floor, round, fine };
+    Coordinates coordinates = Coordinates::fine;
 
     // fraction bits of the result carried to the gray map; 0 rounds in the engine
     int result_fraction = 0;
@@ -120,6 +122,8 @@ struct SampleTrace {
 struct Mapping {
     bool valid = false;
     int64_t u_fx = 0, v_fx = 0, w_fx = 0;
+    int u_half = 0, v_half = 0;
+    bool fine = false;
 };
 
 struct RayResult {

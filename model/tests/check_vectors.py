@@ -53,8 +53,10 @@ def render(folder, beams, samples):
         for k in range(24):
             q_valid = k_scale < z
             q = (k_scale << 17) // max(z, 1) if q_valid else 0
-            u = ((x >> 3) * q + 8192 >> 14) + (beams - 1) * 128
-            v = ((y >> 3) * q + 8192 >> 14) + (beams - 1) * 128
+            u = ((x >> 3) * q >> 14) + (beams - 1) * 128
+            v = ((y >> 3) * q >> 14) + (beams - 1) * 128
+            fu = 2 * (u & 255) + ((x >> 3) * q >> 13 & 1)
+            fv = 2 * (v & 255) + ((y >> 3) * q >> 13 & 1)
             w = math.isqrt(r2 >> 4) - r0
             valid = (z >= max(z_min, 1) and q_valid and 0 <= u < (beams - 1) * 256 and 0 <= v < (beams - 1) * 256
                      and 0 <= w < (samples - 1) * 256 and k < steps)
@@ -63,8 +65,8 @@ def render(folder, beams, samples):
                 along_w = [[(sample(u0 + a, v0 + b, w0) << 8)
                             + (sample(u0 + a, v0 + b, w0 + 1) - sample(u0 + a, v0 + b, w0)) * (w & 255)
                             for b in (0, 1)] for a in (0, 1)]
-                along_v = [along_w[a][0] + ((along_w[a][1] - along_w[a][0]) * (v & 255) >> 8) for a in (0, 1)]
-                s = along_v[0] + ((along_v[1] - along_v[0]) * (u & 255) >> 8)
+                along_v = [along_w[a][0] + ((along_w[a][1] - along_w[a][0]) * fv >> 9) for a in (0, 1)]
+                s = along_v[0] + ((along_v[1] - along_v[0]) * fu >> 9)
 
                 # minimum intensity flips the comparison of the shared peak register
                 if count == 0 or (s < peak if plane["mode"] == 3 else s > peak):
