@@ -13,8 +13,8 @@ module engine_coord #(
   input  logic               in_steps,
   output logic [8*13-1:0]    bank_addr,
   output logic [2:0]         odd,
-  output logic [7:0]         fu,
-  output logic [7:0]         fv,
+  output logic [8:0]         fu,
+  output logic [8:0]         fv,
   output logic [7:0]         fw,
   output logic               valid
 );
@@ -95,14 +95,17 @@ module engine_coord #(
     prod_y <= $signed(xy_18[17:0]) * $signed({1'b0, q});
   end
 
-  // beam coordinates, q.8
+  // beam coordinates, q.8, and the 1/512 bits of u and v for the lerp weights
   logic signed [21:0] u_fx, v_fx;
   logic signed [19:0] w_fx;
+  logic               u_half, v_half;
   logic [2:0]         flags_20;
 
   always_ff @(posedge clk) begin
     u_fx     <= 22'(prod_x >>> 14) + CENTRE;
     v_fx     <= 22'(prod_y >>> 14) + CENTRE;
+    u_half   <= prod_x[13];
+    v_half   <= prod_y[13];
     w_fx     <= $signed({1'b0, root}) - $signed({1'b0, r0});
     flags_20 <= flags_19;
   end
@@ -112,7 +115,8 @@ module engine_coord #(
   logic [ROW_BITS-1:0]     row_21;
   logic [SAMPLE_BITS-2:0]  wh_21;
   logic [2:0]              odd_21;
-  logic [7:0]              fu_21, fv_21, fw_21;
+  logic [8:0]              fu_21, fv_21;
+  logic [7:0]              fw_21;
   logic [BEAM_BITS-1:0]    u0, v0;
   logic [SAMPLE_BITS-1:0]  w0;
 
@@ -128,15 +132,16 @@ module engine_coord #(
     row_21   <= ROW_BITS'(times(13'(v0 >> 1), BH) + 13'(u0 >> 1));
     wh_21    <= w0[SAMPLE_BITS-1:1];
     odd_21   <= {w0[0], v0[0], u0[0]};
-    fu_21    <= u_fx[7:0];
-    fv_21    <= v_fx[7:0];
+    fu_21    <= {u_fx[7:0], u_half};
+    fv_21    <= {v_fx[7:0], v_half};
     fw_21    <= w_fx[7:0];
   end
 
   // bank base address
   logic [12:0] base_22;
   logic [2:0]  odd_22;
-  logic [7:0]  fu_22, fv_22, fw_22;
+  logic [8:0]  fu_22, fv_22;
+  logic [7:0]  fw_22;
   logic        valid_22;
 
   always_ff @(posedge clk) begin

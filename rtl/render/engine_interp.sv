@@ -2,8 +2,8 @@ module engine_interp (
   input  logic        clk,
   input  logic [63:0] bank_data,
   input  logic [2:0]  odd,
-  input  logic [7:0]  fu,
-  input  logic [7:0]  fv,
+  input  logic [8:0]  fu,
+  input  logic [8:0]  fv,
   input  logic [7:0]  fw,
   output logic [15:0] sample
 );
@@ -13,7 +13,8 @@ module engine_interp (
   // bank data comes from EBR columns away from the engine, so it is registered before the crossbar
   logic [63:0] data_0;
   logic [2:0]  odd_0;
-  logic [7:0]  fu_0, fv_0, fw_0;
+  logic [8:0]  fu_0, fv_0;
+  logic [7:0]  fw_0;
 
   always_ff @(posedge clk) begin
     data_0 <= bank_data;
@@ -25,7 +26,8 @@ module engine_interp (
 
   // crossbar
   logic [7:0][7:0] near;
-  logic [7:0]      fu_1, fv_1, fw_1;
+  logic [8:0]      fu_1, fv_1;
+  logic [7:0]      fw_1;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++)
@@ -40,7 +42,7 @@ module engine_interp (
   logic [3:0][7:0]  low_2, low_3;
   logic [3:0][16:0] prod_w;
   logic [3:0][15:0] line;
-  logic [7:0]       fu_2, fv_2, fu_3, fv_3, fu_4, fv_4;
+  logic [8:0]       fu_2, fv_2, fu_3, fv_3, fu_4, fv_4;
   logic [7:0]       fw_2;
 
   always_ff @(posedge clk) begin
@@ -69,13 +71,13 @@ module engine_interp (
     fv_4 <= fv_3;
   end
 
-  // lerp along v
+  // lerp along v, with a 9-bit weight
   logic [1:0][16:0] diff_v;
   logic [1:0][15:0] line_5, line_6;
-  logic [1:0][25:0] prod_v;
+  logic [1:0][26:0] prod_v;
   logic [1:0][15:0] plane;
-  logic [7:0]       fu_5, fu_6, fu_7;
-  logic [7:0]       fv_5;
+  logic [8:0]       fu_5, fu_6, fu_7;
+  logic [8:0]       fv_5;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
@@ -88,7 +90,7 @@ module engine_interp (
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      prod_v[a] <= 26'($signed(diff_v[a]) * $signed({1'b0, fv_5}));
+      prod_v[a] <= 27'($signed(diff_v[a]) * $signed({1'b0, fv_5}));
       line_6[a] <= line_5[a];
     end
     fu_6 <= fu_5;
@@ -96,15 +98,15 @@ module engine_interp (
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++)
-      plane[a] <= 16'($signed({1'b0, line_6[a]}) + ($signed(prod_v[a]) >>> 8));
+      plane[a] <= 16'($signed({1'b0, line_6[a]}) + ($signed(prod_v[a]) >>> 9));
     fu_7 <= fu_6;
   end
 
-  // lerp along u
+  // lerp along u, with a 9-bit weight
   logic [16:0] diff_u;
   logic [15:0] plane_8, plane_9;
-  logic [25:0] prod_u;
-  logic [7:0]  fu_8;
+  logic [26:0] prod_u;
+  logic [8:0]  fu_8;
 
   always_ff @(posedge clk) begin
     diff_u  <= {1'b0, plane[1]} - {1'b0, plane[0]};
@@ -113,11 +115,11 @@ module engine_interp (
   end
 
   always_ff @(posedge clk) begin
-    prod_u  <= 26'($signed(diff_u) * $signed({1'b0, fu_8}));
+    prod_u  <= 27'($signed(diff_u) * $signed({1'b0, fu_8}));
     plane_9 <= plane_8;
   end
 
   always_ff @(posedge clk)
-    sample <= 16'($signed({1'b0, plane_9}) + ($signed(prod_u) >>> 8));
+    sample <= 16'($signed({1'b0, plane_9}) + ($signed(prod_u) >>> 9));
 
 endmodule

@@ -138,7 +138,8 @@ module ray_engine #(
 
   // coordinates and bank addresses
   logic [2:0] odd_coord;
-  logic [7:0] fu_coord, fv_coord, fw_coord;
+  logic [8:0] fu_coord, fv_coord;
+  logic [7:0] fw_coord;
   logic       valid_coord;
 
   engine_coord #(.BEAMS(BEAMS), .SAMPLES(SAMPLES)) coord (
@@ -161,9 +162,10 @@ module ray_engine #(
 
   // fractions wait for the bank read
   logic [2:0] odd_data;
-  logic [7:0] fu_data, fv_data, fw_data;
+  logic [8:0] fu_data, fv_data;
+  logic [7:0] fw_data;
 
-  engine_delay #(.WIDTH(27), .DEPTH(MEMORY_LAT)) fraction_delay (
+  engine_delay #(.WIDTH(29), .DEPTH(MEMORY_LAT)) fraction_delay (
     .clk (clk), .rst (1'b0),
     .d   ({odd_coord, fu_coord, fv_coord, fw_coord}),
     .q   ({odd_data, fu_data, fv_data, fw_data})

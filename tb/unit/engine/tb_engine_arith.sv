@@ -52,15 +52,18 @@ module tb_engine_arith #(
   // interpolator with the crossbar
   logic [63:0] bank_data;
   logic [2:0]  odd;
-  logic [7:0]  fu, fv, fw;
+  logic [8:0]  fu, fv;
+  logic [7:0]  fw;
   logic [15:0] sample;
 
   engine_interp interp (
     .clk (clk), .bank_data (bank_data), .odd (odd), .fu (fu), .fv (fv), .fw (fw), .sample (sample)
   );
 
-  function automatic longint floor_shift8(input longint value);
-    return value >= 0 ? value / 256 : -((-value + 255) / 256);
+  function automatic longint floor_shift(input longint value, input int bits);
+    longint unit;
+    unit = longint'(1) << bits;
+    return value >= 0 ? value / unit : -((-value + unit - 1) / unit);
   endfunction
 
   function automatic longint trilinear(input logic [63:0] banks, input logic [2:0] parity,
@@ -75,8 +78,8 @@ module tb_engine_arith #(
         along_w[a + 2 * b] = low * 256 + (high - low) * w;
       end
     for (int a = 0; a < 2; a++)
-      along_v[a] = along_w[a] + floor_shift8((along_w[a + 2] - along_w[a]) * v);
-    return along_v[0] + floor_shift8((along_v[1] - along_v[0]) * u);
+      along_v[a] = along_w[a] + floor_shift((along_w[a + 2] - along_w[a]) * v, 9);
+    return along_v[0] + floor_shift((along_v[1] - along_v[0]) * u, 9);
   endfunction
 
   function automatic longint isqrt(input longint value);
@@ -170,13 +173,13 @@ module tb_engine_arith #(
 
         bank_data = {a, b};
         odd = c[2:0];
-        fu = c[15:8];
-        fv = c[23:16];
+        fu = {c[15:8], b[2]};
+        fv = {c[23:16], b[3]};
         fw = c[31:24];
         if (n < 8) begin
           bank_data = n[0] ? '1 : '0;
-          fu = n[1] ? 8'hff : 8'h00;
-          fv = n[2] ? 8'hff : 8'h00;
+          fu = n[1] ? 9'h1ff : 9'h000;
+          fv = n[2] ? 9'h1ff : 9'h000;
           fw = 8'hff;
         end
         want_sample[n % DEPTH] = trilinear(bank_data, odd, longint'(fu), longint'(fv), longint'(fw));
