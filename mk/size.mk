@@ -15,13 +15,22 @@ size-bar-selftest:
 	@cd $(SIZE_TEST_DIR) && passed=0; failed=0; \
 	check() { if [ "$$2" = "$$3" ]; then passed=$$((passed + 1)); echo "ok: $$1"; \
 	          else failed=$$((failed + 1)); echo "FAIL: $$1 (exit $$2, expected $$3)"; fi; }; \
-	bar() { python3 $(CURDIR)/tools/size_bar.py --base-stat $$1.json --new-stat $$2.json > $$2.txt; }; \
+	bar() { python3 $(CURDIR)/tools/size_bar.py --base-stat $$1.json --new-stat $$2.json \
+	            --saving-stat $${3:-saving}.json > $$2.txt; }; \
 	bar base new; \
 	check "additions inside the bar pass" $$? 0; \
-	grep -q "^size-bar: 21 passed, 0 failed$$" new.txt; \
+	grep -q "^size-bar: 24 passed, 0 failed$$" new.txt; \
 	check "the pass counts every check" $$? 0; \
 	grep -q "a tenth of 5,312 = 8 x 664" new.txt; \
 	check "the compositors count with their delay lines" $$? 0; \
+	grep -q "^ok: gross LUT4 (additions +220)$$" new.txt; \
+	check "the gross reading adds back the read-during-write saving" $$? 0; \
+	cp new.json gross.json; bar base gross saving_large; \
+	check "a design inside the net bar but over it in the gross reading fails" $$? 1; \
+	grep -q "^ok: design LUT4 (delta +212)$$" gross.txt && grep -q "^FAIL: gross LUT4 (additions +236)$$" gross.txt; \
+	check "the failure names the gross reading" $$? 0; \
+	python3 $(CURDIR)/tools/size_bar.py --base-stat base.json --new-stat new.json > no_saving.txt; \
+	check "a missing report of the base without bypass fails" $$? 1; \
 	bar base base; \
 	check "the base against itself passes" $$? 0; \
 	grep -q "^| total |  | 33,782 | 33,782 | +0 | 45,552 | 45,552 | +0 | +0 | +0 | +0 |$$" base.txt; \

@@ -16,6 +16,10 @@ CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_DPR16X4
 TOP = "slab_top"
 COMPOSITORS = 8
 
+# rows that only the fixes of release 1.1 change, left out of the gross reading
+FIX_ONLY = ("cine_ring_ctrl", "line_buffer")
+OPACITY_DECLARATION = "logic [7:0] opacity_table [2048];"
+
 
 class Unusable(Exception):
     pass
@@ -255,6 +259,60 @@ def judge(base, new):
     return results
 
 
+# The gross reading compares the new design with the base whose opacity tables already carry
+# no_rw_check, so the read-during-write logic that the attribute removes is not counted as a saving.
+def without_bypass(source, target):
+    marker = target / ".size-bar-commit"
+    stamp = (source / ".size-bar-commit").read_text()
+    if marker.exists() and marker.read_text() == stamp:
+        return
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target, symlinks=True)
+    path = target / "rtl" / "render" / "engine_composite.sv"
+    text = path.read_text()
+    if text.count(OPACITY_DECLARATION) != 1 or "no_rw_check" in text:
+        raise Unusable(f"{path}: expected one '{OPACITY_DECLARATION}' without no_rw_check")
+    path.write_text(text.replace(OPACITY_DECLARATION, "(* no_rw_check *) " + OPACITY_DECLARATION))
+    marker.write_text(stamp)
+
+
+def gross_table(saving, new):
+    names = sorted(name for name in set(saving) | set(new)
+                   if figures(saving.get(name, empty())) != figures(new.get(name, empty())))
+    rows = ["| Unit | LUT4 base without bypass | LUT4 new | LUT4 delta | FF base without bypass | FF new "
+            "| FF delta | Counted |", "|---|---|---|---|---|---|---|---|"]
+    for name in names:
+        a, b = figures(saving.get(name, empty())), figures(new.get(name, empty()))
+        rows.append(f"| {name} | {a['LUT4']:,} | {b['LUT4']:,} | {b['LUT4'] - a['LUT4']:+,} | {a['FF']:,} "
+                    f"| {b['FF']:,} | {b['FF'] - a['FF']:+,} | {'no' if name in FIX_ONLY else 'yes'} |")
+    return "\n".join(rows)
+
+
+def judge_gross(base, saving, new, results):
+    def check(name, ok, detail):
+        results.append(ok)
+        print(f"{'ok' if ok else 'FAIL'}: {name} ({detail})")
+
+    compositors = base.get("engine_composite", empty())
+    if compositors["instances"] == 0:
+        return
+    lut_bar = figures(compositors)["LUT4"] / 10
+    ff_bar = figures(compositors)["FF"] / 10
+    if saving is None:
+        check("gross reading", False, "no report of the base without the read-during-write logic")
+        return
+    check("eight compositors in the base without bypass",
+          saving.get("engine_composite", empty())["instances"] == COMPOSITORS,
+          f"{saving.get('engine_composite', empty())['instances']} instances")
+    old, bare = figures(total(base)), figures(total(saving))
+    print(f"read-during-write logic of the base: {old['LUT4'] - bare['LUT4']:,} LUT4, "
+          f"{old['FF'] - bare['FF']:,} FF; rows left out of the gross reading: {', '.join(FIX_ONLY)}")
+    for metric, bar in (("LUT4", lut_bar), ("FF", ff_bar)):
+        gross = sum(figures(new.get(name, empty()))[metric] - figures(saving.get(name, empty()))[metric]
+                    for name in set(saving) | set(new) if name not in FIX_ONLY)
+        check(f"gross {metric}", gross < bar, f"additions {gross:+,}")
+
+
 def describe(repo, name):
     if name:
         sha = commit_of(repo, name)
@@ -272,35 +330,44 @@ def main():
     parser.add_argument("--timeout", type=int, default=7200)
     parser.add_argument("--base-stat", help="stat -json report of the base, no synthesis")
     parser.add_argument("--new-stat", help="stat -json report of the new design, no synthesis")
+    parser.add_argument("--saving-stat", help="stat -json report of the base without the read-during-write "
+                                              "logic, no synthesis")
     parser.add_argument("--table", help="also write the table to this file")
     args = parser.parse_args()
 
     repo = Path(__file__).resolve().parent.parent
     build = Path(args.build)
     try:
-        if args.base_stat or args.new_stat:
+        saving_path = None
+        if args.base_stat or args.new_stat or args.saving_stat:
             if not (args.base_stat and args.new_stat) or args.base or args.new:
                 raise Unusable("give both --base-stat and --new-stat, and no commit")
             base_label, new_label = args.base_stat, args.new_stat
             base_path, new_path = args.base_stat, args.new_stat
+            saving_path = args.saving_stat
         else:
             if not args.base:
                 raise Unusable("no --base commit")
             base_sha, base_label = describe(repo, args.base)
             new_sha, new_label = describe(repo, args.new)
             export_commit(repo, base_sha, build / f"src-{base_sha[:12]}")
-            jobs = [(build / f"src-{base_sha[:12]}", build / f"base-{base_sha[:12]}", base_label)]
+            without_bypass(build / f"src-{base_sha[:12]}", build / f"src-{base_sha[:12]}-no-bypass")
+            jobs = [(build / f"src-{base_sha[:12]}", build / f"base-{base_sha[:12]}", base_label),
+                    (build / f"src-{base_sha[:12]}-no-bypass", build / f"base-{base_sha[:12]}-no-bypass",
+                     f"{base_label} without the read-during-write logic")]
             if new_sha is None:
                 jobs.append((repo, build / "new-worktree", new_label))
             elif new_sha != base_sha:
                 export_commit(repo, new_sha, build / f"src-{new_sha[:12]}")
                 jobs.append((build / f"src-{new_sha[:12]}", build / f"new-{new_sha[:12]}", new_label))
-            with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
                 futures = [pool.submit(synthesise, tree, out, label, args.timeout) for tree, out, label in jobs]
                 paths = [future.result() for future in futures]
-            base_path, new_path = paths[0], paths[-1]
+            base_path, saving_path = paths[0], paths[1]
+            new_path = paths[2] if len(paths) == 3 else paths[0]
         base = read_stat(base_path)
         new = read_stat(new_path)
+        saving = read_stat(saving_path) if saving_path else None
     except Unusable as error:
         print(f"FAIL: {error}")
         print("size-bar: 0 passed, 1 failed")
@@ -309,10 +376,13 @@ def main():
     print(f"base: {base_label}")
     print(f"new:  {new_label}")
     text = table(base, new)
+    if saving is not None:
+        text += "\n\nGross reading, against the base without the read-during-write logic:\n\n" + gross_table(saving, new)
     print(text)
     if args.table:
         Path(args.table).write_text(f"base: {base_label}\nnew: {new_label}\n\n{text}\n")
     results = judge(base, new)
+    judge_gross(base, saving, new, results)
     passed = sum(results)
     failed = len(results) - passed
     print(f"size-bar: {passed} passed, {failed} failed")

@@ -79,6 +79,10 @@ cases = {
     "added_dsp": report(grown({"engine_composite": (0, 0, 0, 0, 1)})),
 }
 cases["no_composite"] = report({unit: own for unit, own in BASE.items() if unit != "engine_composite"})
+# the base without its read-during-write logic: 8 LUT4 and 16 FF leave the compositors, so "new"
+# adds 220 LUT4 in the gross reading; a larger saving puts the same design over the bar
+cases["saving"] = report(grown({"engine_composite": (-1, 0, -2, 0, 0)}))
+cases["saving_large"] = report(grown({"engine_composite": (-3, 0, -4, 0, 0)}))
 for name, body in cases.items():
     (out / f"{name}.json").write_text(json.dumps(body, indent=3) + "\n")
 
