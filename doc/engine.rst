@@ -82,8 +82,9 @@ Stage  Operation
 2-18   restoring divider, one of the 17 quotient bits per stage
 1-19   floor square root of ``r2 >> 4``, one of the 19 root bits per stage
 19     ``x18 * q`` and ``y18 * q``
-20     ``u_fx``, ``v_fx``, ``w_fx``
+20     ``u_fx``, ``v_fx``, ``w_fx``, and bit 13 of each product beside ``u_fx`` and ``v_fx``
 21     validity, bank row index ``(v0 >> 1) * BEAMS/2 + (u0 >> 1)``, parities, fractions
+       (``fu`` and ``fv`` 9 bits with the product bit below, ``fw`` 8 bits)
 22     bank base address
 23     eight bank addresses
 25     bank data returned
@@ -159,8 +160,8 @@ Product                         Operands                   Stage  Count
 ==============================  =========================  =====  =====
 ``x18 * q``, ``y18 * q``        18 signed, 17 unsigned     19     2
 ``(n1 - n0) * fw``              9 signed, 8 unsigned       29     4
-``(L1 - L0) * fv``              17 signed, 8 unsigned      32     2
-``(M1 - M0) * fu``              17 signed, 8 unsigned      35     1
+``(L1 - L0) * fv``              17 signed, 9 unsigned      32     2
+``(M1 - M0) * fu``              17 signed, 9 unsigned      35     1
 ``T * a``                       17 unsigned, 8 unsigned    40     1
 ``wa * S``                      16 unsigned, 16 unsigned   42     1
 ``sum * RECIP[n]``              17 unsigned, 17 unsigned   44     1
@@ -171,8 +172,9 @@ The opacity table is one DP16KD of 2048 x 9 (8 bits used). Port A reads
 reads of the frame-buffer writer. The plane-3 region (``tab_addr[10:9] = 3``) holds the two map
 banks of plane ``p`` in engine ``p``. Port B reads ``{3, map_addr}`` in a cycle with ``map_read``
 high and ``tab_we`` low, and uses ``tab_addr`` otherwise, so a write always takes the port. The read
-goes through the EBR's address register and one fabric register beside the block. In engines 3 to 7
-``map_read`` is tied low, and synthesis removes the read and its select.
+goes through the EBR's address register and one fabric register beside the block. Engines 3 to 7
+are built with the parameter ``MAP_PORT`` cleared, which leaves port B as a write port, as in the
+first release, and ties ``map_data`` to 0.
 
 A read on either port of the entry written in the same cycle returns either value. The memory is
 declared without read-during-write behaviour (``no_rw_check``), because the render pass never

@@ -370,7 +370,14 @@ reads in every run         ``t + 6``, ``+ 11``, ``+ 16``,  ``t + 21``
 =========================  ==============================  ================================
 
 A write therefore completes within 21 cycles (0.28 us at 75 MHz), far inside the render of one
-plane. Between planes and while the
+plane.
+
+A frame-buffer stall does not change the bound. The scheduler issues a group only when the writer
+has reserved room for its four results, so while the FIFO is full no group is issued and the
+engines finish the groups they hold, whose results and reads keep their runs of four. When room
+returns, the idle engines take up to eight groups at the five-cycle issue spacing, and their reads
+come in runs five cycles apart, which is the second row above. The gray map is read from engines 0
+to 2 only, one block per plane, so no other block's port B enters the derivation. Between planes and while the
 running plane's map is disabled no map is read. A register write over the host port takes at least
 1.4 us, so the refusal of a write that arrives during the wait is a guard that the host does not
 normally meet.
@@ -452,7 +459,7 @@ Verification
 Check                          Content
 =============================  ========================================================================
 lint-render                    Verilator ``-Wall`` on the unit with the real engines, full and ci sizes
-render-unit                    unit testbench with a stand-in engine (Icarus, ci sizes, 1,156 checks)
+render-unit                    unit testbench with a stand-in engine (Icarus, ci sizes, 1,191 checks)
 render-planted-layout          the same testbench with a wrong bank layout in its reference, must fail
 render-ebr-shape               Yosys maps one copy to exactly 32 DP16KD in 8192 x 2 on both ports
 render-case-spheres-a          one pass with the real engines against the model's ``expect.hex``
@@ -489,6 +496,10 @@ the compositor, counting every cycle with both ``tab_we`` and ``map_read``. The 
 * 150 opacity and map writes at random times while the writer reads the maps, each timed from
   ``table_valid`` to its last entry against the 21-cycle bound. Some must have waited for a read,
   and no block may see a write in a map-read cycle;
+* 16 writes after frame-buffer stalls. Each stall holds the FIFO full until no group is issued and
+  every engine is idle, then 16 words are read. A write is placed at offset 0 to 15 cycles from the
+  first map read after the release, so it meets the back-to-back groups of the restart. The longest
+  must be exactly 21 cycles and none longer. With the bound set to 20 the check fails;
 * every FIFO word against the output pixel rule, with random maps on planes whose map is randomly
   enabled. Planes with the map and without it, and no-data pixels under both, must all occur;
 * a table write taken in the cycle before a render reset still writes its four entries.

@@ -1,5 +1,6 @@
 module engine_composite #(
-  parameter int STEPS_MAX = 24
+  parameter int STEPS_MAX = 24,
+  parameter bit MAP_PORT  = 1'b1
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -44,18 +45,33 @@ module engine_composite #(
   logic [7:0]  opacity_table [2048];
   logic [7:0]  opacity_read, opacity;
   logic [10:0] port_addr;
-  logic [7:0]  port_read;
 
-  assign port_addr = (map_read && !tab_we) ? {2'b11, map_addr} : tab_addr;
+  // Engines without a map port are built without the port B read, as in the first release, so that
+  // a synthesis with the hierarchy kept does not count a select that the tie-off removes.
+  if (MAP_PORT) begin : map_port
+    logic [7:0] port_read;
 
-  always_ff @(posedge clk) begin
-    if (tab_we)
-      opacity_table[port_addr] <= tab_data;
-    port_read <= opacity_table[port_addr];
+    assign port_addr = (map_read && !tab_we) ? {2'b11, map_addr} : tab_addr;
+
+    always_ff @(posedge clk) begin
+      if (tab_we)
+        opacity_table[port_addr] <= tab_data;
+      port_read <= opacity_table[port_addr];
+    end
+
+    always_ff @(posedge clk)
+      map_data <= port_read;
+  end else begin : table_port
+    logic unused_map;
+
+    assign port_addr  = tab_addr;
+    assign map_data   = '0;
+    assign unused_map = ^{map_read, map_addr};
+
+    always_ff @(posedge clk)
+      if (tab_we)
+        opacity_table[port_addr] <= tab_data;
   end
-
-  always_ff @(posedge clk)
-    map_data <= port_read;
 
   // the EBR clock-to-output takes half the period, so its data is registered before use
   always_ff @(posedge clk) begin

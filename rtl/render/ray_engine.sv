@@ -1,7 +1,8 @@
 module ray_engine #(
   parameter int BEAMS     = 24,
   parameter int SAMPLES   = 112,
-  parameter int STEPS_MAX = 24
+  parameter int STEPS_MAX = 24,
+  parameter bit MAP_PORT  = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -198,7 +199,7 @@ module ray_engine #(
     .q   ({first_sample, last_sample, live_sample})
   );
 
-  engine_composite #(.STEPS_MAX(STEPS_MAX)) composite (
+  engine_composite #(.STEPS_MAX(STEPS_MAX), .MAP_PORT(MAP_PORT)) composite (
     .clk        (clk),
     .rst        (rst),
     .mode       (mode),

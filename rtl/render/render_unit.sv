@@ -328,7 +328,7 @@ module render_unit #(
       engine_start_g     <= start_g;
     end
 
-    ray_engine #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .STEPS_MAX(STEPS_MAX)) core (
+    ray_engine #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .STEPS_MAX(STEPS_MAX), .MAP_PORT(e < 3)) core (
       .clk         (clk),
       .rst         (engine_rst),
       .k_scale     (engine_k_scale),

@@ -1,7 +1,8 @@
 module ray_engine #(
   parameter int BEAMS     = 24,
   parameter int SAMPLES   = 112,
-  parameter int STEPS_MAX = 24
+  parameter int STEPS_MAX = 24,
+  parameter bit MAP_PORT  = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst,

@@ -423,6 +423,7 @@ module render_unit_tb;
   // fifo read side and comparison
   logic fb_rd_pending = 0;
   bit   drain_stall = 0;
+  int   drain_burst = 0;
   int   words_checked = 0;
   int   word_errors = 0;
 
@@ -443,7 +444,10 @@ module render_unit_tb;
         words_checked++;
       end
       fb_rd_pending <= fb_rd_en && !fb_rd_empty;
-      fb_rd_en      <= !drain_stall && ($urandom % 100) < 80;
+      if (fb_rd_en && !fb_rd_empty && drain_burst > 0)
+        drain_burst <= drain_burst - 1;
+      fb_rd_en      <= drain_stall ? drain_burst > int'(fb_rd_en && !fb_rd_empty)
+                                   : ($urandom % 100) < 80;
     end
   end
 
@@ -783,6 +787,46 @@ module render_unit_tb;
       check(map_reads(0) + map_reads(1) + map_reads(2) > reads_before + 1000, "maps read during the writes");
       check(map_reads(3) == 0, "no map read on engines 3 to 7");
       check(port_clashes() == 0, "no table write in a map read cycle");
+    end
+
+    // writes through frame-buffer stalls
+    // The fifo is held full until the scheduler stops and every engine is idle, then 16 words are
+    // read, so eight groups issue back to back and their map reads come in runs five cycles apart.
+    // One write is placed at each offset from the first read after the release.
+    begin
+      int stall_longest, stall_delayed, stall_issues, stalls;
+      stall_longest = 0;
+      stall_delayed = 0;
+      stall_issues  = 0;
+      stalls        = 0;
+      drain_stall   = 1;
+      for (int offset = 0; offset < 16; offset++) begin
+        wait (fb_wr_used >= 12'(FB_DEPTH - 24) && !dut.credit && dut.engine_busy == '0);
+        repeat (60) @(posedge clk);
+        issues_before = group_issues;
+        repeat (40) @(posedge clk);
+        stall_issues += group_issues - issues_before;
+        stalls += fb_wr_used >= 12'(FB_DEPTH - 24) && dut.engine_busy == '0;
+        drain_burst = 16;
+        do @(posedge clk); while (!dut.map_read);
+        repeat (offset) @(posedge clk);
+        case (offset % 3)
+          0: table_write(1, 2'd0, 1'b0, 8'(4 * ($urandom % 64)), 1, "map write after a stall taken");
+          1: table_write(1, 2'd2, 1'b0, 8'(4 * ($urandom % 64)), 1, "map write after a stall taken");
+          default: table_write(0, 2'd0, 1'b1, 8'(4 * ($urandom % 64)), 1, "table write after a stall taken");
+        endcase
+        if (write_wait > stall_longest)
+          stall_longest = write_wait;
+        if (write_wait > 5)
+          stall_delayed++;
+      end
+      drain_stall = 0;
+      $display("16 writes after frame-buffer stalls: %0d delayed, longest %0d cycles", stall_delayed,
+               stall_longest);
+      check(stalls == 16 && stall_issues == 0, "every write follows a full fifo with the engines idle");
+      check(stall_longest == WRITE_BOUND, $sformatf("bound of %0d cycles reached and held after a stall (longest %0d)",
+                                                    WRITE_BOUND, stall_longest));
+      check(port_clashes() == 0, "no table write in a map read cycle after a stall");
     end
     wait_planes(1);
     auto_serve = 0;
