@@ -141,6 +141,10 @@ v = K y / z + (BEAMS - 1) / 2 and sample index w = r - R0.
      - ((x18 q) >>> 14) + (BEAMS - 1) 128
      - signed Q.8
      - 21
+   * - uh, vh
+     - bit 13 of x18 q and of y18 q
+     - 1/512 beam
+     - 1
    * - r_fx
      - floor(sqrt(R2 >> 4))
      - unsigned Q11.8
@@ -154,7 +158,9 @@ K carries 8 fraction bits and Z carries 10, so (K << 17) / Z is K / z scaled
 by 2\ :sup:`15`. The quotient is below 2\ :sup:`17` exactly when K < Z, which
 is the flag vq. The shift >>> is arithmetic, so every right shift of a signed value is a
 floor. The product x18 q has 18 + 17 = 35 bits and 22 fraction bits, so a
-shift of 14 leaves Q.8. R2 >> 4 has 16 fraction bits and stays below
+shift of 14 leaves Q.8, and bit 13 (uh, vh) is the next bit below it. u and v
+are therefore known to 1/512 of a beam, floored. The extra bit enters only the
+lerp weights below. The cell, the banks and the validity use u_fx and v_fx. R2 >> 4 has 16 fraction bits and stays below
 2\ :sup:`38`, so its root has 8 fraction bits and 19 bits.
 
 The z test is made before the divider, and the divider sees Zc, never Z.
@@ -177,8 +183,9 @@ configurations do so.
 Banked gather
 -------------
 
-The integer parts u0 = u_fx >> 8, v0 and w0 select the cell, and the low
-bytes fu = u_fx & 255, fv and fw are the Q0.8 fractions. The volume is split
+The integer parts u0 = u_fx >> 8, v0 and w0 select the cell. The fractions
+are fu = 2 (u_fx & 255) + uh and fv = 2 (v_fx & 255) + vh in Q0.9, and
+fw = w_fx & 255 in Q0.8. The volume is split
 into eight banks by the parities of u, v and w.
 
 .. list-table::
@@ -215,16 +222,16 @@ The seven lerps run along w, then v, then u, with n[a][b][c] the sample at
      - unsigned Q8.8
      - 16
    * - M[a]
-     - L[a][0] + (((L[a][1] - L[a][0]) fv) >>> 8)
+     - L[a][0] + (((L[a][1] - L[a][0]) fv) >>> 9)
      - unsigned Q8.8
      - 16
    * - S
-     - M[0] + (((M[1] - M[0]) fu) >>> 8)
+     - M[0] + (((M[1] - M[0]) fu) >>> 9)
      - unsigned Q8.8
      - 16
 
 The lerps along w are exact. The differences are 9 bits signed into the first
-stage and 17 bits signed into the others, so the products are 17 and 25 bits.
+stage and 17 bits signed into the others, so the products are 17 and 26 bits.
 A floored lerp never leaves the interval between its two inputs, so every stage
 stays within 0 to 65,280 and fits 16 bits.
 
@@ -298,13 +305,19 @@ valid under the same rules on the real values, z >= max(ZMIN, 2\ :sup:`-10`)
 and K < 4 z among them. The sample value is the exact trilinear interpolation.
 Max takes the largest sample, mean divides the sum by the count, and composite
 uses alpha = a / 256 from the same table entry, indexed by floor(S) clamped to
-255, with the ray ending once T < STOP / 65536. Every result is rounded as
-floor(value + 1 / 2) and clamped to 0 to 255.
+255, with the ray ending once T < STOP / 65536. The result x is rounded once,
+at the pixel. Without the map the pixel is floor(x + 1 / 2) clamped to 0 to
+255. With the map it is floor(g(x) + 1 / 2), where g reads the 256 entries as
+a function linear between v and v + 1 (v + 1 clamped at 255) and x is first
+clamped to 0 to 255. A ray without data gives 0.
 
 The fixed-point model must agree with the twin within one gray level on at
 least 99 % of the pixels of every case and mode. A larger difference has one
 of three causes, and the gate counts each. A sample near the edge of the
 volume or at the z test can be valid in one and not in the other. An opacity
 lookup can fall on either side of an integer sample value. On the steep flank
-of a wire, the model's position error of up to 1/256 of a beam can be worth two
-gray levels.
+of a wire, about 200 levels per beam, the model's position error can be worth
+two gray levels. It is below 1/512 of a beam in the lerps along v and u (and
+was up to 1/256 with 8-bit weights). Under a map of slope two the model's
+8-bit index adds up to one level of its own, so the steep maps are where the
+bar binds. The measured shares are in ``runs/model-gate.md``.

@@ -23,9 +23,12 @@ when their text changes.
    * - ``cmodel``
      - build the program and the unit tests
    * - ``test-model``
-     - run the unit tests, the gate on the ci cases under every map, and
-       regenerate the ci cases into ``build/model/regen/ci``, failing on any
-       difference from ``tests/cases/ci``
+     - run the unit tests, the gate on the ci cases under the identity and
+       inverting maps, and regenerate the ci cases into
+       ``build/model/regen/ci``, failing on any difference from
+       ``tests/cases/ci``
+   * - ``model-gate-maps``
+     - run the gate on both configurations under every map of the test set
    * - ``cases-ci``
      - rewrite ``tests/cases/ci`` from the model
    * - ``cases-full``
@@ -55,7 +58,8 @@ when their text changes.
      - write a link stream of the listed phantoms, one volume each
    * - ``gate``
      - one or more ``--config``, optionally ``--record FILE``,
-       ``--min-share PERCENT`` and ``--maps A,B``
+       ``--min-share PERCENT``, ``--maps A,B``, ``--coordinates C`` and
+       ``--fraction F``
      - compare the model with its twin on every case, mode and map
 
 Every command also takes ``--k``, ``--r0`` and ``--zmin`` (raw register
@@ -252,10 +256,13 @@ latched with the rest of the plane. The pixel written to the pane is
 - v otherwise.
 
 The twin computes each mode in double precision (the minimum is the lowest
-trilinear value of its valid samples), rounds it to 8 bits as before, and then
-applies the same rule with its own no-data flag. The map therefore sees two
-8-bit values that may differ by a level, and a steep map widens that
-difference. This is deliberate, because the display shows the mapped value.
+trilinear value of its valid samples) and rounds once, at the pixel. With the
+map enabled it reads the 256 entries as a function that is linear between
+entries v and v + 1 (v + 1 clamped at 255), takes that function at its
+unrounded result x clamped to 0 to 255, and rounds the mapped value as
+floor(value + 1 / 2). Without the map it rounds x itself. A ray without data
+gives 0 either way. The twin is the reference for the displayed pixel, so it
+is not allowed a rounding step of its own before the map.
 
 The test set holds four maps, defined for v = 0 to 255 in integer arithmetic.
 
@@ -522,27 +529,41 @@ The gate renders every case with the model and the twin and compares their
 output pixels. For each case and mode it counts the pixels where the two
 differ by at most one gray level, first before the gray map and then under
 each map of ``--maps`` (by default the four of the test set). The listed map
-replaces the case's own maps on every plane and is applied to the model's and
-the twin's 8-bit values with each side's own no-data flag, as described
-under "Output pixel". A case and mode passes when every listed map reaches
-99 %, and the command fails if any misses. The share before the map equals
-the identity figure, because a no-data pixel is 0 both ways.
+replaces the case's own maps on every plane. The model's pixel follows the
+rule under "Output pixel", and the twin's is its unrounded result through the
+linear map, rounded once. A case and mode passes when every listed map
+reaches 99 %, and the command fails if any misses. Beside each share the
+record gives the share against a twin that rounds to 8 bits before the map,
+as the twin of release 1.1 did, so the two references can be compared.
 
-Each pixel that differs by more than one level before the map is counted under
-its first cause along the ray: a sample valid in one and not the other
-(validity), an opacity entry next to the twin's (lookup), or neither
-(position). The command prints one line per case and mode and a closing count,
-and with ``--record`` it writes a run record with the state of the working
-tree, a summary with the lowest share of each map, and every miss with the
-maps below the bar and their shares.
-``test-model`` runs it on the ci cases with every map, and the CTest entry
-``gate_ci`` runs it with ``--maps identity``. The full-size gate takes about
-two minutes.
+Every pixel more than one level from the twin is counted under one cause,
+before the map and under each map. Validity means that a sample along the ray
+is valid in one and not the other, lookup that a composite sample reads the
+opacity entry next to the twin's, index that the pixel comes within one level
+once the model's unrounded result goes through the map as the twin's does
+(the miss then lies in the 8-bit index that the model hands to the map), and
+position the rest, where the model's samples themselves differ from the
+twin's. The command prints one line per case and mode and a closing count.
+With ``--record`` it writes a run record with the state of the working tree,
+the shares, the causes, a summary with the lowest share of each map and every
+miss with the maps below the bar.
 
-A map with a slope above one turns a difference of one level into more than
-one, so ``window`` (slope 2) and the upper part of ``gamma`` (slope up to 2)
-can miss where the identity passes. Such a miss is reported, and the bar is
-not lowered for it.
+``--coordinates`` and ``--fraction`` change the model for the gate alone, and
+the other commands refuse them. ``--coordinates floor`` takes u and v to 1/256
+of a beam without the ninth weight bit, as release 1.1 did, and ``round``
+rounds them to 1/256 beam instead. ``--fraction F`` (up to 4) carries F fraction
+bits of the result to the map. The engine then truncates its result to F
+fraction bits, and the pixel is map[v] + f (map[v + 1] - map[v]) rounded once,
+with v the integer part, f the fraction and v + 1 clamped at 255, or the
+result rounded to 8 bits without the map. The design value is F = 0, the
+8-bit result rounded in the engine.
+
+``model-gate-maps`` runs the gate on both configurations under every map, and
+``test-model`` on the ci cases under the identity and inverting maps. The
+CTest entry ``gate_ci`` runs it with ``--maps identity``. The full-size gate
+takes about two minutes. A map with a slope above one turns a difference of
+one level into more than one, so ``window`` (slope 2) and the upper part of
+``gamma`` (slope up to 2) are the maps that bind.
 
 Unit tests
 ----------

@@ -37,9 +37,8 @@ test-model: $(MODEL_SLABGEN)
 	else echo "ci cases differ from their generator"; fail=$$((fail + 1)); fi; \
 	echo "test-model: $$pass passed, $$fail failed"; test $$fail -eq 0
 
-# the steep maps double a one-level difference, so this job is a listed miss (tests/known_misses.txt)
 model-gate-maps: $(MODEL_SLABGEN)
-	@if $(MODEL_SLABGEN) gate --config ci; then echo "model-gate-maps: 1 passed, 0 failed"; \
+	@if $(MODEL_SLABGEN) gate --config ci --config full; then echo "model-gate-maps: 1 passed, 0 failed"; \
 	else echo "model-gate-maps: 0 passed, 1 failed"; exit 1; fi
 
 cases-ci: $(MODEL_SLABGEN)

@@ -21,7 +21,7 @@ The test command is
     make test
 
 It runs, six at a time, the lint, the model's unit tests, accuracy gate and case
-regeneration, the gate under every gray map (a listed miss, see known issue 19),
+regeneration, the gate under every gray map at both sizes,
 every unit testbench (the write side of the link FIFO, cut out of the top
 level, included), the Murphi models (short configurations), the model
 self-tests of the testbench, the top-level testbench at the reduced ci size
@@ -95,7 +95,7 @@ commit. Unless a row says otherwise, the figure comes from the `make release` of
 |---|---|---|
 | RTL matches the model pixel for pixel, ci size | met | 31 ci cases, 18 scenarios and 4 SDRAM board corners in Verilator, one case and the four-state check in Icarus (`make test` inside the release run) |
 | RTL matches the model pixel for pixel, full size | met | all 31 full-size cases (three phantoms in the maximum, mean, composite and minimum modes at three angle sets, behind-probe and behind-probe-min, early-stop, four gray-map cases, six link defect cases) equal to the model, 341 checks (`make full-cases`) |
-| Model within one gray level of its floating-point twin on 99% of pixels | met without a map and with the identity and inverting maps; missed with the steep maps | lowest share 99.22% (ci wires-c, max), every full case at least 99.97%; with the window map 89.45% at ci size and 97.44% at full size, with the gamma-like map 98.05% at ci size (`runs/model-gate.md`, known issue 19) |
+| Model within one gray level of its floating-point twin on 99% of pixels | met under every map of the test set, at ci and full size (model of branch r12-acc) | 142 of 142 case and mode rows; lowest 99.22% at ci size and 99.56% at full size, both wires-b max under the window map, against a twin that rounds once at the pixel (`make model-gate-maps`, `runs/model-gate.md`, known issue 19) |
 | 30 planes a second with live input and cine replay together | met in simulation | live view 52.7 planes a second per pane at 57.5 volumes a second with a load before every pass, longest pass 19.01 ms against the 19.2 ms of `doc/overview.rst`; 53.2 at the real 25 volumes a second, longest pass 18.39 ms; 55.0 with a selection on every reply (`load_hold`); 55.6 in replay with live volumes recorded (`make full-scenarios`) |
 | Rotation on screen within four frames | met in simulation | worst 55.3 ms over eight commit phases of a pass with a link burst over the load (then 53.1 down to 39.8 ms), against 66.7 ms and the 58.5 ms of the arithmetic; 29.5, 46.2 and 29.5 ms in `latency`; a gray-map change on screen within 3.02 frames (`map_change`) (`make full-scenarios`) |
 | Link loss never blanks the display, relock without other resets | met in simulation | scenario `link_loss` at full size: the last good panes in every frame of the loss, only the link domain reset |
@@ -110,7 +110,7 @@ commit. Unless a row says otherwise, the figure comes from the `make release` of
 | Protocols model-checked (cine ring, pane buffers, cycle-level controller) | met | `make model`, 20 passed (`doc/cine_ring.rst`) |
 | Planted bugs caught | met | `make mutants-all` on 935ed32 killed 23 of 23 live rows, no listed miss, eight rows equivalent (m033 proved on the link FIFO's write side); 10 of 10 CI rows killed (`make mutants` inside the release run); the release run's own `mutants-all` on 125b44d, before the checks of 4cceef9, killed 21 and listed m020 and m033 (`doc/mutants.rst`, known issue 12) |
 | Minimum-intensity projection and per-plane gray map | met | mode 3 and the map in every compositor and the writer, equal to the model in 14 new ci and full-size cases and four map scenarios (`doc/engine.rst`, `doc/render.rst`) |
-| Second release under a tenth of the compositors, no added EBR or multiplier | met | +43 LUT4 and -15 flip-flops against 211.2 and 463.2, no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`) |
+| Second release under a tenth of the compositors, no added EBR or multiplier | met under both readings (RTL of branch r12-acc) | whole design +77 LUT4 and +177 flip-flops; gross additions without the read-during-write saving +209 LUT4 and +408 flip-flops; bars 211.2 and 463.2; no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`, known issue 20) |
 | Faults of release 1.0 fixed (lost transfers, loads held off, display after resets, planted bugs in render, SDRAM and top, the live-view pass) | met | `doc/design_review.rst` rows 19 to 23 with their tests |
 | CI within twenty minutes | met | 13 min 50 s with eight jobs, `bash .ci/run` from a clean clone of c9fc4cf, closing `jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,610 passed, 0 failed` (12 min 57 s on 2aec64f); 13 min 30 s with six jobs inside the release run of 125b44d (21 jobs then) (`runs/ci-time.md`) |
 | `make release` from a clean clone | met | `release: 14 passed, 0 failed, 1 listed misses` on 125b44d (RTL of 3c24fef) in 3 h 35 min on 15 cores; the listed miss is the floorplan comparison (known issue 10); every figure equal to the earlier runs of c94b853 and 3c24fef (`runs/release-1.1`) |
@@ -227,24 +227,35 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     run on this machine's libm.
 18. **Record numbers** are 32 bits and their wrap (after 5.4 years at 25
     volumes a second) is not handled.
-19. **Accuracy under steep gray maps.** The gate on output pixels passes with
-    the identity and the inverting map, but misses 99% with the steep window
-    map clamp(2 (v - 64)) (lowest 89.45% at ci size, wires-b max, and 97.44% at
-    full size, shell-a max) and with the gamma-like map at ci size (98.05%,
-    wires-c max), because a slope of two doubles a one-level difference
-    between the model and its twin (`runs/model-gate.md`). `model-gate-maps`
-    is a listed miss in CI.
+19. **Accuracy under steep gray maps.** The gate now passes every case, mode
+    and map at both sizes, and `model-gate-maps` is no longer a listed miss.
+    Two changes closed it (`runs/model-gate.md`): the twin carries its
+    unrounded result through a map read as linear between entries and rounds
+    once, and u and v keep a ninth fraction bit (1/512 beam) for the v and u
+    lerp weights. Rounding u and v to 1/256 beam, as first planned, passes too
+    but widens the centre adders to the full 22 bits (+120 LUT4 over eight
+    engines), which the gross reading of the size bar cannot take. A fraction
+    of the result carried to an interpolated map read was measured and is not
+    built, because the 8-bit result already passes. The margin is thin at ci
+    size: wires-b max under the window map misses on 2 of 256 pixels, and a
+    third would fail the bar. Two fraction bits would raise the lowest ci share under
+    the window map to 99.87%, at the cost of the interpolating writer and the shifted map copies.
 20. **Gray-map details.** The opacity blocks carry `no_rw_check`, which
     removes the read-during-write logic that yosys built in release 1.0 (184
     LUT4 and 232 flip-flops over eight engines). It rests on no bank in use
     ever being written, which the refusal rules and the render domain's own
-    check give. The size bar is judged on the net change, which includes that
-    saving; without it, and without the rows that only the fixes touch, the
-    additions are 175 LUT4 and 216 flip-flops against a bar of 211.2 and 463.2
-    (`runs/size-bar`). The 21-cycle bound on a table
-    write's wait is derived and checked with the unit bench's stub engine and
-    in the ci and full-size `map_table_wait` scenarios, whose writes meet map
-    reads at plane starts, not under a frame-buffer stall. The writer reads the
-    map for no-data pixels too. The first-release record's compositor size
-    (289 LUT4, 664 flip-flops) is not reproduced on bfbb4d2, which gives 264
-    and 579, so the bar uses the smaller figures.
+    check give. `make size-bar` judges the net change, which includes that
+    saving, and a gross reading against the base with `no_rw_check` already
+    on, without the rows that only the fixes touch. The gross reading keeps
+    2.2 LUT4 of margin (+209 against 211.2), less than the ABC mapping moves
+    an unchanged module between runs: the interpolator of every engine maps 6
+    LUT4 larger with only its weight width changed. Engines 3 to 7 are built
+    without the map read (`MAP_PORT`), which the flat synthesis already
+    removed. The size bar counts every row, so logic that other work adds to
+    `reg_file` or any other unit will count against both readings. The
+    21-cycle bound on a table write's wait is tested in the unit bench after
+    frame-buffer stalls, where it is reached, and in the ci `map_table_wait`
+    scenario with the frame-buffer port held off. The writer reads the map
+    for no-data pixels too. The first-release record's compositor size (289
+    LUT4, 664 flip-flops) is not reproduced on bfbb4d2, which gives 264 and
+    579, so the bar uses the smaller figures.
