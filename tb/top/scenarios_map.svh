@@ -655,6 +655,52 @@
         check(map_wait_contended > 0, $sformatf("%0d table writes met map reads", map_wait_contended));
         check(map_wait_longest <= bound,
               $sformatf("longest table write delivery %0d clk_render cycles, at most %0d", map_wait_longest, bound));
+
+        // the same writes while the frame-buffer port is held off as in a link burst, until the
+        // scheduler stops with every engine idle, and again while the engines restart
+`ifndef SLAB_NETLIST
+        begin
+            int stall_cycles, delivered_before;
+            map_wait_delivered = 0;
+            map_wait_contended = 0;
+            map_wait_longest = 0;
+            map_wait_enable = 1'b1;
+            map_refusal_mark();
+            force dut.sdram.arbiter.link_active = 1'b1;
+            stall_cycles = 0;
+            while (stall_cycles < 200000 && (dut.render.credit || dut.render.engine_busy != '0)) begin
+                @(posedge dut.clk_render);
+                stall_cycles++;
+            end
+            check(!dut.render.credit && dut.render.engine_busy == '0,
+                  $sformatf("render unit stopped by the held frame-buffer port after %0d cycles", stall_cycles));
+            writes = 0;
+            for (int m = 0; m < 8; m++)
+                for (int p = 0; p < 3; p++) begin
+                    write_reg(map_address(p, 0, m), {8'(4 * m + 3), 8'(4 * m + 2), 8'(4 * m + 1), 8'(4 * m)});
+                    writes++;
+                end
+            delivered_before = map_wait_delivered;
+            check(!dut.render.credit && dut.render.engine_busy == '0 && delivered_before == writes,
+                  $sformatf("%0d map writes delivered while the render unit is stalled", delivered_before));
+            release dut.sdram.arbiter.link_active;
+            for (int m = 8; m < 24; m++)
+                for (int p = 0; p < 3; p++) begin
+                    write_reg(map_address(p, 0, m), {8'(4 * m + 3), 8'(4 * m + 2), 8'(4 * m + 1), 8'(4 * m)});
+                    writes++;
+                end
+            #(2000);
+            map_wait_enable = 1'b0;
+            map_refusal_check(1'b0, $sformatf("%0d map writes through a frame-buffer stall", writes));
+            $display("tb_top: through the stall %0d table writes delivered, %0d beside map reads, longest %0d clk_render cycles",
+                     map_wait_delivered, map_wait_contended, map_wait_longest);
+            check(map_wait_delivered == writes, $sformatf("every table write through the stall delivered (%0d of %0d)",
+                                                          map_wait_delivered, writes));
+            check(map_wait_longest <= bound,
+                  $sformatf("longest delivery through the stall %0d clk_render cycles, at most %0d",
+                            map_wait_longest, bound));
+        end
+`endif
         capture.wait_frames(2);
         monitor_enable = 1'b0;
         check(monitor_bad_frames == 0 && monitor_frames > 0,
