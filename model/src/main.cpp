@@ -385,8 +385,8 @@ void write_record(const Options& opt, const std::string& state, const std::vecto
             "lie on either side of an integer. Index means that the pixel comes within one level once the "
             "model's own result, before it is rounded to the map index, is read through the map as the twin "
             "reads it, so the miss lies in the index that the model hands to the map. Position covers the rest, "
-            "where the model's samples themselves differ from the twin's, mostly where a sample position "
-            "accurate to 1/256 of a beam meets a steep intensity edge.\n";
+            "where the model's samples themselves differ from the twin's, mostly where the limited precision "
+            "of a sample position meets a steep intensity edge.\n";
     file << "\nThe gate compares the model with its twin only. Agreement of the RTL with the model is checked by "
             "the testbenches against expect.hex and is not part of this record.\n";
 }
