@@ -2,7 +2,7 @@
 
 The gate renders every case of the listed configurations with the fixed-point model and with its double-precision twin, from the same register values, and counts per case and mode the output pixels where the two differ by at most one gray level. Each case and mode is counted once before the gray map and once under each listed map, which then replaces the case's own maps on every plane. The twin carries its unrounded result to the map, reads the 256 entries as a function linear between entries v and v + 1 and rounds once, at the pixel. A case and mode passes when every map reaches 99 % or more against that twin.
 
-Run on uncommitted tree on top of 3dbd834dcac7702fbd0a3f630c20668e5e9249ca with `slabgen gate --config ci --config full`.
+Run on 55893edf4ea9552280eb38aedd1b4a5aac4b8d09 with `slabgen gate --config ci --config full`.
 
 Each map cell gives the share against the twin that rounds once and, in parentheses, the share against the twin of release 1.1, which rounds its result to 8 bits and then looks the map up.
 
@@ -501,6 +501,56 @@ Under the maps the causes add up to validity 1360, lookup 1905, index 3405 and p
 
 Result: 142 passed, 0 missed.
 
-The largest difference is the one before the map. Every pixel more than one level from the twin is counted under one cause. Validity means that a sample along the ray is valid in the model and not in the twin, or the reverse, which happens at the edge of the volume and at the z test. Lookup means that a composite sample reads the opacity entry next to the twin's, because the two sample values lie on either side of an integer. Index means that the pixel comes within one level once the model's own result, before it is rounded to the map index, is read through the map as the twin reads it, so the miss lies in the index that the model hands to the map. Position covers the rest, where the model's samples themselves differ from the twin's, mostly where a sample position accurate to 1/256 of a beam meets a steep intensity edge.
+## Steps
+
+The bar did not change for release 1.2. Each change below was measured with this gate before its
+RTL was written. The shares are the lowest over the case and mode rows of each configuration, and
+a row passes when every map reaches 99 %.
+
+| Model | ci rows passed | ci window | ci gamma | full rows passed | full window | full gamma |
+|---|---|---|---|---|---|---|
+| release 1.1 (twin rounds before the map, u and v floored to 1/256) | 34 of 71 | 89.45 % | 98.05 % | 45 of 71 | 97.44 % | 99.21 % |
+| twin rounds once at the pixel | 61 of 71 | 97.66 % | 98.83 % | 70 of 71 | 98.88 % | 99.53 % |
+| and u, v rounded to 1/256 | 71 of 71 | 99.22 % | 99.61 % | 71 of 71 | 99.78 % | 99.89 % |
+| and u, v to 1/512 in the v and u lerps (design) | 71 of 71 | 99.22 % | 99.61 % | 71 of 71 | 99.56 % | 99.77 % |
+
+The first three rows are the records of e06d165 and 1139ad2 and the earlier record of release 1.1.
+With the twin rounding once, most misses under the window map are of the index cause: the
+model's unrounded result would pass, and the 8-bit index that it hands to the map does not. The
+remaining misses sit on wire edges, where the position of a sample, floored to 1/256 of a beam,
+is worth up to 0.8 level before the map's slope of two.
+
+Rounding u and v halves that position error and closes the gate, but its carry enters at the
+low end of the centre adders, whose constant leaves the low seven bits out of the carry chain.
+Each adder grows from 15 to 23 bits, 64 CCU2C over eight engines, and the size bar measured +120
+LUT4 for the engines (working tree on 631cac2), beyond the 36 LUT4 that the gross reading had
+left. The design keeps u and v floored and passes product bit 13, the next bit down, to the
+interpolator as the ninth bit of the v and u weights. The position error in those lerps is then
+below 1/512 of a beam as with rounding, the carry chains are unchanged, and the cost is 29
+flip-flops per engine.
+
+An interpolated map read was measured with `--fraction F`, the result carrying F fraction bits to
+the writer, which forms map[v] + f (map[v + 1] - map[v]) with one rounding. The smallest F that
+passes every case, mode and map is 0, so the interpolated read and the shifted map copies are not
+built.
+
+| Coordinates | F | ci rows passed | ci window | ci gamma | full rows passed | full window | full gamma |
+|---|---|---|---|---|---|---|---|
+| 1/512 (design) | 0 | 71 of 71 | 99.22 % | 99.61 % | 71 of 71 | 99.56 % | 99.77 % |
+| 1/512 (design) | 1 | 70 of 71 | 98.83 % | 99.61 % | | | |
+| 1/512 (design) | 2 | 71 of 71 | 99.87 % | 99.61 % | 71 of 71 | 99.93 % | 99.94 % |
+| 1/256 rounded | 1 | 71 of 71 | 99.22 % | 100.00 % | 71 of 71 | 99.80 % | 99.90 % |
+| 1/256 rounded | 2 to 4 | 71 of 71 | 99.87 % | 100.00 % | 71 of 71 | 99.97 % | 99.97 % |
+| 1/256 floored | 1 | 61 of 71 | 96.88 % | 98.83 % | | | |
+| 1/256 floored | 2 to 4 | 69 of 71 | 98.83 % | 98.83 % | 71 of 71 (F = 2) | 99.32 % | 99.65 % |
+
+The interpolated read alone does not pass at ci size, and one fraction bit with the 1/512
+coordinates loses a row (wires-c max, window 98.83 %), so the figures do not improve steadily
+with F. The ci margin of the design is two pixels of 256 on wires-b max under the window map.
+
+The gate was seen to fail on a bad model: `slabgen gate --config ci --coordinates floor` closes
+with `61 passed, 10 failed` and exit status 1.
+
+The largest difference is the one before the map. Every pixel more than one level from the twin is counted under one cause. Validity means that a sample along the ray is valid in the model and not in the twin, or the reverse, which happens at the edge of the volume and at the z test. Lookup means that a composite sample reads the opacity entry next to the twin's, because the two sample values lie on either side of an integer. Index means that the pixel comes within one level once the model's own result, before it is rounded to the map index, is read through the map as the twin reads it, so the miss lies in the index that the model hands to the map. Position covers the rest, where the model's samples themselves differ from the twin's, mostly where the limited precision of a sample position meets a steep intensity edge.
 
 The gate compares the model with its twin only. Agreement of the RTL with the model is checked by the testbenches against expect.hex and is not part of this record.
