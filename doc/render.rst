@@ -377,10 +377,13 @@ has reserved room for its four results, so while the FIFO is full no group is is
 engines finish the groups they hold, whose results and reads keep their runs of four. When room
 returns, the idle engines take up to eight groups at the five-cycle issue spacing, and their reads
 come in runs five cycles apart, which is the second row above. The gray map is read from engines 0
-to 2 only, one block per plane, so no other block's port B enters the derivation. Between planes and while the
-running plane's map is disabled no map is read. A register write over the host port takes at least
-1.4 us, so the refusal of a write that arrives during the wait is a guard that the host does not
-normally meet.
+to 2 only, one block per plane, so no other block's port B enters the derivation. The unit testbench
+places writes at that restart, and the top-level ``map_table_wait`` scenario writes the maps while
+the frame-buffer port is held off until every engine is idle and again while the engines restart.
+
+Between planes and while the running plane's map is disabled no map is read. A register write
+over the host port takes at least 1.4 us, so the refusal of a write that arrives during the wait is
+a guard that the host does not normally meet.
 
 Rates
 -----
@@ -440,12 +443,17 @@ gives 281 / 519 against 222 / 510 without bypass and features, a spread that com
 mapping of the same logic in another context.
 
 Out of context (``make ooc-render``, nextpnr-ecp5 with the static placer, 100 MHz target, no
-floorplan) the unit at commit 163df8e reaches 88.6 MHz on seed 1 and 104.6 MHz on seed 2. The same
-run on commit d65abcc gave 86.1 and 108.1 MHz. Every limit lies in an engine, a multiplier whose
-operand or product is routed across the device (on seed 1 the ``fu`` lerp of the interpolator, on
+floorplan) the unit at commit 6090ff9, with the ninth weight bit of u and v, reaches 92.9 MHz on
+seed 1. Its worst path is a ray start's shadow enable in engine 0 (``loaded`` through ``take`` to
+the enable of ``next_y``, 1.08 ns logic and 9.68 ns routing), and the ``fu`` lerp is no longer
+the limit. The same run on e449205, the ninth bit without ``MAP_PORT``, gave 94.7 MHz, ending on
+the ``T * a`` product of engine 5. Seed 2 was not run for these commits. At commit 163df8e the unit
+reached 88.6 MHz on seed 1 and 104.6 MHz on seed 2, and on commit d65abcc 86.1 and 108.1 MHz.
+In those runs every limit lay in an engine, a multiplier whose operand or product is routed across
+the device (on seed 1 the ``fu`` lerp of the interpolator, on
 seed 2 the ``T * a`` product, and before the change ``T * a`` on seed 1 and a ray start's shadow
 enable on seed 2), so no path through the map lookup, ``map_claim`` or the table write port is
-slower than the figures above. Seed 1 misses the 100 MHz target before and after. The earlier run
+slower than the figures above. Seed 1 misses the 100 MHz target in every run. The earlier run
 records are ``runs/render-ooc.md`` and ``runs/seed-margin.md``. ``make ooc-render-blocks`` runs the
 scheduler, writer, pass control, loader and one copy alone. The unit has not been placed beside the
 engines in the floorplan of the full design with these figures.
