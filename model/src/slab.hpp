@@ -19,6 +19,14 @@ struct Config {
     uint32_t r0 = 0;
     uint32_t z_min = 0;
 
+    // beam coordinates u and v: floored to 1/512 beam with the last bit used only as the ninth bit of
+    // the v and u lerp weights (fine); the gate also runs release 1.1's 1/256 floor and a 1/256 rounding
+    enum class Coordinates { floor, round, fine };
+    Coordinates coordinates = Coordinates::fine;
+
+    // fraction bits of the result carried to the gray map; 0 rounds in the engine
+    int result_fraction = 0;
+
     // plane set geometry, in range steps
     double pitch = 0.0;
     double ray_step = 0.0;
@@ -84,6 +92,11 @@ std::vector<std::string> map_names();
 uint8_t map_entry(const std::string& name, int value);
 void load_map(GrayMaps& maps, int plane, int bank, const std::string& name);
 uint8_t output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, uint8_t value, bool nodata);
+uint8_t output_pixel_fraction(const Plane& plane, int plane_index, const GrayMaps& maps, int result, int fraction,
+                              bool nodata);
+double map_linear(const GrayMaps& maps, int plane_index, int bank, double value);
+uint8_t round_pixel(double value);
+uint8_t twin_output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, double value, bool nodata);
 
 // fixed-point arithmetic
 int64_t wrap44(int64_t value);
@@ -109,10 +122,14 @@ struct SampleTrace {
 struct Mapping {
     bool valid = false;
     int64_t u_fx = 0, v_fx = 0, w_fx = 0;
+    int u_half = 0, v_half = 0;
+    bool fine = false;
 };
 
 struct RayResult {
     uint8_t pixel = 0;
+    int result = 0;
+    double precise = 0.0;
     bool nodata = true;
     int valid_samples = 0;
     int composited = 0;
@@ -135,14 +152,19 @@ std::vector<RayStart> walk_plane(const Config& cfg, const Plane& plane);
 RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
                      const OpacityTable& table, const RayStart& start, std::vector<SampleTrace>* trace);
 
-// 8-bit results of one plane before the gray map
+// results of one plane before the gray map; exact is the twin's unrounded value, or the model's
+// result before its last rounding
 struct PlaneImage {
     std::vector<uint8_t> value;
     std::vector<uint8_t> nodata;
+    std::vector<double> exact;
+    std::vector<uint16_t> result;
+    int fraction = 0;
 };
 PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
                         const OpacityTable& table);
 std::vector<uint8_t> apply_map(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& image);
+std::vector<uint8_t> apply_map_twin(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& twin);
 
 // floating-point twin
 PlaneImage render_plane_twin(const Config& cfg, const Plane& plane, int plane_index, const Volume& vol,
