@@ -2,8 +2,7 @@ module engine_interp (
   input  logic        clk,
   input  logic [63:0] bank_data,
   input  logic [2:0]  odd,
-  input  logic [8:0]  fu,
-  input  logic [8:0]  fv,
+  input  logic [8:0]  fu, fv,
   input  logic [7:0]  fw,
   output logic [15:0] sample
 );
@@ -76,8 +75,7 @@ module engine_interp (
   logic [1:0][15:0] line_5, line_6;
   logic [1:0][26:0] prod_v;
   logic [1:0][15:0] plane;
-  logic [8:0]       fu_5, fu_6, fu_7;
-  logic [8:0]       fv_5;
+  logic [8:0]       fu_5, fu_6, fu_7, fv_5;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin

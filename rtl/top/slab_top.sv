@@ -132,8 +132,7 @@ module slab_top #(
     logic [7:0]   link_lane_offset;
     logic [127:0] link_lane_counts;
     logic [31:0]  link_beams_good, link_crc_errors, link_order_errors;
-    logic [31:0]  link_volumes_good, link_volumes_discarded, link_fifo_overflows;
-    logic [31:0]  link_spacing_refusals;
+    logic [31:0]  link_volumes_good, link_volumes_discarded, link_fifo_overflows, link_spacing_refusals;
 
     link_rx #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .MIN_SPACING(LINK_MIN_SPACING)) link (
         .clk(clk_link), .rst(rst_link), .fence_sdram(xrst_link_sdram),
