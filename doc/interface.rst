@@ -639,9 +639,11 @@ volume                                       abort entry, a granted burst is nev
 refresh due while a burst runs               the burst finishes, and every owed refresh is
                                              issued before the next burst is accepted
 refresh during start-up calibration          cannot happen, the refresh timer is held at zero
-                                             until sdram_ready rises. No port burst is accepted
-                                             before then, and calibration reads never reach a
-                                             port
+                                             until calibration ends. During the bus test that
+                                             follows, a refresh due is given between two of the
+                                             test's bursts. No port burst is accepted before
+                                             sdram_ready rises, and calibration and test reads
+                                             never reach a port
 eight engines and the frame-buffer writer    pixels are written in issue order, which is raster
                                              order within the pane, because every engine of a
                                              plane has the same latency and the writer takes the
