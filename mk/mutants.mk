@@ -7,7 +7,7 @@ MUTANTS_FLAGS ?=
 # first live row of the flow, host, link and common areas, the one row judged by the clock check, one
 # killed row each of the render and SDRAM areas with a short check, a PLL row of the top level, and a
 # minimum-intensity and a gray-map row
-MUTANTS_CI := m001 m005 m012 m013 m014 m017 m022 m026 m028 m030
+MUTANTS_CI := m001 m005 m012 m013 m014 m022 m026 m030 m036 m039
 
 MUTANTS_TIMEOUT ?= 1800
 MUTANTS_RUN = python3 tools/mutants.py --table $(MUTANTS_TABLE) run --build $(MUTANTS_BUILD) \
