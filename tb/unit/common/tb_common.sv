@@ -32,6 +32,10 @@ module tb_common;
   logic [3:0] sync_q;
   cdc_sync #(.WIDTH(4)) u_sync (.clk(clk_b), .rst(rst_b), .d(sync_d), .q(sync_q));
 
+  // no instance of the design has more than two stages
+  logic [3:0] sync3_q;
+  cdc_sync #(.WIDTH(4), .STAGES(3)) u_sync3 (.clk(clk_b), .rst(rst_b), .d(sync_d), .q(sync3_q));
+
   // reset_sync
   logic arst = 1;
   logic rst_out;
@@ -159,6 +163,9 @@ module tb_common;
     #1 check(sync_q == 0, "sync not before two edges");
     @(posedge clk_b);
     #1 check(sync_q == 4'hA, "sync after two edges");
+    check(sync3_q == 0, "three-stage sync not before three edges");
+    @(posedge clk_b);
+    #1 check(sync3_q == 4'hA, "three-stage sync after three edges");
 
     // reset_sync
     check(rst_out == 1, "reset_sync asserted");
