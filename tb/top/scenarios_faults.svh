@@ -10,6 +10,18 @@
     // served meanwhile (doc/cine_ring.rst)
     localparam int LOAD_ANSWER_CYCLES = 11, WRITER_SERVE_CYCLES = 3;
 
+    // +break_check=<name> plants one bad input, so that the checks it aims at are seen to fail
+    string break_name = "";
+
+    initial begin
+        if (!$value$plusargs("break_check=%s", break_name)) break_name = "";
+        if (break_name != "") $display("tb_top: bad input %s", break_name);
+    end
+
+    function automatic bit breaking(input string name);
+        return break_name == name;
+    endfunction
+
     // gray value of the background used by the display checks, and its expected slot
     localparam bit [7:0] BACKGROUND_GRAY = 8'h30;
     localparam int BACKGROUND_SLOT = 3;
@@ -110,6 +122,70 @@
         end
         background_value = dut.background_src_data;
     end
+
+    // clk_ctrl cycle of the last commit, its acknowledge and the last table write at the register file
+    longint commit_cycle = 0;
+    longint commit_ack_cycle = 0;
+    longint table_write_cycle = 0;
+    real    commit_ack_time = 0.0;
+    real    table_write_time = 0.0;
+    bit     commit_ready_level = 1'b1;
+
+    always @(posedge dut.clk_ctrl) begin
+        if (dut.commit_src_ready && !commit_ready_level) begin
+            commit_ack_cycle = ctrl_cycle;
+            commit_ack_time = $realtime;
+        end
+        commit_ready_level = dut.commit_src_ready;
+        if (dut.host.registers.commit_valid) commit_cycle = ctrl_cycle;
+        if (dut.host.registers.table_request) begin
+            table_write_cycle = ctrl_cycle;
+            table_write_time = $realtime;
+        end
+    end
+
+    // faults planted by force for +break_check
+    localparam int LINE_BITS = $clog2(V_ACTIVE + V_FRONT + V_SYNC + V_BACK);
+
+    task automatic plant(input string name, input bit on);
+        if (!breaking(name)) return;
+        case (name)
+            "commit_quiet":
+                if (on) force dut.host.registers.commit_quiet = 2'd0;
+                else release dut.host.registers.commit_quiet;
+            "quiet_stuck":
+                if (on) force dut.host.registers.commit_quiet = 2'd3;
+                else release dut.host.registers.commit_quiet;
+            "stale_rows":
+                if (on) begin
+                    force dut.lines.line_ready = 1'b1;
+                    force dut.lines.present_xdata = 3'b111;
+                end else begin
+                    release dut.lines.line_ready;
+                    release dut.lines.present_xdata;
+                end
+            "line_buffer_fence":
+                if (on) force dut.lines.rd_rst = 1'b0;
+                else release dut.lines.rd_rst;
+            "quiet_pins":
+                if (on) force dut.video.de = 1'b1;
+                else release dut.video.de;
+            "background_resend":
+                if (on) force dut.host.registers.background_pending = 1'b0;
+                else release dut.host.registers.background_pending;
+            "raster_line", "raster_blank":
+                if (on && name == "raster_line") begin
+                    force dut.video.v = LINE_BITS'(5);
+                end else if (on) begin
+                    force dut.video.v = LINE_BITS'(V_ACTIVE + 1);
+                end else begin
+                    wait (!dut.rst_pixel);
+                    @(posedge dut.clk_pixel);
+                    release dut.video.v;
+                end
+            default: ;
+        endcase
+    endtask
 
     // selections at the ring controller: one waiting for its reply when the sdram fence rises
     bit selection_pending = 1'b0;
@@ -250,6 +326,12 @@
     task automatic hold_clock(input int domain, input bit hold);
     endtask
 
+    task automatic plant(input string name, input bit on);
+    endtask
+
+    longint commit_ack_cycle = 0, table_write_cycle = 0;
+    real    commit_ack_time = 0.0, table_write_time = 0.0;
+
     longint fence_drop_cycle [0:3];
     longint ctrl_cycle = 0, selection_cycle = 0, background_cycle = 0;
     bit     selection_pending_at_fence = 1'b0;
@@ -323,6 +405,20 @@
         check(value == 32'(mode), $sformatf("%s: REPLAY_CONTROL reads %0d, %0d expected", name, value, mode));
     endtask
 
+    task automatic clear_flags();
+        if (!breaking("stale_flags")) write_reg(FLAGS, 32'h0000_01FF);
+    endtask
+
+    // plane 0 moved and committed, so the panes no longer show the case
+    task automatic move_plane();
+        bit [47:0] line;
+        foreach (case_regs[n]) begin
+            line = case_regs[n];
+            if (line[47:32] == 16'h0100) write_reg(16'h0100, line[31:0] + 32'h0000_2000);
+        end
+        write_reg(COMMIT, 32'h1);
+    endtask
+
     // refused and lost transfers, each with its flag, its count and the mode read back
     task automatic scenario_lost_transfers();
         bit ok;
@@ -332,12 +428,19 @@
         need_probes(ok);
         if (!ok) return;
 
+        if (breaking("refused_at_start")) begin
+            write_reg(SOFT_RESET, 32'h4);
+            write_reg(COMMIT, 32'h1);
+            write_reg(SOFT_RESET, 32'h0);
+            wait_released(2, "render");
+        end
+
         // commit refused while render is fenced
         read_value(REPLAY_REJECTS, rejects);
         read_value(TABLE_REFUSED, refused_tables);
         read_value(COMMITS_REFUSED, refused_commits);
         check(refused_commits == 0, $sformatf("commits refused or lost reads %0d after reset", refused_commits));
-        write_reg(FLAGS, 32'h0000_01FF);
+        clear_flags();
         write_reg(SOFT_RESET, 32'h4);
         write_reg(COMMIT, 32'h1);
         expect_flags(9'h040, 9'h0A0, "COMMIT while render is fenced");
@@ -347,25 +450,26 @@
 
         // commit in flight with clk_render held, lost at the render fence
         read_value(COMMITS_REFUSED, refused_commits);
-        write_reg(FLAGS, 32'h0000_01FF);
-        hold_clock(2, 1'b1);
+        clear_flags();
+        if (!breaking("render_clock")) hold_clock(2, 1'b1);
         write_reg(COMMIT, 32'h1);
         read_value(STATUS, value);
         check(value[4] == 1'b1, "commit in flight while clk_render is held (STATUS bit 4)");
         expect_flags(9'h000, 9'h0C0, "commit in flight, not yet refused");
-        write_reg(SOFT_RESET, 32'h4);
+        write_reg(SOFT_RESET, breaking("render_fence") ? 32'h2 : 32'h4);
         read_value(RESET_STATUS, value);
         check(value[2] == 1'b1, "render fenced with the commit in flight");
         expect_flags(9'h040, 9'h080, "commit lost at the render fence");
         expect_count(COMMITS_REFUSED, refused_commits, 1, "commit lost at the render fence");
         write_reg(SOFT_RESET, 32'h0);
+        if (breaking("render_release")) wait_released(2, "render");
         hold_clock(2, 1'b0);
         wait_released(2, "render");
 
         // table write into the idle bank with clk_render held, lost at the render fence
         read_value(COMMITS_REFUSED, refused_commits);
         read_value(TABLE_REFUSED, refused_tables);
-        write_reg(FLAGS, 32'h0000_01FF);
+        clear_flags();
         hold_clock(2, 1'b1);
         write_reg(16'h1000, 32'h0404_0404);
         expect_flags(9'h000, 9'h0C0, "table write in flight, not yet refused");
@@ -376,12 +480,16 @@
         write_reg(SOFT_RESET, 32'h0);
         hold_clock(2, 1'b0);
         wait_released(2, "render");
+        if (breaking("moved_plane")) begin
+            move_plane();
+            capture.wait_frames(4);
+        end
         wait_panes(0, 12, ok, frame_seen);
         check(ok, $sformatf("panes rendered again after the render fences (frame %0d)", frame_seen));
 
         // selection written while sdram is fenced
         read_value(REPLAY_REJECTS, rejects);
-        write_reg(FLAGS, 32'h0000_01FF);
+        clear_flags();
         read_value(NEWEST_RECORD, record);
         write_reg(SOFT_RESET, 32'h2);
         write_reg(REPLAY_RECORD, record);
@@ -391,18 +499,25 @@
         expect_replay_control(1'b0, "REPLAY_CONTROL while sdram is fenced");
         write_reg(SOFT_RESET, 32'h0);
         wait_released(1, "sdram");
+        if (breaking("sdram_ready")) begin
+            write_reg(SOFT_RESET, 32'h2);
+            wait_sdram_ready();
+            write_reg(SOFT_RESET, 32'h0);
+        end
         wait_sdram_ready();
         expect_replay_control(1'b0, "after the sdram reset");
 
         // live view moves on from record 0; a replay beyond the newest record is rejected and not read back
         play_stream(1);
         capture.wait_frames(2);
-        play_stream(1);
-        capture.wait_frames(2);
+        if (!breaking("one_volume")) begin
+            play_stream(1);
+            capture.wait_frames(2);
+        end
         read_value(NEWEST_RECORD, record);
         check(record == 1, $sformatf("records 0 and 1 committed after the sdram reset (newest %0d)", record));
         read_value(REPLAY_REJECTS, rejects);
-        write_reg(FLAGS, 32'h0000_01FF);
+        clear_flags();
         write_reg(REPLAY_RECORD, record + 4);
         write_reg(REPLAY_CONTROL, 32'h1);
         capture.wait_frames(1);
@@ -412,7 +527,7 @@
 
         // accepted replay reads 1, an accepted live selection reads 0
         read_value(REPLAY_REJECTS, rejects);
-        write_reg(FLAGS, 32'h0000_01FF);
+        clear_flags();
         write_reg(REPLAY_RECORD, 32'd0);
         write_reg(REPLAY_CONTROL, 32'h1);
         capture.wait_frames(1);
@@ -425,7 +540,7 @@
 
         // replay selection in flight with clk_sdram held, lost at the sdram fence
         read_value(REPLAY_REJECTS, rejects);
-        write_reg(FLAGS, 32'h0000_01FF);
+        clear_flags();
         write_reg(REPLAY_RECORD, 32'd0);
         hold_clock(1, 1'b1);
         write_reg(REPLAY_CONTROL, 32'h1);
@@ -440,6 +555,100 @@
         wait_sdram_ready();
         expect_replay_control(1'b0, "after the selection was lost");
         lost_selection_waiting();
+        table_write_at_commit();
+        link_fifo_overflow();
+    endtask
+
+    // The link FIFO is filled with clk_sdram held, and the sdram domain is reset before the clock
+    // returns. The reset parks cke low ahead of the first edge, so the model counts no missed refresh.
+    task automatic link_fifo_overflow();
+        bit ok;
+        int volumes;
+        bit [31:0] overflows, value;
+        read_value(FIFO_OVERFLOWS, overflows);
+        clear_flags();
+        if (!breaking("sdram_clock")) hold_clock(1, 1'b1);
+        value = overflows;
+        for (volumes = 0; volumes < 16 && value == overflows; volumes++) begin
+            play_stream(1);
+            read_value(FIFO_OVERFLOWS, value);
+        end
+        play_stream(1);
+        read_value(FIFO_OVERFLOWS, value);
+        write_reg(SOFT_RESET, 32'h2);
+        #1000;
+        hold_clock(1, 1'b0);
+        check(value - overflows == 2, $sformatf("link FIFO overflow with clk_sdram held: %0d volumes lost, 2 expected (%0d played)",
+                                                value - overflows, volumes + 1));
+        expect_flags(9'h008, 9'h000, "link FIFO overflow");
+        write_reg(SOFT_RESET, 32'h0);
+        wait_released(1, "sdram");
+        wait_sdram_ready();
+        play_stream(1);
+        wait_panes(0, 12, ok, frame_seen);
+        check(ok, $sformatf("panes rendered again after the link FIFO overflow (frame %0d)", frame_seen));
+    endtask
+
+    // A table write into the idle bank is refused in the three clk_ctrl cycles that follow a commit
+    // acknowledge, and taken from the fourth. The port cannot land a write that close to the
+    // acknowledge of its own COMMIT, so clk_render is held from before the COMMIT and let go so that
+    // the acknowledge comes back just ahead of the next write. The distance is measured and the
+    // pair run again until it is the one wanted.
+    task automatic place_table_write(input int target, output int distance, output bit refused);
+`ifndef SLAB_NETLIST
+        real duration, latency, start, let_go;
+        bit [31:0] refused_before, value;
+        start = $realtime;
+        write_reg(COMMIT, 32'h1);
+        wait (commit_ack_time > start);
+        start = $realtime;
+        write_reg(16'h1000, 32'h0404_0404);
+        duration = table_write_time - start;
+        $display("tb_top: commit acknowledged %0d clk_ctrl cycles after it was taken, a write lands %0.1f ns after it starts",
+                 commit_ack_cycle - commit_cycle, duration);
+        latency = 150.0;
+        distance = -1000;
+        for (int attempt = 0; attempt < 10 && distance != target; attempt++) begin
+            read_value(TABLE_REFUSED, refused_before);
+            hold_clock(2, 1'b1);
+            write_reg(COMMIT, 32'h1);
+            fork
+                begin
+                    start = $realtime;
+                    write_reg(16'h1000, 32'h0404_0404);
+                end
+                begin
+                    #(duration - latency - 20.0 * target);
+                    hold_clock(2, 1'b0);
+                    let_go = $realtime;
+                end
+            join
+            wait (commit_ack_time > let_go);
+            distance = int'(table_write_cycle - commit_ack_cycle);
+            read_value(TABLE_REFUSED, value);
+            refused = value != refused_before;
+            $display("tb_top: table write %0d clk_ctrl cycles after the commit acknowledge, %0.1f ns after clk_render returned, refused %0d (attempt %0d)",
+                     distance, commit_ack_time - let_go, refused, attempt);
+            latency = latency - 20.0 * (distance - target) / (attempt + 1);
+        end
+`endif
+    endtask
+
+    task automatic table_write_at_commit();
+        int distance;
+        bit refused;
+        plant("commit_quiet", 1'b1);
+        place_table_write(2, distance, refused);
+        plant("commit_quiet", 1'b0);
+        check(distance == 2 && refused,
+              $sformatf("table write in the third clk_ctrl cycle after a commit acknowledge refused (%0d cycles, refused %0d)",
+                        distance, refused));
+        plant("quiet_stuck", 1'b1);
+        place_table_write(3, distance, refused);
+        plant("quiet_stuck", 1'b0);
+        check(distance == 3 && !refused,
+              $sformatf("table write in the fourth clk_ctrl cycle after a commit acknowledge taken (%0d cycles, refused %0d)",
+                        distance, refused));
     endtask
 
     // a replay selection held by a load in progress, and the sdram reset before its reply
@@ -451,12 +660,13 @@
         read_value(NEWEST_RECORD, record);
         write_reg(REPLAY_RECORD, record);
         read_value(REPLAY_REJECTS, rejects);
-        write_reg(FLAGS, 32'h0000_01FF);
+        clear_flags();
         selection_pending_at_fence = 1'b0;
 
         // the write lands about 1.4 us into the load of the next volume
         transmitter.play(1);
         do @(posedge dut.clk_sdram); while (!(dut.sdram.ring.ld_resp && dut.sdram.ring.ld_status == 2'd2));
+        if (breaking("selection_late")) #20000;
         write_reg(REPLAY_CONTROL, 32'h1);
         write_reg(SOFT_RESET, 32'h2);
         #1000;
@@ -471,6 +681,11 @@
 
         // the ring serves live view: the next volume is loaded
         play_stream(1);
+        if (breaking("replay_after_reset")) begin
+            write_reg(REPLAY_RECORD, 32'd0);
+            write_reg(REPLAY_CONTROL, 32'h1);
+            play_stream(1);
+        end
         capture.wait_frames(3);
         read_value(STATUS, value);
         check(value[5] == 1'b0, "STATUS shows live view after the sdram reset");
@@ -479,6 +694,33 @@
         check(value == record, $sformatf("live view loads the newest record %0d (loaded %0d)", record, value));
         expect_replay_control(1'b0, "live view after the sdram reset");
 `endif
+    endtask
+
+    // one burst with the low bit of every byte of a packet's worth of lines flipped, so that the
+    // volume fails its crc and is discarded
+    task automatic play_volume(input int volume);
+        int middle;
+        if (!(breaking("lost_volume") && volume == 1)) begin
+            transmitter.play(1);
+            return;
+        end
+        middle = transmitter.stream.size() / 2;
+        for (int n = middle; n < middle + 8; n++) transmitter.stream[n] ^= 32'h0101_0101;
+        transmitter.play(1);
+        for (int n = middle; n < middle + 8; n++) transmitter.stream[n] ^= 32'h0101_0101;
+    endtask
+
+    // clk_render stopped for most of the window
+    task automatic stall_renderer();
+        if (!breaking("render_stall")) return;
+        fork
+            begin
+                #(0.05 * LIVE_WINDOW);
+                hold_clock(2, 1'b1);
+                #(0.9 * LIVE_WINDOW);
+                hold_clock(2, 1'b0);
+            end
+        join_none
     endtask
 
     // live view with a host that selects live view again on every reply and volumes at 25 a second
@@ -508,13 +750,17 @@
         selector_idle = 1'b0;
         fork
             begin
-                while (selecting) write_reg(REPLAY_CONTROL, 32'h0);
+                while (selecting) begin
+                    write_reg(REPLAY_CONTROL, 32'h0);
+                    if (breaking("selection_gap")) #4000;
+                end
                 selector_idle = 1'b1;
             end
         join_none
         start = $realtime;
+        stall_renderer();
         for (int v = 0; v < volumes; v++) begin
-            transmitter.play(1);
+            play_volume(v);
             #(period);
         end
         span = $realtime - start;
@@ -576,10 +822,11 @@
         passes_start = passes;
         start = boundary;
         playing = 1'b1;
+        stall_renderer();
         fork
             begin
                 for (int v = 0; v < volumes; v++) begin
-                    transmitter.play(1);
+                    play_volume(v);
                     #(period);
                 end
                 playing = 1'b0;
@@ -637,6 +884,7 @@
         for (int n = 0; n < 3 * PANE * PANE; n++) capture.set_expected(BACKGROUND_SLOT, n, gray);
         capture.slot_loaded[BACKGROUND_SLOT] = 1'b1;
         capture.background = {gray, gray, gray};
+        capture.check_background = 1'b1;
     endtask
 
     // the frames of the log against the SDRAM reset table of doc/resets.rst
@@ -720,19 +968,33 @@
         write_reg(FLAGS, 32'h0000_01FF);
         timing_before = capture.timing_errors;
         start_display_log();
+        if (breaking("moved_plane")) begin
+            move_plane();
+            capture.wait_frames(4);
+        end
+        if (breaking("background_value")) write_reg(BACKGROUND, {8'h00, {3{BACKGROUND_GRAY + 8'h01}}});
         begin
             int start_position;
             start_position = transmitter.position;
             transmitter.play(1);
             wait (transmitter.position >= start_position + case_stream_lines / 3);
         end
-        write_reg(SOFT_RESET, 32'h2);
-        #3000;
+        plant("stale_rows", 1'b1);
+        plant("line_buffer_fence", 1'b1);
+        if (breaking("render_late")) hold_clock(2, 1'b1);
+        write_reg(SOFT_RESET, breaking("video_with_sdram") ? 32'hA : 32'h2);
+        #(breaking("stale_rows") ? 2.0 * FRAME_TIME : 3000.0);
         write_reg(SOFT_RESET, 32'h0);
         wait_released(1, "sdram");
+        plant("stale_rows", 1'b0);
+        plant("line_buffer_fence", 1'b0);
         transmitter.wait_done();
         wait_sdram_ready();
         read_value(16'h0068, failures_after);
+        if (breaking("render_late")) begin
+            #(6.0 * FRAME_TIME);
+            hold_clock(2, 1'b0);
+        end
         play_stream(1);
         wait_panes(0, 24, back, frame);
         capture.wait_frames(2);
@@ -838,6 +1100,7 @@
     task automatic display_video_reset();
         bit [31:0] underruns_before, passes_before, value;
         int timing_before;
+        if (breaking("render_held")) hold_clock(2, 1'b1);
         read_value(16'h0070, underruns_before);
         read_value(PASSES, passes_before);
         timing_before = capture.timing_errors;
@@ -851,10 +1114,20 @@
         restart_gray = BACKGROUND_GRAY;
         restart_hook = 1'b1;
         pixel_reset_watch = 1'b1;
+        plant("quiet_pins", 1'b1);
+        plant("line_buffer_fence", 1'b1);
+        plant("background_resend", 1'b1);
+        plant("raster_line", 1'b1);
+        plant("raster_blank", 1'b1);
         write_reg(SOFT_RESET, 32'h8);
         #3000;
         write_reg(SOFT_RESET, 32'h0);
+        plant("quiet_pins", 1'b0);
+        plant("raster_line", 1'b0);
+        plant("raster_blank", 1'b0);
         video_restart_frames(timing_before, 4);
+        plant("line_buffer_fence", 1'b0);
+        plant("background_resend", 1'b0);
         display_watch = 1'b0;
         transmitter.wait_done();
         wait_released(3, "video");
@@ -863,6 +1136,7 @@
         check(value == underruns_before, $sformatf("video reset alone: no underrun counted (%0d)", value - underruns_before));
         read_value(PASSES, value);
         check(value != passes_before, "video reset alone: rendering carried on");
+        if (breaking("render_held")) hold_clock(2, 1'b0);
     endtask
 
     // A register access placed in the first clk_ctrl cycle after a reset ends. The domain's clock is
@@ -872,17 +1146,19 @@
                                      output int timing_before);
         real duration, latency, start, let_go;
         bit [15:0] address;
+        int target;
+        target = breaking("access_early") ? -1 : 1;
         address = domain == 1 ? REPLAY_CONTROL : BACKGROUND;
         start = $realtime;
         write_reg(address, domain == 1 ? data : data ^ 32'h0000_0101);
         duration = (domain == 1 ? selection_time : background_time) - start;
         latency = 300.0;
-        distance = 0;
-        for (int attempt = 0; attempt < 10 && distance != 1; attempt++) begin
+        distance = -1000;
+        for (int attempt = 0; attempt < 10 && distance != target; attempt++) begin
             if (domain == 3) write_reg(address, data ^ 32'h0000_0101);
             timing_before = capture.timing_errors;
             write_reg(FLAGS, 32'h0000_01FF);
-            write_reg(SOFT_RESET, 32'(1 << domain));
+            write_reg(SOFT_RESET, 32'(1 << domain) | (breaking("render_reset") ? 32'h4 : 32'h0));
             #2000;
             hold_clock(domain, 1'b1);
             if (domain == 3) restart_hook = 1'b1;
@@ -904,8 +1180,8 @@
             else distance = int'((domain == 1 ? selection_cycle : background_cycle) - fence_drop_cycle[domain]);
             $display("tb_top: access %0d clk_ctrl cycles after the fence of domain %0d dropped, %0.1f ns after the clock returned (attempt %0d)",
                      distance, domain, fence_drop_time[domain] - let_go, attempt);
-            latency = latency - 20.0 * (distance - 1);
-            if (domain == 3 && distance != 1) video_restart_frames(timing_before, 0);
+            latency = latency - 20.0 * (distance - target);
+            if (domain == 3 && distance != target) video_restart_frames(timing_before, 0);
         end
         if (domain == 1)
             check(distance == 1, $sformatf("REPLAY_CONTROL write landed in the first clk_ctrl cycle after the reset ended (%0d)",
@@ -924,7 +1200,7 @@
         expect_flags(9'h000, 9'h020, "live selection in the first cycle after the sdram reset");
         expect_replay_control(1'b0, "live selection in the first cycle after the sdram reset");
         wait_sdram_ready();
-        play_stream(1);
+        if (!breaking("render_reset")) play_stream(1);
         wait_panes(0, 24, back, frame);
         capture.wait_frames(2);
         display_watch = 1'b0;
@@ -962,7 +1238,7 @@
         latency = 140.0;
         placed = 1'b0;
         for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
-            write_reg(SOFT_RESET, 32'h2);
+            write_reg(SOFT_RESET, breaking("render_reset") ? 32'h6 : 32'h2);
             #2000;
             hold_clock(1, 1'b1);
             write_reg(SOFT_RESET, 32'h0);
@@ -973,7 +1249,7 @@
             wait (first_line_time != line_time);
             line_time = first_line_time;
             wait (first_line_time != line_time);
-            target = first_line_time + (first_line_time - line_time) - 30.0;
+            target = first_line_time + (first_line_time - line_time) - (breaking("edge_offset") ? 330.0 : 30.0);
             #(target - latency - $realtime);
             hold_clock(1, 1'b0);
             let_go = $realtime;
@@ -986,7 +1262,7 @@
         end
         check(placed, $sformatf("pixel side of the line buffer released 5 to 60 ns before a first pane line (%0.1f ns)", lead));
         wait_sdram_ready();
-        play_stream(1);
+        if (!breaking("render_reset")) play_stream(1);
         wait_panes(0, 24, back, frame);
         capture.wait_frames(1);
         display_watch = 1'b0;
