@@ -326,7 +326,10 @@ pass bound has a wide margin at ci size and is close only at full size.
        selection with clk_sdram held reads 0 while in flight and is lost at the sdram fence (flag,
        count, reads 0). A replay selection written 1.4 us into a load, whose reply the ring withholds
        until the read ends, is lost at the sdram fence (the probe confirms that it was waiting),
-       after which REPLAY_CONTROL reads 0, STATUS bit 5 is clear and the next volume is loaded
+       after which REPLAY_CONTROL reads 0, STATUS bit 5 is clear and the next volume is loaded.
+       A table write into the idle bank in the third clk_ctrl cycle after a commit acknowledge is
+       refused and one in the fourth is taken. The link FIFO filled with clk_sdram held counts two
+       volumes lost and sets FLAGS bit 3, and the panes come back after the sdram reset that ends it
    * - ``load_hold``
      - live view for ``LIVE_WINDOW`` with volumes at 25 a second and REPLAY_CONTROL written with 0
        back to back, so that the port sends a new live selection as each reply arrives. Every load
@@ -347,6 +350,23 @@ pass bound has a wide margin at ci size and is close only at full size.
      - as before, and then the display across an SDRAM reset and a video reset, each alone in the
        middle of a burst and each with a register access in the first cycle after it ends, against
        the tables of :doc:`resets` (Display across SDRAM and video resets)
+
+The register file refuses a table write while ``commit_quiet`` counts down the three clk_ctrl
+cycles that follow a commit acknowledge, because a plane start can reach clk_ctrl up to a cycle
+apart from the acknowledge. The pins alone cannot place a write there. The acknowledge comes back
+about 160 ns (eight clk_ctrl cycles) after the COMMIT write lands, and the next write of a 10 MHz
+port lands at least 1.4 us later. ``lost_transfers`` therefore holds clk_render from before the
+COMMIT, so that the commit stays in flight, and lets it go while the table write is on the port,
+timed so that the acknowledge (``commit_src_ready`` rising) comes back just ahead of the write
+(``table_request`` of the register file). The distance in clk_ctrl cycles is measured and the pair
+run again until it is the one wanted. A write at a distance of 2 must be refused and counted at
+0078h, and one at a distance of 3 must be taken, which pins the end of the window to the cycle.
+
+The same scenario ends by filling the link FIFO, which no ordinary traffic does. clk_sdram is held
+while volumes are played until FIFO_OVERFLOWS rises, and one more volume is played, which the link
+domain refuses at its start because the FIFO is still full. The sdram domain is then reset before
+clk_sdram returns, so that the controller's reset parks ``cke`` low ahead of the first clock edge
+and the memory model counts no missed refresh. At ci size the FIFO fills after eight volumes.
 
 The host selects live view only in ``load_hold``. A replay selection makes the replayed record the
 load target, so a pass in replay has no newer volume to load, and whether a pass should load would
@@ -420,6 +440,165 @@ RTL are not kept in the repository.
        starts at any line after a reset, ``resets``
      - frame 1 on a black background after a video reset, each pane blank until it is back and
        complete from then on, and the panes back in time, after every SDRAM reset
+
+Bad inputs planted by the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The other checks of these scenarios were seen to fail on bad inputs that the bench plants itself.
+``+break_check=<name>`` selects one. Most are inputs that a board can produce: a slow host, a volume
+with a broken CRC, a stopped clock, a reset held too long or aimed wrongly, a plane moved by the host.
+Where no input reaches the fault, the bench forces one net of the design while the step runs, as a
+copy of the RTL with that fault would behave, and the forced net is named below. Each run was made
+once on the ci bench of ``make test-tb`` and exited non-zero with the failing line shown. A bad input
+can also break the steps after it, and those failures are not listed. No run with a bad input is
+part of CI. The command, from a folder of its own, is
+
+.. code-block:: none
+
+   build/tb/verilator_ci/obj/Vtb_top +scenario=<scenario> +case=<worktree>/tests/cases/ci/spheres-a \
+       +break_check=<name> [+resets_part=<n>] [+volume_rate=25]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Scenario, ``+break_check``
+     - Bad input
+     - Failing line
+   * - ``lost_transfers``, ``refused_at_start``
+     - a COMMIT written while render is fenced before the count at 0080h is first read
+     - ``FAIL commits refused or lost reads 1 after reset``
+   * - ``lost_transfers``, ``render_clock``
+     - clk_render not held, so the COMMIT is acknowledged at once
+     - ``FAIL commit in flight while clk_render is held (STATUS bit 4)``, and the flag and count of
+       the commit lost at the fence
+   * - ``lost_transfers``, ``render_fence``
+     - SOFT_RESET written with the sdram bit instead of the render bit
+     - ``FAIL render fenced with the commit in flight``, and the flag and count of the lost commit
+   * - ``lost_transfers``, ``render_release``
+     - RESET_STATUS polled while clk_render is still held
+     - ``FAIL render domain released``
+   * - ``lost_transfers``, ``moved_plane``
+     - plane 0 moved (0100h plus 2000h) and committed after the render fences
+     - ``FAIL panes rendered again after the render fences (frame -1)``
+   * - ``lost_transfers``, ``sdram_ready``
+     - the sdram domain put back into reset before STATUS bit 9 is polled
+     - ``FAIL SDRAM ready again after its reset``
+   * - ``lost_transfers``, ``one_volume``
+     - one volume played after the sdram reset instead of two
+     - ``FAIL records 0 and 1 committed after the sdram reset (newest 0)``
+   * - ``lost_transfers``, ``selection_late``
+     - the replay selection written 20 us after the load began, when its reply has come
+     - ``FAIL selection waiting for its reply when the sdram fence rose``, and the flag and count of
+       the lost selection
+   * - ``lost_transfers``, ``replay_after_reset``
+     - record 0 selected for replay after the sdram reset, then another volume played
+     - ``FAIL STATUS shows live view after the sdram reset``, ``FAIL live view loads the newest record
+       1 (loaded 0)`` and ``REPLAY_CONTROL reads 1, 0 expected``
+   * - ``lost_transfers``, ``stale_flags``
+     - FLAGS never cleared between the steps
+     - ``FAIL commit in flight, not yet refused: FLAGS 040, bits 000 set and 0c0 clear expected``,
+       and the same for the table write in flight, the table write lost at the fence and the
+       accepted replay selection
+   * - ``lost_transfers``, ``commit_quiet``
+     - ``commit_quiet`` of the register file forced to 0 (no window after the acknowledge)
+     - ``FAIL table write in the third clk_ctrl cycle after a commit acknowledge refused (2 cycles,
+       refused 0)``
+   * - ``lost_transfers``, ``quiet_stuck``
+     - ``commit_quiet`` forced to 3 (a window that never closes)
+     - ``FAIL table write in the fourth clk_ctrl cycle after a commit acknowledge taken (3 cycles,
+       refused 1)``
+   * - ``lost_transfers``, ``sdram_clock``
+     - clk_sdram not held while the volumes are played
+     - ``FAIL link FIFO overflow with clk_sdram held: 0 volumes lost, 2 expected (17 played)`` and
+       FLAGS bit 3 clear
+   * - ``load_hold``, ``selection_gap``
+     - 4 us of pause after every selection
+     - ``FAIL host selected at least every 3 us (358 selections)``
+   * - ``load_hold``, ``lost_volume``
+     - the second volume of the window sent with the low bit of every byte of eight stream lines
+       flipped, so that it fails its CRC
+     - ``FAIL every live volume recorded (4 of 5)``, and the loads and newer volumes counted
+   * - ``load_hold``, ``render_stall``
+     - clk_render held for 90% of ``LIVE_WINDOW``
+     - ``FAIL plane rate 1500.0 per second per pane, at least 3000.0``, and the loads
+   * - ``live_rate_25``, ``lost_volume``
+     - as for ``load_hold``
+     - ``FAIL every live volume recorded (4 of 5)`` and ``FAIL 4 loads for 5 volumes``
+   * - ``live_rate_25``, ``render_stall``
+     - as for ``load_hold``
+     - ``FAIL plane rate 1937.4 per second per pane over 2.1 ms, at least 3000.0``, the loads and the
+       longest pass
+   * - ``resets`` part 4, ``stale_rows``
+     - the SDRAM reset held for two frames with ``line_ready`` and ``present_xdata`` of the line
+       buffer forced high, so the pixel side shows the rows left in its memory
+     - ``FAIL sdram reset alone: every pane blank from the fence through frame 0 (2 frames not)``
+   * - ``resets`` part 4, ``moved_plane``
+     - plane 0 moved and committed four frames before the fence
+     - ``FAIL sdram reset alone: panes complete before the fence (2 frames not)``, and the panes
+       after it
+   * - ``resets`` part 4, ``background_value``
+     - BACKGROUND written as gray 31h while the bench expects 30h
+     - ``FAIL sdram reset alone: every background pixel shows BACKGROUND (3840 did not)``
+   * - ``resets`` part 4, ``line_buffer_fence``
+     - ``rd_rst`` of the line buffer forced low through the reset (its pixel side left out of the
+       fence)
+     - ``FAIL sdram reset alone: no underrun counted (11)``
+   * - ``resets`` part 4, ``video_with_sdram``
+     - SOFT_RESET written with the video bit as well
+     - ``FAIL sdram reset alone: raster unchanged``
+   * - ``resets`` part 5, ``quiet_pins``
+     - ``de`` of the video unit forced high while the video domain is reset
+     - ``FAIL video reset alone: rgb 0 and syncs low on all 328 clocks in reset (328 not)``
+   * - ``resets`` part 5, ``raster_blank``
+     - the line counter ``v`` of the video unit forced to V_ACTIVE + 1 until the reset ends
+     - ``FAIL video reset alone: frame 1 begins within a line of the release (564 clocks)``
+   * - ``resets`` part 5, ``raster_line``
+     - ``v`` forced to 5 until the reset ends
+     - ``FAIL video reset alone: frame 1 runs 1668 clocks from its first DE to VSYNC, 2068 expected``
+   * - ``resets`` part 5, ``background_resend``
+     - ``background_pending`` of the register file forced low (BACKGROUND not sent again after the
+       pixel reset)
+     - ``FAIL video reset alone: frames 2 and later show every pane complete on background 30``
+   * - ``resets`` part 5, ``line_buffer_fence``
+     - ``rd_rst`` of the line buffer forced low through the video reset
+     - ``FAIL video reset alone: no underrun counted (5)``, and the panes of frames 1 and later
+   * - ``resets`` part 5, ``render_held``
+     - clk_render held for the whole part
+     - ``FAIL video reset alone: rendering carried on``
+   * - ``resets`` part 6, ``access_early``
+     - the live selection aimed before the fence drops instead of one cycle after
+     - ``FAIL REPLAY_CONTROL write landed in the first clk_ctrl cycle after the reset ended (-1)``
+       and ``FAIL live selection in the first cycle after the sdram reset: FLAGS 020, bits 000 set
+       and 020 clear expected``
+   * - ``resets`` part 6, ``render_reset``
+     - the render domain reset with the SDRAM domain and no volume played after
+     - ``FAIL sdram reset with an access at its end: panes back (frame -1)``
+   * - ``resets`` part 7, ``access_early``
+     - the BACKGROUND write aimed before the fence drops
+     - ``FAIL BACKGROUND write landed in the first clk_ctrl cycle after the reset ended (-1)``
+   * - ``resets`` part 8, ``edge_offset``
+     - the release aimed 330 ns instead of 30 ns before the first pane line
+     - ``FAIL pixel side of the line buffer released 5 to 60 ns before a first pane line (323.2 ns)``
+   * - ``resets`` part 8, ``render_reset``
+     - the render domain reset with the SDRAM domain and no volume played after
+     - ``FAIL sdram reset ending before the first pane line: panes back (frame -1)``
+
+The background check of the SDRAM reset could not fail until these runs, because the capture
+compared background pixels only after a video reset. It now compares them from the moment the
+display checks set BACKGROUND. The return of the panes after an SDRAM reset does not depend on the
+volume played after it, because the render domain still holds its own volume (event E of
+:doc:`resets`), so a missing volume is no bad input for it, and a render reset is added instead.
+
+Some checks judge few frames. An SDRAM reset of the scenario lasts about 5 us, less than a frame at
+either size, so "every pane blank from the fence through frame 0" judges a frame only when the
+reset is longer, and "panes complete before the fence" only the frames that end between the start of
+the log and the fence, which is none at full size. "Panes rendered again" after a render or SDRAM
+reset passes as soon as the frame buffer shows the case, which it does before the render domain
+renders again, so it does not show that rendering resumed. "REPLAY_CONTROL reads 0" after the live
+selection in the first cycle after an SDRAM reset was not seen to fail. The reset clears the served
+mode, and no selection other than a live one can be accepted by an empty ring, so no input at the
+pins gives another value.
 
 Cases
 -----
@@ -654,6 +833,35 @@ without line points is listed with the reason (no procedural code, or not instan
 bench). Nothing is excluded. ``--exclude`` takes a list of ``rtl/file[:line] reason`` entries,
 and the report prints every entry it applied and every ``coverage_off`` pragma found in ``rtl/``.
 With no merged data the report fails.
+
+Two files were below the bar in release 1.1, ``cdc_sync.sv`` and ``link_rx.sv``. Every missed line
+of ``link_rx.sv`` needs a full link FIFO, which no ordinary traffic gives, so ``lost_transfers`` now
+fills it with clk_sdram held (see above). With it ``make coverage`` on b902d44 gives the file 94.5%
+(171 of 181 lines) and ``rtl/`` 97.5% (2579 of 2645). The lines still missed are listed below with
+the line numbers of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Lines
+     - Reason
+   * - ``cdc_sync.sv`` 25
+     - The loop over stages beyond the second. Every instance in the design has two stages, so the
+       line cannot be reached from ``slab_top``. The bench of ``make test-common`` runs a
+       three-stage instance and checks its latency.
+   * - ``link_rx.sv`` 279 to 280
+     - An open volume cut short, while the FIFO is full, by a header that does not continue it. A
+       FIFO that fills inside a packet closes the volume at once, so the FIFO would have to fill
+       with the last sample pair of a beam and the next beam arrive out of order.
+   * - ``link_rx.sv`` 283 and 325
+     - The pending abort written once the FIFO has room again. The FIFO drains only with clk_sdram
+       running, and the bench can fill it only with clk_sdram held. It ends the hold with an sdram
+       reset, whose fence clears the pending abort, because letting the clock run again without one
+       makes the memory model count a missed refresh.
+   * - ``link_rx.sv`` 312 to 317
+     - The end of the last beam of a volume, or of a beam with a bad CRC, with the FIFO full. The
+       FIFO would have to fill with the last sample pair of that beam.
 
 Gate-level smoke test
 ~~~~~~~~~~~~~~~~~~~~~
