@@ -598,7 +598,11 @@ reset passes as soon as the frame buffer shows the case, which it does before th
 renders again, so it does not show that rendering resumed. "REPLAY_CONTROL reads 0" after the live
 selection in the first cycle after an SDRAM reset was not seen to fail. The reset clears the served
 mode, and no selection other than a live one can be accepted by an empty ring, so no input at the
-pins gives another value.
+pins gives another value. The full-size check that the panes are back by the fourth frame that starts
+after E has the bad input ``render_late``, clk_render held from before the fence to six frames after
+the release, and it needs a full-size run of part 4. At ci size the same input still shows the panes
+in time, because a ci pane fits in the frame-buffer FIFO that the render domain filled before the
+hold.
 
 Cases
 -----
