@@ -598,11 +598,23 @@ reset passes as soon as the frame buffer shows the case, which it does before th
 renders again, so it does not show that rendering resumed. "REPLAY_CONTROL reads 0" after the live
 selection in the first cycle after an SDRAM reset was not seen to fail. The reset clears the served
 mode, and no selection other than a live one can be accepted by an empty ring, so no input at the
-pins gives another value. The full-size check that the panes are back by the fourth frame that starts
-after E has the bad input ``render_late``, clk_render held from before the fence to six frames after
-the release, and it needs a full-size run of part 4. At ci size the same input still shows the panes
-in time, because a ci pane fits in the frame-buffer FIFO that the render domain filled before the
-hold.
+pins gives another value.
+
+The check that the panes are back by the fourth frame that starts after E exists at full size only.
+Its bad input ``render_late`` holds clk_render from before the fence to six frames after the release,
+and it was run once on the full-size bench of ``make full-bench``, 632.7 ms simulated in about 100
+minutes:
+
+.. code-block:: none
+
+   build/tb/verilator_full/obj/Vtb_top +scenario=resets +case=<build>/model/cases/full/spheres-a \
+       +resets_part=4 +limit_us=1200000 +break_check=render_late
+
+It failed with ``FAIL sdram reset alone: panes back by the fourth frame that starts after E (frame 3,
+back in -1)``. In that run the panes never came back equal to the model, not even after the volume
+played once the clock returned, which was not traced further because a stopped clk_render alone is
+no condition the board can produce. At ci size the same input does not delay the panes, which were
+back in the second frame after the release with clk_render still held.
 
 Cases
 -----

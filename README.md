@@ -219,26 +219,25 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     the netlist bench. Every check of `lost_transfers`, `load_hold`,
     `live_rate_25` and the display parts of `resets` has been seen to fail,
     most on a bad input that the ci bench plants with `+break_check`, a few
-    with one RTL net forced (`doc/verification.rst`). Two have not.
+    with one RTL net forced (`doc/verification.rst`). The exception is
     REPLAY_CONTROL reading 0 after a live selection in the first cycle after an
-    SDRAM reset cannot be changed by any input at the pins. The full-size check
-    that the panes are back by the fourth frame after the event E of an SDRAM
-    reset has its bad input (`+break_check=render_late`, clk_render held for
-    six frames after the release) but no full-size run of it has ended. Some
-    display checks of `resets` judge few frames, because the SDRAM reset is
-    shorter than a frame, and "panes rendered again" after a render or SDRAM
-    reset passes on the old content of the frame buffer, so it does not show
-    that rendering resumed. The plane-rate checks of `live_rate` and `rate`
-    compare with 30 planes a second at ci size too, not with the scaled 3,000,
-    so there they fail only when rendering nearly stops. The refusal of a table
-    write within three clk_ctrl cycles of a commit acknowledge is reached in
-    `lost_transfers` only by holding clk_render to delay the acknowledge,
-    because the port lands its next write 1.4 us after a COMMIT and the
-    acknowledge returns after 160 ns. `cdc_sync.sv` stays under 90% line
-    coverage (88.9%, the loop for more than two stages, which no instance
-    uses). `link_rx.sv` reaches 94.5% with the link FIFO overflow of
-    `lost_transfers`, and its remaining lines need the FIFO to fill at one
-    exact beat or to drain again without an SDRAM reset.
+    SDRAM reset, which no input at the pins can change. With clk_render held
+    across an SDRAM reset (the full-size bad input of the fourth-frame bound)
+    the panes never came back equal to the model, even after a new volume,
+    which was not traced. Some display checks of `resets` judge few frames,
+    because the SDRAM reset is shorter than a frame, and "panes rendered again"
+    after a render or SDRAM reset passes on the old content of the frame
+    buffer, so it does not show that rendering resumed. The plane-rate checks
+    of `live_rate` and `rate` compare with 30 planes a second at ci size too,
+    not with the scaled 3,000, so there they fail only when rendering nearly
+    stops. The refusal of a table write within three clk_ctrl cycles of a
+    commit acknowledge is reached in `lost_transfers` only by holding
+    clk_render to delay the acknowledge, because the port lands its next write
+    1.4 us after a COMMIT and the acknowledge returns after 160 ns.
+    `cdc_sync.sv` stays under 90% line coverage (88.9%, the loop for more than
+    two stages, which no instance uses). `link_rx.sv` reaches 94.5% with the
+    link FIFO overflow of `lost_transfers`, and its remaining lines need the
+    FIFO to fill at one exact beat or to drain again without an SDRAM reset.
 17. **Model regeneration.** The phantoms use the C library's `exp` and
     `sqrt`; the check that regenerates the ci cases and compares them has only
     run on this machine's libm.
