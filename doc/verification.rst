@@ -593,7 +593,7 @@ volume played after it, because the render domain still holds its own volume (ev
 Some checks judge few frames. An SDRAM reset of the scenario lasts about 5 us, less than a frame at
 either size, so "every pane blank from the fence through frame 0" judges a frame only when the
 reset is longer, and "panes complete before the fence" only the frames that end between the start of
-the log and the fence, which is none at full size. "Panes rendered again" after a render or SDRAM
+the log and the fence, which is rarely any at full size. "Panes rendered again" after a render
 reset passes as soon as the frame buffer shows the case, which it does before the render domain
 renders again, so it does not show that rendering resumed. "REPLAY_CONTROL reads 0" after the live
 selection in the first cycle after an SDRAM reset was not seen to fail. The reset clears the served

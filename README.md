@@ -226,18 +226,18 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     the panes never came back equal to the model, even after a new volume,
     which was not traced. Some display checks of `resets` judge few frames,
     because the SDRAM reset is shorter than a frame, and "panes rendered again"
-    after a render or SDRAM reset passes on the old content of the frame
-    buffer, so it does not show that rendering resumed. The plane-rate checks
-    of `live_rate` and `rate` compare with 30 planes a second at ci size too,
-    not with the scaled 3,000, so there they fail only when rendering nearly
-    stops. The refusal of a table write within three clk_ctrl cycles of a
-    commit acknowledge is reached in `lost_transfers` only by holding
-    clk_render to delay the acknowledge, because the port lands its next write
-    1.4 us after a COMMIT and the acknowledge returns after 160 ns.
-    `cdc_sync.sv` stays under 90% line coverage (88.9%, the loop for more than
-    two stages, which no instance uses). `link_rx.sv` reaches 94.5% with the
-    link FIFO overflow of `lost_transfers`, and its remaining lines need the
-    FIFO to fill at one exact beat or to drain again without an SDRAM reset.
+    after a render reset passes on the old content of the frame buffer, so it
+    does not show that rendering resumed. The plane-rate checks of `live_rate`
+    and `rate` compare with 30 planes a second at ci size too, not with the
+    scaled 3,000, so there they fail only when rendering nearly stops. The
+    refusal of a table write within three clk_ctrl cycles of a commit
+    acknowledge is reached in `lost_transfers` only by holding clk_render to
+    delay the acknowledge, because the port lands its next write 1.4 us after a
+    COMMIT and the acknowledge returns after 160 ns. `cdc_sync.sv` stays under
+    90% line coverage (88.9%, the loop for more than two stages, which no
+    instance uses). `link_rx.sv` reaches 94.5% with the link FIFO overflow of
+    `lost_transfers`, and its remaining lines need the FIFO to fill at one
+    exact beat or to drain again without an SDRAM reset.
 17. **Model regeneration.** The phantoms use the C library's `exp` and
     `sqrt`; the check that regenerates the ci cases and compares them has only
     run on this machine's libm.
