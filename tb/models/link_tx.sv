@@ -32,6 +32,22 @@ module link_tx #(
     bit [31:0] pending [$];
     bit [63:0] lane_history [0:3];
 
+    // lane faults: a byte forced on a lane, and stray bytes sent on a lane between packets
+    bit       lane_force [0:3];
+    bit [7:0] lane_force_value [0:3];
+    int       stray_left [0:3];
+    int       stray_run [0:3];
+    int       stray_gap [0:3];
+    int       stray_place [0:3];
+    bit [7:0] stray_value [0:3];
+    longint   stray_sent [0:3];
+
+    // packets of the loaded stream, lane by lane, start bytes left out: byte n of packet p of a lane
+    // is at p * packet_lane_bytes + n
+    bit [7:0] packet_bytes [0:3][$];
+    int packet_lane_bytes = 0;
+    int packet_count = 0;
+
     // clock edge early or late against the centre of the bit
     initial begin
         string scenario;
@@ -53,6 +69,14 @@ module link_tx #(
         for (int lane = 0; lane < 4; lane++) begin
             lane_skew[lane] = 0;
             lane_history[lane] = {8{IDLE}};
+            lane_force[lane] = 1'b0;
+            lane_force_value[lane] = 8'h00;
+            stray_left[lane] = 0;
+            stray_run[lane] = 1;
+            stray_gap[lane] = 1;
+            stray_place[lane] = 0;
+            stray_value[lane] = 8'h00;
+            stray_sent[lane] = 0;
         end
     end
 
@@ -91,6 +115,88 @@ module link_tx #(
         repeat (40) @(posedge link_clk);
     endtask
 
+    // a burst of the loaded stream that starts at an absolute time
+    task automatic play_at(input real start, input int times);
+        fork
+            begin
+                if (start > $realtime) #(start - $realtime);
+                play(times);
+            end
+        join_none
+    endtask
+
+    function automatic int queued();
+        return pending.size();
+    endfunction
+
+    // stray bytes on one lane, sent only while nothing is queued, in runs of run bytes with gap idles
+    // after each run (four in a row cost the lane its alignment, eight idles give it back)
+    task automatic send_stray(input int lane, input int count, input bit [7:0] value, input int run, input int gap);
+        stray_value[lane] = value;
+        stray_run[lane] = run;
+        stray_gap[lane] = gap;
+        stray_place[lane] = 0;
+        stray_left[lane] = stray_left[lane] + count;
+    endtask
+
+    task automatic wait_stray_done();
+        while (stray_left[0] + stray_left[1] + stray_left[2] + stray_left[3] != 0) @(posedge link_clk);
+        repeat (40) @(posedge link_clk);
+    endtask
+
+    // each lane's bytes split at its start bytes, so that packets can be sent again in any order;
+    // lane_bytes is L / 4, the bytes of a packet on one lane after its start byte
+    task automatic split_packets(input int lane_bytes, output int packets);
+        int left;
+        bit [7:0] value;
+        packet_lane_bytes = lane_bytes;
+        packets = -1;
+        for (int lane = 0; lane < 4; lane++) begin
+            packet_bytes[lane].delete();
+            left = 0;
+            foreach (stream[n]) begin
+                value = stream[n][8*lane +: 8];
+                if (left > 0) begin
+                    packet_bytes[lane].push_back(value);
+                    left--;
+                end else if (value == 8'h47) begin
+                    left = lane_bytes;
+                end
+            end
+            // a packet cut short by the end of the file is dropped
+            while (packet_bytes[lane].size() % lane_bytes != 0) void'(packet_bytes[lane].pop_back());
+            if (lane == 0) packets = packet_bytes[0].size() / lane_bytes;
+            else if (packet_bytes[lane].size() != packets * lane_bytes) packets = -1;
+        end
+        packet_count = packets;
+    endtask
+
+    // one packet on all lanes in step, then one idle, which is the full rate of the link
+    task automatic queue_packet(input int index, input bit bad_crc);
+        bit [31:0] word;
+        for (int lane = 0; lane < 4; lane++) word[8*lane +: 8] = 8'h47;
+        pending.push_back(word);
+        for (int n = 0; n < packet_lane_bytes; n++) begin
+            for (int lane = 0; lane < 4; lane++) word[8*lane +: 8] = packet_bytes[lane][index * packet_lane_bytes + n];
+            // byte 4 of the packet is the first sample, on lane 0, so the CRC no longer matches
+            if (bad_crc && n == 1) word[7:0] = ~word[7:0];
+            pending.push_back(word);
+        end
+        pending.push_back({4{IDLE}});
+    endtask
+
+    // volumes back to back: 0 every beam, 1 beam 0 alone (the next beam 0 follows at once),
+    // 2 every beam with the middle one failing its CRC
+    localparam int VOLUME_GOOD = 0, VOLUME_EMPTY = 1, VOLUME_BAD_CRC = 2;
+
+    task automatic queue_volume(input int kind);
+        int beams;
+        beams = (kind == VOLUME_EMPTY) ? 1 : packet_count;
+        for (int b = 0; b < beams; b++)
+            queue_packet(b, kind == VOLUME_BAD_CRC && b == packet_count / 2);
+        playing = 1'b1;
+    endtask
+
     // slowly varying rate as a triangle in ppm, plus uniform jitter on every half bit
     function automatic real bit_time_now();
         real phase;
@@ -117,7 +223,19 @@ module link_tx #(
                 playing = 1'b0;
                 plays++;
             end
+            for (int lane = 0; lane < 4; lane++) begin
+                if (stray_left[lane] > 0) begin
+                    if (stray_place[lane] < stray_run[lane]) begin
+                        word[8*lane +: 8] = stray_value[lane];
+                        stray_left[lane]--;
+                        stray_sent[lane]++;
+                    end
+                    stray_place[lane] = (stray_place[lane] + 1) % (stray_run[lane] + stray_gap[lane]);
+                end
+            end
         end
+        for (int lane = 0; lane < 4; lane++)
+            if (lane_force[lane]) word[8*lane +: 8] = lane_force_value[lane];
         for (int lane = 0; lane < 4; lane++)
             lane_history[lane] = {lane_history[lane][55:0], word[8*lane +: 8]};
         for (int b = 7; b >= 0; b--) begin

@@ -45,6 +45,17 @@ CI_SCENARIOS = [
     ("latency_phase", "spheres-a", "spheres-b"),
     ("lost_transfers", "spheres-a", ""),
     ("load_hold", "spheres-a", ""),
+    ("version", "", ""),
+    ("patterns", "spheres-a", "spheres-b"),
+    ("bus_test", "spheres-a", ""),
+    ("lanes", "spheres-a", ""),
+    ("spacing", "spheres-a", ""),
+]
+
+# ci scenarios on a second bench whose link FIFO has 2^LINK_FIFO_ADDR_BITS_CI entries
+LINK_FIFO_ADDR_BITS_CI = 6
+SMALL_FIFO_SCENARIOS = [
+    ("fifo_overflow", "spheres-a", ""),
 ]
 
 # ci scenarios run again with further plusargs: job name, scenario, case, plusargs
@@ -73,6 +84,8 @@ RESETS_PARTS = ["link", "sdram", "render", "video", "display_sdram", "display_vi
                 "edge_sdram"]
 # in order of simulated time, longest first, because the runs start in this order
 FULL_SCENARIOS = [
+    ("spacing", "spacing", "spheres-a", "", ["+limit_us=1600000"]),
+    ("patterns", "patterns", "spheres-a", "spheres-b", ["+limit_us=1200000"]),
     ("map_resets", "map_resets", "map-a", "spheres-a", ["+limit_us=1200000"]),
     ("map_refused", "map_refused", "map-change", "", ["+limit_us=800000"]),
     ("load_hold", "load_hold", "spheres-a", "", ["+limit_us=600000"]),
@@ -92,6 +105,10 @@ FULL_SCENARIOS = [
 ] + [
     ("latency", "latency", "spheres-a", "spheres-b", []),
     ("map_table_wait", "map_table_wait", "map-a", "", []),
+    ("lanes", "lanes", "spheres-a", "", ["+lane_saturation"]),
+    ("bus_test", "bus_test", "spheres-a", "", []),
+    ("fifo_overflow", "fifo_overflow", "spheres-a", "", []),
+    ("version", "version", "", "", []),
 ]
 
 # derived in doc/overview.rst
@@ -108,6 +125,16 @@ PHASE = re.compile(r"^commit at phase (\d+)/(\d+), ([0-9.]+) us after the pass b
 LONGEST_PASS = re.compile(r"^live view, longest pass ([0-9.]+) us")
 
 
+# VERSION must read the release named in the package, which the bench is told as +release
+def release_plusargs(scenario):
+    if scenario != "version":
+        return []
+    path = os.path.join(ROOT, "rtl", "common", "release_pkg.sv")
+    text = open(path).read() if os.path.exists(path) else ""
+    m = re.search(r"\bRELEASE\s*=\s*16'h([0-9A-Fa-f_]+)\s*;", text)
+    return [f"+release={m.group(1).replace('_', '')}"] if m else []
+
+
 def rtl_files():
     files = []
     for area in RTL_DIRS:
@@ -117,6 +144,7 @@ def rtl_files():
 
 def build(sim, top, sources, directory, defines, log, strict=True, jobs=2, quick=False):
     os.makedirs(directory, exist_ok=True)
+    sim = sim.split("-")[0]
     sources = [os.path.join(ROOT, s) if not os.path.isabs(s) else s for s in sources]
     flags = [f"-D{d}" for d in defines]
     flags += ["-I" + os.path.join(ROOT, d) for d in INCLUDE_DIRS]
@@ -338,7 +366,10 @@ def main():
                     plusargs.append(f"+case={os.path.join(case_root, first)}")
                 if second:
                     plusargs.append(f"+second={os.path.join(case_root, second)}")
-                jobs.append(("verilator", scenario, plusargs))
+                jobs.append(("verilator", scenario, plusargs + release_plusargs(scenario)))
+            for scenario, first, second in SMALL_FIFO_SCENARIOS:
+                plusargs = [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
+                jobs.append(("verilator-fifo", scenario, plusargs))
             for name, scenario, first, plusargs in SDRAM_CORNERS:
                 case = [f"+case={os.path.join(case_root, first)}"] if first else []
                 jobs.append(("verilator", name, [f"+scenario={scenario}"] + case + plusargs))
@@ -353,10 +384,12 @@ def main():
                              ["+scenario=render", f"+case={icarus_case}"]))
         if args.suite == "full-scenarios":
             for job, scenario, first, second, extra in FULL_SCENARIOS:
-                plusargs = [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
+                plusargs = [f"+scenario={scenario}"]
+                if first:
+                    plusargs.append(f"+case={os.path.join(case_root, first)}")
                 if second:
                     plusargs.append(f"+second={os.path.join(case_root, second)}")
-                jobs.append(("verilator", job, plusargs + extra))
+                jobs.append(("verilator", job, plusargs + extra + release_plusargs(scenario)))
         elif not cases and not args.build_only:
             results.append(broken(f"cases/{config}", "no cases", ""))
         if args.only:
@@ -381,8 +414,9 @@ def main():
                 binaries[sim] = None
             else:
                 # the design's own lint is a separate target, so its style warnings do not stop the bench
-                binaries[sim] = build(sim, "tb_top", sources, directory, defines, log, strict=False, jobs=args.jobs,
-                                      quick=args.quick_build)
+                extra = [f"SLAB_LINK_FIFO_ADDR_BITS={LINK_FIFO_ADDR_BITS_CI}"] if sim == "verilator-fifo" else []
+                binaries[sim] = build(sim, "tb_top", sources, directory, defines + extra, log, strict=False,
+                                      jobs=args.jobs, quick=args.quick_build)
         if args.build_only:
             if binaries["verilator"] is None:
                 print(f"FAIL bench build, log: {os.path.join(build_root, f'verilator_{config}', 'build.log')}")
@@ -391,7 +425,7 @@ def main():
             print("bench built: " + binaries["verilator"][0])
             sys.exit(0)
         for sim, job, plusargs in jobs:
-            name = f"{sim}/{job}"
+            name = f"{sim.split('-')[0]}/{job}"
             if binaries[sim] is None:
                 results.append(broken(name, "build", os.path.join(build_root, f"{sim}_{config}", "build.log")))
             else:

@@ -100,6 +100,9 @@ module tb_top;
         .V_ACTIVE(V_ACTIVE), .V_FRONT(V_FRONT), .V_SYNC(V_SYNC), .V_BACK(V_BACK),
         .PANE_X0(PANE_X0), .PANE_X1(PANE_X1), .PANE_X2(PANE_X2), .PANE_Y(PANE_Y),
         .RING_SLOTS(RING_SLOTS), .SDRAM_INIT_CYCLES(SDRAM_INIT_CYCLES), .SDRAM_BURST(SDRAM_BURST)
+`ifdef SLAB_LINK_FIFO_ADDR_BITS
+        , .LINK_FIFO_ADDR_BITS(`SLAB_LINK_FIFO_ADDR_BITS)
+`endif
     ) dut (
         .clk25(clk25), .clk27(clk27), .reset_n(reset_n),
         .link_clk(link_clk), .link_data(link_data),
@@ -921,6 +924,7 @@ module tb_top;
     endtask
 
 `include "scenarios_map.svh"
+`include "scenarios_diag.svh"
 
     // Each scenario runs from an initial block of its own, started once the bench is up. Verilator
     // compiles every initial block, with the tasks it calls inlined, to one C++ function, and one
@@ -933,7 +937,7 @@ module tb_top;
             "x_check", "qspi", "render", "link_early", "link_late", "link_loss", "map_change", "map_refused",
             "map_table_wait", "map_resets", "resets", "frame_phase", "latency", "rate", "live_rate",
             "latency_phase", "replay", "table", "lost_transfers", "load_hold": return 1'b1;
-            default: return 1'b0;
+            default: return diag_scenario(name);
         endcase
     endfunction
 
@@ -1076,7 +1080,7 @@ module tb_top;
         $display("tb_top: %s configuration, scenario %s, case %s", CONFIG, scenario, case_dir);
 
         bring_up();
-        if (scenario != "x_check" && scenario != "qspi" && case_dir == "") begin
+        if (scenario != "x_check" && scenario != "qspi" && scenario != "version" && case_dir == "") begin
             check(1'b0, "scenario needs +case=<directory>");
         end else if (scenario_known(scenario)) begin
             scenario_go = 1'b1;
@@ -1092,8 +1096,9 @@ module tb_top;
               && (sdram_capture == 0 || sdram_status[14:11] == sdram_capture),
               $sformatf("SDRAM read calibration: ready %0d, failed %0d, capture cycle %0d",
                         sdram_status[9], sdram_status[10], sdram_status[14:11]));
+        bus_test_closing(sdram_capture == 0);
         sdram.report(sdram_errors);
-        check(sdram_errors == 0, "SDRAM model saw no protocol or timing error");
+        check(sdram_errors - excused_sdram_errors == 0, "SDRAM model saw no protocol or timing error");
         check(capture.timing_errors - excused_timing_errors == 0, "video raster timing as CEA-861 counts");
         $display("tb_top: simulated %0.3f us", $realtime / 1000.0);
         $display("%0d passed, %0d failed", passed, failed);
