@@ -12,7 +12,7 @@
     localparam real MIN_SPACING_NS = 1_600_000 * 10.0;
     localparam real SPACING_WINDOW = 1.0e9;
 `else
-    localparam real MIN_SPACING_NS = 16_000 * 10.0;
+    localparam real MIN_SPACING_NS = 1_600 * 10.0;
     localparam real SPACING_WINDOW = 2.0e6;
 `endif
 
@@ -198,6 +198,64 @@
               $sformatf("pattern %0d from the next frame start on (%s; %s)", to, pattern_text(frame + 1), pattern_text(frame + 2)));
     endtask
 
+`ifndef SLAB_NETLIST
+    // clk_ctrl cycle in which the background and pattern transfer last changed
+    longint transfer_cycle = 0;
+    real    transfer_time = 0.0;
+    logic [25:0] transfer_value = '0;
+
+    always @(posedge dut.clk_ctrl) begin
+        if (26'(dut.background_src_data) != transfer_value) begin
+            transfer_cycle = ctrl_cycle;
+            transfer_time = $realtime;
+        end
+        transfer_value = 26'(dut.background_src_data);
+    end
+`else
+    longint transfer_cycle = 0;
+    real    transfer_time = 0.0;
+`endif
+
+    // A TEST_PATTERN write placed in the first clk_ctrl cycle after a video reset ends: clk_pixel is held
+    // through the release and let go so that the fence drops one cycle before the write lands,
+    // measured and run again until it does.
+    task automatic pattern_access_at_release(input int pattern, output int distance, output int timing_before);
+        real duration, latency, start, let_go;
+        start = $realtime;
+        write_reg(TEST_PATTERN, 32'(pattern ^ 1));
+        duration = transfer_time - start;
+        latency = 300.0;
+        distance = 0;
+        for (int attempt = 0; attempt < 10 && distance != 1; attempt++) begin
+            write_reg(TEST_PATTERN, 32'(pattern ^ 1));
+            timing_before = capture.timing_errors;
+            write_reg(SOFT_RESET, 32'h8);
+            #2000;
+            hold_clock(3, 1'b1);
+            restart_hook = 1'b1;
+            write_reg(SOFT_RESET, 32'h0);
+            #1000;
+            fork
+                begin
+                    start = $realtime;
+                    write_reg(TEST_PATTERN, 32'(pattern));
+                end
+                begin
+                    #(duration - latency);
+                    hold_clock(3, 1'b0);
+                    let_go = $realtime;
+                end
+            join
+            wait_released(3, "video");
+            distance = transfer_time < start ? -1 : int'(transfer_cycle - fence_drop_cycle[3]);
+            $display("tb_top: TEST_PATTERN write %0d clk_ctrl cycles after the video fence dropped, %0.1f ns after the clock returned (attempt %0d)",
+                     distance, fence_drop_time[3] - let_go, attempt);
+            latency = latency - 20.0 * (distance - 1);
+            if (distance != 1) video_restart_frames(timing_before, 0);
+        end
+        check(distance == 1, $sformatf("TEST_PATTERN write landed in the first clk_ctrl cycle after the video reset (%0d)", distance));
+    endtask
+
     task automatic scenario_patterns();
         bit ok, loaded;
         bit [31:0] value, underruns_before;
@@ -240,14 +298,13 @@
         check(ok, "walking one held over six frames while new planes are committed");
         pattern_change(3, 0, 4'b0000, 4'b0010);
 
-        // video reset alone under the gray ramp, BACKGROUND written in the first cycle after it
+        // video reset alone under the gray ramp, TEST_PATTERN written in the first cycle after it
         pattern_change(0, 2, 4'b0010, 4'b0000);
         need_probes(ok);
         if (ok) begin
-            gray = BACKGROUND_GRAY + 8'h10;
             restart_gray = gray;
             pattern_background = 24'h0;
-            access_at_release(3, {8'h00, gray, gray, gray}, distance, timing_before);
+            pattern_access_at_release(2, distance, timing_before);
             video_restart_frames(timing_before, 0);
             wait_pattern_frames(3);
             first = -1;
@@ -269,25 +326,31 @@
 
     // SDRAM bus test
 
-    // expected BUS_TEST for a fault of the SDRAM model, with the bits that the naming rule fixes
-    task automatic bus_test_expected(input int kind, input int line, input int line2, output bit [31:0] value,
-                                     output bit [31:0] mask);
-        value = 32'h8000_0000;
-        mask = 32'hFFFF_FFFF;
+    // expected BUS_TEST for a fault of the SDRAM model. A pin that carries a row and a column line is named
+    // by its row line, and of two shorted address lines the one whose word is written later is named.
+    function automatic bit [31:0] bus_test_expected(input int kind, input int line, input int line2);
         case (kind)
-            1, 2, 3: value = 32'hE000_0000 | (32'h1 << line);
-            6: value = 32'hE000_0000 | (32'h1 << line) | (32'h1 << line2);
-            4, 5: value = 32'hD000_0000 | (32'(address_line_code(line)) << 16);
-            7: value = 32'hD000_0000 | (32'(address_line_code(line < line2 ? line : line2)) << 16);
-            default: ;
+            1, 2, 3: return 32'hE000_0000 | (32'h1 << line);
+            6: return 32'hE000_0000 | (32'h1 << line) | (32'h1 << line2);
+            4, 5: return 32'hD000_0000 | (32'(address_line_code(line)) << 16);
+            7: return 32'hD000_0000 | (32'(address_line_code(later_line(line, line2))) << 16);
+            default: return 32'h8000_0000;
         endcase
-    endtask
+    endfunction
 
     // model numbering (A0 to A12, BA0, BA1) to the BUS_TEST code of the line
     function automatic int address_line_code(input int line);
         if (line == 13) return 1;
         if (line == 14) return 2;
         return 3 + line;
+    endfunction
+
+    // the words are written as address 0, BA0, BA1, the column lines and then the row lines
+    function automatic int later_line(input int line, input int line2);
+        if (line <= 12 && line2 <= 12) return line > line2 ? line : line2;
+        if (line <= 12) return line;
+        if (line2 <= 12) return line2;
+        return 14;
     endfunction
 
     function automatic string fault_name(input int kind, input int line, input int line2);
@@ -319,14 +382,14 @@
     endtask
 
     task automatic check_bus_test(input int kind, input int line, input int line2);
-        bit [31:0] expected, mask, result, status, flags;
+        bit [31:0] expected, result, status, flags;
         bit done;
         wait_bus_test(done);
         read_value(BUS_TEST, result);
         read_value(STATUS, status);
         read_value(FLAGS, flags);
-        bus_test_expected(kind, line, line2, expected, mask);
-        check(done && (result & mask) == (expected & mask) && status[19] == (kind != 0) && flags[10] == (kind != 0),
+        expected = bus_test_expected(kind, line, line2);
+        check(done && result == expected && status[19] == (kind != 0) && flags[10] == (kind != 0),
               $sformatf("bus test, %s: BUS_TEST %08h (%08h expected), STATUS bits 19:18 %b, FLAGS bit 10 %b",
                         kind == 0 ? "good board" : fault_name(kind, line, line2), result, expected, status[19:18], flags[10]));
     endtask
@@ -397,7 +460,7 @@
             for (int line = 0; line < 14; line += 2) begin
                 bus_test_fault(7, line, line + 1, fenced_nonzero);
             end
-            bus_test_fault(7, 12, 13, fenced_nonzero);
+            bus_test_fault(7, 13, 14, fenced_nonzero);
         end
         write_reg(SOFT_RESET, 32'h2);
         sdram.fault_kind = 0;
@@ -444,10 +507,12 @@
                          lane_counts_value[1], lane_counts_value[2], lane_counts_value[3]);
     endfunction
 
+    // a lane that has never seen an idle reads 00h, unaligned at offset 0
     function automatic bit lanes_aligned(input bit [3:0] lanes);
         for (int l = 0; l < 4; l++) begin
             if (lane_status_value[8 * l + 3 +: 5] != 5'd0) return 1'b0;
             if (lane_status_value[8 * l] != lanes[l]) return 1'b0;
+            if (!lanes[l] && lane_status_value[8 * l +: 8] != 8'h00) return 1'b0;
         end
         return 1'b1;
     endfunction
@@ -515,9 +580,10 @@
         for (int n = 0; n < 2; n++) begin
             transmitter.send_stray(lost_lane, LOSE_BYTES, 8'h00, LOSE_BYTES, 1);
             transmitter.wait_stray_done();
+            #1000;
         end
         wait_lanes(4'hF, ok);
-        expected[lost_lane] = {16'(2 * (LOSE_BYTES - 1)), 16'd2};
+        expected[lost_lane] = {16'(2 * LOSE_BYTES), 16'd2};
         check(ok && lanes_counted(expected),
               $sformatf("two alignment losses on lane %0d, stray bytes counted while aligned (%s)", lost_lane, lanes_text()));
         volume_received("alignment lost and regained");
