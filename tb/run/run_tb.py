@@ -53,7 +53,7 @@ CI_SCENARIOS = [
 ]
 
 # ci scenarios on a second bench whose link FIFO has 2^LINK_FIFO_ADDR_BITS_CI entries
-LINK_FIFO_ADDR_BITS_CI = 6
+LINK_FIFO_ADDR_BITS_CI = 4
 SMALL_FIFO_SCENARIOS = [
     ("fifo_overflow", "spheres-a", ""),
 ]

@@ -736,17 +736,57 @@
 
     // link FIFO overflow
 
-    // a burst placed at a phase of the frame, with the counters it moved
-    task automatic overflow_burst(input real phase, output bit [31:0] good, output bit [31:0] overflowed,
-                                  output bit [31:0] discarded);
+    // A burst with a video reset released inside it. The fetcher starts again with no row held, so its
+    // first rows go ahead of the link, and the release is placed a given time before a refresh seen on
+    // the SDRAM pins. The frames are watched from the second after the restart.
+    real    refresh_seen = 0.0;
+    real    refresh_period = 0.0;
+
+    real    urgent_time = 0.0;
+    real    refresh_near_urgent = 1.0e9;
+
+    always @(sdram.refreshes) begin
+        if (refresh_seen > 0.0) refresh_period = $realtime - refresh_seen;
+        refresh_seen = $realtime;
+        if ($realtime - urgent_time < refresh_near_urgent) refresh_near_urgent = $realtime - urgent_time;
+    end
+
+`ifndef SLAB_NETLIST
+    always @(posedge dut.sdram.video_urgent) begin
+        urgent_time = $realtime;
+        refresh_near_urgent = $realtime - refresh_seen;
+    end
+`endif
+
+    task automatic overflow_burst(input real lead, input bit video_reset, output bit [31:0] good,
+                                  output bit [31:0] overflowed, output bit [31:0] discarded);
         bit [31:0] good_before, overflows_before, discarded_before;
+        int start_position, timing_before;
+        real target;
         read_value(VOLUMES_GOOD, good_before);
         read_value(FIFO_OVERFLOWS, overflows_before);
         read_value(VOLUMES_DISCARDED, discarded_before);
-        @(posedge vid_vs);
-        #(phase * FRAME_TIME);
-        play_stream(1);
+        timing_before = capture.timing_errors;
+        start_position = transmitter.position;
+        transmitter.play(1);
+        if (video_reset) begin
+            wait (transmitter.position >= start_position + case_stream_lines / 4);
+            restart_hook = 1'b1;
+            write_reg(SOFT_RESET, 32'h8);
+            #2000;
+            hold_clock(3, 1'b1);
+            write_reg(SOFT_RESET, 32'h0);
+            target = refresh_seen + 2.0 * refresh_period - lead;
+            while (target < $realtime + 200.0) target = target + refresh_period;
+            #(target - $realtime);
+            hold_clock(3, 1'b0);
+            wait_released(3, "video");
+        end
+        transmitter.wait_done();
+        if (video_reset) video_restart_frames(timing_before, 1);
+        start_monitor(4'b0001);
         capture.wait_frames(3);
+        monitor_enable = 1'b0;
         read_value(VOLUMES_GOOD, good);
         read_value(FIFO_OVERFLOWS, overflowed);
         read_value(VOLUMES_DISCARDED, discarded);
@@ -755,41 +795,39 @@
         discarded = discarded - discarded_before;
     endtask
 
-    localparam int OVERFLOW_PHASES = 16;
+    localparam int OVERFLOW_TRIES = 8;
 
     task automatic fifo_overflow_small();
         bit ok, found;
-        int frame, phase;
-        bit [31:0] good, overflowed, discarded, newest, loaded, value, high_water;
-        bit [31:0] flags;
+        int frame;
+        real lead;
+        bit [31:0] good, overflowed, discarded, newest, loaded, value, high_water, flags;
+        need_probes(ok);
+        if (!ok) return;
         load_case(case_dir, 0, ok);
         if (!ok) return;
         write_case_regs(WRITE_ALL);
 
-        // a first volume on screen, tried again if its own burst happened to overflow
-        ok = 1'b0;
-        for (int n = 0; n < 4 && !ok; n++) begin
-            overflow_burst(0.0, good, overflowed, discarded);
-            ok = good == 1;
-        end
+        // a first volume on screen
+        overflow_burst(0.0, 1'b0, good, overflowed, discarded);
         wait_panes(0, 12, ok, frame);
-        check(ok, $sformatf("first volume shown with a link FIFO of %0d entries (frame %0d)", LINK_FIFO_DEPTH, frame));
+        check(ok && good == 1 && overflowed == 0,
+              $sformatf("first volume shown with a link FIFO of %0d entries (frame %0d)", LINK_FIFO_DEPTH, frame));
         if (!ok) return;
 
-        // bursts at every phase of the frame until one meets a refresh and an urgent video line
+        // video resets released at several leads on a refresh, until a burst overflows
         found = 1'b0;
-        for (phase = 0; phase < OVERFLOW_PHASES && !found; phase++) begin
+        for (int attempt = 0; attempt < OVERFLOW_TRIES && !found; attempt++) begin
+            lead = 100.0 * attempt;
             read_value(NEWEST_RECORD, newest);
             read_value(LOADED_RECORD, loaded);
             write_reg(FLAGS, ALL_FLAGS);
-            start_monitor(4'b0001);
-            overflow_burst(real'(phase) / OVERFLOW_PHASES, good, overflowed, discarded);
+            overflow_burst(lead, 1'b1, good, overflowed, discarded);
             read_value(FIFO_HIGH_WATER, high_water);
-            $display("tb_top: burst at phase %0d/%0d, %0d good, %0d overflowed, %0d discarded, high water %0d",
-                     phase, OVERFLOW_PHASES, good, overflowed, discarded, high_water);
+            $display("tb_top: video released %0.1f ns before a refresh inside a burst, %0d good, %0d overflowed, %0d discarded, high water %0d, a refresh %0.1f ns from the urgent line",
+                     lead, good, overflowed, discarded, high_water, refresh_near_urgent);
             found = overflowed != 0;
         end
-        monitor_enable = 1'b0;
         check(found, $sformatf("a burst overflowed the link FIFO of %0d entries", LINK_FIFO_DEPTH));
         if (!found) return;
         read_value(FLAGS, flags);
@@ -801,11 +839,11 @@
         read_value(LOADED_RECORD, value);
         check(value == loaded, $sformatf("record %0d still loaded", value));
         check(monitor_bad_frames == 0 && monitor_frames >= 3,
-              $sformatf("the last good panes in all %0d frames after the overflow", monitor_frames));
+              $sformatf("the last good panes in all %0d frames after the restart", monitor_frames));
 
-        // the next volume, at the phase of the first burst
+        // the next volume, without a reset
         read_value(NEWEST_RECORD, newest);
-        overflow_burst(0.0, good, overflowed, discarded);
+        overflow_burst(0.0, 1'b0, good, overflowed, discarded);
         check(good == 1 && overflowed == 0, $sformatf("next volume received (%0d good, %0d overflowed)", good, overflowed));
         read_value(NEWEST_RECORD, value);
         check(value == newest + 1, $sformatf("next volume committed as record %0d", value));
