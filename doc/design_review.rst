@@ -269,3 +269,54 @@ faults, which its known issues listed without a fix.
      - The longest pass is checked against 19.2 ms, and a second run at 25
        volumes a second stands beside it.
      - scenario ``live_rate``, full-size ``live_rate`` and ``live_rate_25``
+
+Third release
+-------------
+
+The plan for accuracy under the gray maps, bounded waits and the bring-up
+diagnostics was reviewed before design work across ordinary operation, limits
+and mode changes, and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - An SDRAM bus test before calibration reads at capture cycle 6 and fails
+       every line of a board that needs 7 or 8. A4 stuck high sets CAS
+       latency 3 and the test names 16 DQ lines, a row line stuck low writes
+       and reads row 0 and passes, and an open DQ line read just after it was
+       driven still holds its value.
+     - major
+     - The test runs after calibration at the cycle it chose, writes all 25
+       address words with distinct values before reading any, and writes each
+       DQ pattern's complement at another address before reading the pattern.
+     - scenario ``bus_test`` (93 faults of the SDRAM model one at a time,
+       each flagged and named), the bus test checked at the close of every
+       scenario and so at the fast, slow and late board corners
+   * - 26
+     - Volumes sent back to back at the lanes' full rate keep link_active high
+       almost always, which holds off the frame-buffer writer and the loader
+       and stops the panes.
+     - major
+     - The link domain accepts at most one volume start per MIN_SPACING and
+       refuses earlier ones before the link FIFO, flagged and counted at
+       00D4h.
+     - scenario ``spacing`` (good, empty and bad-CRC volumes back to back, 1 s
+       at full size), with ``live_rate`` and ``live_rate_25`` for the rates of
+       release 1.1
+   * - 27
+     - No ordinary case fills the 4,096-entry link FIFO at the top level, so
+       the overflow path (flag, count, discarded volume, display) is never
+       run there.
+     - major
+     - At ci size a bench with a 16-entry link FIFO, between the ordinary peak
+       and the worst stated wait plus a burst, and at full size a burst over
+       the SDRAM initialisation after an SDRAM reset.
+     - scenario ``fifo_overflow`` at both sizes, which also kills the planted
+       bug ``m034``

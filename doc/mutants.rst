@@ -798,6 +798,16 @@ the FIFO fills, and fails on the fault with 1,797 words refused and 1,298 out of
 The bench passes on ``m033``, whose held enable meets a full FIFO but is never a word of the
 receiver.
 
+The top-level scenario ``fifo_overflow`` kills ``m034`` as well. On its bench with a 16-entry link
+FIFO, the fault-free copy overflows on the second of its placed bursts, counts one overflow and
+discards the volume. With ``m034`` in the integration tree of the third release, all eight bursts
+fill the FIFO to 16 entries and lose words there, none is counted as an overflow, and every volume
+is counted good, so ``a burst overflowed the link FIFO of 16 entries`` fails (31.5 s). The line was
+changed by hand in a copy of that tree, because the row still holds the line with the fixed
+threshold 4092, which ``LINK_FIFO_ADDR_BITS`` has replaced, and ``tools/mutants.py`` sets such a
+row to ``gone``. The scenario is not in ``mutants-tb-top``, whose job list names the ordinary bench
+only.
+
 The tool's own failure paths were run once each on scratch tables. A row whose recorded text no
 longer matched its line was set to ``gone`` and the run closed with ``0 passed, 2 failed`` (no
 fault judged, none in the flow area). A row naming a make target that does not exist, in a copy

@@ -29,7 +29,8 @@ Every model was written for this project. None is taken from a vendor library.
    * - ``tb/models/sdram_model.sv``
      - 256-Mbit x16 SDR SDRAM with protocol, timing, setup and hold checks
    * - ``tb/models/link_tx.sv``
-     - four-lane DDR link transmitter playing ``stream.hex`` on a drifting clock
+     - four-lane DDR link transmitter playing ``stream.hex`` on a drifting clock, with lane faults and
+       volumes sent back to back
    * - ``tb/models/qspi_host.sv``
      - quad-SPI host with ``write_reg`` and ``read_reg``
    * - ``tb/models/video_capture.sv``
@@ -153,9 +154,23 @@ nothing is queued every lane carries the idle byte 0xB8 and the clock keeps runn
    * - clock stop
      - clock and data held mid-bit
      - ``clock_enable``
+   * - forced lane
+     - one byte value on a lane in every byte time (00h never shows B8h at any offset)
+     - ``lane_force[lane]``, ``lane_force_value[lane]``
+   * - stray bytes
+     - bytes on one lane while nothing is queued, in runs with idles between them
+     - ``send_stray(lane, count, value, run, gap)``
 
-``play(n)`` queues the file *n* times exactly as written, so the volume numbers repeat.
-``wait_done`` returns once the queue is empty and the last bits are out.
+``play(n)`` queues the file *n* times exactly as written, so the volume numbers repeat, and
+``play_at(time, n)`` does the same at an absolute time. ``wait_done`` returns once the queue is
+empty and the last bits are out, and ``wait_stray_done`` once every stray byte is sent.
+
+``split_packets`` cuts the loaded stream into its packets lane by lane at each start byte, so that
+the lane skew of the case drops out. ``queue_volume`` then sends the case's volume again at the
+full rate of the lanes, every packet on all lanes in step with one idle after it: every beam
+(``VOLUME_GOOD``), beam 0 alone so that the next beam 0 follows at once (``VOLUME_EMPTY``), or every
+beam with the first sample of the middle beam inverted, which fails its CRC (``VOLUME_BAD_CRC``).
+A ci volume then takes 640 byte times (25.6 us) and a full-size one 19,584 (0.78 ms).
 
 Quad-SPI host
 ~~~~~~~~~~~~~
@@ -544,6 +559,218 @@ the build folder, never committed.
    * - RTL whose writer sends no-data pixels through the map
      - ``render`` of ``map-invert-apex``: every pane equals the model's
 
+Bring-up diagnostics, volume spacing and link FIFO overflow
+-----------------------------------------------------------
+
+The scenarios of the third release are in ``tb/top/scenarios_diag.svh``. Each runs in CI at ci
+size (``make test-tb``) and in ``make full-scenarios`` at full size. ``fifo_overflow`` runs at ci
+size on a second bench, built with ``-DSLAB_LINK_FIFO_ADDR_BITS=4``, whose link FIFO holds 16
+entries. The wall times below are those of single Verilator runs at ci size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 8 10 8
+
+   * - Scenario
+     - What it checks
+     - Finding
+     - Cases (ci)
+     - ci time
+   * - ``version``
+     - VERSION equals the RELEASE of ``rtl/common/release_pkg.sv``, which the runner reads from the
+       file and passes as ``+release``, and is unchanged by a write and while the link, SDRAM and
+       render domains are in reset
+     -
+     -
+     - 1 s
+   * - ``patterns``
+     - TEST_PATTERN written in the middle of a frame: that frame keeps what it showed and the next
+       two show the new pattern, for 0 to 1, 1 to 2, 2 to 3 and 3 to 0. New planes committed under
+       the walking one (six frames unchanged) are shown, equal to the model's panes, in the first
+       frame without it. A video reset under the gray ramp with a TEST_PATTERN write in the first
+       clk_ctrl cycle after it: frame 1 shows the panes on black without the pattern and frames 2
+       and 3 the gray ramp again. No underrun is counted
+     -
+     - ``spheres-a``, ``spheres-b``
+     - 21 s
+   * - ``bus_test``
+     - the bus test of a good board, then an SDRAM reset alone in mid-burst with a live selection in
+       the first cycle after it: the test runs again and passes, and the panes come back. Then 93
+       faults of the SDRAM model one at a time, each behind its own SDRAM reset: BUS_TEST reads 0
+       while the domain is fenced, and afterwards STATUS bits 18 and 19, FLAGS bit 10 and the whole
+       BUS_TEST value must be as expected. Without faults again the test passes and the panes come
+       back
+     - 17
+     - ``spheres-a``
+     - 37 s
+   * - ``lanes``
+     - every lane aligned and nothing counted after power-up. Five stray bytes on lane 1, each
+       between idles: counted, alignment kept, next volume received and shown. Two runs of four
+       stray bytes on lane 2: two losses and eight stray bytes, the lane aligned again, next volume
+       shown. Lane 3 held at 00h through a link reset alone: only the link domain in reset, every
+       count cleared, lane 3 reads 00h while the others are aligned, no volume received, frames and
+       the refused-start counter carry on. Lane 3 released: aligned, next volume shown. Every frame
+       shows the case's panes throughout
+     -
+     - ``spheres-a``
+     - 15 s
+   * - ``spacing``
+     - volumes back to back at the full rate of the lanes for 1 s at full size and 2 ms at ci size,
+       in the repeating order good, empty, good, bad CRC, good, empty, empty, bad CRC, ending with a
+       good volume: every start refused or ended good or discarded, the accepted starts within the
+       spacing bounds below, the refused starts counted at 00D4h with FLAGS bit 9, at least 30 planes
+       a second per pane (3,000 at ci size), no underrun, no overflow, every load answered within its
+       bound, every frame showing the case's panes
+     - 18
+     - ``spheres-a``
+     - 32 s
+   * - ``fifo_overflow``
+     - ci size, 16-entry FIFO: a first volume shown, then bursts with a video reset released inside
+       them until one overflows the FIFO. FLAGS bits 3 and 2, one count at 0058h and one discarded
+       volume, no record committed, the loaded record kept and the last good panes in every frame
+       after the restart. The next volume is received, committed, loaded and shown. Full size: a
+       burst over the SDRAM initialisation after an SDRAM reset sets FLAGS bit 3 and counts one
+       overflow and one discarded volume, and the next volume is shown
+     - 19
+     - ``spheres-a``
+     - 12 s
+
+Expected values
+~~~~~~~~~~~~~~~
+
+The bench computes every expected pattern pixel from the formulas of :doc:`video` and reads no model
+output for the patterns. A whole frame is compared pixel by pixel against all three patterns at once,
+and against the background outside the panes for pattern 0, whose panes the capture compares with
+the model. Every pixel outside the active raster must be 0. A frame counts as showing a pattern only
+when it has no miss at all.
+
+The SDRAM faults are set through ``fault_kind``, ``fault_line`` and ``fault_line2`` of the SDRAM
+model while the domain is held in reset, so that the initialisation, the calibration and the bus
+test all run on the faulty board. The faults are each DQ line stuck low, stuck high and open, seven
+DQ shorts (0 and 1, 3 and 4, 6 and 7, 9 and 10, 12 and 13, 15 and 0, 0 and 8), each address and
+bank line stuck low and stuck high, and eight address shorts (A0 and A1, A2 and A3 up to A12 and
+BA0, and BA0 and BA1). The expected BUS_TEST follows the naming rule of :doc:`sdram`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Fault
+     - BUS_TEST
+   * - DQ k stuck or open
+     - E000_0000h with bit k set
+   * - DQ j and k shorted
+     - E000_0000h with bits j and k set
+   * - A_k or BA_k stuck low or high
+     - D000_0000h with the line's code in bits 20:16 (BA0 1, BA1 2, A_k 3 + k, a pin that carries a
+       column line being named by its row line)
+   * - two address lines shorted
+     - D000_0000h with the code of the line whose word is written later (BA0, BA1, then the row
+       lines in order)
+
+The SDRAM model counts protocol errors while a fault is in place (a stuck A10 turns the initial
+``PALL`` into a single-bank precharge, for example). These belong to the faulty board, not to the
+controller, so the bench subtracts the errors counted from the first fault to the last and prints
+their number. Errors after the faults are removed still fail the run.
+
+Every scenario closes with the bus test result: done and passed, or at the ``sdram_beyond`` corner,
+where calibration must fail, done and failed. The four SDRAM corner runs therefore check the bus test
+on a good board at the fast, slow and late boards, and every other run at the nominal board.
+
+Lane counters and spacing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane counters are 16 bits wide and the RTL has no parameter for a shorter counter. At ci size
+``lanes`` therefore checks the counts only. At full size (``+lane_saturation``) it drives both counts
+to their limit: 65,544 stray bytes on lane 1 in runs of three with one idle between them (3.5 ms),
+then 65,538 runs of four on lane 2 with twelve idles after each, one loss each (42 ms). Both counts
+must then read FFFFh and the next volume must be shown.
+
+A start is accepted at most once per MIN_SPACING (16 ms at full size, 16 us at ci size) and a refused
+start is followed by the next one within one volume time V (0.78 ms or 25.6 us). Over a span S of
+traffic the number of accepted starts A must therefore lie between floor(S / (MIN_SPACING + V)) and
+floor(S / MIN_SPACING) + 1. A is taken as the sum of the good and the discarded volumes, because
+every accepted start ends as one of them once the last volume, a good one, has ended. The load
+answer bound is the one of ``load_hold``.
+
+Small link FIFO
+~~~~~~~~~~~~~~~
+
+In the ci configuration a packet of 32 bytes takes 40 clk_link cycles at the full rate of the lanes
+and carries 16 samples, so the link fills the FIFO at 0.2 entries a cycle. The ring writer's highest
+level in every ci scenario is 10 entries (FIFO_HIGH_WATER in ``frame_phase`` at four phases of a
+frame, and in ``spacing`` with the link never idle). The longest wait stated for the ring writer is a
+burst in flight, a refresh and one urgent video line. At ci size a burst is 16 words (about 26
+cycles with its commands), a refresh about 9 cycles, and a video line three pane rows of 8 words
+(about 54 cycles), about 89 cycles in all, or 18 entries. With the burst that the writer waits for,
+that is 34 entries.
+
+The receiver sees a FIFO of 2^N entries full at 2^N - 4, so the FIFO overflows once the writer is
+held off long enough for the level to climb from its ordinary peak to 2^N - 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - LINK_FIFO_ADDR_BITS
+     - Full at
+     - Extra wait that overflows it
+     - Result
+   * - 3
+     - 4
+     - none
+     - below the ordinary peak, every burst overflows
+   * - 4
+     - 12
+     - 2 entries, 10 cycles
+     - an urgent line overflows it, a refresh alone does not
+   * - 5
+     - 28
+     - 18 entries, 90 cycles
+     - above the worst stated wait, never overflows
+
+LINK_FIFO_ADDR_BITS is therefore 4 (``LINK_FIFO_ADDR_BITS_CI`` in ``tb/run/run_tb.py``). At ci size
+the video fetcher is urgent only in the first 5.4 us after power-up, because three 8-word rows a line
+leave it far ahead, so an ordinary burst meets no urgent line (16 bursts at 16 phases of a frame
+all stayed at 10 entries). The scenario makes one with a video reset alone: the fetcher restarts
+with no row held, and its first rows go ahead of the link. The release is placed 0, 100, 200 ns and
+so on before a refresh seen on the SDRAM pins until a burst overflows. In the run on the integration
+tree the second try overflowed, with the FIFO at 13 entries and a refresh 61 ns from the urgent line,
+and the first, with the refresh 701 ns away, did not.
+
+At full size the 4,096 entries fill in about 94 us at the link's peak rate, while the SDRAM
+initialisation after an SDRAM reset takes over 200 us, so a burst started as the SDRAM fence drops
+overflows the FIFO. The panes show the background until the next volume, so that run checks the
+flag, the counts and the next volume only.
+
+Each check was seen to fail once on a bad input, as listed below. The RTL copies were made in the
+build folder and never committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Failing checks
+   * - release 1.1 RTL (010d3f8), ``lanes``
+     - every check of LANE_STATUS and LANE_COUNTS (both read 0)
+   * - release 1.1 RTL, ``spacing``
+     - the accepted starts within the spacing bounds (21 of 21 accepted in 0.4 ms), the refused
+       starts counted with FLAGS bit 9
+   * - release 1.1 RTL, every scenario
+     - the closing bus test check (BUS_TEST reads 0)
+   * - ``version`` with ``+release=0101``
+     - VERSION equals the release
+   * - RTL whose pixel domain takes the pattern as soon as it arrives, ``patterns``
+     - the old pattern kept to the end of the frame in which the new one was written
+   * - bench that sets each SDRAM fault on the neighbouring line (``line ^ 1``), ``bus_test``
+     - every fault's BUS_TEST value
+   * - full-size ``version`` with ``+sdram_fault=5,7,0`` (A7 stuck high)
+     - the closing bus test check (BUS_TEST D00A_0000h)
+   * - planted bug ``m034`` (early full of the link FIFO removed), ``fifo_overflow``
+     - a burst overflowed the FIFO: eight bursts fill it to 16 entries and lose words there, and every
+       volume is still counted good
+
 Running
 -------
 
@@ -556,8 +783,8 @@ Running
    * - ``make tb-models``
      - the five model self-tests, each in Verilator (``-Wall``, fatal) and in Icarus
    * - ``make test-tb``
-     - every ci case through ``render``, the ci scenarios in Verilator, and ``x_check`` and one
-       ``render`` in Icarus
+     - every ci case through ``render``, the ci scenarios in Verilator (``fifo_overflow`` on a second
+       bench with a 16-entry link FIFO), and ``x_check`` and one ``render`` in Icarus
    * - ``make full-bench``
      - the full-size bench in Verilator, with ``-j $(JOBS)``, rebuilt only when a source changes
    * - ``make test-tb-full``
@@ -567,7 +794,8 @@ Running
    * - ``make full-scenarios``
      - ``live_rate`` (one volume a pass and 25 a second), ``resets`` in its nine parts, ``rate``,
        ``link_loss``, ``latency``, ``latency_phase`` at phases 0 to 7 of 8, ``lost_transfers``,
-       ``load_hold`` and the four gray-map scenarios, at full size, outside CI, longest first
+       ``load_hold``, the four gray-map scenarios and the six diagnostics scenarios, at full size,
+       outside CI, longest first
 
 ``tb/run/run_tb.py`` builds each bench once, runs the jobs two at a time with a wall-clock time-out,
 and counts the ``PASS`` and ``FAIL`` lines. A job fails when it does not build, exits non-zero,

@@ -216,9 +216,9 @@
     real    transfer_time = 0.0;
 `endif
 
-    // A TEST_PATTERN write placed in the first clk_ctrl cycle after a video reset ends: clk_pixel is held
-    // through the release and let go so that the fence drops one cycle before the write lands,
-    // measured and run again until it does.
+    // a TEST_PATTERN write placed in the first clk_ctrl cycle after a video reset ends. clk_pixel is held
+    // through the release and let go so that the fence drops one cycle before the write lands, measured
+    // and run again until it does.
     task automatic pattern_access_at_release(input int pattern, output int distance, output int timing_before);
         real duration, latency, start, let_go;
         start = $realtime;
@@ -326,8 +326,8 @@
 
     // SDRAM bus test
 
-    // expected BUS_TEST for a fault of the SDRAM model. A pin that carries a row and a column line is named
-    // by its row line, and of two shorted address lines the one whose word is written later is named.
+    // expected BUS_TEST for a fault of the SDRAM model. a pin that carries a row and a column line is
+    // named by its row line, and of two shorted address lines the one whose word is written later.
     function automatic bit [31:0] bus_test_expected(input int kind, input int line, input int line2);
         case (kind)
             1, 2, 3: return 32'hE000_0000 | (32'h1 << line);
@@ -438,8 +438,8 @@
         wait_panes(0, 24, ok, frame);
         check(ok, $sformatf("panes back after the SDRAM reset (frame %0d)", frame));
 
-        // one fault at a time, each with its own SDRAM reset; the model's protocol errors while a fault
-        // is in place belong to the fault, not to the controller
+        // one fault at a time, each behind its own SDRAM reset. The model's protocol errors while a fault
+        // is in place belong to the faulty board, not to the controller, so they are excused.
         errors_before = sdram.errors;
         fenced_nonzero = 0;
         if (faults == "all" || faults == "dq") begin
@@ -450,7 +450,7 @@
             for (int line = 0; line < 16; line += 3) begin
                 bus_test_fault(6, line, (line + 1) % 16, fenced_nonzero);
             end
-            bus_test_fault(6, 0, 15, fenced_nonzero);
+            bus_test_fault(6, 0, 8, fenced_nonzero);
         end
         if (faults == "all" || faults == "address") begin
             for (int kind = 4; kind <= 5; kind++)
@@ -736,9 +736,9 @@
 
     // link FIFO overflow
 
-    // A burst with a video reset released inside it. The fetcher starts again with no row held, so its
+    // a burst with a video reset released inside it. The fetcher starts again with no row held, so its
     // first rows go ahead of the link, and the release is placed a given time before a refresh seen on
-    // the SDRAM pins. The frames are watched from the second after the restart.
+    // the SDRAM pins. The frames are watched from the second one after the restart.
     real    refresh_seen = 0.0;
     real    refresh_period = 0.0;
 
