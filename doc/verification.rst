@@ -762,7 +762,8 @@ build folder and never committed.
    * - ``version`` with ``+release=0101``
      - VERSION equals the release
    * - RTL whose pixel domain takes the pattern as soon as it arrives, ``patterns``
-     - the old pattern kept to the end of the frame in which the new one was written
+     - the old pattern kept to the end of the frame in which the new one was written (all five
+       changes), frame 1 after the video reset without the pattern
    * - bench that sets each SDRAM fault on the neighbouring line (``line ^ 1``), ``bus_test``
      - every fault's BUS_TEST value
    * - full-size ``version`` with ``+sdram_fault=5,7,0`` (A7 stuck high)

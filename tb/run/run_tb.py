@@ -395,28 +395,32 @@ def main():
         if args.only:
             keep = args.only.split(",")
             jobs = [j for j in jobs if j[1] in keep or j[1].split("/")[0] in keep]
-        binaries = {}
-        sims = ["verilator"] if args.build_only else sorted({j[0] for j in jobs})
-        for sim in sims:
+        def bench_for(sim):
             directory = os.path.join(build_root, f"{sim}_{config}")
             log = os.path.join(directory, "build.log")
             if args.bench and sim == "verilator":
                 bench = os.path.abspath(args.bench)
-                binaries[sim] = [bench] if os.access(bench, os.X_OK) else None
-                if binaries[sim] is None:
-                    os.makedirs(directory, exist_ok=True)
-                    with open(log, "w") as out:
-                        out.write(f"bench {bench} is missing\n")
-            elif not os.path.exists(top_file):
+                if os.access(bench, os.X_OK):
+                    return [bench]
+                os.makedirs(directory, exist_ok=True)
+                with open(log, "w") as out:
+                    out.write(f"bench {bench} is missing\n")
+                return None
+            if not os.path.exists(top_file):
                 os.makedirs(directory, exist_ok=True)
                 with open(log, "w") as out:
                     out.write("rtl/top/slab_top.sv is missing\n")
-                binaries[sim] = None
-            else:
-                # the design's own lint is a separate target, so its style warnings do not stop the bench
-                extra = [f"SLAB_LINK_FIFO_ADDR_BITS={LINK_FIFO_ADDR_BITS_CI}"] if sim == "verilator-fifo" else []
-                binaries[sim] = build(sim, "tb_top", sources, directory, defines + extra, log, strict=False,
-                                      jobs=args.jobs, quick=args.quick_build)
+                return None
+            # the design's own lint is a separate target, so its style warnings do not stop the bench
+            extra = [f"SLAB_LINK_FIFO_ADDR_BITS={LINK_FIFO_ADDR_BITS_CI}"] if sim == "verilator-fifo" else []
+            return build(sim, "tb_top", sources, directory, defines + extra, log, strict=False, jobs=args.jobs,
+                         quick=args.quick_build)
+
+        # the benches are built side by side, because the small-FIFO bench would otherwise add a whole
+        # Verilator build to the suite's wall time
+        sims = ["verilator"] if args.build_only else sorted({j[0] for j in jobs})
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(sims))) as pool:
+            binaries = dict(zip(sims, pool.map(bench_for, sims)))
         if args.build_only:
             if binaries["verilator"] is None:
                 print(f"FAIL bench build, log: {os.path.join(build_root, f'verilator_{config}', 'build.log')}")
