@@ -105,9 +105,9 @@ FULL_SCENARIOS = [
 ] + [
     ("latency", "latency", "spheres-a", "spheres-b", []),
     ("map_table_wait", "map_table_wait", "map-a", "", []),
-    ("lanes", "lanes", "spheres-a", "", ["+lane_saturation"]),
-    ("bus_test", "bus_test", "spheres-a", "", []),
-    ("fifo_overflow", "fifo_overflow", "spheres-a", "", []),
+    ("lanes", "lanes", "spheres-a", "", ["+lane_saturation", "+limit_us=1200000"]),
+    ("bus_test", "bus_test", "spheres-a", "", ["+limit_us=800000"]),
+    ("fifo_overflow", "fifo_overflow", "spheres-a", "", ["+limit_us=800000"]),
     ("version", "version", "", "", []),
 ]
 
