@@ -42,9 +42,10 @@ module link_tx #(
     bit [7:0] stray_value [0:3];
     longint   stray_sent [0:3];
 
-    // packets of the loaded stream, lane by lane, start bytes left out: byte n of packet p of a lane
-    // is at p * packet_lane_bytes + n
-    bit [7:0] packet_bytes [0:3][$];
+    // packets of the loaded stream, lane after lane, start bytes left out: byte n of packet p of a lane
+    // is at lane_first[lane] + p * packet_lane_bytes + n
+    bit [7:0] packet_bytes [$];
+    int lane_first [0:4];
     int packet_lane_bytes = 0;
     int packet_count = 0;
 
@@ -148,26 +149,30 @@ module link_tx #(
     // lane_bytes is L / 4, the bytes of a packet on one lane after its start byte
     task automatic split_packets(input int lane_bytes, output int packets);
         int left;
+        bit [31:0] word;
         bit [7:0] value;
         packet_lane_bytes = lane_bytes;
+        packet_bytes.delete();
         packets = -1;
         for (int lane = 0; lane < 4; lane++) begin
-            packet_bytes[lane].delete();
+            lane_first[lane] = packet_bytes.size();
             left = 0;
             foreach (stream[n]) begin
-                value = stream[n][8*lane +: 8];
+                word = stream[n];
+                value = word[8*lane +: 8];
                 if (left > 0) begin
-                    packet_bytes[lane].push_back(value);
+                    packet_bytes.push_back(value);
                     left--;
                 end else if (value == 8'h47) begin
                     left = lane_bytes;
                 end
             end
             // a packet cut short by the end of the file is dropped
-            while (packet_bytes[lane].size() % lane_bytes != 0) void'(packet_bytes[lane].pop_back());
-            if (lane == 0) packets = packet_bytes[0].size() / lane_bytes;
-            else if (packet_bytes[lane].size() != packets * lane_bytes) packets = -1;
+            while ((packet_bytes.size() - lane_first[lane]) % lane_bytes != 0) void'(packet_bytes.pop_back());
+            if (lane == 0) packets = packet_bytes.size() / lane_bytes;
+            else if (packet_bytes.size() - lane_first[lane] != packets * lane_bytes) packets = -1;
         end
+        lane_first[4] = packet_bytes.size();
         packet_count = packets;
     endtask
 
@@ -177,7 +182,8 @@ module link_tx #(
         for (int lane = 0; lane < 4; lane++) word[8*lane +: 8] = 8'h47;
         pending.push_back(word);
         for (int n = 0; n < packet_lane_bytes; n++) begin
-            for (int lane = 0; lane < 4; lane++) word[8*lane +: 8] = packet_bytes[lane][index * packet_lane_bytes + n];
+            for (int lane = 0; lane < 4; lane++)
+                word[8*lane +: 8] = packet_bytes[lane_first[lane] + index * packet_lane_bytes + n];
             // byte 4 of the packet is the first sample, on lane 0, so the CRC no longer matches
             if (bad_crc && n == 1) word[7:0] = ~word[7:0];
             pending.push_back(word);

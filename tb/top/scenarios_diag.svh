@@ -354,22 +354,24 @@
     endfunction
 
     function automatic string fault_name(input int kind, input int line, input int line2);
-        string names [1:7];
-        string lines;
-        names[1] = "stuck low";
-        names[2] = "stuck high";
-        names[3] = "open";
-        names[4] = "stuck low";
-        names[5] = "stuck high";
-        names[6] = "shorted";
-        names[7] = "shorted";
-        if (kind <= 3 || kind == 6) lines = (kind == 6) ? $sformatf("DQ%0d and DQ%0d", line, line2) : $sformatf("DQ%0d", line);
-        else lines = (kind == 7) ? $sformatf("%s and %s", address_name(line), address_name(line2)) : address_name(line);
-        return $sformatf("%s %s", lines, names[kind]);
+        string lines, what;
+        if (kind == 6) lines = $sformatf("DQ%0d and DQ%0d", line, line2);
+        else if (kind <= 3) lines = $sformatf("DQ%0d", line);
+        else if (kind == 7) lines = $sformatf("%s and %s", address_name(line), address_name(line2));
+        else lines = address_name(line);
+        case (kind)
+            1, 4: what = "stuck low";
+            2, 5: what = "stuck high";
+            3: what = "open";
+            default: what = "shorted";
+        endcase
+        return $sformatf("%s %s", lines, what);
     endfunction
 
     function automatic string address_name(input int line);
-        return line == 13 ? "BA0" : line == 14 ? "BA1" : $sformatf("A%0d", line);
+        if (line == 13) return "BA0";
+        if (line == 14) return "BA1";
+        return $sformatf("A%0d", line);
     endfunction
 
     task automatic wait_bus_test(output bit done);
@@ -384,6 +386,9 @@
     task automatic check_bus_test(input int kind, input int line, input int line2);
         bit [31:0] expected, result, status, flags;
         bit done;
+        string name;
+        name = "good board";
+        if (kind != 0) name = fault_name(kind, line, line2);
         wait_bus_test(done);
         read_value(BUS_TEST, result);
         read_value(STATUS, status);
@@ -391,7 +396,7 @@
         expected = bus_test_expected(kind, line, line2);
         check(done && result == expected && status[19] == (kind != 0) && flags[10] == (kind != 0),
               $sformatf("bus test, %s: BUS_TEST %08h (%08h expected), STATUS bits 19:18 %b, FLAGS bit 10 %b",
-                        kind == 0 ? "good board" : fault_name(kind, line, line2), result, expected, status[19:18], flags[10]));
+                        name, result, expected, status[19:18], flags[10]));
     endtask
 
     // one SDRAM reset with a fault of the model in place from the reset on
@@ -517,9 +522,11 @@
         return 1'b1;
     endfunction
 
-    // lane counts as expected, each {stray, losses}
-    function automatic bit lanes_counted(input bit [31:0] expected [0:3]);
-        for (int l = 0; l < 4; l++) if (lane_counts_value[l] != expected[l]) return 1'b0;
+    // expected lane counts, each {stray, losses}
+    bit [31:0] lane_counts_expected [0:3];
+
+    function automatic bit lanes_counted();
+        for (int l = 0; l < 4; l++) if (lane_counts_value[l] != lane_counts_expected[l]) return 1'b0;
         return 1'b1;
     endfunction
 
@@ -552,7 +559,6 @@
     task automatic scenario_lanes();
         bit ok;
         bit saturate;
-        bit [31:0] expected [0:3];
         bit [31:0] value, frames_before, refused_before, good_before;
         bit [3:0] reset_seen;
         int stray_lane, lost_lane, dead_lane;
@@ -563,16 +569,16 @@
         render_case(case_dir, ok);
         if (!ok) return;
         read_lanes();
-        for (int l = 0; l < 4; l++) expected[l] = 32'h0;
-        check(lanes_aligned(4'hF) && lanes_counted(expected), $sformatf("every lane aligned, nothing counted (%s)", lanes_text()));
+        for (int l = 0; l < 4; l++) lane_counts_expected[l] = 32'h0;
+        check(lanes_aligned(4'hF) && lanes_counted(), $sformatf("every lane aligned, nothing counted (%s)", lanes_text()));
         start_monitor(4'b0001);
 
         // stray bytes one at a time, each between idles
         transmitter.send_stray(stray_lane, 5, 8'h5A, 1, 1);
         transmitter.wait_stray_done();
         read_lanes();
-        expected[stray_lane] = {16'd5, 16'd0};
-        check(lanes_aligned(4'hF) && lanes_counted(expected),
+        lane_counts_expected[stray_lane] = {16'd5, 16'd0};
+        check(lanes_aligned(4'hF) && lanes_counted(),
               $sformatf("five stray bytes counted on lane %0d, alignment kept (%s)", stray_lane, lanes_text()));
         volume_received("stray bytes");
 
@@ -583,8 +589,8 @@
             #1000;
         end
         wait_lanes(4'hF, ok);
-        expected[lost_lane] = {16'(2 * LOSE_BYTES), 16'd2};
-        check(ok && lanes_counted(expected),
+        lane_counts_expected[lost_lane] = {16'(2 * LOSE_BYTES), 16'd2};
+        check(ok && lanes_counted(),
               $sformatf("two alignment losses on lane %0d, stray bytes counted while aligned (%s)", lost_lane, lanes_text()));
         volume_received("alignment lost and regained");
 
@@ -603,8 +609,8 @@
         check(reset_seen == 4'b0001, $sformatf("only the link domain in reset (%b)", reset_seen));
         #50000;
         read_lanes();
-        for (int l = 0; l < 4; l++) expected[l] = 32'h0;
-        check(lanes_aligned(4'b0111) && lanes_counted(expected),
+        for (int l = 0; l < 4; l++) lane_counts_expected[l] = 32'h0;
+        check(lanes_aligned(4'b0111) && lanes_counted(),
               $sformatf("counts cleared by the link reset, lane %0d never aligned (%s)", dead_lane, lanes_text()));
         read_value(STATUS, value);
         check(value[1] == 1'b0, "STATUS shows the link not aligned");
@@ -617,7 +623,7 @@
         read_value(STARTS_REFUSED, value);
         check(value == refused_before, "refused starts kept through the link reset");
         read_lanes();
-        check(lanes_aligned(4'b0111) && lanes_counted(expected), $sformatf("lane %0d still not aligned (%s)", dead_lane, lanes_text()));
+        check(lanes_aligned(4'b0111) && lanes_counted(), $sformatf("lane %0d still not aligned (%s)", dead_lane, lanes_text()));
         transmitter.lane_force[dead_lane] = 1'b0;
         wait_lanes(4'hF, ok);
         check(ok, $sformatf("lane %0d aligned once it shows idles (%s)", dead_lane, lanes_text()));

@@ -924,13 +924,14 @@ module tb_top;
     endtask
 
 `include "scenarios_map.svh"
-`include "scenarios_diag.svh"
 
     // Each scenario runs from an initial block of its own, started once the bench is up. Verilator
     // compiles every initial block, with the tasks it calls inlined, to one C++ function, and one
     // block for all the scenarios made a function that gcc took over ten minutes to compile.
     bit scenario_go = 1'b0;
     bit scenario_done = 1'b0;
+
+`include "scenarios_diag.svh"
 
     function automatic bit scenario_known(input string name);
         case (name)
