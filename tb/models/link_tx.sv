@@ -197,7 +197,11 @@ module link_tx #(
 
     task automatic queue_volume(input int kind);
         int beams;
-        beams = (kind == VOLUME_EMPTY) ? 1 : packet_count;
+        case (kind)
+            VOLUME_GOOD, VOLUME_BAD_CRC: beams = packet_count;
+            VOLUME_EMPTY: beams = 1;
+            default: beams = 0;
+        endcase
         for (int b = 0; b < beams; b++)
             queue_packet(b, kind == VOLUME_BAD_CRC && b == packet_count / 2);
         playing = 1'b1;

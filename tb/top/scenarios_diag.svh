@@ -1,6 +1,6 @@
     localparam bit [15:0] VERSION = 16'h0084, TEST_PATTERN = 16'h0088, BUS_TEST = 16'h0090;
     localparam bit [15:0] LANE_STATUS = 16'h00C0, LANE_COUNTS = 16'h00C4, STARTS_REFUSED = 16'h00D4;
-    localparam bit [15:0] LOAD_FAILURES = 16'h0068, UNDERRUNS = 16'h0070;
+    localparam bit [15:0] UNDERRUNS = 16'h0070;
     localparam bit [31:0] ALL_FLAGS = 32'h0000_07FF;
 
     // packet of L = 16 ceil((8 + SAMPLES) / 16) bytes, L / 4 on each lane after its start byte
