@@ -7,12 +7,10 @@
     localparam int PACKET_LANE_BYTES = 4 * ((8 + SAMPLES + 15) / 16);
     localparam real BYTE_TIME = 40.0;
 
-    // MIN_SPACING of link_rx, 10 ns clk_link cycles
+    localparam real MIN_SPACING_NS = LINK_MIN_SPACING * 10.0;
 `ifdef SLAB_FULL
-    localparam real MIN_SPACING_NS = 1_600_000 * 10.0;
     localparam real SPACING_WINDOW = 1.0e9;
 `else
-    localparam real MIN_SPACING_NS = 1_600 * 10.0;
     localparam real SPACING_WINDOW = 2.0e6;
 `endif
 
