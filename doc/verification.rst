@@ -680,11 +680,14 @@ entries. The wall times below are those of single Verilator runs at ci size.
 Expected values
 ~~~~~~~~~~~~~~~
 
-The bench computes every expected pattern pixel from the formulas of :doc:`video` and reads no model
-output for the patterns. A whole frame is compared pixel by pixel against all three patterns at once,
-and against the background outside the panes for pattern 0, whose panes the capture compares with
-the model. Every pixel outside the active raster must be 0. A frame counts as showing a pattern only
-when it has no miss at all.
+The expected pattern frames are the model's (``slabgen pattern``, :doc:`model`), given to the bench
+with ``+patterns=DIR``, and a run without them fails. The ci frames are committed in
+``tests/cases/ci/patterns/`` (written by ``slabgen pattern --config ci --pattern N``, as their first
+line says), and at full size ``tb/run/run_tb.py`` writes them with the built model into
+``$(BUILD)/tb/patterns/full``. Every whole frame is compared pixel by pixel with all three patterns
+at once, and with the background outside the panes for pattern 0, whose panes the capture compares
+with the model's. Every pixel outside the active raster must be 0. A frame counts as showing a
+pattern only when it has no miss at all.
 
 The SDRAM faults are set through ``fault_kind``, ``fault_line`` and ``fault_line2`` of the SDRAM
 model while the domain is held in reset, so that the initialisation, the calibration and the bus

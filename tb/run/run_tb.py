@@ -135,6 +135,23 @@ def release_plusargs(scenario):
     return [f"+release={m.group(1).replace('_', '')}"] if m else []
 
 
+# the model's frame of each test pattern: committed for ci, written by the built model at full size
+def pattern_plusargs(scenario, config, build_root):
+    if scenario != "patterns":
+        return []
+    if config == "ci":
+        return ["+patterns=" + os.path.join(ROOT, "tests", "cases", "ci", "patterns")]
+    slabgen = os.path.join(os.path.dirname(build_root), "model", "slabgen")
+    directory = os.path.join(build_root, "patterns", config)
+    os.makedirs(directory, exist_ok=True)
+    for n in (1, 2, 3):
+        out = os.path.join(directory, f"pattern{n}.hex")
+        if not os.access(slabgen, os.X_OK) or subprocess.run(
+                [slabgen, "pattern", "--config", config, "--pattern", str(n), "--out", out]).returncode != 0:
+            return []
+    return ["+patterns=" + directory]
+
+
 def rtl_files():
     files = []
     for area in RTL_DIRS:
@@ -366,7 +383,8 @@ def main():
                     plusargs.append(f"+case={os.path.join(case_root, first)}")
                 if second:
                     plusargs.append(f"+second={os.path.join(case_root, second)}")
-                jobs.append(("verilator", scenario, plusargs + release_plusargs(scenario)))
+                jobs.append(("verilator", scenario, plusargs + release_plusargs(scenario)
+                             + pattern_plusargs(scenario, config, build_root)))
             for scenario, first, second in SMALL_FIFO_SCENARIOS:
                 plusargs = [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
                 jobs.append(("verilator-fifo", scenario, plusargs))
@@ -389,7 +407,8 @@ def main():
                     plusargs.append(f"+case={os.path.join(case_root, first)}")
                 if second:
                     plusargs.append(f"+second={os.path.join(case_root, second)}")
-                jobs.append(("verilator", job, plusargs + extra + release_plusargs(scenario)))
+                jobs.append(("verilator", job, plusargs + extra + release_plusargs(scenario)
+                             + pattern_plusargs(scenario, config, build_root)))
         elif not cases and not args.build_only:
             results.append(broken(f"cases/{config}", "no cases", ""))
         if args.only:

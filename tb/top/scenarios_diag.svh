@@ -51,18 +51,39 @@
         wait_sdram_ready();
     endtask
 
-    // test patterns, every active pixel against its formula
+    // test patterns, every active pixel against the model's frame of each pattern
+
+    localparam int RASTER_PIXELS = H_ACTIVE * V_ACTIVE;
+
+    bit [23:0] pattern_frame [0:3 * RASTER_PIXELS - 1];
+
+    task automatic load_patterns(input string directory, output bit ok);
+        int fd, count;
+        string text;
+        bit [23:0] value;
+        ok = 1'b1;
+        for (int k = 1; k <= 3; k++) begin
+            count = 0;
+            fd = $fopen($sformatf("%s/pattern%0d.hex", directory, k), "r");
+            if (fd != 0) begin
+                while (!$feof(fd)) begin
+                    text = "";
+                    void'($fgets(text, fd));
+                    if (text.len() < 6 || text.substr(0, 1) == "//") continue;
+                    if ($sscanf(text, "%h", value) == 1 && count < RASTER_PIXELS)
+                        pattern_frame[(k - 1) * RASTER_PIXELS + count] = value;
+                    count++;
+                end
+                $fclose(fd);
+            end
+            check(count == RASTER_PIXELS, $sformatf("model frame of pattern %0d read from %s (%0d of %0d pixels)", k,
+                                                     directory, count, RASTER_PIXELS));
+            if (count != RASTER_PIXELS) ok = 1'b0;
+        end
+    endtask
 
     function automatic bit [23:0] pattern_pixel(input int pattern, input int x, input int y);
-        int bar;
-        case (pattern)
-            1: begin
-                bar = 8 * x / H_ACTIVE;
-                return {bar[1] ? 8'h00 : 8'hFF, bar[2] ? 8'h00 : 8'hFF, bar[0] ? 8'h00 : 8'hFF};
-            end
-            2: return {3{8'(256 * x / H_ACTIVE)}};
-            default: return 24'h80_0000 >> (24 * y / V_ACTIVE);
-        endcase
+        return pattern_frame[(pattern - 1) * RASTER_PIXELS + y * H_ACTIVE + x];
     endfunction
 
     function automatic bit in_pane(input int x, input int y);
@@ -259,6 +280,10 @@
         bit [31:0] value, underruns_before;
         int frame, distance, timing_before, first;
         bit [7:0] gray;
+        string directory;
+        if (!$value$plusargs("patterns=%s", directory)) directory = "";
+        load_patterns(directory, ok);
+        if (!ok) return;
         render_case(case_dir, ok);
         if (!ok) return;
         if (second_dir == "") begin
