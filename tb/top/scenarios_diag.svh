@@ -426,6 +426,11 @@
     task automatic bus_test_fault(input int kind, input int line, input int line2, inout int fenced_nonzero);
         bit [31:0] value;
         write_reg(SOFT_RESET, 32'h2);
+`ifndef SLAB_FULL
+        // the ci model keeps words beyond its 32 rows in a table of 256, which the stuck-high row lines
+        // would fill over the list, so the table is emptied while the domain is in reset
+        sdram.beyond_used = 0;
+`endif
         sdram.fault_kind = kind;
         sdram.fault_line = line;
         sdram.fault_line2 = line2;
@@ -674,6 +679,37 @@
 
     // volumes back to back at the full rate of the lanes
 
+    // link_active at the arbiter, and the longest wait of the frame-buffer writer and the loader for a
+    // grant, in clk_sdram cycles
+    bit     spacing_watch = 1'b0;
+    int     active_cycles = 0, active_longest = 0, active_rises = 0;
+    real    active_rise = 0.0, active_gap_shortest = 1.0e12;
+    int     render_wait [2:3];
+    int     render_wait_longest [2:3];
+
+`ifndef SLAB_NETLIST
+    always @(posedge dut.clk_sdram) begin
+        if (spacing_watch) begin
+            if (dut.sdram.link_active) begin
+                if (active_cycles == 0) begin
+                    if (active_rises > 0 && $realtime - active_rise < active_gap_shortest)
+                        active_gap_shortest = $realtime - active_rise;
+                    active_rise = $realtime;
+                    active_rises++;
+                end
+                active_cycles++;
+                if (active_cycles > active_longest) active_longest = active_cycles;
+            end else begin
+                active_cycles = 0;
+            end
+            for (int port = 2; port <= 3; port++) begin
+                render_wait[port] = (dut.sdram.port_req[port] && !dut.sdram.port_grant[port]) ? render_wait[port] + 1 : 0;
+                if (render_wait[port] > render_wait_longest[port]) render_wait_longest[port] = render_wait[port];
+            end
+        end
+    end
+`endif
+
     int spacing_starts = 0;
     int spacing_volume_lines [0:2];
 
@@ -697,6 +733,13 @@
         transmitter.wait_done();
         span = $realtime - start;
     endtask
+
+    // the writer's last burst after a volume's link time, a burst in flight with a refresh, the link
+    // FIFO's stated peak at full size, and the most that the FIFO can delay a start entry
+    localparam int ACTIVE_TAIL_CYCLES = 2 * SDRAM_BURST + 40;
+    localparam int BURST_CYCLES = SDRAM_BURST + 20;
+    localparam int FIFO_PEAK = 640;
+    localparam real FIFO_DELAY = 20.0e3;
 
     task automatic scenario_spacing();
         bit ok;
@@ -723,9 +766,15 @@
         write_reg(FLAGS, ALL_FLAGS);
         start_monitor(4'b0001);
         load_watch = 1'b1;
+        for (int port = 2; port <= 3; port++) begin
+            render_wait[port] = 0;
+            render_wait_longest[port] = 0;
+        end
+        spacing_watch = 1'b1;
         spacing_traffic(window, span);
         read_value(PANES_READY, ready_after);
         capture.wait_frames(4);
+        spacing_watch = 1'b0;
         load_watch = 1'b0;
         monitor_enable = 1'b0;
 
@@ -746,6 +795,10 @@
         $display("tb_top: spacing, %0.1f planes a second per pane, link FIFO high water %0d entries", rate, high_water);
         $display("tb_top: spacing, longest load wait %0d clk_sdram cycles, %0d besides writer requests",
                  load_wait_longest, load_wait_net_longest);
+        $display("tb_top: spacing, link_active high %0d times, at most %0.1f us, rises at least %0.1f us apart",
+                 active_rises, active_longest / 100.0, active_gap_shortest / 1000.0);
+        $display("tb_top: spacing, longest wait for a grant %0.1f us (frame-buffer writer), %0.1f us (loader)",
+                 render_wait_longest[2] / 100.0, render_wait_longest[3] / 100.0);
         check(refused_after - refused + accepted == spacing_starts,
               $sformatf("every start refused or ended as a good or discarded volume (%0d + %0d of %0d)",
                         refused_after - refused, accepted, spacing_starts));
@@ -756,6 +809,22 @@
         check(rate >= PLANE_RATE_MIN, $sformatf("plane rate %0.1f per second per pane, at least %0.1f", rate, PLANE_RATE_MIN));
         check(underruns_after == underruns && !flags[4], $sformatf("no underrun (%0d)", underruns_after - underruns));
         check(overflows_after == overflows && !flags[3], "no link FIFO overflow");
+        // link_active lasts one volume and the writer's last burst, and the render ports wait for it and
+        // one more burst. At ci size MIN_SPACING is below a volume, so a render port can wait over two
+        // volumes there, and the waits and the spacing of the rises are full-size bounds only.
+        check(active_longest <= int'(volume_time / 10.0) + ACTIVE_TAIL_CYCLES,
+              $sformatf("link_active high for at most one volume (%0.1f us, volume %0.1f us)", active_longest / 100.0,
+                        volume_time / 1000.0));
+`ifdef SLAB_FULL
+        check(render_wait_longest[2] <= int'(volume_time / 10.0) + ACTIVE_TAIL_CYCLES + BURST_CYCLES &&
+              render_wait_longest[3] <= int'(volume_time / 10.0) + ACTIVE_TAIL_CYCLES + BURST_CYCLES,
+              $sformatf("frame-buffer writer and loader granted within a volume and a burst (%0.1f and %0.1f us)",
+                        render_wait_longest[2] / 100.0, render_wait_longest[3] / 100.0));
+        check(active_gap_shortest >= MIN_SPACING_NS - FIFO_DELAY,
+              $sformatf("link_active rises at least MIN_SPACING apart, less the FIFO's delay (%0.1f us)",
+                        active_gap_shortest / 1000.0));
+        check(high_water <= FIFO_PEAK, $sformatf("link FIFO high water %0d entries, at most %0d", high_water, FIFO_PEAK));
+`endif
         check(load_late == 0 && load_open_cycles <= LOAD_ANSWER_CYCLES,
               $sformatf("every load answered within %0d clk_sdram cycles and %0d a writer request (%0d late)",
                         LOAD_ANSWER_CYCLES, WRITER_SERVE_CYCLES, load_late));
