@@ -607,7 +607,9 @@ Bring-up diagnostics, volume spacing and link FIFO overflow
 The scenarios of the third release are in ``tb/top/scenarios_diag.svh``. Each runs in CI at ci
 size (``make test-tb``) and in ``make full-scenarios`` at full size. ``fifo_overflow`` runs at ci
 size on a second bench, built with ``-DSLAB_LINK_FIFO_ADDR_BITS=4``, whose link FIFO holds 16
-entries. The wall times below are those of single Verilator runs at ci size.
+entries. The wall times below are those of single Verilator runs at ci size on the integration tree,
+three runs side by side. Together they add about 2 min 40 s of runs to ``make test-tb`` (about 40 s of
+wall time at four runs side by side), and the small-FIFO bench is built beside the ordinary one.
 
 .. list-table::
    :header-rows: 1
@@ -634,7 +636,7 @@ entries. The wall times below are those of single Verilator runs at ci size.
        and 3 the gray ramp again. No underrun is counted
      -
      - ``spheres-a``, ``spheres-b``
-     - 21 s
+     - 23 s
    * - ``bus_test``
      - the bus test of a good board, then an SDRAM reset alone in mid-burst with a live selection in
        the first cycle after it: the test runs again and passes, and the panes come back. Then 93
@@ -644,7 +646,7 @@ entries. The wall times below are those of single Verilator runs at ci size.
        back
      - 17
      - ``spheres-a``
-     - 37 s
+     - 40 s
    * - ``lanes``
      - every lane aligned and nothing counted after power-up. Five stray bytes on lane 1, each
        between idles: counted, alignment kept, next volume received and shown. Two runs of four
@@ -655,17 +657,20 @@ entries. The wall times below are those of single Verilator runs at ci size.
        shows the case's panes throughout
      -
      - ``spheres-a``
-     - 15 s
+     - 16 s
    * - ``spacing``
      - volumes back to back at the full rate of the lanes for 1 s at full size and 2 ms at ci size,
        in the repeating order good, empty, good, bad CRC, good, empty, empty, bad CRC, ending with a
        good volume: every start refused or ended good or discarded, the accepted starts within the
        spacing bounds below, the refused starts counted at 00D4h with FLAGS bit 9, at least 30 planes
-       a second per pane (3,000 at ci size), no underrun, no overflow, every load answered within its
-       bound, every frame showing the case's panes
+       a second per pane (3,000 at ci size), no underrun, no overflow, link_active high for at most
+       one volume, every load answered within its bound, every frame showing the case's panes. At full
+       size also the stated bounds of the link chapter: link_active rising at most once per
+       MIN_SPACING, the frame-buffer writer and the loader granted within one volume and a burst, and
+       the link FIFO at most 640 entries
      - 18
      - ``spheres-a``
-     - 32 s
+     - 30 s
    * - ``fifo_overflow``
      - ci size, 16-entry FIFO: a first volume shown, then bursts with a video reset released inside
        them until one overflows the FIFO. FLAGS bits 3 and 2, one count at 0058h and one discarded
@@ -713,6 +718,19 @@ BA0, and BA0 and BA1). The expected BUS_TEST follows the naming rule of :doc:`sd
      - D000_0000h with the code of the line whose word is written later (BA0, BA1, then the row
        lines in order)
 
+On the integration tree every fault gives the value of the table except BA0 shorted with A12, which
+gives E000_FFFFh where the SDRAM chapter gives D00F_0000h. A column command carries A12 low, so with
+the short BA0 reads low in every READ and WRITE to a row whose A12 is high. The pattern addresses lie
+in such a row (bank 3, row 1555h), so their column commands go to bank 2, which is idle, and every DQ
+line reads wrong. The same holds for BA0 or BA1 shorted with A9, A11 or A12, the row lines that no
+column command carries. The check stays in and fails until the test or the SDRAM chapter changes.
+
+At ci size the SDRAM model keeps the words of rows beyond its 32 in a table of 256 words. The address
+faults that move every word into new rows (A5 to A12 stuck high) fill it over the list, after which
+the model drops writes and A7, A8, A9 and A11 stuck high gave wrong results. The bench therefore
+empties that table while the domain is held in reset before each fault. The full-size model keeps
+every row and needs no such step.
+
 The SDRAM model counts protocol errors while a fault is in place (a stuck A10 turns the initial
 ``PALL`` into a single-bank precharge, for example). These belong to the faulty board, not to the
 controller, so the bench subtracts the errors counted from the first fault to the last and prints
@@ -730,6 +748,14 @@ The lane counters are 16 bits wide and the RTL has no parameter for a shorter co
 to their limit: 65,544 stray bytes on lane 1 in runs of three with one idle between them (3.5 ms),
 then 65,538 runs of four on lane 2 with twelve idles after each, one loss each (42 ms). Both counts
 must then read FFFFh and the next volume must be shown.
+
+The waits are measured at the arbiter: how long link_active stays high (one volume's link time and
+the ring writer's last burst, at most the volume time and two bursts), how far apart it rises, and the
+longest time that the frame-buffer writer and the loader ask for a burst without a grant. At ci size
+MIN_SPACING (16 us) is below a volume's link time (25.6 us), so link_active can rise again as soon as
+it falls, and the render ports waited up to 36.4 us (frame-buffer writer) and 51.8 us (loader) on the
+integration tree. Those two bounds are therefore checked at full size only, as the link chapter
+states them. The load answer bound of the ring controller holds at both sizes.
 
 A start is accepted at most once per MIN_SPACING (16 ms at full size, 16 us at ci size) and a refused
 start is followed by the next one within one volume time V (0.78 ms or 25.6 us). Over a span S of
@@ -779,9 +805,9 @@ the video fetcher is urgent only in the first 5.4 us after power-up, because thr
 leave it far ahead, so an ordinary burst meets no urgent line (16 bursts at 16 phases of a frame
 all stayed at 10 entries). The scenario makes one with a video reset alone: the fetcher restarts
 with no row held, and its first rows go ahead of the link. The release is placed 0, 100, 200 ns and
-so on before a refresh seen on the SDRAM pins until a burst overflows. In the run on the integration
-tree the second try overflowed, with the FIFO at 13 entries and a refresh 61 ns from the urgent line,
-and the first, with the refresh 701 ns away, did not.
+so on before a refresh seen on the SDRAM pins until a burst overflows. On the integration tree the second
+try overflowed, with the FIFO at 13 entries and a refresh 61 ns from the urgent line, and the first,
+with the refresh 701 ns away, did not.
 
 At full size the 4,096 entries fill in about 94 us at the link's peak rate, while the SDRAM
 initialisation after an SDRAM reset takes over 200 us, so a burst started as the SDRAM fence drops
