@@ -298,7 +298,7 @@ and mode changes, and budgets.
        DQ pattern's complement at another address before reading the pattern.
      - scenario ``bus_test`` (93 faults of the SDRAM model one at a time,
        each flagged and named), the bus test checked at the close of every
-       scenario and so at the fast, slow and late board corners; open, because
+       scenario and so at the fast, slow and late board corners. Open, because
        BA0 shorted with A12 is named as all 16 DQ lines (:doc:`verification`)
    * - 26
      - Volumes sent back to back at the lanes' full rate keep link_active high

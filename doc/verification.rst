@@ -608,8 +608,8 @@ The scenarios of the third release are in ``tb/top/scenarios_diag.svh``. Each ru
 size (``make test-tb``) and in ``make full-scenarios`` at full size. ``fifo_overflow`` runs at ci
 size on a second bench, built with ``-DSLAB_LINK_FIFO_ADDR_BITS=4``, whose link FIFO holds 16
 entries. The wall times below are those of single Verilator runs at ci size on the integration tree,
-three runs side by side. Together they add about 2 min 40 s of runs to ``make test-tb`` (about 40 s of
-wall time at four runs side by side), and the small-FIFO bench is built beside the ordinary one.
+three runs side by side. Together they add about 2 min of runs to ``make test-tb``, and the
+small-FIFO bench is built beside the ordinary one, so the suite gains no build time.
 
 .. list-table::
    :header-rows: 1
@@ -755,14 +755,13 @@ longest time that the frame-buffer writer and the loader ask for a burst without
 MIN_SPACING (16 us) is below a volume's link time (25.6 us), so link_active can rise again as soon as
 it falls, and the render ports waited up to 36.4 us (frame-buffer writer) and 51.8 us (loader) on the
 integration tree. Those two bounds are therefore checked at full size only, as the link chapter
-states them. The load answer bound of the ring controller holds at both sizes.
+states them. The load answer bound of the ring controller, that of ``load_hold``, is checked at both sizes.
 
 A start is accepted at most once per MIN_SPACING (16 ms at full size, 16 us at ci size) and a refused
 start is followed by the next one within one volume time V (0.78 ms or 25.6 us). Over a span S of
 traffic the number of accepted starts A must therefore lie between floor(S / (MIN_SPACING + V)) and
 floor(S / MIN_SPACING) + 1. A is taken as the sum of the good and the discarded volumes, because
-every accepted start ends as one of them once the last volume, a good one, has ended. The load
-answer bound is the one of ``load_hold``.
+every accepted start ends as one of them once the last volume, a good one, has ended.
 
 Small link FIFO
 ~~~~~~~~~~~~~~~
