@@ -107,8 +107,15 @@ Mapping map_sample(const Config& cfg, int32_t x, int32_t y, int32_t z, int64_t r
     int64_t x18 = floor_shift(x, 3);
     int64_t y18 = floor_shift(y, 3);
     int64_t centre = int64_t(cfg.beams - 1) * 128;
-    m.u_fx = floor_shift(x18 * q, 14) + centre;
-    m.v_fx = floor_shift(y18 * q, 14) + centre;
+    // product bit 13 is the 1/512 bit of u and v
+    int64_t u_product = x18 * q, v_product = y18 * q;
+    int u_bit = int((u_product >> 13) & 1), v_bit = int((v_product >> 13) & 1);
+    bool round = cfg.coordinates == Config::Coordinates::round;
+    m.fine = cfg.coordinates == Config::Coordinates::fine;
+    m.u_fx = floor_shift(u_product, 14) + centre + (round ? u_bit : 0);
+    m.v_fx = floor_shift(v_product, 14) + centre + (round ? v_bit : 0);
+    m.u_half = m.fine ? u_bit : 0;
+    m.v_half = m.fine ? v_bit : 0;
     int64_t r_fx = r2 >= 0 ? isqrt_digit(uint64_t(r2) >> 4) : 0;
     m.w_fx = r_fx - int64_t(cfg.r0);
 
@@ -121,7 +128,13 @@ Mapping map_sample(const Config& cfg, int32_t x, int32_t y, int32_t z, int64_t r
 
 int32_t trilinear(const Volume& vol, const Mapping& m) {
     int u0 = int(m.u_fx >> 8), v0 = int(m.v_fx >> 8), w0 = int(m.w_fx >> 8);
+    // the v and u weights take the 1/512 bit as their ninth bit
+    const int shift = m.fine ? 9 : 8;
     int64_t fu = m.u_fx & 255, fv = m.v_fx & 255, fw = m.w_fx & 255;
+    if (m.fine) {
+        fu = 2 * fu + m.u_half;
+        fv = 2 * fv + m.v_half;
+    }
 
     int64_t along_w[2][2];
     for (int a = 0; a < 2; a++)
@@ -133,9 +146,9 @@ int32_t trilinear(const Volume& vol, const Mapping& m) {
 
     int64_t along_v[2];
     for (int a = 0; a < 2; a++)
-        along_v[a] = along_w[a][0] + floor_shift((along_w[a][1] - along_w[a][0]) * fv, 8);
+        along_v[a] = along_w[a][0] + floor_shift((along_w[a][1] - along_w[a][0]) * fv, shift);
 
-    return int32_t(along_v[0] + floor_shift((along_v[1] - along_v[0]) * fu, 8));
+    return int32_t(along_v[0] + floor_shift((along_v[1] - along_v[0]) * fu, shift));
 }
 
 BankSlot bank_slot(const Config& cfg, int u, int v, int w) {
@@ -263,16 +276,36 @@ RayResult render_ray(const Config& cfg, const Plane& plane, int plane_index, con
         case MODE_MAX:
         case MODE_MIN:
             out = (peak + 128) >> 8;
+            result.precise = peak / 256.0;
             break;
         case MODE_MEAN:
             out = count ? ((((sum * kRecip[count]) >> 16) + 8) >> 4) : 0;
+            result.precise = count ? ((sum * kRecip[count]) >> 16) / 16.0 : 0.0;
             break;
         case MODE_COMPOSITE:
             out = (colour + 128) >> 8;
+            result.precise = colour / 256.0;
             break;
     }
     result.pixel = uint8_t(std::min<int64_t>(255, out));
     result.nodata = count == 0;
+
+    // with fraction bits the engine truncates and the writer rounds once, after the map
+    const int fraction = cfg.result_fraction;
+    int64_t scaled = 0;
+    switch (plane.mode) {
+        case MODE_MAX:
+        case MODE_MIN:
+            scaled = peak >> (8 - fraction);
+            break;
+        case MODE_MEAN:
+            scaled = count ? ((sum * kRecip[count]) >> 16) >> (4 - fraction) : 0;
+            break;
+        case MODE_COMPOSITE:
+            scaled = colour >> (8 - fraction);
+            break;
+    }
+    result.result = fraction ? int(std::min<int64_t>(255 << fraction, scaled)) : result.pixel;
     return result;
 }
 
@@ -282,10 +315,15 @@ PlaneImage render_plane(const Config& cfg, const Plane& plane, int plane_index, 
     PlaneImage image;
     image.value.resize(rays.size());
     image.nodata.resize(rays.size());
+    image.exact.resize(rays.size());
+    image.result.resize(rays.size());
+    image.fraction = cfg.result_fraction;
     for (size_t n = 0; n < rays.size(); n++) {
         RayResult result = render_ray(cfg, plane, plane_index, vol, table, rays[n], nullptr);
         image.value[n] = result.pixel;
         image.nodata[n] = result.nodata;
+        image.exact[n] = result.precise;
+        image.result[n] = uint16_t(result.result);
     }
     return image;
 }
@@ -309,10 +347,26 @@ uint8_t output_pixel(const Plane& plane, int plane_index, const GrayMaps& maps, 
     return plane.map_enable ? maps[map_address(plane_index, plane.map_bank, value)] : value;
 }
 
+// map[v] + f (map[v + 1] - map[v]) with one rounding, v + 1 clamped at 255
+uint8_t output_pixel_fraction(const Plane& plane, int plane_index, const GrayMaps& maps, int result, int fraction,
+                              bool nodata) {
+    if (nodata) return 0;
+    const int half = fraction ? 1 << (fraction - 1) : 0;
+    if (!plane.map_enable) return uint8_t((result + half) >> fraction);
+    int index = result >> fraction;
+    int weight = result & ((1 << fraction) - 1);
+    int below = maps[map_address(plane_index, plane.map_bank, index)];
+    int above = maps[map_address(plane_index, plane.map_bank, std::min(255, index + 1))];
+    return uint8_t(((below << fraction) + weight * (above - below) + half) >> fraction);
+}
+
 std::vector<uint8_t> apply_map(const Plane& plane, int plane_index, const GrayMaps& maps, const PlaneImage& image) {
     std::vector<uint8_t> pixels(image.value.size());
     for (size_t n = 0; n < pixels.size(); n++)
-        pixels[n] = output_pixel(plane, plane_index, maps, image.value[n], image.nodata[n]);
+        pixels[n] = image.result.empty()
+                        ? output_pixel(plane, plane_index, maps, image.value[n], image.nodata[n])
+                        : output_pixel_fraction(plane, plane_index, maps, image.result[n], image.fraction,
+                                                image.nodata[n]);
     return pixels;
 }
 

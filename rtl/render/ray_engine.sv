@@ -1,7 +1,8 @@
 module ray_engine #(
   parameter int BEAMS     = 24,
   parameter int SAMPLES   = 112,
-  parameter int STEPS_MAX = 24
+  parameter int STEPS_MAX = 24,
+  parameter bit MAP_PORT  = 1'b1
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -138,7 +139,8 @@ module ray_engine #(
 
   // coordinates and bank addresses
   logic [2:0] odd_coord;
-  logic [7:0] fu_coord, fv_coord, fw_coord;
+  logic [8:0] fu_coord, fv_coord;
+  logic [7:0] fw_coord;
   logic       valid_coord;
 
   engine_coord #(.BEAMS(BEAMS), .SAMPLES(SAMPLES)) coord (
@@ -161,9 +163,10 @@ module ray_engine #(
 
   // fractions wait for the bank read
   logic [2:0] odd_data;
-  logic [7:0] fu_data, fv_data, fw_data;
+  logic [8:0] fu_data, fv_data;
+  logic [7:0] fw_data;
 
-  engine_delay #(.WIDTH(27), .DEPTH(MEMORY_LAT)) fraction_delay (
+  engine_delay #(.WIDTH(29), .DEPTH(MEMORY_LAT)) fraction_delay (
     .clk (clk), .rst (1'b0),
     .d   ({odd_coord, fu_coord, fv_coord, fw_coord}),
     .q   ({odd_data, fu_data, fv_data, fw_data})
@@ -196,7 +199,7 @@ module ray_engine #(
     .q   ({first_sample, last_sample, live_sample})
   );
 
-  engine_composite #(.STEPS_MAX(STEPS_MAX)) composite (
+  engine_composite #(.STEPS_MAX(STEPS_MAX), .MAP_PORT(MAP_PORT)) composite (
     .clk        (clk),
     .rst        (rst),
     .mode       (mode),
