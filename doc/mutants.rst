@@ -800,12 +800,11 @@ receiver.
 
 The top-level scenario ``fifo_overflow`` kills ``m034`` as well. On its bench with a 16-entry link
 FIFO, the fault-free copy overflows on the second of its placed bursts, counts one overflow and
-discards the volume. With ``m034`` in the integration tree of the third release, all eight bursts
+discards the volume. With ``m034`` in a copy of the integration tree of 06ea785, all eight bursts
 fill the FIFO to 16 entries and lose words there, none is counted as an overflow, and every volume
-is counted good, so ``a burst overflowed the link FIFO of 16 entries`` fails (31.5 s). The line was
-changed by hand in a copy of that tree, because the row still holds the line with the fixed
-threshold 4092, which ``LINK_FIFO_ADDR_BITS`` has replaced, and ``tools/mutants.py`` sets such a
-row to ``gone``. The scenario is not in ``mutants-tb-top``, whose job list names the ordinary bench
+is counted good, so ``a burst overflowed the link FIFO of 16 entries`` fails (25.4 s). The line was
+changed by hand in the copy, because the row still holds the line with the fixed threshold 4092,
+which ``LINK_FIFO_ADDR_BITS`` has replaced, and ``tools/mutants.py`` sets such a row to ``gone``. The scenario is not in ``mutants-tb-top``, whose job list names the ordinary bench
 only.
 
 The tool's own failure paths were run once each on scratch tables. A row whose recorded text no

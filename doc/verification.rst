@@ -838,6 +838,10 @@ build folder and never committed.
      - every fault's BUS_TEST value
    * - full-size ``version`` with ``+sdram_fault=5,7,0`` (A7 stuck high)
      - the closing bus test check (BUS_TEST D00A_0000h)
+   * - bench that reads BUS_TEST after the release instead of during the fence, ``bus_test``
+     - BUS_TEST reads 0 while the SDRAM domain is fenced (55 reads not, DQ faults only)
+   * - ``spacing`` with the link_active bound 2,000 cycles short
+     - link_active high for at most one volume (25.6 us)
    * - planted bug ``m034`` (early full of the link FIFO removed), ``fifo_overflow``
      - a burst overflowed the FIFO: eight bursts fill it to 16 entries and lose words there, and every
        volume is still counted good
