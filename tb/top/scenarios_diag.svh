@@ -474,6 +474,7 @@
         // one fault at a time, each behind its own SDRAM reset. The model's protocol errors while a fault
         // is in place belong to the faulty board, not to the controller, so they are excused.
         errors_before = sdram.errors;
+        $display("tb_top: %0d SDRAM model errors before the faults", errors_before);
         fenced_nonzero = 0;
         if (faults == "all" || faults == "dq") begin
             for (int kind = 1; kind <= 3; kind++)
@@ -507,6 +508,7 @@
         wait_released(1, "sdram");
         check_bus_test(0, 0, 0);
         wait_sdram_ready();
+        $display("tb_top: %0d SDRAM model errors after the test on the good board again", sdram.errors - errors_before);
         play_stream(1);
         wait_panes(0, 24, ok, frame);
         check(ok, $sformatf("panes back after the faults (frame %0d)", frame));
@@ -951,21 +953,26 @@
         check(ok, $sformatf("next volume shown (frame %0d)", frame));
     endtask
 
-    // a burst over the SDRAM initialisation after an SDRAM reset
+    // a burst over the SDRAM initialisation after an SDRAM reset. The render domain still holds the
+    // volume, so the panes come back without a new one, and the next volume is sent only once
+    // MIN_SPACING has passed since the lost volume's start, which still counts as an accepted start.
     task automatic fifo_overflow_init();
         bit ok;
         int frame;
-        bit [31:0] overflows, discarded, good, value;
+        real burst_start;
+        bit [31:0] overflows, discarded, good, refused, newest, value;
         render_case(case_dir, ok);
         if (!ok) return;
         read_value(FIFO_OVERFLOWS, overflows);
         read_value(VOLUMES_DISCARDED, discarded);
         read_value(VOLUMES_GOOD, good);
+        read_value(STARTS_REFUSED, refused);
         write_reg(FLAGS, ALL_FLAGS);
         write_reg(SOFT_RESET, 32'h2);
         #3000;
         write_reg(SOFT_RESET, 32'h0);
         wait_released(1, "sdram");
+        burst_start = $realtime;
         transmitter.play(1);
         transmitter.wait_done();
         wait_sdram_ready();
@@ -974,10 +981,21 @@
         expect_count(FIFO_OVERFLOWS, overflows, 1, "burst over the SDRAM initialisation");
         expect_count(VOLUMES_DISCARDED, discarded, 1, "burst over the SDRAM initialisation");
         expect_count(VOLUMES_GOOD, good, 0, "burst over the SDRAM initialisation");
+        read_value(NEWEST_RECORD, newest);
+        read_value(STATUS, value);
+        check(value[3] == 1'b0, "no record committed after the overflow");
+
+        if (burst_start + MIN_SPACING_NS > $realtime) #(burst_start + MIN_SPACING_NS - $realtime);
         play_stream(1);
         wait_panes(0, 24, ok, frame);
-        check(ok, $sformatf("next volume shown after the overflow (frame %0d)", frame));
+        check(ok, $sformatf("panes equal the model's after the next volume (frame %0d)", frame));
         expect_count(VOLUMES_GOOD, good, 1, "next volume");
+        expect_count(STARTS_REFUSED, refused, 0, "next volume");
+        read_value(STATUS, value);
+        check(value[3] == 1'b1, "next volume committed");
+        read_value(NEWEST_RECORD, newest);
+        read_value(LOADED_RECORD, value);
+        check(value == newest, $sformatf("next volume loaded as record %0d (newest %0d)", value, newest));
     endtask
 
     task automatic scenario_fifo_overflow();
