@@ -810,8 +810,12 @@ with the refresh 701 ns away, did not.
 
 At full size the 4,096 entries fill in about 94 us at the link's peak rate, while the SDRAM
 initialisation after an SDRAM reset takes over 200 us, so a burst started as the SDRAM fence drops
-overflows the FIFO. The panes show the background until the next volume, so that run checks the
-flag, the counts and the next volume only.
+overflows the FIFO. The render domain keeps the volume it holds and brings the panes back without a
+new one, so that run checks the flag and the counts, and then sends the next volume once MIN_SPACING
+has passed since the start of the lost one, which still counts as an accepted start. That volume
+must be counted good, committed and loaded, and no start refused. The first full-size run (06ea785)
+sent it at once, the link refused it, and only the volume count showed that the panes had come back
+from the render domain.
 
 Each check was seen to fail once on a bad input, as listed below. The RTL copies were made in the
 build folder and never committed.
