@@ -45,6 +45,17 @@ CI_SCENARIOS = [
     ("latency_phase", "spheres-a", "spheres-b"),
     ("lost_transfers", "spheres-a", ""),
     ("load_hold", "spheres-a", ""),
+    ("version", "", ""),
+    ("patterns", "spheres-a", "spheres-b"),
+    ("bus_test", "spheres-a", ""),
+    ("lanes", "spheres-a", ""),
+    ("spacing", "spheres-a", ""),
+]
+
+# ci scenarios on a second bench whose link FIFO has 2^LINK_FIFO_ADDR_BITS_CI entries
+LINK_FIFO_ADDR_BITS_CI = 4
+SMALL_FIFO_SCENARIOS = [
+    ("fifo_overflow", "spheres-a", ""),
 ]
 
 # ci scenarios run again with further plusargs: job name, scenario, case, plusargs
@@ -73,6 +84,8 @@ RESETS_PARTS = ["link", "sdram", "render", "video", "display_sdram", "display_vi
                 "edge_sdram"]
 # in order of simulated time, longest first, because the runs start in this order
 FULL_SCENARIOS = [
+    ("spacing", "spacing", "spheres-a", "", ["+limit_us=1600000"]),
+    ("patterns", "patterns", "spheres-a", "spheres-b", ["+limit_us=1200000"]),
     ("map_resets", "map_resets", "map-a", "spheres-a", ["+limit_us=1200000"]),
     ("map_refused", "map_refused", "map-change", "", ["+limit_us=800000"]),
     ("load_hold", "load_hold", "spheres-a", "", ["+limit_us=600000"]),
@@ -92,6 +105,10 @@ FULL_SCENARIOS = [
 ] + [
     ("latency", "latency", "spheres-a", "spheres-b", []),
     ("map_table_wait", "map_table_wait", "map-a", "", []),
+    ("lanes", "lanes", "spheres-a", "", ["+lane_saturation", "+limit_us=1200000"]),
+    ("bus_test", "bus_test", "spheres-a", "", ["+limit_us=800000"]),
+    ("fifo_overflow", "fifo_overflow", "spheres-a", "", ["+limit_us=800000"]),
+    ("version", "version", "", "", []),
 ]
 
 # derived in doc/overview.rst
@@ -108,6 +125,33 @@ PHASE = re.compile(r"^commit at phase (\d+)/(\d+), ([0-9.]+) us after the pass b
 LONGEST_PASS = re.compile(r"^live view, longest pass ([0-9.]+) us")
 
 
+# VERSION must read the release named in the package, which the bench is told as +release
+def release_plusargs(scenario):
+    if scenario != "version":
+        return []
+    path = os.path.join(ROOT, "rtl", "common", "release_pkg.sv")
+    text = open(path).read() if os.path.exists(path) else ""
+    m = re.search(r"\bRELEASE\s*=\s*16'h([0-9A-Fa-f_]+)\s*;", text)
+    return [f"+release={m.group(1).replace('_', '')}"] if m else []
+
+
+# the model's frame of each test pattern: committed for ci, written by the built model at full size
+def pattern_plusargs(scenario, config, build_root):
+    if scenario != "patterns":
+        return []
+    if config == "ci":
+        return ["+patterns=" + os.path.join(ROOT, "tests", "cases", "ci", "patterns")]
+    slabgen = os.path.join(os.path.dirname(build_root), "model", "slabgen")
+    directory = os.path.join(build_root, "patterns", config)
+    os.makedirs(directory, exist_ok=True)
+    for n in (1, 2, 3):
+        out = os.path.join(directory, f"pattern{n}.hex")
+        if not os.access(slabgen, os.X_OK) or subprocess.run(
+                [slabgen, "pattern", "--config", config, "--pattern", str(n), "--out", out]).returncode != 0:
+            return []
+    return ["+patterns=" + directory]
+
+
 def rtl_files():
     files = []
     for area in RTL_DIRS:
@@ -117,6 +161,7 @@ def rtl_files():
 
 def build(sim, top, sources, directory, defines, log, strict=True, jobs=2, quick=False):
     os.makedirs(directory, exist_ok=True)
+    sim = sim.split("-")[0]
     sources = [os.path.join(ROOT, s) if not os.path.isabs(s) else s for s in sources]
     flags = [f"-D{d}" for d in defines]
     flags += ["-I" + os.path.join(ROOT, d) for d in INCLUDE_DIRS]
@@ -338,7 +383,11 @@ def main():
                     plusargs.append(f"+case={os.path.join(case_root, first)}")
                 if second:
                     plusargs.append(f"+second={os.path.join(case_root, second)}")
-                jobs.append(("verilator", scenario, plusargs))
+                jobs.append(("verilator", scenario, plusargs + release_plusargs(scenario)
+                             + pattern_plusargs(scenario, config, build_root)))
+            for scenario, first, second in SMALL_FIFO_SCENARIOS:
+                plusargs = [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
+                jobs.append(("verilator-fifo", scenario, plusargs))
             for name, scenario, first, plusargs in SDRAM_CORNERS:
                 case = [f"+case={os.path.join(case_root, first)}"] if first else []
                 jobs.append(("verilator", name, [f"+scenario={scenario}"] + case + plusargs))
@@ -353,36 +402,44 @@ def main():
                              ["+scenario=render", f"+case={icarus_case}"]))
         if args.suite == "full-scenarios":
             for job, scenario, first, second, extra in FULL_SCENARIOS:
-                plusargs = [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
+                plusargs = [f"+scenario={scenario}"]
+                if first:
+                    plusargs.append(f"+case={os.path.join(case_root, first)}")
                 if second:
                     plusargs.append(f"+second={os.path.join(case_root, second)}")
-                jobs.append(("verilator", job, plusargs + extra))
+                jobs.append(("verilator", job, plusargs + extra + release_plusargs(scenario)
+                             + pattern_plusargs(scenario, config, build_root)))
         elif not cases and not args.build_only:
             results.append(broken(f"cases/{config}", "no cases", ""))
         if args.only:
             keep = args.only.split(",")
             jobs = [j for j in jobs if j[1] in keep or j[1].split("/")[0] in keep]
-        binaries = {}
-        sims = ["verilator"] if args.build_only else sorted({j[0] for j in jobs})
-        for sim in sims:
+        def bench_for(sim):
             directory = os.path.join(build_root, f"{sim}_{config}")
             log = os.path.join(directory, "build.log")
             if args.bench and sim == "verilator":
                 bench = os.path.abspath(args.bench)
-                binaries[sim] = [bench] if os.access(bench, os.X_OK) else None
-                if binaries[sim] is None:
-                    os.makedirs(directory, exist_ok=True)
-                    with open(log, "w") as out:
-                        out.write(f"bench {bench} is missing\n")
-            elif not os.path.exists(top_file):
+                if os.access(bench, os.X_OK):
+                    return [bench]
+                os.makedirs(directory, exist_ok=True)
+                with open(log, "w") as out:
+                    out.write(f"bench {bench} is missing\n")
+                return None
+            if not os.path.exists(top_file):
                 os.makedirs(directory, exist_ok=True)
                 with open(log, "w") as out:
                     out.write("rtl/top/slab_top.sv is missing\n")
-                binaries[sim] = None
-            else:
-                # the design's own lint is a separate target, so its style warnings do not stop the bench
-                binaries[sim] = build(sim, "tb_top", sources, directory, defines, log, strict=False, jobs=args.jobs,
-                                      quick=args.quick_build)
+                return None
+            # the design's own lint is a separate target, so its style warnings do not stop the bench
+            extra = [f"SLAB_LINK_FIFO_ADDR_BITS={LINK_FIFO_ADDR_BITS_CI}"] if sim == "verilator-fifo" else []
+            return build(sim, "tb_top", sources, directory, defines + extra, log, strict=False, jobs=args.jobs,
+                         quick=args.quick_build)
+
+        # the benches are built side by side, because the small-FIFO bench would otherwise add a whole
+        # Verilator build to the suite's wall time
+        sims = ["verilator"] if args.build_only else sorted({j[0] for j in jobs})
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(sims))) as pool:
+            binaries = dict(zip(sims, pool.map(bench_for, sims)))
         if args.build_only:
             if binaries["verilator"] is None:
                 print(f"FAIL bench build, log: {os.path.join(build_root, f'verilator_{config}', 'build.log')}")
@@ -391,7 +448,7 @@ def main():
             print("bench built: " + binaries["verilator"][0])
             sys.exit(0)
         for sim, job, plusargs in jobs:
-            name = f"{sim}/{job}"
+            name = f"{sim.split('-')[0]}/{job}"
             if binaries[sim] is None:
                 results.append(broken(name, "build", os.path.join(build_root, f"{sim}_{config}", "build.log")))
             else:
