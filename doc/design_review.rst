@@ -286,6 +286,20 @@ and mode changes, and budgets.
      - Severity
      - Fix
      - Covered by
+   * - 24
+     - A twin that rounds once still leaves the steep maps under the bar: the
+       model's 8-bit map index uses the whole one-level tolerance, and beam
+       coordinates floored to 1/256 beam add up to 0.8 level at wire edges.
+     - major
+     - The twin rounds once, reading the map as linear between entries. The
+       engines carry u and v to 1/512 beam as a ninth lerp weight bit, which
+       has the position error of rounding to 1/256 beam without the wider
+       centre adders that rounding took. The interpolated map read is not
+       built, because the size bar's gross reading cannot take it and the
+       gate passes without it.
+     - ``make model-gate-maps`` over every case, mode and map at both sizes
+       (``runs/model-gate.md``), every ci and full-size case pixel for pixel,
+       ``make size-bar`` under both readings (``runs/size-bar``)
    * - 25
      - An SDRAM bus test before calibration reads at capture cycle 6 and fails
        every line of a board that needs 7 or 8. A4 stuck high sets CAS
