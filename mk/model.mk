@@ -32,6 +32,9 @@ test-model: $(MODEL_SLABGEN)
 	rm -rf $(MODEL_BUILD)/regen; \
 	if $(MODEL_SLABGEN) cases --config ci --out $(MODEL_BUILD)/regen/ci \
 	    && $(MODEL_SLABGEN) engine --config ci --case $(MODEL_ENGINE_CASE) --plane $(MODEL_ENGINE_PLANE) --out $(MODEL_BUILD)/regen/ci/engine \
+	    && mkdir -p $(MODEL_BUILD)/regen/ci/patterns \
+	    && for n in 1 2 3; do $(MODEL_SLABGEN) pattern --config ci --pattern $$n \
+	           --out $(MODEL_BUILD)/regen/ci/patterns/pattern$$n.hex || exit 1; done \
 	    && diff -r $(MODEL_CASES) $(MODEL_BUILD)/regen/ci; \
 	then echo "ci cases match their generator"; pass=$$((pass + 1)); \
 	else echo "ci cases differ from their generator"; fail=$$((fail + 1)); fi; \

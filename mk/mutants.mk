@@ -107,7 +107,7 @@ mutants-proof:
 	    id=$${triple%%:*}; rest=$${triple#*:}; top=$${rest%:*}; expected=$${rest#*:}; \
 	    dir=$(MUTANTS_PROOF_DIR)/$$id; mkdir -p $$dir; \
 	    if [ $$id = control ]; then \
-	        sed -e "s/^module $$top /module $${top}_mutant /" -e 's/(prod_u) >>> 8)/(prod_u) >>> 7)/' \
+	        sed -e "s/^module $$top /module $${top}_mutant /" -e 's/(prod_u) >>> 9)/(prod_u) >>> 8)/' \
 	            rtl/render/$$top.sv > $$dir/mutant.sv; \
 	        sed "s/^module $${top}_mutant /module $$top /" $$dir/mutant.sv > $$dir/unrenamed.sv; \
 	        if cmp -s $$dir/unrenamed.sv rtl/render/$$top.sv; then \

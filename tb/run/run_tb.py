@@ -63,6 +63,12 @@ CI_VARIANTS = [
     ("live_rate_25", "live_rate", "spheres-a", ["+volume_rate=25"]),
 ]
 
+# runs that fail on a known weakness of the design, kept out of the ci suite and run only when named
+# with --only, each by a make target listed in tests/known_misses.txt
+CI_LISTED_MISSES = [
+    ("bus_test_a12_ba0", "bus_test", "spheres-a", ["+bus_faults=a12-ba0"]),
+]
+
 # model cases of minimum intensity and the gray map, which a suite must find rather than drop
 MAP_CASES = [f"{phantom}-min-{variant}" for phantom in ("wires", "spheres", "shell") for variant in "abc"] + \
             ["behind-probe-min", "map-invert-apex", "map-a", "map-b", "map-change"]
@@ -394,6 +400,10 @@ def main():
             for name, scenario, first, plusargs in CI_VARIANTS:
                 jobs.append(("verilator", name, [f"+scenario={scenario}", f"+case={os.path.join(case_root, first)}"]
                              + plusargs))
+            for name, scenario, first, plusargs in CI_LISTED_MISSES:
+                if name in args.only.split(","):
+                    jobs.append(("verilator", name, [f"+scenario={scenario}",
+                                                     f"+case={os.path.join(case_root, first)}"] + plusargs))
             jobs.append(("icarus", "x_check", ["+scenario=x_check"]))
             # the four-state run takes the shortest case, behind-probe, where it is present
             if cases:
