@@ -51,16 +51,23 @@ D00A_0000h), and the bench now empties the table before each fault.
 | version | 06ea785 | 13 passed, 0 failed | 0.24 ms | |
 | fifo_overflow | 06ea785 | 19 passed, 1 failed | 116.0 ms | |
 | bus_test | 06ea785 | 211 passed, 2 failed | 182.7 ms | |
+| lanes (with saturation) | 06ea785 | 39 passed, 0 failed | 399.3 ms | 4,838 s |
 | fifo_overflow | 2612658 | 24 passed, 0 failed | 116.0 ms | 1,138 s |
+| bus_test | 2612658 | 211 passed, 2 failed | 182.7 ms | 1,787 s |
 
 On 06ea785 `fifo_overflow` sent the next volume at once after the overflow. The link refused it,
 because the lost volume's start still counts as accepted, and the panes came back from the volume
 that the render domain held, so only `next volume: 0 counted at 004ch, 1 expected` failed. On
 2612658 the next volume waits for MIN_SPACING and is counted, committed and loaded.
 
-`bus_test` on 06ea785 failed the BA0 and A12 short as at ci size and counted 1,458 model errors, 1,452
-of them while faults were in place, so six fell outside the excused span and failed the closing
-check.
+`bus_test` failed the BA0 and A12 short as at ci size on both commits. It also counted 1,458 model
+errors, none before the faults, 1,452 while they were in place and six more between the removal of
+the last fault (BA0 shorted with BA1) and the passing test on the good board, so the closing check of
+the model's errors failed. At ci size the same sequence left no error outside the faults. The six
+errors are not printed (the model prints its first 40), and their cause is not found yet.
+
+`lanes` drove both counts of a lane to FFFFh at full size without a shortened counter and passed
+every check.
 
 Not run at full size before this record: `patterns` (about 35 frames, near an hour), `spacing` (1 s
 of traffic, several hours) and the `m034` kill.
