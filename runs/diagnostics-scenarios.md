@@ -23,6 +23,9 @@ ok    verilator/fifo_overflow                21 checks passed   0 failed     10.
 382 passed, 1 failed
 ```
 
+After the next merge (7adee71, with the new checks of the reset scenarios) the six scenarios gave the
+same results: `349 passed, 1 failed`, the one failure the BA0 and A12 short.
+
 The whole ci suite on the merge of 1431c32 (before the accuracy work) passed every job but
 `bus_test`, including the four SDRAM corners with the bus test checked at their close:
 61 jobs ok, `1278 passed, 5 failed` in 13 min 9 s at three runs side by side. Four of those five
