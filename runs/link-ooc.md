@@ -115,3 +115,19 @@ placer was used for the comparison. The full design was not placed and routed ag
 distance from the link pins to the FIFO's EBRs in the full floorplan is still unmeasured. The
 paths from `rd_en` into the EBR address, now one LUT deep, were never the worst path out of
 context. Hold was not reported separately.
+
+## Volume spacing and lane status
+
+`make ooc-link` on the link RTL of release 1.2 (volume spacing and per-lane status, commit
+1700210 of the link work, seeds 1 and 2 side by side) passed both clocks on both seeds:
+
+| Seed | clk_link (MHz) | clk_sdram (MHz) |
+|---|---|---|
+| 1 | 177.8 | 147.3 |
+| 2 | 169.2 | 141.3 |
+
+The wrapper grew from 1,276 to 1,730 LUT4 (251 CCU2C) and from 819 to 1,021 flip-flops, part of
+it in its wider counter select. The worst clk_link paths are the lane's deskew read index
+(seed 1) and the framer's byte index (seed 2), neither in the new logic, because the spacing
+timer reaches the volume rules through its sign bit only and the lane counts take registered
+events.
