@@ -34,4 +34,4 @@ registers of its snapshot crossing, which the bus test result widened (9.67 ns o
 one level). clk_ctrl keeps a third of margin on every seed but falls from 80.93 to 68.04 MHz on
 seed 1, on the read multiplexer of the wider counter windows.
 
-Not run: the floorplanned seeds, io-timing and the bitstream check of a full release run.
+ecppack packed all four seeds. Not run: the floorplanned seeds and io-timing.
