@@ -25,8 +25,10 @@ regeneration, the gate under every gray map at both sizes,
 every unit testbench (the write side of the link FIFO, cut out of the top
 level, included), the Murphi models (short configurations), the model
 self-tests of the testbench, the top-level testbench at the reduced ci size
-(every ci case, eighteen scenarios and four SDRAM board corners in Verilator, a
-four-state case and check in Icarus), a full-size synthesis with the pin,
+(every ci case, twenty-five scenarios, one of them on a bench with a 16-entry
+link FIFO, and four SDRAM board corners in Verilator, a four-state case and
+check in Icarus, and apart from them the one scenario fault that is a listed
+miss), a full-size synthesis with the pin,
 delay-cell and packing checks, the flow, I/O, size-bar and release tool self-tests, the
 clock constraint check, the equivalence proofs (the link FIFO's write side with
 and without m033 among them) and ten planted bugs. It closes
@@ -82,20 +84,40 @@ content, not on dates.
 
 ## Status
 
-Release 1.1 is the RTL of commit 3c24fef. It adds the minimum-intensity mode and
-the per-plane gray map to release 1.0 (bfbb4d2) and fixes the faults of release
-1.0 listed as rows 19 to 23 of `doc/design_review.rst`. Later commits change
-the testbench, the tools and the records, not the RTL, constraints, flow or
-model. Figures name the run record they come from, and each record names its
-commit. Unless a row says otherwise, the figure comes from the `make release` of
-125b44d, which has the RTL of 3c24fef and closed with 0 failed
-(`runs/release-1.1`).
+Release 1.1 (RTL of commit 3c24fef) is the last closed release. The main
+branch holds the RTL of release 1.2 as far as it is built: accuracy under the
+steep gray maps, a minimum spacing of volume starts at the link, the link FIFO
+overflow tested at the top level, and the bring-up diagnostics (VERSION, video
+test patterns, SDRAM bus test, per-lane link status), merged at 5fd316b and
+placed and routed once at 9bc858c (the same RTL). Release 1.2 is not closed:
+the committed seed misses clk_render, most full-size runs have not been run on
+it, and no `make release` has run. Its state, with the run behind each figure:
+
+| Release 1.2 item | Status | Figure and run |
+|---|---|---|
+| Model within one gray level of its twin on 99% of pixels, every map | met in the model and at ci size | 142 of 142 case and mode rows at ci and full size, lowest 99.22% (ci) and 99.56% (full), both wires-b max under the window map, against a twin that rounds once (`make model-gate-maps`, `runs/model-gate.md` of 268b64d); the plan's rounding of u and v is replaced by a ninth lerp weight bit and the interpolated map read is not built, both for the size bar (known issue 19) |
+| RTL equal to the model with the new datapath | met at ci size, 29 of 31 full-size cases run | every regenerated ci case (`make test`); 29 full-size cases, 319 checks, 0 failed, on the accuracy RTL of 6090ff9; wires-min-b and wires-min-c and a whole `make full-cases` not run (known issue 22) |
+| Size bar of the second release under both readings | met on the accuracy changes alone, not met on the merged RTL | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2; the merged RTL counts the diagnostics as well, +1,158 LUT4 and +1,207 flip-flops on the whole design (`runs/size-bar`, known issue 20) |
+| Volume spacing at the link | built, checked at ci size | at most one volume start in 16.0 ms at full size (1,600 cycles at ci size), refused starts flagged and counted; `spacing` scenario passes at ci size, not run at full size (`doc/link.rst`, known issues 14 and 22) |
+| Link FIFO overflow at the top level | met in simulation | `fifo_overflow` on a ci bench with a 16-entry FIFO and at full size over the SDRAM initialisation, 24 checks, 0 failed; it also kills the fault of m034 (`runs/diagnostics-scenarios.md`) |
+| VERSION, test patterns, SDRAM bus test, lane status | built; one bus test fault a listed miss | unit benches (`test-host` 1,031, `test-video` 7,709, `test-sdram` with 82 faults named, `test-link`) and the ci scenarios `version`, `patterns`, `bus_test`, `lanes`; A12 shorted with BA0 is named as 16 DQ lines (`test-tb-listed`, known issue 21) |
+| Every check seen to fail | met but one | 34 bad inputs on the ci bench and one full-size run, each with its failing line (`doc/verification.rst`); REPLAY_CONTROL after a live selection in the first cycle after an SDRAM reset cannot be reached (known issue 16) |
+| Floorplan comparison | improved, not rerun on the merged RTL | the ring controller's copy of the link fence is registered; the floorplanned seeds 1 and 2 then meet clk_sdram at 103.63 and 103.40 MHz (`runs/floorplan-fence`); `pnr-floorplan-seeds` stays a listed miss until all four seeds of the release RTL pass (known issue 10) |
+| Every clock on the committed seed and one of three others | missed | seed 2 meets every clock; seed 1 reaches clk_render 74.05 MHz, seed 4 68.63 MHz, seed 3 clk_sdram 96.69 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded on seed 1 (`runs/pnr-1.2-first`, known issue 1) |
+| Flip-flops under 70% of the device | met | 57,208 of 83,640 (68.4%) on seed 1 (`runs/pnr-1.2-first`) |
+| `make test` | met | `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,513 passed, 0 failed` on 5fd316b with the fixes of 78bc403, 21 min 19 s with six jobs on a loaded machine |
+| `make release` from a clean clone | not run | |
+
+The table below gives the closed figures of release 1.1. Figures name the run
+record they come from, and each record names its commit. Unless a row says
+otherwise, the figure comes from the `make release` of 125b44d, which has the
+RTL of 3c24fef and closed with 0 failed (`runs/release-1.1`).
 
 | Requirement | Status | Figure and run |
 |---|---|---|
 | RTL matches the model pixel for pixel, ci size | met | 31 ci cases, 18 scenarios and 4 SDRAM board corners in Verilator, one case and the four-state check in Icarus (`make test` inside the release run) |
 | RTL matches the model pixel for pixel, full size | met | all 31 full-size cases (three phantoms in the maximum, mean, composite and minimum modes at three angle sets, behind-probe and behind-probe-min, early-stop, four gray-map cases, six link defect cases) equal to the model, 341 checks (`make full-cases`) |
-| Model within one gray level of its floating-point twin on 99% of pixels | met under every map of the test set, at ci and full size (model of branch r12-acc) | 142 of 142 case and mode rows; lowest 99.22% at ci size and 99.56% at full size, both wires-b max under the window map, against a twin that rounds once at the pixel (`make model-gate-maps`, `runs/model-gate.md`, known issue 19) |
+| Model within one gray level of its floating-point twin on 99% of pixels | met without a map and with the identity and inverting maps; missed with the steep maps | lowest share 99.22% (ci wires-c, max), every full case at least 99.97%; with the window map 89.45% at ci size and 97.44% at full size, with the gamma-like map 98.05% at ci size (`runs/model-gate.md`, known issue 19) |
 | 30 planes a second with live input and cine replay together | met in simulation | live view 52.7 planes a second per pane at 57.5 volumes a second with a load before every pass, longest pass 19.01 ms against the 19.2 ms of `doc/overview.rst`; 53.2 at the real 25 volumes a second, longest pass 18.39 ms; 55.0 with a selection on every reply (`load_hold`); 55.6 in replay with live volumes recorded (`make full-scenarios`) |
 | Rotation on screen within four frames | met in simulation | worst 55.3 ms over eight commit phases of a pass with a link burst over the load (then 53.1 down to 39.8 ms), against 66.7 ms and the 58.5 ms of the arithmetic; 29.5, 46.2 and 29.5 ms in `latency`; a gray-map change on screen within 3.02 frames (`map_change`) (`make full-scenarios`) |
 | Link loss never blanks the display, relock without other resets | met in simulation | scenario `link_loss` at full size: the last good panes in every frame of the loss, only the link domain reset |
@@ -110,7 +132,7 @@ commit. Unless a row says otherwise, the figure comes from the `make release` of
 | Protocols model-checked (cine ring, pane buffers, cycle-level controller) | met | `make model`, 20 passed (`doc/cine_ring.rst`) |
 | Planted bugs caught | met | `make mutants-all` on 935ed32 killed 23 of 23 live rows, no listed miss, eight rows equivalent (m033 proved on the link FIFO's write side); 10 of 10 CI rows killed (`make mutants` inside the release run); the release run's own `mutants-all` on 125b44d, before the checks of 4cceef9, killed 21 and listed m020 and m033 (`doc/mutants.rst`, known issue 12) |
 | Minimum-intensity projection and per-plane gray map | met | mode 3 and the map in every compositor and the writer, equal to the model in 14 new ci and full-size cases and four map scenarios (`doc/engine.rst`, `doc/render.rst`) |
-| Second release under a tenth of the compositors, no added EBR or multiplier | met under both readings (RTL of branch r12-acc) | whole design +77 LUT4 and +177 flip-flops; gross additions without the read-during-write saving +209 LUT4 and +408 flip-flops; bars 211.2 and 463.2; no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`, known issue 20) |
+| Second release under a tenth of the compositors, no added EBR or multiplier | met | +43 LUT4 and -15 flip-flops against 211.2 and 463.2, no DP16KD or MULT18X18D added (`make size-bar`, `runs/size-bar`) |
 | Faults of release 1.0 fixed (lost transfers, loads held off, display after resets, planted bugs in render, SDRAM and top, the live-view pass) | met | `doc/design_review.rst` rows 19 to 23 with their tests |
 | CI within twenty minutes | met | 13 min 50 s with eight jobs, `bash .ci/run` from a clean clone of c9fc4cf, closing `jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,610 passed, 0 failed` (12 min 57 s on 2aec64f); 13 min 30 s with six jobs inside the release run of 125b44d (21 jobs then) (`runs/ci-time.md`) |
 | `make release` from a clean clone | met | `release: 14 passed, 0 failed, 1 listed misses` on 125b44d (RTL of 3c24fef) in 3 h 35 min on 15 cores; the listed miss is the floorplan comparison (known issue 10); every figure equal to the earlier runs of c94b853 and 3c24fef (`runs/release-1.1`) |
@@ -121,16 +143,24 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
 
 ## Known issues
 
-1. **Timing margin.** Every seed of the release RTL meets every clock, but the
-   worst seed keeps only 0.49 ns on clk_sdram and 0.88 ns on clk_render (seed
-   4, 105.10 and 80.29 MHz). The clk_render critical paths lie inside the
-   engines (on the committed seed the input of a compositor's mean multiplier,
-   6.92 of 10.88 ns routing). The static placer does not finish
-   its legalisation at 75% flip-flop fill (commit 129a48a), which rules out
-   registering more paths without taking registers out elsewhere. Out of
-   context, the render unit reaches 88.6 MHz on seed 1 against the 100 MHz that
-   a third of margin over 75 MHz asks for (86.1 MHz before the second-release
-   features, `doc/render.rst`).
+1. **Timing margin.** The release 1.2 RTL misses timing on three of four
+   seeds of its first run (`runs/pnr-1.2-first`): the committed seed reaches
+   clk_render 74.05 MHz (0.17 ns short) and seed 4 68.63 MHz, both on a
+   coordinate divider stage whose trial sign fans out through the next
+   stage's remainder flops, partly mapped onto their set and reset pins
+   (`engine_divider.sv`, over 11 ns of routing in 21 levels), and seed 3
+   reaches clk_sdram 96.69 MHz on the SDRAM reset into the hold registers of
+   its snapshot crossing, which the bus test result widened. Seed 2 meets
+   every clock. The merged design has 1,207 more flip-flops (68.4%) and 1,208
+   more LUT4 than release 1.1, and the same divider paths were not critical
+   there. Release 1.1 met every clock on all four seeds, with 0.49 ns on
+   clk_sdram and 0.88 ns on clk_render on its worst seed (seed 4, 105.10 and
+   80.29 MHz). The static placer does not finish its legalisation at 75%
+   flip-flop fill (commit 129a48a), which rules out registering more paths
+   without taking registers out elsewhere. Out of context, the render unit of
+   the accuracy RTL (6090ff9) reaches 92.9 MHz on seed 1 against the 100 MHz
+   that a third of margin over 75 MHz asks for (88.6 MHz in release 1.1,
+   `doc/render.rst`).
 2. **Hold is nextpnr's own check, with its limits.** nextpnr-ecp5 0.11.1 runs a
    min-delay analysis after routing and reports no violation on any seed
    (`doc/clocks.rst`, "Hold"). It takes zero delay for every sink of a global
@@ -172,13 +202,14 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
    pass bound of 19.2 ms is scaled by 100 like the scenario's other figures.
 10. **Floorplan.** The release is placed without a floorplan of the soft
     logic. The hard-block floorplan of `doc/floorplan.rst`, which the release
-    run places beside it, misses clk_sdram on seeds 1 and 2 of release 1.1
+    run places beside it, missed clk_sdram on seeds 1 and 2 of release 1.1
     (93.76 and 90.93 MHz, a path from the SDRAM side's copy of the link fence
-    through the ring controller), so the `pnr-floorplan-seeds` step fails and
-    is a listed miss of the release run (`tests/known_misses.txt`). Seeds 3 and
-    4 with the floorplan meet every clock. Registering that fence copy again
-    beside the ring controller, as the render fence is, would shorten the
-    route; it is not in release 1.1.
+    through the ring controller), so the `pnr-floorplan-seeds` step is a
+    listed miss of the release run (`tests/known_misses.txt`). The ring now
+    takes that fence through a register of its own, and the floorplanned
+    seeds 1 and 2 of release 1.1 with that change alone meet clk_sdram at
+    103.63 and 103.40 MHz (`runs/floorplan-fence`). The floorplanned seeds of
+    the merged release 1.2 RTL have not been run, so the step stays listed.
     Regions on soft logic stall the static placer.
 11. **Size against the estimate.** host_unit takes about 2,400 LUT4 against its
     1,200 estimate, because of the read-back multiplexers of the plane
@@ -201,10 +232,17 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     while the counters are reset too. Events counted between a domain's last
     snapshot and its reset are lost.
 14. **Loads and selections.** A load waits behind one selection at most, but
-    ring writer requests still rank first, so a link stream of empty volumes can
-    hold loads and selections off. The top-level `load_hold` scenario cannot
-    fail on release 1.0, because a 10 MHz port sends at most one selection
-    every 1.4 us; the unit bench of the ring shows the old starvation.
+    ring writer requests still rank first. Release 1.2 starts at most one
+    volume in 16.0 ms at the link, so a link stream of volumes or empty
+    volumes keeps link_active high for at most about 0.8 ms in every 16.0 ms
+    while the beamformer sends each volume without pauses (`doc/link.rst`). A
+    beamformer that spreads one volume over its 40 ms period would keep
+    link_active high for that long. At ci size MIN_SPACING (1,600 cycles) lies
+    below one volume's link time, so there only starts after an empty or
+    truncated volume are refused and the duty bound is shown at full size
+    only. The top-level `load_hold` scenario cannot fail on release 1.0,
+    because a 10 MHz port sends at most one selection every 1.4 us; the unit
+    bench of the ring shows the old starvation.
 15. **Display after resets.** After an SDRAM reset the panes come back with the
     volume the render domain still held, which can be a replayed record while
     the ring is already in live view. The first frame after a video reset has a
@@ -249,7 +287,7 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     unrounded result through a map read as linear between entries and rounds
     once, and u and v keep a ninth fraction bit (1/512 beam) for the v and u
     lerp weights. Rounding u and v to 1/256 beam, as first planned, passes too
-    but widens the centre adders to the full 22 bits (+120 LUT4 over eight
+    but widens the centre adders from 15 to 23 bits (+120 LUT4 over eight
     engines), which the gross reading of the size bar cannot take. A fraction
     of the result carried to an interpolated map read was measured and is not
     built, because the 8-bit result already passes. The margin is thin at ci
@@ -267,11 +305,43 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     an unchanged module between runs: the interpolator of every engine maps 6
     LUT4 larger with only its weight width changed. Engines 3 to 7 are built
     without the map read (`MAP_PORT`), which the flat synthesis already
-    removed. The size bar counts every row, so logic that other work adds to
-    `reg_file` or any other unit will count against both readings. The
+    removed. The size bar counts every row, so on the merged release 1.2 RTL
+    the diagnostics, the volume spacing and the wider crossings count as well:
+    +1,158 LUT4 and +1,207 flip-flops on the whole design, +1,295 and +1,438 in
+    the gross reading, which `make size-bar` fails. The bar is met only on the
+    accuracy changes alone (6090ff9), and the same engines map 32 LUT4 larger
+    in the merged synthesis (+96 against +64), which on its own would put the
+    gross reading over the bar. Leaving the release 1.2 functions' rows out of
+    the tool, as the fix-only rows are, is not built. The
     21-cycle bound on a table write's wait is tested in the unit bench after
     frame-buffer stalls, where it is reached, and in the ci `map_table_wait`
     scenario with the frame-buffer port held off. The writer reads the map
     for no-data pixels too. The first-release record's compositor size (289
     LUT4, 664 flip-flops) is not reproduced on bfbb4d2, which gives 264 and
     579, so the bar uses the smaller figures.
+21. **SDRAM bus test.** A short between a bank line and a column-time address
+    line (A12 with BA0, and likewise BA0 or BA1 with A9, A11 or A12) is named
+    as all 16 DQ lines, because a READ or WRITE command carries that address
+    line low and so moves the test's data patterns to a bank that is not open;
+    `test-tb-listed` runs the A12 and BA0 short as a listed miss. On a board
+    that needs capture cycle 7 or 8, a DQ fault (or a stuck A0 to A2 or A10)
+    also fails calibration, and the test, run at cycle 6, then names all 16
+    DQ lines. The SDRAM model's DQ faults act on its memory side of the pin
+    only. At full size the bus test scenario left six SDRAM model errors
+    after the last fault was removed, not traced. `make mutants-proof-ctrl`
+    no longer decides m019 within its limit, because the miter now carries the
+    test's state in both copies.
+22. **Full-size runs of release 1.2.** Not yet run on the merged RTL: `make
+    full-cases` (29 of 31 cases ran on the accuracy RTL), `make
+    full-scenarios` with the new `patterns` and `spacing` runs (spacing needs
+    one second of back-to-back traffic), `gate-smoke-full`, `coverage`
+    (`link_rx.sv` reached 94.5% before the spacing and lane logic), `xcheck`,
+    `make model`, `io-timing` and `mutants-all`. At full size MIN_SPACING is
+    16.0 ms, so every full-size case and scenario that sends two volumes back
+    to back (the link defect cases, `latency_phase`, `resets`, `map_resets`)
+    must space them by that much or it will lose the second volume; the link
+    work found this by reading and it has not been run.
+23. **Link FIFO benches.** `make test-link-fifo` works at the default depth of
+    4,096 entries only, and the ci `fifo_overflow` overflow comes from an
+    urgent video line forced by a video reset released inside a burst,
+    because at ci size the video fetcher is never urgent after start-up.
