@@ -59,7 +59,8 @@ def ci_jobs():
             plusargs.append(f"+case={run_tb.case_path('ci', first)}")
         if second:
             plusargs.append(f"+second={run_tb.case_path('ci', second)}")
-        jobs.append((scenario, plusargs))
+        jobs.append((scenario, plusargs + run_tb.release_plusargs(scenario)
+                     + run_tb.pattern_plusargs(scenario, "ci", "")))
     for name, scenario, first, plusargs in run_tb.SDRAM_CORNERS:
         case = [f"+case={run_tb.case_path('ci', first)}"] if first else []
         jobs.append((name, [f"+scenario={scenario}"] + case + plusargs))
