@@ -43,7 +43,8 @@ mutants-sdram-ctrl:
 	  controller-fast-board $(call sdram_ctrl_corner,fast,$(SDRAM_FAST)) \
 	  controller-slow-board $(call sdram_ctrl_corner,slow,$(SDRAM_SLOW)) \
 	  controller-late-board $(call sdram_ctrl_corner,late,$(SDRAM_LATE)) \
-	  controller-beyond-board $(call sdram_ctrl_corner,beyond,$(SDRAM_BEYOND))
+	  controller-beyond-board $(call sdram_ctrl_corner,beyond,$(SDRAM_BEYOND)) \
+	  controller-faults $(call sdram_ctrl_faults,faults,63,rtl/sdram/sdram_ctrl.sv)
 
 # jobs of the ci bench suite that exercise one path, for rows that the whole suite would judge slowly
 MUTANTS_MIN_CASES := wires-min-a wires-min-b wires-min-c spheres-min-a spheres-min-b spheres-min-c \
@@ -85,7 +86,9 @@ mutants_equiv = read_slang $(MUTANTS_EQUIV_RTL) $(1) --top $(2) --top $(2)_mutan
                 equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 5; equiv_induct -seq 5; \
                 equiv_status -assert
 
-# m004 must prove equivalent to the unmodified port, and m012 must not, which shows the miter can fail
+# m004 must prove equivalent to the unmodified port, and m012 must not, which shows the miter can fail;
+# the same holds for m037 and m024 on the loader, whose miter runs at 4 beams and 4 samples because
+# abc pdr does not decide it at the ci size within 15 minutes
 .PHONY: mutants-proof
 mutants-proof:
 	rm -rf $(MUTANTS_PROOF_DIR)
@@ -103,11 +106,23 @@ mutants-proof:
 	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, sby exit $$code"; \
 	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
 	done; \
+	for pair in m037:0 m024:2; do \
+	    id=$${pair%:*}; expected=$${pair#*:}; dir=$(MUTANTS_PROOF_DIR)/$$id; mkdir -p $$dir; \
+	    python3 tools/mutants.py --table $(MUTANTS_TABLE) apply --id $$id --rename volume_loader_mutant \
+	        --out $$dir/volume_loader_mutant.sv || exit 1; \
+	    printf '%s\n' "[options]" "mode prove" "" "[engines]" "abc pdr" "" "[script]" \
+	        "read_slang -G BEAMS=4 -G SAMPLES=4 volume_loader.sv volume_loader_mutant.sv volume_loader_miter.sv --top volume_loader_miter" \
+	        "prep -top volume_loader_miter" "" "[files]" "$(CURDIR)/rtl/render/volume_loader.sv" \
+	        "$$dir/volume_loader_mutant.sv" "$(CURDIR)/tests/cases/mutants/volume_loader_miter.sv" > $$dir/miter.sby; \
+	    timeout 900 sby -f -d $$dir/proof $$dir/miter.sby > $$dir/sby.log 2>&1; code=$$?; \
+	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, sby exit $$code"; \
+	    else failed=$$((failed + 1)); echo "FAIL: $$id, sby exit $$code, expected $$expected"; fi; \
+	done; \
 	for triple in $(MUTANTS_EQUIV); do \
 	    id=$${triple%%:*}; rest=$${triple#*:}; top=$${rest%:*}; expected=$${rest#*:}; \
 	    dir=$(MUTANTS_PROOF_DIR)/$$id; mkdir -p $$dir; \
 	    if [ $$id = control ]; then \
-	        sed -e "s/^module $$top /module $${top}_mutant /" -e 's/(prod_u) >>> 8)/(prod_u) >>> 7)/' \
+	        sed -e "s/^module $$top /module $${top}_mutant /" -e 's/(prod_u) >>> 9)/(prod_u) >>> 8)/' \
 	            rtl/render/$$top.sv > $$dir/mutant.sv; \
 	        sed "s/^module $${top}_mutant /module $$top /" $$dir/mutant.sv > $$dir/unrenamed.sv; \
 	        if cmp -s $$dir/unrenamed.sv rtl/render/$$top.sv; then \
