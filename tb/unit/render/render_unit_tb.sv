@@ -570,6 +570,13 @@ module render_unit_tb;
     check(ld_taken == VOLUME_WORDS, "loader took exactly one volume of words");
     repeat (4) @(posedge clk);
     check_memories("volume load");
+
+    // The next volume's first words can reach the fifo before the render domain takes the
+    // response, so an idle loader must leave a waiting word alone.
+    ld_queue.push_back(16'h5AA5);
+    repeat (16) @(posedge clk);
+    check(ld_queue.size() == 1, "idle loader leaves a waiting word in the fifo");
+    ld_queue.delete();
   endtask
 
   task automatic wait_planes(input int count);
