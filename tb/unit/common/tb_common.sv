@@ -82,6 +82,7 @@ module tb_common;
   int read = 0;
   int read_checked = 0;
   int used_errors = 0;
+  int full_errors = 0;
   logic [17:0] expected [$];
   logic        pending_read = 0;
 
@@ -106,8 +107,10 @@ module tb_common;
       read++;
   end
 
-  always @(negedge clk_a)
+  always @(negedge clk_a) begin
     if (!rst_a && int'(fifo_wr_used) < written - read) used_errors++;
+    if (!rst_a && fifo_full != (fifo_wr_used == (ABITS + 1)'(1 << ABITS))) full_errors++;
+  end
   always @(negedge clk_b)
     if (!rst_b && int'(fifo_rd_used) > written - read) used_errors++;
 
@@ -196,6 +199,7 @@ module tb_common;
     repeat (8) @(posedge clk_b);
     check(read_checked == written, "all random words read in order");
     check(used_errors == 0, "used counts stay conservative");
+    check(full_errors == 0, $sformatf("wr_full differs from wr_used at depth in %0d cycles", full_errors));
 
     // reset of both sides in mid traffic
     fork
