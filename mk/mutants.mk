@@ -86,6 +86,16 @@ mutants_equiv = read_slang $(MUTANTS_EQUIV_RTL) $(1) --top $(2) --top $(2)_mutan
                 equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 5; equiv_induct -seq 5; \
                 equiv_status -assert
 
+# m038 changes only the compare that selects peak_2, so the next value of peak_2 is proved equal for
+# every value of the registers it reads; higher is kept out of the matched signals, because a match
+# would make the changed compare an assumption, and the control swaps the compare and must fail
+MUTANTS_PEAK_RTL := rtl/render/engine_composite.sv rtl/render/engine_delay.sv
+mutants_peak = read_slang $(MUTANTS_PEAK_RTL) $(1) --top engine_composite --top engine_composite_mutant; proc; \
+               memory -nomap; setattr -mod -unset top; flatten; opt_clean; rename engine_composite gold; \
+               rename engine_composite_mutant gate; opt -full; equiv_make -blacklist $(2) gold gate equiv; \
+               hierarchy -top equiv; select -set peak t:\$$equiv %co1 w:peak_2 %i %ci1 t:\$$equiv %i; select -assert-count 16 @peak; \
+               equiv_simple -seq 1 @peak; equiv_status -assert @peak
+
 # m004 must prove equivalent to the unmodified port, and m012 must not, which shows the miter can fail;
 # the same holds for m037 and m024 on the loader, whose miter runs at 4 beams and 4 samples because
 # abc pdr does not decide it at the ci size within 15 minutes
@@ -136,6 +146,24 @@ mutants-proof:
 	    if [ $$code != 0 ]; then grep -q 'unproven [$$]equiv cells in' $$dir/equiv.log && code=1 || code=error; fi; \
 	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, yosys equivalence exit $$code"; \
 	    else failed=$$((failed + 1)); echo "FAIL: $$id, yosys equivalence exit $$code, expected $$expected"; fi; \
+	done; \
+	for pair in m038:0 control:1; do \
+	    id=$${pair%:*}; expected=$${pair#*:}; dir=$(MUTANTS_PROOF_DIR)/peak-$$id; mkdir -p $$dir; \
+	    if [ $$id = control ]; then \
+	        sed -e 's/^module engine_composite /module engine_composite_mutant /' \
+	            -e 's/assign higher      = sample_1 > peak_1;/assign higher      = sample_1 < peak_1;/' \
+	            rtl/render/engine_composite.sv > $$dir/mutant.sv; \
+	        if ! grep -q 'sample_1 < peak_1' $$dir/mutant.sv; then echo "FAIL: control copy of engine_composite.sv unchanged"; exit 1; fi; \
+	    else \
+	        python3 tools/mutants.py --table $(MUTANTS_TABLE) apply --id $$id --rename engine_composite_mutant \
+	            --out $$dir/mutant.sv || exit 1; \
+	    fi; \
+	    echo higher > $$dir/unmatched.txt; \
+	    timeout 300 yosys -q -l $$dir/equiv.log -p "$(call mutants_peak,$$dir/mutant.sv,$$dir/unmatched.txt)" \
+	        > /dev/null 2>&1; code=$$?; \
+	    if [ $$code != 0 ]; then grep -q 'unproven [$$]equiv cells in' $$dir/equiv.log && code=1 || code=error; fi; \
+	    if [ $$code = $$expected ]; then passed=$$((passed + 1)); echo "ok: $$id, yosys equivalence of peak_2 exit $$code"; \
+	    else failed=$$((failed + 1)); echo "FAIL: $$id, yosys equivalence of peak_2 exit $$code, expected $$expected"; fi; \
 	done; \
 	echo "mutants-proof: $$passed passed, $$failed failed"; test $$failed -eq 0
 
