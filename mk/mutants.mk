@@ -5,9 +5,10 @@ MUTANTS_JOBS ?= 3
 MUTANTS_FLAGS ?=
 
 # first live row of the flow, host, link and common areas, the one row judged by the clock check, one
-# killed row each of the render and SDRAM areas with a short check, a PLL row of the top level, and a
-# minimum-intensity and a gray-map row
-MUTANTS_CI := m001 m005 m012 m013 m014 m022 m026 m030 m036 m039
+# killed row each of the render and SDRAM areas with a short check, a PLL row of the top level, a
+# minimum-intensity and a gray-map row, and one row each of the test patterns, the bus test, the lane
+# counts and the volume spacing
+MUTANTS_CI := m001 m005 m012 m013 m014 m022 m026 m030 m036 m039 m043 m044 m047 m049
 
 MUTANTS_TIMEOUT ?= 1800
 MUTANTS_RUN = python3 tools/mutants.py --table $(MUTANTS_TABLE) run --build $(MUTANTS_BUILD) \
