@@ -748,7 +748,7 @@ module tb_link #(
     check_lanes("stray count of lane 0 saturated");
 
     // link reset in mid-volume
-    // The reset is asserted in a cycle of crc_done, because a crc_done held through the reset
+    // the reset is asserted in a cycle of crc_done, because a crc_done held through the reset
     // would count a crc error after it.
     send_volume(volume, CUT, 0);
     repeat (BEAM_COUNT * PACKET_BYTES / 2) @(posedge clk_link);

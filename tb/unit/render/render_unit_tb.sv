@@ -571,7 +571,7 @@ module render_unit_tb;
     repeat (4) @(posedge clk);
     check_memories("volume load");
 
-    // The next volume's first words can reach the fifo before the render domain takes the
+    // the next volume's first words can reach the fifo before the render domain takes the
     // response, so an idle loader must leave a waiting word alone.
     ld_queue.push_back(16'h5AA5);
     repeat (16) @(posedge clk);
