@@ -153,7 +153,8 @@ seconds where the check of the whole area takes minutes. ``mutants-interp`` runs
 bench of the engine (divider, square root and gather against their reference, in Verilator and
 Icarus). ``mutants-arbiter`` runs the arbiter bench in Icarus. ``mutants-sdram-ctrl`` runs the
 controller bench at its nominal board and at the fast, slow, late and beyond corners of
-``doc/sdram.rst``, all in Icarus. The three targets are defined in ``mk/mutants.mk`` and use the
+``doc/sdram.rst``, all in Icarus, and then the fault campaign of the bus test (``controller-faults``
+of ``make test-sdram``), which is the only part of the controller bench that names a faulty line. The three targets are defined in ``mk/mutants.mk`` and use the
 rules and variables of ``mk/engine.mk`` and ``mk/sdram.mk``, so they follow those benches.
 
 Three more targets run a part of the ci bench suite of ``tb/run/run_tb.py`` (``--only``), and
@@ -282,9 +283,11 @@ Make targets
    * - ``mutants-all``
      - every row in the ``drawn`` state
    * - ``mutants-proof``
-     - the equivalence of ``m004``, ``m015`` and ``m023``, with a row and a control that must fail
+     - the equivalence of ``m004``, ``m015``, ``m023``, ``m037`` and ``m038``, each miter with a row or
+       a control that must fail
    * - ``mutants-proof-ctrl``
-     - the equivalence of ``m019`` at a short power-up wait, with ``m020`` as the row that must fail
+     - the equivalence of ``m019`` at a short power-up wait and without the bus test, with ``m020``
+       as the row that must fail
    * - ``mutants-proof-fifo``
      - the equivalence of ``m033`` on the write side of the link FIFO, with a control that must fail
 
@@ -294,15 +297,33 @@ the flow, host, link and common areas. ``m014`` was added to them after its firs
 is the only row judged by the clock check, and ``m012`` replaced ``m003`` when that line was
 gone. The other rows were added after their first runs, one for each area that had none:
 
-- ``m017`` (render), judged by ``test-engine``, whose ray-engine bench runs at the ci size
-  (8 beams, 16 samples, 16 x 16 pane) and takes about 90 s,
+- ``m036`` (render), judged by ``mutants-interp``, the arithmetic bench of the engine, which
+  replaced ``m017`` of ``test-engine`` when the coordinate unit moved that line,
 - ``m022`` (SDRAM), judged by the arbiter bench alone, which takes a few seconds,
 - ``m026`` (top level), judged by the clock check, which reads the sources and needs no
   synthesis or simulation,
-- ``m028`` (minimum intensity), judged by ``mutants-tb-min``, the slowest check of the set, because
-  of the bench build,
+- ``m039`` (minimum intensity), judged by ``mutants-tb-min``, the slowest check of the set, because
+  of the bench build, which replaced ``m028`` when the compositor moved that line,
 - ``m030`` (gray map), judged by ``test-render`` first, which fails on it within about three
   minutes, so ``mutants-tb-map`` is built only for its fault-free copy.
+
+Release 1.2 added one killed row for each of its four functions, each judged by a unit bench
+(times from the run of the release 1.2 rows below, three copies at once on a load of about 17):
+
+- ``m043`` (test patterns), the walking one shifted from ``80_0000`` to ``80_0001``, judged by
+  ``test-video`` (108 s, fault-free copy 114 s),
+- ``m044`` (bus test), ``test_finished`` reset to 1, so the test ends before it starts, judged by
+  ``mutants-sdram-ctrl`` (342 s, fault-free copy 169 s),
+- ``m047`` (lane counts), a loss counted after six bad bytes instead of four, judged by
+  ``test-link`` (131 s),
+- ``m049`` (volume spacing), ``spacing_refusals`` reset to all ones, judged by ``test-link``
+  (129 s).
+
+The two link rows share the fault-free copy of ``m005``. The four rows add two fault-free copies
+and four faulty ones, about 990 s of copy time in all, to a list whose wall time is set by the
+fault-free and the faulty copy of ``m039`` running side by side. With three copies at once the
+list is expected to take about five minutes longer than before. No ``make mutants`` run of the
+fourteen rows has been made yet.
 
 One run of ``make mutants BUILD=<dir> MUTANTS_JOBS=3`` on commit 22351e3 took 1,645 s and
 closed with ``10 passed, 0 failed``. The minimum-intensity row set that time. Its fault-free copy
@@ -325,14 +346,33 @@ that starts with a reset. The miter leaves the faulty copy's registers without a
 start, so a missing reset value is covered. It passes on ``m004`` and fails on ``m012`` with a
 counterexample of 30 cycles, which shows that the miter can fail.
 
+The volume loader has a miter of its own (``tests/cases/mutants/volume_loader_miter.sv``). Its
+``load_addr`` and ``load_pair`` have no reset and copy the state one edge late, so the miter holds
+the reset for two edges and compares every output after them. It runs at 4 beams and 4 samples,
+because ``abc pdr`` did not decide it within 15 minutes at the full size nor at the ci size (8 beams,
+16 samples). The size only sets the widths of the word counters and the constants they are compared
+with, and no part of the argument for ``m037`` below depends on it. ``m037`` proves, and ``m024``
+(the inverted end test of the loader) fails at step 5.
+
 Faults that touch no reset path are compared by Yosys instead. The target reads the unmodified
 engine files and the faulty copy of one module, flattens both, matches their signals by name
 (``equiv_make``) and proves every match with ``equiv_simple`` and ``equiv_induct``. ``m015`` and
-``m023`` prove. The control is the gather with its last shift one bit short (``>>> 7`` in place of
-``>>> 8``), and it must leave unproven cells, 16 of them on ``sample``. A Yosys run that stops for
+``m023`` prove. The control is the gather with its last shift one bit short (``>>> 8`` in place of
+``>>> 9`` since the lerp weights gained their ninth bit), and it must leave unproven cells on
+``sample``. A Yosys run that stops for
 any other reason is a failure. The whole target took 33 s in one run on the tree of commit
 cc73895 and 44 s on that of commit 6062350, and closed with ``mutants-proof: 5 passed, 0 failed``
 both times.
+
+``m038`` changes the compare that feeds only the selection of ``peak_2`` in the compositor. The
+compositor holds the opacity table, and Yosys cannot model that memory in ``equiv_simple`` and did
+not finish ``equiv_induct`` on the mapped memory within 15 minutes, so the target proves the one
+function the row changes. Both copies are matched by name with ``higher`` left out, because a
+match would turn the changed compare into an assumption, and ``equiv_simple`` proves the next value
+of ``peak_2`` equal for every value of the registers it reads. No other line differs, so this is a
+proof of the whole module. The control swaps the compare to ``<`` and leaves all 16 bits of
+``peak_2`` unproven. With the loader miter and this step the target closed with ``mutants-proof:
+9 passed, 0 failed`` in about one minute on the tree of commit 955f2f8.
 
 ``mutants-proof-ctrl`` puts the faulty SDRAM controller beside the unmodified one in
 ``tests/cases/mutants/sdram_ctrl_miter.sv``. Its outputs are registered, so they are compared from
@@ -342,6 +382,16 @@ cycles. ``m019`` proves, and ``m020`` fails with a counterexample of 29 cycles, 
 the miter can fail. One run on the tree of commit cc73895 with this target
 added took 354 s and closed with ``mutants-proof-ctrl: 2 passed, 0 failed``. The target is not
 part of CI because of that time.
+
+Since the bus test entered the controller, ``abc pdr`` no longer decides ``m019`` within the
+1,800 s of the target. Both copies therefore leave the test out with two line substitutions, so
+that the test launches no burst and finishes one cycle after it starts. The target fails when the
+substitutions do not change exactly two lines of ``sdram_ctrl.sv``. This is sound for ``m019``,
+because the one path that the substitutions remove, the test's branch from ``S_IDLE`` into
+``S_ACTIVATE``, loads ``burst_write`` like every other branch into that state, so the argument for
+the row holds there and the proof covers the rest. The miter itself is unchanged and still does
+not compare ``bus_test_result``. One run of the target as committed in 629f74b took 337 s
+and closed with ``mutants-proof-ctrl: 2 passed, 0 failed``, ``m020`` failing at step 29.
 
 ``mutants-proof-fifo`` cuts the write side of the link FIFO out of ``slab_top.sv`` with
 ``tools/link_fifo_write_wrap.py``: the lines from the declaration of ``link_fifo_wr_en`` to the end
@@ -363,12 +413,13 @@ is part of CI.
 Current table and results
 -------------------------
 
-The table holds 34 rows from 25 draws. The draw commands, with their seeds and options, are the
-comment lines of the table. Ten rows are not judged: ``m004``, ``m015``, ``m019``, ``m021``,
-``m023``, ``m027``, ``m031`` and ``m033`` are equivalent, and the lines of ``m008`` and ``m011``
-are gone. No judged row is a listed miss. ``m020`` and ``m033`` were listed misses until commit
-4cceef9, which added the check that kills ``m020`` and the proof that ``m033`` is equivalent, and
-drew ``m034`` in the place of ``m033`` (below).
+The table holds 68 rows from 47 draws. The draw commands, with their seeds and options, are the
+comment lines of the table. Twenty-three rows are not judged. Fourteen are equivalent (``m004``,
+``m015``, ``m019``, ``m021``, ``m023``, ``m027``, ``m031``, ``m033``, ``m037``, ``m038``,
+``m042``, ``m058``, ``m060`` and ``m063``), and the lines of ``m003``, ``m006``, ``m008``, ``m011``, ``m016``, ``m017``, ``m028``, ``m029`` and
+``m034`` are gone. ``m061`` is the one listed miss. ``m020`` and ``m033`` were listed misses until
+commit 4cceef9, which added the check that kills ``m020`` and the proof that ``m033`` is
+equivalent, and drew ``m034`` in the place of ``m033`` (below).
 
 One run of ``make mutants-all BUILD=<dir> MUTANTS_JOBS=2`` on the tree of commit 935ed32, beside a
 release run on the same machine (a load of about 16 on 15 cores), judged every live row and closed
@@ -815,3 +866,383 @@ that lacked the uncommitted units, was reported as not judged and left in the ``
 The draw options were run the same way. A range without a file, a file outside the area and an
 expression that does not compile each stopped the draw, and a range that held one candidate line
 stopped a draw of two rows with ``only 1 free lines``.
+
+Release 1.2 rows
+----------------
+
+The release 1.2 changes to ``link_rx.sv``, the coordinate unit and the compositor moved the lines
+of ``m006``, ``m016``, ``m017``, ``m028`` and ``m029``, and the early-full level of ``m034`` became
+a parameter, so a run set these six rows ``gone``. ``m035`` to ``m040`` were drawn in their places
+with the same draw commands and the next seeds. One run of ``tools/mutants.py run --ids m035 m036
+m037 m038 m039 m040`` killed ``m036``, ``m039`` and ``m040``, which took the CI places of ``m017``
+and ``m028``. The other three survived and were judged as follows.
+
+``m035`` removes the reset of ``crc_done`` in ``link_rx.sv``. It is not equivalent, because a link
+reset asserted in the one cycle in which ``crc_done`` is high leaves it high while ``crc_good``
+resets to 0, and the first edge after the reset counts a CRC error. The link bench asserted its reset in
+mid-volume after a fixed number of cycles, which never met that cycle. It now waits for a falling
+clock edge with ``crc_done`` high before it asserts the reset, and fails ``good after link reset:
+crc_errors 1, expected 0`` on the fault. The fault-free bench passes (27,200 checks), and the run
+below killed the row in 140 s.
+
+``m037`` resets the loader's ``row_base`` to all ones. ``row_base`` is read only in the ``active``
+branch, ``active`` is set only by ``start``, and ``start`` loads ``row_base`` with zero in the same
+cycle, so the reset value never reaches an output. ``make mutants-proof`` proves it on the loader
+miter above. ``m041`` was drawn in its place.
+
+``m038`` turns the compare ``sample_1 > peak_1`` into ``>=``. The two differ only when the sample
+equals the peak, and then both branches of the ``peak_2`` selection carry the same value.
+``make mutants-proof`` proves the next value of ``peak_2`` equal (above), and ``m064`` was drawn in
+its place.
+
+New draws
+~~~~~~~~~
+
+Each function of release 1.2 got two rows from a draw aimed at its own lines, with the check that
+the tool picks for the file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Function
+     - Draw options
+     - Rows
+   * - test patterns
+     - ``--area rtl/video --file rtl/video/video_unit.sv --lines 189-241 --lines 260-261``
+     - ``m042``, ``m043``
+   * - bus test
+     - ``--area rtl/sdram --file rtl/sdram/sdram_ctrl.sv --lines 414-626``
+     - ``m044``, ``m045``
+   * - lane status
+     - ``--area rtl/link --file rtl/link/link_lane.sv --lines 91-114``
+     - ``m046``, ``m047``
+   * - volume spacing
+     - ``--area rtl/link --file rtl/link/link_rx.sv --match 'spacing|start_accepted'``
+     - ``m048``, ``m049``
+
+The tool takes one RTL folder per draw, so the random rows across the design were drawn as two
+rows from each of the seven RTL folders, all with seed 12 and without ``--file``, ``--lines`` or
+``--match`` (``m050`` to ``m063``). The rows of ``rtl/top`` were given ``mutants-tb-top`` with
+``--check``, because the default ``test-tb`` runs the whole ci suite four jobs at a time.
+
+The bus test rows are judged by ``mutants-sdram-ctrl``, which now runs the fault campaign of the
+bus test after the five boards. The campaign is the only part of the controller bench that sets a
+fault in the SDRAM model, so without it a fault in the naming of a faulty line would pass.
+
+The table was committed before the rows were run (commit 074185d). One run of
+``tools/mutants.py run --ids m035 m041 ... m063 --jobs 3`` on that commit, beside other work on the
+machine (a load of about 17 on 15 cores), passed every check on its fault-free copy first
+(``mutants-sdram-ctrl`` in 169 s, ``mutants-tb-top`` in 307 s, ``test-common`` in 27 s,
+``test-engine`` in 111 s, ``test-host`` in 101 s, ``test-link`` in 160 s, ``test-render`` in
+216 s, ``test-video`` in 114 s) and closed with ``17 passed, 8 failed``. Seven rows survived, and
+the run counted one more failure because it held no row of the flow area. The survivors were judged as follows, and the rows drawn
+after them were run again with the two strengthened rows (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 26 11 17 5 13 7 14
+
+   * - Row
+     - Line
+     - Operator
+     - Check
+     - CI
+     - Result
+     - Time
+     - Failing step
+   * - m035
+     - ``rtl/link/link_rx.sv:158``
+     - reset-value
+     - test-link
+     -
+     - killed
+     - 140 s
+     - link bench, crc error counted after the link reset (commit 9448327)
+   * - m041
+     - ``rtl/render/volume_loader.sv:91``
+     - arithmetic
+     - test-render
+     -
+     - killed (survived on 074185d)
+     - 220 s
+     - render-unit bench, idle loader takes a waiting word (commit f7e2c5f)
+   * - m042
+     - ``rtl/video/video_unit.sv:203``
+     - constant
+     - test-video
+     -
+     - equivalent, argued
+     - 101 s
+     -
+   * - m043
+     - ``rtl/video/video_unit.sv:241``
+     - constant
+     - test-video
+     - yes
+     - killed
+     - 108 s
+     - video bench, walking one over a whole frame, both simulators
+   * - m044
+     - ``rtl/sdram/sdram_ctrl.sv:577``
+     - constant
+     - mutants-sdram-ctrl
+     - yes
+     - killed
+     - 342 s
+     - controller bench, bus test of 0 bursts, at every board and in the fault campaign
+   * - m045
+     - ``rtl/sdram/sdram_ctrl.sv:489``
+     - constant
+     - mutants-sdram-ctrl
+     -
+     - killed
+     - 465 s
+     - controller bench at every board and in the fault campaign
+   * - m046
+     - ``rtl/link/link_lane.sv:104``
+     - constant
+     - test-link
+     -
+     - killed
+     - 152 s
+     - link bench, stray count of every lane at 65,535
+   * - m047
+     - ``rtl/link/link_lane.sv:108``
+     - arithmetic
+     - test-link
+     - yes
+     - killed
+     - 131 s
+     - link bench, lane 2 loss not counted after the garbage
+   * - m048
+     - ``rtl/link/link_rx.sv:229``
+     - condition
+     - test-link
+     -
+     - killed
+     - 123 s
+     - link bench, FIFO entries of the back-to-back volumes
+   * - m049
+     - ``rtl/link/link_rx.sv:277``
+     - constant
+     - test-link
+     - yes
+     - killed
+     - 129 s
+     - link bench, spacing_refusals 4294967295 after the reset
+   * - m050
+     - ``rtl/common/reset_sync.sv:13``
+     - constant
+     - test-common
+     -
+     - killed
+     - 23 s
+     - common bench, reset_sync, both simulators
+   * - m051
+     - ``rtl/common/async_fifo.sv:78``
+     - logical
+     - test-common
+     -
+     - killed (survived on 074185d)
+     - 24 s
+     - common bench, wr_full against wr_used (commit d36f28e)
+   * - m052
+     - ``rtl/host/reset_ctrl.sv:54``
+     - logical
+     - test-host
+     -
+     - killed
+     - 72 s
+     - reset bench, divider domain not reset by reset_n
+   * - m053
+     - ``rtl/host/qspi_port.sv:87``
+     - condition
+     - test-host
+     -
+     - killed
+     - 68 s
+     - port bench, phase sweep reads, both simulators
+   * - m054
+     - ``rtl/link/link_lane.sv:76``
+     - constant
+     - test-link
+     -
+     - killed
+     - 125 s
+     - link bench, lane 2 stray count 5 where 4 are expected
+   * - m055
+     - ``rtl/link/link_lane.sv:101``
+     - condition
+     - test-link
+     -
+     - killed
+     - 110 s
+     - link bench, lane status held in reset, and synthesis fails on the inverted reset
+   * - m056
+     - ``rtl/video/video_unit.sv:277``
+     - logical
+     - test-video
+     -
+     - killed
+     - 81 s
+     - video bench, no whole frame timed
+   * - m057
+     - ``rtl/video/video_unit.sv:59``
+     - constant
+     - test-video
+     -
+     - killed
+     - 100 s
+     - video bench, frame length
+   * - m058
+     - ``rtl/render/engine_composite.sv:68``
+     - constant
+     - test-engine
+     -
+     - equivalent, argued
+     - 88 s
+     -
+   * - m059
+     - ``rtl/render/render_pass.sv:84``
+     - arithmetic
+     - test-render
+     -
+     - killed
+     - 173 s
+     - lint of the render folder (index out of range)
+   * - m060
+     - ``rtl/sdram/sdram_ctrl.sv:475``
+     - constant
+     - mutants-sdram-ctrl
+     -
+     - equivalent, argued
+     - 108 s
+     -
+   * - m061
+     - ``rtl/sdram/sdram_ctrl.sv:210``
+     - constant
+     - mutants-sdram-ctrl
+     -
+     - listed miss
+     - 105 s
+     -
+   * - m062
+     - ``rtl/top/slab_clocks.sv:105``
+     - constant
+     - mutants-tb-top
+     -
+     - killed
+     - 511 s
+     - scenarios resets, link_loss and spheres-a, PLL B held in reset
+   * - m063
+     - ``rtl/top/slab_clocks.sv:100``
+     - constant
+     - mutants-tb-top
+     -
+     - equivalent, argued
+     - 234 s
+     -
+   * - m064
+     - ``rtl/render/engine_composite.sv:134``
+     - relational
+     - mutants-tb-min
+     -
+     - killed
+     - 272 s
+     - all 12 minimum-intensity cases, Verilator
+   * - m065
+     - ``rtl/render/engine_interp.sv:91``
+     - constant
+     - mutants-interp
+     -
+     - killed
+     - 16 s
+     - arithmetic bench, interpolation, both simulators
+   * - m066
+     - ``rtl/sdram/ring_writer.sv:170``
+     - arithmetic
+     - test-sdram
+     -
+     - killed
+     - 369 s
+     - unit traffic bench, volumes not committed
+   * - m067
+     - ``rtl/video/video_unit.sv:221``
+     - constant
+     - test-video
+     -
+     - killed
+     - 90 s
+     - video bench, walking one bands, both simulators
+   * - m068
+     - ``rtl/top/slab_clocks.sv:30``
+     - constant
+     - mutants-tb-top
+     -
+     - killed
+     - 214 s
+     - scenarios resets, link_loss and spheres-a, PLL A input divided by 2
+
+``m041`` counts the loader's requested words down instead of up, so ``request_last`` is not
+reached within the volume and ``reading`` stays set after ``done``. The loader then takes every
+word that appears in the load FIFO while it is idle. The render-unit bench filled the FIFO only
+after each load response, so it never offered a word to an idle loader, and the row survived
+(194 s). In the design the first words of the next volume can reach the FIFO before the render
+domain takes the load response. The bench now pushes one word after every full load and checks
+that it is still in the FIFO sixteen cycles later (commit f7e2c5f). The fault-free bench passes
+(1,194 checks), and the faulty one fails the new check after each of its three full loads.
+
+``m042`` resets the gray ramp to all ones. ``ramp`` is read only while ``de_d[1]`` is set, both by
+the pattern output and by its own update, and ``de_d`` resets with it to 0, so the first edge after
+the reset loads ``ramp`` with zero before any cycle reads it. The row is equivalent by this
+argument, and ``m067`` was drawn in its place with seed 2.
+
+``m051`` turns the full flag that the write side of the FIFO takes after a write into
+``top bits differ || low bits equal``, so the flag is raised for a cycle after every write while
+the write pointer is in the lap after the reader's. No word is lost, because the writer waits, but
+in the link FIFO that flag is an overflow. The common bench checked data, order and the used
+counts, but not the flag against them. It now checks at every write clock that ``wr_full`` is set
+exactly when ``wr_used`` equals the depth, which holds for the fault-free FIFO in Icarus and
+Verilator, and the faulty FIFO breaks it in 1,647 cycles (commit d36f28e).
+
+``m058`` sets ``map_data`` to all ones in an engine built without the map port. In the render unit
+those are engines 3 to 7, whose ``map_data`` drives only ``unused_map_data``, and that net reaches
+no output. The row is equivalent by this argument. A proof would need the whole render unit with
+the memories of its eight engines, so it was not attempted. ``m065`` was drawn in its place with
+seed 13.
+
+``m060`` resets the bus test's ``test_address`` to 1. ``test_address`` is read only in the
+``S_IDLE`` branch taken on ``test_launch``, and ``test_launch`` resets to 0 and is set only in the
+branch that loads ``test_address`` in the same cycle. The row is equivalent by this argument. The
+controller miter cannot check it, because it decides only with the bus test left out (above).
+``m066`` was drawn in its place with seed 13.
+
+``m061`` resets ``phy_ba`` to 1. The bank pins then read 1 from the reset until the mode register
+write, which drives them to 0. The commands before it (precharge all and two refreshes) do not
+sample BA, so neither the SDRAM model nor a real device can react, but the pins differ for the
+power-up wait and the row is not equivalent. It is a listed miss.
+
+``m063`` sets ``PHASEDIR`` of PLL B to 1. The pin sets only the direction of a dynamic phase step,
+and ``PHASESTEP`` and ``PHASELOADREG`` of that PLL are tied to 0, so no step is ever taken. The
+bench model of ``EHXPLLL`` reads neither pin. The row is equivalent by this argument, and ``m068``
+was drawn in its place with seed 13.
+
+``m059`` indexes ``committed`` at ``233*p - 209``, which is out of range for plane 0. The lint step
+of ``test-render`` fails on it before any bench runs, which counts as a kill, but the fault also
+changes the committed bank of plane 0 in simulation.
+
+The rows drawn in the places of the equivalent ones (``m064`` to ``m068``) and the two rows whose
+benches were strengthened (``m041``, ``m051``) were committed and then run with
+``tools/mutants.py run --ids m041 m051 m064 m065 m066 m067 m068 --jobs 2 --no-flow-needed`` on
+commit e23743d, two copies at once because the first run still held one. Every check passed on its
+fault-free copy first (``mutants-interp`` in 11 s, ``mutants-tb-min`` in 208 s,
+``mutants-tb-top`` in 198 s, ``test-common`` in 22 s, ``test-render`` in 190 s, ``test-sdram`` in
+335 s, ``test-video`` in 89 s), and the run closed with ``7 passed, 0 failed``.
+
+``m064`` inverts the peak selection of the compositor (``higher == minimum``), so every
+minimum-intensity case fails. ``m065`` sets the top bit of the v weight in the gather. ``m066``
+adds a burst's length to the ring writer's words left instead of subtracting it, so the unit
+traffic bench sees no volume committed. ``m067`` sets the band remainder of the walking one to all
+ones at every frame start, which moves the band edges. ``m068`` divides the input of PLL A by 2,
+so every clock of that PLL runs at half its rate and the three top-level jobs fail.

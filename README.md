@@ -183,14 +183,20 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
 11. **Size against the estimate.** host_unit takes about 2,400 LUT4 against its
     1,200 estimate, because of the read-back multiplexers of the plane
     registers. Flip-flops are at 67% of the device.
-12. **Planted bugs.** No judged row survives: `make mutants-all` on 935ed32
-    killed 23 of 23 (`doc/mutants.rst`). m034, drawn in place of m033, is
-    killed only by the bench of the link FIFO's write side
-    (`make test-link-fifo`), not by any top-level scenario, because at the
-    design's rates no scenario fills the link FIFO. The equivalence of m019
-    is proved only with a 3-cycle power-up wait, and that of m033 on the write
-    side of the link FIFO cut out of `slab_top.sv`, not on the whole design.
-    The `constant` operator can change a width parameter (m015).
+12. **Planted bugs.** One judged row survives, as a listed miss: m061 sets
+    the SDRAM bank pins to 1 from reset until the mode register write, which
+    no bench can see, because the SDRAM samples BA only with a command that
+    names a bank. m035, m041 and m051 of release 1.2 were killed only after
+    the link, render-unit and common benches were strengthened. Seven rows are
+    equivalent by argument alone (m021, m027, m031, m042, m058, m060 and m063).
+    The equivalence of m037 is proved at 4 beams and 4 samples, and that of
+    m019 only with a 3-cycle power-up wait and with the bus test left out of
+    both controller copies, whose own branch into the burst is argued. The
+    equivalence of m033 is proved on the write side of the
+    link FIFO cut out of `slab_top.sv`, not on the whole design. The
+    `constant` operator can change a width parameter (m015), and a draw takes
+    one RTL folder at a time, so rows across the design are drawn folder by
+    folder. The CI list of fourteen rows has not been timed as a whole.
     `tools/check_clocks.py` reads the PLL parameters with regular expressions
     and knows only CLKOP, CLKOS, CLKOS2 and CLKOS3 feedback.
 13. **Transfers near a fence.** A COMMIT or table write that the render domain
