@@ -320,10 +320,12 @@ Release 1.2 added one killed row for each of its four functions, each judged by 
   (129 s).
 
 The two link rows share the fault-free copy of ``m005``. The four rows add two fault-free copies
-and four faulty ones, about 990 s of copy time in all, to a list whose wall time is set by the
-fault-free and the faulty copy of ``m039`` running side by side. With three copies at once the
-list is expected to take about five minutes longer than before. No ``make mutants`` run of the
-fourteen rows has been made yet.
+and four faulty ones, about 990 s of copy time in all. One run of ``make mutants BUILD=<dir>
+MUTANTS_JOBS=3`` on commit 25eb660, on a load of about 8, took 1,107 s and closed with ``14 passed,
+0 failed``. Its longest copies were the faulty ``m044`` (324 s), the fault-free ``test-render
+mutants-tb-map`` (421 s), the pin and pack checks (244 s and 232 s) and the two copies of
+``mutants-tb-min`` (251 s and 250 s), so the list is now set by its total copy time rather than by
+``m039``.
 
 One run of ``make mutants BUILD=<dir> MUTANTS_JOBS=3`` on commit 22351e3 took 1,645 s and
 closed with ``10 passed, 0 failed``. The minimum-intensity row set that time. Its fault-free copy

@@ -196,7 +196,8 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     link FIFO cut out of `slab_top.sv`, not on the whole design. The
     `constant` operator can change a width parameter (m015), and a draw takes
     one RTL folder at a time, so rows across the design are drawn folder by
-    folder. The CI list of fourteen rows has not been timed as a whole.
+    folder. The CI list now holds fourteen rows, and `make mutants` took
+    1,107 s with three copies at once on 25eb660.
     `tools/check_clocks.py` reads the PLL parameters with regular expressions
     and knows only CLKOP, CLKOS, CLKOS2 and CLKOS3 feedback.
 13. **Transfers near a fence.** A COMMIT or table write that the render domain
