@@ -31,7 +31,7 @@ check in Icarus, and apart from them the one scenario fault that is a listed
 miss), a full-size synthesis with the pin,
 delay-cell and packing checks, the flow, I/O, size-bar and release tool self-tests, the
 clock constraint check, the equivalence proofs (the link FIFO's write side with
-and without m033 among them) and ten planted bugs. It closes
+and without m033 among them) and fourteen planted bugs. It closes
 with one line that counts jobs and checks apart, and names any listed miss
 (`tests/known_misses.txt`), for example
 `jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,610 passed, 0 failed` (c9fc4cf, `runs/ci-time.md`). `.ci/run`
@@ -105,6 +105,8 @@ it, and no `make release` has run. Its state, with the run behind each figure:
 | Floorplan comparison | improved, not rerun on the merged RTL | the ring controller's copy of the link fence is registered; the floorplanned seeds 1 and 2 then meet clk_sdram at 103.63 and 103.40 MHz (`runs/floorplan-fence`); `pnr-floorplan-seeds` stays a listed miss until all four seeds of the release RTL pass (known issue 10) |
 | Every clock on the committed seed and one of three others | missed | seed 2 meets every clock; seed 1 reaches clk_render 74.05 MHz, seed 4 68.63 MHz, seed 3 clk_sdram 96.69 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded on seed 1 (`runs/pnr-1.2-first`, known issue 1) |
 | Flip-flops under 70% of the device | met | 57,208 of 83,640 (68.4%) on seed 1 (`runs/pnr-1.2-first`) |
+| Line coverage, four-state run, Murphi models | met | coverage 97.7% of `rtl/` (2,790 of 2,857 lines) on c92c72c, `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%; `make xcheck` 17 checks and `make model` 20 passed on 516e3d5 (same RTL as 9bc858c) |
+| Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL |
 | `make test` | met | `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,513 passed, 0 failed` on 5fd316b with the fixes of 78bc403, 21 min 19 s with six jobs on a loaded machine |
 | `make release` from a clean clone | not run | |
 
@@ -341,13 +343,13 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
 22. **Full-size runs of release 1.2.** Not yet run on the merged RTL: `make
     full-cases` (29 of 31 cases ran on the accuracy RTL), `make
     full-scenarios` with the new `patterns` and `spacing` runs (spacing needs
-    one second of back-to-back traffic), `gate-smoke-full`, `coverage`
-    (`link_rx.sv` reached 94.5% before the spacing and lane logic), `xcheck`,
-    `make model`, `io-timing` and `mutants-all`. At full size MIN_SPACING is
-    16.0 ms, so every full-size case and scenario that sends two volumes back
-    to back (the link defect cases, `latency_phase`, `resets`, `map_resets`)
-    must space them by that much or it will lose the second volume; the link
-    work found this by reading and it has not been run.
+    one second of back-to-back traffic), `gate-smoke-full`, `io-timing` and
+    `mutants-all`. At full size MIN_SPACING is 16.0 ms, so every full-size
+    case and scenario that sends two volumes back to back (the link defect
+    cases, `latency_phase`, `resets`, `map_resets`) must space them by that
+    much or it loses the second volume. A `make full-cases` of 516e3d5 shows
+    it: the full-size `link-bad-last` case counted 0 discarded volumes
+    against 1. The cases' streams carry no gap between volumes yet.
 23. **Link FIFO benches.** `make test-link-fifo` works at the default depth of
     4,096 entries only, and the ci `fifo_overflow` overflow comes from an
     urgent video line forced by a video reset released inside a burst,
