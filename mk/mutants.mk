@@ -16,8 +16,11 @@ MUTANTS_RUN = python3 tools/mutants.py --table $(MUTANTS_TABLE) run --build $(MU
 
 .PHONY: mutants mutants-all
 
+# the ci rows run five copies at once, because this is the longest job of the test command
+MUTANTS_CI_JOBS ?= 5
+
 mutants:
-	$(MUTANTS_RUN) --ids $(MUTANTS_CI)
+	$(MUTANTS_RUN) --jobs $(MUTANTS_CI_JOBS) --ids $(MUTANTS_CI)
 
 mutants-all:
 	$(MUTANTS_RUN)

@@ -347,9 +347,13 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     `mutants-all`. At full size MIN_SPACING is 16.0 ms, so every full-size
     case and scenario that sends two volumes back to back (the link defect
     cases, `latency_phase`, `resets`, `map_resets`) must space them by that
-    much or it loses the second volume. A `make full-cases` of 516e3d5 shows
-    it: the full-size `link-bad-last` case counted 0 discarded volumes
-    against 1. The cases' streams carry no gap between volumes yet.
+    much or it loses the second volume. A `make full-cases` of 516e3d5,
+    stopped after eight cases, shows it: `link-bad-crc`, `link-missing-beam`
+    and `link-reordered-beam` counted 0 good volumes against 1 and their
+    panes never equalled the model's, and `link-bad-last` counted 0
+    discarded volumes against 1, while `behind-probe`, `behind-probe-min`
+    and `early-stop` passed. The cases' streams carry no gap between volumes
+    yet.
 23. **Link FIFO benches.** `make test-link-fifo` works at the default depth of
     4,096 entries only, and the ci `fifo_overflow` overflow comes from an
     urgent video line forced by a video reset released inside a burst,
