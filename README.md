@@ -34,7 +34,7 @@ clock constraint check, the equivalence proofs (the link FIFO's write side with
 and without m033 among them) and fourteen planted bugs. It closes
 with one line that counts jobs and checks apart, and names any listed miss
 (`tests/known_misses.txt`), for example
-`jobs: 23 passed, 0 failed, 1 listed misses; checks: 557,610 passed, 0 failed` (c9fc4cf, `runs/ci-time.md`). `.ci/run`
+`jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,574 passed, 0 failed` (4536722, `runs/ci-time.md`). `.ci/run`
 installs what it needs and runs it.
 
 Tools: yosys 0.69 with read_slang, SymbiYosys, nextpnr-ecp5 0.11.1 with ecppack,
@@ -107,7 +107,7 @@ it, and no `make release` has run. Its state, with the run behind each figure:
 | Flip-flops under 70% of the device | met | 57,208 of 83,640 (68.4%) on seed 1 (`runs/pnr-1.2-first`) |
 | Line coverage, four-state run, Murphi models | met | coverage 97.7% of `rtl/` (2,790 of 2,857 lines) on c92c72c, `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%; `make xcheck` 17 checks and `make model` 20 passed on 516e3d5 (same RTL as 9bc858c) |
 | Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL |
-| `make test` | met | `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,513 passed, 0 failed` on 5fd316b with the fixes of 78bc403, 21 min 19 s with six jobs on a loaded machine |
+| `make test` and CI time | met | `bash .ci/run` from a clean clone of 4536722: `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,574 passed, 0 failed` in 15 min 33 s with eight jobs (`runs/ci-time.md`) |
 | `make release` from a clean clone | not run | |
 
 The table below gives the closed figures of release 1.1. Figures name the run

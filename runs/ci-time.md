@@ -98,3 +98,19 @@ run and from the full-size run of spheres-a (commit 5673094):
 A reduced raster frame is 2,560 pixel clocks (34.5 us) against 1,237,500 at full
 size, so a ci render case sees 17 frames in under four seconds, where one
 full-size frame alone takes about 94 s.
+
+## Release 1.2 work
+
+The merged release 1.2 RTL adds the diagnostics scenarios, a second ci bench
+with a 16-entry link FIFO, the bus test fault campaign of the SDRAM benches, the
+listed-miss run `test-tb-listed` and four more planted-bug rows to CI. `bash
+.ci/run` from a clean clone of d2baf60 (empty HOME and build folder, beside a
+full-size `make full-cases` of four jobs) took 22 min 43 s and closed with `jobs:
+24 passed, 0 failed, 1 listed misses; checks: 583,574 passed, 0 failed`. Its
+longest jobs were the planted bugs (1,148 s, fourteen rows, three at a time),
+test-tb (802 s), test-sdram (485 s), test-tb-listed (450 s) and test-ring
+(395 s). The CI rows then moved to five copies at once, and the same command from
+a clean clone of 4536722, with the machine otherwise quiet, took 15 min 33 s
+with the same closing line: test-tb (799 s), the planted bugs (759 s), test-sdram
+(423 s), test-tb-listed (430 s) and test-ring (322 s). The listed miss is the bus
+test's A12 and BA0 short (`tests/known_misses.txt`).
