@@ -1,5 +1,6 @@
 module cdc_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit HELD_READY = 1'b0
 ) (
   input  logic             src_clk,
   input  logic             src_rst,
@@ -24,7 +25,27 @@ module cdc_handshake #(
   // other runs without a false transfer.
   //
   // source side
-  assign src_ready = !src_rst && !request && !ack_seen;
+  logic src_resetting;
+
+  // A wide source whose ready is its own capture enable takes the reset term from a local
+  // flop rather than from the far-routed reset net, which otherwise sets the clock's worst
+  // path. Ready then rises one cycle after the reset ends.
+  if (HELD_READY) begin : g_held
+    logic held;
+
+    always_ff @(posedge src_clk or posedge src_rst) begin
+      if (src_rst)
+        held <= 1'b1;
+      else
+        held <= 1'b0;
+    end
+
+    assign src_resetting = held;
+  end else begin : g_direct
+    assign src_resetting = src_rst;
+  end
+
+  assign src_ready = !src_resetting && !request && !ack_seen;
 
   always_ff @(posedge src_clk or posedge src_rst) begin
     if (src_rst)

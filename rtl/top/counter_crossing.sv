@@ -20,7 +20,7 @@ module counter_crossing #(
     logic             snapshot_valid;
     logic [WIDTH-1:0] snapshot;
 
-    cdc_handshake #(.WIDTH(WIDTH)) snapshot_handshake (
+    cdc_handshake #(.WIDTH(WIDTH), .HELD_READY(1'b1)) snapshot_handshake (
         .src_clk(src_clk), .src_rst(src_rst),
         .src_valid(src_ready), .src_ready(src_ready), .src_data({src_values, src_counters}),
         .dst_clk(dst_clk), .dst_rst(dst_fence),
