@@ -39,11 +39,16 @@ module engine_divider #(
       logic [DIV_BITS-1:0] rem_q;
       logic [DIV_BITS-1:0] div_q;
 
+      // a remainder never exceeds its shifted value, so the early stages keep only the bits
+      // that the dividend can reach
+      localparam int LIVE_BITS = (NUM_BITS + 1 + i < DIV_BITS) ? NUM_BITS + 1 + i : DIV_BITS;
+      localparam logic [DIV_BITS-1:0] LIVE = {DIV_BITS{1'b1}} >> (DIV_BITS - LIVE_BITS);
+
       // Written as and-or rather than a select, so that no bit whose shifted value is the
       // constant 0 becomes a flop with a local reset from the trial sign. Those flops need a
       // slice of their own, and the placer scattered them across the die.
       always_ff @(posedge clk) begin
-        rem_q <= ({DIV_BITS{fits}} & trial[DIV_BITS-1:0]) | ({DIV_BITS{!fits}} & shifted[DIV_BITS-1:0]);
+        rem_q <= LIVE & (({DIV_BITS{fits}} & trial[DIV_BITS-1:0]) | ({DIV_BITS{!fits}} & shifted[DIV_BITS-1:0]));
         div_q <= div_in;
       end
     end else begin : g_last
