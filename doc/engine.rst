@@ -79,7 +79,7 @@ Stage  Operation
 0      ray ring head gives P and r2 of ray ``r``, sample ``k``
 1      z tests (``Z >= max(ZMIN, 1)``, ``K < Z``), divider input clamped to 1 when ``Z <= 0``,
        ``x18``, ``y18``
-2-18   restoring divider, one of the 17 quotient bits per stage
+2-18   restoring divider, one of the 17 quotient bits per stage (remainder select as and-or)
 1-19   floor square root of ``r2 >> 4``, one of the 19 root bits per stage
 19     ``x18 * q`` and ``y18 * q``
 20     ``u_fx``, ``v_fx``, ``w_fx``, and bit 13 of each product beside ``u_fx`` and ``v_fx``

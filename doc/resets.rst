@@ -190,7 +190,9 @@ a handshake (counter_crossing), whose clk_ctrl side is fenced with the domain. A
 the fence it adds the last snapshot of every counter to a base that only rst_ctrl
 clears, and its status values read 0 until the first snapshot after the release.
 A counter therefore keeps its total through a soft reset of its own domain, less
-the events counted between the last snapshot and the domain reset. The counters
+the events counted between the last snapshot and the domain reset. The source side
+of a snapshot holds its ready low for one cycle more than the reset, because the
+reset term of its capture enable comes from a local flop (HELD_READY). The counters
 kept in clk_ctrl (link lost, replay rejects and the port's table refusals) are
 cleared by rst_ctrl only.
 
