@@ -29,11 +29,26 @@ size-bar-selftest:
 	check "a design inside the net bar but over it in the gross reading fails" $$? 1; \
 	grep -q "^ok: design LUT4 (delta +212)$$" gross.txt && grep -q "^FAIL: gross LUT4 (additions +236)$$" gross.txt; \
 	check "the failure names the gross reading" $$? 0; \
+	bar base diagnostics; \
+	check "diagnostics and fix rows over the bar fail the net reading" $$? 1; \
+	grep -q "^FAIL: design LUT4 (delta +1,157)$$" diagnostics.txt && \
+	    grep -q "^ok: gross LUT4 (additions +220)$$" diagnostics.txt && \
+	    grep -q "^ok: gross FF (additions +386)$$" diagnostics.txt; \
+	check "the gross reading leaves the diagnostics and fix rows out" $$? 0; \
+	grep -q "^| link_rx | 650 | 1,010 | +360 | 350 | 500 | +150 | no, release 1.2 diagnostics |$$" diagnostics.txt && \
+	    grep -q "^| cine_ring_ctrl | 650 | 695 | +45 | 430 | 431 | +1 | no, release 1.1 fix |$$" diagnostics.txt && \
+	    grep -q "^left out of the gross reading, release 1.2 diagnostics and volume spacing: counter_crossing, link_lane, link_rx, sdram_ctrl, sdram_unit, video_unit (+900 LUT4, +330 FF)$$" diagnostics.txt; \
+	check "the left-out rows are named with their additions" $$? 0; \
+	bar base diagnostics_counted; \
+	check "a counted row beside the left-out rows still fails the gross reading" $$? 1; \
+	grep -q "^ok: render_pass LUT4 (delta +50)$$" diagnostics_counted.txt && \
+	    grep -q "^FAIL: gross LUT4 (additions +240)$$" diagnostics_counted.txt; \
+	check "the failure is the gross reading of the counted row" $$? 0; \
 	python3 $(CURDIR)/tools/size_bar.py --base-stat base.json --new-stat new.json > no_saving.txt; \
 	check "a missing report of the base without bypass fails" $$? 1; \
 	bar base base; \
 	check "the base against itself passes" $$? 0; \
-	grep -q "^| total |  | 33,782 | 33,782 | +0 | 45,552 | 45,552 | +0 | +0 | +0 | +0 |$$" base.txt; \
+	grep -q "^| total |  | 35,772 | 35,772 | +0 | 46,702 | 46,702 | +0 | +0 | +0 | +0 |$$" base.txt; \
 	check "the base against itself has no delta" $$? 0; \
 	bar base over_lut; \
 	check "240 added LUT4 fail" $$? 1; \

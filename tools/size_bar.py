@@ -16,8 +16,12 @@ CELLS = ["LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_DPR16X4
 TOP = "slab_top"
 COMPOSITORS = 8
 
-# rows that only the fixes of release 1.1 change, left out of the gross reading
+# rows left out of the gross reading: those that only the fixes of release 1.1 change, and
+# those that only the bring-up diagnostics and volume spacing of release 1.2 change
 FIX_ONLY = ("cine_ring_ctrl", "line_buffer")
+DIAGNOSTIC_ONLY = ("counter_crossing", "link_lane", "link_rx", "sdram_ctrl", "sdram_unit", "video_unit")
+LEFT_OUT = {**{name: "no, release 1.1 fix" for name in FIX_ONLY},
+            **{name: "no, release 1.2 diagnostics" for name in DIAGNOSTIC_ONLY}}
 OPACITY_DECLARATION = "logic [7:0] opacity_table [2048];"
 
 
@@ -284,7 +288,7 @@ def gross_table(saving, new):
     for name in names:
         a, b = figures(saving.get(name, empty())), figures(new.get(name, empty()))
         rows.append(f"| {name} | {a['LUT4']:,} | {b['LUT4']:,} | {b['LUT4'] - a['LUT4']:+,} | {a['FF']:,} "
-                    f"| {b['FF']:,} | {b['FF'] - a['FF']:+,} | {'no' if name in FIX_ONLY else 'yes'} |")
+                    f"| {b['FF']:,} | {b['FF'] - a['FF']:+,} | {LEFT_OUT.get(name, 'yes')} |")
     return "\n".join(rows)
 
 
@@ -306,10 +310,19 @@ def judge_gross(base, saving, new, results):
           f"{saving.get('engine_composite', empty())['instances']} instances")
     old, bare = figures(total(base)), figures(total(saving))
     print(f"read-during-write logic of the base: {old['LUT4'] - bare['LUT4']:,} LUT4, "
-          f"{old['FF'] - bare['FF']:,} FF; rows left out of the gross reading: {', '.join(FIX_ONLY)}")
+          f"{old['FF'] - bare['FF']:,} FF")
+
+    def additions(metric, names):
+        return sum(figures(new.get(name, empty()))[metric] - figures(saving.get(name, empty()))[metric]
+                   for name in names)
+
+    for label, names in (("fixes of release 1.1", FIX_ONLY),
+                         ("release 1.2 diagnostics and volume spacing", DIAGNOSTIC_ONLY)):
+        print(f"left out of the gross reading, {label}: {', '.join(names)} "
+              f"({additions('LUT4', names):+,} LUT4, {additions('FF', names):+,} FF)")
+    counted = [name for name in set(saving) | set(new) if name not in LEFT_OUT]
     for metric, bar in (("LUT4", lut_bar), ("FF", ff_bar)):
-        gross = sum(figures(new.get(name, empty()))[metric] - figures(saving.get(name, empty()))[metric]
-                    for name in set(saving) | set(new) if name not in FIX_ONLY)
+        gross = additions(metric, counted)
         check(f"gross {metric}", gross < bar, f"additions {gross:+,}")
 
 

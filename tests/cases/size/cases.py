@@ -17,6 +17,10 @@ BASE = {
     "reg_file": (700, 30, 1500, 0, 0),
     "host_unit": (400, 20, 800, 0, 0),
     "sdram_unit": (1200, 60, 1800, 0, 0),
+    "sdram_ctrl": (300, 30, 180, 0, 0),
+    "cine_ring_ctrl": (650, 0, 430, 0, 0),
+    "link_rx": (600, 25, 350, 0, 0),
+    "video_unit": (310, 10, 190, 0, 0),
     "slab_top": (60, 0, 120, 0, 0),
 }
 CELLS = ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "MULT18X18D")
@@ -44,7 +48,10 @@ def report(own):
     blocks = [add(unit, f"slab_top.render.{unit}") for unit in ("fb_writer", "render_pass", "ray_scheduler")]
     render = add("render_unit", "slab_top.render", engines + blocks)
     host = add("host_unit", "slab_top.host", [add("reg_file", "slab_top.host.regs")])
-    add("slab_top", "", [render, host, add("sdram_unit", "slab_top.sdram")])
+    sdram = add("sdram_unit", "slab_top.sdram", [add("sdram_ctrl", "slab_top.sdram.ctrl"),
+                                                 add("cine_ring_ctrl", "slab_top.sdram.ring")])
+    add("slab_top", "", [render, host, sdram, add("link_rx", "slab_top.link"),
+                         add("video_unit", "slab_top.video")])
 
     design = {}
     for counts in modules.values():
@@ -58,21 +65,31 @@ def report(own):
             "design": body(design)}
 
 
-def grown(changes):
+def grown(*changes):
     own = copy.deepcopy(BASE)
-    for unit, delta in changes.items():
-        own[unit] = tuple(a + b for a, b in zip(own[unit], delta))
+    for step in changes:
+        for unit, delta in step.items():
+            own[unit] = tuple(a + b for a, b in zip(own[unit], delta))
     return own
 
+
+# inside the bar: 8 x 4 + 90 + 30 + 40 + 20 LUT4 and 150 + 120 + 60 + 40 FF
+FEATURES = {"engine_composite": (4, 0, 0, 0, 0), "fb_writer": (70, 10, 150, 0, 0),
+            "render_pass": (30, 0, 120, 0, 0), "host_unit": (40, 0, 60, 0, 0), "reg_file": (20, 0, 40, 0, 0)}
+
+# far over the bar, but only in rows that the gross reading leaves out: 360 + 410 + 130 LUT4 and
+# 150 + 150 + 30 FF of release 1.2 diagnostics, 45 LUT4 and 1 FF of a release 1.1 fix
+DIAGNOSTICS = {"link_rx": (320, 20, 150, 0, 0), "sdram_ctrl": (350, 30, 150, 0, 0),
+               "video_unit": (110, 10, 30, 0, 0), "cine_ring_ctrl": (45, 0, 1, 0, 0)}
 
 out = Path(sys.argv[1])
 out.mkdir(parents=True, exist_ok=True)
 cases = {
     "base": report(BASE),
-    # inside the bar: 8 x 4 + 90 + 30 + 40 + 20 LUT4 and 150 + 120 + 60 + 40 FF
-    "new": report(grown({"engine_composite": (4, 0, 0, 0, 0), "fb_writer": (70, 10, 150, 0, 0),
-                         "render_pass": (30, 0, 120, 0, 0), "host_unit": (40, 0, 60, 0, 0),
-                         "reg_file": (20, 0, 40, 0, 0)})),
+    "new": report(grown(FEATURES)),
+    "diagnostics": report(grown(FEATURES, DIAGNOSTICS)),
+    # 20 LUT4 more in a counted row put the gross reading at 240, while render_pass stays inside
+    "diagnostics_counted": report(grown(FEATURES, DIAGNOSTICS, {"render_pass": (20, 0, 0, 0, 0)})),
     "over_lut": report(grown({"fb_writer": (240, 0, 0, 0, 0)})),
     "over_unit_ff": report(grown({"fb_writer": (0, 0, 600, 0, 0), "render_pass": (0, 0, -600, 0, 0)})),
     "added_ebr": report(grown({"fb_writer": (0, 0, 0, 1, 0)})),
