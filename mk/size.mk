@@ -37,7 +37,7 @@ size-bar-selftest:
 	check "the gross reading leaves the diagnostics and fix rows out" $$? 0; \
 	grep -q "^| link_rx | 650 | 1,010 | +360 | 350 | 500 | +150 | no, release 1.2 diagnostics |$$" diagnostics.txt && \
 	    grep -q "^| cine_ring_ctrl | 650 | 695 | +45 | 430 | 431 | +1 | no, release 1.1 fix |$$" diagnostics.txt && \
-	    grep -q "^left out of the gross reading, release 1.2 diagnostics and volume spacing: counter_crossing, link_lane, link_rx, sdram_ctrl, sdram_unit, video_unit (+900 LUT4, +330 FF)$$" diagnostics.txt; \
+	    grep -q "^left out of the gross reading, release 1.2 diagnostics and volume spacing: counter_crossing, link_lane, link_rx, sdram_ctrl, video_unit (+900 LUT4, +330 FF)$$" diagnostics.txt; \
 	check "the left-out rows are named with their additions" $$? 0; \
 	bar base diagnostics_counted; \
 	check "a counted row beside the left-out rows still fails the gross reading" $$? 1; \

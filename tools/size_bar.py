@@ -19,7 +19,7 @@ COMPOSITORS = 8
 # rows left out of the gross reading: those that only the fixes of release 1.1 change, and
 # those that only the bring-up diagnostics and volume spacing of release 1.2 change
 FIX_ONLY = ("cine_ring_ctrl", "line_buffer")
-DIAGNOSTIC_ONLY = ("counter_crossing", "link_lane", "link_rx", "sdram_ctrl", "sdram_unit", "video_unit")
+DIAGNOSTIC_ONLY = ("counter_crossing", "link_lane", "link_rx", "sdram_ctrl", "video_unit")
 LEFT_OUT = {**{name: "no, release 1.1 fix" for name in FIX_ONLY},
             **{name: "no, release 1.2 diagnostics" for name in DIAGNOSTIC_ONLY}}
 OPACITY_DECLARATION = "logic [7:0] opacity_table [2048];"
