@@ -97,7 +97,7 @@ it, and no `make release` has run. Its state, with the run behind each figure:
 |---|---|---|
 | Model within one gray level of its twin on 99% of pixels, every map | met in the model and at ci size | 142 of 142 case and mode rows at ci and full size, lowest 99.22% (ci) and 99.56% (full), both wires-b max under the window map, against a twin that rounds once (`make model-gate-maps`, `runs/model-gate.md` of 268b64d); the plan's rounding of u and v is replaced by a ninth lerp weight bit and the interpolated map read is not built, both for the size bar (known issue 19) |
 | RTL equal to the model with the new datapath | met at ci size, 29 of 31 full-size cases run | every regenerated ci case (`make test`); 29 full-size cases, 319 checks, 0 failed, on the accuracy RTL of 6090ff9; wires-min-b and wires-min-c and a whole `make full-cases` not run (known issue 22) |
-| Size bar of the second release under both readings | met on the accuracy changes alone, not met on the merged RTL | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2; the merged RTL counts the diagnostics as well, +1,158 LUT4 and +1,207 flip-flops on the whole design (`runs/size-bar`, known issue 20) |
+| Size bar of the second release under both readings | met on the accuracy changes alone, not met on the release 1.2 RTL | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2. 8278501: whole design +1,286 LUT4 and +1,211 flip-flops, `ray_engine` +224 and `reg_file` +286 LUT4, gross +595 LUT4 and +837 flip-flops with the diagnostics-only rows left out, 18 passed and 6 failed (`runs/size-bar`, known issue 20) |
 | Volume spacing at the link | built, checked at ci size | at most one volume start in 16.0 ms at full size (1,600 cycles at ci size), refused starts flagged and counted; `spacing` scenario passes at ci size, not run at full size (`doc/link.rst`, known issues 14 and 22) |
 | Link FIFO overflow at the top level | met in simulation | `fifo_overflow` on a ci bench with a 16-entry FIFO and at full size over the SDRAM initialisation, 24 checks, 0 failed; it also kills the fault of m034 (`runs/diagnostics-scenarios.md`) |
 | VERSION, test patterns, SDRAM bus test, lane status | built; one bus test fault a listed miss | unit benches (`test-host` 1,031, `test-video` 7,709, `test-sdram` with 82 faults named, `test-link`) and the ci scenarios `version`, `patterns`, `bus_test`, `lanes`; A12 shorted with BA0 is named as 16 DQ lines (`test-tb-listed`, known issue 21) |
@@ -314,14 +314,24 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     an unchanged module between runs: the interpolator of every engine maps 6
     LUT4 larger with only its weight width changed. Engines 3 to 7 are built
     without the map read (`MAP_PORT`), which the flat synthesis already
-    removed. The size bar counts every row, so on the merged release 1.2 RTL
-    the diagnostics, the volume spacing and the wider crossings count as well:
-    +1,158 LUT4 and +1,207 flip-flops on the whole design, +1,295 and +1,438 in
-    the gross reading, which `make size-bar` fails. The bar is met only on the
-    accuracy changes alone (6090ff9), and the same engines map 32 LUT4 larger
-    in the merged synthesis (+96 against +64), which on its own would put the
-    gross reading over the bar. Leaving the release 1.2 functions' rows out of
-    the tool, as the fix-only rows are, is not built. The
+    removed. On the release 1.2 RTL (8278501) `make size-bar` closes with 18
+    passed, 6 failed. The net reading still counts every row, so the
+    diagnostics, the volume spacing and the wider crossings count with the
+    features: the whole design is +1,286 LUT4 and +1,211 flip-flops,
+    `reg_file` +286 LUT4 (the diagnostic registers add 227 to the 59 of
+    release 1.1) and `ray_engine` +224 LUT4, against 211.2 and 463.2. The gross
+    reading leaves out the rows that only the diagnostics and spacing change
+    (`counter_crossing`, `link_lane`, `link_rx`, `sdram_ctrl`, `video_unit`,
+    +828 LUT4 and +605 flip-flops), as it does the fix-only rows, and still
+    fails at +595 LUT4 and +837 flip-flops. The rows that the gray map and the
+    diagnostics share (`reg_file`, `cdc_handshake`, `slab_top`) carry 228 LUT4
+    and 419 flip-flops of diagnostics, the divider's and-or remainder adds 16
+    LUT4 per engine (128), and the interpolator maps 4 LUT4 larger per engine
+    with only two declarations joined on one line (32). These two would put the
+    LUT4 reading over the bar without any diagnostics. The bar is met only on
+    the accuracy changes (6090ff9, 24 passed). The list of left-out rows is fixed by the
+    source history, so logic that a later change puts into those modules is
+    judged only by the net reading. The
     21-cycle bound on a table write's wait is tested in the unit bench after
     frame-buffer stalls, where it is reached, and in the ci `map_table_wait`
     scenario with the frame-buffer port held off. The writer reads the map
