@@ -97,7 +97,7 @@ it, and no `make release` has run. Its state, with the run behind each figure:
 |---|---|---|
 | Model within one gray level of its twin on 99% of pixels, every map | met in the model and at ci size | 142 of 142 case and mode rows at ci and full size, lowest 99.22% (ci) and 99.56% (full), both wires-b max under the window map, against a twin that rounds once (`make model-gate-maps`, `runs/model-gate.md` of 268b64d); the plan's rounding of u and v is replaced by a ninth lerp weight bit and the interpolated map read is not built, both for the size bar (known issue 19) |
 | RTL equal to the model with the new datapath | met at ci size, 29 of 31 full-size cases run | every regenerated ci case (`make test`); 29 full-size cases, 319 checks, 0 failed, on the accuracy RTL of 6090ff9; wires-min-b and wires-min-c and a whole `make full-cases` not run (known issue 22) |
-| Size bar of the second release under both readings | met on the accuracy changes alone, not met on the release 1.2 RTL | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2. 8278501: whole design +1,286 LUT4 and +1,211 flip-flops, `ray_engine` +224 and `reg_file` +286 LUT4, gross +595 LUT4 and +837 flip-flops with the diagnostics-only rows left out, 18 passed and 6 failed (`runs/size-bar`, known issue 20) |
+| Size bar of the second release under both readings | met on the accuracy changes alone, not met on the release 1.2 RTL (listed miss) | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2. 92ce6de: whole design +1,262 LUT4 and +1,163 flip-flops, `reg_file` +286 LUT4, `ray_engine` +200 LUT4 (passes), gross +571 LUT4 and +789 flip-flops with the diagnostics-only rows left out, 19 passed and 5 failed (`runs/size-bar`, known issue 20) |
 | Volume spacing at the link | built, checked at ci size | at most one volume start in 16.0 ms at full size (1,600 cycles at ci size), refused starts flagged and counted; `spacing` scenario passes at ci size, not run at full size (`doc/link.rst`, known issues 14 and 22) |
 | Link FIFO overflow at the top level | met in simulation | `fifo_overflow` on a ci bench with a 16-entry FIFO and at full size over the SDRAM initialisation, 24 checks, 0 failed; it also kills the fault of m034 (`runs/diagnostics-scenarios.md`) |
 | VERSION, test patterns, SDRAM bus test, lane status | built; one bus test fault a listed miss | unit benches (`test-host` 1,031, `test-video` 7,709, `test-sdram` with 82 faults named, `test-link`) and the ci scenarios `version`, `patterns`, `bus_test`, `lanes`; A12 shorted with BA0 is named as 16 DQ lines (`test-tb-listed`, known issue 21) |
@@ -314,8 +314,11 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     an unchanged module between runs: the interpolator of every engine maps 6
     LUT4 larger with only its weight width changed. Engines 3 to 7 are built
     without the map read (`MAP_PORT`), which the flat synthesis already
-    removed. On the release 1.2 RTL (8278501) `make size-bar` closes with 18
-    passed, 6 failed. The net reading still counts every row, so the
+    removed. On the release 1.2 RTL (8278501) `make size-bar` closed with 18
+    passed, 6 failed, and on 92ce6de, whose divider keeps fewer remainder bits,
+    with 19 passed, 5 failed (`ray_engine` +200 LUT4 passes, the whole design
+    is +1,262 LUT4 and +1,163 flip-flops, gross +571 and +789). It is a listed
+    miss of the release run. The figures below are those of 8278501. The net reading still counts every row, so the
     diagnostics, the volume spacing and the wider crossings count with the
     features: the whole design is +1,286 LUT4 and +1,211 flip-flops,
     `reg_file` +286 LUT4 (the diagnostic registers add 227 to the 59 of

@@ -306,3 +306,26 @@ without the diagnostics. Before the change the tool counted every diagnostics ro
 reading, which gave +1,423 LUT4 and +1,442 FF on 8278501 and +1,295 and +1,438 on 84b7230. The
 size bar is therefore not met on the release 1.2 RTL under either reading. No other synthesis
 settings were tried, and no rows were moved to make a reading pass.
+
+## Release 1.2 RTL with the narrower divider (92ce6de)
+
+Command: `make size-bar BASE=bfbb4d2 NEW=92ce6de BUILD=build`, closing with `size-bar: 19
+passed, 5 failed`. 92ce6de keeps only the remainder bits that the dividend can reach in the
+first three divider stages, which takes 3 LUT4 and 6 flip-flops off each engine. The rows of
+8278501 are unchanged except for these.
+
+| Check | 8278501 | 92ce6de | Bar |
+|---|---|---|---|
+| design LUT4 | +1,286 | +1,262 | 211.2 |
+| design FF | +1,211 | +1,163 | 463.2 |
+| ray_engine LUT4 | +224 | +200 (pass) | 211.2 |
+| ray_engine FF | +232 | +184 | 463.2 |
+| reg_file LUT4 | +286 | +286 | 211.2 |
+| gross LUT4 | +595 | +571 | 211.2 |
+| gross FF | +837 | +789 | 463.2 |
+
+The divider now costs 13 LUT4 per engine (104 in all) over the select form of 84b7230. The gross
+reading without the diagnostics in the shared rows would be +343 LUT4, so the timing fix and the
+mapping noise alone still put it over the bar. `make size-bar` is a listed miss in
+`tests/known_misses.txt` for that reason.
+
