@@ -7,7 +7,9 @@ module link_tx #(
     parameter int  JITTER_PS = 20,
     parameter real CLOCK_SKEW = 0.5,
     parameter int  CORNER_JITTER_PS = 300,
-    parameter bit [7:0] IDLE = 8'hB8
+    parameter bit [7:0] IDLE = 8'hB8,
+    parameter int  MIN_SPACING = 0,
+    parameter int  PACKET_LANE_BYTES = 0
 ) (
     output reg       link_clk,
     output reg [3:0] link_data
@@ -29,8 +31,21 @@ module link_tx #(
     int     plays = 0;
     longint bytes_sent = 0;
 
-    bit [31:0] pending [$];
+    // bit 32 marks the first word of a volume start
+    bit [32:0] pending [$];
     bit [63:0] lane_history [0:3];
+
+    // A volume start of a loaded stream is held until MIN_SPACING clk_link cycles, four a word, have
+    // passed since the last one. The 64 cycles of margin cover a header event that a change of lane
+    // alignment moves by a few lane bytes.
+    localparam int SPACING_MARGIN = 64;
+    int     spacing_words = (MIN_SPACING > 0) ? (MIN_SPACING + SPACING_MARGIN + 3) / 4 : 0;
+    int     volume_starts [$];
+    bit     start_sent = 1'b0;
+    longint start_word = 0;
+    longint start_gap = 0;
+    longint words = 0;
+    int     held_words = 0;
 
     // lane faults: a byte forced on a lane, and stray bytes sent on a lane between packets
     bit       lane_force [0:3];
@@ -48,6 +63,12 @@ module link_tx #(
     int lane_first [0:4];
     int packet_lane_bytes = 0;
     int packet_count = 0;
+
+    // spacing in clk_link cycles, 0 for none
+    initial begin
+        int cycles;
+        if ($value$plusargs("link_tx_spacing=%d", cycles)) spacing_words = (cycles > 0) ? (cycles + 3) / 4 : 0;
+    end
 
     // clock edge early or late against the centre of the bit
     initial begin
@@ -82,6 +103,7 @@ module link_tx #(
     end
 
     task automatic load(input string file_name, output int lines);
+        bit found;
         int fd;
         int fields;
         string text;
@@ -102,12 +124,84 @@ module link_tx #(
         end
         $fclose(fd);
         lines = stream.size();
+        find_volume_starts(found);
+        if (!found) lines = -1;
+    endtask
+
+    // Every beam-0 packet of the stream is a volume start, placed at the word where its first lane
+    // shows the start byte. The hold goes in before that word, so every lane must have ended its
+    // previous packet there.
+    int        packet_first [$];
+    int        packet_last [$];
+    bit [15:0] packet_beam [$];
+
+    task automatic find_volume_starts(output bit ok);
+        int left, packet;
+        bit [31:0] word;
+        bit [7:0] value;
+        volume_starts.delete();
+        packet_first.delete();
+        packet_last.delete();
+        packet_beam.delete();
+        ok = 1'b1;
+        if (PACKET_LANE_BYTES == 0) return;
+
+        for (int lane = 0; lane < 4; lane++) begin
+            left = 0;
+            packet = 0;
+            foreach (stream[n]) begin
+                word = stream[n];
+                value = word[8*lane +: 8];
+                if (left > 0) begin
+                    if (left == PACKET_LANE_BYTES && lane == 2) packet_beam[packet - 1] = {value, 8'h00};
+                    if (left == PACKET_LANE_BYTES && lane == 3) packet_beam[packet - 1] = packet_beam[packet - 1] | {8'h00, value};
+                    left--;
+                    if (left == 0 && n > packet_last[packet - 1]) packet_last[packet - 1] = n;
+                end else if (value == 8'h47) begin
+                    if (lane == 0) begin
+                        packet_first.push_back(n);
+                        packet_last.push_back(n);
+                        packet_beam.push_back(16'h0000);
+                    end else if (packet < packet_first.size()) begin
+                        if (n < packet_first[packet]) packet_first[packet] = n;
+                    end
+                    packet++;
+                    left = PACKET_LANE_BYTES;
+                end
+            end
+            if (packet != packet_first.size() || left != 0) begin
+                $display("link_tx: ERROR lane %0d holds %0d packets against %0d on lane 0%0s", lane, packet,
+                         packet_first.size(), (left != 0) ? ", the last one cut short" : "");
+                ok = 1'b0;
+                return;
+            end
+        end
+
+        foreach (packet_first[k])
+            if (packet_beam[k] == 16'h0000) begin
+                if (k > 0 && packet_last[k - 1] >= packet_first[k]) begin
+                    $display("link_tx: ERROR volume start at word %0d overlaps the packet before it", packet_first[k]);
+                    ok = 1'b0;
+                    return;
+                end
+                volume_starts.push_back(packet_first[k]);
+            end
     endtask
 
     // queue the loaded stream a number of times, byte times in file order
     task automatic play(input int times);
-        for (int t = 0; t < times; t++)
-            foreach (stream[n]) pending.push_back(stream[n]);
+        int next;
+        bit start;
+        for (int t = 0; t < times; t++) begin
+            next = 0;
+            foreach (stream[n]) begin
+                start = 1'b0;
+                if (next < volume_starts.size())
+                    if (volume_starts[next] == n) start = 1'b1;
+                if (start) next++;
+                pending.push_back({start, stream[n]});
+            end
+        end
         playing = 1'b1;
     endtask
 
@@ -176,19 +270,20 @@ module link_tx #(
         packet_count = packets;
     endtask
 
-    // one packet on all lanes in step, then one idle, which is the full rate of the link
+    // one packet on all lanes in step, then one idle, which is the full rate of the link. Its beam 0
+    // carries no start mark and is never held.
     task automatic queue_packet(input int index, input bit bad_crc);
         bit [31:0] word;
         for (int lane = 0; lane < 4; lane++) word[8*lane +: 8] = 8'h47;
-        pending.push_back(word);
+        pending.push_back({1'b0, word});
         for (int n = 0; n < packet_lane_bytes; n++) begin
             for (int lane = 0; lane < 4; lane++)
                 word[8*lane +: 8] = packet_bytes[lane_first[lane] + index * packet_lane_bytes + n];
             // byte 4 of the packet is the first sample, on lane 0, so the CRC no longer matches
             if (bad_crc && n == 1) word[7:0] = ~word[7:0];
-            pending.push_back(word);
+            pending.push_back({1'b0, word});
         end
-        pending.push_back({4{IDLE}});
+        pending.push_back({1'b0, {4{IDLE}}});
     endtask
 
     // volumes back to back: 0 every beam, 1 beam 0 alone (the next beam 0 follows at once),
@@ -221,12 +316,32 @@ module link_tx #(
 
     // bit 7 of each byte goes with a rising edge, each clock edge centred in its bit unless skewed
     always begin
+        bit [32:0] entry;
         bit [31:0] word;
+        bit hold;
         real half;
+        hold = 1'b0;
         if (pending.size() != 0) begin
-            word = pending.pop_front();
+            entry = pending[0];
+            hold = entry[32] && start_sent && words - start_word < longint'(spacing_words);
+        end
+        if (pending.size() != 0 && !hold) begin
+            entry = pending.pop_front();
+            word = entry[31:0];
+            if (entry[32]) begin
+                if (held_words > 0)
+                    $display("link_tx: volume start held for %0d words to keep %0d clk_link cycles after the last",
+                             held_words, 4 * spacing_words);
+                if (start_sent) start_gap = words - start_word;
+                start_sent = 1'b1;
+                start_word = words;
+                held_words = 0;
+            end
             position++;
             bytes_sent++;
+        end else if (hold) begin
+            word = {4{IDLE}};
+            held_words++;
         end else begin
             word = {4{IDLE}};
             if (playing) begin
@@ -244,6 +359,7 @@ module link_tx #(
                 end
             end
         end
+        words++;
         for (int lane = 0; lane < 4; lane++)
             if (lane_force[lane]) word[8*lane +: 8] = lane_force_value[lane];
         for (int lane = 0; lane < 4; lane++)
