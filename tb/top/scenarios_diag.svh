@@ -1,10 +1,8 @@
     localparam bit [15:0] VERSION = 16'h0084, TEST_PATTERN = 16'h0088, BUS_TEST = 16'h0090;
-    localparam bit [15:0] LANE_STATUS = 16'h00C0, LANE_COUNTS = 16'h00C4, STARTS_REFUSED = 16'h00D4;
+    localparam bit [15:0] LANE_STATUS = 16'h00C0, LANE_COUNTS = 16'h00C4;
     localparam bit [15:0] UNDERRUNS = 16'h0070;
     localparam bit [31:0] ALL_FLAGS = 32'h0000_07FF;
 
-    // packet of L = 16 ceil((8 + SAMPLES) / 16) bytes, L / 4 on each lane after its start byte
-    localparam int PACKET_LANE_BYTES = 4 * ((8 + SAMPLES + 15) / 16);
     localparam real BYTE_TIME = 40.0;
 
     localparam real MIN_SPACING_NS = LINK_MIN_SPACING * 10.0;
@@ -957,12 +955,11 @@
     endtask
 
     // a burst over the SDRAM initialisation after an SDRAM reset. The render domain still holds the
-    // volume, so the panes come back without a new one, and the next volume is sent only once
-    // MIN_SPACING has passed since the lost volume's start, which still counts as an accepted start.
+    // volume, so the panes come back without a new one. The lost volume's start still counts as an
+    // accepted start, and the transmitter holds the next one until MIN_SPACING has passed.
     task automatic fifo_overflow_init();
         bit ok;
         int frame;
-        real burst_start;
         bit [31:0] overflows, discarded, good, refused, newest, value;
         render_case(case_dir, ok);
         if (!ok) return;
@@ -975,7 +972,6 @@
         #3000;
         write_reg(SOFT_RESET, 32'h0);
         wait_released(1, "sdram");
-        burst_start = $realtime;
         transmitter.play(1);
         transmitter.wait_done();
         wait_sdram_ready();
@@ -988,7 +984,6 @@
         read_value(STATUS, value);
         check(value[3] == 1'b0, "no record committed after the overflow");
 
-        if (burst_start + MIN_SPACING_NS > $realtime) #(burst_start + MIN_SPACING_NS - $realtime);
         play_stream(1);
         wait_panes(0, 24, ok, frame);
         check(ok, $sformatf("panes equal the model's after the next volume (frame %0d)", frame));

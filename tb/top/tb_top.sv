@@ -29,6 +29,9 @@ module tb_top;
 `endif
     localparam int RATE_VOLUMES = 3;
 
+    // packet of L = 16 ceil((8 + SAMPLES) / 16) bytes, L / 4 on each lane after its start byte
+    localparam int PACKET_LANE_BYTES = 4 * ((8 + SAMPLES + 15) / 16);
+
     // a ci pass lasts about two frames, so the worst commit phase there is held to two passes and two frames
 `ifdef SLAB_FULL
     localparam real LIVE_WINDOW = 200.0e6;
@@ -52,6 +55,7 @@ module tb_top;
     localparam bit [15:0] FIFO_OVERFLOWS = 16'h0058, FIFO_HIGH_WATER = 16'h005C;
     localparam bit [15:0] FRAMES = 16'h006C, REPLAY_REJECTS = 16'h0074, TABLE_REFUSED = 16'h0078;
     localparam bit [15:0] PASSES = 16'h0060, LOADS = 16'h0064, PANES_READY = 16'h007C;
+    localparam bit [15:0] STARTS_REFUSED = 16'h00D4;
 
     integer passed = 0;
     integer failed = 0;
@@ -116,7 +120,10 @@ module tb_top;
         .qspi_sclk(qspi_sclk), .qspi_cs_n(qspi_cs_n), .qspi_io(qspi_io), .irq(irq)
     );
 
-    link_tx transmitter (.link_clk(link_clk), .link_data(link_data));
+    link_tx #(
+        .MIN_SPACING(LINK_MIN_SPACING),
+        .PACKET_LANE_BYTES(PACKET_LANE_BYTES)
+    ) transmitter (.link_clk(link_clk), .link_data(link_data));
 
     sdram_model #(
         .MEM_ADDR_BITS(MEM_ADDR_BITS),
@@ -323,11 +330,13 @@ module tb_top;
         bit [31:0] value;
         bit [31:0] good_before;
         bit [31:0] discarded_before;
+        bit [31:0] refused_before;
         load_case(directory, 0, loaded);
         ok = 1'b0;
         if (!loaded) return;
         read_value(VOLUMES_GOOD, good_before);
         read_value(VOLUMES_DISCARDED, discarded_before);
+        read_value(STARTS_REFUSED, refused_before);
         write_case_regs(WRITE_ALL);
         play_stream(1);
         wait_panes(0, 12, ok, frame);
@@ -343,6 +352,8 @@ module tb_top;
         read_value(VOLUMES_DISCARDED, value);
         check(value - discarded_before == case_volumes_bad,
               $sformatf("%s: %0d volumes discarded, %0d expected", directory, value - discarded_before, case_volumes_bad));
+        read_value(STARTS_REFUSED, value);
+        check(value == refused_before, $sformatf("%s: %0d volume starts refused", directory, value - refused_before));
         read_value(FLAGS, value);
         check(value[3] == 1'b0, "no link FIFO overflow");
     endtask
@@ -713,7 +724,7 @@ module tb_top;
         bit loaded;
         int phase, phases;
         bit [31:0] passes, loads_before, loads_after;
-        real boundary, next_boundary, length, commit_time, next_start, burst, burst_time, limit, worst;
+        real boundary, next_boundary, length, commit_time, next_start, burst, burst_time, lead, limit, worst;
         if (!$value$plusargs("phase=%d", phase)) phase = 0;
         if (!$value$plusargs("phases=%d", phases)) phases = 8;
         render_case(case_dir, ok);
@@ -738,15 +749,17 @@ module tb_top;
         commit_time = boundary + COMMIT_AFTER_PLANE + length * phase / phases;
         next_start = boundary + length;
         if (commit_time >= next_start) next_start = next_start + length;
-        burst_time = next_start - 1.25 * burst;
         read_value(LOADS, loads_before);
         limit = PHASE_LIMIT_PASSES * length + PHASE_LIMIT_FRAMES * FRAME_TIME;
-        if (commit_time > $realtime) #(commit_time - $realtime);
-        $display("tb_top: commit at phase %0d/%0d, %0.1f us after the pass boundary, pass %0.1f us",
-                 phase, phases, ($realtime - boundary) / 1000.0, length / 1000.0);
-        commit_time = $realtime;
 
-        // two bursts back to back, the first committed before the next pass and the second over its load
+        // Two bursts, the first committed before the next pass and the second over its load. The
+        // second follows the first by a burst or by the transmitter's volume spacing, whichever is
+        // longer. A first burst due before the commit waits for it, unless the spacing (full size)
+        // would then push the second past the load.
+        lead = transmitter.spacing_words * 40.0;
+        if (lead < burst) lead = burst;
+        burst_time = next_start - 0.25 * burst - lead;
+        if (lead == burst && burst_time < commit_time) burst_time = commit_time;
         bursts_queued = 1'b0;
         fork
             begin
@@ -755,6 +768,11 @@ module tb_top;
                 bursts_queued = 1'b1;
             end
         join_none
+
+        if (commit_time > $realtime) #(commit_time - $realtime);
+        $display("tb_top: commit at phase %0d/%0d, %0.1f us after the pass boundary, pass %0.1f us",
+                 phase, phases, ($realtime - boundary) / 1000.0, length / 1000.0);
+        commit_time = $realtime;
         write_reg(COMMIT, 32'h1);
         measure_rotation(commit_time, limit, worst);
         $display("tb_top: worst rotation latency %0.1f us at phase %0d/%0d", worst / 1000.0, phase, phases);
