@@ -181,8 +181,8 @@ MIN_SPACING                     1,600,000 cycles (16.0 ms)  1,600 cycles (16.0 u
 packet on the link              136 cycles or more          40 cycles or more
 volume on the link              78,336 cycles or more       2,560 cycles or more
                                 (0.78 ms)                   (2,808 in the ci cases)
-closest starts in the tests     17.4 ms (live view)         1,872 cycles
-                                                            (link-truncated)
+closest starts in the tests     16.0 ms + 64 cycles         1,872 cycles
+                                (held by the testbench)     (link-truncated)
 ==============================  ==========================  =========================
 
 A packet takes its start byte, L / 4 lane bytes and at least one idle on each

@@ -202,17 +202,27 @@ nothing is queued every lane carries the idle byte 0xB8 and the clock keeps runn
    * - stray bytes
      - bytes on one lane while nothing is queued, in runs with idles between them
      - ``send_stray(lane, count, value, run, gap)``
+   * - volume spacing
+     - MIN_SPACING + 64 clk_link cycles from one volume start of a played stream to the next
+     - ``MIN_SPACING``, ``PACKET_LANE_BYTES``, ``+link_tx_spacing=<cycles>``
 
 ``play(n)`` queues the file *n* times exactly as written, so the volume numbers repeat, and
-``play_at(time, n)`` does the same at an absolute time. ``wait_done`` returns once the queue is
-empty and the last bits are out, and ``wait_stray_done`` once every stray byte is sent.
+``play_at(time, n)`` does the same at an absolute time. ``tb_top`` sets ``MIN_SPACING`` to the
+``LINK_MIN_SPACING`` that it passes to ``slab_top``. At load every beam-0 packet of the stream is
+marked as a volume start, and a start is held back, with idles on every lane, until the spacing has
+passed since the last one. The link therefore refuses no start of a case or scenario, and at full
+size the second volume of a two-volume case follows the first by 16.0 ms instead of a few idles. At
+ci size the closest starts of any stream are 1,872 cycles apart, so nothing is held there.
+``wait_done`` returns once the queue is empty and the last bits are out, and ``wait_stray_done``
+once every stray byte is sent.
 
 ``split_packets`` cuts the loaded stream into its packets lane by lane at each start byte, so that
 the lane skew of the case drops out. ``queue_volume`` then sends the case's volume again at the
 full rate of the lanes, every packet on all lanes in step with one idle after it: every beam
 (``VOLUME_GOOD``), beam 0 alone so that the next beam 0 follows at once (``VOLUME_EMPTY``), or every
 beam with the first sample of the middle beam inverted, which fails its CRC (``VOLUME_BAD_CRC``).
-A ci volume then takes 640 byte times (25.6 us) and a full-size one 19,584 (0.78 ms).
+A ci volume then takes 640 byte times (25.6 us) and a full-size one 19,584 (0.78 ms). These
+volume starts are never held, so the ``spacing`` scenario keeps sending them back to back.
 
 Quad-SPI host
 ~~~~~~~~~~~~~
@@ -253,7 +263,8 @@ size) and running into it is a failure.
      - Cases (ci)
    * - ``render``
      - registers written through the host port, the stream played, every pane equal to
-       ``expect.hex`` on two consecutive frames, good and discarded volumes counted as the case says
+       ``expect.hex`` on two consecutive frames, good and discarded volumes counted as the case says,
+       no volume start refused
      - 3
      - every case with ``regs.hex``, ``stream.hex`` and ``expect.hex``
    * - ``link_loss``
@@ -332,7 +343,9 @@ lasts 0.81 ms at full size, longer than the 0.47 ms load it overlaps, and the vo
 the next pass. The link therefore carries one volume a pass, about twice the 25 a second of the
 specification, because at 25 a second only every second pass would load. In ``latency_phase`` at
 full size each pane must show the new geometry within four frames. A ci pass lasts about two
-frames, so there the bound is two passes (as measured before the commit) and two frames.
+frames, so there the bound is two passes (as measured before the commit) and two frames. The first
+burst of ``latency_phase`` goes out one burst ahead of the second at ci size and one volume spacing
+ahead at full size, where it therefore leaves before the COMMIT at most phases.
 
 The replay scenario cannot predict the panes of the second volume, because no case renders it with
 the first case's planes. It checks instead that live view differs from the first case's panes and
@@ -1044,6 +1057,8 @@ build folder and never committed.
    * - planted bug ``m034`` (early full of the link FIFO removed), ``fifo_overflow``
      - a burst overflowed the FIFO: eight bursts fill it to 16 entries and lose words there, and every
        volume is still counted good
+   * - link self-test with ``+link_tx_spacing=0``
+     - ``FAIL second volume start 11 words after the first, 116 expected``
 
 Running
 -------
@@ -1082,8 +1097,11 @@ The model self-tests cover the checks themselves. The SDRAM self-test issues a c
 latency 2 and 3 and then one deliberately bad command at a time, each of which must raise the error
 count. The capture self-test changes one bit of one expected pixel and must see exactly that pixel
 reported. The link self-test receives the stream through ``IDDRX1F`` cells with four lane skews and
-a stopped clock. The host self-test checks the frame lengths, the bus release and the phase
-alignment against a behavioural port.
+a stopped clock. It then plays two skewed volumes of two beams on a transmitter with a spacing of
+400 cycles, whose second volume start must leave exactly 116 byte times after the first, and loads a
+stream whose skew puts a volume start inside the packet before it, which must be refused. The host
+self-test checks the frame lengths, the bus release and the phase alignment against a behavioural
+port.
 
 The three full-size targets run on the one bench of ``make full-bench`` and start ``$(JOBS)``
 simulations side by side. ``make full-scenarios`` starts its runs longest first, and it runs
