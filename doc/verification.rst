@@ -1059,6 +1059,9 @@ build folder and never committed.
        volume is still counted good
    * - link self-test with ``+link_tx_spacing=0``
      - ``FAIL second volume start 11 words after the first, 116 expected``
+   * - full-size ``render`` of ``link-bad-crc`` with ``+link_tx_spacing=0`` (e6a2092)
+     - ``FAIL ... 1 volume starts refused``, with the panes never equal to the model's and 0 good
+       volumes counted against 1
 
 Running
 -------
