@@ -341,19 +341,27 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     no longer decides m019 within its limit, because the miter now carries the
     test's state in both copies.
 22. **Full-size runs of release 1.2.** Not yet run on the merged RTL: `make
-    full-cases` (29 of 31 cases ran on the accuracy RTL), `make
-    full-scenarios` with the new `patterns` and `spacing` runs (spacing needs
-    one second of back-to-back traffic), `gate-smoke-full`, `io-timing` and
-    `mutants-all`. At full size MIN_SPACING is 16.0 ms, so every full-size
-    case and scenario that sends two volumes back to back (the link defect
-    cases, `latency_phase`, `resets`, `map_resets`) must space them by that
-    much or it loses the second volume. A `make full-cases` of 516e3d5,
-    stopped after eight cases, shows it: `link-bad-crc`, `link-missing-beam`
-    and `link-reordered-beam` counted 0 good volumes against 1 and their
-    panes never equalled the model's, and `link-bad-last` counted 0
-    discarded volumes against 1, while `behind-probe`, `behind-probe-min`
-    and `early-stop` passed. The cases' streams carry no gap between volumes
-    yet.
+    full-scenarios` with the new `patterns` and `spacing` runs (spacing
+    needs one second of back-to-back traffic), `gate-smoke-full`, `io-
+    timing` and `mutants-all`. At full size MIN_SPACING is 16.0 ms. A `make
+    full-cases` of 516e3d5, stopped after eight cases, showed the two-volume
+    link cases losing their second volume to it: `link-bad-crc`, `link-
+    missing-beam` and `link-reordered-beam` counted 0 good volumes against
+    1, and `link-bad-last` 0 discarded volumes against 1. The bench's link
+    transmitter now holds each volume start of a played stream until
+    MIN_SPACING and 64 clk_link cycles have passed since the last one
+    (`doc/verification.rst`, Link transmitter), which no ci stream needs. On
+    e6a2092 the four cases pass at full size (`make test-tb-full`, 13 checks
+    each, the second start held 379,850 byte times, no start refused), and
+    `make full-cases` passed the first 24 of 31 cases in name order (to
+    `spheres-min-b`, 13 checks each), all six link cases among them, before
+    it was left unfinished. The scenarios that play a stream again within 16
+    ms at full size (`latency_phase`, `map_resets`, and `resets` and
+    `lost_transfers` where they follow a burst with another) are held the
+    same way, but none has been run at full size with the hold.
+    `latency_phase` sends its first burst 16 ms ahead of the second, so that
+    the second still runs over the load, and at most phases that first burst
+    now leaves before the COMMIT.
 23. **Link FIFO benches.** `make test-link-fifo` works at the default depth of
     4,096 entries only, and the ci `fifo_overflow` overflow comes from an
     urgent video line forced by a video reset released inside a burst,
