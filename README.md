@@ -342,14 +342,14 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     test's state in both copies.
 22. **Full-size runs of release 1.2.** Not yet run on the merged RTL: `make
     full-scenarios` with the new `patterns` and `spacing` runs (spacing
-    needs one second of back-to-back traffic), `gate-smoke-full`, `io-
-    timing` and `mutants-all`. At full size MIN_SPACING is 16.0 ms. A `make
-    full-cases` of 516e3d5, stopped after eight cases, showed the two-volume
-    link cases losing their second volume to it: `link-bad-crc`, `link-
-    missing-beam` and `link-reordered-beam` counted 0 good volumes against
-    1, and `link-bad-last` 0 discarded volumes against 1. The bench's link
-    transmitter now holds each volume start of a played stream until
-    MIN_SPACING and 64 clk_link cycles have passed since the last one
+    needs one second of back-to-back traffic), `gate-smoke-full`,
+    `io-timing` and `mutants-all`. At full size MIN_SPACING is 16.0 ms. A
+    `make full-cases` of 516e3d5, stopped after eight cases, showed the
+    two-volume link cases losing their second volume to it: `link-bad-crc`,
+    `link-missing-beam` and `link-reordered-beam` counted 0 good volumes
+    against 1, and `link-bad-last` 0 discarded volumes against 1. The
+    bench's link transmitter now holds each volume start of a played stream
+    until MIN_SPACING and 64 clk_link cycles have passed since the last one
     (`doc/verification.rst`, Link transmitter), which no ci stream needs. On
     e6a2092 the four cases pass at full size (`make test-tb-full`, 13 checks
     each, the second start held 379,850 byte times, no start refused), and
