@@ -40,8 +40,9 @@ full-cases: cases-full $(FULL_BENCH)
 # FULL_ONLY keeps the named runs (for example resets/edge_sdram, or resets for all its parts)
 FULL_ONLY ?=
 
+# spacing simulates over a second of back-to-back traffic, several hours on a loaded machine
 full-scenarios: cases-full $(FULL_BENCH)
-	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite full-scenarios --jobs $(JOBS) --timeout 14400 \
+	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite full-scenarios --jobs $(JOBS) --timeout 28800 \
 	    --bench $(FULL_BENCH) --cases $(FULL_CASES) --summary $(FULL_SUMMARY)/scenarios.md \
 	    $(if $(FULL_ONLY),--only $(FULL_ONLY)); \
 	python3 tb/run/closing.py --list $(FULL_SUMMARY)/scenarios.logs

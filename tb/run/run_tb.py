@@ -165,7 +165,7 @@ def rtl_files():
     return files
 
 
-def build(sim, top, sources, directory, defines, log, strict=True, jobs=2, quick=False):
+def build(sim, top, sources, directory, defines, log, strict=True, jobs=2, quick=False, optimise=False):
     os.makedirs(directory, exist_ok=True)
     sim = sim.split("-")[0]
     sources = [os.path.join(ROOT, s) if not os.path.isabs(s) else s for s in sources]
@@ -177,6 +177,7 @@ def build(sim, top, sources, directory, defines, log, strict=True, jobs=2, quick
                "--top-module", top, "-Mdir", os.path.join(directory, "obj")] + flags + \
               (["-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0"]
                if quick else []) + \
+              (["-MAKEFLAGS", "OPT_FAST=-O2", "-MAKEFLAGS", "OPT_GLOBAL=-O2"] if optimise and not quick else []) + \
               [os.path.join(ROOT, WAIVERS)] + sources
         binary = [os.path.join(directory, "obj", "V" + top)]
     else:
@@ -442,8 +443,9 @@ def main():
                 return None
             # the design's own lint is a separate target, so its style warnings do not stop the bench
             extra = [f"SLAB_LINK_FIFO_ADDR_BITS={LINK_FIFO_ADDR_BITS_CI}"] if sim == "verilator-fifo" else []
+            # the full-size bench runs for hours, and -O2 runs it about a sixth faster than the default -Os
             return build(sim, "tb_top", sources, directory, defines + extra, log, strict=False, jobs=args.jobs,
-                         quick=args.quick_build)
+                         quick=args.quick_build, optimise=config == "full")
 
         # the benches are built side by side, because the small-FIFO bench would otherwise add a whole
         # Verilator build to the suite's wall time
