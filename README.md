@@ -145,24 +145,28 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
 
 ## Known issues
 
-1. **Timing margin.** The release 1.2 RTL misses timing on three of four
-   seeds of its first run (`runs/pnr-1.2-first`): the committed seed reaches
-   clk_render 74.05 MHz (0.17 ns short) and seed 4 68.63 MHz, both on a
-   coordinate divider stage whose trial sign fans out through the next
-   stage's remainder flops, partly mapped onto their set and reset pins
-   (`engine_divider.sv`, over 11 ns of routing in 21 levels), and seed 3
-   reaches clk_sdram 96.69 MHz on the SDRAM reset into the hold registers of
-   its snapshot crossing, which the bus test result widened. Seed 2 meets
-   every clock. The merged design has 1,207 more flip-flops (68.4%) and 1,208
-   more LUT4 than release 1.1, and the same divider paths were not critical
-   there. Release 1.1 met every clock on all four seeds, with 0.49 ns on
-   clk_sdram and 0.88 ns on clk_render on its worst seed (seed 4, 105.10 and
-   80.29 MHz). The static placer does not finish its legalisation at 75%
-   flip-flop fill (commit 129a48a), which rules out registering more paths
-   without taking registers out elsewhere. Out of context, the render unit of
-   the accuracy RTL (6090ff9) reaches 92.9 MHz on seed 1 against the 100 MHz
-   that a third of margin over 75 MHz asks for (88.6 MHz in release 1.1,
-   `doc/render.rst`).
+1. **Timing margin.** The release 1.2 RTL of 92ce6de meets every clock on
+   the committed seed and on seeds 2 and 3, with 1.10 ns of slack on
+   clk_render (81.77 MHz) and 1.29 ns on clk_sdram (114.81 MHz) on the
+   committed seed (`runs/pnr-1.2-closure`). Seed 4 misses clk_sdram at 89.74
+   MHz, from the ring controller's write selection into the write-enable
+   register of a slot-position block RAM placed at the far side of the die.
+   Release 1.1 met every clock on all four seeds. The committed seed's worst
+   clk_render and clk_ctrl paths are the capture enable of the 755-bit commit
+   transfer, one logic level with 11.6 and 15.0 ns of routing. The first run
+   of the merged RTL (9bc858c, `runs/pnr-1.2-first`) missed on three seeds.
+   Two of them missed on coordinate divider stages, whose lowest remainder bit
+   synthesis had given the trial sign as a local reset, so those flops were
+   placed far from their carry chains. The third missed on the SDRAM reset
+   into a snapshot's capture enable. The divider now writes its remainder as
+   and-or (13 LUT4 more per engine), and the snapshots take their reset term
+   from a local flop. The static placer does not finish its legalisation at
+   75% flip-flop fill (commit 129a48a), which rules out registering more
+   paths without taking registers out elsewhere (57,164 flip-flops, 68%).
+   Out of context, the render unit of the accuracy RTL (6090ff9) reaches 92.9
+   MHz on seed 1 against the 100 MHz that a third of margin over 75 MHz asks
+   for (88.6 MHz in release 1.1, `doc/render.rst`). It was not rerun with the
+   divider change.
 2. **Hold is nextpnr's own check, with its limits.** nextpnr-ecp5 0.11.1 runs a
    min-delay analysis after routing and reports no violation on any seed
    (`doc/clocks.rst`, "Hold"). It takes zero delay for every sink of a global
