@@ -170,7 +170,8 @@ def write_wrapper(netlist, params, path):
     # size other than the one synthesised
     rtl = open(os.path.join(ROOT, "rtl", "top", "slab_top.sv")).read()
     header = rtl[:rtl.index(") (")]
-    values = dict(re.findall(r"parameter\s+int\s+(\w+)\s*=\s*(-?\d+)", header))
+    values = {name: value.replace("_", "")
+              for name, value in re.findall(r"parameter\s+int\s+(\w+)\s*=\s*(-?\d[\d_]*)", header)}
     for name, value in re.findall(r"-G\s*(\w+)=(-?\d+)", params):
         if name not in values:
             return f"synthesis parameter {name} is not a parameter of slab_top"
