@@ -214,9 +214,12 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     listed miss of the release run (`tests/known_misses.txt`). The ring now
     takes that fence through a register of its own, and the floorplanned
     seeds 1 and 2 of release 1.1 with that change alone meet clk_sdram at
-    103.63 and 103.40 MHz (`runs/floorplan-fence`). The floorplanned seeds of
-    the merged release 1.2 RTL have not been run, so the step stays listed.
-    Regions on soft logic stall the static placer.
+    103.63 and 103.40 MHz (`runs/floorplan-fence`). On the release 1.2 RTL
+    of 92ce6de the floorplanned seeds reach clk_render 94.32 to 100.29 MHz,
+    above the plain placement, but seeds 1, 2 and 4 miss clk_sdram at 97.13,
+    97.17 and 97.75 MHz, on the ring controller's load-response slot
+    comparison and on the write enable of the slot-position block RAM, so
+    the step stays listed. Regions on soft logic stall the static placer.
 11. **Size against the estimate.** host_unit takes about 2,400 LUT4 against its
     1,200 estimate, because of the read-back multiplexers of the plane
     registers. Flip-flops are at 67% of the device.

@@ -37,3 +37,27 @@ which synthesis shared with the table-busy logic and so placed two LUT levels ah
 of the synchroniser. The render pass now sends `plane_active`, `plane_bank` and
 `plane_map_bank` from registers, like `map_busy` (ce92c2f). The placement of the
 release RTL is run again with both changes.
+
+## Release 1.2 RTL (92ce6de)
+
+`make pnr-floorplan-seeds` on the netlist of the plain run in `runs/pnr-1.2-closure`, all four
+seeds, with the machine running full-size simulations beside it.
+
+| Seed, floorplanned | clk_ctrl | clk_pixel | clk_render | clk_sdram | link_clk | Result |
+|---|---|---|---|---|---|---|
+| 1 | 95.60 | 117.08 | 95.21 | 97.13 | 112.63 | fail |
+| 2 | 94.19 | 138.16 | 100.29 | 97.17 | 125.30 | fail |
+| 3 | 93.58 | 106.16 | 94.32 | 100.64 | 142.65 | pass |
+| 4 | 94.04 | 108.41 | 99.19 | 97.75 | 126.45 | fail |
+
+nextpnr's hold check ran on every seed with 0 violations. On seed 1 the crossing check closed with
+`120 passed, 0 failed` and `make io-timing` with `14 passed, 0 failed`.
+
+The floorplan raises clk_render well above the plain placement (94.32 to 100.29 MHz against
+81.77 to 89.08), but three seeds miss clk_sdram by 0.23 to 0.30 ns, on two paths of the ring
+controller that the fence change does not touch. Seeds 1 and 4 end on the slot comparison of a
+load response (`ld_slot` through two carry chains to the load port's `mem_addr`, 10.30 ns with
+7.32 ns of routing). Seed 2 ends on the write enable of the slot-position block RAM
+(`position_slot`), 4 LUT levels and then 6.64 ns of routing to a block placed at the far side of
+the die, the same path that fails plain seed 4. `pnr-floorplan-seeds` therefore stays a listed
+miss with these figures.
