@@ -240,11 +240,15 @@ module sdram_model #(
         end
     end
 
+    // errors counted from print_base on are printed again up to the limit, so a bench can see
+    // the first errors after a stretch it excuses
+    integer print_base = 0;
+
     task automatic error(input string message);
         errors++;
-        if (errors <= ERROR_PRINT_LIMIT)
+        if (errors - print_base <= ERROR_PRINT_LIMIT)
             $display("sdram_model: ERROR %s at %0.3f ns", message, $realtime);
-        if (errors == ERROR_PRINT_LIMIT)
+        if (errors - print_base == ERROR_PRINT_LIMIT)
             $display("sdram_model: further errors counted, not printed");
     endtask
 

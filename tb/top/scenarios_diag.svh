@@ -499,6 +499,7 @@
             bus_test_fault(7, 12, 13, fenced_nonzero);
         write_reg(SOFT_RESET, 32'h2);
         sdram.fault_kind = 0;
+        sdram.print_base = sdram.errors;
         excused_sdram_errors = sdram.errors - errors_before;
         $display("tb_top: %0d SDRAM model errors while faults were in place", excused_sdram_errors);
         check(fenced_nonzero == 0, $sformatf("BUS_TEST reads 0 while the SDRAM domain is fenced (%0d reads not)", fenced_nonzero));
