@@ -453,7 +453,10 @@ In those runs every limit lay in an engine, a multiplier whose operand or produc
 the device (on seed 1 the ``fu`` lerp of the interpolator, on
 seed 2 the ``T * a`` product, and before the change ``T * a`` on seed 1 and a ray start's shadow
 enable on seed 2), so no path through the map lookup, ``map_claim`` or the table write port is
-slower than the figures above. Seed 1 misses the 100 MHz target in every run. The earlier run
+slower than the figures above. On 839e0dc, whose divider writes its remainder as and-or, the unit
+reached 79.3 MHz on seed 1 and 90.8 MHz on seed 2. Both runs end on the ``T * a`` product of a
+compositor (engines 4 and 3), whose multiplier was placed 86 columns away from the registers on either
+side of it (8.65 ns of routing in 12.61 ns). Seed 1 misses the 100 MHz target in every run. The earlier run
 records are ``runs/render-ooc.md`` and ``runs/seed-margin.md``. ``make ooc-render-blocks`` runs the
 scheduler, writer, pass control, loader and one copy alone. The unit has not been placed beside the
 engines in the floorplan of the full design with these figures.

@@ -165,8 +165,10 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
    paths without taking registers out elsewhere (57,164 flip-flops, 68%).
    Out of context, the render unit of the accuracy RTL (6090ff9) reaches 92.9
    MHz on seed 1 against the 100 MHz that a third of margin over 75 MHz asks
-   for (88.6 MHz in release 1.1, `doc/render.rst`). It was not rerun with the
-   divider change.
+   for (88.6 MHz in release 1.1, `doc/render.rst`). With the divider change
+   (839e0dc) it reaches 79.3 MHz on seed 1 and 90.8 MHz on seed 2, both on a
+   compositor's `T * a` multiplier placed far from its registers, so the
+   unit misses the out-of-context target on both seeds.
 2. **Hold is nextpnr's own check, with its limits.** nextpnr-ecp5 0.11.1 runs a
    min-delay analysis after routing and reports no violation on any seed
    (`doc/clocks.rst`, "Hold"). It takes zero delay for every sink of a global
