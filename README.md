@@ -89,26 +89,28 @@ branch holds the RTL of release 1.2 as far as it is built: accuracy under the
 steep gray maps, a minimum spacing of volume starts at the link, the link FIFO
 overflow tested at the top level, and the bring-up diagnostics (VERSION, video
 test patterns, SDRAM bus test, per-lane link status), merged at 5fd316b and
-placed and routed once at 9bc858c (the same RTL). Release 1.2 is not closed:
-the committed seed misses clk_render, most full-size runs have not been run on
-it, and no `make release` has run. Its state, with the run behind each figure:
+placed and routed at 9bc858c and, after two timing fixes, at 92ce6de, whose
+RTL is that of the main branch. Release 1.2 is not closed: the committed seed
+and two others meet every clock, but the full-size scenarios are not all run,
+the bus test scenario fails at full size, and no `make release` has run. Its
+state, with the run behind each figure:
 
 | Release 1.2 item | Status | Figure and run |
 |---|---|---|
 | Model within one gray level of its twin on 99% of pixels, every map | met in the model and at ci size | 142 of 142 case and mode rows at ci and full size, lowest 99.22% (ci) and 99.56% (full), both wires-b max under the window map, against a twin that rounds once (`make model-gate-maps`, `runs/model-gate.md` of 268b64d); the plan's rounding of u and v is replaced by a ninth lerp weight bit and the interpolated map read is not built, both for the size bar (known issue 19) |
-| RTL equal to the model with the new datapath | met at ci size, 29 of 31 full-size cases run | every regenerated ci case (`make test`); 29 full-size cases, 319 checks, 0 failed, on the accuracy RTL of 6090ff9; wires-min-b and wires-min-c and a whole `make full-cases` not run (known issue 22) |
+| RTL equal to the model with the new datapath | met at ci size and on the 31 full-size cases | every regenerated ci case (`make test`); all 31 full-size cases, 13 checks each, 0 failed, on the RTL of 8278501 with the bench of e6a2092 (`runs/full-size-1.2.md`); 92ce6de changes only the divider's first stages, compared with 8278501's on 4,000,000 random operands, not run at full size |
 | Size bar of the second release under both readings | met on the accuracy changes alone, not met on the release 1.2 RTL (listed miss) | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2. 92ce6de: whole design +1,262 LUT4 and +1,163 flip-flops, `reg_file` +286 LUT4, `ray_engine` +200 LUT4 (passes), gross +571 LUT4 and +789 flip-flops with the diagnostics-only rows left out, 19 passed and 5 failed (`runs/size-bar`, known issue 20) |
-| Volume spacing at the link | built, checked at ci size | at most one volume start in 16.0 ms at full size (1,600 cycles at ci size), refused starts flagged and counted; `spacing` scenario passes at ci size, not run at full size (`doc/link.rst`, known issues 14 and 22) |
+| Volume spacing at the link | built, checked at ci size | at most one volume start in 16.0 ms at full size (1,600 cycles at ci size), refused starts flagged and counted; `spacing` scenario passes at ci size, started at full size on 8278501 and not finished (`doc/link.rst`, `runs/full-size-1.2.md`, known issues 14 and 22) |
 | Link FIFO overflow at the top level | met in simulation | `fifo_overflow` on a ci bench with a 16-entry FIFO and at full size over the SDRAM initialisation, 24 checks, 0 failed; it also kills the fault of m034 (`runs/diagnostics-scenarios.md`) |
 | VERSION, test patterns, SDRAM bus test, lane status | built; one bus test fault a listed miss | unit benches (`test-host` 1,031, `test-video` 7,709, `test-sdram` with 82 faults named, `test-link`) and the ci scenarios `version`, `patterns`, `bus_test`, `lanes`; A12 shorted with BA0 is named as 16 DQ lines (`test-tb-listed`, known issue 21) |
 | Every check seen to fail | met but one | 34 bad inputs on the ci bench and one full-size run, each with its failing line (`doc/verification.rst`); REPLAY_CONTROL after a live selection in the first cycle after an SDRAM reset cannot be reached (known issue 16) |
-| Floorplan comparison | improved, not rerun on the merged RTL | the ring controller's copy of the link fence is registered; the floorplanned seeds 1 and 2 then meet clk_sdram at 103.63 and 103.40 MHz (`runs/floorplan-fence`); `pnr-floorplan-seeds` stays a listed miss until all four seeds of the release RTL pass (known issue 10) |
-| Every clock on the committed seed and one of three others | missed | seed 2 meets every clock; seed 1 reaches clk_render 74.05 MHz, seed 4 68.63 MHz, seed 3 clk_sdram 96.69 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded on seed 1 (`runs/pnr-1.2-first`, known issue 1) |
-| Flip-flops under 70% of the device | met | 57,208 of 83,640 (68.4%) on seed 1 (`runs/pnr-1.2-first`) |
+| Floorplan comparison | rerun on 92ce6de, one of four seeds passes (listed miss) | floorplanned seeds reach clk_render 94.32 to 100.29 MHz (81.77 to 89.08 plain), but seeds 1, 2 and 4 miss clk_sdram at 97.13, 97.17 and 97.75 MHz on the ring controller's load-response slot comparison and the slot-position block RAM's write enable; seed 3 meets every clock (`runs/floorplan-fence`, known issue 10) |
+| Every clock on the committed seed and one of three others | met | 92ce6de: the committed seed (clk_render 81.77, clk_sdram 114.81 MHz) and seeds 2 and 3 meet every clock, seed 4 misses clk_sdram at 89.74 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded and `io-timing` 14 passed on the committed seed (`runs/pnr-1.2-closure`, known issue 1) |
+| Flip-flops under 70% of the device | met | 57,164 of 83,640 (68.3%) on seed 1 of 92ce6de (`runs/pnr-1.2-closure`) |
 | Line coverage, four-state run, Murphi models | met | coverage 97.7% of `rtl/` (2,790 of 2,857 lines) on c92c72c, `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%; `make xcheck` 17 checks and `make model` 20 passed on 516e3d5 (same RTL as 9bc858c) |
 | Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL |
 | `make test` and CI time | met | `bash .ci/run` from a clean clone of 4536722: `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,574 passed, 0 failed` in 15 min 33 s with eight jobs (`runs/ci-time.md`) |
-| `make release` from a clean clone | not run | |
+| `make release` from a clean clone | not run | a run of a83d909 was stopped in its first minute, because the replaced machine lacked rumur, which `.ci/run` installs; the release run takes about 4 to 5 hours with the one second of `spacing` traffic |
 
 The table below gives the closed figures of release 1.1. Figures name the run
 record they come from, and each record names its commit. Unless a row says
@@ -362,28 +364,26 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     after the last fault was removed, not traced. `make mutants-proof-ctrl`
     no longer decides m019 within its limit, because the miter now carries the
     test's state in both copies.
-22. **Full-size runs of release 1.2.** Not yet run on the merged RTL: `make
-    full-scenarios` with the new `patterns` and `spacing` runs (spacing
-    needs one second of back-to-back traffic), `gate-smoke-full`,
-    `io-timing` and `mutants-all`. At full size MIN_SPACING is 16.0 ms. A
-    `make full-cases` of 516e3d5, stopped after eight cases, showed the
-    two-volume link cases losing their second volume to it: `link-bad-crc`,
-    `link-missing-beam` and `link-reordered-beam` counted 0 good volumes
-    against 1, and `link-bad-last` 0 discarded volumes against 1. The
-    bench's link transmitter now holds each volume start of a played stream
-    until MIN_SPACING and 64 clk_link cycles have passed since the last one
-    (`doc/verification.rst`, Link transmitter), which no ci stream needs. On
-    e6a2092 the four cases pass at full size (`make test-tb-full`, 13 checks
-    each, the second start held 379,850 byte times, no start refused), and
-    `make full-cases` passed the first 24 of 31 cases in name order (to
-    `spheres-min-b`, 13 checks each), all six link cases among them, before
-    it was left unfinished. The scenarios that play a stream again within 16
-    ms at full size (`latency_phase`, `map_resets`, and `resets` and
-    `lost_transfers` where they follow a burst with another) are held the
-    same way, but none has been run at full size with the hold.
-    `latency_phase` sends its first burst 16 ms ahead of the second, so that
-    the second still runs over the load, and at most phases that first burst
-    now leaves before the COMMIT.
+22. **Full-size runs of release 1.2.** At full size MIN_SPACING is 16.0 ms,
+    and the bench's link transmitter holds each volume start of a played
+    stream until MIN_SPACING and 64 clk_link cycles have passed since the
+    last one (`doc/verification.rst`, Link transmitter), which no ci stream
+    needs. Without the hold, a `make full-cases` of 516e3d5 showed the
+    two-volume link cases losing their second volume to the spacing rule.
+    With it, `make full-cases` passed all 31 cases on the RTL of 8278501
+    (`runs/full-size-1.2.md`). `make full-scenarios` on 8278501, without the
+    hold, passed every scenario it finished except `bus_test` (known issue
+    21); `spacing` (one second of back-to-back traffic, several hours of
+    simulation), `lanes` and `lost_transfers` were not finished, and
+    `latency_phase` passed phases 0 to 2 with the hold on af96ca8 before the
+    machine stopped. Not yet run on the release RTL of 92ce6de at full size:
+    the cases, the scenarios, `gate-smoke-full` and `mutants-all`. The
+    scenarios that play a stream again within 16 ms at full size
+    (`latency_phase`, `map_resets`, and `resets` and `lost_transfers` where
+    they follow a burst with another) are held the same way. `latency_phase`
+    sends its first burst 16 ms ahead of the second, so that the second still
+    runs over the load, and at most phases that first burst now leaves before
+    the COMMIT.
 23. **Link FIFO benches.** `make test-link-fifo` works at the default depth of
     4,096 entries only, and the ci `fifo_overflow` overflow comes from an
     urgent video line forced by a video reset released inside a burst,

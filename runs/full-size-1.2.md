@@ -1,0 +1,59 @@
+# Full-size simulations of release 1.2
+
+Full-size runs of the release 1.2 RTL before the closing `make release`. The
+benches are the full-size Verilator build of `tb/top` (`make full-cases`,
+`make full-scenarios`), with the cases of `make cases-full`. The logs of these
+runs were on a machine that has since been replaced, so this record keeps the
+closing figures only; the runs that were not finished are listed as such.
+
+The release RTL is that of 92ce6de. The runs below are of 8278501, whose RTL
+differs only in the first three stages of the coordinate divider, which
+92ce6de narrows to the remainder bits that the dividend reaches. The two
+dividers were compared on 4,000,000 random operands in Verilator, the
+quotient-above-range inputs included, with no difference; that comparison is
+not a full-size run of 92ce6de.
+
+## Cases
+
+`make full-cases` with the bench of e6a2092 (the link transmitter holds each
+volume start of a played stream for MIN_SPACING and 64 clk_link cycles) and the
+RTL of 8278501: 31 of 31 cases passed, 13 checks each, every pane of every
+judged frame equal to the model. The four two-volume link cases that lost
+their second volume to the spacing rule before the hold (`link-bad-crc`,
+`link-missing-beam`, `link-reordered-beam`, `link-bad-last`) pass with it.
+
+## Scenarios
+
+`make full-scenarios` on 8278501, whose bench did not yet hold volume starts:
+
+| Scenario | Checks | Result |
+|---|---|---|
+| live_rate | 16 passed, 0 failed | pass |
+| live_rate_25 | 16 passed, 0 failed | pass |
+| load_hold | 22 passed, 0 failed | pass |
+| map_change | 38 passed, 0 failed | pass |
+| map_refused | 34 passed, 0 failed | pass |
+| map_resets | 46 passed, 0 failed | pass |
+| map_table_wait | 23 passed, 0 failed | pass |
+| patterns | 47 passed, 0 failed | pass, 613.7 ms simulated |
+| link_loss | 24 passed, 0 failed | pass |
+| rate | 15 passed, 0 failed | pass |
+| version | 13 passed, 0 failed | pass |
+| fifo_overflow | 24 passed, 0 failed | pass |
+| resets: link, render, sdram, video, display_sdram, display_video, access_sdram, access_video, edge_sdram | each 0 failed | pass |
+| bus_test | 210 passed, 1 failed | fail: "SDRAM model saw no protocol or timing error" |
+| spacing, lanes, lost_transfers | | not finished when the machine stopped |
+| latency, latency_phase | | stopped: they need the transmitter's hold |
+
+The bus test scenario's failure: the SDRAM model counted 1,329 protocol or
+timing errors, 1,323 of them while a fault was planted (a stuck address line
+makes the controller's commands land on other rows and banks, which the
+scenario excuses while the fault is in) and 6 after the last fault was
+removed. The model printed none of the 6, because its print limit had been
+spent during the faults; it now prints again after the last fault
+(`print_base` in `tb/models/sdram_model.sv`). The 6 errors are not traced
+(README, known issues).
+
+`make full-scenarios FULL_ONLY=latency,latency_phase` on af96ca8 (bench with
+the hold): `latency_phase` phases 0, 1 and 2 passed, 19 checks each; the other
+phases and `latency` were not finished when the machine stopped.
