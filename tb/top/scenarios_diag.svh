@@ -497,7 +497,16 @@
         end
         if (faults == "a12-ba0")
             bus_test_fault(7, 12, 13, fenced_nonzero);
+        // the last fault stays in until RESET_STATUS reads the SDRAM domain in reset: a burst that the
+        // ring had begun under a bank or address fault would otherwise end on the good board with its
+        // WRITEs to a bank that the faulty ACTIVE did not open (six such errors at full size)
         write_reg(SOFT_RESET, 32'h2);
+        ok = 1'b0;
+        for (int n = 0; n < 200 && !ok; n++) begin
+            read_value(RESET_STATUS, value);
+            ok = value[1];
+        end
+        check(ok, "SDRAM domain in reset before the last fault is removed");
         sdram.fault_kind = 0;
         sdram.print_base = sdram.errors;
         excused_sdram_errors = sdram.errors - errors_before;

@@ -92,7 +92,7 @@ test patterns, SDRAM bus test, per-lane link status), merged at 5fd316b and
 placed and routed at 9bc858c and, after two timing fixes, at 92ce6de, whose
 RTL is that of the main branch. Release 1.2 is not closed: the committed seed
 and two others meet every clock, but the full-size scenarios are not all run,
-the bus test scenario fails at full size, and no `make release` has run. Its
+and no `make release` has run. Its
 state, with the run behind each figure:
 
 | Release 1.2 item | Status | Figure and run |
@@ -107,9 +107,9 @@ state, with the run behind each figure:
 | Floorplan comparison | rerun on 92ce6de, one of four seeds passes (listed miss) | floorplanned seeds reach clk_render 94.32 to 100.29 MHz (81.77 to 89.08 plain), but seeds 1, 2 and 4 miss clk_sdram at 97.13, 97.17 and 97.75 MHz on the ring controller's load-response slot comparison and the slot-position block RAM's write enable; seed 3 meets every clock (`runs/floorplan-fence`, known issue 10) |
 | Every clock on the committed seed and one of three others | met | 92ce6de: the committed seed (clk_render 81.77, clk_sdram 114.81 MHz) and seeds 2 and 3 meet every clock, seed 4 misses clk_sdram at 89.74 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded and `io-timing` 14 passed on the committed seed (`runs/pnr-1.2-closure`, known issue 1) |
 | Flip-flops under 70% of the device | met | 57,164 of 83,640 (68.3%) on seed 1 of 92ce6de (`runs/pnr-1.2-closure`) |
-| Line coverage, four-state run, Murphi models | met | coverage 97.7% of `rtl/` (2,790 of 2,857 lines) on c92c72c, `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%; `make xcheck` 17 checks and `make model` 20 passed on 516e3d5 (same RTL as 9bc858c) |
+| Line coverage, four-state run, Murphi models | met | on a83d909 (RTL of 92ce6de): coverage 97.7% of `rtl/` (2,794 of 2,861 lines, 63 passed), `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%; `make xcheck` 2 passed, 17 checks on the four-state bench; `make model` 20 passed (`runs/full-size-1.2.md`, Other runs) |
 | Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL |
-| `make test` and CI time | met | `bash .ci/run` from a clean clone of 4536722: `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,574 passed, 0 failed` in 15 min 33 s with eight jobs (`runs/ci-time.md`) |
+| `make test` and CI time | met | `bash .ci/run` from a clean clone of a83d909: `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,643 passed, 0 failed` in 8 min 5 s (`runs/ci-time.md`) |
 | `make release` from a clean clone | not run | a run of a83d909 was stopped in its first minute, because the replaced machine lacked rumur, which `.ci/run` installs; the release run takes about 4 to 5 hours with the one second of `spacing` traffic |
 
 The table below gives the closed figures of release 1.1. Figures name the run
@@ -360,8 +360,14 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     that needs capture cycle 7 or 8, a DQ fault (or a stuck A0 to A2 or A10)
     also fails calibration, and the test, run at cycle 6, then names all 16
     DQ lines. The SDRAM model's DQ faults act on its memory side of the pin
-    only. At full size the bus test scenario left six SDRAM model errors
-    after the last fault was removed, not traced. `make mutants-proof-ctrl`
+    only. At full size the bus test scenario on a83d909 left six SDRAM model
+    errors after the last fault was removed: six WRITEs to idle bank 2 at
+    10 ns spacing, the end of a ring burst whose ACTIVE the BA0 and BA1 short
+    had sent to another bank, issued after the scenario removed the fault but
+    before the SDRAM domain's reset took hold. The scenario now keeps the
+    last fault in until RESET_STATUS reads the domain in reset, and the
+    full-size `bus_test` then closed 213 passed, 0 failed
+    (`runs/full-size-1.2.md`). `make mutants-proof-ctrl`
     no longer decides m019 within its limit, because the miter now carries the
     test's state in both copies.
 22. **Full-size runs of release 1.2.** At full size MIN_SPACING is 16.0 ms,
@@ -373,11 +379,11 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     With it, `make full-cases` passed all 31 cases on the RTL of 8278501
     (`runs/full-size-1.2.md`). `make full-scenarios` on 8278501, without the
     hold, passed every scenario it finished except `bus_test` (known issue
-    21); `spacing` (one second of back-to-back traffic, several hours of
+    21, fixed since and passed at full size on 92ce6de); `spacing` (one second of back-to-back traffic, several hours of
     simulation), `lanes` and `lost_transfers` were not finished, and
     `latency_phase` passed phases 0 to 2 with the hold on af96ca8 before the
     machine stopped. Not yet run on the release RTL of 92ce6de at full size:
-    the cases, the scenarios, `gate-smoke-full` and `mutants-all`. The
+    the cases, the scenarios other than `bus_test`, `gate-smoke-full` and `mutants-all`. The
     scenarios that play a stream again within 16 ms at full size
     (`latency_phase`, `map_resets`, and `resets` and `lost_transfers` where
     they follow a burst with another) are held the same way. `latency_phase`

@@ -114,3 +114,9 @@ a clean clone of 4536722, with the machine otherwise quiet, took 15 min 33 s
 with the same closing line: test-tb (799 s), the planted bugs (759 s), test-sdram
 (423 s), test-tb-listed (430 s) and test-ring (322 s). The listed miss is the bus
 test's A12 and BA0 short (`tests/known_misses.txt`).
+
+On a replaced machine, `bash .ci/run` from a clean clone of a83d909 (RTL of
+92ce6de), with a full-size bench build and `make model` running beside it, took
+8 min 5 s (485 s) and closed with `jobs: 24 passed, 0 failed, 1 listed misses;
+checks: 583,643 passed, 0 failed`; its longest row was the planted bugs
+(385.6 s).

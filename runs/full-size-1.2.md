@@ -51,9 +51,40 @@ makes the controller's commands land on other rows and banks, which the
 scenario excuses while the fault is in) and 6 after the last fault was
 removed. The model printed none of the 6, because its print limit had been
 spent during the faults; it now prints again after the last fault
-(`print_base` in `tb/models/sdram_model.sv`). The 6 errors are not traced
-(README, known issues).
+(`print_base` in `tb/models/sdram_model.sv`).
+
+`make full-scenarios FULL_ONLY=bus_test` on a83d909 (RTL of 92ce6de, bench with
+`print_base`): 211 passed, 1 failed, 182.7 ms simulated in 735 s, the same
+failure. The six errors are now printed:
+
+```
+tb_top: 1323 SDRAM model errors while faults were in place
+PASS BUS_TEST reads 0 while the SDRAM domain is fenced (0 reads not)
+sdram_model: ERROR WRITE to idle bank 2 at 136815284.000 ns
+  (five more, 10 ns apart, to 136815334.000 ns)
+PASS sdram domain released
+PASS bus test, good board: BUS_TEST 80000000 (80000000 expected), STATUS bits 19:18 01, FLAGS bit 10 0
+tb_top: 1329 SDRAM model errors after the test on the good board again
+```
+
+The last fault is BA0 shorted with BA1. The ring had begun a write burst under
+it, whose ACTIVE the short sent to another bank, and the scenario removed the
+fault as soon as its SOFT_RESET write ended, before the reset reached the SDRAM
+domain, so the burst's last WRITEs met bank 2 idle on the good board. The
+scenario now keeps the last fault in until RESET_STATUS reads the SDRAM domain
+in reset, a check of its own. With that change, `make full-scenarios
+FULL_ONLY=bus_test` on the RTL of 92ce6de closed `213 passed, 0 failed` in
+1,001 s with the bench build.
 
 `make full-scenarios FULL_ONLY=latency,latency_phase` on af96ca8 (bench with
 the hold): `latency_phase` phases 0, 1 and 2 passed, 19 checks each; the other
 phases and `latency` were not finished when the machine stopped.
+
+## Other runs on a83d909
+
+On the replaced machine, from a clean clone of a83d909 (RTL of 92ce6de):
+`make model` closed `20 passed, 0 failed` (212 s), `make coverage` `63 passed,
+0 failed` with line coverage of `rtl/` at 97.7% (2,794 of 2,861 lines;
+`cdc_sync.sv` 88.9%, missing line 25; `link_rx.sv` 94.8%, missing lines
+304-305, 308, 339-344 and 352) in 380 s, and `make xcheck` `2 passed, 0
+failed` with `icarus/xcheck_tb: 17 checks passed, 0 failed` (247 s).
