@@ -405,19 +405,25 @@ module cine_ring_ctrl #(
   // the free and ready searches are registered as on the ring side
   logic pane_change;
   logic pane_quiet;
+  logic fb_fence_q;
 
+  // A held render fence changes the buffers in its first cycle only. Its level must not keep
+  // pane_quiet low, or the video side is never served while the render domain is in reset.
   always_comb begin
     serve_fb_end = !fb_fence && pend_fb_end && pane_quiet;
     serve_fb_begin = !fb_fence && pend_fb_begin && !pend_fb_end && pane_quiet;
     serve_frame = !frame_fence && pend_frame && !serve_fb_end && !serve_fb_begin && pane_quiet;
-    pane_change = serve_fb_end || serve_fb_begin || serve_frame || fb_begin || fb_fence;
+    pane_change = serve_fb_end || serve_fb_begin || serve_frame || fb_begin || (fb_fence && !fb_fence_q);
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       pane_quiet <= 1'b0;
-    else
+      fb_fence_q <= 1'b0;
+    end else begin
       pane_quiet <= !pane_change;
+      fb_fence_q <= fb_fence;
+    end
   end
 
   logic       free_found;

@@ -1,5 +1,6 @@
 module ring_writer #(
   parameter int FLUSH_CYCLES   = 1024,
+  parameter int STALL_CYCLES   = 4096,
   parameter int VOLUME_WORDS   = 32256,
   parameter int MAX_BURST      = 256,
   parameter int SLOT_WORDS     = 32768,
@@ -55,6 +56,8 @@ module ring_writer #(
   logic                 volume_bad;
   logic [$clog2(FLUSH_CYCLES)-1:0] idle_count;
   logic                 flush;
+  logic [$clog2(STALL_CYCLES)-1:0] stall_count;
+  logic                 stall;
   logic                 busy;
   logic                 feed;
   logic [9:0]           row_left;
@@ -121,6 +124,9 @@ module ring_writer #(
   // it is seen and the render ports are not held off for good
   assign flush = idle_count == ($clog2(FLUSH_CYCLES))'(FLUSH_CYCLES - 1);
 
+  // a volume whose stream stops is dropped, so that link_active cannot hold the render ports off
+  assign stall = stall_count == ($clog2(STALL_CYCLES))'(STALL_CYCLES - 1);
+
   assign link_active = state != S_IDLE;
 
   always_comb begin
@@ -148,6 +154,7 @@ module ring_writer #(
       broken      <= 1'b0;
       volume_bad  <= 1'b0;
       idle_count  <= '0;
+      stall_count <= '0;
       high_water  <= '0;
       ring_aborts <= 32'd0;
     end else begin
@@ -181,6 +188,11 @@ module ring_writer #(
         idle_count <= idle_count + 1'b1;
       else
         idle_count <= '0;
+      if (state == S_ACTIVE && !busy && !head_valid && !stall)
+        stall_count <= stall_count + 1'b1;
+      else
+        stall_count <= '0;
+
       case (state)
         S_IDLE:
           if (!xrst && head_valid && !busy && head[17:16] == TAG_START) begin
@@ -220,6 +232,9 @@ module ring_writer #(
               mem_req <= 1'b1;
               mem_len <= 9'(waiting);
             end
+          end else if (stall) begin
+            wr_abort <= 1'b1;
+            state    <= S_IDLE;
           end
 
         default:

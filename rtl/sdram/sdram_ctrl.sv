@@ -415,8 +415,8 @@ module sdram_ctrl #(
   localparam int WORDS    = 25;
   localparam int PATTERNS = 32;
   localparam int RETURNS  = PATTERNS + WORDS;
-  localparam logic [23:0] PATTERN_ADDR    = {2'b11, 13'h1555, 9'h155};
-  localparam logic [23:0] COMPLEMENT_ADDR = {2'b11, 13'h0AAA, 9'h0AA};
+  localparam logic [23:0] PATTERN_ADDR    = {2'b11, 13'h0155, 9'h155};
+  localparam logic [23:0] COMPLEMENT_ADDR = {2'b11, 13'h00AA, 9'h0AA};
 
   // words go out as address 0, the bank lines, the column lines and then the row lines, so that a pin that
   // carries both a row and a column line is found holding its row word
