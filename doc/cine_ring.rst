@@ -220,7 +220,9 @@ start and frame start in that order.
 
 A ring request other than ``ld_done`` is served only when no ring request was served, and no ``ld_req``
 or ``sel_req`` arrived, in the two cycles before. A pane request is served only when no pane request was
-served, and no ``fb_begin`` or ``fb_fence`` arrived, in the cycle before. With nothing else pending the
+served, and no ``fb_begin`` arrived and ``fb_fence`` did not rise, in the cycle before. A fence held
+high changes the buffers in its first cycle only, so the frame start is served through a render reset
+and the buffers on screen stay there. With nothing else pending the
 response follows the request pulse after these cycles:
 
 .. list-table::

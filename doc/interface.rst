@@ -50,8 +50,12 @@ Rise   Write frame (command 02h) Read frame (command 0Bh)
 16                               host samples data[3:0]
 ====== ========================= ====================================
 
-The port drives IO from the detection of rise 8 until it sees CS# high. Read data
-is latched from the register in one clk_ctrl cycle at rise 8, so a 32-bit read is
+The port answers frames that begin once both PLLs are locked and rst_ctrl has
+released, two clk_ctrl cycles later. Until then IO is not driven, so a host polls
+ID until it reads 534C4142h.
+
+The port drives IO from the detection of rise 8 of a read frame until it sees CS#
+high, and never in any other frame. Read data is latched from the register in one clk_ctrl cycle at rise 8, so a 32-bit read is
 never torn. Address bits [1:0] are ignored. A frame with any other command, or one
 that ends before its last rising edge, changes nothing. Rising edges after the
 last one of a frame are ignored, and a read keeps data[3:0] on IO until CS# rises.
@@ -163,8 +167,8 @@ Register map
 ------------
 
 Registers are 32 bits at byte addresses. Unused bits read 0 and writes to
-read-only registers are ignored. Signed fields are sign-extended on read.
-Addresses not listed read 0.
+read-only registers are ignored. Write-only registers read 0. Signed fields are
+sign-extended on read. Addresses not listed read 0.
 
 ============== ================ ====== ========== =====================================
 Address        Name             Access Reset      Reaches
@@ -227,7 +231,8 @@ STATUS         17:15   gray map busy for plane 2 to 0: both map banks in use
 STATUS         18      SDRAM bus test done (BUS_TEST bit 31)
 STATUS         19      SDRAM bus test failed (BUS_TEST bit 30)
 IRQ_ENABLE     10:0    bit n lets FLAGS bit n drive IRQ
-COMMIT         0       write 1 to commit the staged plane and volume registers
+COMMIT         0       write 1 to commit the staged plane and volume registers, a
+                       write with bit 0 clear is ignored
 REPLAY_CONTROL 0       write 1 to replay REPLAY_RECORD, 0 for live view. Reads the
                        mode the ring serves
 BACKGROUND     23:0    RGB, applied at the next frame start
@@ -432,7 +437,8 @@ Opacity tables
 ~~~~~~~~~~~~~~
 
 An opacity write at 1000h + 200h p + 100h bank + 4m carries entries 4m to 4m+3 of
-plane p and that bank in bytes 0 to 3. Plane 3 (1600h to 17FCh) is not decoded.
+plane p and that bank in bytes 0 to 3. Plane 3 (1600h to 17FCh) is not decoded,
+so a write there changes nothing and raises no flag.
 The tables are not read back and are not cleared by any reset.
 
 Gray maps
@@ -635,7 +641,9 @@ waits                                        the next, so video is offered from 
                                              urgent rises. A burst accepted before then goes
                                              ahead and is never cut
 frame-buffer writer or loader during a link  held off from the link volume start to its end or
-volume                                       abort entry, a granted burst is never cut
+volume                                       abort entry, or until the ring writer drops a
+                                             volume whose stream stopped (at most 63 us after
+                                             its last entry). A granted burst is never cut
 refresh due while a burst runs               the burst finishes, and every owed refresh is
                                              issued before the next burst is accepted
 refresh during start-up calibration          cannot happen, the refresh timer is held at zero

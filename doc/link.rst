@@ -193,7 +193,10 @@ between volumes in the fastest live-view test, which sends a volume at every pas
 boundary. An accepted volume holds link_active high for its own link time and the
 ring writer's last burst. While the beamformer sends each volume without pauses,
 link_active is therefore high for at most about 0.8 ms in every 16.0 ms, a duty of
-5%.
+5%. A volume whose stream stops is left open by the receiver until a later header,
+a bad CRC or a fence arrives, but the ring writer drops it once no entry has
+reached it for STALL_CYCLES (:doc:`sdram`, Port engines), so link_active falls at
+most 63 us after the last entry of that volume.
 
 The ci configuration cannot keep these ratios. Its link cases send a damaged
 volume and a good one back to back, with starts 2,796 to 2,836 cycles apart and

@@ -181,6 +181,12 @@ then the plane renders (5.9 ms), the pane waits for the next frame start
 (16.7 ms) and the frame scans out (16.7 ms). That is 58.5 ms against four
 frames (66.7 ms).
 
+A volume whose stream stops in mid-volume holds the frame-buffer writer and the
+loader off for the part it sent and at most 63 us more, until the ring writer
+drops it (:doc:`sdram`, Port engines). That is at most 0.80 ms against the
+0.74 ms of a full volume, which lengthens the worst pass to 19.3 ms and the
+rotation to 58.6 ms. Rendering then goes on with the last good volume.
+
 Memories
 --------
 

@@ -272,8 +272,8 @@ render view    load FIFO and frame-buffer FIFO sides held, a load in progress is
                volume-complete flag stays clear
 pixel view     line buffer side held, the pixel domain shows the background
 ctrl view      RESET_STATUS bit 1, a selection in flight or waiting for its reply is
-               dropped without a flag, NEWEST_RECORD, BUS_TEST and STATUS bits 3,
-               5, 14:9, 18 and 19 read 0
+               lost with FLAGS bit 5 and one count at 0074h, NEWEST_RECORD, BUS_TEST
+               and STATUS bits 3, 5, 14:9, 18 and 19 read 0
 ports          every FIFO and handshake into sdram refuses transfers
 first cycle    the ring starts empty in live view with every pane buffer free, so
                panes show background until a buffer is ready. No burst is accepted
@@ -298,7 +298,9 @@ itself         pass control, engines, scheduler, loader and writer are reset and
                and the ports follow it at once
 sdram view     frame-buffer FIFO and load sides held, a load in progress ends and a
                pane buffer being written goes back to free. The ring sees the fence
-               one clk_sdram cycle after the FIFOs
+               one clk_sdram cycle after the FIFOs. The buffers on screen and the
+               video fetcher's frame starts are served as before, so the panes keep
+               the last finished planes with no underrun
 ctrl view      RESET_STATUS bit 2, COMMIT, opacity and map writes are refused, the
                banks of the committed set stay in use, LOADED_RECORD and STATUS
                bit 2 read 0
@@ -387,7 +389,7 @@ frames 2 and later           background BACKGROUND and panes complete, as in nor
 panes back                   frame 1 at full size. A pane is never late by more than one frame: if row 0
                              is not yet fetched when line PANE_Y - 1 of frame 1 begins, frame 1 shows
                              the background in every pane and the panes are complete from frame 2
-underruns                    the counter restarts at 0 and the reset itself adds none
+underruns                    the reset adds none, and the count at 0070h keeps its total
 ============================ ===========================================================================
 
 The SDRAM, render and link domains carry on through a video reset, so the ring keeps every pane buffer

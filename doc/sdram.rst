@@ -90,8 +90,9 @@ the order:
 * The frame-buffer writer and the loader are not granted while link_active is
   high. link_active is high from the cycle in which the ring writer takes a
   volume-start entry until it has handled that volume's end or abort entry,
-  after the volume's last write burst. A burst that was granted before is never
-  cut short.
+  after the volume's last write burst, or until it drops a volume whose stream
+  has stopped (Port engines), at most 63 us after the last entry that reached
+  it. A burst that was granted before is never cut short.
 
 A burst is not preempted. Refresh goes ahead of every port.
 
@@ -140,8 +141,15 @@ the two cycles from a read decision to its data. At a volume-start entry it
 asks the ring for a slot (wr_begin, wr_grant) and then writes the volume's words
 in order from the slot base. A burst is requested when the words for it are
 waiting in the FIFO, 256 words or the rest of the volume. A stream that stops
-short of a burst for 1024 cycles is written out with what is waiting, so the
-entry behind it is seen and link_active drops. wr_commit follows a good end entry
+short of a burst for 1,024 cycles is written out with what is waiting, so that an
+end or abort entry behind it is seen. A volume whose stream stops altogether, so
+that the look-ahead buffer stays empty for STALL_CYCLES (4,096 cycles, 41 us)
+while no burst is pending, is dropped with wr_abort. Its later beams are read and
+discarded up to the next volume start. From the last entry of such a volume,
+link_active falls after at most 1,024 idle cycles, the flush burst with its
+longest wait (about 11 us) and STALL_CYCLES, about 63 us in all. A beamformer that
+sends a volume without pauses leaves no gap near that bound, because a packet
+takes 1.4 us on the link. wr_commit follows a good end entry
 once all VOLUME_WORDS words have left the controller. An abort entry, an end
 entry after too few words, a second start entry or a data entry beyond the
 volume gives wr_abort. A fence from the link side (xrst_sdram_link) drops the
@@ -497,13 +505,16 @@ Order  Code  Line       Word address  Bank  Row    Column  Value
 =====  ====  =========  ============  ====  =====  ======  =====
 
 The data patterns are the walking one 0001h, 0002h to 8000h and then the walking
-zero FFFEh, FFFDh to 7FFFh. PATTERN_ADDR is EAAB55h (bank 3, row 1555h, column
-155h) and COMPLEMENT_ADDR is D554AAh (bank 3, row 0AAAh, column 0AAh). The two
-differ in every row and column line and each has at least six row lines high, so
-no single stuck or shorted address line makes them meet each other or an address
-word. The address words fall in the ring, the frame buffers or unused rows, which
-hold nothing after a reset of the domain, and the two pattern addresses lie above
-CHECK_ADDR at full size, so the test overwrites no data.
+zero FFFEh, FFFDh to 7FFFh. PATTERN_ADDR is C2AB55h (bank 3, row 0155h, column
+155h) and COMPLEMENT_ADDR is C154AAh (bank 3, row 00AAh, column 0AAh). The two
+differ in every column line and in row lines A0 to A8, so no single stuck or
+shorted address line makes them meet each other or an address word. The low nine
+bits of each row equal its column, and row lines A9 to A12 are low, as they are in
+every READ and WRITE. A bank line shorted with any address pin therefore selects
+the same bank in the ACT as in the READ or WRITE, the data patterns pass, and the
+address words name the short. Every test word falls in the ring, the frame buffers
+or unused rows, which hold nothing after a reset of the domain, so the test
+overwrites no data.
 
 Result
 ~~~~~~
@@ -544,6 +555,10 @@ BA1 stuck low or high                 D002_0000h
 Ak stuck low or high (k = 0 to 12)    D000_0000h + (3 + k) x 1_0000h
 two address lines shorted             D000_0000h + (higher code) x 1_0000h
 ====================================  ======================================
+
+Where a faulty line turns the mode-register word 020h into a value that JEDEC
+reserves (A5 stuck low or in a short, A6 stuck high), the result depends on the
+part.
 
 Address faults
 ~~~~~~~~~~~~~~

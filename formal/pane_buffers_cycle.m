@@ -46,6 +46,7 @@ var
   pend_frame: boolean;
 
   pane_quiet: boolean;
+  fb_fence_q: boolean;
   free_found_q: boolean;
   free_buffer_q: buffer_t;
   pane_ready_q: array [pane_t] of boolean;
@@ -85,6 +86,7 @@ begin
   pend_fb_done := false;
   pend_frame := false;
   pane_quiet := false;
+  fb_fence_q := false;
 end;
 
 procedure reset_writer();
@@ -185,7 +187,7 @@ begin
   serve_fb_end := !fb_fence & pend_fb_end & pane_quiet;
   serve_fb_begin := !fb_fence & pend_fb_begin & !pend_fb_end & pane_quiet;
   serve_frame := !frame_fence & pend_frame & !serve_fb_end & !serve_fb_begin & pane_quiet;
-  pane_change := serve_fb_end | serve_fb_begin | serve_frame | fb_begin | fb_fence;
+  pane_change := serve_fb_end | serve_fb_begin | serve_frame | fb_begin | (fb_fence & !fb_fence_q);
 
   -- searches ahead of their registers
   free_found := false;
@@ -311,6 +313,7 @@ begin
     end;
 
     pane_quiet := !pane_change;
+    fb_fence_q := fb_fence;
   end;
 
   -- search registers, not reset
