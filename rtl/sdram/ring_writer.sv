@@ -1,6 +1,7 @@
 module ring_writer #(
   parameter int FLUSH_CYCLES   = 1024,
   parameter int STALL_CYCLES   = 4096,
+  parameter int OPEN_CYCLES    = 160768,
   parameter int VOLUME_WORDS   = 32256,
   parameter int MAX_BURST      = 256,
   parameter int SLOT_WORDS     = 32768,
@@ -58,6 +59,8 @@ module ring_writer #(
   logic                 flush;
   logic [$clog2(STALL_CYCLES)-1:0] stall_count;
   logic                 stall;
+  logic [$clog2(OPEN_CYCLES):0] age;
+  logic                 expired;
   logic                 busy;
   logic                 feed;
   logic [9:0]           row_left;
@@ -124,8 +127,10 @@ module ring_writer #(
   // it is seen and the render ports are not held off for good
   assign flush = idle_count == ($clog2(FLUSH_CYCLES))'(FLUSH_CYCLES - 1);
 
-  // a volume whose stream stops is dropped, so that link_active cannot hold the render ports off
+  // a volume whose stream stops, or that stays open too long, is dropped, so that link_active
+  // cannot hold the render ports off. The age is a down counter whose sign bit ends the volume.
   assign stall = stall_count == ($clog2(STALL_CYCLES))'(STALL_CYCLES - 1);
+  assign expired = age[$clog2(OPEN_CYCLES)];
 
   assign link_active = state != S_IDLE;
 
@@ -155,6 +160,7 @@ module ring_writer #(
       volume_bad  <= 1'b0;
       idle_count  <= '0;
       stall_count <= '0;
+      age         <= '0;
       high_water  <= '0;
       ring_aborts <= 32'd0;
     end else begin
@@ -192,6 +198,10 @@ module ring_writer #(
         stall_count <= stall_count + 1'b1;
       else
         stall_count <= '0;
+      if (state == S_IDLE)
+        age <= ($clog2(OPEN_CYCLES) + 1)'(OPEN_CYCLES - 2);
+      else if (!expired)
+        age <= age - 1'b1;
 
       case (state)
         S_IDLE:
@@ -222,7 +232,7 @@ module ring_writer #(
             if (head[17:16] == TAG_END && complete && !volume_bad) begin
               wr_commit <= 1'b1;
               state     <= S_IDLE;
-            end else if (head[17:16] != TAG_DATA || complete) begin
+            end else if (head[17:16] != TAG_DATA || complete || expired) begin
               wr_abort <= 1'b1;
               state    <= S_IDLE;
             end else if (enough) begin
@@ -232,7 +242,7 @@ module ring_writer #(
               mem_req <= 1'b1;
               mem_len <= 9'(waiting);
             end
-          end else if (stall) begin
+          end else if (stall || (expired && !busy)) begin
             wr_abort <= 1'b1;
             state    <= S_IDLE;
           end

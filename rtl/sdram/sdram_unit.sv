@@ -17,7 +17,9 @@ module sdram_unit #(
   localparam int ROW_STRIDE       = 1 << $clog2(PANE / 2),
   localparam int FB_BASE          = RING_SLOTS * SLOT_WORDS,
   localparam int CHECK_ADDR       = (FB_BASE + 9 * PANE * ROW_STRIDE + 511) / 512 * 512,
-  localparam int LINE_WORD_BITS   = $clog2(3 * PANE / 2)
+  localparam int LINE_WORD_BITS   = $clog2(3 * PANE / 2),
+  localparam int PACKET_CYCLES    = 16 * ((8 + SAMPLES + 15) / 16) + 8,
+  localparam int OPEN_CYCLES      = 2 * BEAMS * BEAMS * PACKET_CYCLES + 4096
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -170,7 +172,7 @@ module sdram_unit #(
 
   ring_writer #(
     .VOLUME_WORDS(VOLUME_WORDS), .SLOT_WORDS(SLOT_WORDS), .FIFO_ADDR_BITS(LINK_ADDR_BITS),
-    .MAX_BURST(MAX_BURST)
+    .MAX_BURST(MAX_BURST), .OPEN_CYCLES(OPEN_CYCLES)
   ) link_port (
     .clk(clk), .rst(rst), .xrst(xrst_sdram_link),
     .fifo_rd_en(link_rd_en), .fifo_rd_data(link_rd_data), .fifo_rd_empty(link_rd_empty),
