@@ -195,8 +195,11 @@ ring writer's last burst. While the beamformer sends each volume without pauses,
 link_active is therefore high for at most about 0.8 ms in every 16.0 ms, a duty of
 5%. A volume whose stream stops is left open by the receiver until a later header,
 a bad CRC or a fence arrives, but the ring writer drops it once no entry has
-reached it for STALL_CYCLES (:doc:`sdram`, Port engines), so link_active falls at
-most 63 us after the last entry of that volume.
+reached it for STALL_CYCLES, so link_active falls at most 63 us after the last
+entry of that volume. Whatever the beamformer's pace, the ring writer drops a
+volume still open OPEN_CYCLES (1.61 ms) after its start (:doc:`sdram`, Port
+engines), so link_active is high for at most 1.61 ms in every 16.0 ms, a duty of
+10%.
 
 The ci configuration cannot keep these ratios. Its link cases send a damaged
 volume and a good one back to back, with starts 2,796 to 2,836 cycles apart and

@@ -185,7 +185,11 @@ A volume whose stream stops in mid-volume holds the frame-buffer writer and the
 loader off for the part it sent and at most 63 us more, until the ring writer
 drops it (:doc:`sdram`, Port engines). That is at most 0.80 ms against the
 0.74 ms of a full volume, which lengthens the worst pass to 19.3 ms and the
-rotation to 58.6 ms. Rendering then goes on with the last good volume.
+rotation to 58.6 ms. A beamformer that paces a volume's packets holds them off
+until the ring writer drops the volume 1.61 ms after its start, 0.87 ms longer
+than a full volume, which gives a worst pass of 20.1 ms and a rotation of
+59.4 ms, still within four frames. Rendering then goes on with the last good
+volume.
 
 Memories
 --------

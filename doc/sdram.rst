@@ -91,8 +91,9 @@ the order:
   high. link_active is high from the cycle in which the ring writer takes a
   volume-start entry until it has handled that volume's end or abort entry,
   after the volume's last write burst, or until it drops a volume whose stream
-  has stopped (Port engines), at most 63 us after the last entry that reached
-  it. A burst that was granted before is never cut short.
+  has stopped (at most 63 us after the last entry that reached it) or that has
+  been open for OPEN_CYCLES (Port engines). A burst that was granted before is
+  never cut short.
 
 A burst is not preempted. Refresh goes ahead of every port.
 
@@ -149,7 +150,12 @@ discarded up to the next volume start. From the last entry of such a volume,
 link_active falls after at most 1,024 idle cycles, the flush burst with its
 longest wait (about 11 us) and STALL_CYCLES, about 63 us in all. A beamformer that
 sends a volume without pauses leaves no gap near that bound, because a packet
-takes 1.4 us on the link. wr_commit follows a good end entry
+takes 1.4 us on the link. A volume that is still open OPEN_CYCLES after its start
+entry is dropped the same way once no burst is pending, so a stream paced with
+gaps below STALL_CYCLES cannot keep link_active high either. OPEN_CYCLES is twice
+the volume's link time at the shortest packet spacing, BEAMS^2 (L + 8) cycles,
+plus 4,096: 160,768 cycles (1.61 ms) at full size and 9,216 at ci size.
+wr_commit follows a good end entry
 once all VOLUME_WORDS words have left the controller. An abort entry, an end
 entry after too few words, a second start entry or a data entry beyond the
 volume gives wr_abort. A fence from the link side (xrst_sdram_link) drops the
