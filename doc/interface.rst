@@ -643,7 +643,9 @@ waits                                        the next, so video is offered from 
 frame-buffer writer or loader during a link  held off from the link volume start to its end or
 volume                                       abort entry, or until the ring writer drops a
                                              volume whose stream stopped (at most 63 us after
-                                             its last entry). A granted burst is never cut
+                                             its last entry) or that has been open for
+                                             OPEN_CYCLES (1.61 ms at full size). A granted
+                                             burst is never cut
 refresh due while a burst runs               the burst finishes, and every owed refresh is
                                              issued before the next burst is accepted
 refresh during start-up calibration          cannot happen, the refresh timer is held at zero
