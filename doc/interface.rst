@@ -59,70 +59,89 @@ last one of a frame are ignored, and a read keeps data[3:0] on IO until CS# rise
 Host timing
 ~~~~~~~~~~~
 
-========================================== ============
-Parameter                                  Value
-========================================== ============
-SCLK frequency                             0 to 10 MHz
-SCLK high time, SCLK low time              45 ns min
-CS# low to first SCLK rise                 50 ns min
-last SCLK rise to CS# high                 50 ns min
-CS# high between frames                    100 ns min
-========================================== ============
+==========================  ==========  ==========
+Parameter                   Symbol      Value
+==========================  ==========  ==========
+SCLK period                 tSCK        100 ns min
+SCLK high time              tSCLK_HIGH  45 ns min
+SCLK low time               tSCLK_LOW   45 ns min
+CS# low to first SCLK rise  tCSS        50 ns min
+last SCLK rise to CS# high  tCSH        50 ns min
+CS# high between frames     tCSW        100 ns min
+==========================  ==========  ==========
 
 The port sees an SCLK rise on the second or third clk_ctrl edge after it reaches
 the pin, and takes IO from the clk_ctrl edge before the one that first caught
-SCLK high. IO is therefore sampled within 20 ns of the rise, where the host's
-data is stable from its previous falling edge to its next one. Read data is
-loaded into the output register, and the output enable raised, at the clk_ctrl
-edge after the rise is seen, 40 to 60 ns after SCLK reaches its synchronizer.
-The host samples it on the next rising edge. When the first synchronizer flop
-resolves late, the rise is seen one clk_ctrl period later and both the IO sample
-and the launch move by 20 ns.
+SCLK high. IO is therefore sampled within one clk_ctrl period (tCTRL, 20 ns) of
+the rise, where the host's data is stable from its previous falling edge to its
+next one. Read data is loaded into the output register, and the output enable
+raised, at the clk_ctrl edge after the rise is seen, 2 to 3 periods after SCLK
+reaches its synchronizer. The host samples it on the next rising edge. When the
+first synchronizer flop resolves late, the rise is seen one clk_ctrl period later
+and both the IO sample and the launch move by one period.
 
-The routed figures below come from the committed seed of the release run
+The figures marked routed are those of the committed seed of release 1.1
 (runs/release-1.1/io-timing.md) and include the pad cell delays of the Trellis
-speed-7 database. The host and board figures are assumed and must be confirmed
-against the host that is fitted.
+speed-7 database. The figures marked assumed must be confirmed against the host
+that is fitted. make io-timing recomputes every routed figure and every margin
+of this section, and of the budgets of :doc:`sdram`, :doc:`link` and
+:doc:`video`, from a routed run. It fails on a negative margin, and on a figure,
+arithmetic or margin of these tables that differs from the run or from
+tools/io_timing.py by more than the rounding of the table. Without a run, make
+io-selftest holds the tables to the tool and to their own arithmetic.
 
-==================  ===============  ==============================================================
-Figure              Value            Source
-==================  ===============  ==============================================================
-tSCLK_IN            3.12 to 3.22 ns  SCLK pad to its synchronizer (routed)
-tIO_IN              2.81 to 3.94 ns  IO pads to their synchronizers (routed)
-tIO_OUT             7.41 to 8.37 ns  clk_ctrl edge to read data at the IO pads (routed)
-tIO_EN              6.90 to 8.19 ns  clk_ctrl edge to IO driven, from io_oe (routed)
-tH_FF               0.27 ns          synchronizer hold, with no setup time (Trellis database)
-tV_HOST             0 to 10 ns       host IO change or release after its SCLK falling edge (assumed)
-tSU_HOST, tH_HOST   5.0, 2.0 ns      host input setup and hold at its SCLK rising edge (assumed)
-tPCB                1.0 ns           each trace between host and port (assumed)
-tPCB_SKEW           0.5 ns           trace mismatch between SCLK and any IO line (assumed)
-==================  ===============  ==============================================================
+=========  ===============  ===================================================================
+Symbol     Value            Source
+=========  ===============  ===================================================================
+tCTRL      20.00 ns         clk_ctrl period (constraint)
+tSCLK_IN   3.12 to 3.22 ns  SCLK pad to its synchronizer (routed)
+tCS_IN     2.86 to 2.99 ns  CS# pad to its synchronizer (routed)
+tIO_IN     2.81 to 3.94 ns  IO pads to their synchronizers (routed)
+tIO_OUT    7.41 to 8.37 ns  clk_ctrl edge to read data at the IO pads (routed)
+tIO_EN     6.90 to 8.19 ns  clk_ctrl edge to IO driven, from io_oe (routed)
+tH_FF      0.27 ns          synchronizer hold, with no setup time (Trellis database)
+tV_HOST    0 to 10 ns       host IO change or release after its SCLK falling edge (assumed)
+tSU_HOST   5.0 ns           host input setup at its SCLK rising edge (assumed)
+tH_HOST    2.0 ns           host input hold at its SCLK rising edge (assumed)
+tPCB       1.0 ns           each trace between host and port (assumed)
+tPCB_SKEW  0.5 ns           trace mismatch between SCLK and any IO line (assumed)
+=========  ===============  ===================================================================
 
-Times are taken from the SCLK rise at the port's pin, at 10 MHz with the 45 ns
-minimum high and low times. The IO sample falls between tSCLK_IN - 20 ns and
-tSCLK_IN + 20 ns (-16.9 to 23.2 ns). The read nibble reaches the pin between
-tSCLK_IN + 40 ns + tIO_OUT (50.5 ns) and tSCLK_IN + 80 ns + the later of tIO_OUT
-and tIO_EN (91.6 ns), and the host samples it 100 ns after the rise, less tPCB on
-the SCLK trace.
+Times are taken from the SCLK rise at the port's pin, with the shortest SCLK high
+and low times. The IO sample falls between tSCLK_IN - tCTRL and tSCLK_IN + tCTRL.
+A read nibble is launched 2 to 3 clk_ctrl periods after the rise reaches the
+synchronizer, 4 with a late flop, and reaches the pin tIO_OUT later. The first
+nibble also waits for its enable (tIO_EN). The host samples the nibble tSCK after
+the rise, less tPCB on the SCLK trace and tPCB on the IO trace. A value written
+tIO_IN(max) is the largest of a range, and x is multiplication.
 
-=====================  ===========================================================  ========
-Check                  Arithmetic                                                   Margin
-=====================  ===========================================================  ========
-IO setup               -16.88 - (-45.0 + 10.0 + 0.5 + 3.94)                         13.7 ns
-IO hold                (45.0 - 0.5 + 2.81) - (23.22 + 0.27)                         23.8 ns
-Read setup             100.0 - 71.59 - 2 x 1.0 (tPCB) - 5.0 (tSU_HOST)              21.4 ns
-Read setup, late flop  100.0 - 91.59 - 2 x 1.0 (tPCB) - 5.0 (tSU_HOST)              1.4 ns
-Read hold              50.54 + 2 x 1.0 (tPCB) - 2.0 (tH_HOST)                       50.5 ns
-Turnaround             50.54 - (-45.0 + 10.0), port drives after the host releases  85.5 ns
-=====================  ===========================================================  ========
+=====================  ==========================================================  =======
+Check                  Arithmetic                                                  Margin
+=====================  ==========================================================  =======
+IO setup               tSCLK_IN(min) - tCTRL - (-tSCLK_LOW + tV_HOST(max)          13.7 ns
+                       + tPCB_SKEW + tIO_IN(max))
+IO hold                tSCLK_HIGH + tV_HOST(min) - tPCB_SKEW + tIO_IN(min)         23.8 ns
+                       - (tSCLK_IN(max) + tCTRL + tH_FF)
+Read setup             tSCK - (tSCLK_IN(max) + 3 x tCTRL + max(tIO_OUT(max),       21.4 ns
+                       tIO_EN(max))) - 2 x tPCB - tSU_HOST
+Read setup, late flop  tSCK - (tSCLK_IN(max) + 4 x tCTRL + max(tIO_OUT(max),       1.4 ns
+                       tIO_EN(max))) - 2 x tPCB - tSU_HOST
+Read hold              tSCLK_IN(min) + 2 x tCTRL + tIO_OUT(min) + 2 x tPCB         50.5 ns
+                       - tH_HOST
+Turnaround             tSCLK_IN(min) + 2 x tCTRL + tIO_EN(min) - (-tSCLK_LOW       85.0 ns
+                       + tV_HOST(max))
+Release                tCSW - (tCS_IN(max) + 3 x tCTRL + tIO_EN(max))              28.8 ns
+Release, late flop     tCSW - (tCS_IN(max) + 4 x tCTRL + tIO_EN(max))              8.8 ns
+=====================  ==========================================================  =======
 
-The read setup margin is small only when the SCLK synchronizer resolves late. In
-this placement tIO_OUT is the later of the two paths, so every nibble of a read
-keeps the same margin. At the end of a read the port releases IO at most 60 ns +
-tIO_EN after CS# reaches its synchronizer (2.99 ns), 71.2 ns after CS# rises and
-91.2 ns with a late flop, within the 100 ns for which CS# stays high. The checks
-are arithmetic on these figures. The late-resolving synchronizer case is not
-simulated.
+Turnaround is the time from the host releasing IO after the falling edge before
+rise 8 to the port driving it. At the end of a read the port releases IO at most
+3 clk_ctrl periods and tIO_EN after CS# reaches its synchronizer, 4 with a late
+flop, and the release checks keep that within the tCSW for which CS# stays high.
+The read setup margin is small only when the SCLK synchronizer resolves late, and
+it rests on the routed fabric path of the read data, so it is the first budget to
+check after a new placement. The checks are arithmetic on these figures. The
+late-resolving synchronizer case is not simulated.
 
 Top-level ports
 ---------------

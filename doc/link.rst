@@ -405,46 +405,47 @@ Budget
 ~~~~~~
 
 The IDDRX1F setup and hold times are those of the Trellis speed-7 timing database
-(cell IOLOGIC, MODE=IDDRX1F, pin DI against the rising CLK edge). The two routed
-rows are taken from the routed design by ``tools/io_timing.py``. The routed data
-path does not contain the DELAYG, because nextpnr gives it no delay, so its delay
-is a row of its own.
+(cell IOLOGIC, MODE=IDDRX1F, pin DI against the rising CLK edge). The routed rows
+are taken from the routed design by ``tools/io_timing.py`` and are those of the
+committed seed of release 1.1 (``runs/release-1.1/io-timing.md``). make io-timing
+checks them and the margins against a routed run (see Host timing in
+:doc:`interface`). The routed data path does not contain the DELAYG, because
+nextpnr gives it no delay, so its delay is a row of its own, and the check fails
+when a lane reaches its IDDRX1F without a DELAYG.
 
-==========  ==================================================  ==========  ==========
-Symbol      Item                                                Setup (ns)  Hold (ns)
-==========  ==================================================  ==========  ==========
-T/2         half bit time                                       2.50        2.50
-s           transmitter clock-to-data skew (assumed)            -0.50       -0.50
-j           transmitter jitter, half of 0.3 ns peak to peak     -0.15       -0.15
-            (assumed)
-b           skew between pairs on the board (assumed)           -0.10       -0.10
-t_su, t_h   IDDRX1F setup and hold, speed grade 7               -0.353      -0.215
-t_dly       DELAYG in SCLK_CENTERED, 39 taps (assumed 25 ps)    -0.975      +0.975
-t_clk       clock insertion, link_clk pad to the IDDRX1F        +t_clk      -t_clk
-            cells (routed)
-t_pad       each data pad through its DELAYG to its IDDRX1F,    -t_pad      +t_pad
-            DELAYG excluded (routed)
-==========  ==================================================  ==========  ==========
+======  =================  ===========================================================================
+Symbol  Value              Source
+======  =================  ===========================================================================
+T       5.000 ns           bit time, half the link_clk period (constraint)
+s       0.50 ns            transmitter clock-to-data skew (assumed)
+j       0.15 ns            transmitter jitter, half of 0.3 ns peak to peak (assumed)
+b       0.10 ns            skew between pairs on the board (assumed)
+t_su    0.353 ns           IDDRX1F setup, DI against the rising CLK edge (Trellis database)
+t_h     0.215 ns           IDDRX1F hold, DI against the rising CLK edge (Trellis database)
+t_dly   0.975 ns           DELAYG in SCLK_CENTERED, 39 taps of 25 ps (assumed)
+t_clk   0.715 to 0.717 ns  link_clk pad, its PIO and the route to the primary clock buffer (routed)
+t_pad   0.615 to 0.617 ns  each data pad, its PIO and the route to its IDDRX1F, DELAYG excluded
+                           (routed)
+======  =================  ===========================================================================
 
-The margins at the IDDRX1F are
+The setup margin takes the smallest t_clk and the largest t_pad, over the four
+lanes and the minimum and maximum pad delays of the database, and the hold margin
+the reverse. A value written t_pad(max) is the largest of a range.
 
-   setup margin = T/2 - s - j - b - t_su + t_clk - (t_pad + t_dly)
+=====  ========================================================  ========
+Check  Arithmetic                                                Margin
+=====  ========================================================  ========
+Setup  T/2 - s - j - b - t_su + t_clk(min) - t_pad(max) - t_dly  0.520 ns
+Hold   T/2 - s - j - b - t_h - t_clk(max) + t_pad(min) + t_dly   2.408 ns
+=====  ========================================================  ========
 
-   hold margin  = T/2 - s - j - b - t_h - t_clk + (t_pad + t_dly)
-
-with the largest t_pad of the four lanes for setup and the smallest for hold. With
-the figures above and D = t_clk - t_pad - t_dly, the setup margin is 1.397 ns + D
-and the hold margin is 1.535 ns - D. Both are positive for -1.397 ns < D < 1.535 ns,
-which with t_dly = 0.975 ns means -0.422 ns < t_clk - t_pad < 2.510 ns.
-
-The routed committed seed of release 1.1 (``runs/release-1.1/io-timing.md``)
-gives, as in release 1.0, t_clk = 0.715 to 0.717 ns (link_clk pad, its PIO and the route to the primary clock buffer)
-and t_pad = 0.615 to 0.617 ns on every lane (pad, PIO and route to the IOLOGIC, DELAYG
-excluded), so t_clk - t_pad = 0.098 to 0.102 ns, D = -0.877 to -0.873 ns, and the margins are
-0.520 ns for setup and 2.408 ns for hold. nextpnr gives every sink of the primary
-clock network zero delay, so the network's own insertion delay is missing from
-t_clk. Because that delay only adds to t_clk, setup can only gain, and hold keeps a
-positive margin while the network adds less than 2.4 ns.
+With D = t_clk - t_pad - t_dly, the setup margin is 1.397 ns + D and the hold
+margin is 1.535 ns - D. Both are positive for -1.397 ns < D < 1.535 ns, which
+with t_dly = 0.975 ns means -0.422 ns < t_clk - t_pad < 2.510 ns. nextpnr gives
+every sink of the primary clock network zero delay, so the network's own insertion
+delay is missing from t_clk. Because that delay only adds to t_clk, setup can only
+gain, and hold keeps a positive margin while the network adds less than the hold
+margin.
 
 Skew between lanes up to 4 byte times (80 ns) is removed by the deskew buffers and
 does not enter the bit-level budget.

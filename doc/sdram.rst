@@ -263,73 +263,79 @@ the write data window. Read data is captured by the rising-edge register of an
 IDDRX1F (Q0) and retimed in the fabric.
 
 The figures marked assumed are datasheet-class figures that must be confirmed
-against the fitted part and the board. The figures marked routed come from the
-committed seed of the release run, as extracted by tools/io_timing.py into
-runs/release-1.1/io-timing.md. Cell delays in that record are the minimum and
-maximum of the Trellis speed-7 database.
+against the fitted part and the board, as must tIS, tIH, tAC and tOH of Part and
+command timing. The figures marked routed are those of the committed seed of
+release 1.1 (runs/release-1.1/io-timing.md), with cell delays from the Trellis
+speed-7 database. make io-timing checks them and the margins against a routed run
+(see Host timing in :doc:`interface`).
 
-================  ===============  ==========================================================
-Figure            Value            Source
-================  ===============  ==========================================================
-tCO               2.5 to 4.5 ns    IOLOGIC output register to pad, LVCMOS33 (assumed). The
-                                   run gives 2.86 to 3.40 ns on every SDRAM pin.
-tIN               0.8 to 1.5 ns    pad to IDDRX1F input (assumed). The run gives 1.01 to
-                                   1.11 ns.
-tPCB              0.3 ns           each trace, clock and data matched to 0.1 ns (assumed)
-tOUTSKEW          0.4 ns           tCO difference between two pins of one bank (assumed).
-                                   The routed part of it, IOLOGIC to pad, is 0.100 ns on
-                                   every pin.
-tDCD              0.3 ns           duty-cycle error of the forwarded clock (assumed)
-tSU, tH           0.5, 0.5 ns      IDDRX1F input setup and hold (assumed). The Trellis
-                                   database gives 0.35 and 0.22 ns.
-tEN               4.0 ns           output enable to driven pad (assumed). The Trellis
-                                   database gives 2.16 to 2.78 ns for LVCMOS33.
-tGSKEW            0.3 ns           skew of the clk_sdram global network across the SDRAM
-                                   IOLOGIC cells (assumed)
-tSKEW_IO          0.3 ns           largest clock arrival difference between the SDRAM
-                                   IOLOGIC cells, 0.000 ns (routed) plus tGSKEW
-tOE_ROUTE         3.69 ns          dq_enable clock to the 16 DQ tristate controls (routed,
-                                   1.83 to 3.69 ns over the pins)
-================  ===============  ==========================================================
+===========  ===============  ======================================================================
+Symbol       Value            Source
+===========  ===============  ======================================================================
+tCK          10.00 ns         clk_sdram period (constraint)
+tCO          2.5 to 4.5 ns    IOLOGIC output register to pad, LVCMOS33 (assumed)
+tCO_ROUTED   2.86 to 3.40 ns  IOLOGIC clock to pad on every SDRAM pin, cells and route (routed)
+tIN          0.8 to 1.5 ns    pad to IDDRX1F input (assumed)
+tIN_ROUTED   1.01 to 1.11 ns  DQ pads to their IDDRX1F, PIO cell and route (routed)
+tPCB         0.3 ns           each trace (assumed)
+tPCB_SKEW    0.1 ns           trace mismatch between sdram_clk and any other line (assumed)
+tOUTSKEW     0.4 ns           tCO difference between two pins of one bank (assumed)
+tDCD         0.3 ns           duty-cycle error of the forwarded clock (assumed)
+tSU          0.5 ns           IDDRX1F input setup, 0.35 ns in the Trellis database (assumed)
+tH           0.5 ns           IDDRX1F input hold, 0.22 ns in the Trellis database (assumed)
+tEN          4.0 ns           output enable to driven pad, 2.16 to 2.78 ns for LVCMOS33 in the
+                              Trellis database (assumed)
+tGSKEW       0.3 ns           skew of the clk_sdram global network across the SDRAM IOLOGIC
+                              cells (assumed)
+tSKEW_IO     0.00 ns          largest clock arrival difference between the SDRAM IOLOGIC cells
+                              (routed)
+tOE_ROUTE    1.83 to 3.69 ns  dq_enable clock to the 16 DQ tristate controls (routed)
+tFABRIC_OUT  4.94 ns          latest fabric arrival at an SDRAM output register (routed)
+===========  ===============  ======================================================================
 
 All 39 SDRAM IOLOGIC cells are clocked from PLL A CLKOP through the one global
-buffer of clk_sdram, 0.150 ns of routing in the run. nextpnr gives every sink of
-a global network a delay of 0 ns, so the routed clock arrival difference is
-0.000 ns by construction and the skew of the network itself is carried as the
-assumed tGSKEW. tOE_ROUTE includes the clock-to-output of dq_enable and the
-inverter LUT in front of each tristate control. The latest fabric path into an
-SDRAM output register (a command, address or DQM pin) arrives 4.94 ns after the
-clock edge. The database has no setup time for the ODDRX1F inputs,
-so nextpnr checks that path against the 10 ns period alone.
+buffer of clk_sdram. nextpnr gives every sink of a global network a delay of 0 ns,
+so tSKEW_IO is 0 by construction and the skew of the network itself is carried as
+the assumed tGSKEW, which every check adds. tOE_ROUTE includes the
+clock-to-output of dq_enable and the inverter LUT in front of each tristate
+control. tFABRIC_OUT, the latest fabric path into an SDRAM output register, enters
+no check. The database has no setup time for the ODDRX1F inputs, so nextpnr checks
+that path against tCK alone.
 
 Command and write data at the SDRAM have half a period each side of the sdram_clk
 rising edge, less the skews. The DQ enable rises a whole cycle before the first
 write word, which the SDRAM samples half a period after that word leaves its
-register.
+register. A value written tOE_ROUTE(max) is the largest of a range, and x is
+multiplication.
 
-=========  ====================================================  ===========
-Check      Arithmetic                                            Margin
-=========  ====================================================  ===========
-Setup      5.0 - 0.4 - 0.3 - 0.1 - 0.3 (tSKEW_IO) - 1.5 (tIS)    2.4 ns
-Hold       5.0 - 0.4 - 0.3 - 0.1 - 0.3 (tSKEW_IO) - 0.8 (tIH)    3.1 ns
-DQ enable  15.0 - 3.69 (tOE_ROUTE) - 4.0 (tEN) - 0.3 (tPCB)      5.2 ns
-           - 0.3 (tSKEW_IO) - 1.5 (tIS)
-=========  ====================================================  ===========
+============  ================================================================  =======
+Check         Arithmetic                                                        Margin
+============  ================================================================  =======
+Output setup  tCK/2 - tOUTSKEW - tDCD - tPCB_SKEW - tSKEW_IO - tGSKEW - tIS     2.40 ns
+Output hold   tCK/2 - tOUTSKEW - tDCD - tPCB_SKEW - tSKEW_IO - tGSKEW - tIH     3.10 ns
+DQ enable     1.5 x tCK - tOE_ROUTE(max) - tEN - tPCB - tSKEW_IO - tGSKEW       5.21 ns
+              - tIS
+============  ================================================================  =======
 
 For reads, let the READ leave its output register at t = 0. The SDRAM registers
-it at the next sdram_clk rising edge, 7.8 to 9.8 ns later (5 ns + tCO + tPCB).
-With CAS latency 2 the word is valid at the SDRAM from that edge + 10 ns + tAC
-until that edge + 20 ns + tOH, and at the IDDRX1F input, after tPCB and tIN,
+it at the next sdram_clk rising edge, tCK/2 + tCO + tPCB later (7.8 to 9.8 ns).
+With CAS latency 2 the word is valid at the SDRAM from that edge + tCK + tAC
+until that edge + 2 x tCK + tOH, and at the IDDRX1F input, after tPCB and tIN,
 from 27.6 ns to 31.4 ns. The falling edge at 25 ns is before the window opens,
 so the rising edge at 30 ns, three cycles after the READ leaves its register,
-captures the word:
+captures the word. The read checks rest on the assumed tCO and tIN, so two more
+checks hold the routed figures inside those ranges.
 
-===========  ============================================  =====================
-Check        Arithmetic                                    Margin
-===========  ============================================  =====================
-Setup        30.0 - 27.6 - 0.5 (tSU) - tSKEW_IO            1.9 ns - tSKEW_IO
-Hold         31.4 - 30.0 - 0.5 (tH) - tSKEW_IO             0.9 ns - tSKEW_IO
-===========  ============================================  =====================
+============  ================================================================  =======
+Check         Arithmetic                                                        Margin
+============  ================================================================  =======
+Read setup    3 x tCK - (tCK/2 + tCO(max) + tCK + tAC + 2 x tPCB + tIN(max))    1.60 ns
+              - tSU - tSKEW_IO - tGSKEW
+Read hold     tCK/2 + tCO(min) + 2 x tCK + tOH + 2 x tPCB + tIN(min) - 3 x tCK  0.60 ns
+              - tH - tSKEW_IO - tGSKEW
+tCO bounds    min(tCO_ROUTED(min) - tCO(min), tCO(max) - tCO_ROUTED(max))       0.36 ns
+tIN bounds    min(tIN_ROUTED(min) - tIN(min), tIN(max) - tIN_ROUTED(max))       0.21 ns
+============  ================================================================  =======
 
 IDDRX1F presents Q0 at the following rising edge and the fabric register takes
 it one edge later, so with the latencies of the testbench's primitive models a

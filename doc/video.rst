@@ -245,45 +245,45 @@ each pixel.
 
 The receiver figures are assumed for the parallel RGB input of a display
 processor and must be confirmed against the part that is fitted, as must the
-board figures. The routed figures come from the committed seed of the release
-run (runs/release-1.1/io-timing.md), with cell delays from the Trellis speed-7
-database.
+board figures. The routed figures are those of the committed seed of release 1.1
+(runs/release-1.1/io-timing.md), with cell delays from the Trellis speed-7
+database. make io-timing checks them and the margins against a routed run (see
+Host timing in :doc:`interface`).
 
-==============  ================  ===========================================================
-Figure          Value             Source
-==============  ================  ===========================================================
-tPIX            13.47 ns          clk_pixel period at 74.25 MHz
-tCO             2.86 to 3.40 ns   IOLOGIC clock to pad on every video pin (routed)
-tOUTSKEW        0.4 ns            tCO difference between two pins of the top bank (assumed).
-                                  The routed part of it is 0.000 ns.
-tGSKEW          0.3 ns            skew of the clk_pixel global network across the video
-                                  IOLOGIC cells (assumed)
-tSKEW_IO        0.3 ns            largest clock arrival difference between the 28 video
-                                  IOLOGIC cells, 0.000 ns (routed) plus tGSKEW
-tDCD            0.3 ns            duty-cycle error of the forwarded clock (assumed)
-tPCB            0.2 ns            trace mismatch between vid_clk and any data or sync line
-                                  (assumed)
-tSU_RX, tH_RX   2.0, 1.0 ns       receiver setup and hold (assumed)
-==============  ================  ===========================================================
+===========  ===============  =========================================================================
+Symbol       Value            Source
+===========  ===============  =========================================================================
+tPIX         13.47 ns         clk_pixel period at 74.25 MHz (constraint)
+tCO          2.86 to 3.40 ns  IOLOGIC clock to pad on every video pin (routed)
+tOUTSKEW     0.4 ns           tCO difference between two pins of the top bank (assumed)
+tGSKEW       0.3 ns           skew of the clk_pixel global network across the video IOLOGIC cells
+                              (assumed)
+tSKEW_IO     0.00 ns          largest clock arrival difference between the 28 video IOLOGIC cells
+                              (routed)
+tDCD         0.3 ns           duty-cycle error of the forwarded clock (assumed)
+tPCB         0.2 ns           trace mismatch between vid_clk and any data or sync line (assumed)
+tSU_RX       2.0 ns           receiver setup (assumed)
+tH_RX        1.0 ns           receiver hold (assumed)
+tFABRIC_OUT  3.65 ns          latest fabric arrival at a video output register (routed)
+===========  ===============  =========================================================================
 
 Every video IOLOGIC cell is clocked from PLL B CLKOP through the clk_pixel global
-buffer, 0.150 ns of routing in the run. nextpnr gives the global network itself
-no delay, so its skew is carried as the assumed tGSKEW. tCO is the same on the
-clock and on the data pins, so it drops out of the checks and only its
-difference between pins (tOUTSKEW) counts. Data and syncs have half a period on
-each side of the vid_clk rising edge, less the skews:
+buffer. nextpnr gives the global network itself no delay, so tSKEW_IO is 0 by
+construction and the skew of the network is carried as the assumed tGSKEW. tCO is
+the same on the clock and on the data pins, so it drops out of the checks and only
+its difference between pins (tOUTSKEW) counts. Data and syncs have half a period
+on each side of the vid_clk rising edge, less the skews:
 
-=========  ======================================================  ===========
-Check      Arithmetic                                              Margin
-=========  ======================================================  ===========
-Setup      6.73 - 0.4 - 0.3 (tSKEW_IO) - 0.3 - 0.2 - 2.0 (tSU_RX)  3.5 ns
-Hold       6.73 - 0.4 - 0.3 (tSKEW_IO) - 0.3 - 0.2 - 1.0 (tH_RX)   4.5 ns
-=========  ======================================================  ===========
+=====  ============================================================  ======
+Check  Arithmetic                                                    Margin
+=====  ============================================================  ======
+Setup  tPIX/2 - tOUTSKEW - tSKEW_IO - tGSKEW - tDCD - tPCB - tSU_RX  3.5 ns
+Hold   tPIX/2 - tOUTSKEW - tSKEW_IO - tGSKEW - tDCD - tPCB - tH_RX   4.5 ns
+=====  ============================================================  ======
 
-The latest fabric path into a video output register arrives 3.65 ns (a sync or DE pin)
-after the clock edge. The database has no setup time for the ODDRX1F inputs, so
-nextpnr checks that path against the pixel period alone. The checks above are
-arithmetic on these figures, and no simulation covers them.
+tFABRIC_OUT enters no check. The database has no setup time for the ODDRX1F
+inputs, so nextpnr checks that path against the pixel period alone. The checks
+above are arithmetic on these figures, and no simulation covers them.
 
 Ports
 -----

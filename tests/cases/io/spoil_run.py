@@ -20,6 +20,13 @@ if fault == "drop-net":
         sys.exit("spoil_run: the enable net of sdram_dq[3] is not in the report")
 elif fault == "bad-entry":
     timings[0]["endpoints"][0]["delay"] = "unknown"
+elif fault == "slow-read":
+    # 30 ns more on the route of one read data bit, which the late-flop read setup cannot absorb
+    points = [point for entry in timings for point in entry["endpoints"]
+              if point["cell"] == "qspi_io[2]$tr_io" and point["port"] == "I"]
+    if len(points) != 1:
+        sys.exit("spoil_run: the read data net of qspi_io[2] is not in the report")
+    points[0]["delay"] = [float(value) + 30.0 for value in points[0]["delay"]]
 elif fault != "no-routed":
     sys.exit(f"spoil_run: unknown fault {fault}")
 (target / "report.json").write_text(json.dumps(report))
