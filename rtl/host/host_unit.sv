@@ -9,7 +9,7 @@ module host_unit #(
   input  logic         qspi_sclk,
   input  logic         qspi_cs_n,
   input  logic [3:0]   qspi_io_in,
-  output logic [3:0]   qspi_io_out,
+  output logic [3:0]   qspi_io_next,
   output logic         qspi_io_oe,
   output logic         irq,
 
@@ -61,7 +61,7 @@ module host_unit #(
 
   qspi_port port (
     .clk(clk), .rst(rst),
-    .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io_in(qspi_io_in), .io_out(qspi_io_out), .io_oe(qspi_io_oe),
+    .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io_in(qspi_io_in), .io_out_next(qspi_io_next), .io_oe(qspi_io_oe),
     .reg_addr(reg_addr), .reg_write(reg_write), .reg_wdata(reg_wdata), .reg_rdata(reg_rdata)
   );
 

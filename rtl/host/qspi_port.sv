@@ -4,7 +4,7 @@ module qspi_port (
   input  logic        sclk,
   input  logic        cs_n,
   input  logic [3:0]  io_in,
-  output logic [3:0]  io_out,
+  output logic [3:0]  io_out_next,
   output logic        io_oe,
   output logic [15:2] reg_addr,
   output logic        reg_write,
@@ -50,7 +50,7 @@ module qspi_port (
   logic [31:0] word_in;
 
   assign word_in = {shift_in, io_before};
-  assign io_out  = shift_out[31:28];
+
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -91,7 +91,22 @@ module qspi_port (
           end else if (count > 5'd7 && count < 5'd15)
             shift_out <= {shift_out[27:0], 4'h0};
         end
+      end else if (command == READ_COMMAND && count == 5'd7 && !sclk_seen && sclk_before) begin
+        // IO is turned around at the falling edge before rise 8, well ahead of the first nibble,
+        // so the enable's route never sets the read setup
+        io_oe <= 1'b1;
       end
+    end
+  end
+
+  // the nibble that the pin's output register takes at this edge
+  always_comb begin
+    io_out_next = shift_out[31:28];
+    if (selected && rise && command == READ_COMMAND) begin
+      if (count == 5'd7)
+        io_out_next = reg_rdata[31:28];
+      else if (count > 5'd7 && count < 5'd15)
+        io_out_next = shift_out[27:24];
     end
   end
 

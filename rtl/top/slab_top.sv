@@ -500,7 +500,8 @@ module slab_top #(
     // register port
     logic [511:0] counters;
     logic [10:0]  flag_events;
-    logic [3:0]   qspi_io_out;
+    logic [3:0]   qspi_io_next;
+    logic [3:0]   qspi_io_launch;
     logic         qspi_io_oe;
 
     assign counters = {
@@ -538,7 +539,7 @@ module slab_top #(
 
     host_unit #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .PANE(PANE)) host (
         .clk(clk_ctrl), .rst(rst_ctrl),
-        .qspi_sclk(qspi_sclk), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io), .qspi_io_out(qspi_io_out),
+        .qspi_sclk(qspi_sclk), .qspi_cs_n(qspi_cs_n), .qspi_io_in(qspi_io), .qspi_io_next(qspi_io_next),
         .qspi_io_oe(qspi_io_oe), .irq(irq),
         .soft_reset(soft_reset), .in_reset(in_reset),
         .link_present(link_present), .link_aligned(link_aligned_ctrl),
@@ -559,6 +560,13 @@ module slab_top #(
         .replay_response_valid(select_resp_dst_valid), .replay_response_accepted(select_resp_dst_data)
     );
 
-    assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+    // read data leaves from the pins' output registers, so that its launch is not set by a fabric route
+    for (genvar i = 0; i < 4; i++) begin : qspi_out
+        ODDRX1F data_out (
+            .SCLK(clk_ctrl), .RST(1'b0), .D0(qspi_io_next[i]), .D1(qspi_io_next[i]), .Q(qspi_io_launch[i])
+        );
+
+        assign qspi_io[i] = qspi_io_oe ? qspi_io_launch[i] : 1'bz;
+    end
 
 endmodule

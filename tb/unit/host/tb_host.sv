@@ -51,6 +51,7 @@ module tb_host;
   logic [3:0]   host_io = '0;
   logic         host_drive = 0;
   logic [3:0]   qspi_io_out;
+  logic [3:0]   qspi_io_next;
   logic         qspi_io_oe;
   logic         irq;
   logic         link_present = 0, link_aligned = 0, volume_complete = 0, newest_valid = 0, replay_active = 0;
@@ -82,11 +83,14 @@ module tb_host;
   assign #(IN_DELAY) pin_sclk = sclk;
   assign #(IN_DELAY) pin_cs_n = cs_n;
   assign #(IN_DELAY) pin_io_in = host_drive ? host_io : 4'h0;
+  // the pins' output registers of slab_top
+  always @(posedge clk_ctrl) qspi_io_out <= qspi_io_next;
+
   assign #(OUT_DELAY) host_sees = qspi_io_oe ? qspi_io_out : 4'hz;
 
   host_unit #(.BEAMS(BEAMS), .SAMPLES(SAMPLES), .PANE(PANE)) dut (
     .clk(clk_ctrl), .rst(rst_ctrl),
-    .qspi_sclk(pin_sclk), .qspi_cs_n(pin_cs_n), .qspi_io_in(pin_io_in), .qspi_io_out(qspi_io_out),
+    .qspi_sclk(pin_sclk), .qspi_cs_n(pin_cs_n), .qspi_io_in(pin_io_in), .qspi_io_next(qspi_io_next),
     .qspi_io_oe(qspi_io_oe), .irq(irq),
     .soft_reset(soft_reset), .in_reset(in_reset),
     .link_present(link_present), .link_aligned(link_aligned), .volume_complete(volume_complete),
