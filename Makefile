@@ -13,7 +13,7 @@ include $(sort $(wildcard mk/*.mk))
 CI_TARGETS = lint test-model model-gate-maps test-common test-host test-link test-video test-sdram test-ring \
              test-render test-engine test-formal tb-models test-tb test-tb-listed test-link-fifo synth-check flow-selftest \
              io-selftest clocks-check mutants mutants-proof mutants-proof-fifo size-bar-selftest \
-             release-selftest
+             release-selftest runner-selftest
 
 # the pin and packing checks share one netlist, so they run one after the other
 synth-check: pins-check delays-check pack-check

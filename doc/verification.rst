@@ -1319,10 +1319,23 @@ CI and release runs
 target in ``$(BUILD)/logs``. A target passes when it exits with 0 and every closing line in its
 log shows no failure. The run closes with one line that counts the targets (jobs) and the checks
 inside them apart, for example
-``jobs: 16 passed, 0 failed; checks: 436,229 passed, 0 failed``. The check count is dominated by
-per-pixel comparisons, so only the job count is a number of tests. A target named in
-``tests/known_misses.txt`` that fails is listed with its reason and counted with neither the passed
-nor the failed jobs, and the line then adds ``N listed misses``.
+``jobs: 16 passed, 0 failed; checks: 436,229 passed, 0 failed, 0 listed``. The check count is
+dominated by per-pixel comparisons, so only the job count is a number of tests.
+
+A target that fails and stays in is listed in ``tests/known_misses.txt``. Its entry gives the
+target, the number of failed checks that its closing lines add up to and the reason, and below it,
+indented, every ``FAIL`` line that the target prints, with ``*`` for any text. Spacing is not
+compared. A listed target is a listed miss only when it exited, printed a closing line, did not time
+out, and failed on exactly the listed checks: the same count, and its ``FAIL`` lines paired one to
+one with the listed ones. It then counts with neither the passed nor the failed jobs, the closing
+line adds ``N listed misses``, and its failed checks are counted as listed. Any other failure of a
+listed target fails it like an unlisted one, and a ``listed miss broken:`` line gives the
+difference. A listed target that passes fails the run as well (``listed miss now passes:``), so the
+commit that mends it must also remove its entry. A list that cannot be read fails the run before any
+target starts. The seed table of ``tools/pnr_report.py`` repeats the ``FAIL`` lines of a failing
+committed seed below its own, so that an entry can name the clock that misses. ``make
+runner-selftest`` (in CI) shows each of these rules failing on written logs and on stand-in make
+targets with a two-second time-out.
 
 ``make release`` runs every full-size run of a release from an empty build folder and closes with
 ``release: N passed, N failed``, counting steps. It empties ``$(BUILD)`` first (``RELEASE_CLEAN=no``
@@ -1409,15 +1422,17 @@ with or without a label before it) and none of its closing lines reports a failu
 closing line may report listed misses only when the log names each of them on a ``listed miss:``
 line. The release's closing line then names them after the counts, for example
 ``release: 14 passed, 0 failed; listed misses: model-gate-maps in test``.
-A step named in ``tests/known_misses.txt`` that fails after printing its closing line is a listed
-miss of the release: it counts with neither the passed nor the failed steps, the closing line adds
-``N listed misses`` and names it, and the summary gives its ``FAIL`` lines. A listed step that
-crashes, times out or prints no closing line still fails. The summary says whether the tree was
-clean at the start and whether ``git status`` read differently at the end. ``make
-release-selftest`` (in CI) runs this judgement on written logs, failing ones among them, and runs
-the tool with one stand-in step in a scratch repository, once leaving it clean and once writing a
-file into it. ``pnr-floorplan-seeds`` is the one step
-listed: the hard-block floorplan misses clk_sdram on two seeds (``doc/floorplan.rst``).
+A step listed in ``tests/known_misses.txt`` is judged by the same rules as a listed CI target. When
+it fails on exactly its listed checks it is a listed miss of the release: it counts with neither the
+passed nor the failed steps, the closing line adds ``N listed misses`` and names it, and the summary
+gives its ``FAIL`` lines. A listed step that fails in any other way, or passes, fails the release.
+The summary says whether the tree was clean at the start and whether ``git status`` read
+differently at the end. ``make release-selftest`` (in CI) runs this judgement on written logs,
+failing ones among them, and runs the tool with stand-in steps in a scratch repository: once
+leaving it clean and once writing a file into it, once with a listed step that fails on exactly its
+listed checks and once on one more, and once with a list that cannot be read. Two steps are listed.
+The hard-block floorplan of ``pnr-floorplan-seeds`` misses clk_sdram on three of the four seeds
+(``doc/floorplan.rst``), and the bring-up diagnostics take ``size-bar`` over its bar.
 ``cases-full`` prints no closing line and is judged by its exit status. A missing target, a time-out
 (16 hours per step) or a crash counts as a failed step. ``RELEASE_STEPS`` runs only the named
 steps.

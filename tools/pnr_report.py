@@ -224,6 +224,11 @@ def seeds_summary(directories, committed, out_path):
     passed = int(committed_ok) + int(others_ok >= 1)
     if not committed_ok:
         print("FAIL the committed seed does not meet timing")
+        # its own failed checks as well, so that a listed miss can name each of them
+        summary = Path(committed) / "summary.txt"
+        for line in summary.read_text(errors="replace").splitlines() if summary.exists() else []:
+            if line.startswith("FAIL"):
+                print(f"    {line}")
     if others_ok == 0:
         print("FAIL no other seed meets timing")
     print(f"{passed} passed, {2 - passed} failed")
@@ -301,7 +306,7 @@ def main():
     for label, key in UTILISATION:
         entry = report["utilization"].get(key)
         if entry is None:
-            print(f"pnr_report: utilisation has no {key}")
+            print(f"FAIL utilisation has no {key}")
             failed += 1
             continue
         fill = 100.0 * entry["used"] / entry["available"] if entry["available"] else 0.0

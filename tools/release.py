@@ -8,6 +8,8 @@ import sys
 import threading
 import time
 
+import run_tests
+
 # step, the steps it must follow, the cores it is given, whether it must print a closing line.
 # A step starts in this order once its predecessors are done and its cores are free. The
 # full-size scenarios are the longest step (about 25 core-hours), so they start as soon as the
@@ -68,31 +70,39 @@ def judge(code, log, needs_closing):
     return True, "", closings[-1], listed
 
 
-def known_misses(path):
-    """Steps and targets that fail and stay in, each with its reason (tests/known_misses.txt)."""
-    known = {}
-    if os.path.exists(path):
-        for line in open(path):
-            line = line.split("#", 1)[0].strip()
-            if line:
-                target, _, reason = line.partition(" ")
-                known[target] = reason.strip()
-    return known
+def failed_checks(log):
+    """closing lines, failed checks and skips over all of them"""
+    closings = failed = skipped = 0
+    for line in open(log, errors="replace"):
+        line = line.strip()
+        if CLOSING.match(line):
+            closings += 1
+            for _, fails, aside, kind in COUNTS.findall(line):
+                failed += number(fails)
+                skipped += number(aside) if kind == "skipped" else 0
+    return closings, failed, skipped
 
 
 def classify(name, code, log, needs_closing, known):
     """passed, FAILED or listed miss, with the reason, the closing line and the misses listed inside"""
     ok, why, closing, listed = judge(code, log, needs_closing)
+    if name not in known:
+        return ("passed" if ok else "FAILED"), why, closing, listed
     if ok:
-        return "passed", why, closing, listed
-    if name in known and closing and code != "time-out":
-        return "listed miss", f"{why}; listed miss: {known[name]}", closing, listed
-    return "FAILED", why, closing, listed
+        return "FAILED", "listed, but every check passes", closing, listed
+
+    # a listed step must fail on exactly its listed checks, and nothing else may go wrong in it
+    closings, failed, skipped = failed_checks(log)
+    faults = run_tests.listed_faults(known[name], code, closings, failed, fail_lines(log, None))
+    if skipped:
+        faults.append(f"{skipped} skipped")
+    if faults:
+        return "FAILED", f"{why}; listed miss broken: {'; '.join(faults)}", closing, listed
+    return "listed miss", f"{failed} failed checks as listed: {known[name]['reason']}", closing, listed
 
 
 def fail_lines(log, count=10):
-    lines = [line.rstrip() for line in open(log, errors="replace") if line.startswith("FAIL")]
-    return lines[:count]
+    return run_tests.fail_lines(log)[:count]
 
 
 def run_step(name, build, timeout, logs, jobs):
@@ -126,6 +136,14 @@ def main():
     parser.add_argument("--only", nargs="*", help="run these steps alone, in the same order")
     parser.add_argument("--known-misses", default="tests/known_misses.txt")
     args = parser.parse_args()
+
+    # the list is read before any step runs, so that an unparsed entry costs no run
+    try:
+        known = run_tests.read_known(args.known_misses)
+    except run_tests.ListError as error:
+        print(f"release: {error}")
+        print("release: 0 passed, 1 failed", flush=True)
+        return 1
 
     build = args.build
     report_dir = os.path.join(build, "release")
@@ -177,10 +195,8 @@ def main():
                 name = finished_steps.pop(0)
                 print(f"finished {name} after {duration(results[name][1])}", flush=True)
 
-    # a step named in the known misses that ran to its closing line and failed is a listed miss:
-    # it counts with neither the passed nor the failed steps, and the summary gives its FAIL lines.
-    # A listed step that crashed, timed out or printed no closing line still fails.
-    known = known_misses(args.known_misses)
+    # a listed step fails on exactly the checks of its entry in the known misses, and then counts
+    # with neither the passed nor the failed steps; any other failure of it fails the release
     rows = []
     passed = failed = 0
     misses = []
@@ -190,9 +206,11 @@ def main():
         status, why, closing, listed = classify(name, code, log, needs_closing, known)
         if status == "listed miss":
             step_misses.append(name)
-            print(f"listed miss: {name}: {known[name]}", flush=True)
-        elif status == "passed" and name in known:
+            print(f"listed miss: {name}: {why}", flush=True)
+        elif name in known and why == "listed, but every check passes":
             print(f"listed miss now passes: {name} (remove it from {args.known_misses})", flush=True)
+        elif name in known:
+            print(f"listed miss broken: {name}: {why}", flush=True)
         passed += status == "passed"
         failed += status == "FAILED"
         misses += [f"{miss} in {name}" for miss in listed]
