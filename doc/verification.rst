@@ -223,6 +223,8 @@ full rate of the lanes, every packet on all lanes in step with one idle after it
 beam with the first sample of the middle beam inverted, which fails its CRC (``VOLUME_BAD_CRC``).
 A ci volume then takes 640 byte times (25.6 us) and a full-size one 19,584 (0.78 ms). These
 volume starts are never held, so the ``spacing`` scenario keeps sending them back to back.
+``VOLUME_HALF`` sends beams 0 to N/2 - 1 of the N in the same way and then only idles, as a
+beamformer that stops in mid-volume with its lane clock running.
 
 Quad-SPI host
 ~~~~~~~~~~~~~
@@ -847,7 +849,7 @@ small-FIFO bench is built beside the ordinary one, so the suite gains no build t
      - 23 s
    * - ``bus_test``
      - the bus test of a good board, then an SDRAM reset alone in mid-burst with a live selection in
-       the first cycle after it: the test runs again and passes, and the panes come back. Then 93
+       the first cycle after it: the test runs again and passes, and the panes come back. Then 100
        faults of the SDRAM model one at a time, each behind its own SDRAM reset: BUS_TEST reads 0
        while the domain is fenced, and afterwards STATUS bits 18 and 19, FLAGS bit 10 and the whole
        BUS_TEST value must be as expected. Without faults again the test passes and the panes come
@@ -906,8 +908,8 @@ The SDRAM faults are set through ``fault_kind``, ``fault_line`` and ``fault_line
 model while the domain is held in reset, so that the initialisation, the calibration and the bus
 test all run on the faulty board. The faults are each DQ line stuck low, stuck high and open, seven
 DQ shorts (0 and 1, 3 and 4, 6 and 7, 9 and 10, 12 and 13, 15 and 0, 0 and 8), each address and
-bank line stuck low and stuck high, and eight address shorts (A0 and A1, A2 and A3 up to A12 and
-BA0, and BA0 and BA1). The expected BUS_TEST follows the naming rule of :doc:`sdram`:
+bank line stuck low and stuck high, and fifteen address shorts (A0 and A1, A2 and A3 up to A10 and
+A11, BA0 and BA1, and each of BA0 and BA1 with A9, A10, A11 and A12). The expected BUS_TEST follows the naming rule of :doc:`sdram`:
 
 .. list-table::
    :header-rows: 1
@@ -926,12 +928,14 @@ BA0, and BA0 and BA1). The expected BUS_TEST follows the naming rule of :doc:`sd
      - D000_0000h with the code of the line whose word is written later (BA0, BA1, then the row
        lines in order)
 
-On the integration tree every fault gives the value of the table except BA0 shorted with A12, which
-gives E000_FFFFh where the SDRAM chapter gives D00F_0000h. A column command carries A12 low, so with
-the short BA0 reads low in every READ and WRITE to a row whose A12 is high. The pattern addresses lie
-in such a row (bank 3, row 1555h), so their column commands go to bank 2, which is idle, and every DQ
-line reads wrong. The same holds for BA0 or BA1 shorted with A9, A11 or A12, the row lines that no
-column command carries. The check stays in and fails until the test or the SDRAM chapter changes.
+A column command carries A9 to A12 low, so a bank line shorted with one of them reads low in every
+READ and WRITE to a row in which that line is high. The RTL before e76f761 (that of 62c19e4) placed
+the data patterns in bank 3, row 1555h, whose A10 and A12 are high, so their column commands went to
+an idle bank and every DQ line read wrong. BA0 or BA1 shorted with A10 or A12 then gave E000_FFFFh
+where the SDRAM chapter gives D00D_0000h and D00F_0000h. With the patterns in rows 0155h and 00AAh,
+whose A9 to A12 are low, all fifteen shorts give the value of the table. The shorts with A9 and A11
+were named correctly on both RTLs. The separate run ``bus_test_a12_ba0`` (``+bus_faults=a12-ba0``)
+runs BA0 shorted with A12 alone.
 
 At ci size the SDRAM model keeps the words of rows beyond its 32 in a table of 256 words. The address
 faults that move every word into new rows (A5 to A12 stuck high) fill it over the list, after which
@@ -1062,6 +1066,108 @@ build folder and never committed.
    * - full-size ``render`` of ``link-bad-crc`` with ``+link_tx_spacing=0`` (e6a2092)
      - ``FAIL ... 1 volume starts refused``, with the panes never equal to the model's and 0 good
        volumes counted against 1
+   * - RTL of 62c19e4, ``bus_test``
+     - ``FAIL bus test, A10 and BA0 shorted: BUS_TEST e000ffff (d00d0000 expected)``, and the same
+       for A12 and BA0 (d00f0000), A10 and BA1 and A12 and BA1. ``bus_test_a12_ba0`` fails on the
+       same line
+
+Render reset over frame starts and a stopped link stream
+--------------------------------------------------------
+
+Two scenarios in ``tb/top/scenarios_hold.svh`` check the pane side of the SDRAM domain through a
+long render reset and the ring writer when a beamformer stops in mid-volume. Both run in
+``make test-tb`` at ci size and in ``make full-scenarios`` at full size with ``+limit_us=800000``.
+``link_stall`` reads ``link_active`` at the arbiter, so it fails on a netlist like the other
+scenarios with probes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 16 10
+
+   * - Scenario
+     - What it checks
+     - Cases (ci)
+     - ci time
+   * - ``render_hold``
+     - the case rendered, BACKGROUND set to gray 30h, then SOFT_RESET = 4 written, held for three
+       frames once RESET_STATUS bit 2 reads 1, and released. Every whole frame from the reset write
+       to four frames after the release must show all three panes equal to the model's and every
+       background pixel gray. No underrun may be counted at 0070h, FLAGS bit 4 must stay clear, and
+       at least three panes must be made ready in the four frames after the release
+     - ``spheres-a``
+     - 11 s
+   * - ``link_stall``
+     - the case rendered and the second case's planes staged. Beams 0 to N/2 - 1 of the next volume
+       (``VOLUME_HALF``) are sent with good CRCs and then only idles with the lane clock running.
+       link_active must fall within 52.9 us of the last byte (the ring writer's 1,024-cycle flush
+       and 4,096-cycle stall count, its last burst and 1 us). The COMMIT is written 300 us after the
+       last byte, and each changed pane must show the new geometry within the bound of
+       ``latency_phase`` (two worst passes and two frames at ci size, four frames at full size) plus
+       those 52.9 us, after which all three panes equal the second case's. The panes made ready from
+       the drop to the end of that wait must give at least 30 planes a second per pane (3,000 at ci
+       size). FLAGS bit 2 must be set, with no record committed and no good volume counted. The next
+       whole volume must then be committed, counted good and loaded
+     - ``spheres-a``, ``spheres-b``
+     - 15 s
+
+The ci times are those of the ``make test-tb`` run of e76f761 with both scenarios in it (64 jobs,
+1,419 checks passed, 0 failed, 13 min 2 s of wall time with the builds at four jobs). Half of a volume is 256 words at ci size and 16,128 at full size, a whole number of bursts, so the
+stream stops with nothing waiting and the volume is dropped by the stall count alone. On the mended
+RTL at ci size link_active fell 40.9 us after the last byte, 15 panes were made ready between the
+drop and the COMMIT, the panes showed the new geometry 78.7 to 113.4 us after it, and the plane rate
+over 413 us from the drop was 17,749 a second per pane.
+
+Both scenarios were run on the RTL of 62c19e4, the commit before e76f761, with the three SDRAM
+files of that commit (``cine_ring_ctrl.sv``, ``ring_writer.sv``, ``sdram_ctrl.sv``) checked out in
+the worktree and restored afterwards. Both failed there and pass on e76f761.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Scenario
+     - Failing lines on the RTL of 62c19e4
+   * - ``render_hold``
+     - ``FAIL every pane kept the last planes in the 3 frames of the render reset and the 4 after
+       it``, with the frames logged as ``CCC BBB BBB CCC CCC CCC CCC`` (the panes blank on the
+       background while the video fetcher was not served), ``FAIL no underrun during the render
+       reset (32 counted at 0070h)`` and ``FAIL FLAGS bit 4 clear after the render reset (010)``
+   * - ``link_stall``
+     - ``FAIL volume stopped after 32 of 64 beams dropped, link_active low within 52.9 us (high
+       after 300.0 us)``, ``FAIL pane 0 never showed the new geometry`` (and panes 1 and 2),
+       ``FAIL every pane shows the new geometry of the last good volume``, ``FAIL plane rate 0.0
+       per second per pane after the drop, at least 3000.0`` and ``FAIL FLAGS bit 2 set by the
+       dropped volume (000)``
+
+The other checks of the two scenarios were seen to fail on inputs that the bench plants with
+``+break_check=<name>``, each run once on the ci bench of e76f761, as in the table of bad inputs
+above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Scenario, ``+break_check``
+     - Bad input
+     - Failing line
+   * - ``render_hold``, ``hold_unset``
+     - SOFT_RESET written with 0 instead of 4
+     - ``FAIL render reset shown in RESET_STATUS (0000)``
+   * - ``render_hold``, ``hold_kept``
+     - SOFT_RESET bit 2 never cleared
+     - ``FAIL render domain released``, ``FAIL rendering resumed after the render reset (0 panes
+       ready in 4 frames)``
+   * - ``link_stall``, ``lane_bytes``
+     - the stream split with four lane bytes too many a packet
+     - ``FAIL -1 packets of 8 lane bytes in the case's stream``
+   * - ``link_stall``, ``whole_volume``
+     - every beam of the volume sent instead of half
+     - ``FAIL no record committed for the dropped volume (newest 1)``, ``FAIL dropped volume: 1
+       counted at 004ch, 0 expected``
+   * - ``link_stall``, ``next_volume``
+     - no volume played after the drop
+     - ``FAIL next volume committed as record 0``, ``FAIL next volume: 0 counted at 004ch, 1
+       expected``, ``FAIL record 0 loaded for rendering``
 
 Running
 -------
@@ -1086,8 +1192,8 @@ Running
    * - ``make full-scenarios``
      - ``live_rate`` (one volume a pass and 25 a second), ``resets`` in its nine parts, ``rate``,
        ``link_loss``, ``latency``, ``latency_phase`` at phases 0 to 7 of 8, ``lost_transfers``,
-       ``load_hold``, the four gray-map scenarios and the six diagnostics scenarios, at full size,
-       outside CI, longest first
+       ``load_hold``, the four gray-map scenarios, the six diagnostics scenarios, ``link_stall`` and
+       ``render_hold``, at full size, outside CI, longest first
 
 ``tb/run/run_tb.py`` builds each bench once, runs the jobs two at a time with a wall-clock time-out,
 and counts the ``PASS`` and ``FAIL`` lines. A job fails when it does not build, exits non-zero,
@@ -1101,8 +1207,10 @@ latency 2 and 3 and then one deliberately bad command at a time, each of which m
 count. The capture self-test changes one bit of one expected pixel and must see exactly that pixel
 reported. The link self-test receives the stream through ``IDDRX1F`` cells with four lane skews and
 a stopped clock. It then plays two skewed volumes of two beams on a transmitter with a spacing of
-400 cycles, whose second volume start must leave exactly 116 byte times after the first, and loads a
-stream whose skew puts a volume start inside the packet before it, which must be refused. The host
+400 cycles, whose second volume start must leave exactly 116 byte times after the first, sends half
+of the split stream's four packets as eight words (it sent 16 with ``VOLUME_HALF`` taking every
+packet), and loads a stream whose skew puts a volume start inside the packet before it, which must be
+refused. The host
 self-test checks the frame lengths, the bus release and the phase alignment against a behavioural
 port.
 

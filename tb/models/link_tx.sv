@@ -287,14 +287,15 @@ module link_tx #(
     endtask
 
     // volumes back to back: 0 every beam, 1 beam 0 alone (the next beam 0 follows at once),
-    // 2 every beam with the middle one failing its CRC
-    localparam int VOLUME_GOOD = 0, VOLUME_EMPTY = 1, VOLUME_BAD_CRC = 2;
+    // 2 every beam with the middle one failing its CRC, 3 the first half of the beams and then idles
+    localparam int VOLUME_GOOD = 0, VOLUME_EMPTY = 1, VOLUME_BAD_CRC = 2, VOLUME_HALF = 3;
 
     task automatic queue_volume(input int kind);
         int beams;
         case (kind)
             VOLUME_GOOD, VOLUME_BAD_CRC: beams = packet_count;
             VOLUME_EMPTY: beams = 1;
+            VOLUME_HALF: beams = packet_count / 2;
             default: beams = 0;
         endcase
         for (int b = 0; b < beams; b++)

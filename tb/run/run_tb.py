@@ -50,6 +50,8 @@ CI_SCENARIOS = [
     ("bus_test", "spheres-a", ""),
     ("lanes", "spheres-a", ""),
     ("spacing", "spheres-a", ""),
+    ("render_hold", "spheres-a", ""),
+    ("link_stall", "spheres-a", "spheres-b"),
 ]
 
 # ci scenarios on a second bench whose link FIFO has 2^LINK_FIFO_ADDR_BITS_CI entries
@@ -103,6 +105,8 @@ FULL_SCENARIOS = [
     for n, name in enumerate(RESETS_PARTS)
 ] + [
     ("lost_transfers", "lost_transfers", "spheres-a", "", ["+limit_us=800000"]),
+    ("link_stall", "link_stall", "spheres-a", "spheres-b", ["+limit_us=800000"]),
+    ("render_hold", "render_hold", "spheres-a", "", ["+limit_us=800000"]),
     ("rate", "rate", "spheres-a", "", []),
     ("link_loss", "link_loss", "spheres-a", "", []),
 ] + [

@@ -489,11 +489,16 @@
                 for (int line = 0; line < 15; line++) begin
                     bus_test_fault(kind, line, 0, fenced_nonzero);
                 end
-            // A12 shorted with BA0 is named as 16 DQ lines, so it runs on its own as a listed miss
             for (int line = 0; line < 12; line += 2) begin
                 bus_test_fault(7, line, line + 1, fenced_nonzero);
             end
             bus_test_fault(7, 13, 14, fenced_nonzero);
+
+            // bank lines shorted with the row lines that no column command carries, and with A10
+            for (int bank = 13; bank <= 14; bank++)
+                for (int line = 9; line <= 12; line++) begin
+                    bus_test_fault(7, line, bank, fenced_nonzero);
+                end
         end
         if (faults == "a12-ba0")
             bus_test_fault(7, 12, 13, fenced_nonzero);

@@ -953,13 +953,14 @@ module tb_top;
     bit scenario_done = 1'b0;
 
 `include "scenarios_diag.svh"
+`include "scenarios_hold.svh"
 
     function automatic bit scenario_known(input string name);
         case (name)
             "x_check", "qspi", "render", "link_early", "link_late", "link_loss", "map_change", "map_refused",
             "map_table_wait", "map_resets", "resets", "frame_phase", "latency", "rate", "live_rate",
             "latency_phase", "replay", "table", "lost_transfers", "load_hold": return 1'b1;
-            default: return diag_scenario(name);
+            default: return diag_scenario(name) || hold_scenario(name);
         endcase
     endfunction
 

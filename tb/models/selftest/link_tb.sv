@@ -157,6 +157,7 @@ module link_tb;
     real window_start;
     int  window_edges;
     int  words;
+    int  packets;
 
     initial begin
         if (!$value$plusargs("stream=%s", file_name)) file_name = "link_tb_stream.hex";
@@ -215,6 +216,15 @@ module link_tb;
         spaced.wait_done();
         check(spaced.position == words && spaced.start_gap == longint'(HOLD_WORDS),
               $sformatf("second volume start %0d words after the first, %0d expected", spaced.start_gap, HOLD_WORDS));
+
+        // the first half of the split volume, four words a packet, then idles
+        spaced.split_packets(2, packets);
+        words = spaced.position;
+        spaced.queue_volume(3);
+        spaced.wait_done();
+        check(packets == 4 && spaced.position - words == 2 * 4,
+              $sformatf("half volume of %0d packets sent as %0d words, 8 expected", packets, spaced.position - words));
+
         volume_skew = '{0, 6, 0, 0};
         write_volumes("link_tb_overlap.hex", words);
         spaced.load("link_tb_overlap.hex", lines);
