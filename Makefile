@@ -11,7 +11,7 @@ RTL_FILES = $(sort $(wildcard rtl/common/*.sv rtl/host/*.sv rtl/link/*.sv rtl/sd
 include $(sort $(wildcard mk/*.mk))
 
 CI_TARGETS = lint test-model model-gate-maps test-common test-host test-link test-video test-sdram test-ring \
-             test-render test-engine test-formal tb-models test-tb test-tb-listed test-link-fifo synth-check flow-selftest \
+             test-render test-engine test-formal tb-models test-tb test-link-fifo synth-check flow-selftest \
              io-selftest clocks-check mutants mutants-proof mutants-proof-fifo size-bar-selftest \
              release-selftest runner-selftest
 

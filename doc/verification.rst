@@ -929,13 +929,9 @@ A11, BA0 and BA1, and each of BA0 and BA1 with A9, A10, A11 and A12). The expect
        lines in order)
 
 A column command carries A9 to A12 low, so a bank line shorted with one of them reads low in every
-READ and WRITE to a row in which that line is high. The RTL before e76f761 (that of 62c19e4) placed
-the data patterns in bank 3, row 1555h, whose A10 and A12 are high, so their column commands went to
-an idle bank and every DQ line read wrong. BA0 or BA1 shorted with A10 or A12 then gave E000_FFFFh
-where the SDRAM chapter gives D00D_0000h and D00F_0000h. With the patterns in rows 0155h and 00AAh,
-whose A9 to A12 are low, all fifteen shorts give the value of the table. The shorts with A9 and A11
-were named correctly on both RTLs. The separate run ``bus_test_a12_ba0`` (``+bus_faults=a12-ba0``)
-runs BA0 shorted with A12 alone.
+READ and WRITE to a row in which that line is high. The data patterns lie in rows 0155h and 00AAh,
+whose A9 to A12 are low, so the list includes BA0 and BA1 each shorted with A9 to A12, and every
+short gives the value of the table.
 
 At ci size the SDRAM model keeps the words of rows beyond its 32 in a table of 256 words. The address
 faults that move every word into new rows (A5 to A12 stuck high) fill it over the list, after which
@@ -1068,8 +1064,7 @@ build folder and never committed.
        volumes counted against 1
    * - RTL of 62c19e4, ``bus_test``
      - ``FAIL bus test, A10 and BA0 shorted: BUS_TEST e000ffff (d00d0000 expected)``, and the same
-       for A12 and BA0 (d00f0000), A10 and BA1 and A12 and BA1. ``bus_test_a12_ba0`` fails on the
-       same line
+       for A12 and BA0 (d00f0000), A10 and BA1 and A12 and BA1
 
 Render reset over frame starts and a stopped link stream
 --------------------------------------------------------

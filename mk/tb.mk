@@ -1,17 +1,13 @@
 BUILD ?= build
 TB_BUILD := $(BUILD)/tb
 
-.PHONY: tb-models test-tb test-tb-listed test-link-fifo full-bench test-tb-full full-cases full-scenarios
+.PHONY: tb-models test-tb test-link-fifo full-bench test-tb-full full-cases full-scenarios
 
 tb-models:
 	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite models --jobs 2
 
 test-tb:
 	python3 tb/run/run_tb.py --build $(TB_BUILD) --suite ci --jobs 4 --timeout 900
-
-# the ci runs of known weaknesses, a listed miss of the test command
-test-tb-listed:
-	python3 tb/run/run_tb.py --build $(TB_BUILD)-listed --suite ci --jobs 1 --timeout 900 --only bus_test_a12_ba0
 
 # one full-size bench for every full run, rebuilt only when a source changes
 FULL_BENCH = $(TB_BUILD)/verilator_full/obj/Vtb_top

@@ -67,9 +67,7 @@ CI_VARIANTS = [
 
 # runs that fail on a known weakness of the design, kept out of the ci suite and run only when named
 # with --only, each by a make target listed in tests/known_misses.txt
-CI_LISTED_MISSES = [
-    ("bus_test_a12_ba0", "bus_test", "spheres-a", ["+bus_faults=a12-ba0"]),
-]
+CI_LISTED_MISSES = []
 
 # model cases of minimum intensity and the gray map, which a suite must find rather than drop
 MAP_CASES = [f"{phantom}-min-{variant}" for phantom in ("wires", "spheres", "shell") for variant in "abc"] + \

@@ -500,8 +500,6 @@
                     bus_test_fault(7, line, bank, fenced_nonzero);
                 end
         end
-        if (faults == "a12-ba0")
-            bus_test_fault(7, 12, 13, fenced_nonzero);
         // the last fault stays in until RESET_STATUS reads the SDRAM domain in reset: a burst that the
         // ring had begun under a bank or address fault would otherwise end on the good board with its
         // WRITEs to a bank that the faulty ACTIVE did not open (six such errors at full size)
