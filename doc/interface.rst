@@ -35,9 +35,10 @@ Rise   Write frame (command 02h) Read frame (command 0Bh)
 1, 2   command, host             command, host
 3 to 6 address[15:0], host       address[15:0], host
 7      data[31:28], host         dummy, host releases IO after the
-                                 following falling edge
-8      data[27:24], host         dummy, port turns IO around and
-                                 launches data[31:28] after this rise
+                                 following falling edge, and port
+                                 turns IO around at that edge
+8      data[27:24], host         dummy, port launches data[31:28]
+                                 after this rise
 9      data[23:20], host         host samples data[31:28], port
                                  launches data[27:24]
 10     data[19:16], host         host samples data[27:24]
@@ -54,11 +55,14 @@ The port answers frames that begin once both PLLs are locked and rst_ctrl has
 released, two clk_ctrl cycles later. Until then IO is not driven, so a host polls
 ID until it reads 534C4142h.
 
-The port drives IO from the detection of rise 8 of a read frame until it sees CS#
-high, and never in any other frame. Read data is latched from the register in one clk_ctrl cycle at rise 8, so a 32-bit read is
-never torn. Address bits [1:0] are ignored. A frame with any other command, or one
-that ends before its last rising edge, changes nothing. Rising edges after the
-last one of a frame are ignored, and a read keeps data[3:0] on IO until CS# rises.
+In a read frame the port drives IO from the moment it sees the falling edge
+before rise 8 until it sees CS# high. It never drives IO in any other frame.
+Until data[31:28] is launched after rise 8, IO carries what the port's output
+registers last held, which the host ignores. Read data is latched from
+the register in one clk_ctrl cycle at rise 8, so a 32-bit read is never torn.
+Address bits [1:0] are ignored. A frame with any other command, or one that ends
+before its last rising edge, changes nothing. Rising edges after the last one of
+a frame are ignored, and a read keeps data[3:0] on IO until CS# rises.
 
 Host timing
 ~~~~~~~~~~~
@@ -78,74 +82,94 @@ The port sees an SCLK rise on the second or third clk_ctrl edge after it reaches
 the pin, and takes IO from the clk_ctrl edge before the one that first caught
 SCLK high. IO is therefore sampled within one clk_ctrl period (tCTRL, 20 ns) of
 the rise, where the host's data is stable from its previous falling edge to its
-next one. Read data is loaded into the output register, and the output enable
-raised, at the clk_ctrl edge after the rise is seen, 2 to 3 periods after SCLK
-reaches its synchronizer. The host samples it on the next rising edge. When the
-first synchronizer flop resolves late, the rise is seen one clk_ctrl period later
-and both the IO sample and the launch move by one period.
+next one. Read data leaves from the output registers of the IO pins (ODDRX1F,
+both data inputs equal), which take the next nibble at the clk_ctrl edge after
+the rise is seen, 2 to 3 periods after SCLK reaches its synchronizer. The host
+samples it on the next rising edge. The output enable (io_oe) is a fabric
+register, raised in the same way at the clk_ctrl edge after the port sees the
+falling edge before rise 8, and dropped after the port sees CS# high. When the
+first synchronizer flop resolves late, an edge is seen one clk_ctrl period later
+and the IO sample, the launch and the enable move by one period.
 
-The figures marked routed are those of the committed seed of release 1.1
-(runs/release-1.1/io-timing.md) and include the pad cell delays of the Trellis
-speed-7 database. The figures marked assumed must be confirmed against the host
-that is fitted. make io-timing recomputes every routed figure and every margin
-of this section, and of the budgets of :doc:`sdram`, :doc:`link` and
-:doc:`video`, from a routed run. It fails on a negative margin, and on a figure,
-arithmetic or margin of these tables that differs from the run or from
-tools/io_timing.py by more than the rounding of the table. Without a run, make
-io-selftest holds the tables to the tool and to their own arithmetic.
+The figures marked routed are those of seed 1 of the place and route of commit
+8ef6906 and include the pad cell delays of the Trellis speed-7 database. The
+figures marked assumed must be confirmed against the host that is fitted. make
+io-timing recomputes every routed figure and every margin of this section, and of
+the budgets of :doc:`sdram`, :doc:`link` and :doc:`video`, from a routed run. It
+fails on a negative margin, and on a figure, arithmetic or margin of these tables
+that differs from the run or from tools/io_timing.py by more than the rounding of
+the table. Without a run, make io-selftest holds the tables to the tool and to
+their own arithmetic.
 
-=========  ===============  ===================================================================
-Symbol     Value            Source
-=========  ===============  ===================================================================
-tCTRL      20.00 ns         clk_ctrl period (constraint)
-tSCLK_IN   3.12 to 3.22 ns  SCLK pad to its synchronizer (routed)
-tCS_IN     2.86 to 2.99 ns  CS# pad to its synchronizer (routed)
-tIO_IN     2.81 to 3.94 ns  IO pads to their synchronizers (routed)
-tIO_OUT    7.41 to 8.37 ns  clk_ctrl edge to read data at the IO pads (routed)
-tIO_EN     6.90 to 8.19 ns  clk_ctrl edge to IO driven, from io_oe (routed)
-tH_FF      0.27 ns          synchronizer hold, with no setup time (Trellis database)
-tV_HOST    0 to 10 ns       host IO change or release after its SCLK falling edge (assumed)
-tSU_HOST   5.0 ns           host input setup at its SCLK rising edge (assumed)
-tH_HOST    2.0 ns           host input hold at its SCLK rising edge (assumed)
-tPCB       1.0 ns           each trace between host and port (assumed)
-tPCB_SKEW  0.5 ns           trace mismatch between SCLK and any IO line (assumed)
-=========  ===============  ===================================================================
+=========  ================  ===================================================================
+Symbol     Value             Source
+=========  ================  ===================================================================
+tCTRL      20.00 ns          clk_ctrl period (constraint)
+tSCLK_IN   5.77 to 5.86 ns   SCLK pad to its synchronizer (routed)
+tCS_IN     4.80 to 4.93 ns   CS# pad to its synchronizer (routed)
+tIO_IN     5.33 to 5.66 ns   IO pads to their synchronizers (routed)
+tIO_OUT    2.86 to 3.40 ns   IOLOGIC clock to read data at the IO pads (routed)
+tIO_EN     8.39 to 10.21 ns  clk_ctrl edge to IO driven, from io_oe (routed)
+tH_FF      0.27 ns           synchronizer hold, with no setup time (Trellis database)
+tV_HOST    0 to 10 ns        host IO change or release after its SCLK falling edge (assumed)
+tSU_HOST   5.0 ns            host input setup at its SCLK rising edge (assumed)
+tH_HOST    2.0 ns            host input hold at its SCLK rising edge (assumed)
+tPCB       1.0 ns            each trace between host and port (assumed)
+tPCB_SKEW  0.5 ns            trace mismatch between SCLK and any IO line (assumed)
+=========  ================  ===================================================================
+
+tIO_OUT is the IOLOGIC clock to pad path of the IO pins, as tCO_ROUTED is in
+:doc:`sdram`. Like tIO_EN and the synchronizer figures it starts at the clock pin
+of its register, so the route of clk_ctrl to its global buffer, which every one of
+these registers shares, is left out.
 
 Times are taken from the SCLK rise at the port's pin, with the shortest SCLK high
 and low times. The IO sample falls between tSCLK_IN - tCTRL and tSCLK_IN + tCTRL.
 A read nibble is launched 2 to 3 clk_ctrl periods after the rise reaches the
-synchronizer, 4 with a late flop, and reaches the pin tIO_OUT later. The first
-nibble also waits for its enable (tIO_EN). The host samples the nibble tSCK after
-the rise, less tPCB on the SCLK trace and tPCB on the IO trace. A value written
-tIO_IN(max) is the largest of a range, and x is multiplication.
+synchronizer, 4 with a late flop, and reaches the pin tIO_OUT later. The enable is
+raised as many periods after the falling edge before rise 8 reaches the
+synchronizer, which is at least tSCLK_LOW before the rise, and drives the pin
+tIO_EN later. The host samples a nibble tSCK after the rise, less tPCB on the SCLK
+trace and tPCB on the IO trace, so the first nibble needs both the read setup and
+the enable setup. A value written tIO_IN(max) is the largest of a range, and x is
+multiplication.
 
-=====================  ==========================================================  =======
-Check                  Arithmetic                                                  Margin
-=====================  ==========================================================  =======
-IO setup               tSCLK_IN(min) - tCTRL - (-tSCLK_LOW + tV_HOST(max)          13.7 ns
-                       + tPCB_SKEW + tIO_IN(max))
-IO hold                tSCLK_HIGH + tV_HOST(min) - tPCB_SKEW + tIO_IN(min)         23.8 ns
-                       - (tSCLK_IN(max) + tCTRL + tH_FF)
-Read setup             tSCK - (tSCLK_IN(max) + 3 x tCTRL + max(tIO_OUT(max),       21.4 ns
-                       tIO_EN(max))) - 2 x tPCB - tSU_HOST
-Read setup, late flop  tSCK - (tSCLK_IN(max) + 4 x tCTRL + max(tIO_OUT(max),       1.4 ns
-                       tIO_EN(max))) - 2 x tPCB - tSU_HOST
-Read hold              tSCLK_IN(min) + 2 x tCTRL + tIO_OUT(min) + 2 x tPCB         50.5 ns
-                       - tH_HOST
-Turnaround             tSCLK_IN(min) + 2 x tCTRL + tIO_EN(min) - (-tSCLK_LOW       85.0 ns
-                       + tV_HOST(max))
-Release                tCSW - (tCS_IN(max) + 3 x tCTRL + tIO_EN(max))              28.8 ns
-Release, late flop     tCSW - (tCS_IN(max) + 4 x tCTRL + tIO_EN(max))              8.8 ns
-=====================  ==========================================================  =======
+=======================  ==========================================================  =======
+Check                    Arithmetic                                                  Margin
+=======================  ==========================================================  =======
+IO setup                 tSCLK_IN(min) - tCTRL - (-tSCLK_LOW + tV_HOST(max)          14.6 ns
+                         + tPCB_SKEW + tIO_IN(max))
+IO hold                  tSCLK_HIGH + tV_HOST(min) - tPCB_SKEW + tIO_IN(min)         23.7 ns
+                         - (tSCLK_IN(max) + tCTRL + tH_FF)
+Read setup               tSCK - (tSCLK_IN(max) + 3 x tCTRL + tIO_OUT(max))           23.7 ns
+                         - 2 x tPCB - tSU_HOST
+Read setup, late flop    tSCK - (tSCLK_IN(max) + 4 x tCTRL + tIO_OUT(max))           3.7 ns
+                         - 2 x tPCB - tSU_HOST
+Read hold                tSCLK_IN(min) + 2 x tCTRL + tIO_OUT(min) + 2 x tPCB         48.6 ns
+                         - tH_HOST
+Enable setup             tSCK + tSCLK_LOW - (tSCLK_IN(max) + 3 x tCTRL               61.9 ns
+                         + tIO_EN(max)) - 2 x tPCB - tSU_HOST
+Enable setup, late flop  tSCK + tSCLK_LOW - (tSCLK_IN(max) + 4 x tCTRL               41.9 ns
+                         + tIO_EN(max)) - 2 x tPCB - tSU_HOST
+Turnaround               tSCLK_IN(min) + 2 x tCTRL + tIO_EN(min) - tV_HOST(max)      44.2 ns
+Release                  tCSW - (tCS_IN(max) + 3 x tCTRL + tIO_EN(max))              24.9 ns
+Release, late flop       tCSW - (tCS_IN(max) + 4 x tCTRL + tIO_EN(max))              4.9 ns
+=======================  ==========================================================  =======
 
-Turnaround is the time from the host releasing IO after the falling edge before
-rise 8 to the port driving it. At the end of a read the port releases IO at most
-3 clk_ctrl periods and tIO_EN after CS# reaches its synchronizer, 4 with a late
+Turnaround is measured from the falling edge before rise 8. The host releases IO
+at most tV_HOST after it, and the port drives IO no earlier than tSCLK_IN + 2 x
+tCTRL + tIO_EN after it. At the end of a read the port releases IO at most 3
+clk_ctrl periods and tIO_EN after CS# reaches its synchronizer, 4 with a late
 flop, and the release checks keep that within the tCSW for which CS# stays high.
-The read setup margin is small only when the SCLK synchronizer resolves late, and
-it rests on the routed fabric path of the read data, so it is the first budget to
-check after a new placement. The checks are arithmetic on these figures. The
-late-resolving synchronizer case is not simulated.
+The enable is raised about one SCLK low time ahead of the first nibble, so its
+fabric route is held to the host's setup by the enable setup checks and does not
+enter the read setup. The smallest margins are those of the read setup and the
+release with a late flop. The first rests on the SCLK input route, which moves
+with the placement of the synchronizer, and on the IOLOGIC output path of the read
+data, which does not. The second rests on the fabric route from io_oe to the four
+tristate controls. Both are the first budgets to check after a new placement. The
+checks are arithmetic on these figures. The late-resolving synchronizer case is
+not simulated.
 
 Top-level ports
 ---------------

@@ -49,6 +49,17 @@ io-selftest:
 	check "read data 30 ns late fails the read setup" $$? 1; \
 	grep -q "^FAIL Quad-SPI port, Read setup, late flop: margin -" $(IO_TEST_DIR)/slow.txt; \
 	check "the failure names the budget" $$? 0; \
+	python3 tests/cases/io/spoil_run.py $(IO_TEST_DIR)/ring1 $(IO_TEST_DIR)/late-enable slow-enable && \
+	python3 tools/io_timing.py $(IO_TEST_DIR)/late-enable --revision io_ring > $(IO_TEST_DIR)/late-enable.txt; \
+	check "an enable 60 ns late fails the enable setup" $$? 1; \
+	grep -q "^FAIL Quad-SPI port, Enable setup, late flop: margin -" $(IO_TEST_DIR)/late-enable.txt; \
+	check "the failure names the enable setup" $$? 0; \
+	python3 tests/cases/io/spoil_run.py $(IO_TEST_DIR)/ring1 $(IO_TEST_DIR)/other-clock other-clock && \
+	python3 tools/io_timing.py $(IO_TEST_DIR)/other-clock --revision io_ring > $(IO_TEST_DIR)/other-clock.txt; \
+	check "synchronisers on another clock than the IO output registers fail" $$? 1; \
+	grep -q "^FAIL Quad-SPI port: the IO output registers and the synchronisers are clocked from" \
+	    $(IO_TEST_DIR)/other-clock.txt; \
+	check "the failure names the clocks" $$? 0; \
 	python3 tools/io_timing.py $(IO_TEST_DIR)/ring1 --revision io_ring --docs $(IO_TEST_DIR)/sections \
 	    > $(IO_TEST_DIR)/sections.txt; \
 	check "budget sections written from a run agree with it" $$? 0; \

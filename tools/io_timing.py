@@ -62,7 +62,7 @@ BUDGETS = [
         ("tSCLK_IN", "routed", None, "SCLK pad to its synchronizer"),
         ("tCS_IN", "routed", None, "CS# pad to its synchronizer"),
         ("tIO_IN", "routed", None, "IO pads to their synchronizers"),
-        ("tIO_OUT", "routed", None, "clk_ctrl edge to read data at the IO pads"),
+        ("tIO_OUT", "routed", None, "IOLOGIC clock to read data at the IO pads"),
         ("tIO_EN", "routed", None, "clk_ctrl edge to IO driven, from io_oe"),
         ("tH_FF", "database", None, "synchronizer hold, with no setup time"),
         ("tV_HOST", "assumed", "0 to 10", "host IO change or release after its SCLK falling edge"),
@@ -73,11 +73,13 @@ BUDGETS = [
     ], [
         ("IO setup", "tSCLK_IN(min) - tCTRL - (-tSCLK_LOW + tV_HOST(max) + tPCB_SKEW + tIO_IN(max))"),
         ("IO hold", "tSCLK_HIGH + tV_HOST(min) - tPCB_SKEW + tIO_IN(min) - (tSCLK_IN(max) + tCTRL + tH_FF)"),
-        ("Read setup", "tSCK - (tSCLK_IN(max) + 3 x tCTRL + max(tIO_OUT(max), tIO_EN(max))) - 2 x tPCB - tSU_HOST"),
-        ("Read setup, late flop",
-         "tSCK - (tSCLK_IN(max) + 4 x tCTRL + max(tIO_OUT(max), tIO_EN(max))) - 2 x tPCB - tSU_HOST"),
+        ("Read setup", "tSCK - (tSCLK_IN(max) + 3 x tCTRL + tIO_OUT(max)) - 2 x tPCB - tSU_HOST"),
+        ("Read setup, late flop", "tSCK - (tSCLK_IN(max) + 4 x tCTRL + tIO_OUT(max)) - 2 x tPCB - tSU_HOST"),
         ("Read hold", "tSCLK_IN(min) + 2 x tCTRL + tIO_OUT(min) + 2 x tPCB - tH_HOST"),
-        ("Turnaround", "tSCLK_IN(min) + 2 x tCTRL + tIO_EN(min) - (-tSCLK_LOW + tV_HOST(max))"),
+        ("Enable setup", "tSCK + tSCLK_LOW - (tSCLK_IN(max) + 3 x tCTRL + tIO_EN(max)) - 2 x tPCB - tSU_HOST"),
+        ("Enable setup, late flop",
+         "tSCK + tSCLK_LOW - (tSCLK_IN(max) + 4 x tCTRL + tIO_EN(max)) - 2 x tPCB - tSU_HOST"),
+        ("Turnaround", "tSCLK_IN(min) + 2 x tCTRL + tIO_EN(min) - tV_HOST(max)"),
         ("Release", "tCSW - (tCS_IN(max) + 3 x tCTRL + tIO_EN(max))"),
         ("Release, late flop", "tCSW - (tCS_IN(max) + 4 x tCTRL + tIO_EN(max))"),
     ]),
@@ -705,35 +707,47 @@ def qspi_section(run, figures, problems):
     lines = ["## Quad-SPI", "",
              "| Pin | Synchroniser | Pad to register, routed (ns) | With PIO (ns) |", "|---|---|---|---|"]
     inputs = {}
+    clocks = set()
     for pin in ["qspi_sclk", "qspi_cs_n"] + QSPI_DATA:
         register, low, high = run.synchroniser(pin)
+        clocks.add(run.net_of(register, "CLK"))
         pad_low, pad_high = run.pio(pin, "PAD", "PADDI")
         inputs[pin] = (low + pad_low, high + pad_high)
         lines.append(f"| {pin} | {register} | {ns_range(low, high)} | {ns_range(low + pad_low, high + pad_high)} |")
     lines.append("")
 
-    lines += ["| Pin | Launch register | Clock to pad input, routed (ns) | With PIO (ns) | "
-              "Output enable, routed (ns) | With PIO (ns) |", "|---|---|---|---|---|---|"]
-    outputs = []
+    # read data
+    rows = output_pins(run, QSPI_DATA, forwarded=False)
+    clocks |= {run.net_of(row["register"], "CLK") for row in rows}
+    if len(clocks) != 1:
+        raise ExtractError(f"the IO output registers and the synchronisers are clocked from {', '.join(sorted(clocks))}, "
+                           "not from one network")
+    lines += OUTPUT_HEADER
+    lines.append(group_row("qspi_io (ODDRX1F, D0 = D1)", rows))
+    lines.append("")
+    lines.append(f"The IO output registers and the synchronisers hang on one clock network ({clock_name(clocks.pop())}, "
+                 f"from {', '.join(sorted({row['source'] for row in rows}))}). tIO_OUT starts at the clock pin of the "
+                 "output registers, as tIO_EN and the synchroniser arrivals start at the clock pins of theirs, so the "
+                 "clock route shown, common to all of them, is left out.")
+    lines.append("")
+
+    # enables
+    lines += ["| Pin | Enable register | Output enable, routed (ns) | With PIO (ns) |", "|---|---|---|---|"]
     enables = []
     for pin in QSPI_DATA:
         pad = run.pad(pin)
-        launch = run.launch_register(pad, "I")
-        data_low, data_high, _, _ = run.timed(pad, "I")
+        launch = run.launch_register(pad, "T")
         enable_low, enable_high, _, _ = run.timed(pad, "T")
-        pad_low, pad_high = run.pio(pin, "PADDO", "PAD")
         tristate_low, tristate_high = run.pio(pin, "PADDT", "PAD")
-        outputs.append((data_low + pad_low, data_high + pad_high))
         enables.append((enable_low + tristate_low, enable_high + tristate_high))
-        lines.append(f"| {pin} | {launch} | {ns_range(data_low, data_high)} | "
-                     f"{ns_range(data_low + pad_low, data_high + pad_high)} | {ns_range(enable_low, enable_high)} | "
+        lines.append(f"| {pin} | {launch} | {ns_range(enable_low, enable_high)} | "
                      f"{ns_range(enable_low + tristate_low, enable_high + tristate_high)} |")
     lines.append("")
     figures["tCTRL"] = (run.period("clk_ctrl"),) * 2
     figures["tSCLK_IN"] = inputs["qspi_sclk"]
     figures["tCS_IN"] = inputs["qspi_cs_n"]
     figures["tIO_IN"] = (min(inputs[pin][0] for pin in QSPI_DATA), max(inputs[pin][1] for pin in QSPI_DATA))
-    figures["tIO_OUT"] = (min(low for low, _ in outputs), max(high for _, high in outputs))
+    figures["tIO_OUT"] = (min(row["out_low"] for row in rows), max(row["out_high"] for row in rows))
     figures["tIO_EN"] = (min(low for low, _ in enables), max(high for _, high in enables))
     return lines
 
@@ -927,8 +941,8 @@ def main():
     args = parser.parse_args()
     if args.run is None and args.docs is None:
         parser.error("give a run, --docs or both")
-    if args.run is not None and args.revision is None:
-        parser.error("a run needs --revision")
+    if args.run is not None and args.out is not None and args.revision is None:
+        parser.error("the record of a run needs --revision")
     if args.rst is not None and args.run is None:
         parser.error("--rst writes the figures of a run, so it needs one")
 

@@ -123,12 +123,12 @@ module io_ring #(
     logic [15:2] reg_addr;
     logic        reg_write;
     logic [31:0] reg_wdata, reg_value;
-    logic [3:0]  qspi_io_out;
+    logic [3:0]  qspi_io_next, qspi_io_launch;
     logic        qspi_io_oe;
 
     qspi_port port (
         .clk(clk_ctrl), .rst(rst_ctrl), .sclk(qspi_sclk), .cs_n(qspi_cs_n), .io_in(qspi_io),
-        .io_out(qspi_io_out), .io_oe(qspi_io_oe), .reg_addr(reg_addr), .reg_write(reg_write),
+        .io_out_next(qspi_io_next), .io_oe(qspi_io_oe), .reg_addr(reg_addr), .reg_write(reg_write),
         .reg_wdata(reg_wdata), .reg_rdata(reg_value)
     );
 
@@ -139,7 +139,13 @@ module io_ring #(
             reg_value <= reg_wdata ^ {18'd0, reg_addr};
     end
 
-    assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+    for (genvar i = 0; i < 4; i++) begin : qspi_out
+        ODDRX1F data_out (
+            .SCLK(clk_ctrl), .RST(1'b0), .D0(qspi_io_next[i]), .D1(qspi_io_next[i]), .Q(qspi_io_launch[i])
+        );
+
+        assign qspi_io[i] = qspi_io_oe ? qspi_io_launch[i] : 1'bz;
+    end
 
     // the link word crosses unsynchronised, which is acceptable in a pin test design
     assign irq = ^{reg_value, lane_word};

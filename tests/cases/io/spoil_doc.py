@@ -4,6 +4,13 @@ import shutil
 import sys
 from pathlib import Path
 
+
+# a fault that cannot be planted exits with 2, so that a check expecting the tool's exit 1 does not pass
+def stop(message):
+    print(message, file=sys.stderr)
+    sys.exit(2)
+
+
 source, target, document, fault, name = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3], sys.argv[4], sys.argv[5]
 target.mkdir(parents=True, exist_ok=True)
 for page in ("interface.rst", "sdram.rst", "link.rst", "video.rst"):
@@ -12,7 +19,7 @@ for page in ("interface.rst", "sdram.rst", "link.rst", "video.rst"):
 lines = (target / document).read_text().splitlines()
 rows = [index for index, line in enumerate(lines) if re.match(rf"{re.escape(name)}\s\s", line)]
 if len(rows) != 1:
-    sys.exit(f"spoil_doc: {len(rows)} table rows of {name} in {document}")
+    stop(f"spoil_doc: {len(rows)} table rows of {name} in {document}")
 line = lines[rows[0]]
 start = len(name)
 if fault == "figure":
@@ -28,6 +35,6 @@ elif fault == "unparsed":
     match = re.compile(r"\d+\.\d+").search(line, start)
     line = line[:match.start()] + "n" * len(match.group()) + line[match.end():]
 else:
-    sys.exit(f"spoil_doc: unknown fault {fault}")
+    stop(f"spoil_doc: unknown fault {fault}")
 lines[rows[0]] = line
 (target / document).write_text("\n".join(lines) + "\n")
