@@ -412,12 +412,12 @@ Budget
 
 The IDDRX1F setup and hold times are those of the Trellis speed-7 timing database
 (cell IOLOGIC, MODE=IDDRX1F, pin DI against the rising CLK edge). The routed rows
-are taken from the routed design by ``tools/io_timing.py`` and are those of the
-committed seed of release 1.1 (``runs/release-1.1/io-timing.md``). make io-timing
-checks them and the margins against a routed run (see Host timing in
-:doc:`interface`). The routed data path does not contain the DELAYG, because
-nextpnr gives it no delay, so its delay is a row of its own, and the check fails
-when a lane reaches its IDDRX1F without a DELAYG.
+are taken from the routed design by ``tools/io_timing.py`` and are those of seed 1
+of the place and route of commit 8ef6906. make io-timing checks them and the
+margins against a routed run (see Host timing in :doc:`interface`). The routed
+data path does not contain the DELAYG, because nextpnr gives it no delay, so its
+delay is a row of its own, and the check fails when a lane reaches its IDDRX1F
+without a DELAYG.
 
 ======  =================  ===========================================================================
 Symbol  Value              Source

@@ -278,10 +278,10 @@ IDDRX1F (Q0) and retimed in the fabric.
 
 The figures marked assumed are datasheet-class figures that must be confirmed
 against the fitted part and the board, as must tIS, tIH, tAC and tOH of Part and
-command timing. The figures marked routed are those of the committed seed of
-release 1.1 (runs/release-1.1/io-timing.md), with cell delays from the Trellis
-speed-7 database. make io-timing checks them and the margins against a routed run
-(see Host timing in :doc:`interface`).
+command timing. The figures marked routed are those of seed 1 of the place and
+route of commit 8ef6906, with cell delays from the Trellis speed-7 database. make
+io-timing checks them and the margins against a routed run (see Host timing in
+:doc:`interface`).
 
 ===========  ===============  ======================================================================
 Symbol       Value            Source
@@ -290,7 +290,7 @@ tCK          10.00 ns         clk_sdram period (constraint)
 tCO          2.5 to 4.5 ns    IOLOGIC output register to pad, LVCMOS33 (assumed)
 tCO_ROUTED   2.86 to 3.40 ns  IOLOGIC clock to pad on every SDRAM pin, cells and route (routed)
 tIN          0.8 to 1.5 ns    pad to IDDRX1F input (assumed)
-tIN_ROUTED   1.01 to 1.11 ns  DQ pads to their IDDRX1F, PIO cell and route (routed)
+tIN_ROUTED   1.01 to 1.10 ns  DQ pads to their IDDRX1F, PIO cell and route (routed)
 tPCB         0.3 ns           each trace (assumed)
 tPCB_SKEW    0.1 ns           trace mismatch between sdram_clk and any other line (assumed)
 tOUTSKEW     0.4 ns           tCO difference between two pins of one bank (assumed)
@@ -303,8 +303,8 @@ tGSKEW       0.3 ns           skew of the clk_sdram global network across the SD
                               cells (assumed)
 tSKEW_IO     0.00 ns          largest clock arrival difference between the SDRAM IOLOGIC cells
                               (routed)
-tOE_ROUTE    1.83 to 3.69 ns  dq_enable clock to the 16 DQ tristate controls (routed)
-tFABRIC_OUT  4.94 ns          latest fabric arrival at an SDRAM output register (routed)
+tOE_ROUTE    2.80 to 5.13 ns  dq_enable clock to the 16 DQ tristate controls (routed)
+tFABRIC_OUT  6.28 ns          latest fabric arrival at an SDRAM output register (routed)
 ===========  ===============  ======================================================================
 
 All 39 SDRAM IOLOGIC cells are clocked from PLL A CLKOP through the one global
@@ -327,7 +327,7 @@ Check         Arithmetic                                                        
 ============  ================================================================  =======
 Output setup  tCK/2 - tOUTSKEW - tDCD - tPCB_SKEW - tSKEW_IO - tGSKEW - tIS     2.40 ns
 Output hold   tCK/2 - tOUTSKEW - tDCD - tPCB_SKEW - tSKEW_IO - tGSKEW - tIH     3.10 ns
-DQ enable     1.5 x tCK - tOE_ROUTE(max) - tEN - tPCB - tSKEW_IO - tGSKEW       5.21 ns
+DQ enable     1.5 x tCK - tOE_ROUTE(max) - tEN - tPCB - tSKEW_IO - tGSKEW       3.77 ns
               - tIS
 ============  ================================================================  =======
 

@@ -245,10 +245,10 @@ each pixel.
 
 The receiver figures are assumed for the parallel RGB input of a display
 processor and must be confirmed against the part that is fitted, as must the
-board figures. The routed figures are those of the committed seed of release 1.1
-(runs/release-1.1/io-timing.md), with cell delays from the Trellis speed-7
-database. make io-timing checks them and the margins against a routed run (see
-Host timing in :doc:`interface`).
+board figures. The routed figures are those of seed 1 of the place and route of
+commit 8ef6906, with cell delays from the Trellis speed-7 database. make
+io-timing checks them and the margins against a routed run (see Host timing in
+:doc:`interface`).
 
 ===========  ===============  =========================================================================
 Symbol       Value            Source
@@ -264,7 +264,7 @@ tDCD         0.3 ns           duty-cycle error of the forwarded clock (assumed)
 tPCB         0.2 ns           trace mismatch between vid_clk and any data or sync line (assumed)
 tSU_RX       2.0 ns           receiver setup (assumed)
 tH_RX        1.0 ns           receiver hold (assumed)
-tFABRIC_OUT  3.65 ns          latest fabric arrival at a video output register (routed)
+tFABRIC_OUT  2.79 ns          latest fabric arrival at a video output register (routed)
 ===========  ===============  =========================================================================
 
 Every video IOLOGIC cell is clocked from PLL B CLKOP through the clk_pixel global
