@@ -759,7 +759,8 @@ Port                         Dir  Width Meaning
 clk, rst                     in   1     clk_ctrl, rst_ctrl
 qspi_sclk, qspi_cs_n         in   1     pins, async
 qspi_io_in                   in   4     pins, async
-qspi_io_out, qspi_io_oe      out  4, 1  IO drive and its enable
+qspi_io_next, qspi_io_oe     out  4, 1  IO nibble for the pins' output registers at this
+                                        clk_ctrl edge, and the IO enable
 irq                          out  1     IRQ pin
 soft_reset                   out  4     SOFT_RESET to the reset controller
 in_reset                     in   4     fences from the reset controller
