@@ -48,7 +48,7 @@ the controller's `oe_hold`, placed at the far side of the die, and seed 4 missed
 `make io-timing` on the committed seed, with the documents compared, closed `io-timing: 97
 passed, 0 failed` (`io-timing.md`, written at c35b1ce from the placement of 8ef6906, whose RTL it
 shares). The quad-SPI read setup with a late-resolving SCLK synchroniser has 3.74 ns of margin,
-with tIO_OUT at 2.86 to 3.40 ns from the pins' output registers. On the committed seed of 92ce6de,
-with the data launched from a fabric flop (tIO_OUT up to 8.94 ns), the same check came to -0.067 ns.
+with tIO_OUT at 2.86 to 3.40 ns from the pins' output registers. On seed 1 of 62c19e4 (the RTL of
+92ce6de, with its clock figures), with the data launched from a fabric flop (tIO_OUT up to 8.94 ns), the same check came to -0.067 ns.
 The smallest margins are the link setup (0.52 ns), the SDRAM read hold (0.60 ns), the arithmetic
 bounds on tCO and tIN (0.36 and 0.21 ns) and the quad-SPI release with a late flop (4.86 ns).
