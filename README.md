@@ -89,11 +89,15 @@ branch holds the RTL of release 1.2 as far as it is built: accuracy under the
 steep gray maps, a minimum spacing of volume starts at the link, the link FIFO
 overflow tested at the top level, and the bring-up diagnostics (VERSION, video
 test patterns, SDRAM bus test, per-lane link status), merged at 5fd316b and
-placed and routed at 9bc858c and, after two timing fixes, at 92ce6de, whose
-RTL is that of the main branch. Release 1.2 is not closed: the committed seed
-and two others meet every clock, but the full-size scenarios are not all run,
-and no `make release` has run. Its
-state, with the run behind each figure:
+placed and routed at 9bc858c and, after two timing fixes, at 92ce6de. Four
+mends followed, placed and routed at 8ef6906, whose RTL is that of the main
+branch: the panes stay on screen through a held render reset, the ring writer
+drops a volume whose stream stops or that stays open too long, the bus test
+names a bank line shorted with A10 or A12, and the quad-SPI read data leaves
+from the pins' output registers. Release 1.2 is not closed: the committed seed
+and two others meet every clock, but not every full-size scenario has run on
+this RTL, and no `make release` has run. Its state, with the run behind each
+figure:
 
 | Release 1.2 item | Status | Figure and run |
 |---|---|---|
@@ -147,30 +151,26 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
 
 ## Known issues
 
-1. **Timing margin.** The release 1.2 RTL of 92ce6de meets every clock on
-   the committed seed and on seeds 2 and 3, with 1.10 ns of slack on
-   clk_render (81.77 MHz) and 1.29 ns on clk_sdram (114.81 MHz) on the
-   committed seed (`runs/pnr-1.2-closure`). Seed 4 misses clk_sdram at 89.74
-   MHz, from the ring controller's write selection into the write-enable
-   register of a slot-position block RAM placed at the far side of the die.
-   Release 1.1 met every clock on all four seeds. The committed seed's worst
-   clk_render and clk_ctrl paths are the capture enable of the 755-bit commit
-   transfer, one logic level with 11.6 and 15.0 ns of routing. The first run
-   of the merged RTL (9bc858c, `runs/pnr-1.2-first`) missed on three seeds.
-   Two of them missed on coordinate divider stages, whose lowest remainder bit
-   synthesis had given the trial sign as a local reset, so those flops were
-   placed far from their carry chains. The third missed on the SDRAM reset
-   into a snapshot's capture enable. The divider now writes its remainder as
-   and-or (13 LUT4 more per engine), and the snapshots take their reset term
-   from a local flop. The static placer does not finish its legalisation at
-   75% flip-flop fill (commit 129a48a), which rules out registering more
-   paths without taking registers out elsewhere (57,164 flip-flops, 68%).
-   Out of context, the render unit of the accuracy RTL (6090ff9) reaches 92.9
-   MHz on seed 1 against the 100 MHz that a third of margin over 75 MHz asks
-   for (88.6 MHz in release 1.1, `doc/render.rst`). With the divider change
-   (839e0dc) it reaches 79.3 MHz on seed 1 and 90.8 MHz on seed 2, both on a
-   compositor's `T * a` multiplier placed far from its registers, so the
-   unit misses the out-of-context target on both seeds.
+1. **Timing margin.** The RTL of 8ef6906 meets every clock on the committed
+   seed and on seeds 3 and 4 (`runs/pnr-1.2-mend`). The committed seed has
+   1.33 ns of slack on clk_render (83.29 MHz) and 0.25 ns on clk_sdram
+   (102.59 MHz), whose worst path starts at the ring controller's
+   `ring_recent`. Seed 2 misses clk_render at 72.61 MHz on a compositor
+   product of engine 3, whose multiplier and registers were placed 96
+   columns apart. Release 1.1 met every clock on all four seeds. Each of the
+   last three runs of the release 1.2 RTL missed one clock on one or two
+   seeds, each time on a path that the placer had stretched across the die
+   (a compositor product, a ring controller slot-position RAM, the SDRAM
+   reset into a synchronous-reset term, lane 0's alignment logic). The static
+   placer does not finish its legalisation at 75% flip-flop fill (commit
+   129a48a), which rules out registering more paths without taking
+   registers out elsewhere (57,196 flip-flops, 68%). Out of context, the
+   render unit of the accuracy RTL (6090ff9) reaches 92.9 MHz on seed 1
+   against the 100 MHz that a third of margin over 75 MHz asks for (88.6 MHz
+   in release 1.1, `doc/render.rst`). With the divider change (839e0dc) it
+   reaches 79.3 MHz on seed 1 and 90.8 MHz on seed 2, both on a compositor's
+   `T * a` multiplier placed far from its registers, so the unit misses the
+   out-of-context target on both seeds.
 2. **Hold is nextpnr's own check, with its limits.** nextpnr-ecp5 0.11.1 runs a
    min-delay analysis after routing and reports no violation on any seed
    (`doc/clocks.rst`, "Hold"). It takes zero delay for every sink of a global
@@ -192,10 +192,13 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
    and IDDRX1F models. Calibration picks the cycle, not the margin inside it.
    tSKEW_IO is 0.000 ns routed only because nextpnr gives the global network no
    delay; the budget adds an assumed 0.3 ns.
-6. **Quad-SPI read setup.** With the SCLK synchroniser resolving late on the
-   first nibble of a read, the host keeps 1.4 ns of setup margin at 10 MHz
-   against an assumed 5 ns host setup time (`doc/interface.rst`). That case is
-   not simulated.
+6. **Quad-SPI read setup.** The read data leaves from the pins' output
+   registers, and with the SCLK synchroniser resolving late on the first
+   nibble of a read the host keeps 3.74 ns of setup margin at 10 MHz against
+   an assumed 5 ns host setup time; the release of IO at the end of a read
+   keeps 4.86 ns with a late flop, set by the enable's fabric route (up to
+   10.21 ns) on the committed seed of 8ef6906 (`doc/interface.rst`). The
+   late-resolving case is arithmetic and not simulated.
 7. **Output register setup.** The Trellis database has no setup time for the
    ODDRX1F inputs, so nextpnr checks the paths into the SDRAM and video output
    registers against the period alone.
@@ -223,7 +226,8 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     above the plain placement, but seeds 1, 2 and 4 miss clk_sdram at 97.13,
     97.17 and 97.75 MHz, on the ring controller's load-response slot
     comparison and on the write enable of the slot-position block RAM, so
-    the step stays listed. Regions on soft logic stall the static placer.
+    the step stays listed. It was not rerun on the RTL of 8ef6906. Regions on
+    soft logic stall the static placer.
 11. **Size against the estimate.** host_unit takes about 2,400 LUT4 against its
     1,200 estimate, because of the read-back multiplexers of the plane
     registers. Flip-flops are at 67% of the device.
@@ -255,9 +259,14 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     ring writer requests still rank first. Release 1.2 starts at most one
     volume in 16.0 ms at the link, so a link stream of volumes or empty
     volumes keeps link_active high for at most about 0.8 ms in every 16.0 ms
-    while the beamformer sends each volume without pauses (`doc/link.rst`). A
-    beamformer that spreads one volume over its 40 ms period would keep
-    link_active high for that long. At ci size MIN_SPACING (1,600 cycles) lies
+    while the beamformer sends each volume without pauses (`doc/link.rst`).
+    The ring writer drops a volume 63 us after its stream stops, or 1.61 ms
+    after its start (OPEN_CYCLES), so a beamformer that stops or paces a
+    volume holds link_active for at most 1.61 ms, which gives a worst pass of
+    20.1 ms and a rotation of 59.4 ms by arithmetic (`doc/overview.rst`).
+    Those two figures are not simulated at full size. A volume whose packets
+    come more than 4,096 clk_sdram cycles apart, or whose link time exceeds
+    twice that of a full-rate volume, is always dropped. At ci size MIN_SPACING (1,600 cycles) lies
     below one volume's link time, so there only starts after an empty or
     truncated volume are refused and the duty bound is shown at full size
     only. The top-level `load_hold` scenario cannot fail on release 1.0,
@@ -328,8 +337,11 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     removed. On the release 1.2 RTL (8278501) `make size-bar` closed with 18
     passed, 6 failed, and on 92ce6de, whose divider keeps fewer remainder bits,
     with 19 passed, 5 failed (`ray_engine` +200 LUT4 passes, the whole design
-    is +1,262 LUT4 and +1,163 flip-flops, gross +571 and +789). It is a listed
-    miss of the release run. The figures below are those of 8278501. The net reading still counts every row, so the
+    is +1,262 LUT4 and +1,163 flip-flops, gross +571 and +789), and on the RTL
+    of 8ef6906 again with 19 passed, 5 failed (the whole design +1,274 LUT4
+    and +1,195 flip-flops, gross +619 and +820, of which the ring writer's two
+    bounds are +57 LUT4 and +31 flip-flops). It is a listed miss of the
+    release run, whose listing names the five failing checks. The figures below are those of 8278501. The net reading still counts every row, so the
     diagnostics, the volume spacing and the wider crossings count with the
     features: the whole design is +1,286 LUT4 and +1,211 flip-flops,
     `reg_file` +286 LUT4 (the diagnostic registers add 227 to the 59 of
@@ -352,24 +364,18 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     for no-data pixels too. The first-release record's compositor size (289
     LUT4, 664 flip-flops) is not reproduced on bfbb4d2, which gives 264 and
     579, so the bar uses the smaller figures.
-21. **SDRAM bus test.** A short between a bank line and a column-time address
-    line (A12 with BA0, and likewise BA0 or BA1 with A9, A11 or A12) is named
-    as all 16 DQ lines, because a READ or WRITE command carries that address
-    line low and so moves the test's data patterns to a bank that is not open;
-    `test-tb-listed` runs the A12 and BA0 short as a listed miss. On a board
-    that needs capture cycle 7 or 8, a DQ fault (or a stuck A0 to A2 or A10)
-    also fails calibration, and the test, run at cycle 6, then names all 16
-    DQ lines. The SDRAM model's DQ faults act on its memory side of the pin
-    only. At full size the bus test scenario on a83d909 left six SDRAM model
-    errors after the last fault was removed: six WRITEs to idle bank 2 at
-    10 ns spacing, the end of a ring burst whose ACTIVE the BA0 and BA1 short
-    had sent to another bank, issued after the scenario removed the fault but
-    before the SDRAM domain's reset took hold. The scenario now keeps the
-    last fault in until RESET_STATUS reads the domain in reset, and the
-    full-size `bus_test` then closed 213 passed, 0 failed
-    (`runs/full-size-1.2.md`). `make mutants-proof-ctrl`
-    no longer decides m019 within its limit, because the miter now carries the
-    test's state in both copies.
+21. **SDRAM bus test.** The data patterns lie in rows whose A9 to A12 are low,
+    as in every READ and WRITE, so a bank line shorted with any address pin
+    is named as an address line (`doc/sdram.rst`); the `bus_test` scenario
+    runs BA0 and BA1 each shorted with A9 to A12. On a board that needs
+    capture cycle 7 or 8, a DQ fault (or a stuck A0 to A2 or A10) also fails
+    calibration, and the test, run at cycle 6, then names all 16 DQ lines.
+    The SDRAM model's DQ faults act on its memory side of the pin only. The
+    scenario keeps its last fault in until RESET_STATUS reads the SDRAM
+    domain in reset, because a ring burst begun under a bank fault would
+    otherwise end on the good board with WRITEs to a bank that its ACTIVE did
+    not open. `make mutants-proof-ctrl` no longer decides m019 within its
+    limit, because the miter now carries the test's state in both copies.
 22. **Full-size runs of release 1.2.** At full size MIN_SPACING is 16.0 ms,
     and the bench's link transmitter holds each volume start of a played
     stream until MIN_SPACING and 64 clk_link cycles have passed since the
