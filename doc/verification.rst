@@ -1117,6 +1117,16 @@ RTL at ci size link_active fell 40.9 us after the last byte, 15 panes were made 
 drop and the COMMIT, the panes showed the new geometry 78.7 to 113.4 us after it, and the plane rate
 over 413 us from the drop was 17,749 a second per pane.
 
+At full size, the runs that ``make full-scenarios FULL_ONLY=link_stall,render_hold,bus_test`` starts
+were made once through ``tb/run/run_tb.py`` on the bench of c0b1a30 (RTL of e76f761), three side by
+side. ``link_stall`` closed 29 passed,
+0 failed (182.7 ms simulated, 1,405 s), with link_active low 43.2 us after the last byte of beam
+287, no pane made ready in the 300 us before the COMMIT, the new geometry on screen after 28.8 to
+45.5 ms (1.73 to 2.73 frames) and 60.5 planes a second per pane over 66.1 ms from the drop.
+``render_hold`` closed 19 passed, 0 failed (216.0 ms, 1,639 s) with every logged frame ``CCC``.
+``bus_test`` closed 229 passed, 0 failed (182.7 ms, 1,336 s), the fifteen address shorts
+included. The RTL of 62c19e4 was run at ci size only.
+
 Both scenarios were run on the RTL of 62c19e4, the commit before e76f761, with the three SDRAM
 files of that commit (``cine_ring_ctrl.sv``, ``ring_writer.sv``, ``sdram_ctrl.sv``) checked out in
 the worktree and restored afterwards. Both failed there and pass on e76f761.
