@@ -13,12 +13,12 @@ module qspi_port_miter (
   logic [31:0] reg_wdata_a, reg_wdata_b;
 
   qspi_port original (
-    .clk(clk), .rst(rst), .sclk(sclk), .cs_n(cs_n), .io_in(io_in), .io_out(io_out_a), .io_oe(io_oe_a),
+    .clk(clk), .rst(rst), .sclk(sclk), .cs_n(cs_n), .io_in(io_in), .io_out_next(io_out_a), .io_oe(io_oe_a),
     .reg_addr(reg_addr_a), .reg_write(reg_write_a), .reg_wdata(reg_wdata_a), .reg_rdata(reg_rdata)
   );
 
   qspi_port_mutant mutant (
-    .clk(clk), .rst(rst), .sclk(sclk), .cs_n(cs_n), .io_in(io_in), .io_out(io_out_b), .io_oe(io_oe_b),
+    .clk(clk), .rst(rst), .sclk(sclk), .cs_n(cs_n), .io_in(io_in), .io_out_next(io_out_b), .io_oe(io_oe_b),
     .reg_addr(reg_addr_b), .reg_write(reg_write_b), .reg_wdata(reg_wdata_b), .reg_rdata(reg_rdata)
   );
 
