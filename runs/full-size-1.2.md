@@ -88,3 +88,34 @@ On the replaced machine, from a clean clone of a83d909 (RTL of 92ce6de):
 `cdc_sync.sv` 88.9%, missing line 25; `link_rx.sv` 94.8%, missing lines
 304-305, 308, 339-344 and 352) in 380 s, and `make xcheck` `2 passed, 0
 failed` with `icarus/xcheck_tb: 17 checks passed, 0 failed` (247 s).
+
+## Runs on the mended RTL of 8ef6906
+
+The RTL of 8ef6906 serves the pane side through a held render reset, drops a
+link volume whose stream stops or stays open too long, moves the bus test's
+pattern rows, and launches the quad-SPI read data from the pins' output
+registers (`runs/pnr-1.2-mend`).
+
+`make full-scenarios FULL_ONLY=bus_test,render_hold,link_stall,resets/render,version`
+with the bench of 672a3be (RTL of 8ef6906), four runs side by side:
+
+| Run | Checks | Simulated | Wall time |
+|---|---|---|---|
+| resets/render | 20 passed, 0 failed | 132.7 ms | 1,077 s |
+| link_stall | 29 passed, 0 failed | 182.7 ms | 1,538 s |
+| render_hold | 19 passed, 0 failed | 216.0 ms | 1,911 s |
+| bus_test | 229 passed, 0 failed | 182.7 ms | 1,551 s |
+| version | 13 passed, 0 failed | 0.2 ms | 2 s |
+
+In `link_stall` the volume stopped after 288 of 576 beams, link_active fell
+43.2 us after its last byte, the new geometry was on screen after 28.8 to
+45.5 ms (1.73 to 2.73 frames), and the panes ran at 60.5 planes a second each
+after the drop. In `render_hold` every frame from the render reset to four
+frames after its release showed all three panes equal to the model. `bus_test`
+named every one of its 100 faults, BA0 and BA1 shorted with each of A9 to A12
+among them; the SDRAM model's 4,538 protocol errors all fell while a fault was
+in place.
+
+The same three new or changed scenarios passed at full size on e76f761, before
+the open-volume bound and the quad-SPI change, with the same check counts
+(`doc/verification.rst`).
