@@ -106,15 +106,19 @@ figure:
 | Size bar of the second release under both readings | met on the accuracy changes alone, not met on the release 1.2 RTL (listed miss) | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2. 92ce6de: whole design +1,262 LUT4 and +1,163 flip-flops, `reg_file` +286 LUT4, `ray_engine` +200 LUT4 (passes), gross +571 LUT4 and +789 flip-flops with the diagnostics-only rows left out, 19 passed and 5 failed (`runs/size-bar`, known issue 20) |
 | Volume spacing at the link | built, checked at ci size | at most one volume start in 16.0 ms at full size (1,600 cycles at ci size), refused starts flagged and counted; `spacing` scenario passes at ci size, started at full size on 8278501 and not finished (`doc/link.rst`, `runs/full-size-1.2.md`, known issues 14 and 22) |
 | Link FIFO overflow at the top level | met in simulation | `fifo_overflow` on a ci bench with a 16-entry FIFO and at full size over the SDRAM initialisation, 24 checks, 0 failed; it also kills the fault of m034 (`runs/diagnostics-scenarios.md`) |
-| VERSION, test patterns, SDRAM bus test, lane status | built; one bus test fault a listed miss | unit benches (`test-host` 1,031, `test-video` 7,709, `test-sdram` with 82 faults named, `test-link`) and the ci scenarios `version`, `patterns`, `bus_test`, `lanes`; A12 shorted with BA0 is named as 16 DQ lines (`test-tb-listed`, known issue 21) |
+| VERSION, test patterns, SDRAM bus test, lane status | met in simulation | unit benches (`test-host` 1,031, `test-video` 7,709, `test-sdram` with 82 faults named, `test-link`) and the ci scenarios `version`, `patterns`, `bus_test`, `lanes`; `bus_test` names all 100 of its faults, BA0 and BA1 shorted with each of A9 to A12 among them, at ci size and at full size on 8ef6906 (229 checks, `runs/full-size-1.2.md`, known issue 21) |
 | Every check seen to fail | met but one | 34 bad inputs on the ci bench and one full-size run, each with its failing line (`doc/verification.rst`); REPLAY_CONTROL after a live selection in the first cycle after an SDRAM reset cannot be reached (known issue 16) |
 | Floorplan comparison | rerun on 92ce6de, one of four seeds passes (listed miss) | floorplanned seeds reach clk_render 94.32 to 100.29 MHz (81.77 to 89.08 plain), but seeds 1, 2 and 4 miss clk_sdram at 97.13, 97.17 and 97.75 MHz on the ring controller's load-response slot comparison and the slot-position block RAM's write enable; seed 3 meets every clock (`runs/floorplan-fence`, known issue 10) |
-| Every clock on the committed seed and one of three others | met | 92ce6de: the committed seed (clk_render 81.77, clk_sdram 114.81 MHz) and seeds 2 and 3 meet every clock, seed 4 misses clk_sdram at 89.74 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded and `io-timing` 14 passed on the committed seed (`runs/pnr-1.2-closure`, known issue 1) |
-| Flip-flops under 70% of the device | met | 57,164 of 83,640 (68.3%) on seed 1 of 92ce6de (`runs/pnr-1.2-closure`) |
+| Every clock on the committed seed and one of three others | met | 8ef6906: the committed seed (clk_render 83.29, clk_sdram 102.59 MHz) and seeds 3 and 4 meet every clock, seed 2 misses clk_render at 72.61 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded on the committed seed (`runs/pnr-1.2-mend`, known issue 1) |
+| Flip-flops under 70% of the device | met | 57,196 of 83,640 (68.4%) on seed 1 of 8ef6906 (`runs/pnr-1.2-mend`) |
+| Panes kept through a held render reset | met in simulation | `render_hold`: every frame of a three-frame render reset and the four after it shows the last planes, no underrun, at ci size and at full size on 8ef6906 (19 checks, `runs/full-size-1.2.md`); it fails on the RTL of 62c19e4 (`doc/verification.rst`) |
+| A stopped or paced link volume does not stop rendering | met in simulation for a stopped stream | the ring writer drops a volume 4,096 cycles after its stream stops or OPEN_CYCLES (1.61 ms) after its start (`doc/sdram.rst`); `link_stall` at full size on 8ef6906: link_active low 43.2 us after the last byte, the new geometry on screen within 2.73 frames, 60.5 planes a second per pane (29 checks, `runs/full-size-1.2.md`); it fails on the RTL of 62c19e4 |
+| Interface budgets from the routed figures, failing below zero | met | `make io-timing` computes every budget of the interface, SDRAM, link and video chapters from the routed run and holds the documents' tables to it: `97 passed, 0 failed` on the committed seed of 8ef6906, smallest margins link setup 0.52 ns and SDRAM read hold 0.60 ns, quad-SPI read setup with a late synchroniser 3.74 ns (-0.067 ns on 92ce6de before the read data moved to the pins' output registers) (`runs/pnr-1.2-mend`, known issue 6); `io-selftest` 24 passed |
+| A listed miss names its failing checks | met | `tests/known_misses.txt` gives each listed target's failed-check count and FAIL lines, and a listed job or step fails on any other failure, a time-out or no closing line; `runner-selftest` 28 passed, `release-selftest` 27 passed |
 | Line coverage, four-state run, Murphi models | met | on a83d909 (RTL of 92ce6de): coverage 97.7% of `rtl/` (2,794 of 2,861 lines, 63 passed), `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%; `make xcheck` 2 passed, 17 checks on the four-state bench; `make model` 20 passed (`runs/full-size-1.2.md`, Other runs) |
-| Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL |
+| Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL, and the line of m066 in `ring_writer.sv` has moved with the stall and open-volume bounds, so its next run sets that row gone |
 | `make test` and CI time | met | `bash .ci/run` from a clean clone of a83d909: `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,643 passed, 0 failed` in 8 min 5 s (`runs/ci-time.md`) |
-| `make release` from a clean clone | not run | a run of a83d909 was stopped in its first minute, because the replaced machine lacked rumur, which `.ci/run` installs; the release run takes about 4 to 5 hours with the one second of `spacing` traffic |
+| `make release` from a clean clone | not run | no release run has been made on 8ef6906 or on any release 1.2 RTL; it takes about 4 to 5 hours with the one second of `spacing` traffic |
 
 The table below gives the closed figures of release 1.1. Figures name the run
 record they come from, and each record names its commit. Unless a row says
@@ -245,7 +249,10 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     `constant` operator can change a width parameter (m015), and a draw takes
     one RTL folder at a time, so rows across the design are drawn folder by
     folder. The CI list now holds fourteen rows, and `make mutants` took
-    1,107 s with three copies at once on 25eb660.
+    1,107 s with three copies at once on 25eb660. In one `make test` on a
+    loaded machine the unmutated baseline of `test-render mutants-tb-map`
+    failed to build in its copy, and the build log went with the copy; the
+    same job passed alone and in the next run, and the cause was not found.
     `tools/check_clocks.py` reads the PLL parameters with regular expressions
     and knows only CLKOP, CLKOS, CLKOS2 and CLKOS3 feedback.
 13. **Transfers near a fence.** A COMMIT or table write that the render domain
