@@ -389,20 +389,20 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     last one (`doc/verification.rst`, Link transmitter), which no ci stream
     needs. Without the hold, a `make full-cases` of 516e3d5 showed the
     two-volume link cases losing their second volume to the spacing rule.
-    With it, `make full-cases` passed all 31 cases on the RTL of 8278501
-    (`runs/full-size-1.2.md`). `make full-scenarios` on 8278501, without the
-    hold, passed every scenario it finished except `bus_test` (known issue
-    21, fixed since and passed at full size on 92ce6de); `spacing` (one second of back-to-back traffic, several hours of
-    simulation), `lanes` and `lost_transfers` were not finished, and
-    `latency_phase` passed phases 0 to 2 with the hold on af96ca8 before the
-    machine stopped. Not yet run on the release RTL of 92ce6de at full size:
-    the cases, the scenarios other than `bus_test`, `gate-smoke-full` and `mutants-all`. The
-    scenarios that play a stream again within 16 ms at full size
-    (`latency_phase`, `map_resets`, and `resets` and `lost_transfers` where
-    they follow a burst with another) are held the same way. `latency_phase`
-    sends its first burst 16 ms ahead of the second, so that the second still
-    runs over the load, and at most phases that first burst now leaves before
-    the COMMIT.
+    On the RTL of 8ef6906 at full size, `bus_test`, `render_hold`,
+    `link_stall`, `resets/render` and `version` pass, and the 31 cases passed
+    on a5b1ad9, whose RTL differs from 8ef6906 only in the quad-SPI output
+    path (`runs/full-size-1.2.md`). The other full-size scenarios last passed
+    on 8278501, before the bench's hold, and `spacing` (one second of
+    back-to-back traffic, several hours of simulation), `lanes`,
+    `lost_transfers`, `latency` and `latency_phase` phases 3 to 7 have never
+    finished at full size on a release 1.2 RTL. `gate-smoke-full` and
+    `mutants-all` have not run on it. The scenarios that play a stream again
+    within 16 ms at full size (`latency_phase`, `map_resets`, and `resets`
+    and `lost_transfers` where they follow a burst with another) are held the
+    same way. `latency_phase` sends its first burst 16 ms ahead of the
+    second, so that the second still runs over the load, and at most phases
+    that first burst now leaves before the COMMIT.
 23. **Link FIFO benches.** `make test-link-fifo` works at the default depth of
     4,096 entries only, and the ci `fifo_overflow` overflow comes from an
     urgent video line forced by a video reset released inside a burst,
