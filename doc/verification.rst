@@ -1164,6 +1164,93 @@ above.
      - ``FAIL next volume committed as record 0``, ``FAIL next volume: 0 counted at 004ch, 1
        expected``, ``FAIL record 0 loaded for rendering``
 
+A paced link stream
+-------------------
+
+``link_paced`` in ``tb/top/scenarios_hold.svh`` checks the ring writer's bound on the age of an open
+volume (:doc:`sdram`, Port engines). A beamformer that sends every beam of a volume with gaps below
+STALL_CYCLES is never caught by the stall count, so the volume ends only when it has been open for
+OPEN_CYCLES (9,216 cycles or 92.2 us at ci size, 160,768 or 1.61 ms at full size). The scenario runs
+in ``make test-tb`` at ci size and in ``make full-scenarios`` at full size with
+``+limit_us=800000``. It reads ``link_active`` at the ring writer, so it fails on a netlist like
+``link_stall``.
+
+The link transmitter model sends one idle after each packet of ``queue_volume`` and ``packet_gap``
+idle words more, set by the bench or with ``+link_tx_packet_gap=<words>`` and 0 by default. The link
+self-test sends its four packets with a gap of 13 and checks that their start bytes leave the model
+17 words apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 16 10
+
+   * - Scenario
+     - What it checks
+     - Cases (ci)
+     - ci time
+   * - ``link_paced``
+     - the case rendered and the second case's planes staged. Every beam of the next volume is sent
+       in order with good CRCs, one packet every 7.2 us at ci size (a gap of 6.84 us, the volume
+       five times OPEN_CYCLES) and every 32 us at full size (a gap of 30.68 us, 18.4 ms in all). The
+       gap must lie below the 40.96 us of STALL_CYCLES and the volume must last at least four times
+       OPEN_CYCLES. The COMMIT is written as soon as the start entry raises ``link_active``, which
+       must fall between OPEN_CYCLES less 100 ns and OPEN_CYCLES plus the last burst and 1 us after
+       that entry (93.9 us at ci size, 1.61 ms at full size) while packets are still queued. The
+       panes made ready from the drop to the last packet must give at least 30 planes a second per
+       pane (3,000 at ci size). Each changed pane must show the new geometry within the bound of
+       ``latency_phase`` plus that OPEN_CYCLES bound, after which all three panes equal the second
+       case's. FLAGS bit 2 must be set and no record committed for the paced volume. The next
+       volume at the full rate must then be committed and loaded
+     - ``spheres-a``, ``spheres-b``
+     - 15 s
+
+On HEAD at ci size ``link_active`` fell 92.1 us after the start entry with 9,208 of the volume's
+11,520 words still queued, the panes showed the new geometry 153.4 to 154.0 us after the COMMIT,
+and 22 panes were made ready in the 366.9 us from the drop to the last packet, 19,987 planes a
+second per pane.
+
+The scenario was run at ci size on the RTL without the bound, with ``ring_writer.sv`` and
+``sdram_unit.sv`` of e76f761 in place of those of HEAD. There the paced volume holds
+``link_active`` high until its last packet and is committed as a record. The rotation checks still
+passed there, because at ci size the panes showed the new geometry 498.5 to 533.2 us after the
+COMMIT against a bound of 546.8 us, so at ci size they do not tell the two designs apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Scenario
+     - Failing lines on the RTL of e76f761
+   * - ``link_paced``
+     - ``FAIL paced volume dropped while still sent, link_active low 92.06 to 93.88 us after its
+       start (high after 187.80 us)``, ``FAIL plane rate 2458.2 per second per pane while the paced
+       volume was sent, at least 3000.0`` (2 panes made ready, all after the last packet), ``FAIL
+       FLAGS bit 2 set by the dropped volume (000)`` and ``FAIL no record committed for the dropped
+       volume (newest 1)``
+
+The other checks were seen to fail on bad inputs planted with ``+break_check=<name>`` on the ci bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Scenario, ``+break_check``
+     - Bad input
+     - Failing line
+   * - ``link_paced``, ``paced_gap``
+     - a gap of 1,024 idle words after each packet
+     - ``FAIL gap between packets 41.00 us, below the stall bound of 40.96 us``
+   * - ``link_paced``, ``full_rate``
+     - no gap, so the volume is sent at the full rate of the link
+     - ``FAIL paced volume lasted 28.1 us, at least 368.6 us``, ``FAIL paced volume dropped while
+       still sent, link_active low 92.06 to 93.88 us after its start (low after 25.50 us)``,
+       ``FAIL FLAGS bit 2 set by the dropped volume (000)`` and ``FAIL no record committed for the
+       dropped volume (newest 1)``
+   * - ``link_paced``, ``next_volume``
+     - no volume played after the drop
+     - ``FAIL next volume committed as record 0, 1 expected``, ``FAIL record 0 loaded for
+       rendering``
+
 Running
 -------
 

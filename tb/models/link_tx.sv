@@ -24,6 +24,7 @@ module link_tx #(
     real drift_ppm = DRIFT_PPM;
     real clock_skew = 0.0;
     int  jitter_ps = JITTER_PS;
+    int  packet_gap = 0;
 
     // progress
     bit     playing = 1'b0;
@@ -68,6 +69,12 @@ module link_tx #(
     initial begin
         int cycles;
         if ($value$plusargs("link_tx_spacing=%d", cycles)) spacing_words = (cycles > 0) ? (cycles + 3) / 4 : 0;
+    end
+
+    // idle words added after every packet of queue_packet
+    initial begin
+        int gap;
+        if ($value$plusargs("link_tx_packet_gap=%d", gap)) packet_gap = (gap > 0) ? gap : 0;
     end
 
     // clock edge early or late against the centre of the bit
@@ -270,8 +277,8 @@ module link_tx #(
         packet_count = packets;
     endtask
 
-    // one packet on all lanes in step, then one idle, which is the full rate of the link. Its beam 0
-    // carries no start mark and is never held.
+    // one packet on all lanes in step, then one idle and packet_gap more, so a gap of 0 is the full
+    // rate of the link. Its beam 0 carries no start mark and is never held.
     task automatic queue_packet(input int index, input bit bad_crc);
         bit [31:0] word;
         for (int lane = 0; lane < 4; lane++) word[8*lane +: 8] = 8'h47;
@@ -283,7 +290,7 @@ module link_tx #(
             if (bad_crc && n == 1) word[7:0] = ~word[7:0];
             pending.push_back({1'b0, word});
         end
-        pending.push_back({1'b0, {4{IDLE}}});
+        repeat (1 + packet_gap) pending.push_back({1'b0, {4{IDLE}}});
     endtask
 
     // volumes back to back: 0 every beam, 1 beam 0 alone (the next beam 0 follows at once),

@@ -52,6 +52,7 @@ CI_SCENARIOS = [
     ("spacing", "spheres-a", ""),
     ("render_hold", "spheres-a", ""),
     ("link_stall", "spheres-a", "spheres-b"),
+    ("link_paced", "spheres-a", "spheres-b"),
 ]
 
 # ci scenarios on a second bench whose link FIFO has 2^LINK_FIFO_ADDR_BITS_CI entries
@@ -104,6 +105,7 @@ FULL_SCENARIOS = [
 ] + [
     ("lost_transfers", "lost_transfers", "spheres-a", "", ["+limit_us=800000"]),
     ("link_stall", "link_stall", "spheres-a", "spheres-b", ["+limit_us=800000"]),
+    ("link_paced", "link_paced", "spheres-a", "spheres-b", ["+limit_us=800000"]),
     ("render_hold", "render_hold", "spheres-a", "", ["+limit_us=800000"]),
     ("rate", "rate", "spheres-a", "", []),
     ("link_loss", "link_loss", "spheres-a", "", []),

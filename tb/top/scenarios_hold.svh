@@ -1,6 +1,6 @@
     function automatic bit hold_scenario(input string name);
         case (name)
-            "render_hold", "link_stall": return 1'b1;
+            "render_hold", "link_stall", "link_paced": return 1'b1;
             default: return 1'b0;
         endcase
     endfunction
@@ -152,6 +152,134 @@
         check(value == newest + 1, $sformatf("record %0d loaded for rendering", value));
     endtask
 
+    // a volume paced below the stall bound, dropped by its age
+
+    // OPEN_CYCLES is twice the volume's link time at the shortest packet spacing, plus 4,096 cycles.
+    // The bound on link_active adds the last burst and 1 us, like STALL_ABORT.
+    localparam int OPEN_CYCLES = 2 * BEAMS * BEAMS * (4 * PACKET_LANE_BYTES + 8) + 4096;
+    localparam real OPEN_TIME = OPEN_CYCLES * 10.0;
+    localparam real OPEN_ABORT = (OPEN_CYCLES + ACTIVE_TAIL_CYCLES) * 10.0 + 1000.0;
+
+    // The ci volume lasts five times OPEN_CYCLES. The full-size one is spread wider, 32 us a packet,
+    // so that a few panes are made ready between the drop and its last packet.
+`ifdef SLAB_FULL
+    localparam real PACED_PERIOD = 32.0e3;
+`else
+    localparam real PACED_PERIOD = 5.0 * OPEN_TIME / (BEAMS * BEAMS);
+`endif
+    localparam int PACED_WORDS = int'(PACED_PERIOD / 40.0);
+    localparam int PACED_GAP = PACED_WORDS - PACKET_LANE_BYTES - 2;
+
+    task automatic scenario_link_paced();
+        bit ok, loaded, rose, sending, rotated;
+        int packets, gap;
+        bit [31:0] value, newest, ready_start, ready_end;
+        real queued_time, opened, fell, sent_end, commit_time, limit, worst, gap_time, rate;
+        string level;
+        render_case(case_dir, ok);
+        if (!ok) return;
+        need_probes(ok);
+        if (!ok) return;
+        if (second_dir == "") begin
+            check(1'b0, "link_paced needs +second=<case> with the same volume");
+            return;
+        end
+        load_case(second_dir, 1, loaded);
+        if (!loaded) return;
+        transmitter.split_packets(PACKET_LANE_BYTES, packets);
+        check(packets == BEAMS * BEAMS, $sformatf("%0d packets of %0d lane bytes in the case's stream", packets, PACKET_LANE_BYTES));
+        if (packets != BEAMS * BEAMS) return;
+
+        // one idle follows every packet, so the gap is that idle and the added ones
+        gap = PACED_GAP;
+        if (breaking("paced_gap")) gap = STALL_CYCLES / 4;
+        if (breaking("full_rate")) gap = 0;
+        gap_time = (gap + 1) * 40.0;
+        check(gap_time < STALL_CYCLES * 10.0,
+              $sformatf("gap between packets %0.2f us, below the stall bound of %0.2f us", gap_time / 1000.0,
+                        STALL_CYCLES / 100.0));
+
+        write_case_regs(WRITE_NO_TABLES);
+        read_value(NEWEST_RECORD, newest);
+        write_reg(FLAGS, ALL_FLAGS);
+
+        // every beam in order with good CRCs, paced
+        transmitter.packet_gap = gap;
+        queued_time = $realtime;
+        transmitter.queue_volume(0);
+        while (!link_active_probe() && $realtime - queued_time < 10.0 * PACED_PERIOD) #100;
+        rose = link_active_probe();
+        opened = $realtime;
+        check(rose, $sformatf("start entry of the paced volume reached the ring writer (%0.1f us after the queue)",
+                              (opened - queued_time) / 1000.0));
+        if (!rose) begin
+            transmitter.wait_done();
+            transmitter.packet_gap = 0;
+            return;
+        end
+
+        // new geometry while the volume is open
+        commit_time = $realtime;
+        write_reg(COMMIT, 32'h1);
+
+        while (link_active_probe() && $realtime - opened < 2.0 * OPEN_ABORT) #100;
+        fell = $realtime - opened;
+        sending = transmitter.queued() != 0;
+        level = "low";
+        if (link_active_probe()) level = "high";
+        $display("tb_top: link_active %s %0.1f us after the start entry, %0d of %0d words still queued", level,
+                 fell / 1000.0, transmitter.queued(), packets * PACED_WORDS);
+        check(!link_active_probe() && fell >= OPEN_TIME - 100.0 && fell <= OPEN_ABORT && sending,
+              $sformatf("paced volume dropped while still sent, link_active low %0.2f to %0.2f us after its start (%s after %0.2f us)",
+                        (OPEN_TIME - 100.0) / 1000.0, OPEN_ABORT / 1000.0, level, fell / 1000.0));
+        read_value(PANES_READY, ready_start);
+        fell = $realtime;
+
+        // The rotation is watched on the side, because the panes made ready are read at the last
+        // packet, which at ci size comes after the new geometry is shown.
+        limit = PHASE_LIMIT_PASSES * WORST_PASS + PHASE_LIMIT_FRAMES * FRAME_TIME + OPEN_ABORT;
+        rotated = 1'b0;
+        fork
+            begin
+                measure_rotation(commit_time, limit, worst);
+                rotated = 1'b1;
+            end
+        join_none
+        transmitter.wait_done();
+        sent_end = $realtime;
+        read_value(PANES_READY, ready_end);
+        transmitter.packet_gap = 0;
+        $display("tb_top: paced volume sent in %0.1f us, %0.2f times OPEN_CYCLES", (sent_end - queued_time) / 1000.0,
+                 (sent_end - queued_time) / OPEN_TIME);
+        check(sent_end - queued_time >= 4.0 * OPEN_TIME,
+              $sformatf("paced volume lasted %0.1f us, at least %0.1f us", (sent_end - queued_time) / 1000.0,
+                        4.0 * OPEN_TIME / 1000.0));
+        rate = real'(ready_end - ready_start) / 3.0 / ((sent_end - fell) * 1.0e-9);
+        $display("tb_top: %0d panes ready in the %0.1f us from the drop to the last packet, %0.1f planes a second per pane",
+                 ready_end - ready_start, (sent_end - fell) / 1000.0, rate);
+        check(rate >= PLANE_RATE_MIN, $sformatf("plane rate %0.1f per second per pane while the paced volume was sent, at least %0.1f",
+                                                rate, PLANE_RATE_MIN));
+
+        wait (rotated);
+        capture.wait_frames(1);
+        check(capture.pane_matches(1, 0) && capture.pane_matches(1, 1) && capture.pane_matches(1, 2),
+              "every pane shows the new geometry of the last good volume");
+
+        read_value(FLAGS, value);
+        check(value[2] == 1'b1, $sformatf("FLAGS bit 2 set by the dropped volume (%03h)", value[10:0]));
+        read_value(NEWEST_RECORD, value);
+        check(value == newest, $sformatf("no record committed for the dropped volume (newest %0d)", value));
+
+        // the next volume at the full rate is taken
+        read_value(NEWEST_RECORD, newest);
+        if (!breaking("next_volume")) play_stream(1);
+        capture.wait_frames(3);
+        read_value(NEWEST_RECORD, value);
+        check(value == newest + 1, $sformatf("next volume committed as record %0d, %0d expected", value, newest + 1));
+        read_value(LOADED_RECORD, value);
+        check(value == newest + 1, $sformatf("record %0d loaded for rendering", value));
+    endtask
+
     initial begin
         wait (scenario_go);
         if (scenario == "render_hold") begin
@@ -163,6 +291,13 @@
         wait (scenario_go);
         if (scenario == "link_stall") begin
             scenario_link_stall();
+            scenario_done = 1'b1;
+        end
+    end
+    initial begin
+        wait (scenario_go);
+        if (scenario == "link_paced") begin
+            scenario_link_paced();
             scenario_done = 1'b1;
         end
     end

@@ -149,6 +149,13 @@ module link_tb;
         return count == repeats * (LINES - 8);
     endfunction
 
+    // words sent by the spaced transmitter at each start byte on lane 1, which carries no 47h otherwise
+    bit     start_watch = 1'b0;
+    longint packet_words [$];
+
+    always @(spaced.words)
+        if (start_watch && spaced.lane_history[1][7:0] == 8'h47) packet_words.push_back(spaced.words);
+
     string file_name;
     int lines;
     bit all_lanes;
@@ -158,6 +165,8 @@ module link_tb;
     int  window_edges;
     int  words;
     int  packets;
+    bit  paced;
+    localparam int PACKET_GAP = 13;
 
     initial begin
         if (!$value$plusargs("stream=%s", file_name)) file_name = "link_tb_stream.hex";
@@ -224,6 +233,22 @@ module link_tb;
         spaced.wait_done();
         check(packets == 4 && spaced.position - words == 2 * 4,
               $sformatf("half volume of %0d packets sent as %0d words, 8 expected", packets, spaced.position - words));
+
+        // the whole volume with 13 more idles after each packet
+        spaced.packet_gap = PACKET_GAP;
+        words = spaced.position;
+        start_watch = 1'b1;
+        spaced.queue_volume(0);
+        spaced.wait_done();
+        start_watch = 1'b0;
+        spaced.packet_gap = 0;
+        paced = packet_words.size() == packets;
+        for (int k = 1; k < packet_words.size(); k++)
+            if (int'(packet_words[k] - packet_words[k - 1]) != 4 + PACKET_GAP) paced = 1'b0;
+        check(paced && spaced.position - words == packets * (4 + PACKET_GAP),
+              $sformatf("%0d packets sent %0d words apart with a gap of %0d, %0d words in all", packet_words.size(),
+                        (packet_words.size() > 1) ? packet_words[1] - packet_words[0] : 0, PACKET_GAP,
+                        spaced.position - words));
 
         volume_skew = '{0, 6, 0, 0};
         write_volumes("link_tb_overlap.hex", words);
