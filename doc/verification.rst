@@ -1178,7 +1178,8 @@ in ``make test-tb`` at ci size and in ``make full-scenarios`` at full size with
 The link transmitter model sends one idle after each packet of ``queue_volume`` and ``packet_gap``
 idle words more, set by the bench or with ``+link_tx_packet_gap=<words>`` and 0 by default. The link
 self-test sends its four packets with a gap of 13 and checks that their start bytes leave the model
-17 words apart.
+17 words apart. With a model that sends one idle too few after each packet that check fails with
+``FAIL 4 packets sent 16 words apart with a gap of 13, 64 words in all``, in Verilator and in Icarus.
 
 .. list-table::
    :header-rows: 1
@@ -1202,15 +1203,16 @@ self-test sends its four packets with a gap of 13 and checks that their start by
        case's. FLAGS bit 2 must be set and no record committed for the paced volume. The next
        volume at the full rate must then be committed and loaded
      - ``spheres-a``, ``spheres-b``
-     - 15 s
+     - 19 s
 
-On HEAD at ci size ``link_active`` fell 92.1 us after the start entry with 9,208 of the volume's
-11,520 words still queued, the panes showed the new geometry 153.4 to 154.0 us after the COMMIT,
-and 22 panes were made ready in the 366.9 us from the drop to the last packet, 19,987 planes a
-second per pane.
+The ci time is that of a ``tb/run/run_tb.py --suite ci`` run with the scenario in it (65 jobs,
+1,449 checks passed, 0 failed). In that run ``link_active`` fell 92.1 us after the start entry
+with 9,208 of the volume's 11,520 words still queued, the panes showed the new geometry 153.4 to
+154.0 us after the COMMIT, and 22 panes were made ready in the 366.9 us from the drop to the last
+packet, 19,987 planes a second per pane.
 
 The scenario was run at ci size on the RTL without the bound, with ``ring_writer.sv`` and
-``sdram_unit.sv`` of e76f761 in place of those of HEAD. There the paced volume holds
+``sdram_unit.sv`` of e76f761 in place of the mended ones. There the paced volume holds
 ``link_active`` high until its last packet and is committed as a record. The rotation checks still
 passed there, because at ci size the panes showed the new geometry 498.5 to 533.2 us after the
 COMMIT against a bound of 546.8 us, so at ci size they do not tell the two designs apart.
