@@ -115,7 +115,7 @@ figure:
 | A stopped or paced link volume does not stop rendering | met in simulation for a stopped stream | the ring writer drops a volume 4,096 cycles after its stream stops or OPEN_CYCLES (1.61 ms) after its start (`doc/sdram.rst`); `link_stall` at full size on 8ef6906: link_active low 43.2 us after the last byte, the new geometry on screen within 2.73 frames, 60.5 planes a second per pane (29 checks, `runs/full-size-1.2.md`); it fails on the RTL of 62c19e4 |
 | Interface budgets from the routed figures, failing below zero | met | `make io-timing` computes every budget of the interface, SDRAM, link and video chapters from the routed run and holds the documents' tables to it: `97 passed, 0 failed` on the committed seed of 8ef6906, smallest margins link setup 0.52 ns and SDRAM read hold 0.60 ns, quad-SPI read setup with a late synchroniser 3.74 ns (-0.067 ns on 92ce6de before the read data moved to the pins' output registers) (`runs/pnr-1.2-mend`, known issue 6); `io-selftest` 24 passed |
 | A listed miss names its failing checks | met | `tests/known_misses.txt` gives each listed target's failed-check count and FAIL lines, and a listed job or step fails on any other failure, a time-out or no closing line; `runner-selftest` 28 passed, `release-selftest` 27 passed |
-| Line coverage, four-state run, Murphi models | met | on a83d909 (RTL of 92ce6de): coverage 97.7% of `rtl/` (2,794 of 2,861 lines, 63 passed), `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%; `make xcheck` 2 passed, 17 checks on the four-state bench; `make model` 20 passed (`runs/full-size-1.2.md`, Other runs) |
+| Line coverage, four-state run, Murphi models | met | on the RTL of 8ef6906: coverage 97.7% of `rtl/` (2,819 of 2,886 lines, 65 passed), `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%, `ring_writer.sv` 97.4%; `make xcheck` 2 passed, 17 checks on the four-state bench; `make model` 20 passed on d5e2cdc, whose pane-buffer cycle model follows the fence edge |
 | Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL, and the line of m066 in `ring_writer.sv` has moved with the stall and open-volume bounds, so its next run sets that row gone |
 | `make test` and CI time | met | `bash .ci/run` from a clean clone of a83d909: `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,643 passed, 0 failed` in 8 min 5 s (`runs/ci-time.md`) |
 | `make release` from a clean clone | not run | no release run has been made on 8ef6906 or on any release 1.2 RTL; it takes about 4 to 5 hours with the one second of `spacing` traffic |
