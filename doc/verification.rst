@@ -1211,6 +1211,13 @@ with 9,208 of the volume's 11,520 words still queued, the panes showed the new g
 154.0 us after the COMMIT, and 22 panes were made ready in the 366.9 us from the drop to the last
 packet, 19,987 planes a second per pane.
 
+One full-size run (``--suite full-scenarios --only link_paced``) passed all 30 checks in 1,784 s of
+wall time and 182.7 ms of simulated time. ``link_active`` fell 1,607.7 us after the start entry
+with 420,600 of 460,800 words still queued, 3 panes were made ready in the 16.8 ms from the drop to
+the last packet (59.4 planes a second per pane), and the panes showed the new geometry 29.5 to
+46.2 ms after the COMMIT against a bound of 68.3 ms. The full-size scenario was not run on the RTL
+without the bound.
+
 The scenario was run at ci size on the RTL without the bound, with ``ring_writer.sv`` and
 ``sdram_unit.sv`` of e76f761 in place of the mended ones. There the paced volume holds
 ``link_active`` high until its last packet and is committed as a record. The rotation checks still
