@@ -1070,7 +1070,8 @@ Render reset over frame starts and a stopped link stream
 --------------------------------------------------------
 
 Two scenarios in ``tb/top/scenarios_hold.svh`` check the pane side of the SDRAM domain through a
-long render reset and the ring writer when a beamformer stops in mid-volume. Both run in
+long render reset and the ring writer when a beamformer stops in mid-volume. A third,
+``link_paced``, is described below. Both run in
 ``make test-tb`` at ci size and in ``make full-scenarios`` at full size with ``+limit_us=800000``.
 ``link_stall`` reads ``link_active`` at the arbiter, so it fails on a netlist like the other
 scenarios with probes.
@@ -1293,8 +1294,8 @@ Running
    * - ``make full-scenarios``
      - ``live_rate`` (one volume a pass and 25 a second), ``resets`` in its nine parts, ``rate``,
        ``link_loss``, ``latency``, ``latency_phase`` at phases 0 to 7 of 8, ``lost_transfers``,
-       ``load_hold``, the four gray-map scenarios, the six diagnostics scenarios, ``link_stall`` and
-       ``render_hold``, at full size, outside CI, longest first
+       ``load_hold``, the four gray-map scenarios, the six diagnostics scenarios, ``link_stall``,
+       ``link_paced`` and ``render_hold``, at full size, outside CI, longest first
 
 ``tb/run/run_tb.py`` builds each bench once, runs the jobs two at a time with a wall-clock time-out,
 and counts the ``PASS`` and ``FAIL`` lines. A job fails when it does not build, exits non-zero,

@@ -25,7 +25,7 @@ regeneration, the gate under every gray map at both sizes,
 every unit testbench (the write side of the link FIFO, cut out of the top
 level, included), the Murphi models (short configurations), the model
 self-tests of the testbench, the top-level testbench at the reduced ci size
-(every ci case, twenty-five scenarios, one of them on a bench with a 16-entry
+(every ci case, twenty-eight scenarios, one of them on a bench with a 16-entry
 link FIFO, and four SDRAM board corners in Verilator, a four-state case and
 check in Icarus, and apart from them the one scenario fault that is a listed
 miss), a full-size synthesis with the pin,
@@ -112,7 +112,7 @@ figure:
 | Every clock on the committed seed and one of three others | met | 8ef6906: the committed seed (clk_render 83.29, clk_sdram 102.59 MHz) and seeds 3 and 4 meet every clock, seed 2 misses clk_render at 72.61 MHz; hold 0 violations on every seed, 120 of 120 crossings bounded on the committed seed (`runs/pnr-1.2-mend`, known issue 1) |
 | Flip-flops under 70% of the device | met | 57,196 of 83,640 (68.4%) on seed 1 of 8ef6906 (`runs/pnr-1.2-mend`) |
 | Panes kept through a held render reset | met in simulation | `render_hold`: every frame of a three-frame render reset and the four after it shows the last planes, no underrun, at ci size and at full size on 8ef6906 (19 checks, `runs/full-size-1.2.md`); it fails on the RTL of 62c19e4 (`doc/verification.rst`) |
-| A stopped or paced link volume does not stop rendering | met in simulation for a stopped stream | the ring writer drops a volume 4,096 cycles after its stream stops or OPEN_CYCLES (1.61 ms) after its start (`doc/sdram.rst`); `link_stall` at full size on 8ef6906: link_active low 43.2 us after the last byte, the new geometry on screen within 2.73 frames, 60.5 planes a second per pane (29 checks, `runs/full-size-1.2.md`); it fails on the RTL of 62c19e4 |
+| A stopped or paced link volume does not stop rendering | met in simulation | the ring writer drops a volume 4,096 cycles after its stream stops or OPEN_CYCLES (1.61 ms) after its start (`doc/sdram.rst`); at full size on the RTL of 8ef6906, `link_stall`: link_active low 43.2 us after the last byte, the new geometry on screen within 2.73 frames, 60.5 planes a second per pane (29 checks); `link_paced` (a volume paced over 18.4 ms): link_active low 1,607.7 us after the start entry, 59.4 planes a second per pane while it was still sent (30 checks) (`runs/full-size-1.2.md`); both fail at ci size on the RTL before their bound (`doc/verification.rst`) |
 | Interface budgets from the routed figures, failing below zero | met | `make io-timing` computes every budget of the interface, SDRAM, link and video chapters from the routed run and holds the documents' tables to it: `97 passed, 0 failed` on the committed seed of 8ef6906, smallest margins link setup 0.52 ns and SDRAM read hold 0.60 ns, quad-SPI read setup with a late synchroniser 3.74 ns (-0.067 ns on 92ce6de before the read data moved to the pins' output registers) (`runs/pnr-1.2-mend`, known issue 6); `io-selftest` 24 passed |
 | A listed miss names its failing checks | met | `tests/known_misses.txt` gives each listed target's failed-check count and FAIL lines, and a listed job or step fails on any other failure, a time-out or no closing line; `runner-selftest` 28 passed, `release-selftest` 27 passed |
 | Line coverage, four-state run, Murphi models | met | on the RTL of 8ef6906: coverage 97.7% of `rtl/` (2,819 of 2,886 lines, 65 passed), `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%, `ring_writer.sv` 97.4%; `make xcheck` 2 passed, 17 checks on the four-state bench; `make model` 20 passed on d5e2cdc, whose pane-buffer cycle model follows the fence edge |

@@ -119,3 +119,10 @@ in place.
 The same three new or changed scenarios passed at full size on e76f761, before
 the open-volume bound and the quad-SPI change, with the same check counts
 (`doc/verification.rst`).
+
+`link_paced` at full size on the bench of its branch (RTL of 8ef6906), run
+alone: 30 passed, 0 failed, 182.7 ms simulated in 1,784 s. Its volume was
+paced with a packet every 32 us over 18.4 ms, and link_active fell 1,607.7 us
+after the volume's start entry (OPEN_CYCLES is 1.61 ms). Three panes were made
+ready between the drop and the last packet (59.4 planes a second per pane),
+and the new geometry was on screen after 29.5 to 46.2 ms.
