@@ -27,14 +27,13 @@ level, included), the Murphi models (short configurations), the model
 self-tests of the testbench, the top-level testbench at the reduced ci size
 (every ci case, twenty-eight scenarios, one of them on a bench with a 16-entry
 link FIFO, and four SDRAM board corners in Verilator, a four-state case and
-check in Icarus, and apart from them the one scenario fault that is a listed
-miss), a full-size synthesis with the pin,
-delay-cell and packing checks, the flow, I/O, size-bar and release tool self-tests, the
+check in Icarus), a full-size synthesis with the pin,
+delay-cell and packing checks, the flow, I/O, size-bar, runner and release tool self-tests, the
 clock constraint check, the equivalence proofs (the link FIFO's write side with
 and without m033 among them) and fourteen planted bugs. It closes
 with one line that counts jobs and checks apart, and names any listed miss
 (`tests/known_misses.txt`), for example
-`jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,574 passed, 0 failed` (4536722, `runs/ci-time.md`). `.ci/run`
+`jobs: 25 passed, 0 failed; checks: 583,770 passed, 0 failed, 0 listed` (0d6b529, `runs/ci-time.md`). `.ci/run`
 installs what it needs and runs it.
 
 Tools: yosys 0.69 with read_slang, SymbiYosys, nextpnr-ecp5 0.11.1 with ecppack,
@@ -102,7 +101,7 @@ figure:
 | Release 1.2 item | Status | Figure and run |
 |---|---|---|
 | Model within one gray level of its twin on 99% of pixels, every map | met in the model and at ci size | 142 of 142 case and mode rows at ci and full size, lowest 99.22% (ci) and 99.56% (full), both wires-b max under the window map, against a twin that rounds once (`make model-gate-maps`, `runs/model-gate.md` of 268b64d); the plan's rounding of u and v is replaced by a ninth lerp weight bit and the interpolated map read is not built, both for the size bar (known issue 19) |
-| RTL equal to the model with the new datapath | met at ci size and on the 31 full-size cases | every regenerated ci case (`make test`); all 31 full-size cases, 13 checks each, 0 failed, on the RTL of 8278501 with the bench of e6a2092 (`runs/full-size-1.2.md`); 92ce6de changes only the divider's first stages, compared with 8278501's on 4,000,000 random operands, not run at full size |
+| RTL equal to the model with the new datapath | met at ci size and on the 31 full-size cases | every regenerated ci case (`make test`); all 31 full-size cases, 13 checks each, 403 passed, 0 failed, on the bench of 672a3be (RTL of 8ef6906), and the same on a5b1ad9 (`runs/full-size-1.2.md`) |
 | Size bar of the second release under both readings | met on the accuracy changes alone, not met on the release 1.2 RTL (listed miss) | 6090ff9: whole design +77 LUT4 and +177 flip-flops, gross +209 LUT4 and +408 flip-flops, against 211.2 and 463.2. 92ce6de: whole design +1,262 LUT4 and +1,163 flip-flops, `reg_file` +286 LUT4, `ray_engine` +200 LUT4 (passes), gross +571 LUT4 and +789 flip-flops with the diagnostics-only rows left out, 19 passed and 5 failed (`runs/size-bar`, known issue 20) |
 | Volume spacing at the link | built, checked at ci size | at most one volume start in 16.0 ms at full size (1,600 cycles at ci size), refused starts flagged and counted; `spacing` scenario passes at ci size, started at full size on 8278501 and not finished (`doc/link.rst`, `runs/full-size-1.2.md`, known issues 14 and 22) |
 | Link FIFO overflow at the top level | met in simulation | `fifo_overflow` on a ci bench with a 16-entry FIFO and at full size over the SDRAM initialisation, 24 checks, 0 failed; it also kills the fault of m034 (`runs/diagnostics-scenarios.md`) |
@@ -117,7 +116,7 @@ figure:
 | A listed miss names its failing checks | met | `tests/known_misses.txt` gives each listed target's failed-check count and FAIL lines, and a listed job or step fails on any other failure, a time-out or no closing line; `runner-selftest` 28 passed, `release-selftest` 27 passed |
 | Line coverage, four-state run, Murphi models | met | on the RTL of 8ef6906: coverage 97.7% of `rtl/` (2,819 of 2,886 lines, 65 passed), `cdc_sync.sv` 88.9% with its one line listed (known issue 16), `link_rx.sv` 94.8%, `ring_writer.sv` 97.4%; `make xcheck` 2 passed, 17 checks on the four-state bench; `make model` 20 passed on d5e2cdc, whose pane-buffer cycle model follows the fence edge |
 | Planted bugs | met but one listed miss | 28 new rows (two in each new area and fourteen drawn across the RTL folders), every judged row killed or shown equivalent except m061, a listed miss; 14 CI rows killed in 1,107 s (`doc/mutants.rst`, known issue 12); `mutants-all` not run on the merged RTL, and the line of m066 in `ring_writer.sv` has moved with the stall and open-volume bounds, so its next run sets that row gone |
-| `make test` and CI time | met | `bash .ci/run` from a clean clone of a83d909: `jobs: 24 passed, 0 failed, 1 listed misses; checks: 583,643 passed, 0 failed` in 8 min 5 s (`runs/ci-time.md`) |
+| `make test` and CI time | met | `bash .ci/run` from a clean clone of 0d6b529 (RTL of 8ef6906): `jobs: 25 passed, 0 failed; checks: 583,770 passed, 0 failed, 0 listed` in 18 min 30 s with full-size runs beside it (`runs/ci-time.md`) |
 | `make release` from a clean clone | not run | no release run has been made on 8ef6906 or on any release 1.2 RTL; it takes about 4 to 5 hours with the one second of `spacing` traffic |
 
 The table below gives the closed figures of release 1.1. Figures name the run
@@ -389,10 +388,9 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     last one (`doc/verification.rst`, Link transmitter), which no ci stream
     needs. Without the hold, a `make full-cases` of 516e3d5 showed the
     two-volume link cases losing their second volume to the spacing rule.
-    On the RTL of 8ef6906 at full size, `bus_test`, `render_hold`,
-    `link_stall`, `resets/render` and `version` pass, and the 31 cases passed
-    on a5b1ad9, whose RTL differs from 8ef6906 only in the quad-SPI output
-    path (`runs/full-size-1.2.md`). The other full-size scenarios last passed
+    On the RTL of 8ef6906 at full size, the 31 cases, `bus_test`,
+    `render_hold`, `link_stall`, `link_paced`, `resets/render` and `version`
+    pass (`runs/full-size-1.2.md`). The other full-size scenarios last passed
     on 8278501, before the bench's hold, and `spacing` (one second of
     back-to-back traffic, several hours of simulation), `lanes`,
     `lost_transfers`, `latency` and `latency_phase` phases 3 to 7 have never

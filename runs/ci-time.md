@@ -120,3 +120,11 @@ On a replaced machine, `bash .ci/run` from a clean clone of a83d909 (RTL of
 8 min 5 s (485 s) and closed with `jobs: 24 passed, 0 failed, 1 listed misses;
 checks: 583,643 passed, 0 failed`; its longest row was the planted bugs
 (385.6 s).
+
+`bash .ci/run` from a clean clone of 0d6b529 (RTL of 8ef6906), with two
+helpers' full-size runs and `make full-cases` of four jobs running beside it,
+took 18 min 30 s (1,110 s) and closed with `jobs: 25 passed, 0 failed;
+checks: 583,770 passed, 0 failed, 0 listed`. test-tb-listed has gone, and
+runner-selftest joined. Its longest rows were test-tb (996 s, with the new
+`render_hold`, `link_stall` and `link_paced`), the planted bugs (835 s),
+test-sdram (481 s), synth-check (458 s) and test-ring (339 s).

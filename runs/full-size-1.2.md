@@ -96,6 +96,11 @@ link volume whose stream stops or stays open too long, moves the bus test's
 pattern rows, and launches the quad-SPI read data from the pins' output
 registers (`runs/pnr-1.2-mend`).
 
+`make full-cases` with the bench of 672a3be (RTL of 8ef6906), four runs side
+by side: 31 of 31 cases passed, `403 passed, 0 failed`, 13 checks each. An
+earlier run with the bench of a5b1ad9, whose RTL differs only in the quad-SPI
+output path, gave the same.
+
 `make full-scenarios FULL_ONLY=bus_test,render_hold,link_stall,resets/render,version`
 with the bench of 672a3be (RTL of 8ef6906), four runs side by side:
 
