@@ -389,12 +389,13 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     needs. Without the hold, a `make full-cases` of 516e3d5 showed the
     two-volume link cases losing their second volume to the spacing rule.
     On the RTL of 8ef6906 at full size, the 31 cases, `bus_test`,
-    `render_hold`, `link_stall`, `link_paced`, `resets/render` and `version`
-    pass (`runs/full-size-1.2.md`). The other full-size scenarios last passed
-    on 8278501, before the bench's hold, and `spacing` (one second of
-    back-to-back traffic, several hours of simulation), `lanes`,
-    `lost_transfers`, `latency` and `latency_phase` phases 3 to 7 have never
-    finished at full size on a release 1.2 RTL. `gate-smoke-full` and
+    `render_hold`, `link_stall`, `link_paced`, `resets/render`, `version`,
+    `live_rate`, `link_loss`, `fifo_overflow`, `load_hold`, `rate` and
+    `lost_transfers` pass (`runs/full-size-1.2.md`). The other full-size
+    scenarios last passed on 8278501, before the bench's hold, and `spacing`
+    (one second of back-to-back traffic, several hours of simulation),
+    `lanes`, `latency` and `latency_phase` phases 3 to 7 have never finished
+    at full size on a release 1.2 RTL. `gate-smoke-full` and
     `mutants-all` have not run on it. The scenarios that play a stream again
     within 16 ms at full size (`latency_phase`, `map_resets`, and `resets`
     and `lost_transfers` where they follow a burst with another) are held the

@@ -131,3 +131,20 @@ paced with a packet every 32 us over 18.4 ms, and link_active fell 1,607.7 us
 after the volume's start entry (OPEN_CYCLES is 1.61 ms). Three panes were made
 ready between the drop and the last packet (59.4 planes a second per pane),
 and the new geometry was on screen after 29.5 to 46.2 ms.
+
+`make full-scenarios FULL_ONLY=live_rate,link_loss,fifo_overflow,load_hold,rate,lost_transfers`
+with the bench of 672a3be (RTL of 8ef6906), five runs side by side:
+
+| Run | Checks | Simulated | Wall time |
+|---|---|---|---|
+| load_hold | 23 passed, 0 failed | 332.7 ms | 2,428 s |
+| live_rate | 17 passed, 0 failed | 316.0 ms | 2,439 s |
+| lost_transfers | 66 passed, 0 failed | 366.0 ms | 2,646 s |
+| rate | 16 passed, 0 failed | 202.7 ms | 1,572 s |
+| link_loss | 25 passed, 0 failed | 166.0 ms | 1,288 s |
+| fifo_overflow | 25 passed, 0 failed | 116.0 ms | 802 s |
+
+`live_rate` ran at 52.7 planes a second per pane with a load before every
+pass, its passes lasting 18.96 to 19.01 ms, and `load_hold` at 55.0 with the
+longest load wait 4 cycles against its bound of 11. `lost_transfers` finished
+at full size for the first time on a release 1.2 RTL.
