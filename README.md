@@ -270,9 +270,11 @@ estimate was about 53,200 LUTs, 154 EBRs and 104 multipliers.
     after its start (OPEN_CYCLES), so a beamformer that stops or paces a
     volume holds link_active for at most 1.61 ms, which gives a worst pass of
     20.1 ms and a rotation of 59.4 ms by arithmetic (`doc/overview.rst`).
-    Those two figures are not simulated at full size. A volume whose packets
-    come more than 4,096 clk_sdram cycles apart, or whose link time exceeds
-    twice that of a full-rate volume, is always dropped. At ci size MIN_SPACING (1,600 cycles) lies
+    Those two figures are not simulated at full size. A volume is always
+    dropped when a pause between two of its packets exceeds 63 us, or when it
+    is still open OPEN_CYCLES (1.61 ms) after its start, and never for a pause
+    below 40 us. Between the two, the outcome depends on how many words wait
+    for a burst. At ci size MIN_SPACING (1,600 cycles) lies
     below one volume's link time, so there only starts after an empty or
     truncated volume are refused and the duty bound is shown at full size
     only. The top-level `load_hold` scenario cannot fail on release 1.0,
